@@ -1,0 +1,16 @@
+// Behavioural models of the two kit cells that the RTL instantiates, for the project's own RTL simulations
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module AND2x2_ASAP7_75t_R (Y, A, B);
+  output Y;
+  input A, B;
+  assign Y = A & B;
+endmodule
