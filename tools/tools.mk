@@ -1,0 +1,7 @@
+# Tool commands of the flow. Every other makefile and script calls the tools through these names.
+SYNTH      ?= gatesyn
+PNR        ?= laypnr
+SIM        ?= poppy
+EQUIV      ?= eqcheck
+SIGNOFF    ?= signoff
+VIEWER     ?= openroad
