@@ -1,0 +1,185 @@
+==========================
+halimede-prc design review
+==========================
+
+Before design work began, the plan was reviewed by working concrete cases through it step by step:
+area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Every finding came with a failing case and was fixed in the
+plan. A second review of the plan, made in the same way, found six more cases. Later changes to the
+architecture get the same review and a row here, starting with the addition of _last.
+
+The table keeps each case, how serious it is, what was done about it, and the testbench run or the
+project's own script that covers it. Bench runs are named by their plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - R1
+     - At LANES 10 and full rate, vector 1 puts 4 products in cycle 1, 10 in cycle 2 and 2 in cycle
+       3. With a one-edge schedule stage some bins left after 13 edges and others after 14. At LANES
+       5 to 7 a vector spans four cycles, at LANES 8 and 12 two.
+     - serious
+     - Schedule stage of 1, 2 or 3 edges by LANES, fixed latency 13, 14 or 15 (14 at LANES 10, with 2
+       in reserve), pass-through line matched, credit gate of 16 + LANES - 1 credits kept across
+       blocks. The specification tabulates latency against LANES.
+     - +test=workload (latency of every bin at full rate, maximum at most 16, spread 0),
+       +test=blocks
+   * - R2
+     - At LANES 10, in cycle 1 lanes 0 to 5 still work on group n while lanes 6 to 9 start group n+1.
+       Loading group n+1 into the only 384-bit fan-out register overwrote group n, so rows 2 and 3 of
+       group n used the wrong matrix.
+     - serious
+     - The fan-out stage holds two groups' matrices and vectors (768 + 192 bits), every lane selects
+       its own, and a row split across cycles carries its partial sum.
+     - +test=workload, with a different random precoder per group and every bin checked against the
+       model
+   * - R3
+     - The CSI SRAMs are single-port. A record lands about every 45 clk_bb cycles, unrelated to the
+       engine's reads, so a write and a read meet in one cycle. Either group 40 was built from a word
+       of record 17, or record 17 was lost.
+     - serious
+     - The parser writes the whole record to both SRAMs in one cycle and always wins, and the engine
+       retries its read in the next cycle. Stated in the interface specification.
+     - +test=csi_race
+   * - R4
+     - Chain ready sampled at the start of a block belongs to the previous block, whose beats are still
+       14 cycles from the output, so the check proved nothing between back-to-back blocks.
+     - minor
+     - Chain ready must stay high while the block operates. A beat presented while it is low is
+       dropped, counted and flagged (sticky), and acceptance and latency do not change.
+     - +test=chain_ready
+   * - R5
+     - With VDD_PRC off, the top's return register captured the raw partition outputs (396 flops) one
+       edge before the clamp, so the four-state simulation showed top flops at X.
+     - serious
+     - An AND clamp between every partition output pin (scan outputs included) and the top's first
+       register.
+     - four-state isolation simulation
+   * - R6
+     - The sequencer's flops were on the scan chains. Shifting ones set isolation and clamped every
+       partition scan_out to 0, and shifting 0101 toggled pwr_off_req to the power controller at
+       50 MHz.
+     - serious
+     - test_mode forces isolation off, pwr_off_req low and the partition reset released. VDD_PRC is on
+       during every scan test.
+     - scan shift simulation, with all-ones and alternating patterns and pwr_off_req checked low
+   * - R7
+     - scan_en and test_mode registered at the partition boundary either left shift in the middle of
+       a chain (if the register was scanned) or lagged the top by two cycles (if not), so the
+       partition's chains never loaded.
+     - serious
+     - Both are unregistered buffer trees at every level, timed at the shift clock.
+     - scan shift simulation through every top chain and its partition segment on the netlists
+   * - R8
+     - tck runs at 20 ns in shift while the chains shift at 10 ns. A scanned TAP flop takes every
+       second bit, so the partition receives 1111 for 0101.
+     - serious
+     - The TAP controller and its registers stay off the chains, with the reason written down.
+     - floorplan and scan check (chain membership), scan shift simulation
+   * - R9
+     - After power-up the swap waited for the first data block, and that block itself still went
+       through the bypass. With only training blocks arriving, power-up never completed.
+     - minor
+     - The reload swap takes effect as soon as the last write has landed.
+     - +test=power (power-up with only training blocks)
+   * - R10
+     - The partition was sized as 63,000 x 0.13 um2 at exactly 63%, but placement and routing add 8 to
+       24% of cell area and about 4,000 hold buffers on the SRAM inputs, which gives 65 to 70%.
+       LANES was also to be set from the synthesized count, while 63,000 is a placed count.
+     - serious
+     - Partition about 190 x 156 um and die about 390 x 404 um, utilization measured on the routed
+       partition, LANES set from the placed count.
+     - floorplan and scan check on the placed and routed partition, and the outline frozen at RTL
+       freeze
+   * - R11
+     - On the 50 um bump grid split between two rails, an estimate scaled from the kit gives about 2.6%
+       drop at the top for 1.6 W/mm2, above the 1.8% share it had, while the SRAM row alone draws
+       2.85 W/mm2.
+     - serious (estimate)
+     - Split 2.0% at the top and 0.4% in the partition (2.4% at workload power, 3% at 1.25 times),
+       straps over the SRAM row, and an early top IR run with the SRAM powers before the bump map is
+       fixed.
+     - sign-off IR drop at both levels with the bumps as sources, and the IR drop runs (VDD with the
+       domain off)
+   * - R12
+     - Streams 0 to 2 present beat n at cycle t and stream 3 at t+3. Counted from the first stream,
+       the latency becomes 17 and varies with the skew.
+     - minor
+     - The streams must be aligned. If they are not, early beats wait with ready low and the latency
+       counts from the last stream's acceptance.
+     - +test=skew
+   * - R13
+     - The kit's SRAM models OR each write into the old word and drive X when not enabled, so a
+       rewritten shadow bank reads wrong in the project's own simulations.
+     - serious
+     - Both macros are simulated with the project's own behavioural models, which behave as the
+       macros are specified.
+     - +test=swap (rewritten coefficient words), +test=tap (MBIST of every SRAM)
+   * - S1
+     - Power-down ended on pwr_off_ack = 1 alone. If the controller acknowledges while pwr_good is
+       still 1 and pwr_sleep then falls, the sequencer drops pwr_off_req, sees the old pwr_good = 1
+       and releases the partition reset 16 cycles later into a rail that is still off. The reload
+       writes into unpowered SRAMs and is swapped in as a good set.
+     - serious
+     - Power-down ends only with pwr_off_ack = 1 and pwr_good = 0. Power-up waits for
+       pwr_off_ack = 0 and only then for pwr_good = 1.
+     - +test=power (stale pwr_good)
+   * - S2
+     - After rst_bb_n alone in the middle of traffic, active_bank was 0 although only bank 1 held a
+       set, and the plan did not say whether isolation comes out of reset on or off. The next data
+       block was precoded with an old or unwritten bank, and with the rail off, X reached the return
+       registers.
+     - serious
+     - The sequencer leaves reset isolated and in bypass, then runs the power-up sequence from the
+       power-good check, with the partition reset and a full reload from the CSI store.
+     - +test=reset_bb
+   * - S3
+     - Power-down waits for a block boundary, but the ports had no end-of-block mark, so the only
+       boundary visible was the next _first. After a 256-beat block followed by idle streams no
+       _first came, and power-down never started. Switching at once instead would have sent half a
+       block precoded and half through the bypass.
+     - serious
+     - _last on the streams and the chains. A boundary is the point after an accepted _last, or any
+       time no block is open.
+     - +test=power (sleep requested with no block open and in the middle of a block)
+   * - S4
+     - A set finished while only training blocks arrived and waited for its swap. A new compute
+       command started rewriting the same shadow bank, and a data block that began while group 100
+       was being written swapped in a bank of 100 new and 156 old precoders.
+     - serious
+     - set_ready is cleared before the first write of a new set, and a swap happens only while it is
+       set.
+     - +test=swap
+   * - S5
+     - rst_bb_n alone in the middle of a 17-word CSI record emptied the FIFO. The sender went on with
+       words 9 to 17, the parser took word 9 (a channel value) as a header, and with 0x2 in its top
+       four bits wrote a configuration register with channel data.
+     - serious
+     - A packet-open flag in the clk_fb domain, cleared only by rst_fb_n. After a clk_bb reset in an
+       open packet, the front end discards words through fb_last.
+     - +test=reset_fb (rst_fb_n alone and rst_bb_n alone in the middle of a packet)
+   * - S6
+     - Partition outputs float while VDD_PRC is off. With the clamp written as ordinary logic,
+       synthesis could merge it with the gather's source select into one complex gate, and repair
+       could put a buffer on the floating net in front of it, so a floating input reached cells other
+       than the clamp.
+     - serious
+     - A preserved AND2 cell behind the wrapper ``prc_clamp``, connected directly to the partition pin,
+       the pin-to-clamp nets marked dont_touch, and a netlist check that each partition output drives
+       only its clamp.
+     - four-state isolation simulation, floorplan and scan check (clamp connections)
+   * - C1
+     - Architecture change: _last added to the four streams and the four chains (the fix of S3). It
+       must hold for a one-beat block, which has _first and _last on the same beat, for a 256-beat
+       block, and for a sleep request with or without an open block.
+     - change
+     - _last travels with its beat through the ingress and the pass-through line and leaves on the
+       chains with it. The partition ports are unchanged, and the west and east edges gain four pins
+       each (408 signal pins each).
+     - +test=blocks (sizes 4 to 1,024 bins), +test=power

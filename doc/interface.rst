@@ -1,0 +1,818 @@
+======================
+halimede-prc interface
+======================
+
+halimede-prc has four stream ports on its west edge, four chain ports on its east edge, and a
+feedback port, a TAP, a power handshake and the test ports on its south edge. Inside, the top drives
+four identical partitions. This document gives everything that can be seen at these ports and at the
+partition boundary. The design behind it is described in the specification.
+
+
+Top ports
+=========
+
+k and m run from 0 to 3. "async" marks an input that is synchronized inside.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - clk_bb
+     - in
+     - 1
+     -
+     - baseband clock, 709 ps, pin at the southwest corner
+   * - rst_bb_n
+     - in
+     - 1
+     - async
+     - reset of the clk_bb domain, active low
+   * - clk_fb
+     - in
+     - 1
+     -
+     - feedback clock, 2.0 ns
+   * - rst_fb_n
+     - in
+     - 1
+     - async
+     - reset of the clk_fb domain, active low
+
+Streams (west)
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - stream{k}_data
+     - in
+     - 96
+     - clk_bb
+     - four bins, see Beats
+   * - stream{k}_valid
+     - in
+     - 1
+     - clk_bb
+     - a beat is presented
+   * - stream{k}_first
+     - in
+     - 1
+     - clk_bb
+     - first beat of a block
+   * - stream{k}_last
+     - in
+     - 1
+     - clk_bb
+     - last beat of a block
+   * - stream{k}_kind
+     - in
+     - 2
+     - clk_bb
+     - 0 data, 1 training, 2 guard, 3 reserved and taken as guard
+   * - stream{k}_ready
+     - out
+     - 1
+     - clk_bb
+     - registered, the beat is accepted at an edge where valid and ready are both 1
+
+Chains (east)
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - chain{m}_data
+     - out
+     - 96
+     - clk_bb
+     - four bins, see Beats
+   * - chain{m}_valid
+     - out
+     - 1
+     - clk_bb
+     - a beat is presented, for one cycle, at its fixed time
+   * - chain{m}_first
+     - out
+     - 1
+     - clk_bb
+     - first beat of a block
+   * - chain{m}_last
+     - out
+     - 1
+     - clk_bb
+     - last beat of a block
+   * - chain{m}_kind
+     - out
+     - 2
+     - clk_bb
+     - kind of the block
+   * - chain{m}_ready
+     - in
+     - 1
+     - clk_bb
+     - must be 1 while the block is operating, a beat presented while it is 0 is dropped
+
+Feedback (south)
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - fb_data
+     - in
+     - 32
+     - clk_fb
+     - packet word
+   * - fb_valid
+     - in
+     - 1
+     - clk_fb
+     - a word is presented
+   * - fb_last
+     - in
+     - 1
+     - clk_fb
+     - last word of a packet
+   * - fb_ready
+     - out
+     - 1
+     - clk_fb
+     - registered, the word is accepted at an edge where fb_valid and fb_ready are both 1
+
+TAP (south)
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - tck
+     - in
+     - 1
+     -
+     - test clock, 20 ns
+   * - trst_n
+     - in
+     - 1
+     - async
+     - TAP reset, active low
+   * - tms
+     - in
+     - 1
+     - tck
+     - mode select, sampled on the rising edge
+   * - tdi
+     - in
+     - 1
+     - tck
+     - data in, sampled on the rising edge
+   * - tdo
+     - out
+     - 1
+     - tck
+     - data out, changes on the falling edge, 0 outside Shift-IR and Shift-DR
+
+Power handshake (south)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - pwr_sleep
+     - in
+     - 1
+     - async
+     - 1 asks for the switched domain to go off, 0 for it to come on
+   * - pwr_off_req
+     - out
+     - 1
+     - clk_bb register
+     - 1 when the partitions are isolated and VDD_PRC may be switched off
+   * - pwr_off_ack
+     - in
+     - 1
+     - async
+     - the controller has answered pwr_off_req = 1
+   * - pwr_good
+     - in
+     - 1
+     - async
+     - VDD_PRC is on and within its limits
+
+Test (south)
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - scan_en
+     - in
+     - 1
+     - shift
+     - scan shift enable, reaches every flop through a buffer tree
+   * - test_mode
+     - in
+     - 1
+     - shift
+     - forces iso_n = 1, pwr_off_req = 0, the partition reset released and every reset
+       synchronizer bypassed to its pin
+   * - scan_in
+     - in
+     - 16
+     - shift
+     - chain inputs
+   * - scan_out
+     - out
+     - 16
+     - shift
+     - chain outputs, each leaving through a partition clamp
+
+Port budgets
+------------
+
+External delays are given against the port's clock. Every top port is driven by a BUFx4_ASAP7_75t_R and
+loaded with 10 fF in every mode.
+
+==========================================  ===========  ============  ========
+ports                                       input delay  output delay  clock
+==========================================  ===========  ============  ========
+stream data, valid, first, last, kind       300 ps                     clk_bb
+stream ready                                             300 ps        clk_bb
+chain data, valid, first, last, kind                     320 ps        clk_bb
+chain ready                                 320 ps                     clk_bb
+fb_data, fb_valid, fb_last                  0.9 ns                     clk_fb
+fb_ready                                                 0.9 ns        clk_fb
+tms, tdi                                    9 ns                       tck
+tdo                                                      9 ns          tck
+scan_in                                     4.0 ns                     shift
+scan_out                                                 4.0 ns        shift
+scan_en, test_mode                          2.0 ns                     shift
+pwr_sleep, pwr_good, pwr_off_ack, resets    none                       async
+==========================================  ===========  ============  ========
+
+The shift clock is 10 ns. Note that tdo leaves on the falling edge of tck, so its path inside the
+block has only 20 - 10 - 9 = 1 ns.
+
+
+Beats
+=====
+
+A beat carries four bins of one stream or chain. Bin 4n+i of a block is in bits [24i+23:24i] of beat
+n, with I in the upper 12 bits and Q in the lower 12, both two's complement with the value int / 2^11.
+Beat n of a block is group n. A block has 1 to 256 beats, so up to 1,024 bins.
+
+For example, if bin 4n+3 of a stream is 0.5 - 0.25j, beat n has 1024 (0x400) in bits [95:84] and
+-512 (0xE00) in bits [83:72].
+
+Framing
+-------
+
+The first beat of a block has _first = 1 and the last has _last = 1. A one-beat block has both. _kind
+is the same on every beat of a block. The four streams present aligned blocks: same kind, same length,
+and beat n of every stream in the same cycle. A block boundary is the point after an accepted beat
+with _last = 1, or any time when no block is open.
+
+The ingress takes _first, _last and _kind from stream 0 and the kind from the first beat only. If the
+framing is broken anyway, the outcome is still defined: a beat accepted while no block is open starts
+a block, a beat with _first = 1 inside an open block starts a new block with group 0, and the group
+index of a block longer than 256 beats wraps to 0.
+
+Stream acceptance
+-----------------
+
+A group is accepted at the edge at which the last of its four stream beats is accepted, and the
+latency counts from that edge. Stream k's ready is registered and never depends on the same cycle's
+inputs. Out of reset it is 1 in a cycle when both of these hold:
+
+* stream k's skid register holds no beat that is waiting for the other streams,
+* the credit c of the credit gate is at least 16, or stream k is inside a training or guard block (its
+  last accepted beat was such a beat without _last).
+
+The credit rule is given in the specification, section Credit gate. While the pass-through path is
+selected for every block (bypass, power-up, MBIST), groups cost no credit, so c stays at its maximum
+and ready is limited only by alignment.
+
+If the streams are skewed, a stream whose beat arrives early has it accepted into its skid register,
+and its ready then stays 0 until the other three beats have been accepted. The group's latency counts
+from the last acceptance.
+
+Chain presentation
+------------------
+
+Each group leaves on all four chains exactly LATENCY edges after it was accepted (14 at LANES 10).
+chain{m}_valid is 1 for that one cycle, and _first, _last and _kind are those of the block. The data is
+
+* the precoded bins y[m], for a data block in the functional state,
+* stream SPATIAL_MAP[2m+1:2m], for a training or guard block in the functional state,
+* stream m, for every block while the partitions are off, reloading or under MBIST.
+
+While _valid is 0 the other chain outputs carry no beat and are not checked. A beat presented while
+chain{m}_ready is 0 is dropped for that chain only: drop counter m counts it and overrun flag m is set.
+Nothing else changes, and acceptance and latency stay the same.
+
+
+Feedback port
+=============
+
+The feedback port is a valid/ready port of 32-bit words on clk_fb, and fb_last marks the last word
+of a packet. fb_ready is 1 whenever the front end is out of reset, except while MBIST holds the port.
+The parser is faster than the port, so the FIFO never fills in normal operation.
+
+After a clk_bb reset that came in the middle of a packet, the front end accepts the rest of that
+packet up to and including fb_last and discards it (the packet-open flag, see the specification,
+section Feedback path). After rst_fb_n the sender must start with a new packet.
+
+Feedback packets
+----------------
+
+The first word is the header, and its bits [31:28] give the type. Header bits that a type does not
+use are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 24 42
+
+   * - type
+     - packet
+     - words
+     - header fields
+     - following words
+   * - 0x1
+     - CSI record
+     - 17
+     - [7:0] group g
+     - 16 words H[r][c], r = 0 to 3, c = 0 to 3, row by row, each {I[31:16], Q[15:0]} with the
+       value int / 2^15
+   * - 0x2
+     - configuration write
+     - 2
+     - [15:8] register address
+     - one data word, see Configuration registers
+   * - 0x3
+     - compute command
+     - 1
+     -
+     - none. Computes a full set (groups 0 to 255) into the shadow bank
+
+fb_last must be on the last word of the count given. A packet of any other type, a packet whose
+fb_last comes early or late, and a configuration write to an unused address are dropped whole through
+fb_last and counted once in the fb error counter. The parser then starts again with the word after
+fb_last. A dropped CSI record writes nothing.
+
+For example, the record of group 7 with H[0][0] = 0.5 starts with the words 0x1000_0007 and
+0x4000_0000, and is written to the CSI store one cycle after its 17th word is parsed.
+
+Packets are handled in the order they arrive. A compute command therefore sees every record and
+configuration write sent before it.
+
+
+Configuration registers
+=======================
+
+The registers are written by configuration packets and are not readable. Unused data bits are
+ignored. rst_bb_n returns them to their reset values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 12 32 26
+
+   * - address
+     - name
+     - bits
+     - reset
+     - meaning
+     - takes effect
+   * - 0x00
+     - ALPHA
+     - [23:0]
+     - 0x000100
+     - regularization, two's complement at scale 2^12 (reset value 1/16). Values below 1 act as 1
+     - at the start of the next set
+   * - 0x01
+     - OUT_SHIFT
+     - [3:0]
+     - 0x1
+     - right shift from the engine's scale 2^12 to the coefficient, 1 gives unit gain
+     - at the start of the next set
+   * - 0x02
+     - SPATIAL_MAP
+     - [7:0]
+     - 0xE4
+     - chain m takes stream MAP[2m+1:2m] in training and guard blocks (0xE4 is the identity)
+     - from the next block
+   * - 0x03
+     - STATUS_CLEAR
+     - none
+     -
+     - any write clears the overrun flags, the drop counters and the fb error counter
+     - in the cycle of the write
+
+"The next set" is the next one to start after the write. A set that is running keeps the values it
+latched at its start, and a write in the cycle in which a set starts applies from the set after it.
+SPATIAL_MAP is sampled when a block's first beat is accepted, so a block that is open keeps the old
+map, and a write in the same cycle as a first beat applies from the block after it. In bypass every
+block uses the identity map, whatever SPATIAL_MAP holds.
+
+
+Status
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - behaviour
+   * - drop counter, per chain
+     - 16 bits, counts beats dropped on that chain, saturates at 0xFFFF
+   * - overrun flag, per chain
+     - set by the first drop on that chain, sticky
+   * - fb error counter
+     - 16 bits, counts dropped feedback packets, saturates at 0xFFFF
+   * - set count
+     - 16 bits, counts completed sets (reloads included), wraps, not cleared by STATUS_CLEAR
+   * - last set time
+     - cycles from the start of the last completed set to set_ready, saturates at 0xFFFF
+   * - sequencer state
+     - 4-bit code, see below
+   * - active_bank, set_ready
+     - the engine's bank register and set-ready flag
+
+STATUS_CLEAR clears the first three. In the cycle of a clear, the clear comes first and an event of the
+same cycle is counted after it, so a drop in that cycle leaves its counter at 1 and its flag set. All
+of them return to 0 on rst_bb_n.
+
+====  ==============  ========================================================================
+code  state           meaning
+====  ==============  ========================================================================
+0     FUNC            functional, partitions on
+1     DOWN_BOUNDARY   pwr_sleep seen, waiting for a block boundary
+2     DOWN_DRAIN      pass-through selected, waiting LATENCY + 2 cycles
+3     DOWN_REQUEST    isolated, pwr_off_req = 1, waiting for pwr_off_ack = 1 and pwr_good = 0
+4     OFF             domain off, bypass
+5     UP_WAIT_ACK     pwr_off_req = 0, waiting for pwr_off_ack = 0 (entered after rst_bb_n)
+6     UP_WAIT_GOOD    waiting for pwr_good = 1
+7     UP_RESET        partition reset held for 16 cycles
+8     UP_RELOAD       reload set running, swap as soon as set_ready
+9     UP_RELEASE      isolation released, waiting for a block boundary
+10    MBIST_ENTER     run bit seen, waiting for a boundary, the drain and an empty feedback FIFO
+11    MBIST_RUN       BIST engines started
+12    MBIST_RELOAD    run bit cleared, waiting for the host's set, its swap and a block boundary
+====  ==============  ========================================================================
+
+Codes 13 to 15 are not used.
+
+
+TAP
+===
+
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register and has no
+boundary-scan register. Capture-IR loads 0b0001. Every register shifts least significant bit first,
+so bit 0 is the first bit on tdo.
+
+====  ===========  ====  =====================================================
+code  instruction  bits  data register
+====  ===========  ====  =====================================================
+0x1   IDCODE       32    identification, selected at Test-Logic-Reset
+0x8   MBIST        16    run bit, and done and fail per memory group
+0x9   STATUS       144   status snapshot, read only
+0xF   BYPASS       1     captures 0, also selected by every unused code
+====  ===========  ====  =====================================================
+
+IDCODE register
+---------------
+
+The value is 0x14A11001: version [31:28] = 0x1, part [27:12] = 0x4A11, manufacturer [11:1] = 0 (set
+at chip integration) and bit 0 = 1.
+
+MBIST register
+--------------
+
+=======  =======  ==========================================================================
+bits     access   meaning
+=======  =======  ==========================================================================
+[0]      R/W      run, written at Update-DR
+[5:1]    R        done, bit 1+g for memory group g
+[10:6]   R        fail, bit 6+g for memory group g
+[11]     R        the BIST engines have been started (sequencer state MBIST_RUN)
+[15:12]  R        0
+=======  =======  ==========================================================================
+
+Memory groups 0 to 3 are the six SRAMs of ``u_part0`` to ``u_part3``, and group 4 is the two CSI
+SRAMs. Update-DR writes only bit 0. The host sets run, polls until all five done bits are 1, reads the
+fail bits and clears run. done rises when a group's March C- has finished and stays 1 until run is
+cleared, fail is sticky while run is 1, and both read 0 while run is 0. A run starts only on a 0 to 1
+change of the run bit that the clk_bb side sees after its own reset, and only from the functional
+state (it is held until then). MBIST destroys the contents of every SRAM.
+
+STATUS register
+---------------
+
+=========  ================================================
+bits       field
+=========  ================================================
+[3:0]      LANES
+[7:4]      LATENCY
+[11:8]     overrun flags, bit 8+m for chain m
+[15:12]    sequencer state
+[16]       active_bank
+[17]       set_ready
+[18]       a set is running
+[19]       a compute command is held
+[31:20]    0
+[47:32]    fb error counter
+[63:48]    set count
+[79:64]    last set time in cycles
+[95:80]    drop counter, chain 0
+[111:96]   drop counter, chain 1
+[127:112]  drop counter, chain 2
+[143:128]  drop counter, chain 3
+=========  ================================================
+
+Capture-DR loads a consistent snapshot of all fields, taken in clk_bb no more than four tck periods
+earlier. Update-DR does nothing.
+
+
+Power handshake
+===============
+
+The four handshake signals are levels. pwr_off_req is a clk_bb register, and the three inputs each
+pass a two-flop synchronizer, so an input level must stay for at least 3 clk_bb cycles (about 2.2 ns)
+to be seen.
+
+.. code-block:: text
+
+   pwr_sleep    ___/------------------------------\_________________________________
+   iso_n        ----------\_________________________________________________/-------
+   pwr_off_req  _____________/--------------------------\___________________________
+   pwr_good     ------------------\________________________________/----------------
+   pwr_off_ack  _______________________/-------------------\________________________
+                   a      b  c    d    e          f     g  h       i        j
+
+* a: pwr_sleep rises. The sequencer waits for a block boundary and LATENCY + 2 cycles more.
+* b: iso_n falls and the partition outputs are clamped.
+* c: pwr_off_req rises one cycle later.
+* d: the controller lowers pwr_good before it starts to switch VDD_PRC off.
+* e: with the rail off, the controller raises pwr_off_ack. Seeing pwr_off_ack = 1 and pwr_good = 0,
+  the sequencer is off.
+* f: pwr_sleep falls. g: pwr_off_req falls.
+* h: the controller lowers pwr_off_ack and switches the rail on. Only now does the sequencer look at
+  pwr_good.
+* i: the controller raises pwr_good when the rail is within its limits.
+* j: after 16 cycles of partition reset, the reload (at most 40,000 cycles) and the swap, iso_n rises.
+  The functional path returns at the next block boundary.
+
+The power controller must follow these rules:
+
+* pwr_good is 0 whenever VDD_PRC is not within its limits, and it falls before the rail starts to go
+  down.
+* Every pwr_off_req = 1 is answered with pwr_off_ack = 1, and pwr_off_ack stays 1 until pwr_off_req
+  falls, even if the controller's own request has changed in between.
+* pwr_off_ack falls only after pwr_off_req has fallen, and pwr_good rises only after the rail is on.
+
+The block guarantees these:
+
+* pwr_off_req rises only while iso_n = 0, and at least LATENCY + 3 cycles after the block boundary.
+* pwr_off_req falls only in the off state or after rst_bb_n, and it is 0 while test_mode is 1.
+* iso_n rises only after pwr_good = 1 has been seen, the partition reset has been held for 16 cycles
+  and a full set has been swapped in.
+
+
+Partition ports
+===============
+
+All partition ports are on clk_bb and registered on both sides of the boundary, except the scan and
+test ports. Each side has half the period (354 ps) for its part of the path, which is the external
+delay used when the partition is signed off alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - clk_bb
+     - in
+     - 1
+     - clock
+   * - rst_n
+     - in
+     - 1
+     - synchronous reset, active low, a register of the power sequencer
+   * - in_valid
+     - in
+     - 1
+     - a vector is present
+   * - in_group
+     - in
+     - 8
+     - group index, the coefficient address to read
+   * - in_bank
+     - in
+     - 1
+     - bank to read for this vector
+   * - in_data
+     - in
+     - 96
+     - x[k], stream k's value of the bin this partition owns, at bits [24k+23:24k]
+   * - out_valid
+     - out
+     - 1
+     - 1 exactly PART_DEPTH edges after the partition input register captured in_valid = 1
+   * - out_data
+     - out
+     - 96
+     - y[m], chain m's value of that bin, at bits [24m+23:24m]
+   * - coef_valid
+     - in
+     - 1
+     - write one coefficient slice
+   * - coef_bank
+     - in
+     - 1
+     - bank to write, always the shadow bank
+   * - coef_addr
+     - in
+     - 8
+     - group index
+   * - coef_slice
+     - in
+     - 2
+     - slice 0 to 2, bits [128s+127:128s] of the matrix word, 3 is ignored
+   * - coef_data
+     - in
+     - 128
+     - slice data
+   * - bist_start
+     - in
+     - 1
+     - level, a rising edge starts March C- on all six SRAMs
+   * - bist_done
+     - out
+     - 1
+     - 1 when finished, until bist_start falls
+   * - bist_fail
+     - out
+     - 1
+     - sticky while bist_start is 1
+   * - scan_en
+     - in
+     - 1
+     - scan shift enable, unregistered
+   * - test_mode
+     - in
+     - 1
+     - test mode, unregistered
+   * - scan_in
+     - in
+     - 4
+     - chain inputs
+   * - scan_out
+     - out
+     - 4
+     - chain outputs, tied to 0 in the RTL until the flow stitches the chains
+
+A coefficient write stores coef_data into word coef_addr of slice coef_slice of bank coef_bank. The
+engine writes each group as three such writes, in any order, to all four partitions in the same
+cycles. bist_done and bist_fail are 0 while bist_start is 0. While rst_n is 0 the partition ignores
+in_valid, coef_valid and bist_start, and out_valid, bist_done and bist_fail are 0. Every output passes a
+clamp in the top, so with iso_n = 0 the top sees all of them as 0.
+
+At the partition level LATENCY is not visible, only PART_DEPTH (10 at LANES 10). The partition input
+register is at edge 2 of the top's count and the output register at edge LATENCY-2.
+
+
+Resets at the ports
+===================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+* During rst_bb_n, every stream ready and fb_ready are 0, and no chain beat is presented. After
+  rst_bb_n rises, stream ready rises within 4 clk_bb cycles, and the blocks move along the pass-through
+  path until power-up has completed.
+* During rst_fb_n, fb_ready is 0. fb_ready rises within 8 clk_fb cycles after both rst_fb_n and
+  rst_bb_n are 1.
+* A beat or word that is presented in the first cycle after a reset ends is held by its sender until
+  ready rises, and is then accepted like any other. Beats and words accepted before a reset are lost.
+* pwr_off_req is 0 during rst_bb_n. During trst_n the TAP is in Test-Logic-Reset and tdo is 0.
+
+What each reset does inside is given in the specification, section Clocks and resets.
+
+
+Requests that meet
+==================
+
+Wherever two requests can meet on one address or resource, the outcome is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome
+   * - CSI record write and an engine read of the CSI store in the same cycle
+     - The parser writes. The engine reads again in the next cycle. A retry never meets another
+       write, so a group costs at most one retry.
+   * - CSI record for group g while a set is being computed
+     - The set uses the old or the new record of g as a whole, never a mix: the new one if the write
+       lands in or before the cycle of the engine's read of g, the old one otherwise.
+   * - two records for one group
+     - The later one in the stream is kept.
+   * - coefficient write and the active bank
+     - Never. The engine writes only the shadow bank, so no partition SRAM is read and written in one
+       cycle outside BIST.
+   * - swap and beats in flight
+     - Each beat carries its bank, so beats accepted before the swapping beat read the old bank. The
+       retired bank is written no earlier than LATENCY + 4 cycles after the swap.
+   * - swap and set_ready rising in the same cycle
+     - A data block's first beat swaps only if set_ready was already 1 before the edge that accepts
+       it. Otherwise the swap waits for the next data block.
+   * - configuration write during a set computation
+     - ALPHA and OUT_SHIFT are latched at the start of a set. A write applies from the next set,
+       and a write in the cycle a set starts applies from the set after it.
+   * - SPATIAL_MAP write in the middle of a block
+     - The open block keeps the old map. The new one applies from the next block boundary, and a
+       write in the cycle of a first beat applies from the block after it.
+   * - compute command during a computation
+     - Held, and started when the running set ends. Further commands while one is held merge with
+       it.
+   * - compute command while a finished set waits for its swap
+     - The new set starts, set_ready falls and the finished set is overwritten. No swap happens
+       until the new set is complete.
+   * - compute command during power-down, off or power-up
+     - A set running or held when isolation is asserted is abandoned. Commands up to the reload are
+       merged into the power-up reload. During the reload a command is held as usual.
+   * - STATUS_CLEAR in the same cycle as a drop or a dropped packet
+     - The clear comes first, so the counter reads 1 and the flag is set.
+   * - pwr_sleep falls during power-down
+     - Power-down completes (pwr_off_ack = 1 and pwr_good = 0), then power-up starts at once.
+   * - pwr_sleep rises during power-up
+     - Power-up completes to the functional state, then power-down starts.
+   * - pwr_sleep and an MBIST run in the functional state together
+     - Power-down goes first. The MBIST run is held until the functional state returns.
+   * - MBIST while traffic runs
+     - The host must keep the streams idle and the feedback port quiet. If it does not, every block
+       goes through the pass-through path with the identity map at one beat per cycle, and fb_ready
+       stays 0 until the run bit is cleared. The contents of every SRAM are lost, and the
+       functional path returns only after the host's new set has been swapped in.
+   * - rst_bb_n in the middle of a feedback packet
+     - The rest of the packet is accepted and discarded through fb_last.
+   * - rst_fb_n in the middle of a feedback packet
+     - The packet is dropped without being counted. The sender starts a new packet.
+   * - rst_bb_n during MBIST
+     - MBIST is aborted. A new run needs the run bit written 0 and then 1.
+   * - trst_n during MBIST
+     - The run bit falls, with the same outcome as the host clearing it.
+   * - STATUS capture while counters change
+     - The captured fields are one snapshot, at most four tck periods old.
+   * - chain ready low while a beat is presented
+     - The beat is dropped on that chain only, counted and flagged. Acceptance and latency do not
+       change.
+   * - streams skewed
+     - Early beats wait in their skid registers with ready 0. The latency counts from the last
+       stream's acceptance.
