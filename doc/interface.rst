@@ -328,12 +328,13 @@ latency counts from that edge. Stream k's ready is registered and never depends 
 inputs. Out of reset it is 1 in a cycle when both of these hold:
 
 * stream k's skid register holds no beat that is waiting for the other streams,
-* the credit c of the credit gate is at least 16, or stream k is inside a training or guard block (its
-  last accepted beat was such a beat without _last).
+* the credit c of the credit gate is at least 16.
 
-The credit rule is given in the specification, section Credit gate. While the pass-through path is
-selected for every block (bypass, power-up, MBIST), groups cost no credit, so c stays at its maximum
-and ready is limited only by alignment.
+The credit rule is given in the specification, section Credit gate. The kind of a beat is not known
+before it arrives, so the first beat of any block waits for credit. Training and guard groups cost no
+credit, so once such a block has started c stays at least 16 and ready stays 1. While the pass-through
+path is selected for every block (bypass, power-up, MBIST), no group costs credit and ready is limited
+only by alignment.
 
 If the streams are skewed, a stream whose beat arrives early has it accepted into its skid register,
 and its ready then stays 0 until the other three beats have been accepted. The group's latency counts
@@ -475,35 +476,32 @@ Status
    * - set count
      - 16 bits, counts completed sets (reloads included), wraps, not cleared by STATUS_CLEAR
    * - last set time
-     - cycles from the start of the last completed set to set_ready, saturates at 0xFFFF
+     - 24 bits, cycles from the start of the last completed set to set_ready
    * - sequencer state
      - 4-bit code, see below
-   * - active_bank, set_ready
-     - the engine's bank register and set-ready flag
 
 STATUS_CLEAR clears the first three. In the cycle of a clear, the clear comes first and an event of the
 same cycle is counted after it, so a drop in that cycle leaves its counter at 1 and its flag set. All
 of them return to 0 on rst_bb_n.
 
-====  ==============  ========================================================================
-code  state           meaning
-====  ==============  ========================================================================
-0     FUNC            functional, partitions on
-1     DOWN_BOUNDARY   pwr_sleep seen, waiting for a block boundary
-2     DOWN_DRAIN      pass-through selected, waiting LATENCY + 2 cycles
-3     DOWN_REQUEST    isolated, pwr_off_req = 1, waiting for pwr_off_ack = 1 and pwr_good = 0
-4     OFF             domain off, bypass
-5     UP_WAIT_ACK     pwr_off_req = 0, waiting for pwr_off_ack = 0 (entered after rst_bb_n)
-6     UP_WAIT_GOOD    waiting for pwr_good = 1
-7     UP_RESET        partition reset held for 16 cycles
-8     UP_RELOAD       reload set running, swap as soon as set_ready
-9     UP_RELEASE      isolation released, waiting for a block boundary
-10    MBIST_ENTER     run bit seen, waiting for a boundary, the drain and an empty feedback FIFO
-11    MBIST_RUN       BIST engines started
-12    MBIST_RELOAD    run bit cleared, waiting for the host's set, its swap and a block boundary
-====  ==============  ========================================================================
+====  ============  ==========================================================================
+code  state         meaning
+====  ============  ==========================================================================
+0     ON            functional, partitions on
+1     ROUTE         pwr_sleep seen, new blocks to the pass-through path, waiting for a boundary
+2     DRAIN         waiting LATENCY + 2 cycles for the partitions to drain
+3     ISOLATE       iso_n = 0, one cycle before the request
+4     OFF_REQUEST   pwr_off_req = 1, waiting for pwr_off_ack = 1 and pwr_good = 0
+5     OFF           domain off, bypass
+6     WAIT_ACK_LOW  pwr_off_req = 0, waiting for pwr_off_ack = 0 (entered after rst_bb_n)
+7     WAIT_GOOD     waiting for pwr_good = 1
+8     PART_RESET    partition reset held for 16 cycles
+9     RELOAD        reload set running, swap as soon as set_ready
+10    RELEASE       iso_n = 1, one cycle before the functional path is selected again
+====  ============  ==========================================================================
 
-Codes 13 to 15 are not used.
+Codes 11 to 15 are not used. MBIST does not change the sequencer state, and its progress is read in
+the MBIST register.
 
 
 TAP
@@ -517,8 +515,8 @@ so bit 0 is the first bit on tdo.
 code  instruction  bits  data register
 ====  ===========  ====  =====================================================
 0x1   IDCODE       32    identification, selected at Test-Logic-Reset
-0x8   MBIST        16    run bit, and done and fail per memory group
-0x9   STATUS       144   status snapshot, read only
+0x8   MBIST        11    run bit, and done and fail per memory group
+0x9   STATUS       136   status snapshot, read only
 0xF   BYPASS       1     captures 0, also selected by every unused code
 ====  ===========  ====  =====================================================
 
@@ -537,8 +535,6 @@ bits     access   meaning
 [0]      R/W      run, written at Update-DR
 [5:1]    R        done, bit 1+g for memory group g
 [10:6]   R        fail, bit 6+g for memory group g
-[11]     R        the BIST engines have been started (sequencer state MBIST_RUN)
-[15:12]  R        0
 =======  =======  ==========================================================================
 
 Memory groups 0 to 3 are the six SRAMs of ``u_part0`` to ``u_part3``, and group 4 is the two CSI
@@ -556,24 +552,21 @@ bits       field
 =========  ================================================
 [3:0]      LANES
 [7:4]      LATENCY
-[11:8]     overrun flags, bit 8+m for chain m
-[15:12]    sequencer state
-[16]       active_bank
-[17]       set_ready
-[18]       a set is running
-[19]       a compute command is held
-[31:20]    0
-[47:32]    fb error counter
-[63:48]    set count
-[79:64]    last set time in cycles
-[95:80]    drop counter, chain 0
-[111:96]   drop counter, chain 1
-[127:112]  drop counter, chain 2
-[143:128]  drop counter, chain 3
+[11:8]     sequencer state
+[15:12]    overrun flags, bit 12+m for chain m
+[31:16]    fb error counter
+[47:32]    set count
+[71:48]    last set time in cycles
+[87:72]    drop counter, chain 0
+[103:88]   drop counter, chain 1
+[119:104]  drop counter, chain 2
+[135:120]  drop counter, chain 3
 =========  ================================================
 
-Capture-DR loads a consistent snapshot of all fields, taken in clk_bb no more than four tck periods
-earlier. Update-DR does nothing.
+Capture-DR loads a consistent snapshot of all fields. The clk_bb side copies the fields every 256
+clk_bb cycles (and once on every STATUS_CLEAR), and a copy reaches tck within four tck periods, so a
+captured value is at most 256 clk_bb cycles plus four tck periods old (about 260 ns). A check that
+reads STATUS after an event waits at least that long. Update-DR does nothing.
 
 
 Power handshake
@@ -790,9 +783,12 @@ Wherever two requests can meet on one address or resource, the outcome is fixed 
    * - STATUS_CLEAR in the same cycle as a drop or a dropped packet
      - The clear comes first, so the counter reads 1 and the flag is set.
    * - pwr_sleep falls during power-down
-     - Power-down completes (pwr_off_ack = 1 and pwr_good = 0), then power-up starts at once.
+     - Before isolation (ROUTE, DRAIN) the power-down is cancelled and the partitions stay in use.
+       In ISOLATE, power-up follows from WAIT_ACK_LOW. Once pwr_off_req has risen, power-down
+       completes (pwr_off_ack = 1 and pwr_good = 0) and power-up follows at once.
    * - pwr_sleep rises during power-up
-     - Power-up completes to the functional state, then power-down starts.
+     - In WAIT_ACK_LOW and WAIT_GOOD the sequencer returns to OFF_REQUEST. From PART_RESET on,
+       power-up completes to ON and power-down then starts.
    * - pwr_sleep and an MBIST run in the functional state together
      - Power-down goes first. The MBIST run is held until the functional state returns.
    * - MBIST while traffic runs
@@ -809,7 +805,7 @@ Wherever two requests can meet on one address or resource, the outcome is fixed 
    * - trst_n during MBIST
      - The run bit falls, with the same outcome as the host clearing it.
    * - STATUS capture while counters change
-     - The captured fields are one snapshot, at most four tck periods old.
+     - The captured fields are one snapshot, at most 256 clk_bb cycles plus four tck periods old.
    * - chain ready low while a beat is presented
      - The beat is dropped on that chain only, counted and flagged. Acceptance and latency do not
        change.

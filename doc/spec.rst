@@ -584,13 +584,23 @@ block, so it completes with only training blocks arriving, or with none.
 Requests in the middle of a sequence
 ------------------------------------
 
-pwr_sleep is looked at only in the functional state and in the off state. A power-down that has
-started always runs to completion, through pwr_off_ack = 1 and pwr_good = 0, even if pwr_sleep falls on
-the way. If pwr_sleep is then 0, power-up follows at once. In the same way a power-up runs to the
-functional state before a new pwr_sleep = 1 starts a power-down. We chose this because the power
-controller must answer every pwr_off_req, and a sequence cut short would leave the rail in an unknown
-state. The cost is a full off and on cycle, with its reload of up to 40,000 cycles, for a sleep request
-that is withdrawn late.
+A change of pwr_sleep in the middle of a sequence is handled by where the sequence has got to. The
+state names are those of the interface specification, section Status.
+
+* Before isolation (ROUTE, DRAIN), pwr_sleep = 0 cancels the power-down. Nothing in the partitions has
+  changed, so blocks that start after that take the functional path again.
+* In ISOLATE, pwr_sleep = 0 leads to power-up from step 2. No request has been made, but the set was
+  abandoned, so the partitions are reset and reloaded.
+* Once pwr_off_req has risen (OFF_REQUEST), power-down always completes through pwr_off_ack = 1 and
+  pwr_good = 0, and power-up follows at once if pwr_sleep is 0 by then.
+* While power-up waits for the controller (WAIT_ACK_LOW, WAIT_GOOD), pwr_sleep = 1 returns to
+  OFF_REQUEST. The partitions are still isolated and have not been touched.
+* From PART_RESET on, power-up runs to ON, and a pwr_sleep = 1 then starts a new power-down.
+
+The third rule is the one that matters. If the sequencer dropped pwr_off_req as soon as pwr_sleep fell,
+it could see pwr_off_ack = 0 and a pwr_good = 1 that the controller is just about to withdraw, release
+the partition reset, and reload into a rail that then goes down. Waiting for the full acknowledge
+costs an off and on cycle, with its reload of up to 40,000 cycles, for a sleep request withdrawn late.
 
 CSI records and configuration writes are accepted during both sequences, since the parser and the CSI
 store are always on.
@@ -729,8 +739,8 @@ Memory BIST
 
 Every SRAM has a March C- engine at clk_bb: one in each partition for its six SRAMs, and one in the
 CSI store for its two. The TAP starts them and reads their results through the MBIST instruction.
-When the run bit is set, the sequencer waits for the functional state, sends every new block to the
-pass-through path at the next block boundary and stops the feedback port (fb_ready = 0). The engine
+When the run bit is set, the MBIST control waits until the sequencer is in ON, sends every new block
+to the pass-through path at the next block boundary and stops the feedback port (fb_ready = 0). The engine
 abandons a set in progress and drops a held command. Once LATENCY + 2 cycles have passed and the
 feedback FIFO is empty, all five BIST engines start at once. Isolation stays off, so that bist_done
 and bist_fail reach the top.
