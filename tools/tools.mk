@@ -5,3 +5,7 @@ SIM        ?= poppy
 EQUIV      ?= eqcheck
 SIGNOFF    ?= signoff
 VIEWER     ?= openroad
+
+# Command lines of the flow's steps
+SYNTH_RUN  = $(SYNTH) tools/synth.tcl
+LAYOUT_RUN = $(PNR) -exit
