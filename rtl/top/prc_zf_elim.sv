@@ -1,0 +1,345 @@
+// Gauss-Jordan eliminator of the ZF engine: solves (G + alpha I) Y = H for one group on the augmented 4 x 8 matrix.
+// The matrix lives in 32 clock-gated complex registers. A fixed schedule, counted from the group start, loads the
+// four rows from the Gram unit and then runs four steps, each a reciprocal of the pivot, the scaling of the pivot
+// row and the update of the other three rows. One complex multiplier serves scaling and update, and its results come
+// back through rounding and saturation seven cycles after issue. Step 3 results also leave as the final Y values.
+module prc_zf_elim (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         gram_ready,
+  input  logic [7:0]   gram_group,
+  output logic         gram_take,
+  output logic [1:0]   row_sel,
+  input  logic [383:0] row_data,
+  output logic         final_valid,
+  output logic [3:0]   final_slot,
+  output logic [23:0]  final_re,
+  output logic [23:0]  final_im,
+  output logic         final_last,
+  output logic [7:0]   final_group
+);
+
+  // Issue to first use of the result, and pivot read to first use of the reciprocal
+  localparam int OP_LATENCY  = 7;
+  localparam int RECIP_DELAY = 12;
+
+  // Schedule of step k in ticks from the group start: reciprocal (0), scaling (1), update (2)
+  function automatic int schedule(input int kind, input int k);
+    int recip;
+    int scale;
+    int update;
+    int update_end;
+    int n;
+    recip      = 1;
+    scale      = 0;
+    update     = 0;
+    update_end = 0;
+    for (int s = 0; s <= k; s++) begin
+      n = 7 - s;
+      scale = recip + RECIP_DELAY;
+      if (scale < update_end) begin
+        scale = update_end;
+      end
+      update     = scale + ((n > OP_LATENCY) ? n : OP_LATENCY);
+      update_end = update + 3 * n;
+      if (s < k) begin
+        recip = update + OP_LATENCY;
+      end
+    end
+    if (kind == 0) begin
+      return recip;
+    end else if (kind == 1) begin
+      return scale;
+    end
+    return update;
+  endfunction
+
+  localparam int PERIOD = schedule(2, 3) + 12 + OP_LATENCY;
+
+  typedef struct packed {
+    logic       scale;
+    logic [1:0] row;
+    logic [2:0] col;
+    logic [4:0] shift_m1;
+    logic       final_step;
+    logic       last;
+  } tag_t;
+
+  logic        running;
+  logic [6:0]  tick;
+  logic [7:0]  group_id;
+
+  logic        decode_recip;
+  logic [1:0]  decode_recip_k;
+  logic        decode_valid;
+  logic        decode_scale;
+  logic [1:0]  decode_k;
+  logic [1:0]  decode_row;
+  logic [2:0]  decode_col;
+  logic        decode_last;
+
+  logic        issue_recip;
+  logic [1:0]  recip_k;
+  logic        issue_valid;
+  logic        issue_scale;
+  logic [1:0]  issue_k;
+  logic [1:0]  issue_row;
+  logic [2:0]  issue_col;
+  logic        issue_last;
+
+  logic [16:0] q;
+  logic [4:0]  recip_shift_m1;
+
+  logic signed [23:0] a_re [4][8];
+  logic signed [23:0] a_im [4][8];
+  logic        gclk_entry [4][8];
+  logic        entry_en [4][8];
+  logic [47:0] column_bus [8];
+
+  logic signed [23:0] op_a_re;
+  logic signed [23:0] op_a_im;
+  logic signed [23:0] op_b_re;
+  logic signed [23:0] op_b_im;
+  logic        gclk_operand;
+
+  logic [5:0]  tag_valid;
+  tag_t        tag [6];
+  logic signed [49:0] product_re;
+  logic signed [49:0] product_im;
+  logic signed [23:0] base_re;
+  logic signed [23:0] base_im;
+  logic signed [23:0] result_re;
+  logic signed [23:0] result_im;
+  logic        load_now;
+
+  // Group timing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running   <= 1'b0;
+      tick      <= '0;
+      gram_take <= 1'b0;
+    end else begin
+      gram_take <= running && (tick == 7'd3);
+      if (!running) begin
+        running <= gram_ready;
+        tick    <= '0;
+      end else if (tick == 7'(PERIOD - 1)) begin
+        running <= gram_ready;
+        tick    <= '0;
+      end else begin
+        tick <= tick + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (running && tick == 7'd0) begin
+      group_id <= gram_group;
+    end
+  end
+
+  // Row load from the Gram unit in ticks 0 to 3
+  assign load_now = running && (tick < 7'd4);
+  assign row_sel  = tick[1:0];
+
+  // Operation decode
+  always_comb begin
+    int index;
+    int position;
+    decode_recip   = 1'b0;
+    decode_recip_k = '0;
+    decode_valid   = 1'b0;
+    decode_scale   = 1'b0;
+    decode_k       = '0;
+    decode_row     = '0;
+    decode_col     = '0;
+    decode_last    = 1'b0;
+    if (running) begin
+      for (int k = 0; k < 4; k++) begin
+        if (int'(tick) == schedule(0, k)) begin
+          decode_recip   = 1'b1;
+          decode_recip_k = 2'(k);
+        end
+        if (int'(tick) >= schedule(1, k) && int'(tick) < schedule(1, k) + 7 - k) begin
+          index        = int'(tick) - schedule(1, k);
+          decode_valid = 1'b1;
+          decode_scale = 1'b1;
+          decode_k     = 2'(k);
+          decode_row   = 2'(k);
+          decode_col   = 3'(k + 1 + index);
+        end
+        if (int'(tick) >= schedule(2, k) && int'(tick) < schedule(2, k) + 3 * (7 - k)) begin
+          index        = int'(tick) - schedule(2, k);
+          position     = index / (7 - k);
+          decode_valid = 1'b1;
+          decode_k     = 2'(k);
+          decode_row   = 2'(k + 1 + position);
+          decode_col   = 3'(k + 1 + index % (7 - k));
+          decode_last  = (k == 3) && (index == 3 * (7 - k) - 1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_recip <= 1'b0;
+      issue_valid <= 1'b0;
+    end else begin
+      issue_recip <= decode_recip;
+      issue_valid <= decode_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recip_k     <= decode_recip_k;
+    issue_scale <= decode_scale;
+    issue_k     <= decode_k;
+    issue_row   <= decode_row;
+    issue_col   <= decode_col;
+    issue_last  <= decode_last;
+  end
+
+  // Reciprocal of the pivot
+  prc_zf_recip u_recip (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (issue_recip),
+    .pivot    (a_re[recip_k][3'(recip_k)]),
+    .q        (q),
+    .shift_m1 (recip_shift_m1)
+  );
+
+  // Operand read: the scaling multiplies row k by the real q, the update multiplies row k by A[i][k]
+  prc_clock_gate u_cg_operand (
+    .clk       (clk),
+    .enable    (issue_valid),
+    .scan_en   (scan_en),
+    .gated_clk (gclk_operand)
+  );
+
+  always_ff @(posedge gclk_operand) begin
+    op_b_re <= a_re[issue_k][issue_col];
+    op_b_im <= a_im[issue_k][issue_col];
+    if (issue_scale) begin
+      op_a_re <= $signed({7'd0, q});
+      op_a_im <= '0;
+    end else begin
+      op_a_re <= a_re[issue_row][3'(issue_k)];
+      op_a_im <= a_im[issue_row][3'(issue_k)];
+    end
+  end
+
+  // Tags travel beside the data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[4:0], issue_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag[0].scale      <= issue_scale;
+    tag[0].row        <= issue_row;
+    tag[0].col        <= issue_col;
+    tag[0].shift_m1   <= issue_scale ? recip_shift_m1 : 5'd11;
+    tag[0].final_step <= (issue_k == 2'd3);
+    tag[0].last       <= issue_last;
+    for (int s = 1; s < 6; s++) begin
+      tag[s].scale      <= tag[s-1].scale;
+      tag[s].row        <= tag[s-1].row;
+      tag[s].col        <= tag[s-1].col;
+      tag[s].shift_m1   <= tag[s-1].shift_m1;
+      tag[s].final_step <= tag[s-1].final_step;
+      tag[s].last       <= tag[s-1].last;
+    end
+  end
+
+  // Complex product
+  prc_zf_cmul u_cmul (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .stage_valid ({tag_valid[2], tag_valid[1], tag_valid[0]}),
+    .a_re        (op_a_re),
+    .a_im        (op_a_im),
+    .b_re        (op_b_re),
+    .b_im        (op_b_im),
+    .p_re        (product_re),
+    .p_im        (product_im)
+  );
+
+  // The update reads its minuend only now, since no other operation writes that entry in between
+  always_comb begin
+    if (tag[3].scale) begin
+      base_re = '0;
+      base_im = '0;
+    end else begin
+      base_re = a_re[tag[3].row][tag[3].col];
+      base_im = a_im[tag[3].row][tag[3].col];
+    end
+  end
+
+  prc_zf_round u_round (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .stage_valid ({tag_valid[4], tag_valid[3]}),
+    .p_re        (product_re),
+    .p_im        (product_im),
+    .shift_m1    (tag[3].shift_m1),
+    .subtract    (!tag[3].scale),
+    .base_re     (base_re),
+    .base_im     (base_im),
+    .result_re   (result_re),
+    .result_im   (result_im)
+  );
+
+  // Matrix registers: the row load and the write-back share one bus per column and never meet in a cycle
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      if (load_now) begin
+        column_bus[j] = row_data[48*j +: 48];
+      end else begin
+        column_bus[j] = {result_re, result_im};
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        entry_en[i][j] = (load_now && tick[1:0] == 2'(i)) ||
+                         (tag_valid[5] && tag[5].row == 2'(i) && tag[5].col == 3'(j));
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_row
+    for (genvar j = 0; j < 8; j++) begin : g_col
+      prc_clock_gate u_cg_entry (
+        .clk       (clk),
+        .enable    (entry_en[i][j]),
+        .scan_en   (scan_en),
+        .gated_clk (gclk_entry[i][j])
+      );
+
+      logic signed [23:0] value_re;
+      logic signed [23:0] value_im;
+
+      always_ff @(posedge gclk_entry[i][j]) begin
+        value_re <= column_bus[j][47:24];
+        value_im <= column_bus[j][23:0];
+      end
+
+      assign a_re[i][j] = value_re;
+      assign a_im[i][j] = value_im;
+    end
+  end
+
+  // Final Y values of step 3; slot 4c + i holds W[c][i]
+  assign final_valid = tag_valid[5] && tag[5].final_step;
+  assign final_slot  = {tag[5].col[1:0], tag[5].row};
+  assign final_re    = result_re;
+  assign final_im    = result_im;
+  assign final_last  = tag_valid[5] && tag[5].last;
+  assign final_group = group_id;
+
+endmodule
