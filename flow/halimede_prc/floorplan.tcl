@@ -1,0 +1,136 @@
+# halimede_prc floorplan: partitions 2x2 about the spine, CSI SRAMs in the spine centre, pins by edge
+
+source flow/halimede_prc/setup.tcl
+read_libraries
+read_partition_views
+read_verilog $netlist
+link_design $design
+apply_settings
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-9) * $step}
+}
+
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-9) * $step}
+}
+
+# Outline
+# Partition corners stay on 0.432 um, the common grid of sites (0.054) and M5 tracks (0.048), so that the
+# partitions' M5 pins fall on the top's M5 tracks in both columns. The spine is 341 rows (92.07 um).
+set partition [[ord::get_db] findMaster prc_partition]
+set partition_width [expr {[$partition getWidth] / double($dbu)}]
+set partition_height [expr {[$partition getHeight] / double($dbu)}]
+set site_width 0.054
+set row_height 0.27
+set grid_step 0.432
+set channel 10.368
+set spine_height [expr {341 * $row_height}]
+
+set west_x [expr {3 * $grid_step}]
+set east_x [snap_up [expr {$west_x + $partition_width + $channel}] $grid_step]
+set south_y [expr {4 * $row_height}]
+set spine_bottom [snap_up [expr {$south_y + $partition_height}] $row_height]
+set spine_top [expr {$spine_bottom + $spine_height}]
+set north_y $spine_top
+set die_width [snap_up [expr {$east_x + $partition_width + $west_x}] $grid_step]
+set die_height [snap_up [expr {$north_y + $partition_height + $south_y}] $row_height]
+
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $west_x $south_y [expr {$die_width - $west_x}] [expr {$die_height - $south_y}]]
+source $platform/openRoad/make_tracks.tcl
+apply_layers
+
+# Rows only in the spine
+# Every row outside the spine lies under a partition or in the channel between them. Pieces in the channel
+# would be under 14 um long and get no tap, so the channel holds wires only.
+foreach row [$block getRows] {
+  set y [expr {[lindex [$row getOrigin] 1] / double($dbu)}]
+  if {$y < $spine_bottom - 1e-6 || $y > $spine_top - $row_height + 1e-6} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# Partitions
+# South partitions are mirrored about x (MX), so every partition's pin edge faces the spine.
+foreach {name x y orientation} [list \
+    u_part0 $west_x $north_y R0 \
+    u_part1 $east_x $north_y R0 \
+    u_part2 $west_x $south_y MX \
+    u_part3 $east_x $south_y MX] {
+  set found [find_insts "^$name\$"]
+  if {[llength $found] != 1 || [[[lindex $found 0] getMaster] getName] ne "prc_partition"} {
+    error "expected one prc_partition instance named $name"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+
+# CSI SRAMs
+# Side by side in the spine centre with 40 um between them for the ZF engine. u_csi_lo is mirrored (MY), so
+# both pin edges face the engine. The bottom edges sit on a multiple of the M4 pitch so the M4 pins are on track.
+proc find_csi_sram {name} {
+  set found [lmap inst [find_insts "(^|\[./\])$name\[./\]"] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x256"} { set inst } else continue
+  }]
+  if {[llength $found] != 1} {
+    error "expected one fakeram7_256x256 under $name, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+set sram [[ord::get_db] findMaster fakeram7_256x256]
+set sram_width [expr {[$sram getWidth] / double($dbu)}]
+set sram_height [expr {[$sram getHeight] / double($dbu)}]
+set engine_width 40.0
+set centre_x [expr {$die_width / 2}]
+set sram_y [snap_down [expr {$spine_bottom + ($spine_height - $sram_height) / 2}] 0.048]
+set csi_lo_x [snap_down [expr {$centre_x - $engine_width / 2 - $sram_width}] $site_width]
+set csi_hi_x [snap_up [expr {$centre_x + $engine_width / 2}] $site_width]
+place_macro -macro_name [[find_csi_sram u_csi_lo] getName] -location [list $csi_lo_x $sram_y] -orientation MY -exact
+place_macro -macro_name [[find_csi_sram u_csi_hi] getName] -location [list $csi_hi_x $sram_y] -orientation R0 -exact
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Taps
+# A halo of four rows beside the SRAM pin edges, and two rows along the spine edges and SRAM ends, which leaves
+# ten rows above and below each SRAM for the partitions' boundary registers.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.08 -halo_width_y 0.54
+
+# Pins
+# Streams enter on the west edge and chains leave on the east edge, both within the spine's height. Feedback,
+# TAP, power handshake, resets and test pins are on the south edge under the channel and reach the spine up it.
+# clk_bb enters at the south-west corner on M7, from where its trunk runs north over u_part2.
+proc port_names {pattern} {
+  lmap port [[ord::get_db_block] getBTerms] {
+    set name [$port getName]
+    if {[regexp -- $pattern $name]} { set name } else continue
+  }
+}
+
+set pin_margin 2.0
+set spine_pins [expr {$spine_bottom + $pin_margin}]-[expr {$spine_top - $pin_margin}]
+set channel_pins [expr {$west_x + $partition_width + 1.0}]-[expr {$east_x - 1.0}]
+place_pin -pin_name clk_bb -layer M7 -location [list 12.0 0] -force_to_die_boundary
+set_io_pin_constraint -pin_names [port_names {^stream}] -region left:$spine_pins
+set_io_pin_constraint -pin_names [port_names {^chain}] -region right:$spine_pins
+set_io_pin_constraint -pin_names [port_names {^(fb_|tck|trst_n|tms|tdi|tdo|pwr_|scan_|test_mode|rst_|clk_fb)}] \
+  -region bottom:$channel_pins
+foreach k {0 1 2 3} {
+  set_io_pin_constraint -group -order -pin_names [lsort -dictionary [port_names "^stream${k}_"]]
+  set_io_pin_constraint -group -order -pin_names [lsort -dictionary [port_names "^chain${k}_"]]
+}
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Scan flops
+puts "scan flops: [swap_scan_flops scan_en]"
+
+report_stage floorplan 0
+save_stage floorplan
