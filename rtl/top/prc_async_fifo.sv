@@ -1,19 +1,21 @@
 // Feedback FIFO from clk_fb to clk_bb
 //
 // Entries are flops written on the write clock and read through a multiplexer on the read clock, with the two
-// pointers crossing in Gray code. A reset of either side empties both sides: each side raises a hold bit while
-// its own reset is active and keeps it until the other side echoes it back, so the other side has cleared its
-// pointer before the hold drops, however short the reset pulse was. A side stays in reset while its own hold,
-// the other side's hold or the echo of its own hold is seen, and ready and valid are low throughout.
+// pointers crossing in Gray code. A reset of either side empties both sides. Each reset pin also enters the other
+// side through a reset synchronizer, so both sides drop ready and valid as soon as either pin is asserted. Each
+// side then raises a hold bit and keeps it until the other side echoes it back, so the other side has cleared
+// its pointer before either side leaves reset, however short the pulse on the pin was.
 module prc_async_fifo #(
   parameter int WIDTH = 33,
   parameter int DEPTH = 16
 ) (
   input  logic             scan_en,
+  input  logic             test_mode,
 
   // write side
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             wr_rst_pin_n,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_ready,
@@ -22,6 +24,7 @@ module prc_async_fifo #(
   // read side
   input  logic             rd_clk,
   input  logic             rd_rst_n,
+  input  logic             rd_rst_pin_n,
   output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data,
   input  logic             rd_ready,
@@ -34,16 +37,26 @@ module prc_async_fifo #(
   // Reset handshake
   logic wr_hold;
   logic wr_echo;
+  logic wr_bridge;
+  logic rd_pin_at_wr_n;
   logic rd_hold_at_wr;
   logic rd_echo_at_wr;
   logic wr_clear;
   logic rd_hold;
   logic rd_echo;
+  logic rd_bridge;
+  logic wr_pin_at_rd_n;
   logic wr_hold_at_rd;
   logic wr_echo_at_rd;
   logic rd_clear;
 
   // Write side
+  prc_reset_sync u_rd_pin_sync (
+    .clk         (wr_clk),
+    .rst_async_n (rd_rst_pin_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (rd_pin_at_wr_n)
+  );
 
   prc_sync #(
     .WIDTH       (1),
@@ -65,10 +78,11 @@ module prc_async_fifo #(
     .sync_out (rd_echo_at_wr)
   );
 
-  assign wr_clear = ~wr_rst_n | wr_hold | rd_hold_at_wr | rd_echo_at_wr;
+  assign wr_clear = ~wr_rst_n | ~rd_pin_at_wr_n | wr_bridge | wr_hold | rd_hold_at_wr | rd_echo_at_wr;
 
   // The echo is taken from the synchronized hold one edge after that hold cleared the pointer, so an echo that
-  // reaches the other side always means that this side is already empty.
+  // reaches the other side always means that this side is already empty. The bridge keeps this side in reset
+  // from the other pin's release until the other side's hold arrives, which can come later after a short pulse.
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
       wr_hold <= 1'b1;
@@ -79,9 +93,22 @@ module prc_async_fifo #(
       end
       wr_echo <= rd_hold_at_wr;
     end
+
+    if (!rd_pin_at_wr_n) begin
+      wr_bridge <= 1'b1;
+    end else if (!wr_rst_n || rd_hold_at_wr) begin
+      wr_bridge <= 1'b0;
+    end
   end
 
   // Read side
+  prc_reset_sync u_wr_pin_sync (
+    .clk         (rd_clk),
+    .rst_async_n (wr_rst_pin_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (wr_pin_at_rd_n)
+  );
+
   prc_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b1)
@@ -102,7 +129,7 @@ module prc_async_fifo #(
     .sync_out (wr_echo_at_rd)
   );
 
-  assign rd_clear = ~rd_rst_n | rd_hold | wr_hold_at_rd | wr_echo_at_rd;
+  assign rd_clear = ~rd_rst_n | ~wr_pin_at_rd_n | rd_bridge | rd_hold | wr_hold_at_rd | wr_echo_at_rd;
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
@@ -113,6 +140,12 @@ module prc_async_fifo #(
         rd_hold <= 1'b0;
       end
       rd_echo <= wr_hold_at_rd;
+    end
+
+    if (!wr_pin_at_rd_n) begin
+      rd_bridge <= 1'b1;
+    end else if (!rd_rst_n || wr_hold_at_rd) begin
+      rd_bridge <= 1'b0;
     end
   end
 

@@ -3,12 +3,14 @@
 module tb_async_fifo;
 
   localparam int WIDTH = 33;
-  localparam int PHASES = 24;
+  localparam int PHASES = 60;
 
   logic             wr_clk = 1'b0;
   logic             rd_clk = 1'b0;
-  logic             wr_rst_n = 1'b0;
-  logic             rd_rst_n = 1'b0;
+  logic             wr_rst_pin_n = 1'b0;
+  logic             rd_rst_pin_n = 1'b0;
+  logic             wr_rst_n;
+  logic             rd_rst_n;
   logic             wr_valid = 1'b0;
   logic [WIDTH-1:0] wr_data = '0;
   logic             wr_ready;
@@ -24,19 +26,36 @@ module tb_async_fifo;
   always #(wr_half) wr_clk = ~wr_clk;
   always #(rd_half) rd_clk = ~rd_clk;
 
+  prc_reset_sync u_wr_reset (
+    .clk         (wr_clk),
+    .rst_async_n (wr_rst_pin_n),
+    .test_mode   (1'b0),
+    .rst_sync_n  (wr_rst_n)
+  );
+
+  prc_reset_sync u_rd_reset (
+    .clk         (rd_clk),
+    .rst_async_n (rd_rst_pin_n),
+    .test_mode   (1'b0),
+    .rst_sync_n  (rd_rst_n)
+  );
+
   prc_async_fifo #(
     .WIDTH (WIDTH),
     .DEPTH (16)
   ) dut (
-    .scan_en     (1'b0),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
     .wr_clk      (wr_clk),
     .wr_rst_n    (wr_rst_n),
+    .wr_rst_pin_n (wr_rst_pin_n),
     .wr_valid    (wr_valid),
     .wr_data     (wr_data),
     .wr_ready    (wr_ready),
     .wr_in_reset (wr_in_reset),
     .rd_clk      (rd_clk),
     .rd_rst_n    (rd_rst_n),
+    .rd_rst_pin_n (rd_rst_pin_n),
     .rd_valid    (rd_valid),
     .rd_data     (rd_data),
     .rd_ready    (rd_ready),
@@ -64,19 +83,32 @@ module tb_async_fifo;
     return {1'b0, e[7:0], s[23:0]} ^ {1'b0, 32'hA5C3_0000};
   endfunction
 
+  // A word accepted after the last assertion of either pin must never be flushed.
+  time last_pin_time = 0;
+  time last_accept_time = 0;
+
+  always @(negedge wr_rst_pin_n or negedge rd_rst_pin_n) begin
+    last_pin_time = $time;
+  end
+
   // Writer
   always @(posedge wr_clk) begin
     if (wr_valid && wr_ready) begin
       sequence_number <= sequence_number + 1;
       written <= written + 1;
+      last_accept_time = $time;
     end
     if (wr_in_reset && !wr_in_reset_seen) begin
+      if (last_accept_time > last_pin_time) begin
+        $display("ERROR %0t: the write side flushed a word accepted after the last reset", $time);
+        errors++;
+      end
       epoch <= epoch + 1;
       sequence_number <= 0;
     end
     wr_in_reset_seen <= wr_in_reset;
-    if (wr_ready && !wr_rst_n) begin
-      $display("ERROR wr_ready high while the write side is in reset");
+    if (wr_ready && !(wr_rst_pin_n && rd_rst_pin_n && wr_rst_n)) begin
+      $display("ERROR wr_ready high while a reset is asserted");
       errors++;
     end
   end
@@ -88,8 +120,8 @@ module tb_async_fifo;
 
   // Reader
   always @(posedge rd_clk) begin
-    if (rd_valid && !rd_rst_n) begin
-      $display("ERROR rd_valid high while the read side is in reset");
+    if (rd_valid && !(wr_rst_pin_n && rd_rst_pin_n && rd_rst_n)) begin
+      $display("ERROR rd_valid high while a reset is asserted");
       errors++;
     end
     if (rd_valid && rd_ready) begin
@@ -126,19 +158,19 @@ module tb_async_fifo;
     rd_ready <= ($urandom_range(99) < rd_ready_percent);
   end
 
-  // Resets, driven on their own clock as a synchronized reset would be
-  task automatic reset_write(int cycles);
-    @(negedge wr_clk);
-    wr_rst_n = 1'b0;
-    repeat (cycles) @(negedge wr_clk);
-    wr_rst_n = 1'b1;
+  // Reset pulses at random times, from a fraction of a clock period to several periods
+  task automatic reset_write(int length);
+    #($urandom_range(3000, 1));
+    wr_rst_pin_n = 1'b0;
+    #(length);
+    wr_rst_pin_n = 1'b1;
   endtask
 
-  task automatic reset_read(int cycles);
-    @(negedge rd_clk);
-    rd_rst_n = 1'b0;
-    repeat (cycles) @(negedge rd_clk);
-    rd_rst_n = 1'b1;
+  task automatic reset_read(int length);
+    #($urandom_range(3000, 1));
+    rd_rst_pin_n = 1'b0;
+    #(length);
+    rd_rst_pin_n = 1'b1;
   endtask
 
   // Throughput at the specified clocks with an always-ready reader
@@ -162,8 +194,8 @@ module tb_async_fifo;
     int unsigned settle;
     repeat (4) @(posedge wr_clk);
     repeat (4) @(posedge rd_clk);
-    wr_rst_n = 1'b1;
-    rd_rst_n = 1'b1;
+    wr_rst_pin_n = 1'b1;
+    rd_rst_pin_n = 1'b1;
 
     measure_rate();
 
@@ -174,12 +206,12 @@ module tb_async_fifo;
       rd_ready_percent = $urandom_range(100, 20);
       repeat ($urandom_range(200, 20)) @(posedge wr_clk);
       case ($urandom_range(3))
-        0: reset_write($urandom_range(6, 1));
-        1: reset_read($urandom_range(6, 1));
+        0: reset_write($urandom_range(10000, 20));
+        1: reset_read($urandom_range(10000, 20));
         2: begin
-          reset_write(1);
-          repeat ($urandom_range(8)) @(posedge rd_clk);
-          reset_read(1);
+          reset_write($urandom_range(500, 20));
+          #($urandom_range(8000));
+          reset_read($urandom_range(500, 20));
         end
         default: ;
       endcase
