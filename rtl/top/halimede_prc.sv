@@ -438,19 +438,22 @@ module halimede_prc
   );
 
   prc_async_fifo u_fb_fifo (
-    .scan_en     (scan_en),
-    .wr_clk      (clk_fb),
-    .wr_rst_n    (rst_fb_sync_n),
-    .wr_valid    (fifo_wr_valid),
-    .wr_data     (fifo_wr_data),
-    .wr_ready    (fifo_wr_ready),
-    .wr_in_reset (fifo_wr_in_reset),
-    .rd_clk      (clk_bb),
-    .rd_rst_n    (rst_bb_sync_n),
-    .rd_valid    (fifo_rd_valid),
-    .rd_data     (fifo_rd_data),
-    .rd_ready    (fifo_rd_ready),
-    .rd_in_reset (fifo_rd_in_reset)
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .wr_clk       (clk_fb),
+    .wr_rst_n     (rst_fb_sync_n),
+    .wr_rst_pin_n (rst_fb_n),
+    .wr_valid     (fifo_wr_valid),
+    .wr_data      (fifo_wr_data),
+    .wr_ready     (fifo_wr_ready),
+    .wr_in_reset  (fifo_wr_in_reset),
+    .rd_clk       (clk_bb),
+    .rd_rst_n     (rst_bb_sync_n),
+    .rd_rst_pin_n (rst_bb_n),
+    .rd_valid     (fifo_rd_valid),
+    .rd_data      (fifo_rd_data),
+    .rd_ready     (fifo_rd_ready),
+    .rd_in_reset  (fifo_rd_in_reset)
   );
 
   // Feedback parser

@@ -161,17 +161,26 @@ module tb_top_smoke;
   expect_t expected[$];
   logic [COEF_BITS-1:0] precoder [BEATS];
 
-  // Stream driver: beats change after a falling edge, and ready is a function of registers, so it is stable
-  task automatic send_block(input logic [1:0] kind, input logic [3:0][BEAT_BITS-1:0] beats [BEATS]);
+  // Stream driver. Beats change after a falling edge, and ready is a function of registers, so a beat with valid
+  // and ready at a falling edge is taken at the next rising edge. Stream 3 comes late_cycles late on beat 1.
+  task automatic send_block(input logic [1:0] kind, input logic [3:0][BEAT_BITS-1:0] beats [BEATS],
+                            input int late_cycles);
     expect_t item;
     for (int n = 0; n < BEATS; n++) begin
+      logic [3:0] pending = 4'hF;
+      int late = (n == 1) ? late_cycles : 0;
       stream_data = beats[n];
-      stream_valid = 4'hF;
       stream_first = {4{n == 0}};
       stream_last = {4{n == BEATS - 1}};
       stream_kind = {4{kind}};
-      while (stream_ready != 4'hF) begin
+      stream_valid = {late == 0, 3'b111};
+      while ((pending & ~(stream_valid & stream_ready)) != 4'h0) begin
+        pending = pending & ~(stream_valid & stream_ready);
         @(negedge clk_bb);
+        if (late > 0) begin
+          late--;
+        end
+        stream_valid = pending & {late == 0, 3'b111};
       end
       item.at = cycle + 1 + LATENCY;
       item.kind = kind;
@@ -194,8 +203,8 @@ module tb_top_smoke;
       end
       expected.push_back(item);
       @(negedge clk_bb);
+      stream_valid = 4'h0;
     end
-    stream_valid = 4'h0;
   endtask
 
   // Chain monitor
@@ -223,6 +232,7 @@ module tb_top_smoke;
           end
         end
         received++;
+        chain_ready = (item.kind == KIND_DATA) ? 4'b1011 : 4'hF;
       end
     end
   end
@@ -352,9 +362,22 @@ module tb_top_smoke;
 
     // A training block and a data block back to back
     @(negedge clk_bb);
-    send_block(KIND_TRAINING, training);
-    send_block(KIND_DATA, data);
+    send_block(KIND_TRAINING, training, 0);
+    send_block(KIND_DATA, data, 2);
     repeat (LATENCY + 8) @(negedge clk_bb);
+
+    // Chain 2 was not ready for the data beats, and a status clear empties the counters
+    if (dut.drop_count != {16'd0, 16'(BEATS), 16'd0, 16'd0} || dut.overrun != 4'b0100) begin
+      $display("ERROR drops %h overrun %b", dut.drop_count, dut.overrun);
+      errors++;
+    end
+    send_word(32'h2000_0300, 1'b0);
+    send_word(32'h0000_0000, 1'b1);
+    repeat (40) @(negedge clk_bb);
+    if (dut.drop_count != '0 || dut.overrun != 4'b0000) begin
+      $display("ERROR drops %h overrun %b after the clear", dut.drop_count, dut.overrun);
+      errors++;
+    end
 
     if (received != 2 * BEATS) begin
       $display("ERROR %0d chain beats received, %0d sent", received, 2 * BEATS);
