@@ -16,6 +16,12 @@ package prc_pkg;
   // Credit gate depth
   localparam int CREDIT_CAP = 16 + LANES - 1;
 
+  // Partition schedule: product slots move in grains of gcd(16, LANES), a lane cycle holds parts of at most
+  // ROW_UNITS matrix rows, and the output buffer keeps one entry per vector in the spread window
+  localparam int LANE_GRAIN    = (LANES % 8 == 0) ? 8 : (LANES % 4 == 0) ? 4 : (LANES % 2 == 0) ? 2 : 1;
+  localparam int ROW_UNITS     = (LANES + 3) / 4 + 1;
+  localparam int ALIGN_ENTRIES = SCHED_EDGES + 1;
+
   // Beat and coefficient formats
   localparam int BIN_BITS   = 24;
   localparam int BEAT_BITS  = 96;
