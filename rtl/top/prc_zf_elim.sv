@@ -147,6 +147,8 @@ module prc_zf_elim (
   always_comb begin
     int index;
     int position;
+    index          = 0;
+    position       = 0;
     decode_recip   = 1'b0;
     decode_recip_k = '0;
     decode_valid   = 1'b0;

@@ -18,12 +18,12 @@ module prc_zf_recip (
   logic [4:0]  leading_zeros;
   logic [22:0] clamped;
   logic [4:0]  count;
-  logic [22:0] normalized;
+  logic [15:0] normalized;
   logic [15:0] mantissa;
   logic [15:0] remainder;
-  logic [17:0] quotient;
-  logic [16:0] trial1;
-  logic [16:0] trial2;
+  logic [16:0] quotient;
+  logic [15:0] trial1;
+  logic [15:0] trial2;
   logic [15:0] remainder1;
   logic [15:0] remainder2;
   logic        bit1;
@@ -59,28 +59,28 @@ module prc_zf_recip (
     end
   end
 
-  assign normalized = magnitude << leading_zeros;
+  assign normalized = 16'((magnitude << leading_zeros) >> 7);
 
   // Two restoring steps per cycle
   always_comb begin
-    trial1 = {remainder, 1'b0} - {1'b0, mantissa};
+    trial1 = 16'({remainder, 1'b0} - {1'b0, mantissa});
     bit1   = ({remainder, 1'b0} >= {1'b0, mantissa});
     if (bit1) begin
-      remainder1 = trial1[15:0];
+      remainder1 = trial1;
     end else begin
       remainder1 = {remainder[14:0], 1'b0};
     end
-    trial2 = {remainder1, 1'b0} - {1'b0, mantissa};
+    trial2 = 16'({remainder1, 1'b0} - {1'b0, mantissa});
     bit2   = ({remainder1, 1'b0} >= {1'b0, mantissa});
     if (bit2) begin
-      remainder2 = trial2[15:0];
+      remainder2 = trial2;
     end else begin
       remainder2 = {remainder1[14:0], 1'b0};
     end
   end
 
   // The first 13 quotient bits of 2^31 / m are zero for any m >= 2^15, so the division starts from remainder 2^13
-  // and the 18 bits it produces are floor(2^31 / m) with a zero top bit.
+  // and the 18 bits it produces are floor(2^31 / m) with a zero top bit, which drops out of the register.
   always_ff @(posedge clk) begin
     if (start) begin
       pivot_reg <= pivot;
@@ -90,16 +90,16 @@ module prc_zf_recip (
       leading_zeros <= count;
     end
     if (phase[1]) begin
-      mantissa  <= normalized[22:7];
+      mantissa  <= normalized;
       shift_m1  <= 5'(25 - leading_zeros);
       remainder <= 16'h2000;
       quotient  <= '0;
     end else if (iterations != 4'd0) begin
       remainder <= remainder2;
-      quotient  <= {quotient[15:0], bit1, bit2};
+      quotient  <= {quotient[14:0], bit1, bit2};
     end
   end
 
-  assign q = quotient[16:0];
+  assign q = quotient;
 
 endmodule
