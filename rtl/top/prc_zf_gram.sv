@@ -35,11 +35,11 @@ module prc_zf_gram (
   logic [2:0]  step;
   logic        last_group;
   logic        issue;
-  logic [3:0]  valid;
-  logic [3:0]  entry_pipe [4];
+  logic [4:0]  valid;
+  logic [3:0]  entry_pipe [5];
   logic        imag_pipe [4];
   logic        first_pipe [4];
-  logic        last_pipe [4];
+  logic        last_pipe [5];
 
   logic        gclk_record;
   logic [31:0] record_word [16];
@@ -68,6 +68,8 @@ module prc_zf_gram (
   logic signed [25:0] round_im;
   logic signed [23:0] gram_re;
   logic signed [23:0] gram_im;
+  logic signed [23:0] rounded_re;
+  logic signed [23:0] rounded_im;
   logic [9:0]  store_en;
   logic        gclk_store [10];
   logic signed [23:0] g_re [10];
@@ -103,7 +105,7 @@ module prc_zf_gram (
         end
         COMPUTE: begin
           cycle <= cycle + 7'd1;
-          if (cycle == 7'd83) begin
+          if (cycle == 7'd84) begin
             state <= HOLD;
           end
         end
@@ -203,7 +205,7 @@ module prc_zf_gram (
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[2:0], issue};
+      valid <= {valid[3:0], issue};
     end
   end
 
@@ -218,6 +220,8 @@ module prc_zf_gram (
       first_pipe[s] <= first_pipe[s-1];
       last_pipe[s]  <= last_pipe[s-1];
     end
+    entry_pipe[4] <= entry_pipe[3];
+    last_pipe[4]  <= last_pipe[3];
   end
 
   // Operands: the real half sums a_i a_j + b_i b_j, the imaginary half b_i a_j - a_i b_j
@@ -271,13 +275,20 @@ module prc_zf_gram (
     case (entry_pipe[3])
       4'd0, 4'd4, 4'd7, 4'd9: begin
         round_re = round_re + alpha_term;
-        round_im = '0;
       end
       default: begin
       end
     endcase
-    gram_re = sat24(round_re);
-    gram_im = sat24(round_im);
+    rounded_re = sat24(round_re);
+    rounded_im = sat24(round_im);
+  end
+
+  // The rounded entry is registered once more, because it fans out to all ten entries of the store
+  always_ff @(posedge clk) begin
+    if (valid[3] && last_pipe[3]) begin
+      gram_re <= rounded_re;
+      gram_im <= rounded_im;
+    end
   end
 
   function automatic logic signed [23:0] sat24(input logic signed [25:0] value);
@@ -290,11 +301,11 @@ module prc_zf_gram (
     end
   endfunction
 
-  // Entry store, written once the entry's last imaginary half has been accumulated
+  // Entry store, written once the entry's last imaginary half has been accumulated and rounded
   always_comb begin
     store_en = '0;
-    if (valid[3] && last_pipe[3]) begin
-      store_en[entry_pipe[3]] = 1'b1;
+    if (valid[4] && last_pipe[4]) begin
+      store_en[entry_pipe[4]] = 1'b1;
     end
   end
 
@@ -307,15 +318,25 @@ module prc_zf_gram (
     );
 
     logic signed [23:0] value_re;
-    logic signed [23:0] value_im;
 
     always_ff @(posedge gclk_store[e]) begin
       value_re <= gram_re;
-      value_im <= gram_im;
     end
 
     assign g_re[e] = value_re;
-    assign g_im[e] = value_im;
+
+    // Diagonal entries are real
+    if (e == 0 || e == 4 || e == 7 || e == 9) begin : g_real
+      assign g_im[e] = '0;
+    end else begin : g_complex
+      logic signed [23:0] value_im;
+
+      always_ff @(posedge gclk_store[e]) begin
+        value_im <= gram_im;
+      end
+
+      assign g_im[e] = value_im;
+    end
   end
 
   // Augmented row for the eliminator: Gram entries (lower ones conjugated), then the record rounded to Q11.12
