@@ -24,7 +24,9 @@ module prc_zf_elim (
   localparam int OP_LATENCY  = 7;
   localparam int RECIP_DELAY = 12;
 
-  // Schedule of step k in ticks from the group start: reciprocal (0), scaling (1), update (2)
+  // Schedule of step k in ticks from the group start: reciprocal (0), scaling (1), update (2).
+  // Scaling waits for the reciprocal and for the previous update to free the multiplier. The update waits for the
+  // first scaled element, and its first operation yields the next pivot, whose reciprocal starts once it is back.
   function automatic int schedule(input int kind, input int k);
     int recip;
     int scale;
@@ -55,6 +57,8 @@ module prc_zf_elim (
     return update;
   endfunction
 
+  // The last update is decoded 11 ticks after step 3's updates begin and written back OP_LATENCY ticks later, in the
+  // group's last tick, so the next group's row load never meets a write-back.
   localparam int PERIOD = schedule(2, 3) + 12 + OP_LATENCY;
 
   typedef struct packed {
