@@ -2,9 +2,9 @@
 //
 // Every beat's valid, first, last, kind and path run down this line, whichever path its data takes, so the
 // egress gets its control from here for both paths. Data is stored only for pass-through beats: each data stage
-// is clock-gated per chain by a pass-through beat entering it. The spatial map is applied on the way into the
-// first stage, where chain m takes stream map[2m+1:2m]. The line has LATENCY-1 stages, and the egress register
-// in the gather makes LATENCY.
+// is clock-gated per chain by a pass-through beat entering it. The first stage holds the streams as they came and
+// the block's map, and the second applies the map (chain m takes stream map[2m+1:2m]), so the wide multiplexer is
+// driven from registers. The line has LATENCY-1 stages, and the egress register in the gather makes LATENCY.
 module prc_passthrough
   import prc_pkg::*;
 (
@@ -32,12 +32,13 @@ module prc_passthrough
 
   localparam int STAGES = LATENCY - 1;
 
-  logic [STAGES:0]                      valid;
-  logic [STAGES:0]                      first;
-  logic [STAGES:0]                      last;
-  logic [STAGES:0][1:0]                 kind;
-  logic [STAGES:0]                      path;
-  logic [STAGES:0][3:0][BEAT_BITS-1:0]  data;
+  logic [STAGES:0]                     valid;
+  logic [STAGES:0]                     first;
+  logic [STAGES:0]                     last;
+  logic [STAGES:0][1:0]                kind;
+  logic [STAGES:0]                     path;
+  logic [STAGES:0][3:0][BEAT_BITS-1:0] data;
+  logic [STAGES:1][3:0][BEAT_BITS-1:0] feed;
 
   // Line input
   assign valid[0] = beat_valid;
@@ -45,9 +46,28 @@ module prc_passthrough
   assign last[0] = beat_valid & beat_last;
   assign kind[0] = beat_valid ? beat_kind : KIND_DATA;
   assign path[0] = beat_valid & beat_path;
+  assign data[0] = beat_data;
 
-  for (genvar m = 0; m < 4; m++) begin : map
-    assign data[0][m] = beat_data[beat_map[2*m +: 2]];
+  // Map register of the first stage
+  logic [7:0] map_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_q <= 8'hE4;
+    end else if (path[0]) begin
+      map_q <= beat_map;
+    end
+  end
+
+  // Spatial map into the second stage
+  for (genvar s = 1; s <= STAGES; s++) begin : feed_stage
+    for (genvar m = 0; m < 4; m++) begin : chain
+      if (s == 2) begin : mapped
+        assign feed[s][m] = data[1][map_q[2*m +: 2]];
+      end else begin : plain
+        assign feed[s][m] = data[s-1][m];
+      end
+    end
   end
 
   for (genvar s = 1; s <= STAGES; s++) begin : stage
@@ -93,7 +113,7 @@ module prc_passthrough
       );
 
       always_ff @(posedge data_clk) begin
-        data_q <= data[s-1][m];
+        data_q <= feed[s][m];
       end
 
       assign data[s][m] = data_q;
