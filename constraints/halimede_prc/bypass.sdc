@@ -4,7 +4,7 @@ set clk_bb_period 709
 set clk_fb_period 2000
 set tck_period 20000
 
-# Scan off
+# Scan shift and test mode off
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Isolation on. The sequencer's iso_n is a register inside the top, so its value is set where it arrives: on the

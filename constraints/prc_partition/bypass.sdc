@@ -2,7 +2,7 @@
 
 set clk_bb_period 709
 
-# Scan off
+# Scan shift and test mode off
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # The top routes every beat around the partitions while they are isolated, so no vector arrives.
