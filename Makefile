@@ -31,11 +31,12 @@ PART_RTL ?= $(sort $(wildcard rtl/part/*.sv))
 PART_SDC := $(wildcard constraints/prc_partition/*.sdc)
 PART_FLOW := flow/prc_partition/setup.tcl $(wildcard flow/lib/*.tcl)
 
-.PHONY: synth floorplan pdn place picture part-early part-clean
+.PHONY: synth floorplan pdn place clock picture part-early part-clean
 synth: $(PART_SYNTH)/prc_partition.v
 floorplan: $(PART)/floorplan.odb
 pdn: $(PART)/pdn.odb
 place: $(PART)/place.odb
+clock: $(PART)/clock.odb
 picture: $(PART)/place.png
 
 $(PART_SYNTH)/inputs.digest: FORCE
@@ -54,6 +55,9 @@ $(PART)/pdn.digest: $(PART)/floorplan.odb FORCE
 
 $(PART)/place.digest: $(PART)/pdn.odb FORCE
 	$(call digest,$(PART)/pdn.digest flow/prc_partition/place.tcl $(PART_SDC))
+
+$(PART)/clock.digest: $(PART)/place.odb FORCE
+	$(call digest,$(PART)/place.digest flow/prc_partition/clock.tcl)
 
 $(PART)/%.odb: $(PART)/%.digest
 	@mkdir -p $(PART)/logs
