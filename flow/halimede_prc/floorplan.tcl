@@ -104,6 +104,54 @@ foreach inst [$block getInsts] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.08 -halo_width_y 0.54
 
+# Scan flops
+# The swap makes every flop anew, so it comes before the regions take their members.
+puts "scan flops: [swap_scan_flops scan_en]"
+
+# Placement regions
+# The registers on each partition's pins are held in a band beside its pin edge: the corner-turn registers by
+# its input half and the clamps and return registers by its output half. The ingress is held at the west end,
+# the egress at the east end, and the feedback, TAP, BIST and power control by the south pins in the centre.
+# Regions are inclusive, so other cells may use them too.
+proc hold_in_region {name box pattern} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set members [find_insts $pattern]
+  if {![llength $members]} {
+    error "region $name: no instance matches $pattern"
+  }
+  set region [odb::dbRegion_create $block $name]
+  lassign [lmap edge $box { expr {round($edge * $dbu)} }] left bottom right top
+  odb::dbBox_create $region $left $bottom $right $top
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "region $name: [llength $members] instances"
+}
+
+set band 12.0
+set core_left $west_x
+set core_right [expr {$die_width - $west_x}]
+foreach {partition x edge} [list 0 $west_x north 1 $east_x north 2 $west_x south 3 $east_x south] {
+  set middle [expr {$x + $partition_width / 2}]
+  if {$edge eq "north"} {
+    set bottom [expr {$spine_top - $band}]
+    set top $spine_top
+  } else {
+    set bottom $spine_bottom
+    set top [expr {$spine_bottom + $band}]
+  }
+  hold_in_region inputs_$partition [list $x $bottom $middle $top] "^u_corner_turn\\.part\\\[$partition\\\]\\."
+  hold_in_region returns_$partition [list $middle $bottom [expr {$x + $partition_width}] $top] \
+    "^u_gather\\.part\\\[$partition\\\]\\."
+}
+hold_in_region ingress [list $core_left $spine_bottom [expr {$core_left + 30}] $spine_top] {^u_ingress\.}
+hold_in_region egress [list [expr {$core_right - 30}] $spine_bottom $core_right $spine_top] {^u_gather\.(chain|clear)}
+hold_in_region control [list [expr {$centre_x - 70}] $spine_bottom [expr {$centre_x + 70}] \
+  [expr {$spine_bottom + $spine_height / 2}]] {^u_(fb_|tap|mbist|power_seq|rst_)}
+
 # Pins
 # Streams enter on the west edge and chains leave on the east edge, both within the spine's height. Feedback,
 # TAP, power handshake, resets and test pins are on the south edge under the channel and reach the spine up it.
@@ -128,9 +176,6 @@ foreach k {0 1 2 3} {
   set_io_pin_constraint -group -order -pin_names [lsort -dictionary [port_names "^chain${k}_"]]
 }
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks
-
-# Scan flops
-puts "scan flops: [swap_scan_flops scan_en]"
 
 report_stage floorplan 0
 save_stage floorplan

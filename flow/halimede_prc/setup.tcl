@@ -6,12 +6,15 @@ set netlist build/synth/halimede_prc/halimede_prc.v
 set sdc constraints/halimede_prc/func.sdc
 set partition_views build/prc_partition/views
 
-# A stand-in netlist or abstract can be named from the environment while the real ones are not built.
+# A stand-in netlist, abstract or SDC can be named from the environment while the real ones are not built.
 if {[info exists ::env(TOP_NETLIST)]} {
   set netlist $::env(TOP_NETLIST)
 }
 if {[info exists ::env(PARTITION_VIEWS)]} {
   set partition_views $::env(PARTITION_VIEWS)
+}
+if {[info exists ::env(TOP_SDC)]} {
+  set sdc $::env(TOP_SDC)
 }
 file mkdir $results
 

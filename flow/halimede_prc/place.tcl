@@ -1,0 +1,41 @@
+# halimede_prc placement: timing-driven placement and repair at both corners
+
+source flow/halimede_prc/setup.tcl
+read_stage pdn
+read_partition_views
+read_constraints
+
+# The placer times the partitions by their views, so placement without them would leave the 384-bit paths
+# into and out of every partition untimed.
+foreach corner {slow fast} {
+  if {![llength [get_lib_cells -quiet prc_partition_$corner/prc_partition]] &&
+      ![llength [get_lib_cells -quiet */prc_partition]]} {
+    error "no timing view of prc_partition for the $corner corner in $partition_views"
+  }
+}
+
+# Isolation clamps
+# Every partition output must drive its own clamp and nothing else, with no buffer between, so repair leaves
+# these nets and the clamp gates alone.
+set partition_outputs [get_pins -of_objects [get_cells {u_part0 u_part1 u_part2 u_part3}] -filter "direction == output"]
+set_dont_touch [get_nets -of_objects $partition_outputs]
+set_dont_touch [get_cells -hierarchical *u_clamp*]
+
+# The spine's rows are about 40% full, so a density of 0.55 keeps the logic near its pins and leaves room for
+# the wires of the 384-bit buses.
+set density 0.55
+global_placement -timing_driven -density $density
+estimate_parasitics -placement
+
+# scan_en reaches every flop, so it gets a buffer tree like any other high-fanout net.
+set_max_fanout 24 [current_design]
+repair_design
+detailed_placement
+
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_stage place
+save_stage place
