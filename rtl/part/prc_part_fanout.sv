@@ -81,9 +81,11 @@ module prc_part_fanout
   end
 
   for (genvar i = 0; i < LANES; i++) begin : gen_lane
-    logic       lane_clk;
-    logic [3:0] product;
-    logic [1:0] column;
+    logic        lane_clk;
+    logic [3:0]  product;
+    logic [1:0]  column;
+    logic [23:0] coef;
+    logic [23:0] sample;
 
     // Lane i only ever sees products congruent to i modulo LANE_GRAIN, so the low bits are constant.
     assign product = 4'((int'(lane_index[i]) * LANE_GRAIN) + (i % LANE_GRAIN));
@@ -98,13 +100,16 @@ module prc_part_fanout
 
     always_ff @(posedge lane_clk) begin
       if (lane_new[i]) begin
-        operand_coef[i]   <= word[24 * product +: 24];
-        operand_sample[i] <= sample_p2[24 * column +: 24];
+        coef   <= word[24 * product +: 24];
+        sample <= sample_p2[24 * column +: 24];
       end else begin
-        operand_coef[i]   <= hold_word[24 * product +: 24];
-        operand_sample[i] <= hold_sample[24 * column +: 24];
+        coef   <= hold_word[24 * product +: 24];
+        sample <= hold_sample[24 * column +: 24];
       end
     end
+
+    assign operand_coef[i]   = coef;
+    assign operand_sample[i] = sample;
   end
 
 endmodule

@@ -22,11 +22,11 @@ module prc_part_row_sum
   input  logic [23:0]                product_re [LANES],
   input  logic [23:0]                product_im [LANES],
 
-  output logic [INDEX_BITS-1:0]      sum_position,
-  output logic [ENTRY_BITS-1:0]      sum_entry,
-  output logic [COUNT_BITS-1:0]      sum_count,
   output logic signed [SUM_BITS-1:0] unit_re [ROW_UNITS],
-  output logic signed [SUM_BITS-1:0] unit_im [ROW_UNITS]
+  output logic signed [SUM_BITS-1:0] unit_im [ROW_UNITS],
+  output logic [3:0]                 row_done,
+  output logic [1:0]                 row_unit [4],
+  output logic [ENTRY_BITS-1:0]      row_entry [4]
 );
 
   localparam logic signed [SUM_BITS-1:0] ROUND_HALF = SUM_BITS'(1024);
@@ -38,12 +38,21 @@ module prc_part_row_sum
   logic [1:0]                 sum_phase;
   logic [LANES-1:0]           lane_busy;
   logic                       sum_clk;
+  logic [4:0]                 position;
+  logic [4:0]                 count;
+  logic [2:0]                 first_row;
+  logic [ENTRY_BITS-1:0]      next_entry;
+  logic [ROW_UNITS-1:0]       unit_done;
+  logic [3:0]                 next_done;
+  logic [1:0]                 next_unit [4];
+  logic [ENTRY_BITS-1:0]      next_row_entry [4];
   logic signed [SUM_BITS-1:0] carry_re;
   logic signed [SUM_BITS-1:0] carry_im;
   logic signed [SUM_BITS-1:0] next_re [ROW_UNITS];
   logic signed [SUM_BITS-1:0] next_im [ROW_UNITS];
 
-  // Cycle descriptor, delayed to the products
+  // Cycle descriptor, delayed to the products. The row grid and busy lanes are decoded a stage early, so that
+  // flops drive the lane selects.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < 3; s++) begin
@@ -51,9 +60,9 @@ module prc_part_row_sum
         entry_delay[s]    <= '0;
         count_delay[s]    <= '0;
       end
-      sum_position <= '0;
-      sum_entry    <= '0;
-      sum_count    <= '0;
+      phase     <= '0;
+      sum_phase <= '0;
+      lane_busy <= '0;
     end else begin
       position_delay[0] <= cycle_position;
       entry_delay[0]    <= cycle_entry;
@@ -63,19 +72,11 @@ module prc_part_row_sum
         entry_delay[s]    <= entry_delay[s-1];
         count_delay[s]    <= count_delay[s-1];
       end
-      sum_position <= position_delay[2];
-      sum_entry    <= entry_delay[2];
-      sum_count    <= count_delay[2];
-    end
-  end
-
-  // Row grid of this cycle and of the cycle before
-  assign phase     = 2'(0 - int'(position_delay[2]) * LANE_GRAIN);
-  assign sum_phase = 2'(0 - int'(sum_position) * LANE_GRAIN);
-
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      lane_busy[i] = (i / LANE_GRAIN) < int'(count_delay[2]);
+      phase     <= 2'(0 - int'(position_delay[1]) * LANE_GRAIN);
+      sum_phase <= phase;
+      for (int i = 0; i < LANES; i++) begin
+        lane_busy[i] <= (i / LANE_GRAIN) < int'(count_delay[1]);
+      end
     end
   end
 
@@ -134,6 +135,47 @@ module prc_part_row_sum
       unit_re[t] <= next_re[t];
       unit_im[t] <= next_im[t];
     end
+  end
+
+  // Finished rows: unit t holds row first_row + t - 1, counted from the start of the vector at lane 0
+  assign position   = 5'(int'(position_delay[2]) * LANE_GRAIN);
+  assign count      = 5'(int'(count_delay[2]) * LANE_GRAIN);
+  assign first_row  = 3'((int'(position) + 3) / 4);
+  assign next_entry = (entry_delay[2] == ENTRY_BITS'(ALIGN_ENTRIES - 1)) ? '0 : entry_delay[2] + 1'b1;
+
+  always_comb begin
+    for (int t = 0; t < ROW_UNITS; t++) begin
+      unit_done[t] = (t > 0 || phase != 2'd0)
+                  && (int'(phase) + 4 * t - 4 < int'(count))
+                  && (int'(phase) + 4 * t <= LANES);
+    end
+  end
+
+  // Output row m comes from the one unit whose row is congruent to m.
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      next_unit[m] = 2'(unsigned'(m + 5 - int'(first_row)));
+      next_done[m] = 1'b0;
+      for (int t = 0; t < ROW_UNITS && t < 4; t++) begin
+        if (next_unit[m] == 2'(t)) begin
+          next_done[m] = unit_done[t];
+        end
+      end
+      next_row_entry[m] = (int'(first_row) + int'(next_unit[m]) >= 5) ? next_entry : entry_delay[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_done <= '0;
+    end else begin
+      row_done <= next_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_unit  <= next_unit;
+    row_entry <= next_row_entry;
   end
 
 endmodule

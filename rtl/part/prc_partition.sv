@@ -64,12 +64,10 @@ module prc_partition
   logic [23:0]                operand_sample [LANES];
   logic [23:0]                product_re [LANES];
   logic [23:0]                product_im [LANES];
-  logic [INDEX_BITS-1:0]      sum_position;
-  logic [ENTRY_BITS-1:0]      sum_entry;
-  logic [COUNT_BITS-1:0]      sum_count;
   logic signed [SUM_BITS-1:0] unit_re [ROW_UNITS];
   logic signed [SUM_BITS-1:0] unit_im [ROW_UNITS];
-  logic [3:0]                 row_write;
+  logic [3:0]                 row_done;
+  logic [1:0]                 row_unit [4];
   logic [ENTRY_BITS-1:0]      row_entry [4];
   logic [23:0]                row_data [4];
 
@@ -184,22 +182,18 @@ module prc_partition
     .cycle_count    (cycle_count),
     .product_re     (product_re),
     .product_im     (product_im),
-    .sum_position   (sum_position),
-    .sum_entry      (sum_entry),
-    .sum_count      (sum_count),
     .unit_re        (unit_re),
-    .unit_im        (unit_im)
+    .unit_im        (unit_im),
+    .row_done       (row_done),
+    .row_unit       (row_unit),
+    .row_entry      (row_entry)
   );
 
   prc_part_round u_round (
-    .sum_position (sum_position),
-    .sum_entry    (sum_entry),
-    .sum_count    (sum_count),
-    .unit_re      (unit_re),
-    .unit_im      (unit_im),
-    .row_write    (row_write),
-    .row_entry    (row_entry),
-    .row_data     (row_data)
+    .unit_re  (unit_re),
+    .unit_im  (unit_im),
+    .row_unit (row_unit),
+    .row_data (row_data)
   );
 
   prc_part_align u_align (
@@ -207,7 +201,7 @@ module prc_partition
     .rst_n     (rst_n),
     .gate_test (gate_test),
     .load_new  (load_new),
-    .row_write (row_write),
+    .row_write (row_done),
     .row_entry (row_entry),
     .row_data  (row_data),
     .out_valid (out_valid),
