@@ -14,7 +14,7 @@ power_seq_FILES := $(ROOT)/rtl/top/prc_power_seq.sv
 tap_FILES := $(ROOT)/rtl/top/prc_tap.sv $(ROOT)/rtl/top/prc_status_snapshot.sv $(ROOT)/rtl/top/prc_mbist_ctrl.sv \
   $(ROOT)/rtl/part/prc_march.sv $(ROOT)/rtl/common/prc_sram_256x256.sv $(ROOT)/tb/models/fakeram7_256x256.v
 
-BENCHES := async_fifo feedback power_seq
+BENCHES := async_fifo feedback power_seq tap
 
 .PHONY: all verilator sim $(addprefix verilator-,$(BENCHES)) $(addprefix sim-,$(BENCHES))
 all: verilator sim
