@@ -2,7 +2,7 @@
 package prc_pkg;
 
   // Complex multiply-accumulate lanes per partition (5 to 12)
-  localparam int LANES = 10;
+  localparam int LANES = 12;
 
   // Edges the lane schedule spreads a vector's 16 products over
   localparam int SCHED_EDGES = (LANES == 8 || LANES == 12) ? 1 : (LANES >= 9) ? 2 : 3;
