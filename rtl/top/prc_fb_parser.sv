@@ -1,9 +1,9 @@
 // Feedback packet parser on clk_bb
 //
-// The parser takes one FIFO word per cycle and never stalls. A CSI record collects its 16 channel words in a
-// 512-bit register, one clock-gated word at a time, and is written to the CSI store in the cycle after its last
-// word. Configuration writes and compute commands act when their last word arrives. A packet of unknown type,
-// unknown register or wrong length is counted once and dropped through its last word.
+// The parser takes one FIFO word per cycle into an input register and never stalls. A CSI record collects its
+// 16 channel words in a 512-bit register, one clock-gated word at a time, and is written to the CSI store in the
+// cycle after its last word. Configuration writes and compute commands act when their last word arrives. A
+// packet of unknown type, unknown register or wrong length is counted once and dropped through its last word.
 module prc_fb_parser (
   input  logic         clk_bb,
   input  logic         rst_bb_n,
@@ -33,11 +33,6 @@ module prc_fb_parser (
   localparam logic [3:0] TYPE_CONFIG  = 4'h2;
   localparam logic [3:0] TYPE_COMPUTE = 4'h3;
 
-  localparam logic [7:0] ADDRESS_ALPHA        = 8'h00;
-  localparam logic [7:0] ADDRESS_OUT_SHIFT    = 8'h01;
-  localparam logic [7:0] ADDRESS_SPATIAL_MAP  = 8'h02;
-  localparam logic [7:0] ADDRESS_STATUS_CLEAR = 8'h03;
-
   typedef enum logic [1:0] {
     HEADER,
     RECORD,
@@ -45,37 +40,52 @@ module prc_fb_parser (
     DROP
   } state_t;
 
-  state_t      state;
-  logic [3:0]  word_index;
-  logic [7:0]  address;
+  // Input register
+  // The FIFO's read multiplexer is fed by clk_fb flops, so its output goes straight into flops here and the
+  // crossing path holds nothing but that multiplexer.
   logic        take;
   logic [31:0] word;
   logic        last;
-  logic [3:0]  packet_type;
+  logic        input_clear;
 
-  assign take = fifo_rd_valid & fifo_rd_ready;
-  assign word = fifo_rd_data[31:0];
-  assign last = fifo_rd_data[32];
-  assign packet_type = word[31:28];
+  assign input_clear = !rst_bb_n || fifo_rd_in_reset;
+
+  always_ff @(posedge clk_bb) begin
+    if (input_clear) begin
+      fifo_rd_ready <= 1'b0;
+      take <= 1'b0;
+      last <= 1'b0;
+    end else begin
+      fifo_rd_ready <= 1'b1;
+      take <= fifo_rd_valid & fifo_rd_ready;
+      last <= fifo_rd_data[32];
+    end
+    word <= fifo_rd_data[31:0];
+  end
 
   // Header and length checks
-  logic header_csi;
-  logic header_config;
-  logic header_compute;
-  logic record_done;
-  logic address_known;
-  logic config_done;
-  logic error;
+  state_t     state;
+  logic [3:0] word_index;
+  logic [3:0] packet_type;
+  logic       header_csi;
+  logic       header_config;
+  logic       header_compute;
+  logic       record_done;
+  logic       select_alpha;
+  logic       select_shift;
+  logic       select_map;
+  logic       select_clear;
+  logic       config_done;
+  logic       error;
 
+  assign packet_type = word[31:28];
   assign header_csi = (state == HEADER) && (packet_type == TYPE_CSI) && !last;
   assign header_config = (state == HEADER) && (packet_type == TYPE_CONFIG) && !last;
   assign header_compute = (state == HEADER) && (packet_type == TYPE_COMPUTE) && last;
   assign record_done = (state == RECORD) && (word_index == 4'd15) && last;
-  assign address_known = (address <= ADDRESS_STATUS_CLEAR);
-  assign config_done = (state == CONFIG) && last && address_known;
+  assign config_done = (state == CONFIG) && last && (select_alpha || select_shift || select_map || select_clear);
 
   always_comb begin
-    error = 1'b0;
     case (state)
       HEADER:  error = !(header_csi || header_config || header_compute);
       RECORD:  error = (word_index == 4'd15) != last;
@@ -86,7 +96,7 @@ module prc_fb_parser (
 
   // Packet state
   always_ff @(posedge clk_bb) begin
-    if (!rst_bb_n || fifo_rd_in_reset) begin
+    if (input_clear) begin
       state <= HEADER;
       word_index <= '0;
     end else if (take) begin
@@ -121,24 +131,29 @@ module prc_fb_parser (
     end
   end
 
-  // Header fields
+  // Header fields, with the register address decoded as it arrives
   always_ff @(posedge clk_bb) begin
     if (!rst_bb_n) begin
       csi_wr_group <= '0;
-      address <= '0;
+      select_alpha <= 1'b0;
+      select_shift <= 1'b0;
+      select_map <= 1'b0;
+      select_clear <= 1'b0;
     end else if (take && state == HEADER) begin
       if (header_csi) begin
         csi_wr_group <= word[7:0];
       end
-      if (header_config) begin
-        address <= word[15:8];
-      end
+      select_alpha <= (word[15:8] == 8'h00);
+      select_shift <= (word[15:8] == 8'h01);
+      select_map <= (word[15:8] == 8'h02);
+      select_clear <= (word[15:8] == 8'h03);
     end
   end
 
   // Record words
   for (genvar i = 0; i < 16; i++) begin : record_word
-    logic word_clk;
+    logic        word_clk;
+    logic [31:0] held;
 
     prc_clock_gate u_gate (
       .clk       (clk_bb),
@@ -146,8 +161,6 @@ module prc_fb_parser (
       .scan_en   (scan_en),
       .gated_clk (word_clk)
     );
-
-    logic [31:0] held;
 
     always_ff @(posedge word_clk) begin
       held <= word;
@@ -157,36 +170,42 @@ module prc_fb_parser (
   end
 
   // Actions
+  logic error_pulse;
+
   always_ff @(posedge clk_bb) begin
     if (!rst_bb_n) begin
-      fifo_rd_ready <= 1'b0;
       csi_wr_valid <= 1'b0;
       status_clear <= 1'b0;
       compute_start <= 1'b0;
+      error_pulse <= 1'b0;
       alpha <= 24'h000100;
       out_shift <= 4'd1;
       spatial_map <= 8'hE4;
-      fb_errors <= '0;
     end else begin
-      fifo_rd_ready <= 1'b1;
       csi_wr_valid <= take && record_done;
-      status_clear <= take && config_done && address == ADDRESS_STATUS_CLEAR;
+      status_clear <= take && config_done && select_clear;
       compute_start <= take && header_compute;
+      error_pulse <= take && error;
 
-      if (take && config_done) begin
-        case (address)
-          ADDRESS_ALPHA:       alpha <= word[23:0];
-          ADDRESS_OUT_SHIFT:   out_shift <= word[3:0];
-          ADDRESS_SPATIAL_MAP: spatial_map <= word[7:0];
-          default:             ;
-        endcase
+      if (take && config_done && select_alpha) begin
+        alpha <= word[23:0];
       end
+      if (take && config_done && select_shift) begin
+        out_shift <= word[3:0];
+      end
+      if (take && config_done && select_map) begin
+        spatial_map <= word[7:0];
+      end
+    end
+  end
 
-      if (take && config_done && address == ADDRESS_STATUS_CLEAR) begin
-        fb_errors <= '0;
-      end else if (take && error && fb_errors != 16'hFFFF) begin
-        fb_errors <= fb_errors + 16'd1;
-      end
+  // Error counter, cleared by the registered clear pulse; the two never fall in one cycle, since a clear
+  // packet and a bad packet are at least two words apart.
+  always_ff @(posedge clk_bb) begin
+    if (!rst_bb_n || status_clear) begin
+      fb_errors <= '0;
+    end else if (error_pulse && fb_errors != 16'hFFFF) begin
+      fb_errors <= fb_errors + 16'd1;
     end
   end
 

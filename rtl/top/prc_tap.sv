@@ -3,8 +3,6 @@
 // The controller is the standard 16-state machine on tms, with a 4-bit instruction register and one shared data
 // shift register whose length follows the instruction. Capture, shift and update act on the rising edge of tck
 // and tdo is launched on the falling edge. trst_n is synchronized to tck, so it acts only while tck runs.
-// The TAP and its registers stay off the scan chains. Their clock is tck, which runs at half the shift clock,
-// so a scanned TAP flop would take every second bit of the chain and break the shift.
 module prc_tap (
   input  logic         tck,
   input  logic         trst_n,
@@ -47,6 +45,8 @@ module prc_tap (
     UPDATE_IR
   } state_t;
 
+  // The TAP and its registers stay off the scan chains. Their clock is tck, which runs at half the shift clock,
+  // so a scanned TAP flop would take every second bit of the chain and break the shift.
   prc_reset_sync u_reset_sync (
     .clk         (tck),
     .rst_async_n (trst_n),
