@@ -1,18 +1,18 @@
 # halimede_prc placement: timing-driven placement and repair at both corners
 
 source flow/halimede_prc/setup.tcl
-read_stage pdn
-read_partition_views
-read_constraints
 
 # The placer times the partitions by their views, so placement without them would leave the 384-bit paths
 # into and out of every partition untimed.
 foreach corner {slow fast} {
-  if {![llength [get_lib_cells -quiet prc_partition_$corner/prc_partition]] &&
-      ![llength [get_lib_cells -quiet */prc_partition]]} {
-    error "no timing view of prc_partition for the $corner corner in $partition_views"
+  if {![file exists $partition_views/prc_partition_$corner.lib]} {
+    error "no $corner timing view of prc_partition in $partition_views"
   }
 }
+
+read_stage pdn
+read_partition_views
+read_constraints
 
 # Isolation clamps
 # Every partition output must drive its own clamp and nothing else, with no buffer between, so repair leaves
