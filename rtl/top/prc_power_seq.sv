@@ -98,10 +98,10 @@ module prc_power_seq
       ISOLATE: begin
         state_next = sleep ? OFF_REQUEST : WAIT_ACK_LOW;
       end
+      // Once the request is out the controller may already be switching, so power-down always completes
+      // (acknowledge high and power-good low) before a withdrawn sleep starts the power-up.
       OFF_REQUEST: begin
-        if (!sleep) begin
-          state_next = WAIT_ACK_LOW;
-        end else if (ack && !good) begin
+        if (ack && !good) begin
           state_next = OFF;
         end
       end

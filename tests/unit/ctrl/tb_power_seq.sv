@@ -352,6 +352,10 @@ module tb_power_seq;
     power_down(0, "abort before the acknowledge");
     repeat (20) @(posedge clk_bb);
     pwr_sleep = 1'b0;
+    repeat (40) @(posedge clk_bb);
+    if (!pwr_off_req || seq_state !== OFF_REQUEST) begin
+      fail("abort before the acknowledge: the off request was withdrawn before power-down completed");
+    end
     check_power_up("abort before the acknowledge");
     expect_on("abort before the acknowledge");
 
