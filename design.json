@@ -1,0 +1,31 @@
+{
+  "top": "halimede_prc",
+  "files": ["rtl/pkg/prc_pkg.sv", "rtl/common/*.sv", "rtl/part/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_bb", "period_ns": 0.709, "target_ns": 0.709},
+    {"port": "clk_fb", "period_ns": 2.0, "target_ns": 2.0},
+    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_bb_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_fb_n", "active": "low", "sync": false},
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "halimede_tb",
+    "files": ["tb/models/*.v", "tb/*.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=blocks", "+test=csi_race", "+test=chain_ready", "+test=skew",
+                 "+test=power", "+test=reset_bb", "+test=reset_fb", "+test=tap", "+test=swap"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/halimede_model.py",
+  "macros": ["fakeram7_256x256", "fakeram_256x128", "prc_partition"],
+  "platform": "asap7",
+  "flow": {"config": "flow/halimede_prc/setup.tcl", "sdc": ["constraints/halimede_prc/func.sdc"]},
+  "goal": {"figure": "bench_bins_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,42 @@
+include = "signoff/halimede_prc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/halimede_prc/synth/halimede_prc.v"
+def = "build/halimede_prc/final/halimede_prc.def"
+gds = "build/halimede_prc/final/halimede_prc.gds"
+
+# Memories, with the project's own behavioural models
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# The hardened partition, placed four times
+[[macro]]
+name = "prc_partition"
+lef = "build/prc_partition/views/prc_partition.lef"
+gds = "build/prc_partition/final/prc_partition.gds"
+lib = { slow = "build/prc_partition/views/prc_partition_slow.lib", typical = "build/prc_partition/views/prc_partition_typical.lib", fast = "build/prc_partition/views/prc_partition_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/halimede_prc/func.sdc"]
+
+[[mode]]
+name = "bypass"
+sdc = ["constraints/halimede_prc/bypass.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/halimede_prc/shift.sdc"]
+
+# Port drivers and loads in every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
