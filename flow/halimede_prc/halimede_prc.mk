@@ -8,11 +8,12 @@ TOP_FLOW := flow/halimede_prc/setup.tcl $(wildcard flow/lib/*.tcl)
 PART_VIEWS := build/prc_partition/views
 PART_ABSTRACT := $(PART_VIEWS)/prc_partition.lef $(PART_VIEWS)/prc_partition_slow.lib $(PART_VIEWS)/prc_partition_fast.lib
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-picture top-early top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-clock top-picture top-early top-clean
 top-synth: $(TOP_SYNTH)/halimede_prc.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
+top-clock: $(TOP)/clock.odb
 top-picture: $(TOP)/place.png
 
 $(TOP_SYNTH)/inputs.digest: FORCE
@@ -32,6 +33,9 @@ $(TOP)/pdn.digest: $(TOP)/floorplan.odb FORCE
 
 $(TOP)/place.digest: $(TOP)/pdn.odb FORCE
 	$(call digest,$(TOP)/pdn.digest flow/halimede_prc/place.tcl $(TOP_SDC))
+
+$(TOP)/clock.digest: $(TOP)/place.odb FORCE
+	$(call digest,$(TOP)/place.digest flow/halimede_prc/clock.tcl)
 
 $(TOP)/%.odb: $(TOP)/%.digest
 	@mkdir -p $(TOP)/logs
