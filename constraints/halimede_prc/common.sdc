@@ -49,9 +49,9 @@ set_output_delay {*}$jtag -max 9000 [get_ports tdo]
 set_output_delay {*}$jtag -min 0 [get_ports tdo]
 
 # Scan chains on clk_bb
-set_input_delay {*}$bb -max 4000 [get_ports scan_in*]
+set_input_delay {*}$bb -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$bb -min 0 [get_ports scan_in*]
-set_output_delay {*}$bb -max 4000 [get_ports scan_out*]
+set_output_delay {*}$bb -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$bb -min 0 [get_ports scan_out*]
 
 # Asynchronous inputs
@@ -60,6 +60,9 @@ set_output_delay {*}$bb -min 0 [get_ports scan_out*]
 set async_inputs [get_ports {rst_bb_n rst_fb_n trst_n pwr_sleep pwr_good pwr_off_ack}]
 set_max_delay -ignore_clock_latency -from $async_inputs 709
 set_false_path -hold -from $async_inputs
+
+# The raw rst_fb_n also drops fb_ready at once, so that path gets one clk_fb period less the output budget.
+set_max_delay -ignore_clock_latency -from [get_ports rst_fb_n] -to [get_ports fb_ready] $clk_fb_period
 
 # pwr_off_req is a clk_bb register read by the power controller on its own clock: its wire is bounded alike.
 set_max_delay -ignore_clock_latency -to [get_ports pwr_off_req] 709
