@@ -31,12 +31,13 @@ PART_RTL ?= $(sort $(wildcard rtl/part/*.sv))
 PART_SDC := $(wildcard constraints/prc_partition/*.sdc)
 PART_FLOW := flow/prc_partition/setup.tcl $(wildcard flow/lib/*.tcl)
 
-.PHONY: synth floorplan pdn place clock picture part-early part-clean
+.PHONY: synth floorplan pdn place clock route picture part-early part-clean
 synth: $(PART_SYNTH)/prc_partition.v
 floorplan: $(PART)/floorplan.odb
 pdn: $(PART)/pdn.odb
 place: $(PART)/place.odb
 clock: $(PART)/clock.odb
+route: $(PART)/route.odb
 picture: $(PART)/place.png
 
 $(PART_SYNTH)/inputs.digest: FORCE
@@ -58,6 +59,9 @@ $(PART)/place.digest: $(PART)/pdn.odb FORCE
 
 $(PART)/clock.digest: $(PART)/place.odb FORCE
 	$(call digest,$(PART)/place.digest flow/prc_partition/clock.tcl)
+
+$(PART)/route.digest: $(PART)/clock.odb FORCE
+	$(call digest,$(PART)/clock.digest flow/prc_partition/route.tcl)
 
 $(PART)/%.odb: $(PART)/%.digest
 	@mkdir -p $(PART)/logs

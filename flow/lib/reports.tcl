@@ -7,6 +7,7 @@ proc report_stage {stage {timing 1}} {
 
   set block [ord::get_db_block]
   set placed 0
+  set taps 0
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -14,7 +15,10 @@ proc report_stage {stage {timing 1}} {
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {![$master isFiller]} {
+    } elseif {[regexp {^TAPCELL} [$master getName]]} {
+      incr taps
+      set cell_area [expr {$cell_area + $area}]
+    } elseif {![regexp {^(DECAP|FILLER)} [$master getName]]} {
       incr placed
       set cell_area [expr {$cell_area + $area}]
     }
@@ -24,9 +28,9 @@ proc report_stage {stage {timing 1}} {
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
   set summary [open $reports/$stage.summary.txt w]
-  puts $summary [format "instances %d (macros included)" [llength [$block getInsts]]]
-  puts $summary [format "standard cells %d" $placed]
-  puts $summary [format "cell area %.1f um2" $cell_area]
+  puts $summary [format "placed cells %d (no taps, fill or decap)" $placed]
+  puts $summary [format "taps and end caps %d" $taps]
+  puts $summary [format "cell area %.1f um2 (taps included)" $cell_area]
   puts $summary [format "macro area %.1f um2" $macro_area]
   puts $summary [format "core %.2f x %.2f um, %.1f um2" [expr {[$core dx] / 1000.0}] [expr {[$core dy] / 1000.0}] $core_area]
   puts $summary [format "utilization %.1f %%" $utilization]

@@ -1,0 +1,38 @@
+# prc_partition routing on M2-M6, with a timing repair between global and detailed routing
+
+source flow/prc_partition/setup.tcl
+read_stage clock
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+# Global routing
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+global_route -congestion_report_file $results/reports/route.congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# Detailed routing
+detailed_route -output_drc $results/reports/route.drc.rpt \
+  -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+
+# Fill
+# Each flavour has its own implant layer, so every flavour brings its own fillers.
+set fillers {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+save_stage route
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage route
