@@ -31,13 +31,14 @@ PART_RTL ?= $(sort $(wildcard rtl/part/*.sv))
 PART_SDC := $(wildcard constraints/prc_partition/*.sdc)
 PART_FLOW := flow/prc_partition/setup.tcl $(wildcard flow/lib/*.tcl)
 
-.PHONY: synth floorplan pdn place clock route picture part-early part-clean
+.PHONY: synth floorplan pdn place clock route views picture part-early part-clean
 synth: $(PART_SYNTH)/prc_partition.v
 floorplan: $(PART)/floorplan.odb
 pdn: $(PART)/pdn.odb
 place: $(PART)/place.odb
 clock: $(PART)/clock.odb
 route: $(PART)/route.odb
+views: $(PART)/views/prc_partition.lef $(PART)/views/prc_partition_slow.lib $(PART)/views/prc_partition_fast.lib
 picture: $(PART)/place.png
 
 $(PART_SYNTH)/inputs.digest: FORCE
@@ -66,6 +67,16 @@ $(PART)/route.digest: $(PART)/clock.odb FORCE
 $(PART)/%.odb: $(PART)/%.digest
 	@mkdir -p $(PART)/logs
 	$(LAYOUT_RUN) flow/prc_partition/$*.tcl > $(PART)/logs/$*.log 2>&1
+
+# The top's views of the partition, one corner a session
+$(PART)/views.digest: $(PART)/route.odb FORCE
+	$(call digest,$(PART)/route.digest flow/prc_partition/views.tcl $(PART_SDC))
+
+$(PART)/views/prc_partition_slow.lib $(PART)/views/prc_partition.lef &: $(PART)/views.digest
+	VIEW_CORNER=slow $(LAYOUT_RUN) flow/prc_partition/views.tcl > $(PART)/logs/views_slow.log 2>&1
+
+$(PART)/views/prc_partition_fast.lib: $(PART)/views.digest
+	VIEW_CORNER=fast $(LAYOUT_RUN) flow/prc_partition/views.tcl > $(PART)/logs/views_fast.log 2>&1
 
 $(PART)/place.png: $(PART)/place.odb flow/lib/picture.tcl
 	PICTURE_DEF=$(PART)/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \

@@ -4,7 +4,7 @@ set platform $::env(PLATFORM_DIR)
 
 # Slow and fast corners
 # ICGx1 and AND2x2 are instantiated in RVT, and the other flavours come in by synthesis and repair.
-proc read_libraries {} {
+proc read_libraries {{corners {slow fast}}} {
   global platform vts macros
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt $vts {
@@ -14,8 +14,9 @@ proc read_libraries {} {
     read_lef $platform/lef/$macro.lef
   }
 
-  define_corners slow fast
-  foreach {corner tag} {slow SS fast FF} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set tag [dict get {slow SS fast FF} $corner]
     foreach vt $vts {
       foreach group [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                           OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
