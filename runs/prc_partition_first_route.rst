@@ -18,7 +18,8 @@ Fast-corner hold WNS                         -9.8 ps [1]   +5.5 ps       +6.5 ps
 [1] Ideal clocks.
 
 The router finished with no violations, and 257,749 um of signal wire on M2-M6. The tree reaches its sinks in 195
-to 208 ps with 13 ps of skew. SLVT is 294 of 36,881 cells (0.8%).
+to 208 ps with 13 ps of skew. SLVT is 294 of 36,881 cells (0.8%). A second rebuild of every stage from the floorplan gave the same
+figures.
 
 Every one of the worst paths starts at the row-sum phase register::
 
