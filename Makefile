@@ -92,3 +92,9 @@ part-clean:
 # halimede_prc, with the partition as a black box
 
 -include flow/halimede_prc/halimede_prc.mk
+
+# Project checks, equivalence and continuous integration
+
+-include scripts/checks.mk
+-include tools/equiv.mk
+include scripts/ci.mk

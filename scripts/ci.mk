@@ -1,0 +1,33 @@
+PYTHON ?= python3
+
+# Continuous integration: the steps that every landing runs, in order
+
+CI_OUT := build/ci
+
+.PHONY: ci ci-bench part-flow-check top-flow-check check-flow-fail
+
+CI_STEPS := model-test ci-bench route part-flow-check part-early views top-clock top-flow-check top-early \
+  equiv-part check-floorplan check-floorplan-fail check-clamps check-clamps-fail iso-sim iso-sim-fail check-flow-fail
+
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
+
+# Sign-off command: lock, design description and testbench on the RTL
+ci-bench:
+	$(SIGNOFF) run signoff/halimede_prc.toml --only lock,design,bench --out $(CI_OUT)/signoff_bench
+
+# The last stage of each level's flow holds no negative slack and no router violation that signoff/pending
+# does not list
+part-flow-check: route
+	$(PYTHON) scripts/check_flow.py --level prc_partition --reports build/prc_partition/reports --stage route
+
+top-flow-check: top-clock
+	$(PYTHON) scripts/check_flow.py --level halimede_prc --reports build/halimede_prc/reports --stage clock
+
+# The flow check must fail on a summary with negative slack and a router violation
+check-flow-fail: route
+	rm -rf $(CI_OUT)/bad_flow && mkdir -p $(CI_OUT)/bad_flow
+	sed -E 's/^slow setup WNS .*/slow setup WNS -12.0 ps/' build/prc_partition/reports/route.summary.txt \
+	  > $(CI_OUT)/bad_flow/route.summary.txt
+	echo "violation type: Short" > $(CI_OUT)/bad_flow/route.drc.rpt
+	! $(PYTHON) scripts/check_flow.py --level prc_partition --reports $(CI_OUT)/bad_flow --stage route --pending /dev/null
