@@ -96,5 +96,4 @@ part-clean:
 # Project checks, equivalence and continuous integration
 
 -include scripts/checks.mk
--include tools/equiv.mk
 include scripts/ci.mk
