@@ -1,0 +1,121 @@
+# Project checks that the sign-off command does not make: floorplan and scan, isolation clamps, and the four-state
+# isolation simulation
+
+CHECKS := build/checks
+PYTHON ?= python3
+ASAP7_LEF = $(PLATFORM_DIR)/lef
+ASAP7_LIB = $(PLATFORM_DIR)/lib/NLDM
+CELL_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+.PHONY: checks check-floorplan check-floorplan-part check-floorplan-top check-floorplan-fail
+.PHONY: check-clamps check-clamps-fail iso-sim iso-sim-fail
+checks: check-floorplan check-clamps iso-sim
+
+# Floorplan and scan
+# Each level is checked on its latest layout: the routed DEF once there is one, else the placed one.
+PART_CHECK_DEF ?= $(lastword $(wildcard build/prc_partition/place.def build/prc_partition/clock.def \
+  build/prc_partition/route.def build/prc_partition/final.def))
+TOP_CHECK_DEF ?= $(lastword $(wildcard build/halimede_prc/place.def build/halimede_prc/clock.def \
+  build/halimede_prc/route.def build/halimede_prc/final.def))
+TOP_CHECK_PARTITION_LEF ?= build/prc_partition/views/prc_partition.lef
+
+check-floorplan: check-floorplan-part check-floorplan-top
+
+check-floorplan-part:
+	@test -n "$(PART_CHECK_DEF)" || { echo "no placed or routed DEF of prc_partition"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --level prc_partition --def $(PART_CHECK_DEF) \
+	  --lef $(CELL_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef
+
+check-floorplan-top:
+	@test -n "$(TOP_CHECK_DEF)" || { echo "no placed or routed DEF of halimede_prc"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --level halimede_prc --def $(TOP_CHECK_DEF) \
+	  --lef $(CELL_LEFS) $(ASAP7_LEF)/fakeram7_256x256.lef $(TOP_CHECK_PARTITION_LEF)
+
+# The check must fail on each case in tests/checks, and on exactly the checks that the case names.
+FLOORPLAN_CASES := $(wildcard tests/checks/partition_*.sed)
+
+check-floorplan-fail:
+	@test -n "$(PART_CHECK_DEF)" || { echo "no placed or routed DEF of prc_partition"; exit 1; }
+	@mkdir -p $(CHECKS)/cases
+	@for case in $(FLOORPLAN_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  sed -E -f $$case $(PART_CHECK_DEF) > $(CHECKS)/cases/$$name.def; \
+	  if cmp -s $(PART_CHECK_DEF) $(CHECKS)/cases/$$name.def; then echo "$$name: the case changed nothing"; exit 1; fi; \
+	  $(PYTHON) scripts/check_floorplan.py --level prc_partition --def $(CHECKS)/cases/$$name.def \
+	    --lef $(CELL_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef > $(CHECKS)/cases/$$name.log 2>&1 \
+	    && { echo "$$name: passed, but must fail"; exit 1; }; \
+	  grep -q "^FLOORPLAN CHECK FAIL" $(CHECKS)/cases/$$name.log || { echo "$$name: no verdict"; exit 1; }; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case | sort); \
+	  failed=$$(grep -E " FAIL$$" $(CHECKS)/cases/$$name.log | cut -c1-33 | sed 's/ *$$//' | sort); \
+	  if [ "$$expected" != "$$failed" ]; then echo "$$name: failed on [$$failed], expected [$$expected]"; exit 1; fi; \
+	  echo "$$name: fails as expected on $$(echo $$failed | tr '\n' ' ')"; \
+	done
+
+# Isolation clamps in the top's gate netlist
+TOP_CHECK_NETLIST ?= build/synth/halimede_prc/halimede_prc.v
+CLAMP_CASES := $(wildcard tests/checks/clamps_*.sed)
+
+check-clamps:
+	@test -f $(TOP_CHECK_NETLIST) || { echo "no netlist $(TOP_CHECK_NETLIST)"; exit 1; }
+	$(PYTHON) scripts/check_clamps.py --netlist $(TOP_CHECK_NETLIST) --liberty $(SLOW_LIBS)
+
+check-clamps-fail:
+	@test -f $(TOP_CHECK_NETLIST) || { echo "no netlist $(TOP_CHECK_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS)/cases
+	@for case in $(CLAMP_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  sed -E -f $$case $(TOP_CHECK_NETLIST) > $(CHECKS)/cases/$$name.v; \
+	  if cmp -s $(TOP_CHECK_NETLIST) $(CHECKS)/cases/$$name.v; then echo "$$name: the case changed nothing"; exit 1; fi; \
+	  $(PYTHON) scripts/check_clamps.py --netlist $(CHECKS)/cases/$$name.v --liberty $(SLOW_LIBS) \
+	    > $(CHECKS)/cases/$$name.log 2>&1 && { echo "$$name: passed, but must fail"; exit 1; }; \
+	  grep -q "^CLAMP CHECK FAIL" $(CHECKS)/cases/$$name.log || { echo "$$name: no verdict"; exit 1; }; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case | sort); \
+	  failed=$$(grep -E " FAIL$$" $(CHECKS)/cases/$$name.log | cut -c1-40 | sed 's/ *$$//' | sort); \
+	  if [ "$$expected" != "$$failed" ]; then echo "$$name: failed on [$$failed], expected [$$expected]"; exit 1; fi; \
+	  echo "$$name: fails as expected on $$(echo $$failed | tr '\n' ' ')"; \
+	done
+
+# Four-state isolation simulation
+# The bench runs the top's RTL with the partition outputs forced to X while the rail is off. The simulator dumps
+# every signal of the top's own units, and the scan of that dump fails on any of them going unknown.
+ISO_RTL_DIR ?= rtl
+ISO_RTL = $(ISO_RTL_DIR)/pkg/prc_pkg.sv $(sort $(wildcard $(ISO_RTL_DIR)/common/*.sv)) \
+  $(sort $(wildcard $(ISO_RTL_DIR)/part/*.sv))
+ISO_TOP_RTL = $(sort $(wildcard $(ISO_RTL_DIR)/top/*.sv))
+ISO_MODELS = tb/cells/asap7_cells.v $(sort $(wildcard tb/models/*.v)) tests/iso/iso_tb.sv
+ISO_SEED ?= 1
+
+# $(1): folder, $(2): top RTL files
+define iso_run
+	@mkdir -p $(1)
+	$(SIM) sim $(abspath $(ISO_RTL) $(2) $(ISO_MODELS)) --top iso_tb --timescale 1ns/1ps --seed $(ISO_SEED) \
+	  +dump=$(abspath $(1))/iso.vcd > $(1)/sim.log 2>&1 && echo "simulation exit 0" >> $(1)/sim.log \
+	  || echo "simulation exit $$?" >> $(1)/sim.log
+	$(PYTHON) tests/iso/scan_unknowns.py $(1)/iso.vcd --rtl $(ISO_RTL_DIR)/top/halimede_prc.sv > $(1)/scan.log 2>&1 \
+	  && echo "scan exit 0" >> $(1)/scan.log || echo "scan exit $$?" >> $(1)/scan.log
+	@rm -f $(1)/iso.vcd
+	@grep -E "^ISO|ERROR|FATAL" $(1)/sim.log | head -20; tail -4 $(1)/scan.log
+endef
+
+iso-sim:
+	$(call iso_run,$(CHECKS)/iso,$(ISO_TOP_RTL))
+	@grep -q "^ISO PASS" $(CHECKS)/iso/sim.log && grep -q "^simulation exit 0" $(CHECKS)/iso/sim.log
+	@grep -q "^X SCAN PASS" $(CHECKS)/iso/scan.log && grep -q "^scan exit 0" $(CHECKS)/iso/scan.log
+
+# The same run with one clamp enable tied high in a patched copy of the gather must fail.
+ISO_FAIL := $(CHECKS)/iso_fail
+
+iso-sim-fail:
+	@mkdir -p $(ISO_FAIL)
+	sed -E -f tests/iso/clamp_enable_high.sed $(ISO_RTL_DIR)/top/prc_gather.sv > $(ISO_FAIL)/prc_gather.sv
+	@! cmp -s $(ISO_RTL_DIR)/top/prc_gather.sv $(ISO_FAIL)/prc_gather.sv || { echo "the patch changed nothing"; exit 1; }
+	$(call iso_run,$(ISO_FAIL),$(filter-out %/prc_gather.sv,$(ISO_TOP_RTL)) $(ISO_FAIL)/prc_gather.sv)
+	@if ! grep -q "^ISO FAIL" $(ISO_FAIL)/sim.log && ! grep -q "^unknown at" $(ISO_FAIL)/scan.log; then \
+	  echo "the run with a clamp enable tied high did not fail on an unknown value"; exit 1; fi
+	@echo "iso-sim fails as expected with a clamp enable tied high"
+
+# Equivalence of the netlists with the RTL
+include tools/equiv.mk
