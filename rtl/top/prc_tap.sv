@@ -158,16 +158,22 @@ module prc_tap (
   end
 
   // Test data out, launched on the falling edge
+  logic tdo_q;
+
   always_ff @(negedge tck) begin
     if (!tck_rst_n) begin
-      tdo <= 1'b0;
+      tdo_q <= 1'b0;
     end else if (state == SHIFT_IR) begin
-      tdo <= ir_shift[0];
+      tdo_q <= ir_shift[0];
     end else if (state == SHIFT_DR) begin
-      tdo <= dr_shift[0];
+      tdo_q <= dr_shift[0];
     end else begin
-      tdo <= 1'b0;
+      tdo_q <= 1'b0;
     end
   end
+
+  // The synchronized reset asserts at once, so tdo is 0 for the whole of a trst_n pulse, even one shorter than a
+  // tck period.
+  assign tdo = tdo_q & tck_rst_n;
 
 endmodule

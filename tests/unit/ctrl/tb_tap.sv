@@ -168,9 +168,9 @@ module tb_tap;
     errors++;
   endtask
 
-  // Test data out must change only on the falling edge of tck
+  // Test data out must change only on the falling edge of tck, or fall at once with trst_n
   always @(tdo) begin
-    if (tck !== 1'b0 && $time > 0) begin
+    if (tck !== 1'b0 && $time > 0 && !(tdo === 1'b0 && trst_n === 1'b0)) begin
       fail("tdo changed away from a falling edge of tck");
     end
   end
@@ -470,7 +470,11 @@ module tb_tap;
         repeat (60) @(posedge tck);
         #3_000;
         trst_n = 1'b0;
-        #5_000;
+        #1_000;
+        if (tdo !== 1'b0) begin
+          fail("tdo is not 0 during a trst_n pulse shorter than a tck period");
+        end
+        #4_000;
         trst_n = 1'b1;
       end
     join_any
