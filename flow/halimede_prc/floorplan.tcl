@@ -105,8 +105,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x 1.08 -halo_width_y 0.54
 
 # Scan flops
-# The swap makes every flop anew, so it comes before the regions take their members.
-puts "scan flops: [swap_scan_flops scan_en]"
+# The swap makes every flop anew, so it comes before the regions take their members. The TAP's flops stay plain
+# and off the chains, because the TAP is the test access path.
+puts "scan flops: [swap_scan_flops scan_en tck]"
 
 # Placement regions
 # The registers on each partition's pins are held in a band beside its pin edge: the corner-turn registers by

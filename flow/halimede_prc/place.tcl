@@ -24,6 +24,18 @@ set_dont_touch [get_cells -hierarchical *u_clamp*]
 # The spine's rows are about 40% full, so a density of 0.55 keeps the logic near its pins and leaves room for
 # the wires of the 384-bit buses.
 set density 0.55
+
+# First placement, for the chain order
+global_placement -skip_io -density $density
+
+# Scan segments
+# Chain c runs from scan_in[c] through a top segment into chain c mod 4 of partition c div 4. The clk_fb flops
+# of the feedback front end come first in their segments, with a lockup latch where clk_bb takes over.
+lassign [stitch_scan_segments {u_part0 u_part1 u_part2 u_part3} clk_bb scan_in {_sync\.stage1} DLLx1_ASAP7_75t_L] \
+  segments lockups
+puts "scan segments: [join $segments {, }]; lockup latches: $lockups"
+
+# Placement with timing
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
 

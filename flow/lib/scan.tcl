@@ -1,8 +1,44 @@
 # Scan insertion by database edits: the router has no scan commands
 
+# Clock port behind a clock pin, walked back through buffers, inverters and clock gates. An odd number of
+# inverters gives the name with a leading "!", and anything else on the way gives an empty name.
+proc scan_clock {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [expr {$inverted ? "!" : ""}][[lindex $ports 0] getName]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[regexp {^(CK)?INV} $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 # Every DFFHQNx<n> becomes SDFHx<n> of the same flavour. Both store the complement of their data (QN only), so
 # the function is unchanged and each chain inverts at every stage. Scan data pins stay open until stitching.
-proc swap_scan_flops {scan_en} {
+# Flops whose clock comes from a port in keep_clocks stay as they are, off the chains.
+proc swap_scan_flops {scan_en {keep_clocks {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set enable [$block findNet $scan_en]
@@ -10,6 +46,7 @@ proc swap_scan_flops {scan_en} {
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(.*)$} $name -> drive flavour]} continue
+    if {[llength $keep_clocks] && [string trimleft [scan_clock [$inst findITerm CLK]] !] in $keep_clocks} continue
     set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
 
     # The masters differ in pins, so the cell is made again under its own name.
@@ -97,4 +134,155 @@ proc stitch_scan_chains {chains scan_in scan_out buffer} {
     lappend lengths [llength $ordered]
   }
   return $lengths
+}
+
+# Cut a list into consecutive pieces whose sizes follow the shares
+proc split_by_shares {entries shares} {
+  set total [llength $entries]
+  set sum [tcl::mathop::+ {*}$shares]
+  set pieces {}
+  set start 0
+  set running 0
+  foreach share $shares {
+    incr running $share
+    set end [expr {round(double($total) * $running / $sum)}]
+    lappend pieces [lrange $entries $start [expr {$end - 1}]]
+    set start $end
+  }
+  return $pieces
+}
+
+# Chains through hardened partitions, after a first global placement. Every partition scan input that the
+# netlist joins to a scan_in port gets a segment of the top's flops between the two. The flops are shared out
+# to the partitions by location (north and south rows, then west to east) in proportion to their scan inputs,
+# and each partition's share is cut into strips from west to east, one for each of its inputs, taken in the
+# order of the pins. A strip is walked like a chain of stitch_scan_chains, one clock at a time, with the
+# partition's own clock last, so the segment enters the partition without a change of clock.
+proc stitch_scan_segments {partitions clock_pin scan_in first_stage lockup} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_pitch [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+  # Partition inputs and the ports behind them
+  set inputs [dict create]
+  foreach name $partitions {
+    set partition [$block findInst $name]
+    set pins {}
+    foreach pin [$partition getITerms] {
+      if {![regexp "^$scan_in\\\[\[0-9\]+\\\]\$" [[$pin getMTerm] getName]]} continue
+      set net [$pin getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+        error "$name/[[$pin getMTerm] getName] is not joined to a port"
+      }
+      set port [[lindex [$net getBTerms] 0] getName]
+      if {![string match "$scan_in\\\[*" $port]} {
+        error "$name/[[$pin getMTerm] getName] is joined to $port"
+      }
+      lappend pins [list [[$pin getBBox] xMin] $pin $net $port]
+    }
+    set box [$partition getBBox]
+    dict set inputs $name [dict create pins [lsort -integer -index 0 $pins] \
+      x [expr {([$box xMin] + [$box xMax]) / 2}] y [expr {([$box yMin] + [$box yMax]) / 2}] \
+      clock [scan_clock [$partition findITerm $clock_pin]]]
+  }
+
+  # Flops and their clocks
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [scan_clock [$inst findITerm CLK]]
+    if {$clock eq ""} {
+      error "no clock port behind [$inst getName]"
+    }
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst $clock]
+  }
+
+  # Rows of partitions, north first, and their shares of the flops
+  set rows [dict create]
+  foreach name [lsort -dictionary [dict keys $inputs]] {
+    dict lappend rows [dict get $inputs $name y] $name
+  }
+  set row_keys [lsort -integer -decreasing [dict keys $rows]]
+  set row_shares [lmap key $row_keys {
+    tcl::mathop::+ {*}[lmap name [dict get $rows $key] { llength [dict get $inputs $name pins] }]
+  }]
+  set strips [dict create]
+  foreach key $row_keys row_flops [split_by_shares [lsort -integer -decreasing -index 1 $flops] $row_shares] {
+    set row [lsort -command [list apply {{inputs a b} {
+      expr {[dict get $inputs $a x] - [dict get $inputs $b x]}
+    }} $inputs] [dict get $rows $key]]
+    set shares [lmap name $row { llength [dict get $inputs $name pins] }]
+    foreach name $row share [split_by_shares [lsort -integer -index 0 $row_flops] $shares] {
+      set pins [dict get $inputs $name pins]
+      dict set strips $name [split_by_shares [lsort -integer -index 0 $share] [lrepeat [llength $pins] 1]]
+    }
+  }
+
+  # Segments
+  # A synchronizer's first stage must feed its second stage and nothing else, so it never ends a run of one
+  # clock: the last flop of such a run that is not a first stage moves to its end.
+  set lengths {}
+  set lockups 0
+  dict for {name strip_list} $strips {
+    set home_clock [dict get $inputs $name clock]
+    foreach strip $strip_list entry [dict get $inputs $name pins] {
+      lassign $entry pin_x pin port_net port
+      set by_clock [dict create]
+      foreach flop $strip {
+        lassign $flop x y inst clock
+        set row [expr {($y - [$core yMin]) / $row_pitch}]
+        dict lappend by_clock $clock [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+      }
+      set clocks [lsort [dict keys $by_clock]]
+      if {$home_clock in $clocks} {
+        set clocks [concat [lsearch -all -inline -exact -not $clocks $home_clock] [list $home_clock]]
+      }
+
+      $pin disconnect
+      set previous $port_net
+      set previous_flop ""
+      foreach clock $clocks {
+        set run [lmap entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $by_clock $clock]]] {
+          lindex $entry 2
+        }]
+        set last [llength $run]
+        while {$last > 0 && [regexp -- $first_stage [string map {\\ ""} [[lindex $run $last-1] getName]]]} {
+          incr last -1
+        }
+        if {$last == 0} {
+          error "every $clock flop of the segment to $name/$scan_in is a synchronizer's first stage"
+        }
+        set run [concat [lreplace $run $last-1 $last-1] [list [lindex $run $last-1]]]
+
+        if {$previous_flop ne ""} {
+          set latch [odb::dbInst_create $block [$db findMaster $lockup] scan_lockup_$lockups]
+          [$latch findITerm D] connect $previous
+          [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+          set output [odb::dbNet_create $block scan_lockup_$lockups]
+          [$latch findITerm Q] connect $output
+          $latch setLocation {*}[$previous_flop getLocation]
+          $latch setPlacementStatus PLACED
+          set previous $output
+          incr lockups
+        }
+        foreach inst $run {
+          [$inst findITerm SI] connect $previous
+          set output [$inst findITerm QN]
+          if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block [$inst getName]_scan]
+          }
+          set previous [$output getNet]
+          set previous_flop $inst
+        }
+      }
+      $pin connect $previous
+      if {$previous_flop ne "" && [scan_clock [$previous_flop findITerm CLK]] ne $home_clock} {
+        error "segment to $name from $port ends on [scan_clock [$previous_flop findITerm CLK]], not $home_clock"
+      }
+      lappend lengths "$port [llength $strip]"
+    }
+  }
+  return [list [lsort -dictionary $lengths] $lockups]
 }
