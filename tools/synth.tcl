@@ -26,8 +26,10 @@ foreach view [dict get $options blackbox_lib] {
 }
 
 # Cells left out
-# SDFH flops come in by the scan swap after the floorplan, and DFFHQx4 has no scan twin.
-set_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* DFF*_R DFF*_SL DFFASRHQN*}
+# SDFH flops come in by the scan swap after the floorplan, and DFFHQx4 has no scan twin. DFFASRHQNx1 stays
+# free for the two stages of each reset synchronizer, the only registers with an asynchronous reset, and is
+# checked after mapping.
+set_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* DFF*_R DFF*_SL}
 
 read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -55,6 +57,15 @@ link_design $top
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
 synthesize -effort medium
+
+# Asynchronous-reset flops
+# The flop has no scan twin, so any use outside a reset synchronizer's two stages stops the run.
+foreach cell [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"] {
+  set name [get_full_name $cell]
+  if {![string match {*sync.stage[12]$_DFF_PN0_} $name]} {
+    error "$name is mapped to [get_property $cell ref_name] outside a reset synchronizer"
+  }
+}
 
 write_netlist $out/$top.v
 report_results > $out/results.txt
