@@ -1,5 +1,6 @@
 // Output stage of the ZF engine: turns the final Y values of a group into its coefficient word and writes it out.
-// Each value is conjugated, rounded by OUT_SHIFT and saturated to 12 bits on its way into a 16-slot word register.
+// Each value is conjugated, rounded by OUT_SHIFT and saturated to 12 bits, one register stage for each, on its way
+// into a 16-slot word register.
 // After the group's last value, the word leaves as three 128-bit slices in consecutive cycles on the broadcast bus.
 module prc_zf_coef_writer (
   input  logic         clk,
@@ -21,19 +22,24 @@ module prc_zf_coef_writer (
   output logic         set_last
 );
 
-  logic [1:0]  valid;
-  logic [2:0]  last;
-  logic [3:0]  slot [3];
+  logic [3:0]  valid;
+  logic [3:0]  last;
+  logic [3:0]  slot [4];
   logic [7:0]  group_hold;
   logic signed [23:0] y_re;
   logic signed [23:0] y_im;
+  logic signed [23:0] conj_re;
+  logic signed [23:0] conj_im;
   logic signed [24:0] scaled_re;
   logic signed [24:0] scaled_im;
   logic signed [23:0] rounded_re;
   logic signed [23:0] rounded_im;
   logic [23:0] coef_value;
+  logic [23:0] coef_reg;
   logic        gclk_capture;
+  logic        gclk_conj;
   logic        gclk_scale;
+  logic        gclk_round;
   logic        gclk_slot [16];
   logic [23:0] word [16];
   logic [383:0] packed_word;
@@ -46,8 +52,8 @@ module prc_zf_coef_writer (
       valid <= '0;
       last  <= '0;
     end else begin
-      valid <= {valid[0], final_valid};
-      last  <= {last[1:0], final_last};
+      valid <= {valid[2:0], final_valid};
+      last  <= {last[2:0], final_last};
     end
   end
 
@@ -55,6 +61,7 @@ module prc_zf_coef_writer (
     slot[0] <= final_slot;
     slot[1] <= slot[0];
     slot[2] <= slot[1];
+    slot[3] <= slot[2];
     if (final_last) begin
       group_hold <= final_group;
     end
@@ -73,18 +80,31 @@ module prc_zf_coef_writer (
     y_im <= final_im;
   end
 
-  // Conjugate and shift: {v, 0} >>> s is v >>> (s-1) for s >= 1 and 2v for s = 0, so one increment and one right
-  // shift then give rnd(v, s) for every OUT_SHIFT.
-  prc_clock_gate u_cg_scale (
+  // Conjugate
+  prc_clock_gate u_cg_conj (
     .clk       (clk),
     .enable    (valid[0]),
+    .scan_en   (scan_en),
+    .gated_clk (gclk_conj)
+  );
+
+  always_ff @(posedge gclk_conj) begin
+    conj_re <= y_re;
+    conj_im <= negate_sat(y_im);
+  end
+
+  // Shift: {v, 0} >>> s is v >>> (s-1) for s >= 1 and 2v for s = 0, so one increment and one right shift then give
+  // rnd(v, s) for every OUT_SHIFT.
+  prc_clock_gate u_cg_scale (
+    .clk       (clk),
+    .enable    (valid[1]),
     .scan_en   (scan_en),
     .gated_clk (gclk_scale)
   );
 
   always_ff @(posedge gclk_scale) begin
-    scaled_re <= $signed({y_re, 1'b0}) >>> out_shift;
-    scaled_im <= $signed({negate_sat(y_im), 1'b0}) >>> out_shift;
+    scaled_re <= $signed({conj_re, 1'b0}) >>> out_shift;
+    scaled_im <= $signed({conj_im, 1'b0}) >>> out_shift;
   end
 
   function automatic logic signed [23:0] negate_sat(input logic signed [23:0] value);
@@ -101,6 +121,17 @@ module prc_zf_coef_writer (
     coef_value = {sat12(rounded_re), sat12(rounded_im)};
   end
 
+  prc_clock_gate u_cg_round (
+    .clk       (clk),
+    .enable    (valid[2]),
+    .scan_en   (scan_en),
+    .gated_clk (gclk_round)
+  );
+
+  always_ff @(posedge gclk_round) begin
+    coef_reg <= coef_value;
+  end
+
   function automatic logic [11:0] sat12(input logic signed [23:0] value);
     if (value > 24'sd2047) begin
       return 12'h7ff;
@@ -114,7 +145,7 @@ module prc_zf_coef_writer (
   for (genvar s = 0; s < 16; s++) begin : g_slot
     prc_clock_gate u_cg_slot (
       .clk       (clk),
-      .enable    (valid[1] && slot[1] == 4'(s)),
+      .enable    (valid[3] && slot[3] == 4'(s)),
       .scan_en   (scan_en),
       .gated_clk (gclk_slot[s])
     );
@@ -122,7 +153,7 @@ module prc_zf_coef_writer (
     logic [23:0] value;
 
     always_ff @(posedge gclk_slot[s]) begin
-      value <= coef_value;
+      value <= coef_reg;
     end
 
     assign word[s] = value;
@@ -143,7 +174,7 @@ module prc_zf_coef_writer (
       coef_valid  <= 1'b0;
       set_last    <= 1'b0;
     end else begin
-      if (last[2]) begin
+      if (last[3]) begin
         slices_left <= 2'd3;
       end else if (slices_left != 2'd0) begin
         slices_left <= slices_left - 2'd1;

@@ -2,7 +2,7 @@
 // The matrix lives in 32 clock-gated complex registers. A fixed schedule, counted from the group start, loads the
 // four rows from the Gram unit and then runs four steps, each a reciprocal of the pivot, the scaling of the pivot
 // row and the update of the other three rows. One complex multiplier serves scaling and update, and its results come
-// back through rounding and saturation seven cycles after issue. Step 3 results also leave as the final Y values.
+// back through rounding and saturation nine cycles after issue. Step 3 results also leave as the final Y values.
 module prc_zf_elim (
   input  logic         clk,
   input  logic         rst_n,
@@ -10,6 +10,7 @@ module prc_zf_elim (
   input  logic         gram_ready,
   input  logic [7:0]   gram_group,
   output logic         gram_take,
+  output logic         row_load,
   output logic [1:0]   row_sel,
   input  logic [383:0] row_data,
   output logic         final_valid,
@@ -21,7 +22,7 @@ module prc_zf_elim (
 );
 
   // Issue to first use of the result, and pivot read to first use of the reciprocal
-  localparam int OP_LATENCY  = 7;
+  localparam int OP_LATENCY  = 9;
   localparam int RECIP_DELAY = 12;
 
   // Schedule of step k in ticks from the group start: reciprocal (0), scaling (1), update (2).
@@ -57,9 +58,10 @@ module prc_zf_elim (
     return update;
   endfunction
 
-  // The last update is decoded 11 ticks after step 3's updates begin and written back OP_LATENCY ticks later, in the
-  // group's last tick, so the next group's row load never meets a write-back.
-  localparam int PERIOD = schedule(2, 3) + 12 + OP_LATENCY;
+  // The last update is decoded 11 ticks after step 3's updates begin and written back OP_LATENCY ticks later, in
+  // tick 0 of the next group. The next group's rows reach the matrix from tick 1, so they never meet a write-back.
+  localparam int PERIOD = schedule(2, 3) + 11 + OP_LATENCY;
+  localparam int TAGS   = OP_LATENCY - 1;
 
   typedef struct packed {
     logic       scale;
@@ -71,7 +73,7 @@ module prc_zf_elim (
   } tag_t;
 
   logic        running;
-  logic [6:0]  tick;
+  logic [7:0]  tick;
   logic [7:0]  group_id;
 
   logic        decode_recip;
@@ -91,6 +93,9 @@ module prc_zf_elim (
   logic [1:0]  issue_row;
   logic [2:0]  issue_col;
   logic        issue_last;
+  logic        select_a [4][4];
+  logic        select_b [4][8];
+  logic        select_base [4][8];
 
   logic [16:0] q;
   logic [4:0]  recip_shift_m1;
@@ -101,14 +106,18 @@ module prc_zf_elim (
   logic        entry_en [4][8];
   logic [47:0] column_bus [8];
 
+  logic signed [23:0] read_a_re;
+  logic signed [23:0] read_a_im;
+  logic signed [23:0] read_b_re;
+  logic signed [23:0] read_b_im;
   logic signed [23:0] op_a_re;
   logic signed [23:0] op_a_im;
   logic signed [23:0] op_b_re;
   logic signed [23:0] op_b_im;
   logic        gclk_operand;
 
-  logic [5:0]  tag_valid;
-  tag_t        tag [6];
+  logic [TAGS-1:0] tag_valid;
+  tag_t        tag [TAGS];
   logic signed [49:0] product_re;
   logic signed [49:0] product_im;
   logic signed [23:0] base_re;
@@ -124,28 +133,29 @@ module prc_zf_elim (
       tick      <= '0;
       gram_take <= 1'b0;
     end else begin
-      gram_take <= running && (tick == 7'd3);
+      gram_take <= running && (tick == 8'd3);
       if (!running) begin
         running <= gram_ready;
         tick    <= '0;
-      end else if (tick == 7'(PERIOD - 1)) begin
+      end else if (tick == 8'(PERIOD - 1)) begin
         running <= gram_ready;
         tick    <= '0;
       end else begin
-        tick <= tick + 7'd1;
+        tick <= tick + 8'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (running && tick == 7'd0) begin
+    if (running && tick == 8'd0) begin
       group_id <= gram_group;
     end
   end
 
-  // Row load from the Gram unit in ticks 0 to 3
-  assign load_now = running && (tick < 7'd4);
+  // Row load: the Gram unit registers row t in tick t, and the matrix takes it in tick t + 1
+  assign row_load = running && (tick < 8'd4);
   assign row_sel  = tick[1:0];
+  assign load_now = running && (tick >= 8'd1) && (tick <= 8'd4);
 
   // Operation decode
   always_comb begin
@@ -198,6 +208,7 @@ module prc_zf_elim (
     end
   end
 
+  // Operand selects are registered one-hot, so the operand read is a single AND-OR level
   always_ff @(posedge clk) begin
     recip_k     <= decode_recip_k;
     issue_scale <= decode_scale;
@@ -205,6 +216,14 @@ module prc_zf_elim (
     issue_row   <= decode_row;
     issue_col   <= decode_col;
     issue_last  <= decode_last;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        select_b[i][j] <= decode_valid && decode_k == 2'(i) && decode_col == 3'(j);
+        if (j < 4) begin
+          select_a[i][j] <= decode_valid && !decode_scale && decode_row == 2'(i) && decode_k == 2'(j);
+        end
+      end
+    end
   end
 
   // Reciprocal of the pivot
@@ -225,16 +244,33 @@ module prc_zf_elim (
     .gated_clk (gclk_operand)
   );
 
-  always_ff @(posedge gclk_operand) begin
-    op_b_re <= a_re[issue_k][issue_col];
-    op_b_im <= a_im[issue_k][issue_col];
-    if (issue_scale) begin
-      op_a_re <= $signed({7'd0, q});
-      op_a_im <= '0;
-    end else begin
-      op_a_re <= a_re[issue_row][3'(issue_k)];
-      op_a_im <= a_im[issue_row][3'(issue_k)];
+  always_comb begin
+    read_a_re = '0;
+    read_a_im = '0;
+    read_b_re = '0;
+    read_b_im = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (select_b[i][j]) begin
+          read_b_re = read_b_re | a_re[i][j];
+          read_b_im = read_b_im | a_im[i][j];
+        end
+        if (j < 4 && select_a[i][j]) begin
+          read_a_re = read_a_re | a_re[i][j];
+          read_a_im = read_a_im | a_im[i][j];
+        end
+      end
     end
+    if (issue_scale) begin
+      read_a_re = $signed({7'd0, q});
+    end
+  end
+
+  always_ff @(posedge gclk_operand) begin
+    op_a_re <= read_a_re;
+    op_a_im <= read_a_im;
+    op_b_re <= read_b_re;
+    op_b_im <= read_b_im;
   end
 
   // Tags travel beside the data
@@ -242,7 +278,7 @@ module prc_zf_elim (
     if (!rst_n) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[4:0], issue_valid};
+      tag_valid <= {tag_valid[TAGS-2:0], issue_valid};
     end
   end
 
@@ -253,7 +289,7 @@ module prc_zf_elim (
     tag[0].shift_m1   <= issue_scale ? recip_shift_m1 : 5'd11;
     tag[0].final_step <= (issue_k == 2'd3);
     tag[0].last       <= issue_last;
-    for (int s = 1; s < 6; s++) begin
+    for (int s = 1; s < TAGS; s++) begin
       tag[s].scale      <= tag[s-1].scale;
       tag[s].row        <= tag[s-1].row;
       tag[s].col        <= tag[s-1].col;
@@ -267,7 +303,7 @@ module prc_zf_elim (
   prc_zf_cmul u_cmul (
     .clk         (clk),
     .scan_en     (scan_en),
-    .stage_valid ({tag_valid[2], tag_valid[1], tag_valid[0]}),
+    .stage_valid (tag_valid[3:0]),
     .a_re        (op_a_re),
     .a_im        (op_a_im),
     .b_re        (op_b_re),
@@ -276,25 +312,37 @@ module prc_zf_elim (
     .p_im        (product_im)
   );
 
-  // The update reads its minuend only now, since no other operation writes that entry in between
+  // The update reads its minuend only as the product leaves the multiplier, since no other operation writes that
+  // entry in between. Its select is decoded one stage ahead.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        select_base[i][j] <= tag_valid[3] && !tag[3].scale && tag[3].row == 2'(i) && tag[3].col == 3'(j);
+      end
+    end
+  end
+
   always_comb begin
-    if (tag[3].scale) begin
-      base_re = '0;
-      base_im = '0;
-    end else begin
-      base_re = a_re[tag[3].row][tag[3].col];
-      base_im = a_im[tag[3].row][tag[3].col];
+    base_re = '0;
+    base_im = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (select_base[i][j]) begin
+          base_re = base_re | a_re[i][j];
+          base_im = base_im | a_im[i][j];
+        end
+      end
     end
   end
 
   prc_zf_round u_round (
     .clk         (clk),
     .scan_en     (scan_en),
-    .stage_valid ({tag_valid[4], tag_valid[3]}),
+    .stage_valid (tag_valid[6:4]),
     .p_re        (product_re),
     .p_im        (product_im),
-    .shift_m1    (tag[3].shift_m1),
-    .subtract    (!tag[3].scale),
+    .shift_m1    (tag[4].shift_m1),
+    .subtract    (!tag[4].scale),
     .base_re     (base_re),
     .base_im     (base_im),
     .result_re   (result_re),
@@ -312,8 +360,8 @@ module prc_zf_elim (
     end
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 8; j++) begin
-        entry_en[i][j] = (load_now && tick[1:0] == 2'(i)) ||
-                         (tag_valid[5] && tag[5].row == 2'(i) && tag[5].col == 3'(j));
+        entry_en[i][j] = (load_now && tick[1:0] == 2'(i + 1)) ||
+                         (tag_valid[TAGS-1] && tag[TAGS-1].row == 2'(i) && tag[TAGS-1].col == 3'(j));
       end
     end
   end
@@ -341,11 +389,11 @@ module prc_zf_elim (
   end
 
   // Final Y values of step 3; slot 4c + i holds W[c][i]
-  assign final_valid = tag_valid[5] && tag[5].final_step;
-  assign final_slot  = {tag[5].col[1:0], tag[5].row};
+  assign final_valid = tag_valid[TAGS-1] && tag[TAGS-1].final_step;
+  assign final_slot  = {tag[TAGS-1].col[1:0], tag[TAGS-1].row};
   assign final_re    = result_re;
   assign final_im    = result_im;
-  assign final_last  = tag_valid[5] && tag[5].last;
+  assign final_last  = tag_valid[TAGS-1] && tag[TAGS-1].last;
   assign final_group = group_id;
 
 endmodule

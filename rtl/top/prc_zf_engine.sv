@@ -43,6 +43,8 @@ module prc_zf_engine (
   logic        pending_reload;
   logic        launch;
   logic [23:0] cycle_count;
+  logic        count_full;
+  logic [15:0] set_count_next;
   logic [23:0] alpha_set;
   logic [3:0]  shift_set;
   logic        set_last;
@@ -50,6 +52,7 @@ module prc_zf_engine (
   logic        gram_ready;
   logic [7:0]  gram_group;
   logic        gram_take;
+  logic        row_load;
   logic [1:0]  row_sel;
   logic [383:0] row_data;
 
@@ -83,28 +86,33 @@ module prc_zf_engine (
     end
   end
 
-  // Set sequence
+  // Set sequence. The next set count is kept ready in a register, so set_ready only has to select it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state       <= IDLE;
-      set_start   <= 1'b0;
-      set_reload  <= 1'b0;
-      cycle_count <= '0;
-      set_cycles  <= '0;
-      set_count   <= '0;
-      busy        <= 1'b0;
+      state          <= IDLE;
+      set_start      <= 1'b0;
+      set_reload     <= 1'b0;
+      cycle_count    <= '0;
+      count_full     <= 1'b0;
+      set_cycles     <= '0;
+      set_count      <= '0;
+      set_count_next <= 16'd1;
+      busy           <= 1'b0;
     end else begin
-      set_start <= launch;
-      busy      <= pending || (state != IDLE);
+      set_start      <= launch;
+      busy           <= pending || (state != IDLE);
+      set_count_next <= set_count + 16'd1;
       if (launch) begin
         set_reload <= pending_reload;
       end
-      if (cycle_count != 24'hffffff) begin
+      if (!count_full) begin
         cycle_count <= cycle_count + 24'd1;
+        count_full  <= (cycle_count == 24'hfffffe);
       end
       case (state)
         IDLE: begin
           cycle_count <= '0;
+          count_full  <= 1'b0;
           if (launch) begin
             state <= RUN;
           end
@@ -118,7 +126,7 @@ module prc_zf_engine (
           if (set_ready) begin
             state      <= IDLE;
             set_cycles <= cycle_count;
-            set_count  <= set_count + 16'd1;
+            set_count  <= set_count_next;
           end
         end
         default: begin
@@ -149,6 +157,7 @@ module prc_zf_engine (
     .ready        (gram_ready),
     .group        (gram_group),
     .take         (gram_take),
+    .row_load     (row_load),
     .row_sel      (row_sel),
     .row_data     (row_data)
   );
@@ -160,6 +169,7 @@ module prc_zf_engine (
     .gram_ready  (gram_ready),
     .gram_group  (gram_group),
     .gram_take   (gram_take),
+    .row_load    (row_load),
     .row_sel     (row_sel),
     .row_data    (row_data),
     .final_valid (final_valid),

@@ -1,8 +1,9 @@
 // Gram unit of the ZF engine: fetches one CSI record and builds the regularized Gram matrix of its channel.
 // For each group it reads the record (retrying while the parser writes), then runs the ten upper entries g[i][j]
 // through two 16x16 multipliers in eight cycles each (real and imaginary halves of the four column products in
-// turn), rounds them and adds ALPHA on the diagonal. The finished group is held, together with its record, until the
-// eliminator has copied the augmented rows; the next record is read right after.
+// turn). The rounding bias, and ALPHA on the diagonal, enter with the first column, so the accumulator only needs a
+// shift and a saturation at the end. The finished group is held, together with its record, until the eliminator has
+// copied the augmented rows through a row register; the next record is read right after.
 module prc_zf_gram (
   input  logic         clk,
   input  logic         rst_n,
@@ -16,6 +17,7 @@ module prc_zf_gram (
   output logic         ready,
   output logic [7:0]   group,
   input  logic         take,
+  input  logic         row_load,
   input  logic [1:0]   row_sel,
   output logic [383:0] row_data
 );
@@ -35,17 +37,19 @@ module prc_zf_gram (
   logic [2:0]  step;
   logic        last_group;
   logic        issue;
-  logic [4:0]  valid;
-  logic [3:0]  entry_pipe [5];
-  logic        imag_pipe [4];
-  logic        first_pipe [4];
-  logic        last_pipe [5];
+  logic [6:0]  valid;
+  logic [3:0]  entry_pipe [7];
+  logic        imag_pipe [7];
+  logic        first_pipe [7];
+  logic        last_pipe [7];
 
   logic        gclk_record;
   logic [31:0] record_word [16];
 
   logic [1:0]  row_i;
   logic [1:0]  row_j;
+  logic [3:0]  word_i;
+  logic [3:0]  word_j;
   logic signed [15:0] hi_re;
   logic signed [15:0] hi_im;
   logic signed [15:0] hj_re;
@@ -55,17 +59,16 @@ module prc_zf_gram (
   logic signed [15:0] y1;
   logic signed [15:0] x2;
   logic signed [15:0] y2;
-  logic signed [24:0] p1_low;
-  logic signed [24:0] p1_high;
-  logic signed [24:0] p2_low;
-  logic signed [24:0] p2_high;
-  logic signed [33:0] pair;
-  logic signed [34:0] acc_re;
-  logic signed [34:0] acc_im;
+  logic signed [20:0] p1_chunk [4];
+  logic signed [20:0] p2_chunk [4];
+  logic signed [31:0] p1;
+  logic signed [31:0] p2;
+  logic signed [32:0] pair;
+  logic signed [43:0] acc_re;
+  logic signed [35:0] acc_im;
 
-  logic signed [25:0] alpha_term;
-  logic signed [25:0] round_re;
-  logic signed [25:0] round_im;
+  logic [24:0]        alpha_term;
+  logic signed [43:0] bias_re;
   logic signed [23:0] gram_re;
   logic signed [23:0] gram_im;
   logic signed [23:0] rounded_re;
@@ -105,7 +108,7 @@ module prc_zf_gram (
         end
         COMPUTE: begin
           cycle <= cycle + 7'd1;
-          if (cycle == 7'd84) begin
+          if (cycle == 7'd86) begin
             state <= HOLD;
           end
         end
@@ -195,97 +198,110 @@ module prc_zf_gram (
     endcase
   end
 
-  assign hi_re = record_word[{row_i, step[2:1]}][31:16];
-  assign hi_im = record_word[{row_i, step[2:1]}][15:0];
-  assign hj_re = record_word[{row_j, step[2:1]}][31:16];
-  assign hj_im = record_word[{row_j, step[2:1]}][15:0];
-
-  // Pipeline control
+  // Select stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[3:0], issue};
+      valid <= {valid[5:0], issue};
     end
   end
 
   always_ff @(posedge clk) begin
+    word_i        <= {row_i, step[2:1]};
+    word_j        <= {row_j, step[2:1]};
     entry_pipe[0] <= entry;
     imag_pipe[0]  <= step[0];
     first_pipe[0] <= (step[2:1] == 2'd0);
     last_pipe[0]  <= (step == 3'd7);
-    for (int s = 1; s < 4; s++) begin
+    for (int s = 1; s < 7; s++) begin
       entry_pipe[s] <= entry_pipe[s-1];
       imag_pipe[s]  <= imag_pipe[s-1];
       first_pipe[s] <= first_pipe[s-1];
       last_pipe[s]  <= last_pipe[s-1];
     end
-    entry_pipe[4] <= entry_pipe[3];
-    last_pipe[4]  <= last_pipe[3];
   end
+
+  assign hi_re = record_word[word_i][31:16];
+  assign hi_im = record_word[word_i][15:0];
+  assign hj_re = record_word[word_j][31:16];
+  assign hj_im = record_word[word_j][15:0];
 
   // Operands: the real half sums a_i a_j + b_i b_j, the imaginary half b_i a_j - a_i b_j
   always_ff @(posedge clk) begin
-    if (issue) begin
-      x1 <= step[0] ? hi_im : hi_re;
+    if (valid[0]) begin
+      x1 <= imag_pipe[0] ? hi_im : hi_re;
       y1 <= hj_re;
-      x2 <= step[0] ? hi_re : hi_im;
+      x2 <= imag_pipe[0] ? hi_re : hi_im;
       y2 <= hj_im;
     end
   end
 
-  // Split multiplies
+  // Chunk multiplies, 4-bit chunks of y, the top one signed
   always_ff @(posedge clk) begin
-    if (valid[0]) begin
-      p1_low  <= 25'(x1 * $signed({1'b0, y1[7:0]}));
-      p1_high <= 25'(x1 * $signed(y1[15:8]));
-      p2_low  <= 25'(x2 * $signed({1'b0, y2[7:0]}));
-      p2_high <= 25'(x2 * $signed(y2[15:8]));
+    if (valid[1]) begin
+      for (int c = 0; c < 3; c++) begin
+        p1_chunk[c] <= 21'(x1 * $signed({1'b0, y1[4*c +: 4]}));
+        p2_chunk[c] <= 21'(x2 * $signed({1'b0, y2[4*c +: 4]}));
+      end
+      p1_chunk[3] <= 21'(x1 * $signed(y1[15:12]));
+      p2_chunk[3] <= 21'(x2 * $signed(y2[15:12]));
+    end
+  end
+
+  // Products
+  always_ff @(posedge clk) begin
+    if (valid[2]) begin
+      p1 <= 32'(p1_chunk[0]) + (32'(p1_chunk[1]) <<< 4) + (32'(p1_chunk[2]) <<< 8) + (32'(p1_chunk[3]) <<< 12);
+      p2 <= 32'(p2_chunk[0]) + (32'(p2_chunk[1]) <<< 4) + (32'(p2_chunk[2]) <<< 8) + (32'(p2_chunk[3]) <<< 12);
     end
   end
 
   // Pair sum
   always_ff @(posedge clk) begin
-    if (valid[1]) begin
-      if (imag_pipe[1]) begin
-        pair <= 34'(p1_low) + (34'(p1_high) <<< 8) - 34'(p2_low) - (34'(p2_high) <<< 8);
+    if (valid[3]) begin
+      if (imag_pipe[3]) begin
+        pair <= 33'(p1) - 33'(p2);
       end else begin
-        pair <= 34'(p1_low) + (34'(p1_high) <<< 8) + 34'(p2_low) + (34'(p2_high) <<< 8);
+        pair <= 33'(p1) + 33'(p2);
       end
     end
   end
 
-  // Accumulate over the four columns
-  always_ff @(posedge clk) begin
-    if (valid[2]) begin
-      if (imag_pipe[2]) begin
-        acc_im <= first_pipe[2] ? 35'(pair) : acc_im + 35'(pair);
-      end else begin
-        acc_re <= first_pipe[2] ? 35'(pair) : acc_re + 35'(pair);
-      end
-    end
-  end
-
-  // Round to the G format; ALPHA (at least 1) on the diagonal
-  assign alpha_term = (alpha == 24'd0) ? 26'sd1 : $signed({2'b0, alpha});
+  // Accumulate over the four columns, starting from the rounding bias 2^17 and, on the diagonal, ALPHA (at least 1)
+  // at the G scale. rnd(G, 18) + ALPHA is then exactly the accumulator shifted by 18.
+  assign alpha_term = (alpha == 24'd0) ? 25'd1 : {1'b0, alpha};
 
   always_comb begin
-    round_re = 26'((acc_re + 35'sd131072) >>> 18);
-    round_im = 26'((acc_im + 35'sd131072) >>> 18);
-    case (entry_pipe[3])
+    case (entry_pipe[4])
       4'd0, 4'd4, 4'd7, 4'd9: begin
-        round_re = round_re + alpha_term;
+        bias_re = $signed({1'b0, alpha_term, 18'h20000});
       end
       default: begin
+        bias_re = 44'sh20000;
       end
     endcase
-    rounded_re = sat24(round_re);
-    rounded_im = sat24(round_im);
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid[4]) begin
+      if (imag_pipe[4]) begin
+        acc_im <= (first_pipe[4] ? 36'sh20000 : acc_im) + 36'(pair);
+      end else begin
+        acc_re <= (first_pipe[4] ? bias_re : acc_re) + 44'(pair);
+      end
+    end
+  end
+
+  // Round to the G format
+  always_comb begin
+    rounded_re = sat24(26'(acc_re >>> 18));
+    rounded_im = sat24(26'(acc_im >>> 18));
   end
 
   // The rounded entry is registered once more, because it fans out to all ten entries of the store
   always_ff @(posedge clk) begin
-    if (valid[3] && last_pipe[3]) begin
+    if (valid[5] && last_pipe[5]) begin
       gram_re <= rounded_re;
       gram_im <= rounded_im;
     end
@@ -304,8 +320,8 @@ module prc_zf_gram (
   // Entry store, written once the entry's last imaginary half has been accumulated and rounded
   always_comb begin
     store_en = '0;
-    if (valid[4] && last_pipe[4]) begin
-      store_en[entry_pipe[4]] = 1'b1;
+    if (valid[6] && last_pipe[6]) begin
+      store_en[entry_pipe[6]] = 1'b1;
     end
   end
 
@@ -342,7 +358,6 @@ module prc_zf_gram (
   // Augmented row for the eliminator: Gram entries (lower ones conjugated), then the record rounded to Q11.12
   logic signed [23:0] lower_im [10];
   logic [47:0] gram_cell [4][4];
-  logic [31:0] row_word [4];
 
   for (genvar e = 0; e < 10; e++) begin : g_conj
     assign lower_im[e] = (g_im[e] == -24'sd8388608) ? 24'sd8388607 : -g_im[e];
@@ -364,11 +379,29 @@ module prc_zf_gram (
     return 4 * i - (i * (i - 1)) / 2 + (j - i);
   endfunction
 
+  // Row register, loaded while the eliminator copies the rows
+  logic        gclk_row;
+  logic [47:0] row_gram [4];
+  logic [31:0] row_record [4];
+
+  prc_clock_gate u_cg_row (
+    .clk       (clk),
+    .enable    (row_load),
+    .scan_en   (scan_en),
+    .gated_clk (gclk_row)
+  );
+
+  always_ff @(posedge gclk_row) begin
+    for (int c = 0; c < 4; c++) begin
+      row_gram[c]   <= gram_cell[row_sel][c];
+      row_record[c] <= record_word[4 * row_sel + c];
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      row_word[c] = record_word[4 * row_sel + c];
-      row_data[48*c +: 48] = gram_cell[row_sel][c];
-      row_data[48*(c+4) +: 48] = {round_h(row_word[c][31:16]), round_h(row_word[c][15:0])};
+      row_data[48*c +: 48]     = row_gram[c];
+      row_data[48*(c+4) +: 48] = {round_h(row_record[c][31:16]), round_h(row_record[c][15:0])};
     end
   end
 
