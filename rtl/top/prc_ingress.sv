@@ -76,7 +76,8 @@ module prc_ingress
   logic credit_needed;
 
   assign credit_needed = ~bypass | (open_q & ~group_path_q);
-  assign stream_ready = {4{running & (credit_allow | ~credit_needed)}} & (~held | {4{fire}});
+  // The reset synchronizer asserts at once, so ready falls with the reset pin and not a cycle later.
+  assign stream_ready = {4{rst_n & running & (credit_allow | ~credit_needed)}} & (~held | {4{fire}});
 
   // Block attributes of the completing group
   logic       group_first;
