@@ -56,13 +56,14 @@ set_output_delay {*}$bb -min 0 [get_ports scan_out*]
 
 # Asynchronous inputs
 # Resets and the power handshake enter through synchronizers, so only the wire to the first stage is bounded,
-# at one clk_bb period, and hold is not checked on these paths.
+# at one clk_bb period of the mode, and hold is not checked on these paths. In shift mode the synchronizers'
+# bypass takes the raw resets into the reset logic, and the shift clock's period bounds those paths too.
 set async_inputs [get_ports {rst_bb_n rst_fb_n trst_n pwr_sleep pwr_good pwr_off_ack}]
-set_max_delay -ignore_clock_latency -from $async_inputs 709
+set_max_delay -ignore_clock_latency -from $async_inputs $clk_bb_period
 set_false_path -hold -from $async_inputs
 
-# The raw rst_fb_n also drops fb_ready at once, so that path gets one clk_fb period less the output budget.
-set_max_delay -ignore_clock_latency -from [get_ports rst_fb_n] -to [get_ports fb_ready] $clk_fb_period
+# Through the bypass in shift mode both raw resets also drop fb_ready, so that path gets one clk_fb period.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_bb_n rst_fb_n}] -to [get_ports fb_ready] $clk_fb_period
 
 # pwr_off_req is a clk_bb register read by the power controller on its own clock: its wire is bounded alike.
 set_max_delay -ignore_clock_latency -to [get_ports pwr_off_req] 709
