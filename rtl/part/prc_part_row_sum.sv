@@ -3,7 +3,8 @@
 // one phase modulo 4 (two vectors in one lane cycle lie back to back on that grid). Unit t adds the lanes
 // [phase + 4t - 4, phase + 4t) of the cycle. Unit 0 is the tail of a row that began in the cycle before, and adds
 // the partial sum that the straddling unit left in its register then. Every other unit starts a row and adds the
-// rounding constant 2^10, so that the next stage only shifts and saturates.
+// rounding constant 2^10, so that the next stage only shifts and saturates. The lane and carry selects are
+// decoded a cycle ahead into one-hot flops, a set for each component, so that every add starts at a flop.
 module prc_part_row_sum
   import prc_pkg::*;
 #(
@@ -30,13 +31,17 @@ module prc_part_row_sum
 );
 
   localparam logic signed [SUM_BITS-1:0] ROUND_HALF = SUM_BITS'(1024);
+  localparam int                         PHASE_STEP = (LANE_GRAIN < 4) ? LANE_GRAIN : 4;
 
   logic [INDEX_BITS-1:0]      position_delay [3];
   logic [ENTRY_BITS-1:0]      entry_delay [3];
   logic [COUNT_BITS-1:0]      count_delay [3];
+  logic [1:0]                 next_phase;
   logic [1:0]                 phase;
-  logic [1:0]                 sum_phase;
-  logic [LANES-1:0]           lane_busy;
+  logic                       take_re [LANES][4];
+  logic                       take_im [LANES][4];
+  logic                       carry_take_re [4];
+  logic                       carry_take_im [4];
   logic                       sum_clk;
   logic [4:0]                 position;
   logic [4:0]                 count;
@@ -51,8 +56,9 @@ module prc_part_row_sum
   logic signed [SUM_BITS-1:0] next_re [ROW_UNITS];
   logic signed [SUM_BITS-1:0] next_im [ROW_UNITS];
 
-  // Cycle descriptor, delayed to the products. The row grid and busy lanes are decoded a stage early, so that
-  // flops drive the lane selects.
+  // Cycle descriptor, delayed to the products
+  assign next_phase = 2'(0 - int'(position_delay[1]) * LANE_GRAIN);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < 3; s++) begin
@@ -60,9 +66,7 @@ module prc_part_row_sum
         entry_delay[s]    <= '0;
         count_delay[s]    <= '0;
       end
-      phase     <= '0;
-      sum_phase <= '0;
-      lane_busy <= '0;
+      phase <= '0;
     end else begin
       position_delay[0] <= cycle_position;
       entry_delay[0]    <= cycle_entry;
@@ -72,24 +76,47 @@ module prc_part_row_sum
         entry_delay[s]    <= entry_delay[s-1];
         count_delay[s]    <= count_delay[s-1];
       end
-      phase     <= 2'(0 - int'(position_delay[1]) * LANE_GRAIN);
-      sum_phase <= phase;
-      for (int i = 0; i < LANES; i++) begin
-        lane_busy[i] <= (i / LANE_GRAIN) < int'(count_delay[1]);
+      phase <= next_phase;
+    end
+  end
+
+  // Lane selects: lane i goes to its unit in the row grid of phase p when take[i][p] is set. Only phases that
+  // are multiples of LANE_GRAIN occur (just 0 at LANES 8 and 12), and the others get no flops. The unit sums are
+  // clock-gated on the same count, so these flops need no reset.
+  for (genvar i = 0; i < LANES; i++) begin : gen_take
+    for (genvar p = 0; p < 4; p++) begin : gen_phase
+      if (p % PHASE_STEP == 0) begin : gen_flop
+        always_ff @(posedge clk) begin
+          take_re[i][p] <= (next_phase == 2'(p)) && ((i / LANE_GRAIN) < int'(count_delay[1]));
+          take_im[i][p] <= (next_phase == 2'(p)) && ((i / LANE_GRAIN) < int'(count_delay[1]));
+        end
+      end else begin : gen_none
+        assign take_re[i][p] = 1'b0;
+        assign take_im[i][p] = 1'b0;
       end
     end
   end
 
-  // Partial row left by the unit that straddled the end of the last cycle
+  // Carry selects: the partial row that the straddling unit left in the last cycle. Phase LANES % 4 leaves none.
+  for (genvar p = 0; p < 4; p++) begin : gen_carry
+    if (p % PHASE_STEP == 0 && p != LANES % 4) begin : gen_flop
+      always_ff @(posedge clk) begin
+        carry_take_re[p] <= (next_phase != 2'd0) && (phase == 2'(p));
+        carry_take_im[p] <= (next_phase != 2'd0) && (phase == 2'(p));
+      end
+    end else begin : gen_none
+      assign carry_take_re[p] = 1'b0;
+      assign carry_take_im[p] = 1'b0;
+    end
+  end
+
   always_comb begin
     carry_re = '0;
     carry_im = '0;
     for (int p = 0; p < 4; p++) begin
-      if ((LANES - p) % 4 != 0 && (LANES - p) / 4 + 1 < ROW_UNITS) begin
-        if (sum_phase == 2'(p)) begin
-          carry_re = unit_re[(LANES - p) / 4 + 1];
-          carry_im = unit_im[(LANES - p) / 4 + 1];
-        end
+      if (p != LANES % 4) begin
+        carry_re = carry_re | ({SUM_BITS{carry_take_re[p]}} & unit_re[(LANES - p) / 4 + 1]);
+        carry_im = carry_im | ({SUM_BITS{carry_take_im[p]}} & unit_im[(LANES - p) / 4 + 1]);
       end
     end
   end
@@ -97,13 +124,8 @@ module prc_part_row_sum
   // Unit sums
   always_comb begin
     for (int t = 0; t < ROW_UNITS; t++) begin
-      if (t == 0) begin
-        next_re[t] = (phase != 2'd0) ? carry_re : '0;
-        next_im[t] = (phase != 2'd0) ? carry_im : '0;
-      end else begin
-        next_re[t] = ROUND_HALF;
-        next_im[t] = ROUND_HALF;
-      end
+      next_re[t] = (t == 0) ? carry_re : ROUND_HALF;
+      next_im[t] = (t == 0) ? carry_im : ROUND_HALF;
       for (int q = 0; q < 4; q++) begin
         logic [23:0] term_re;
         logic [23:0] term_im;
@@ -111,10 +133,8 @@ module prc_part_row_sum
         term_im = '0;
         for (int p = 0; p < 4; p++) begin
           if (p + 4 * t - 4 + q >= 0 && p + 4 * t - 4 + q < LANES) begin
-            if (phase == 2'(p) && lane_busy[p + 4 * t - 4 + q]) begin
-              term_re = product_re[p + 4 * t - 4 + q];
-              term_im = product_im[p + 4 * t - 4 + q];
-            end
+            term_re = term_re | ({24{take_re[p + 4 * t - 4 + q][p]}} & product_re[p + 4 * t - 4 + q]);
+            term_im = term_im | ({24{take_im[p + 4 * t - 4 + q][p]}} & product_im[p + 4 * t - 4 + q]);
           end
         end
         next_re[t] = next_re[t] + SUM_BITS'(signed'(term_re));
@@ -130,10 +150,16 @@ module prc_part_row_sum
     .gated_clk (sum_clk)
   );
 
-  always_ff @(posedge sum_clk) begin
-    for (int t = 0; t < ROW_UNITS; t++) begin
-      unit_re[t] <= next_re[t];
-      unit_im[t] <= next_im[t];
+  // At LANES 8 and 12 every row starts on the grid of phase 0, so unit 0 never holds a term.
+  for (genvar t = 0; t < ROW_UNITS; t++) begin : gen_unit
+    if (t > 0 || PHASE_STEP < 4) begin : gen_flop
+      always_ff @(posedge sum_clk) begin
+        unit_re[t] <= next_re[t];
+        unit_im[t] <= next_im[t];
+      end
+    end else begin : gen_none
+      assign unit_re[t] = '0;
+      assign unit_im[t] = '0;
     end
   end
 
