@@ -140,12 +140,12 @@ module prc_march #(
     check_value <= {check_value[READ_LATENCY-1:0], value};
   end
 
+  // Every word is all 0 or all 1, so each is reduced first and the expected value picks the result. A compare
+  // bit by bit would fan check_value out to every read data bit.
   always_comb begin
     mismatch = 1'b0;
     for (int k = 0; k < MEMORIES; k++) begin
-      if (mem_rdata[k] != {DATA_WIDTH{check_value[READ_LATENCY]}}) begin
-        mismatch = 1'b1;
-      end
+      mismatch = mismatch | (check_value[READ_LATENCY] ? ~&mem_rdata[k] : |mem_rdata[k]);
     end
   end
 

@@ -23,6 +23,7 @@ module prc_part_coef_store
   input  logic [127:0]         write_data,
 
   input  logic                 bist_run,
+  input  logic [5:0]           bist_select,
   output logic                 bist_done,
   output logic                 bist_fail,
 
@@ -60,7 +61,7 @@ module prc_part_coef_store
   // SRAM pins
   always_comb begin
     for (int k = 0; k < SRAMS; k++) begin
-      if (bist_run) begin
+      if (bist_select[k]) begin
         sram_ce[k]    = march_ce[k];
         sram_we[k]    = march_we[k];
         sram_addr[k]  = march_addr[k];

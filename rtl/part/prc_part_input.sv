@@ -1,4 +1,6 @@
-// Pin registers of the partition inputs, and the one-cycle delay of the vector control
+// Pin registers of the partition inputs, and the one-cycle delay of the vector control.
+// bist_start is registered once for the March engine and once for the pin multiplexers of each SRAM, because
+// a single flop would drive some 800 selects spread over all six macros.
 module prc_part_input (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,7 +27,8 @@ module prc_part_input (
   output logic [7:0]   write_addr,
   output logic [1:0]   write_slice,
   output logic [127:0] write_data,
-  output logic         bist_run
+  output logic         bist_run,
+  output logic [5:0]   bist_select
 );
 
   // Control registers
@@ -35,11 +38,13 @@ module prc_part_input (
       vector_valid_p1 <= 1'b0;
       write_valid     <= 1'b0;
       bist_run        <= 1'b0;
+      bist_select     <= '0;
     end else begin
       vector_valid    <= in_valid;
       vector_valid_p1 <= vector_valid;
       write_valid     <= coef_valid;
       bist_run        <= bist_start;
+      bist_select     <= {6{bist_start}};
     end
   end
 

@@ -51,6 +51,7 @@ module prc_partition
   logic [1:0]                 write_slice;
   logic [127:0]               write_data;
   logic                       bist_run;
+  logic [5:0]                 bist_select;
   logic [COEF_BITS-1:0]       word;
   logic                       load_new;
   logic [LANES-1:0]           lane_valid;
@@ -102,7 +103,8 @@ module prc_partition
     .write_addr      (write_addr),
     .write_slice     (write_slice),
     .write_data      (write_data),
-    .bist_run        (bist_run)
+    .bist_run        (bist_run),
+    .bist_select     (bist_select)
   );
 
   // Coefficient store and memory test
@@ -121,6 +123,7 @@ module prc_partition
     .write_slice   (write_slice),
     .write_data    (write_data),
     .bist_run      (bist_run),
+    .bist_select   (bist_select),
     .bist_done     (bist_done),
     .bist_fail     (bist_fail),
     .word          (word)
