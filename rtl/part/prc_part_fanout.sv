@@ -2,7 +2,8 @@
 // A lane cycle can take products from two consecutive vectors, so we keep two groups: the vector now leaving the
 // SRAM data register, and the one before it in a hold register that is loaded as each vector starts. Every lane
 // then picks its coefficient and input sample from either group into its own operand register, which is the only
-// load on that register, so no net drives all lanes.
+// load on that register, so no net drives all lanes. The coefficient is held twice, one copy for the products
+// with each half of the sample, because each bit would otherwise reach all eight partial products of the lane.
 module prc_part_fanout
   import prc_pkg::*;
 #(
@@ -23,7 +24,8 @@ module prc_part_fanout
   input  logic [INDEX_BITS-1:0] lane_index [LANES],
 
   output logic [LANES-1:0]      operand_valid,
-  output logic [23:0]           operand_coef [LANES],
+  output logic [23:0]           operand_coef_high [LANES],
+  output logic [23:0]           operand_coef_low [LANES],
   output logic [23:0]           operand_sample [LANES]
 );
 
@@ -84,7 +86,8 @@ module prc_part_fanout
     logic        lane_clk;
     logic [3:0]  product;
     logic [1:0]  column;
-    logic [23:0] coef;
+    logic [23:0] coef_high;
+    logic [23:0] coef_low;
     logic [23:0] sample;
 
     // Lane i only ever sees products congruent to i modulo LANE_GRAIN, so the low bits are constant.
@@ -100,16 +103,19 @@ module prc_part_fanout
 
     always_ff @(posedge lane_clk) begin
       if (lane_new[i]) begin
-        coef   <= word[24 * product +: 24];
-        sample <= sample_p2[24 * column +: 24];
+        coef_high <= word[24 * product +: 24];
+        coef_low  <= word[24 * product +: 24];
+        sample    <= sample_p2[24 * column +: 24];
       end else begin
-        coef   <= hold_word[24 * product +: 24];
-        sample <= hold_sample[24 * column +: 24];
+        coef_high <= hold_word[24 * product +: 24];
+        coef_low  <= hold_word[24 * product +: 24];
+        sample    <= hold_sample[24 * column +: 24];
       end
     end
 
-    assign operand_coef[i]   = coef;
-    assign operand_sample[i] = sample;
+    assign operand_coef_high[i] = coef_high;
+    assign operand_coef_low[i]  = coef_low;
+    assign operand_sample[i]    = sample;
   end
 
 endmodule

@@ -5,7 +5,8 @@ module prc_part_lane (
   input  logic        gate_test,
 
   input  logic        operand_valid,
-  input  logic [23:0] operand_coef,
+  input  logic [23:0] operand_coef_high,
+  input  logic [23:0] operand_coef_low,
   input  logic [23:0] operand_sample,
 
   output logic [23:0] product_re,
@@ -15,8 +16,10 @@ module prc_part_lane (
   logic               partial_valid;
   logic               partial_clk;
   logic               product_clk;
-  logic signed [11:0] coef_re;
-  logic signed [11:0] coef_im;
+  logic signed [11:0] coef_re_high;
+  logic signed [11:0] coef_im_high;
+  logic signed [11:0] coef_re_low;
+  logic signed [11:0] coef_im_low;
   logic signed [5:0]  sample_re_high;
   logic signed [6:0]  sample_re_low;
   logic signed [5:0]  sample_im_high;
@@ -31,9 +34,11 @@ module prc_part_lane (
   logic signed [17:0] im_re_low;
 
   // The sample splits into a signed upper half and an unsigned lower half of six bits each, so that each stage
-  // holds about half of the multiplier tree.
-  assign coef_re        = operand_coef[23:12];
-  assign coef_im        = operand_coef[11:0];
+  // holds about half of the multiplier tree. Each half has its own copy of the coefficient.
+  assign coef_re_high   = operand_coef_high[23:12];
+  assign coef_im_high   = operand_coef_high[11:0];
+  assign coef_re_low    = operand_coef_low[23:12];
+  assign coef_im_low    = operand_coef_low[11:0];
   assign sample_re_high = operand_sample[23:18];
   assign sample_re_low  = {1'b0, operand_sample[17:12]};
   assign sample_im_high = operand_sample[11:6];
@@ -56,14 +61,14 @@ module prc_part_lane (
   );
 
   always_ff @(posedge partial_clk) begin
-    re_re_high <= 18'(coef_re * sample_re_high);
-    re_re_low  <= 18'(coef_re * sample_re_low);
-    im_im_high <= 18'(coef_im * sample_im_high);
-    im_im_low  <= 18'(coef_im * sample_im_low);
-    re_im_high <= 18'(coef_re * sample_im_high);
-    re_im_low  <= 18'(coef_re * sample_im_low);
-    im_re_high <= 18'(coef_im * sample_re_high);
-    im_re_low  <= 18'(coef_im * sample_re_low);
+    re_re_high <= 18'(coef_re_high * sample_re_high);
+    re_re_low  <= 18'(coef_re_low * sample_re_low);
+    im_im_high <= 18'(coef_im_high * sample_im_high);
+    im_im_low  <= 18'(coef_im_low * sample_im_low);
+    re_im_high <= 18'(coef_re_high * sample_im_high);
+    re_im_low  <= 18'(coef_re_low * sample_im_low);
+    im_re_high <= 18'(coef_im_high * sample_re_high);
+    im_re_low  <= 18'(coef_im_low * sample_re_low);
   end
 
   // Stage two: combine into re = a c - b d and im = a d + b c

@@ -61,7 +61,8 @@ module prc_partition
   logic [ENTRY_BITS-1:0]      cycle_entry;
   logic [COUNT_BITS-1:0]      cycle_count;
   logic [LANES-1:0]           operand_valid;
-  logic [23:0]                operand_coef [LANES];
+  logic [23:0]                operand_coef_high [LANES];
+  logic [23:0]                operand_coef_low [LANES];
   logic [23:0]                operand_sample [LANES];
   logic [23:0]                product_re [LANES];
   logic [23:0]                product_im [LANES];
@@ -145,33 +146,35 @@ module prc_partition
 
   // Fan-out to the lanes
   prc_part_fanout u_fanout (
-    .clk             (clk_bb),
-    .rst_n           (rst_n),
-    .gate_test       (gate_test),
-    .vector_valid    (vector_valid),
-    .vector_valid_p1 (vector_valid_p1),
-    .vector_data     (vector_data),
-    .word            (word),
-    .load_new        (load_new),
-    .lane_valid      (lane_valid),
-    .lane_new        (lane_new),
-    .lane_index      (lane_index),
-    .operand_valid   (operand_valid),
-    .operand_coef    (operand_coef),
-    .operand_sample  (operand_sample)
+    .clk               (clk_bb),
+    .rst_n             (rst_n),
+    .gate_test         (gate_test),
+    .vector_valid      (vector_valid),
+    .vector_valid_p1   (vector_valid_p1),
+    .vector_data       (vector_data),
+    .word              (word),
+    .load_new          (load_new),
+    .lane_valid        (lane_valid),
+    .lane_new          (lane_new),
+    .lane_index        (lane_index),
+    .operand_valid     (operand_valid),
+    .operand_coef_high (operand_coef_high),
+    .operand_coef_low  (operand_coef_low),
+    .operand_sample    (operand_sample)
   );
 
   // Lanes
   for (genvar i = 0; i < LANES; i++) begin : gen_lane
     prc_part_lane u_lane (
-      .clk            (clk_bb),
-      .rst_n          (rst_n),
-      .gate_test      (gate_test),
-      .operand_valid  (operand_valid[i]),
-      .operand_coef   (operand_coef[i]),
-      .operand_sample (operand_sample[i]),
-      .product_re     (product_re[i]),
-      .product_im     (product_im[i])
+      .clk               (clk_bb),
+      .rst_n             (rst_n),
+      .gate_test         (gate_test),
+      .operand_valid     (operand_valid[i]),
+      .operand_coef_high (operand_coef_high[i]),
+      .operand_coef_low  (operand_coef_low[i]),
+      .operand_sample    (operand_sample[i]),
+      .product_re        (product_re[i]),
+      .product_im        (product_im[i])
     );
   end
 
