@@ -38,6 +38,7 @@ module prc_partition
   localparam int ENTRY_BITS = $clog2(ALIGN_ENTRIES);
   localparam int SUM_BITS   = 26;
 
+  logic                       reset_n;
   logic                       gate_test;
   logic                       vector_valid;
   logic [7:0]                 vector_group;
@@ -73,6 +74,14 @@ module prc_partition
   logic [ENTRY_BITS-1:0]      row_entry [4];
   logic [23:0]                row_data [4];
 
+  // Reset pin register. The reset reaches some 400 flops, which would otherwise share the half period left at
+  // the pin. The logic therefore leaves reset one cycle after rst_n rises, and vectors and coefficient writes
+  // are accepted from the second cycle after it. The power sequencer sends nothing for thousands of cycles after
+  // the release, so the extra cycle costs nothing.
+  always_ff @(posedge clk_bb) begin
+    reset_n <= rst_n;
+  end
+
   // Every clock gate is open in test mode, so capture clocks every flop whatever the enables hold.
   assign gate_test = scan_en | test_mode;
 
@@ -82,7 +91,7 @@ module prc_partition
   // Pin registers
   prc_part_input u_input (
     .clk             (clk_bb),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .in_valid        (in_valid),
     .in_group        (in_group),
     .in_bank         (in_bank),
@@ -111,7 +120,7 @@ module prc_partition
   // Coefficient store and memory test
   prc_part_coef_store u_store (
     .clk           (clk_bb),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .gate_test     (gate_test),
     .read_valid    (vector_valid),
     .read_group    (vector_group),
@@ -133,7 +142,7 @@ module prc_partition
   // Lane schedule
   prc_part_scheduler u_scheduler (
     .clk            (clk_bb),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .arrive         (vector_valid_p1),
     .load_new       (load_new),
     .lane_valid     (lane_valid),
@@ -147,7 +156,7 @@ module prc_partition
   // Fan-out to the lanes
   prc_part_fanout u_fanout (
     .clk               (clk_bb),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .gate_test         (gate_test),
     .vector_valid      (vector_valid),
     .vector_valid_p1   (vector_valid_p1),
@@ -167,7 +176,7 @@ module prc_partition
   for (genvar i = 0; i < LANES; i++) begin : gen_lane
     prc_part_lane u_lane (
       .clk               (clk_bb),
-      .rst_n             (rst_n),
+      .rst_n             (reset_n),
       .gate_test         (gate_test),
       .operand_valid     (operand_valid[i]),
       .operand_coef_high (operand_coef_high[i]),
@@ -181,7 +190,7 @@ module prc_partition
   // Row sums, rounding and output alignment
   prc_part_row_sum u_row_sum (
     .clk            (clk_bb),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .gate_test      (gate_test),
     .cycle_position (cycle_position),
     .cycle_entry    (cycle_entry),
@@ -204,7 +213,7 @@ module prc_partition
 
   prc_part_align u_align (
     .clk       (clk_bb),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .gate_test (gate_test),
     .load_new  (load_new),
     .row_write (row_done),

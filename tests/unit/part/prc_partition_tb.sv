@@ -65,7 +65,7 @@ module prc_partition_tb;
   // Coefficient and vector models
   logic [383:0] matrix [2][256];
   logic         active_bank = 1'b0;
-  logic         shadow_open = 1'b1;
+  logic         shadow_open = 1'b0;
   int           errors = 0;
   int           checked = 0;
   int           edge_count = 0;
@@ -304,7 +304,8 @@ module prc_partition_tb;
     shadow_open = 1'b1;
   endtask
 
-  // Partition reset in mid-traffic, released so that a vector reaches the input register in the first cycle after
+  // Partition reset in mid-traffic, released so that a vector reaches the input register in the second cycle
+  // after, the first in which the partition accepts one
   task automatic reset_mid_traffic();
     want <= 1'b1;
     wait_cycles($urandom_range(20, 5));
@@ -319,15 +320,16 @@ module prc_partition_tb;
       errors++;
     end
     expected.delete();
-    while (!ingress_valid) begin
+    while (in_valid || !ingress_valid) begin
       @(negedge clk_bb);
     end
 
-    // The vector now in the ingress register reaches the partition pins in the first cycle out of reset.
-    @(negedge clk_bb);
+    // The pins are idle in the first cycle out of reset, and the vector now in the ingress register reaches
+    // them in the second.
     rst_n = 1'b1;
+    @(negedge clk_bb);
     if (!in_valid) begin
-      $display("ERROR: no vector in the first cycle after reset");
+      $display("ERROR: no vector in the second cycle after reset");
       errors++;
     end
     shadow_open = 1'b1;
@@ -375,10 +377,10 @@ module prc_partition_tb;
     @(negedge clk_bb);
     gate_rst_n = 1'b1;
     rst_n      = 1'b1;
-    @(posedge clk_bb);
 
-    // Both banks full before traffic
-    shadow_open = 1'b0;
+    // Both banks full before traffic. The first write must not come before the second cycle after the release,
+    // and shadow writes stay off until the banks are full, because they would meet a load write at one edge.
+    wait_cycles(2);
     load_bank(1'b0);
     load_bank(1'b1);
     shadow_open = 1'b1;
