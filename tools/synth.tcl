@@ -40,7 +40,9 @@ read_lef $::env(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 flow_source $::env(PLATFORM_DIR)/setRC.tcl
 
 # SLVT is limited to 28% of instances, so its leakage is priced well above the default.
-set_layout_estimate -figures {leak_price 0.3}
+# Synthesis aims at 93% of each period (659 ps for clk_bb): at the full period it spends every spare picosecond
+# on area, and the routed partition was left with 0.4 ps. The 50 ps kept here are for what layout loses.
+set_layout_estimate -figures {leak_price 0.3 aim 0.93}
 
 # Registers as written
 # Registers keep their names and polarity so the equivalence and RTL checks pair them one to one.
