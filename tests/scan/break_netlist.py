@@ -10,7 +10,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "scripts"))
 import scan_shift  # noqa: E402
 
-CASES = ("link_swap", "si_tied", "gate_enable_low")
+CASES = ("link_swap", "si_tied", "gate_enable_low", "isolation_unforced")
 
 
 def escaped(name):
@@ -72,6 +72,20 @@ def main():
         inst = flops[3][len(flops[3]) // 2]
         net = set_pin(lines, inst, "SI", "1'b0")
         print(f"{inst} SI tied low instead of {net}")
+
+    # The gate that forces the clamp enables high in test mode sees test_mode low, so the sequencer's
+    # isolation flop, which is on a chain, drives the clamps during the shift.
+    elif args.case == "isolation_unforced":
+        clamp = next(inst for inst, master in graph.master.items()
+                     if scan_shift.AND_GATE.match(master) and ".u_clamp" in inst)
+        start, _, _ = graph.follow_back(graph.pins[clamp]["B"])
+        gate = graph.driver[start][0]
+        loads = {(inst, pin): inverted for inst, pin, inverted in scan_shift.tree_loads(graph, "test_mode")}
+        pin = next((pin for pin in graph.pins[gate] if (gate, pin) in loads), None)
+        if pin is None:
+            sys.exit(f"test_mode does not reach {gate}, which drives the enable of {clamp}")
+        net = set_pin(lines, gate, pin, "1'b1" if loads[(gate, pin)] else "1'b0")
+        print(f"{gate} {pin} takes the value of test_mode = 0 instead of {net}")
 
     # A clock gate whose scan enable is low stops its flops whenever the functional enable is 0 or unknown.
     else:

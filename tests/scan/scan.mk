@@ -13,7 +13,7 @@ SCAN_PART_DB ?= build/prc_partition/route.odb
 SCAN_TOP_DB ?= $(lastword $(wildcard build/halimede_prc/place.odb build/halimede_prc/clock.odb \
   build/halimede_prc/route.odb build/halimede_prc/final.odb))
 
-.PHONY: scan-shift scan-shift-part scan-shift-top scan-shift-fail scan-cells
+.PHONY: scan-shift scan-shift-part scan-shift-top scan-shift-fail scan-shift-top-fail scan-cells
 scan-shift: scan-shift-part scan-shift-top
 
 # Cell models
@@ -63,6 +63,16 @@ define scan_verdict
 	@grep -q "^SCAN SHIFT PASS" $(1)/sim.log && grep -q "^simulation exit 0" $(1)/sim.log
 endef
 
+# $(1) case: fails on exactly the verdicts that SCAN_EXPECT_<case> names, and the simulation gives its verdict
+define scan_expect
+	@grep -q "^SCAN SHIFT FAIL" $(SCAN)/cases/$(1)/sim.log || { echo "$(1): the simulation gave no verdict"; exit 1; }
+	@failed="$$(grep -q '^SCAN TRACE PASS' $(SCAN)/cases/$(1)/trace.log || echo trace) \
+	  $$(grep -q '^SCAN SHIFT PASS' $(SCAN)/cases/$(1)/sim.log || echo shift)"; \
+	  if [ "$$(echo $$failed)" != "$(SCAN_EXPECT_$(1))" ]; then \
+	    echo "$(1): failed on [$$(echo $$failed)], expected [$(SCAN_EXPECT_$(1))]"; exit 1; fi; \
+	  echo "$(1): fails as expected on $$(echo $$failed)"
+endef
+
 # Partition
 SCAN_PART_NETLIST := $(SCAN)/prc_partition/route.v
 SCAN_PART_TRACE = --top prc_partition --chains 4
@@ -79,14 +89,14 @@ scan-shift-part: scan-cells $(SCAN_PART_NETLIST)
 # The TAP's clock must stay off the chains, and the bench watches pwr_off_req and every clamp enable.
 SCAN_TOP_NETLIST := $(SCAN)/halimede_prc/top.v
 SCAN_TOP_TRACE = --top halimede_prc --chains 16 --partition-netlist $(SCAN_PART_NETLIST) --off-chain-clock tck
+SCAN_TOP_MODELS = $(SCAN_PART_MODELS) $(SCAN_MODELS)/fakeram7_256x256.v $(SCAN_PART_NETLIST)
 
 $(SCAN_TOP_NETLIST): FORCE
 	@test -n "$(SCAN_TOP_DB)" || { echo "no layout stage of halimede_prc"; exit 1; }
 	$(call scan_netlist,$(SCAN_TOP_DB))
 
 scan-shift-top: scan-cells $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST)
-	$(call scan_run,$(SCAN)/halimede_prc,$(SCAN_TOP_NETLIST),$(SCAN_TOP_TRACE),\
-	  $(SCAN_PART_MODELS) $(SCAN_MODELS)/fakeram7_256x256.v $(SCAN_PART_NETLIST))
+	$(call scan_run,$(SCAN)/halimede_prc,$(SCAN_TOP_NETLIST),$(SCAN_TOP_TRACE),$(SCAN_TOP_MODELS))
 	$(call scan_verdict,$(SCAN)/halimede_prc)
 
 # Faults that the check must find, each in a copy of the partition's netlist
@@ -105,9 +115,19 @@ scan-case-%: scan-shift-part
 	  --cells $(SCAN_CELLS) --out $(SCAN)/cases/$*/broken.v
 	@! cmp -s $(SCAN_PART_NETLIST) $(SCAN)/cases/$*/broken.v || { echo "$*: the case changed nothing"; exit 1; }
 	$(call scan_run,$(SCAN)/cases/$*,$(SCAN)/cases/$*/broken.v,$(SCAN_PART_TRACE),$(SCAN_PART_MODELS))
-	@grep -q "^SCAN SHIFT FAIL" $(SCAN)/cases/$*/sim.log || { echo "$*: the simulation gave no verdict"; exit 1; }
-	@failed="$$(grep -q '^SCAN TRACE PASS' $(SCAN)/cases/$*/trace.log || echo trace) \
-	  $$(grep -q '^SCAN SHIFT PASS' $(SCAN)/cases/$*/sim.log || echo shift)"; \
-	  if [ "$$(echo $$failed)" != "$(SCAN_EXPECT_$*)" ]; then \
-	    echo "$*: failed on [$$(echo $$failed)], expected [$(SCAN_EXPECT_$*)]"; exit 1; fi; \
-	  echo "$*: fails as expected on $$(echo $$failed)"
+	$(call scan_expect,$*)
+
+# The same for the top: with its forcing gate seeing test_mode low, the isolation flop shifts into the clamp
+# enables, which the bench must see, and the clamped partition chains with them.
+SCAN_TOP_CASES := isolation_unforced
+SCAN_EXPECT_isolation_unforced := shift
+
+scan-shift-top-fail: $(addprefix scan-top-case-,$(SCAN_TOP_CASES))
+
+scan-top-case-%: scan-shift-top
+	@mkdir -p $(SCAN)/cases/$*
+	$(PYTHON) tests/scan/break_netlist.py $* --netlist $(SCAN_TOP_NETLIST) --table $(SCAN)/halimede_prc/chains.json \
+	  --cells $(SCAN_CELLS) --out $(SCAN)/cases/$*/broken.v
+	@! cmp -s $(SCAN_TOP_NETLIST) $(SCAN)/cases/$*/broken.v || { echo "$*: the case changed nothing"; exit 1; }
+	$(call scan_run,$(SCAN)/cases/$*,$(SCAN)/cases/$*/broken.v,$(SCAN_TOP_TRACE),$(SCAN_TOP_MODELS))
+	$(call scan_expect,$*)
