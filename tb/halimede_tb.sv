@@ -1,0 +1,1194 @@
+// Top-level testbench of halimede_prc
+`timescale 1ns/1ps
+module halimede_tb;
+  import halimede_tb_pkg::*;
+
+  localparam int TRAFFIC_OFF      = 0;
+  localparam int TRAFFIC_DATA     = 1;
+  localparam int TRAFFIC_TRAINING = 2;
+  localparam int TRAFFIC_MIX      = 3;
+
+  localparam logic [3:0] IR_IDCODE = 4'h1;
+  localparam logic [3:0] IR_MBIST  = 4'h8;
+  localparam logic [3:0] IR_STATUS = 4'h9;
+  localparam logic [3:0] IR_BYPASS = 4'hF;
+
+  localparam logic [31:0] IDCODE       = 32'h14A11001;
+  localparam int          STATUS_BITS  = 136;
+  localparam int          MBIST_BITS   = 11;
+
+  typedef struct {
+    int         lanes;
+    int         latency;
+    logic [3:0] overrun;
+    int         drops [4];
+    int         fb_errors;
+    int         set_count;
+    int         set_cycles;
+    int         seq_state;
+  } status_t;
+
+  // Clocks
+  logic clk_bb;
+  logic clk_fb;
+  logic tck;
+
+  function automatic real period_ns();
+    real value;
+    if (!$value$plusargs("period_ns=%f", value))
+      value = 0.709;
+    return value;
+  endfunction
+
+  initial begin
+    int period_ps;
+    period_ps = int'(period_ns() * 1000.0 + 0.5);
+    clk_bb = 1'b0;
+    forever begin
+      #(real'(period_ps / 2) / 1000.0);
+      clk_bb = 1'b1;
+      #(real'(period_ps - period_ps / 2) / 1000.0);
+      clk_bb = 1'b0;
+    end
+  end
+
+  initial begin
+    clk_fb = 1'b0;
+    #0.263;
+    forever begin
+      #1.0 clk_fb = ~clk_fb;
+    end
+  end
+
+  initial begin
+    tck = 1'b0;
+    #3.117;
+    forever begin
+      #10.0 tck = ~tck;
+    end
+  end
+
+  // Ports of the design
+  logic             rst_bb_n;
+  logic             rst_fb_n;
+  logic             trst_n;
+  logic [3:0][95:0] stream_data;
+  logic [3:0]       stream_valid;
+  logic [3:0]       stream_first;
+  logic [3:0]       stream_last;
+  logic [3:0][1:0]  stream_kind;
+  logic [3:0]       stream_ready;
+  logic [3:0][95:0] chain_data;
+  logic [3:0]       chain_valid;
+  logic [3:0]       chain_first;
+  logic [3:0]       chain_last;
+  logic [3:0][1:0]  chain_kind;
+  logic [3:0]       chain_ready;
+  logic [31:0]      fb_data;
+  logic             fb_valid;
+  logic             fb_last;
+  logic             fb_ready;
+  logic             tms;
+  logic             tdi;
+  logic             tdo;
+  logic             pwr_sleep;
+  logic             pwr_good;
+  logic             pwr_off_ack;
+  logic             pwr_off_req;
+  logic             scan_en;
+  logic             test_mode;
+  logic [15:0]      scan_in;
+  logic [15:0]      scan_out;
+
+  initial begin
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+  end
+
+  halimede_prc dut (
+    .clk_bb        (clk_bb),
+    .rst_bb_n      (rst_bb_n),
+    .clk_fb        (clk_fb),
+    .rst_fb_n      (rst_fb_n),
+    .stream0_data  (stream_data[0]),
+    .stream0_valid (stream_valid[0]),
+    .stream0_first (stream_first[0]),
+    .stream0_last  (stream_last[0]),
+    .stream0_kind  (stream_kind[0]),
+    .stream0_ready (stream_ready[0]),
+    .stream1_data  (stream_data[1]),
+    .stream1_valid (stream_valid[1]),
+    .stream1_first (stream_first[1]),
+    .stream1_last  (stream_last[1]),
+    .stream1_kind  (stream_kind[1]),
+    .stream1_ready (stream_ready[1]),
+    .stream2_data  (stream_data[2]),
+    .stream2_valid (stream_valid[2]),
+    .stream2_first (stream_first[2]),
+    .stream2_last  (stream_last[2]),
+    .stream2_kind  (stream_kind[2]),
+    .stream2_ready (stream_ready[2]),
+    .stream3_data  (stream_data[3]),
+    .stream3_valid (stream_valid[3]),
+    .stream3_first (stream_first[3]),
+    .stream3_last  (stream_last[3]),
+    .stream3_kind  (stream_kind[3]),
+    .stream3_ready (stream_ready[3]),
+    .chain0_data   (chain_data[0]),
+    .chain0_valid  (chain_valid[0]),
+    .chain0_first  (chain_first[0]),
+    .chain0_last   (chain_last[0]),
+    .chain0_kind   (chain_kind[0]),
+    .chain0_ready  (chain_ready[0]),
+    .chain1_data   (chain_data[1]),
+    .chain1_valid  (chain_valid[1]),
+    .chain1_first  (chain_first[1]),
+    .chain1_last   (chain_last[1]),
+    .chain1_kind   (chain_kind[1]),
+    .chain1_ready  (chain_ready[1]),
+    .chain2_data   (chain_data[2]),
+    .chain2_valid  (chain_valid[2]),
+    .chain2_first  (chain_first[2]),
+    .chain2_last   (chain_last[2]),
+    .chain2_kind   (chain_kind[2]),
+    .chain2_ready  (chain_ready[2]),
+    .chain3_data   (chain_data[3]),
+    .chain3_valid  (chain_valid[3]),
+    .chain3_first  (chain_first[3]),
+    .chain3_last   (chain_last[3]),
+    .chain3_kind   (chain_kind[3]),
+    .chain3_ready  (chain_ready[3]),
+    .fb_data       (fb_data),
+    .fb_valid      (fb_valid),
+    .fb_last       (fb_last),
+    .fb_ready      (fb_ready),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .pwr_sleep     (pwr_sleep),
+    .pwr_good      (pwr_good),
+    .pwr_off_ack   (pwr_off_ack),
+    .pwr_off_req   (pwr_off_req),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Bench components
+  halimede_tb_traffic u_traffic (
+    .clk_bb       (clk_bb),
+    .rst_bb_n     (rst_bb_n),
+    .stream_data  (stream_data),
+    .stream_valid (stream_valid),
+    .stream_first (stream_first),
+    .stream_last  (stream_last),
+    .stream_kind  (stream_kind),
+    .stream_ready (stream_ready),
+    .chain_data   (chain_data),
+    .chain_valid  (chain_valid),
+    .chain_first  (chain_first),
+    .chain_last   (chain_last),
+    .chain_kind   (chain_kind),
+    .chain_ready  (chain_ready),
+    .pwr_off_req  (pwr_off_req)
+  );
+
+  halimede_tb_feedback u_feedback (
+    .clk_fb   (clk_fb),
+    .rst_fb_n (rst_fb_n),
+    .rst_bb_n (rst_bb_n),
+    .bb_cycle (u_traffic.cycle),
+    .fb_data  (fb_data),
+    .fb_valid (fb_valid),
+    .fb_last  (fb_last),
+    .fb_ready (fb_ready)
+  );
+
+  halimede_tb_tap u_tap (
+    .tck    (tck),
+    .trst_n (trst_n),
+    .tms    (tms),
+    .tdi    (tdi),
+    .tdo    (tdo)
+  );
+
+  halimede_tb_power u_power (
+    .bb_cycle    (u_traffic.cycle),
+    .pwr_off_req (pwr_off_req),
+    .pwr_sleep   (pwr_sleep),
+    .pwr_good    (pwr_good),
+    .pwr_off_ack (pwr_off_ack)
+  );
+
+  // Vector sets of the reference model
+  logic [31:0] csi_file [5][4096];
+  coef_t       coef_file [5][GROUPS];
+  logic [23:0] cfg_file [5][2];
+  beat_t       data_in_file [1024];
+  beat_t       data_out_file [1024];
+
+  // What the CSI store and the configuration registers hold, as far as the bench has sent them
+  csi_t        csi_store [GROUPS];
+  csi_t        csi_previous [GROUPS];
+  bit          csi_known [GROUPS];
+  longint      cfg_alpha;
+  int          cfg_shift;
+  int          generations;
+
+  string       test;
+  bit          started;
+  int          seed;
+  longint      watchdog_cycles;
+  int          traffic_mode;
+  int          traffic_beats;
+  int          traffic_skew;
+  int          traffic_gap;
+  status_t     status;
+
+  function automatic csi_t csi_record(int set, int group);
+    csi_t record;
+    for (int i = 0; i < 16; i++)
+      record[32 * i +: 32] = csi_file[set][16 * group + i];
+    return record;
+  endfunction
+
+  task automatic load_set(int set);
+    logic [31:0] csi_words [4096];
+    coef_t       coef_words [GROUPS];
+    logic [23:0] cfg_words [2];
+    $readmemh($sformatf("tests/cases/csi_set%0d.hex", set), csi_words);
+    $readmemh($sformatf("tests/cases/coef_set%0d.hex", set), coef_words);
+    $readmemh($sformatf("tests/cases/cfg_set%0d.hex", set), cfg_words);
+    for (int i = 0; i < 4096; i++)
+      csi_file[set][i] = csi_words[i];
+    for (int g = 0; g < GROUPS; g++)
+      coef_file[set][g] = coef_words[g];
+    cfg_file[set][0] = cfg_words[0];
+    cfg_file[set][1] = cfg_words[1];
+  endtask
+
+  // Model cross-check: the bench's own arithmetic must give the model's coefficient words and data
+  task automatic check_vectors();
+    quad_t x;
+    quad_t y;
+    int mismatches;
+    mismatches = 0;
+    for (int set = 0; set < 5; set++)
+      for (int g = 0; g < GROUPS; g++)
+        if (zf_precoder(csi_record(set, g), longint'(cfg_file[set][0]), int'(cfg_file[set][1])) !== coef_file[set][g])
+          mismatches++;
+    for (int n = 0; n < 256; n++) begin
+      for (int k = 0; k < 4; k++)
+        x[k] = data_in_file[4 * n + k];
+      y = precode(coef_file[0][n], x);
+      for (int m = 0; m < 4; m++)
+        if (y[m] !== data_out_file[4 * n + m])
+          mismatches++;
+    end
+    if (mismatches != 0)
+      bench_error($sformatf("%0d coefficient words or chain beats of tests/cases differ from the bench's arithmetic",
+                            mismatches));
+  endtask
+
+  // Generations of precoders, predicted from the CSI and configuration that the bench has sent
+  function automatic int define_generation();
+    int gen;
+    gen = generations++;
+    for (int g = 0; g < GROUPS; g++)
+      gen_word[gen][g] = csi_known[g] ? zf_precoder(csi_store[g], cfg_alpha, cfg_shift) : 'x;
+    gen_mixed[gen] = 0;
+    return gen;
+  endfunction
+
+  // Each group from the record it held before (csi_previous) or from the one now in csi_store
+  function automatic int define_mixed_generation();
+    int gen;
+    gen = generations++;
+    for (int g = 0; g < GROUPS; g++) begin
+      gen_word[gen][g] = zf_precoder(csi_previous[g], cfg_alpha, cfg_shift);
+      gen_other[gen][g] = zf_precoder(csi_store[g], cfg_alpha, cfg_shift);
+      group_new[g] = 0;
+    end
+    gen_mixed[gen] = 1;
+    return gen;
+  endfunction
+
+  // Feedback
+  task automatic load_csi(int set, int first, int count);
+    int ticket;
+    for (int g = first; g < first + count; g++)
+      ticket = u_feedback.send_csi(g, csi_record(set, g));
+    u_feedback.wait_ticket(ticket);
+    for (int g = first; g < first + count; g++) begin
+      csi_store[g] = csi_record(set, g);
+      csi_known[g] = 1;
+    end
+  endtask
+
+  task automatic write_config(int set);
+    int ticket;
+    ticket = u_feedback.send_config(8'h00, 32'(cfg_file[set][0]));
+    ticket = u_feedback.send_config(8'h01, 32'(cfg_file[set][1]));
+    u_feedback.wait_ticket(ticket);
+    cfg_alpha = longint'(cfg_file[set][0]);
+    cfg_shift = int'(cfg_file[set][1]);
+  endtask
+
+  // A new map applies from the next block; 200 cycles after the write is accepted it must have landed.
+  task automatic write_map(logic [7:0] map);
+    int ticket;
+    map_next = map;
+    ticket = u_feedback.send_config(8'h02, 32'(map));
+    u_feedback.wait_ticket(ticket);
+    cycles(200);
+    map_committed = map;
+  endtask
+
+  task automatic compute(output longint sent_cycle);
+    int ticket;
+    ticket = u_feedback.send_compute();
+    u_feedback.wait_ticket(ticket);
+    sent_cycle = u_feedback.ticket_cycle[ticket];
+  endtask
+
+  // TAP registers
+  // Counters reach the snapshot every 256 clk_bb cycles and the TAP within four tck periods, so a read waits
+  // 400 cycles to see every event before it.
+  task automatic read_status(output status_t value);
+    logic [255:0] bits;
+    cycles(400);
+    u_tap.read_register(IR_STATUS, STATUS_BITS, bits);
+    value.lanes = int'(bits[3:0]);
+    value.latency = int'(bits[7:4]);
+    value.seq_state = int'(bits[11:8]);
+    value.overrun = bits[15:12];
+    value.fb_errors = int'(bits[31:16]);
+    value.set_count = int'(bits[47:32]);
+    value.set_cycles = int'(bits[71:48]);
+    for (int c = 0; c < 4; c++)
+      value.drops[c] = int'(bits[72 + 16 * c +: 16]);
+    if ($isunknown(bits[STATUS_BITS - 1:0]))
+      bench_error($sformatf("STATUS has unknown bits: %h", bits[STATUS_BITS - 1:0]));
+  endtask
+
+  function automatic void note(string text);
+    $display("[%0d ns, cycle %0d] %s", longint'($realtime), u_traffic.cycle, text);
+  endfunction
+
+  // Waits
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_bb);
+  endtask
+
+  task automatic wait_idle(int limit);
+    int waited;
+    waited = 0;
+    while (!u_traffic.idle() && waited < limit) begin
+      @(posedge clk_bb);
+      waited++;
+    end
+    if (!u_traffic.idle())
+      bench_error($sformatf("traffic did not drain within %0d cycles", limit));
+  endtask
+
+  task automatic wait_generation(int gen, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!(last_path == PATH_FUNC && last_data_gen >= gen) && waited < limit) begin
+      @(posedge clk_bb);
+      waited++;
+    end
+    if (!(last_path == PATH_FUNC && last_data_gen >= gen))
+      bench_error($sformatf("%s: no data block used generation %0d within %0d cycles", what, gen, limit));
+  endtask
+
+  task automatic wait_path(int path, int limit, string what);
+    int waited;
+    waited = 0;
+    while (last_path != path && waited < limit) begin
+      @(posedge clk_bb);
+      waited++;
+    end
+    if (last_path != path)
+      bench_error($sformatf("%s: no block took path %0d within %0d cycles", what, path, limit));
+  endtask
+
+  // Only the low 48 bits of STATUS are shifted out, which is enough for the set count
+  task automatic read_set_count(output int count);
+    logic [255:0] bits;
+    u_tap.read_register(IR_STATUS, 48, bits);
+    count = int'(bits[47:32]);
+  endtask
+
+  task automatic wait_set_count(int count, int limit, string what);
+    longint start;
+    int sets;
+    start = u_traffic.cycle;
+    read_set_count(sets);
+    while (sets < count && u_traffic.cycle - start < limit) begin
+      cycles(500);
+      read_set_count(sets);
+    end
+    if (sets < count)
+      bench_error($sformatf("%s: set count %0d, expected %0d within %0d cycles", what, sets, count, limit));
+  endtask
+
+  // Background traffic: keeps two blocks queued ahead of the streams
+  always @(posedge clk_bb) begin
+    int kind;
+    int beats;
+    logic [3:0][7:0] skew;
+    if (traffic_mode != TRAFFIC_OFF && u_traffic.blocks_ahead() < 2) begin
+      case (traffic_mode)
+        TRAFFIC_DATA: begin
+          kind = KIND_DATA;
+          beats = traffic_beats;
+        end
+        TRAFFIC_TRAINING: begin
+          kind = ($urandom % 2) ? KIND_TRAINING : KIND_GUARD;
+          beats = 1 + $urandom % traffic_beats;
+        end
+        default: begin
+          kind = ($urandom % 2) ? KIND_DATA : (($urandom % 2) ? KIND_TRAINING : KIND_GUARD);
+          beats = 1 + $urandom % traffic_beats;
+        end
+      endcase
+      skew = '0;
+      if (traffic_skew != 0)
+        for (int k = 0; k < 4; k++)
+          skew[k] = 8'($urandom % (traffic_skew + 1));
+      void'(u_traffic.add_block(2'(kind), beats, 0, skew, traffic_gap));
+    end
+  end
+
+  // Resets: all three from time 0, released at unrelated times
+  task automatic pulse_bb_reset(int length);
+    longint release_cycle;
+    longint accepted;
+    @(posedge clk_bb);
+    #(0.21);
+    rst_bb_n = 1'b0;
+    expect_after_bb_reset();
+    cycles(length);
+    #(0.13);
+    rst_bb_n = 1'b1;
+
+    // The beat presented through the reset is taken within 4 cycles
+    release_cycle = u_traffic.cycle;
+    accepted = u_traffic.last_accept_cycle;
+    for (int i = 0; i < 8 && u_traffic.last_accept_cycle == accepted; i++)
+      @(posedge clk_bb);
+    if (u_traffic.last_accept_cycle == accepted || u_traffic.last_accept_cycle > release_cycle + 4)
+      bench_error($sformatf("no stream beat accepted within 4 cycles after rst_bb_n (released at cycle %0d)",
+                            release_cycle));
+  endtask
+
+  // After rst_bb_n the design is isolated and in bypass, with the configuration at its reset values,
+  // and it reloads the set from the CSI store once the rail is good.
+  function automatic void expect_after_bb_reset();
+    int gen;
+    cfg_alpha = 24'h000100;
+    cfg_shift = 1;
+    map_committed = MAP_IDENTITY;
+    map_next = MAP_IDENTITY;
+    last_path = 0;
+    last_data_gen = -1;
+    gen = define_generation();
+    gen_floor = gen;
+    gen_top = gen;
+    path_allowed = PATH_BYPASS | PATH_FUNC;
+    path_target = PATH_FUNC;
+    path_required = 0;
+  endfunction
+
+  initial begin
+    rst_bb_n = 1'b0;
+    rst_fb_n = 1'b0;
+    trst_n = 1'b0;
+    #(23.3) rst_bb_n = 1'b1;
+    #(8.1) rst_fb_n = 1'b1;
+    #(14.2) trst_n = 1'b1;
+  end
+
+  // Bring-up: CSI and configuration are loaded while the rail is held off, then the rail comes up and the
+  // sequencer reloads them into the partitions.
+  task automatic bring_up(int set, int groups, int mode, int beats);
+    int gen;
+    longint start;
+
+    wait (rst_bb_n && rst_fb_n && trst_n);
+    cycles(8);
+    u_traffic.reset_applied = 1;
+    u_feedback.reset_applied = 1;
+    u_power.reset_applied = 1;
+
+    traffic_mode = mode;
+    traffic_beats = beats;
+    write_config(set);
+    load_csi(set, 0, groups);
+
+    gen = define_generation();
+    gen_floor = gen;
+    gen_top = gen;
+    path_allowed = PATH_BYPASS | PATH_FUNC;
+    path_target = PATH_FUNC;
+    path_required = 0;
+    start = u_traffic.cycle;
+    u_power.rail_allowed = 1;
+    wait_path(PATH_FUNC, 60000, "bring-up");
+    note($sformatf("functional %0d cycles after the rail was allowed on", u_traffic.cycle - start));
+  endtask
+
+  // Runs that need no precoding keep the rail off, so every block takes the pass-through path
+  task automatic start_bypass(int mode, int beats);
+    wait (rst_bb_n && rst_fb_n && trst_n);
+    cycles(8);
+    u_traffic.reset_applied = 1;
+    u_feedback.reset_applied = 1;
+    u_power.reset_applied = 1;
+    traffic_mode = mode;
+    traffic_beats = beats;
+    path_allowed = PATH_BYPASS;
+    path_required = PATH_BYPASS;
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    longint command_cycle;
+    longint bench_cycles;
+    int gen;
+    real rate;
+
+    bring_up(0, 256, TRAFFIC_DATA, 256);
+    void'(u_traffic.add_block(KIND_DATA, 256, 2));
+
+    // Sustained data while the next set is loaded and computed
+    u_traffic.measuring = 1;
+    load_csi(3, 0, 256);
+    write_config(3);
+    gen = define_generation();
+    gen_top = gen;
+    compute(command_cycle);
+    wait_generation(gen, 45000, "workload");
+    bench_cycles = first_gen_cycle[gen] - command_cycle;
+    traffic_mode = TRAFFIC_OFF;
+    void'(u_traffic.add_block(KIND_DATA, 256, 3));
+    wait_idle(2000);
+    u_traffic.measuring = 0;
+
+    read_status(status);
+    if (status.set_cycles > bench_cycles)
+      bench_error($sformatf("STATUS set time %0d exceeds the %0d cycles seen from command to first block",
+                            status.set_cycles, bench_cycles));
+    rate = 4000.0 * real'(u_traffic.measure_beats - 1) / real'(u_traffic.measure_last - u_traffic.measure_first);
+    $display("FIGURE lanes %0d", status.lanes);
+    $display("FIGURE bins_per_kcycle %0.1f", rate);
+    $display("FIGURE set_cycles %0d", (status.set_cycles > bench_cycles) ? status.set_cycles : bench_cycles);
+    $display("set time: %0d cycles in STATUS, %0d from command to first block", status.set_cycles, bench_cycles);
+  endtask
+
+  task automatic run_blocks();
+    logic [7:0] maps [4] = '{8'h1B, 8'h00, 8'h93, 8'hE4};
+    int beats [8] = '{1, 2, 3, 64, 255, 256, 17, 128};
+
+    bring_up(2, 256, TRAFFIC_MIX, 16);
+    write_map(8'h4E);
+
+    // Every size at both ends, of every kind
+    traffic_mode = TRAFFIC_OFF;
+    for (int i = 0; i < 8; i++) begin
+      void'(u_traffic.add_block(KIND_TRAINING, beats[i]));
+      void'(u_traffic.add_block(KIND_DATA, beats[i]));
+      void'(u_traffic.add_block(KIND_GUARD, beats[i]));
+      void'(u_traffic.add_block(KIND_DATA, beats[7 - i], 1));
+    end
+    void'(u_traffic.add_block(KIND_RESERVED, 9));
+    wait_idle(20000);
+
+    // Map writes while blocks are open
+    traffic_mode = TRAFFIC_MIX;
+    traffic_beats = 256;
+    for (int i = 0; i < 4; i++) begin
+      cycles(300 + $urandom % 200);
+      write_map(maps[i]);
+    end
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(5000);
+    u_traffic.check_block_rates();
+  endtask
+
+  task automatic run_csi_race();
+    longint command_cycle;
+    longint held_start;
+    real slot;
+    int sets;
+    int mixed;
+    int ticket;
+    int renewed;
+
+    bring_up(0, 256, TRAFFIC_DATA, 256);
+    read_status(status);
+    sets = status.set_count;
+    slot = real'(status.set_cycles) / 256.0;
+
+    // A second command during a set is held and starts as that set ends. Records of groups 0 to 7 land before
+    // it starts, so the held set must use them.
+    compute(command_cycle);
+    for (int g = 0; g < 8; g++)
+      ticket = u_feedback.send_csi(g, csi_record(3, g));
+    ticket = u_feedback.send_compute();
+    u_feedback.wait_ticket(ticket);
+    for (int g = 0; g < GROUPS; g++) begin
+      csi_previous[g] = (g < 8) ? csi_record(3, g) : csi_store[g];
+      csi_store[g] = csi_record(3, g);
+    end
+    mixed = define_mixed_generation();
+    gen_top = mixed;
+
+    // The other records arrive at the held set's pace, drifting from one group before to one group after its
+    // read of the group, so some land in the very cycle of the read
+    held_start = command_cycle + 8 + status.set_cycles;
+    for (int g = 8; g < GROUPS; g++) begin
+      while (real'(u_traffic.cycle - held_start) < real'(g) * slot * (1.0 + 2.0 / 256.0) - slot - 60.0)
+        @(posedge clk_bb);
+      ticket = u_feedback.send_csi(g, csi_store[g]);
+      u_feedback.wait_ticket(ticket);
+    end
+
+    wait_set_count(sets + 2, 90000, "csi_race");
+    gen_floor = mixed;
+    wait_generation(mixed, 3000, "csi_race");
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(2000);
+    renewed = 0;
+    for (int g = 0; g < GROUPS; g++)
+      renewed += group_new[g];
+    note($sformatf("the held set took the new record in %0d of groups 8 to 255", renewed));
+  endtask
+
+  task automatic run_chain_ready();
+    longint expected [4];
+    int ticket;
+
+    start_bypass(TRAFFIC_MIX, 64);
+    cycles(2000);
+
+    // Ready low at random inside and between blocks on chain 1, for whole stretches on chain 2
+    u_traffic.ready_mode[1] = 1;
+    traffic_mode = TRAFFIC_MIX;
+    for (int i = 0; i < 6; i++) begin
+      cycles(500);
+      u_traffic.ready_mode[2] = 2;
+      cycles(37 + 50 * i);
+      u_traffic.ready_mode[2] = 0;
+    end
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(2000);
+    u_traffic.ready_mode[1] = 0;
+    cycles(4);
+
+    read_status(status);
+    for (int c = 0; c < 4; c++) begin
+      expected[c] = (chain_drops[c] > 65535) ? 65535 : chain_drops[c];
+      if (status.drops[c] != expected[c] || status.overrun[c] != (chain_drops[c] != 0))
+        bench_error($sformatf("chain %0d: STATUS drop count %0d overrun %0b, bench counted %0d", c, status.drops[c],
+                              status.overrun[c], chain_drops[c]));
+    end
+    if (chain_drops[1] == 0 || chain_drops[2] == 0)
+      bench_error("the run dropped no beats");
+
+    // Clear, then one short drop inside a block on chain 3
+    ticket = u_feedback.send_config(8'h03, 32'h0);
+    u_feedback.wait_ticket(ticket);
+    cycles(100);
+    for (int c = 0; c < 4; c++)
+      chain_drops[c] = 0;
+    read_status(status);
+    if (status.overrun != 4'b0000 || status.drops[0] != 0 || status.drops[1] != 0 || status.drops[2] != 0 ||
+        status.drops[3] != 0 || status.fb_errors != 0)
+      bench_error($sformatf("STATUS not cleared: overrun %b drops %0d %0d %0d %0d", status.overrun, status.drops[0],
+                            status.drops[1], status.drops[2], status.drops[3]));
+    void'(u_traffic.add_block(KIND_DATA, 64));
+    void'(u_traffic.add_block(KIND_TRAINING, 64));
+    cycles(40);
+    u_traffic.ready_mode[3] = 2;
+    cycles(7);
+    u_traffic.ready_mode[3] = 0;
+    wait_idle(2000);
+    read_status(status);
+    if (status.overrun != 4'b1000 || status.drops[3] != chain_drops[3] || chain_drops[3] == 0)
+      bench_error($sformatf("after the clear: overrun %b, chain 3 drops %0d, bench counted %0d", status.overrun,
+                            status.drops[3], chain_drops[3]));
+  endtask
+
+  task automatic run_skew();
+    bring_up(0, 64, TRAFFIC_MIX, 64);
+
+    // Late streams at block starts, then random gaps inside blocks
+    traffic_skew = 5;
+    cycles(3000);
+    traffic_gap = 20;
+    cycles(3000);
+    traffic_skew = 0;
+    cycles(2000);
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
+
+    // One stream far behind the others in a long data block
+    void'(u_traffic.add_block(KIND_DATA, 64, 0, {8'd0, 8'd0, 8'd0, 8'd40}));
+    void'(u_traffic.add_block(KIND_TRAINING, 32, 0, {8'd9, 8'd0, 8'd0, 8'd0}));
+    wait_idle(3000);
+  endtask
+
+  task automatic run_power();
+    longint request_cycle;
+    int open_block;
+    int gen;
+
+    bring_up(1, 64, TRAFFIC_MIX, 64);
+    write_map(8'h4E);
+    read_status(status);
+
+    // Sleep in the middle of a long data block, which finishes on the functional path. The rail reports good
+    // for a while after the acknowledge, and the sleep request is withdrawn while it does.
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
+    open_block = u_traffic.add_block(KIND_DATA, 64);
+    traffic_mode = TRAFFIC_MIX;
+    wait (u_traffic.stream_beat[0] == 20);
+    path_allowed = PATH_BYPASS | PATH_FUNC;
+    path_target = PATH_BYPASS;
+    u_power.stale_good = 1;
+    u_power.rail_allowed = 0;
+    pwr_sleep_set(1);
+    wait (pwr_off_req === 1'b1);
+    request_cycle = u_traffic.cycle;
+    path_required = PATH_BYPASS;
+    note("pwr_off_req");
+    wait (pwr_off_ack === 1'b1);
+    traffic_mode = TRAFFIC_TRAINING;
+    pwr_sleep_set(0);
+    if (u_traffic.block_path[open_block] != PATH_FUNC)
+      bench_error("the block open at the sleep request did not finish on the functional path");
+    if (request_cycle < last_func_end_cycle + status.latency + 3)
+      bench_error($sformatf("pwr_off_req at cycle %0d, less than LATENCY + 3 after the last functional beat (%0d)",
+                            request_cycle, last_func_end_cycle));
+
+    // While the rail is off the host loads new CSI and configuration, and power-up sees only training blocks
+    wait (pwr_good === 1'b0);
+    load_csi(0, 0, 64);
+    write_config(0);
+    gen = define_generation();
+    gen_floor = gen;
+    gen_top = gen;
+    path_required = 0;
+    path_allowed = PATH_BYPASS | PATH_FUNC;
+    path_target = PATH_FUNC;
+    u_power.rail_allowed = 1;
+    wait_path(PATH_FUNC, 60000, "power-up with training blocks only");
+    note("functional again");
+    read_status(status);
+    check_reload_after_good("power-up");
+    traffic_mode = TRAFFIC_MIX;
+    wait_generation(gen, 3000, "power-up");
+    u_power.stale_good = 0;
+
+    // Sleep with no block open goes down at once
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
+    path_allowed = PATH_BYPASS | PATH_FUNC;
+    path_target = PATH_BYPASS;
+    request_cycle = u_traffic.cycle;
+    pwr_sleep_set(1);
+    wait (pwr_off_req === 1'b1);
+    if (u_traffic.cycle - request_cycle > 40)
+      bench_error($sformatf("pwr_off_req took %0d cycles with no block open", u_traffic.cycle - request_cycle));
+    wait (pwr_off_ack === 1'b1 && pwr_good === 1'b0);
+    path_required = PATH_BYPASS;
+    traffic_mode = TRAFFIC_MIX;
+    cycles(1000);
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
+    read_status(status);
+    if (status.seq_state != 5)
+      bench_error($sformatf("sequencer state %0d with the rail off, expected 5 (OFF)", status.seq_state));
+  endtask
+
+  task automatic pwr_sleep_set(logic value);
+    #(0.377);
+    u_power.set_sleep(value);
+  endtask
+
+  // The functional path may only return after the rail came up and a whole set was recomputed
+  task automatic check_reload_after_good(string what);
+    longint earliest;
+    earliest = u_power.rail_on_cycle + 16 + status.set_cycles;
+    if (path_change_cycle < earliest)
+      bench_error($sformatf("%s: functional at cycle %0d, before rail good (%0d) plus the reload (%0d)", what,
+                            path_change_cycle, u_power.rail_on_cycle, status.set_cycles));
+  endtask
+
+  task automatic run_reset_bb();
+    longint command_cycle;
+    int ticket;
+    int gen;
+
+    bring_up(0, 64, TRAFFIC_MIX, 64);
+
+    // Reset in the middle of a set and of a data block
+    load_csi(3, 0, 64);
+    gen = define_generation();
+    gen_top = gen;
+    compute(command_cycle);
+    cycles(3000);
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
+    void'(u_traffic.add_block(KIND_DATA, 64));
+    void'(u_traffic.add_block(KIND_DATA, 8));
+    wait (u_traffic.stream_beat[0] == 30);
+
+    // A map write waits at the feedback port through the reset and is the first packet after it
+    fork
+      pulse_bb_reset(25);
+      begin
+        #(1.0);
+        ticket = u_feedback.send_config(8'h02, 32'h1B);
+        map_next = 8'h1B;
+      end
+    join
+    u_feedback.wait_ticket(ticket);
+
+    traffic_mode = TRAFFIC_MIX;
+    wait_path(PATH_FUNC, 60000, "reload after rst_bb_n");
+    cycles(300);
+    map_committed = 8'h1B;
+    wait_generation(gen_floor, 3000, "reload after rst_bb_n");
+    read_status(status);
+    if (status.set_count != 1 || status.fb_errors != 0 || status.seq_state != 0)
+      bench_error($sformatf("after rst_bb_n: set count %0d, fb errors %0d, state %0d", status.set_count,
+                            status.fb_errors, status.seq_state));
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
+  endtask
+
+  task automatic run_reset_fb();
+    int ticket;
+
+    start_bypass(TRAFFIC_MIX, 64);
+    cycles(2000);
+
+    // rst_fb_n in the middle of record 7. A good and a bad configuration write wait at the port through the
+    // reset, and only the bad one may be counted: a partial record left in the parser would take the good one
+    // with it.
+    ticket = u_feedback.send_csi(7, csi_record(3, 7));
+    wait (u_feedback.words.size() == 9);
+    @(posedge clk_fb);
+    #(0.4);
+    rst_fb_n = 1'b0;
+    ticket = u_feedback.send_config(8'h02, 32'h39);
+    ticket = u_feedback.send_config(8'h07, 32'h0);
+    repeat (5) @(posedge clk_fb);
+    #(0.7);
+    rst_fb_n = 1'b1;
+    u_feedback.wait_ticket(ticket);
+    if (!u_feedback.ticket_dropped.exists(ticket - 2))
+      bench_error("record 7 was not cut by rst_fb_n");
+    read_status(status);
+    if (status.fb_errors != 1)
+      bench_error($sformatf("fb errors %0d after rst_fb_n and one bad write, expected 1", status.fb_errors));
+
+    // rst_bb_n in the middle of record 11. The sender finishes the record and the front end discards the tail.
+    // The next packet writes an unused register, so the fb error count must come to exactly 1.
+    ticket = u_feedback.send_csi(11, csi_record(3, 11));
+    wait (u_feedback.words.size() == 11);
+    fork
+      pulse_bb_reset(20);
+      begin
+        #(1.0);
+        ticket = u_feedback.send_config(8'h07, 32'h0);
+      end
+    join
+    path_allowed = PATH_BYPASS;
+    path_required = PATH_BYPASS;
+    u_feedback.wait_ticket(ticket);
+    read_status(status);
+    if (status.fb_errors != 1)
+      bench_error($sformatf("fb errors %0d after the tail of record 11 and one bad write, expected 1",
+                            status.fb_errors));
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
+  endtask
+
+  task automatic run_tap();
+    logic [255:0] bits;
+    logic [3:0] captured;
+    logic [15:0] pattern;
+    longint start;
+    int gen;
+
+    wait (trst_n);
+
+    // IDCODE is the instruction after Test-Logic-Reset
+    u_tap.reset_fsm();
+    u_tap.shift_dr(32, '0, bits);
+    if (bits[31:0] !== IDCODE)
+      bench_error($sformatf("IDCODE %h, expected %h", bits[31:0], IDCODE));
+
+    // BYPASS, and an unused code that acts as BYPASS
+    pattern = 16'hB4C5;
+    for (int i = 0; i < 2; i++) begin
+      u_tap.shift_ir((i == 0) ? IR_BYPASS : 4'h5, captured);
+      u_tap.shift_dr(17, 256'(pattern), bits);
+      if (bits[0] !== 1'b0 || bits[16:1] !== pattern)
+        bench_error($sformatf("bypass register returned %h for %h", bits[16:0], pattern));
+    end
+
+    bring_up(0, 16, TRAFFIC_MIX, 16);
+    read_status(status);
+    if (status.lanes < 5 || status.lanes > 12 || status.latency < 13 || status.latency > 15 ||
+        status.latency != latency_max || status.seq_state != 0)
+      bench_error($sformatf("STATUS: LANES %0d LATENCY %0d state %0d", status.lanes, status.latency, status.seq_state));
+
+    // MBIST of every SRAM, with the streams and the feedback port quiet
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
+    note("MBIST run");
+    path_allowed = PATH_BYPASS;
+    path_target = PATH_BYPASS;
+    u_feedback.port_held = 1;
+    u_tap.shift_ir(IR_MBIST, captured);
+    u_tap.shift_dr(MBIST_BITS, 256'(1), bits);
+    start = u_traffic.cycle;
+    do begin
+      u_tap.shift_dr(MBIST_BITS, 256'(1), bits);
+    end while (bits[5:1] !== 5'b11111 && u_traffic.cycle - start < 40000);
+    if (bits[5:1] !== 5'b11111 || bits[10:6] !== 5'b00000)
+      bench_error($sformatf("MBIST done %b fail %b", bits[5:1], bits[10:6]));
+    u_tap.shift_dr(MBIST_BITS, '0, bits);
+    note($sformatf("MBIST done %b fail %b, run cleared", bits[5:1], bits[10:6]));
+    cycles(100);
+    u_feedback.port_held = 0;
+
+    // Contents are gone, so every block stays on the pass-through path until a new set is swapped in
+    path_required = PATH_BYPASS;
+    traffic_mode = TRAFFIC_MIX;
+    cycles(3000);
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
+
+    // trst_n in the middle of a STATUS shift, then IDCODE from the first tck cycle after it
+    u_tap.shift_ir(IR_STATUS, captured);
+    u_tap.step(1'b1);
+    u_tap.step(1'b0);
+    u_tap.step(1'b0);
+    repeat (40)
+      u_tap.step(1'b0);
+    #(4.0);
+    trst_n = 1'b0;
+    repeat (2) @(posedge tck);
+    #(3.0);
+    trst_n = 1'b1;
+    u_tap.read_after_reset(bits);
+    if (bits[31:0] !== IDCODE)
+      bench_error($sformatf("IDCODE %h after trst_n, expected %h", bits[31:0], IDCODE));
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
+  endtask
+
+  task automatic run_swap();
+    longint command_cycle;
+    int unused_gen;
+    int recomputed;
+    int sets;
+
+    bring_up(0, 64, TRAFFIC_MIX, 64);
+    read_status(status);
+    sets = status.set_count;
+
+    // A set that finishes under training blocks only is not swapped
+    traffic_mode = TRAFFIC_TRAINING;
+    load_csi(1, 0, 64);
+    write_config(1);
+    unused_gen = define_generation();
+    gen_excluded[unused_gen] = 1;
+    compute(command_cycle);
+    wait_set_count(sets + 1, 60000, "swap, first set");
+    note("first set complete");
+
+    // A new command overwrites it, and data blocks keep the active bank until the new set is complete. The
+    // words of the shadow bank are rewritten with other values.
+    load_csi(4, 0, 64);
+    write_config(4);
+    recomputed = define_generation();
+    compute(command_cycle);
+    cycles(300);
+    traffic_mode = TRAFFIC_DATA;
+    traffic_beats = 6;
+    gen_top = recomputed;
+    wait_set_count(sets + 2, 60000, "swap, recomputed set");
+    note("recomputed set complete");
+    gen_floor = recomputed;
+    wait_generation(recomputed, 3000, "swap");
+    if (first_gen_cycle[unused_gen] >= 0)
+      bench_error("a set that a later command overwrote was swapped in");
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
+  endtask
+
+  // Watchdog
+  initial begin
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles))
+      watchdog_cycles = 400000;
+    wait (u_traffic.cycle == watchdog_cycles);
+    bench_error($sformatf("watchdog: run %s still going after %0d cycles", test, watchdog_cycles));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    string text;
+    text = "";
+    for (int g = 0; g < generations; g++)
+      text = {text, $sformatf(" %0d", gen_blocks[g])};
+    $display("blocks: %0d on the pass-through path, %0d functional, %0d either; data blocks by generation:%s",
+             path_blocks[PATH_BYPASS], path_blocks[PATH_FUNC], path_blocks[0], text);
+    $display("checked %0d chain beats, latency %0d to %0d cycles, %0d errors", checked_beats, latency_min,
+             latency_max, error_count);
+    if (checked_beats > 0)
+      $display("FIGURE latency_cycles %0d", latency_max);
+    if (latency_min != latency_max && checked_beats > 0)
+      bench_error($sformatf("latency spread: %0d to %0d cycles", latency_min, latency_max));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  // Run selection
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+
+    for (int set = 0; set < 5; set++)
+      load_set(set);
+    $readmemh("tests/cases/data_set0_in.hex", data_in_file);
+    $readmemh("tests/cases/data_set0_out.hex", data_out_file);
+    check_vectors();
+
+    latency_min = 64'sh7fffffffffffffff;
+    latency_max = 0;
+    for (int g = 0; g < GENERATIONS; g++)
+      first_gen_cycle[g] = -1;
+    last_data_gen = -1;
+    last_path = 0;
+    path_allowed = PATH_BYPASS;
+    path_required = PATH_BYPASS;
+    path_target = PATH_BYPASS;
+    map_committed = MAP_IDENTITY;
+    map_next = MAP_IDENTITY;
+    generations = 0;
+    cfg_alpha = 24'h000100;
+    cfg_shift = 1;
+    traffic_mode = TRAFFIC_OFF;
+    traffic_beats = 16;
+    traffic_skew = 0;
+    traffic_gap = 0;
+
+    $display("run %s, seed %0d, clk_bb period %0.3f ns", test, seed, period_ns());
+    if (!(test inside {"workload", "blocks", "csi_race", "chain_ready", "skew", "power", "reset_bb", "reset_fb", "tap",
+                       "swap"})) begin
+      bench_error($sformatf("unknown run %s", test));
+      finish_run();
+    end
+    started = 1;
+  end
+
+  // Each run in its own process
+  initial begin
+    wait (started);
+    if (test == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "blocks") begin
+      run_blocks();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "csi_race") begin
+      run_csi_race();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "chain_ready") begin
+      run_chain_ready();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "skew") begin
+      run_skew();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "power") begin
+      run_power();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "reset_bb") begin
+      run_reset_bb();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "reset_fb") begin
+      run_reset_fb();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "tap") begin
+      run_tap();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "swap") begin
+      run_swap();
+      finish_run();
+    end
+  end
+
+endmodule
