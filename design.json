@@ -14,9 +14,12 @@
   ],
   "bench": {
     "top": "halimede_tb",
-    "files": ["tb/models/*.v", "tb/*.sv"],
-    "inc": ["tb"],
+    "files": ["tb/models/fakeram_256x128.v", "tb/models/fakeram7_256x256.v", "tb/halimede_tb_pkg.sv",
+              "tb/halimede_tb_traffic.sv", "tb/halimede_tb_feedback.sv", "tb/halimede_tb_tap.sv",
+              "tb/halimede_tb_power.sv", "tb/halimede_tb.sv"],
+    "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=blocks", "+test=csi_race", "+test=chain_ready", "+test=skew",
                  "+test=power", "+test=reset_bb", "+test=reset_fb", "+test=tap", "+test=swap"]
