@@ -14,10 +14,14 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
 # Port drivers and loads
+# The timing models for the top are written without the drivers, because the top drives these pins itself and
+# a model would count the driver's delay into every arc.
 set data_inputs [get_ports {rst_n in_* coef_* bist_start scan_in*}]
 set data_outputs [get_ports {out_* bist_done bist_fail scan_out*}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_bb scan_en test_mode}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_bb scan_en test_mode}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+}
 set_load 10 $data_outputs
 
 # Port budgets on clk_bb
