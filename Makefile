@@ -31,14 +31,16 @@ PART_RTL ?= $(sort $(wildcard rtl/part/*.sv))
 PART_SDC := $(wildcard constraints/prc_partition/*.sdc)
 PART_FLOW := flow/prc_partition/setup.tcl $(wildcard flow/lib/*.tcl)
 
-.PHONY: synth floorplan pdn place clock route views picture part-early part-clean
+.PHONY: synth floorplan pdn place clock route eco gds views picture part-early part-clean
 synth: $(PART_SYNTH)/prc_partition.v
 floorplan: $(PART)/floorplan.odb
 pdn: $(PART)/pdn.odb
 place: $(PART)/place.odb
 clock: $(PART)/clock.odb
 route: $(PART)/route.odb
-views: $(PART)/views/prc_partition.lef $(PART)/views/prc_partition_slow.lib $(PART)/views/prc_partition_fast.lib
+eco: $(PART)/eco.odb
+gds: $(PART)/final/prc_partition.gds
+views: $(PART)/views/prc_partition.lef $(foreach corner,slow typical fast,$(PART)/views/prc_partition_$(corner).lib)
 picture: $(PART)/place.png
 
 $(PART_SYNTH)/inputs.digest: FORCE
@@ -64,19 +66,41 @@ $(PART)/clock.digest: $(PART)/place.odb FORCE
 $(PART)/route.digest: $(PART)/clock.odb FORCE
 	$(call digest,$(PART)/clock.digest flow/prc_partition/route.tcl)
 
+$(PART)/eco.digest: $(PART)/route.odb FORCE
+	$(call digest,$(PART)/route.digest flow/prc_partition/eco.tcl)
+
 $(PART)/%.odb: $(PART)/%.digest
 	@mkdir -p $(PART)/logs
 	$(LAYOUT_RUN) flow/prc_partition/$*.tcl > $(PART)/logs/$*.log 2>&1
 
+# Final layout: the ECO stage's DEF, streamed with the kit's cell layouts. The SRAMs have no layout in the kit.
+KLAYOUT ?= klayout
+PYTHON ?= python3
+PART_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PART_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+$(PART)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(PART_LEFS) \
+	  --reference-dir $(dir $@) > $(PART)/logs/klayout_tech.log 2>&1
+
+$(PART)/final/prc_partition.gds: $(PART)/eco.odb $(PART)/final/klayout.lyt
+	cp $(PART)/eco.def $(PART)/final/prc_partition.def
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=prc_partition -rd in_def=$(PART)/final/prc_partition.def \
+	  -rd in_files="$(PART_GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(PART)/final/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(PART)/logs/gds.log 2>&1
+
 # The top's views of the partition, one corner a session
-$(PART)/views.digest: $(PART)/route.odb FORCE
-	$(call digest,$(PART)/route.digest flow/prc_partition/views.tcl $(PART_SDC))
+$(PART)/views.digest: $(PART)/eco.odb FORCE
+	$(call digest,$(PART)/eco.digest flow/prc_partition/views.tcl $(PART_SDC))
 
 $(PART)/views/prc_partition_slow.lib $(PART)/views/prc_partition.lef &: $(PART)/views.digest
 	VIEW_CORNER=slow $(LAYOUT_RUN) flow/prc_partition/views.tcl > $(PART)/logs/views_slow.log 2>&1
 
-$(PART)/views/prc_partition_fast.lib: $(PART)/views.digest
-	VIEW_CORNER=fast $(LAYOUT_RUN) flow/prc_partition/views.tcl > $(PART)/logs/views_fast.log 2>&1
+$(PART)/views/prc_partition_typical.lib $(PART)/views/prc_partition_fast.lib: $(PART)/views/prc_partition_%.lib: \
+  $(PART)/views.digest
+	VIEW_CORNER=$* $(LAYOUT_RUN) flow/prc_partition/views.tcl > $(PART)/logs/views_$*.log 2>&1
 
 $(PART)/place.png: $(PART)/place.odb flow/lib/picture.tcl
 	PICTURE_DEF=$(PART)/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \

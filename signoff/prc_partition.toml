@@ -5,8 +5,8 @@ design = "designs/prc_partition.json"
 
 [files]
 synth = "build/synth/prc_partition/prc_partition.v"
-def = "build/prc_partition/route.def"
-gds = "build/prc_partition/prc_partition.gds"
+def = "build/prc_partition/final/prc_partition.def"
+gds = "build/prc_partition/final/prc_partition.gds"
 
 [[mode]]
 name = "func"

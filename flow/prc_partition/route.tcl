@@ -22,17 +22,11 @@ detailed_route -output_drc $results/reports/route.drc.rpt \
   -bottom_routing_layer $min_layer -top_routing_layer $max_layer
 
 # Fill
-# Each flavour has its own implant layer, so every flavour brings its own fillers.
-set fillers {}
-foreach flavour {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
 filler_placement $fillers
 global_connect
 check_placement
 
 save_stage route
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/route.spef
 report_stage route

@@ -5,15 +5,13 @@
 source flow/prc_partition/setup.tcl
 set corner $::env(VIEW_CORNER)
 read_libraries $corner
-read_db $results/route.odb
+read_db $results/eco.odb
 apply_settings
 apply_layers
 set ::clock_tree_built 1
+set ::writing_views 1
 read_constraints
 set_propagated_clock [all_clocks]
-
-# The top drives these pins itself, so the partition's own port drivers stay out of the model's arcs.
-set_drive 0 [all_inputs]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 file mkdir $results/views
