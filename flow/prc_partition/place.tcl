@@ -14,6 +14,11 @@ puts "scan chain lengths: [stitch_scan_chains 4 scan_in scan_out BUFx2_ASAP7_75t
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
 
+# Port buffers
+# Each switching port gets a buffer of its own. The clock is left to the tree, and scan_en and test_mode, which
+# are constant here, to the repair below.
+buffer_ports -inputs -outputs
+
 # scan_en reaches every flop, so it gets a buffer tree like any other high-fanout net.
 set_max_fanout 24 [current_design]
 repair_design
