@@ -120,4 +120,5 @@ part-clean:
 # Project checks, equivalence and continuous integration
 
 -include scripts/checks.mk
+-include tests/scan/scan.mk
 include scripts/ci.mk
