@@ -9,3 +9,9 @@ VIEWER     ?= openroad
 # Command lines of the flow's steps
 SYNTH_RUN  = $(SYNTH) tools/synth.tcl
 LAYOUT_RUN = $(PNR) -exit
+
+# Four-state simulation: $(call sim_run,TOP,SEED) then the files and plusargs; sim_run_ts sets the default
+# timescale for files without one; sim_run_list reads a file list ($(3)) and keeps its compile cache in $(4).
+sim_run      = $(SIM) sim --top $(1) --seed $(2)
+sim_run_ts   = $(SIM) sim --timescale 1ns/1ps --top $(1) --seed $(2)
+sim_run_list = $(SIM) sim -f $(3) --top $(1) --seed $(2) --cache $(4)
