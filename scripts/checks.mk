@@ -91,7 +91,7 @@ ISO_SEED ?= 1
 # $(1): folder, $(2): top RTL files
 define iso_run
 	@mkdir -p $(1)
-	$(SIM) sim $(abspath $(ISO_RTL) $(2) $(ISO_MODELS)) --top iso_tb --timescale 1ns/1ps --seed $(ISO_SEED) \
+	$(call sim_run_ts,iso_tb,$(ISO_SEED)) $(abspath $(ISO_RTL) $(2) $(ISO_MODELS)) \
 	  +dump=$(abspath $(1))/iso.vcd > $(1)/sim.log 2>&1 && echo "simulation exit 0" >> $(1)/sim.log \
 	  || echo "simulation exit $$?" >> $(1)/sim.log
 	$(PYTHON) tests/iso/scan_unknowns.py $(1)/iso.vcd --rtl $(ISO_RTL_DIR)/top/halimede_prc.sv > $(1)/scan.log 2>&1 \

@@ -30,5 +30,5 @@ $(addprefix verilator-,$(BENCHES)): verilator-%:
 
 $(addprefix sim-,$(BENCHES)): sim-%:
 	@mkdir -p $(BUILD)/$*
-	cd $(BUILD)/$* && $(SIM) sim $(COMMON) $($*_FILES) $(CURDIR)/tb_$*.sv --top tb_$* --seed $(SEED) > sim.log 2>&1; \
+	cd $(BUILD)/$* && $(call sim_run,tb_$*,$(SEED)) $(COMMON) $($*_FILES) $(CURDIR)/tb_$*.sv > sim.log 2>&1; \
 	  status=$$?; grep -E 'ERROR|BENCH|rate|written' sim.log | tail -5; test $$status -eq 0 && grep -q '^BENCH PASS' sim.log

@@ -41,6 +41,6 @@ verilator: $(foreach n,$(LANES_LIST),$(BUILD)/L$(n)/Vprc_partition_tb)
 
 sim:
 	@mkdir -p $(BUILD)/four_state
-	cd $(BUILD)/four_state && $(SIM) sim $(ROOT)/rtl/pkg/prc_pkg.sv $(RTL) $(MODELS) $(BENCH) \
-	  --top prc_partition_tb --seed $(SEED) > run.log 2>&1; \
+	cd $(BUILD)/four_state && $(call sim_run,prc_partition_tb,$(SEED)) $(ROOT)/rtl/pkg/prc_pkg.sv $(RTL) $(MODELS) $(BENCH) \
+	  > run.log 2>&1; \
 	  status=$$?; grep -E 'vectors checked|passed,|ERROR|rror' run.log | head -10; exit $$status

@@ -26,7 +26,7 @@ $(addprefix verilator-,$(SETS)): verilator-%: $(BUILD)/tb_zf
 
 $(addprefix sim-,$(SETS)): sim-%:
 	@mkdir -p $(BUILD)/sim
-	cd $(ROOT) && $(SIM) sim -f tests/unit/zf/files.f --top tb_zf --seed $(SEED) --cache $(BUILD)/sim \
+	cd $(ROOT) && $(call sim_run_list,tb_zf,$(SEED),tests/unit/zf/files.f,$(BUILD)/sim) \
 	  +csi=$(CASES)/csi_set$*.hex +coef=$(CASES)/coef_set$*.hex +cfg=$(CASES)/cfg_set$*.hex \
 	  > $(BUILD)/sim_set$*.log 2>&1; status=$$?; \
 	  grep -E "Error|error|BENCH" $(BUILD)/sim_set$*.log | tail -5; \
