@@ -505,11 +505,15 @@ module halimede_tb;
     path_required = 0;
   endfunction
 
+  // Assertions are judged only once the resets have acted, since synchronous resets need a few edges to settle
+  // state that starts unknown.
   initial begin
+    $assertoff;
     rst_bb_n = 1'b0;
     rst_fb_n = 1'b0;
     trst_n = 1'b0;
-    #(23.3) rst_bb_n = 1'b1;
+    #(20.0) $asserton;
+    #(3.3) rst_bb_n = 1'b1;
     #(8.1) rst_fb_n = 1'b1;
     #(14.2) trst_n = 1'b1;
   end
@@ -581,8 +585,8 @@ module halimede_tb;
     u_traffic.measuring = 0;
 
     read_status(status);
-    if (status.set_cycles > bench_cycles)
-      bench_error($sformatf("STATUS set time %0d exceeds the %0d cycles seen from command to first block",
+    if (status.set_cycles > bench_cycles || bench_cycles > status.set_cycles + 600)
+      bench_error($sformatf("STATUS set time %0d against %0d cycles seen from the command to the first block",
                             status.set_cycles, bench_cycles));
     rate = 4000.0 * real'(u_traffic.measure_beats - 1) / real'(u_traffic.measure_last - u_traffic.measure_first);
     $display("FIGURE lanes %0d", status.lanes);
@@ -659,6 +663,8 @@ module halimede_tb;
       u_feedback.wait_ticket(ticket);
     end
 
+    // The held set latched ALPHA and OUT_SHIFT when it started, so a write now applies only to a later set
+    write_config(1);
     wait_set_count(sets + 2, 90000, "csi_race");
     gen_floor = mixed;
     wait_generation(mixed, 3000, "csi_race");
@@ -668,6 +674,24 @@ module halimede_tb;
     for (int g = 0; g < GROUPS; g++)
       renewed += group_new[g];
     note($sformatf("the held set took the new record in %0d of groups 8 to 255", renewed));
+  endtask
+
+  task automatic send_malformed();
+    logic [31:0] packet [$];
+    int ticket;
+    packet = '{32'h0000_0000};
+    ticket = u_feedback.send(packet);
+    packet = '{32'h5000_0000, 32'h1, 32'h2};
+    ticket = u_feedback.send(packet);
+    packet = '{32'h1000_0003, 32'h1, 32'h2, 32'h3, 32'h4, 32'h5, 32'h6, 32'h7, 32'h8, 32'h9, 32'ha};
+    ticket = u_feedback.send(packet);
+    packet = '{32'h2000_0200, 32'h1B, 32'h0};
+    ticket = u_feedback.send(packet);
+    packet = '{32'h3000_0000, 32'h0};
+    ticket = u_feedback.send(packet);
+    ticket = u_feedback.send_config(8'h04, 32'h0);
+    ticket = u_feedback.send_csi(3, csi_record(0, 3));
+    u_feedback.wait_ticket(ticket);
   endtask
 
   task automatic run_chain_ready();
@@ -700,6 +724,12 @@ module halimede_tb;
     end
     if (chain_drops[1] == 0 || chain_drops[2] == 0)
       bench_error("the run dropped no beats");
+
+    // Malformed packets are dropped whole and counted once each, and a good record after them is not
+    send_malformed();
+    read_status(status);
+    if (status.fb_errors != 6)
+      bench_error($sformatf("fb errors %0d after six malformed packets", status.fb_errors));
 
     // Clear, then one short drop inside a block on chain 3
     ticket = u_feedback.send_config(8'h03, 32'h0);
@@ -987,9 +1017,14 @@ module halimede_tb;
     u_tap.step(1'b0);
     repeat (40)
       u_tap.step(1'b0);
+    traffic_mode = TRAFFIC_MIX;
     #(4.0);
     trst_n = 1'b0;
-    repeat (2) @(posedge tck);
+    repeat (2) begin
+      @(posedge tck);
+      if (tdo !== 1'b0)
+        bench_error($sformatf("tdo is %b during trst_n", tdo));
+    end
     #(3.0);
     trst_n = 1'b1;
     u_tap.read_after_reset(bits);
@@ -1020,7 +1055,8 @@ module halimede_tb;
     note("first set complete");
 
     // A new command overwrites it, and data blocks keep the active bank until the new set is complete. The
-    // words of the shadow bank are rewritten with other values.
+    // words of the shadow bank are rewritten with other values. Group 10 gets two records, and the later counts.
+    void'(u_feedback.send_csi(10, csi_record(2, 10)));
     load_csi(4, 0, 64);
     write_config(4);
     recomputed = define_generation();
@@ -1070,6 +1106,7 @@ module halimede_tb;
 
   // Run selection
   initial begin
+    clear_scoreboard();
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1082,18 +1119,10 @@ module halimede_tb;
     $readmemh("tests/cases/data_set0_out.hex", data_out_file);
     check_vectors();
 
-    latency_min = 64'sh7fffffffffffffff;
-    latency_max = 0;
-    for (int g = 0; g < GENERATIONS; g++)
-      first_gen_cycle[g] = -1;
-    last_data_gen = -1;
-    last_path = 0;
-    path_allowed = PATH_BYPASS;
-    path_required = PATH_BYPASS;
-    path_target = PATH_BYPASS;
-    map_committed = MAP_IDENTITY;
-    map_next = MAP_IDENTITY;
+    for (int g = 0; g < GROUPS; g++)
+      csi_known[g] = 0;
     generations = 0;
+    started = 0;
     cfg_alpha = 24'h000100;
     cfg_shift = 1;
     traffic_mode = TRAFFIC_OFF;
@@ -1110,8 +1139,9 @@ module halimede_tb;
     started = 1;
   end
 
-  // Each run in its own process
+  // Each run in its own process. The short delay lets the selection above clear started first.
   initial begin
+    #(0.1);
     wait (started);
     if (test == "workload") begin
       run_workload();
@@ -1120,6 +1150,7 @@ module halimede_tb;
   end
 
   initial begin
+    #(0.1);
     wait (started);
     if (test == "blocks") begin
       run_blocks();
@@ -1128,6 +1159,7 @@ module halimede_tb;
   end
 
   initial begin
+    #(0.1);
     wait (started);
     if (test == "csi_race") begin
       run_csi_race();
@@ -1136,6 +1168,7 @@ module halimede_tb;
   end
 
   initial begin
+    #(0.1);
     wait (started);
     if (test == "chain_ready") begin
       run_chain_ready();
@@ -1144,6 +1177,7 @@ module halimede_tb;
   end
 
   initial begin
+    #(0.1);
     wait (started);
     if (test == "skew") begin
       run_skew();
@@ -1152,6 +1186,7 @@ module halimede_tb;
   end
 
   initial begin
+    #(0.1);
     wait (started);
     if (test == "power") begin
       run_power();
@@ -1160,6 +1195,7 @@ module halimede_tb;
   end
 
   initial begin
+    #(0.1);
     wait (started);
     if (test == "reset_bb") begin
       run_reset_bb();
@@ -1168,6 +1204,7 @@ module halimede_tb;
   end
 
   initial begin
+    #(0.1);
     wait (started);
     if (test == "reset_fb") begin
       run_reset_fb();
@@ -1176,6 +1213,7 @@ module halimede_tb;
   end
 
   initial begin
+    #(0.1);
     wait (started);
     if (test == "tap") begin
       run_tap();
@@ -1184,6 +1222,7 @@ module halimede_tb;
   end
 
   initial begin
+    #(0.1);
     wait (started);
     if (test == "swap") begin
       run_swap();

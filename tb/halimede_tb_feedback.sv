@@ -37,6 +37,11 @@ module halimede_tb_feedback
     retired = 0;
     gap_percent = 0;
     gap = 0;
+    reset_applied = 0;
+    sender_reset = 0;
+    in_packet = 0;
+    port_held = 0;
+    ready_wait = 0;
   end
 
   // Packets: a ticket is retired once its last word is accepted or the sender drops it

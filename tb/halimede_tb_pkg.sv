@@ -239,4 +239,38 @@ package halimede_tb_pkg;
   int       path_blocks [3];
   longint   first_gen_cycle [GENERATIONS];
 
+  // Every variable gets its value at time 0, because a gate-level start fills the bench's own state too
+  function automatic void clear_scoreboard();
+    error_count = 0;
+    beat_errors = 0;
+    for (int g = 0; g < GENERATIONS; g++) begin
+      gen_mixed[g] = 0;
+      gen_excluded[g] = 0;
+      gen_blocks[g] = 0;
+      first_gen_cycle[g] = -1;
+    end
+    for (int g = 0; g < GROUPS; g++)
+      group_new[g] = 0;
+    gen_committed = 0;
+    gen_top = 0;
+    gen_floor = 0;
+    path_allowed = PATH_BYPASS;
+    path_target = PATH_BYPASS;
+    path_required = PATH_BYPASS;
+    map_committed = MAP_IDENTITY;
+    map_next = MAP_IDENTITY;
+    latency_min = 64'sh7fffffffffffffff;
+    latency_max = 0;
+    checked_beats = 0;
+    for (int c = 0; c < 4; c++)
+      chain_drops[c] = 0;
+    for (int p = 0; p < 3; p++)
+      path_blocks[p] = 0;
+    last_data_gen = -1;
+    last_path = 0;
+    last_func_block_cycle = 0;
+    path_change_cycle = 0;
+    last_func_end_cycle = 0;
+  endfunction
+
 endpackage

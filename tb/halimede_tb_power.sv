@@ -32,6 +32,14 @@ module halimede_tb_power
     stale_ns = 400.0;
     requests = 0;
     switch_ons = 0;
+    rail_allowed = 0;
+    stale_good = 0;
+    reset_applied = 0;
+    rail_on_time = 0.0;
+    rail_off_time = 0.0;
+    request_time = 0.0;
+    sleep_low_time = 0.0;
+    rail_on_cycle = 0;
   end
 
   // Rail off, waiting for the request to fall; rail on, waiting for the request

@@ -96,6 +96,13 @@ module halimede_tb_traffic
     $readmemh("tests/cases/data_set0_in.hex", file0_beats);
     $readmemh("tests/cases/data_set3_in.hex", file3_beats);
     cycle = 0;
+    last_accept_cycle = 0;
+    reset_edge = 0;
+    reset_applied = 0;
+    measuring = 0;
+    measure_beats = 0;
+    measure_first = 0;
+    measure_last = 0;
     pending_base = 0;
     chain_seq = 0;
     ready_low_percent = 30;
