@@ -193,8 +193,7 @@ module halimede_tb;
     .chain_first  (chain_first),
     .chain_last   (chain_last),
     .chain_kind   (chain_kind),
-    .chain_ready  (chain_ready),
-    .pwr_off_req  (pwr_off_req)
+    .chain_ready  (chain_ready)
   );
 
   halimede_tb_feedback u_feedback (
@@ -588,6 +587,8 @@ module halimede_tb;
     if (status.set_cycles > bench_cycles || bench_cycles > status.set_cycles + 600)
       bench_error($sformatf("STATUS set time %0d against %0d cycles seen from the command to the first block",
                             status.set_cycles, bench_cycles));
+    if (status.latency != latency_max)
+      bench_error($sformatf("STATUS LATENCY %0d, measured %0d", status.latency, latency_max));
     rate = 4000.0 * real'(u_traffic.measure_beats - 1) / real'(u_traffic.measure_last - u_traffic.measure_first);
     $display("FIGURE lanes %0d", status.lanes);
     $display("FIGURE bins_per_kcycle %0.1f", rate);
@@ -1097,11 +1098,12 @@ module halimede_tb;
       $display("FIGURE latency_cycles %0d", latency_max);
     if (latency_min != latency_max && checked_beats > 0)
       bench_error($sformatf("latency spread: %0d to %0d cycles", latency_min, latency_max));
-    if (error_count == 0)
+    if (error_count == 0) begin
       $display("BENCH PASS");
-    else
-      $display("BENCH FAIL (%0d errors)", error_count);
-    $finish;
+      $finish;
+    end
+    $display("BENCH FAIL (%0d errors)", error_count);
+    $fatal(1, "run %s failed", test);
   endtask
 
   // Run selection

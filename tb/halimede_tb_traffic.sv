@@ -16,8 +16,7 @@ module halimede_tb_traffic
   input  logic [3:0]       chain_first,
   input  logic [3:0]       chain_last,
   input  logic [3:0][1:0]  chain_kind,
-  output logic [3:0]       chain_ready,
-  input  logic             pwr_off_req
+  output logic [3:0]       chain_ready
 );
 
   localparam int SOURCE_RANDOM = 0;
