@@ -8,12 +8,16 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "halimede_tb",
-    "files": ["rtl/common/*.sv", "rtl/top/*.sv", "tb/models/*.v", "tb/*.sv"],
+    "files": ["rtl/common/*.sv", "rtl/top/*.sv", "tb/models/fakeram_256x128.v", "tb/models/fakeram7_256x256.v",
+              "tb/halimede_tb_pkg.sv", "tb/halimede_tb_traffic.sv", "tb/halimede_tb_feedback.sv",
+              "tb/halimede_tb_tap.sv", "tb/halimede_tb_power.sv", "tb/halimede_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=blocks", "+test=csi_race", "+test=chain_ready", "+test=skew",
+                 "+test=power", "+test=reset_bb", "+test=reset_fb", "+test=tap", "+test=swap"]
   },
   "spec": "doc/spec.rst",
   "model": "model/halimede_model.py",
