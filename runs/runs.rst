@@ -5,20 +5,27 @@ Each row is a run that decided something. Slack is at the slow corner for setup 
 ps. Overflow is the placer's final density overflow until the partition is routed, and the DRC count is the
 router's. Area is standard-cell area (taps included) plus SRAMs, in um2.
 
-==========  ===============  ===============  ======  ======  =========  ========  ======  ===============
-Date        Level            Stage reached    WNS     TNS     Hold       Overflow  DRC     Area
-==========  ===============  ===============  ======  ======  =========  ========  ======  ===============
-2026-12-21  prc_partition    synthesis        -60.1   -5812   (none)     (none)    (none)  12,488
-2026-12-21  prc_partition    placement        +26.5   0       -9.8 [1]   0.099     (none)  13,337
-2026-12-21  prc_partition    clock tree       +12.3   0       +6.5       (none)    (none)  13,469
-2026-12-21  halimede_prc     placement        -834.9  -40690  -9.3 [1]   0.095     (none)  14,018 [2]
-==========  ===============  ===============  ======  ======  =========  ========  ======  ===============
+==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
+Date        Level            Stage reached          WNS     TNS     Hold       Overflow  DRC     Area
+==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
+2026-12-21  prc_partition    synthesis              -60.1   -5812   (none)     (none)    (none)  12,488
+2026-12-21  prc_partition    placement              +26.5   0       -9.8 [1]   0.099     (none)  13,337
+2026-12-21  prc_partition    clock tree             +12.3   0       +6.5       (none)    (none)  13,469
+2026-12-21  halimede_prc     placement              -834.9  -40690  -9.3 [1]   0.095     (none)  14,018 [2]
+2026-12-21  prc_partition    routing, 190 x 156     +0.4    0       +6.5       (none)    0       13,977 [3]
+2026-12-21  prc_partition    routing, 170 x 130.4   -12.1   -119.5  +8.1       (none)    0       13,950
+2026-12-21  prc_partition    ECO of the row above   +0.3    0       +10.5      (none)    0       13,957
+2026-12-21  prc_partition    routing, 170 x 130.1   +11.8   0       +7.6       (none)    0       14,020 [4]
+==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
 
-[2] LANES 12. The rows above are at LANES 10.
-
 [2] Top cells and CSI SRAMs, partitions excluded; placeholder partition views, so an estimate.
 
+[3] LANES 12 from this row on. The partition rows above are at LANES 10.
+
+[4] The frozen outline, with the RTL of 770a2d2 (row-sum selects a cycle early, lane operand copies, rst_n
+registered at the pin).
+
 Records: ``prc_partition_first_synthesis.rst``, ``prc_partition_first_placement.rst``,
-``halimede_prc_first_placement.rst``.
+``halimede_prc_first_placement.rst``, ``prc_partition_first_route.rst``, ``prc_partition_outline.rst``.

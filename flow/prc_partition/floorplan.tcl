@@ -4,12 +4,16 @@ source flow/prc_partition/setup.tcl
 read_netlist $netlist $design
 
 # Outline
-# The core is 3,520 sites by 578 rows (190.08 x 156.06 um), with a margin of four rows to the die edge.
+# The routed partition holds 5,513 um2 of cells and taps and 8,427 um2 of SRAM, so 63% utilization needs a core
+# of 13,940 / 0.63 = 22,127 um2. The SRAM row sets the width: six SRAMs of 16.72 um, two pair gaps of 2.16 um and
+# three channels of 21.8 um make 3,150 sites (170.10 um). The height is then 22,127 / 170.10 = 130.08 um, or 482
+# rows (130.14 um). With a margin of four rows the die is 172.26 x 132.30 um, so the top's die (two partitions
+# and the 10 um channel across, two partitions and the 92 um spine up) is about 354.5 x 356.6 um, aspect 1.01.
 set site_width 0.054
 set row_height 0.27
 set margin 1.08
-set core_width [expr {3520 * $site_width}]
-set core_height [expr {578 * $row_height}]
+set core_width [expr {3150 * $site_width}]
+set core_height [expr {482 * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
