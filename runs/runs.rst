@@ -16,6 +16,8 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-21  prc_partition    routing, 170 x 130.4   -12.1   -119.5  +8.1       (none)    0       13,950
 2026-12-21  prc_partition    ECO of the row above   +0.3    0       +10.5      (none)    0       13,957
 2026-12-21  prc_partition    routing, 170 x 130.1   +11.8   0       +7.6       (none)    0       14,020 [4]
+2026-12-21  halimede_prc     placement, scan        -357.0  -24272  -5.3 [1]   0.094     (none)  14,170 [2]
+2026-12-21  halimede_prc     clock tree             -457.2  -39181  -6.1       (none)    (none)  15,458 [2]
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -28,4 +30,5 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 registered at the pin).
 
 Records: ``prc_partition_first_synthesis.rst``, ``prc_partition_first_placement.rst``,
-``halimede_prc_first_placement.rst``, ``prc_partition_first_route.rst``, ``prc_partition_outline.rst``.
+``halimede_prc_first_placement.rst``, ``prc_partition_first_route.rst``, ``prc_partition_outline.rst``,
+``halimede_prc_scan.rst``, ``halimede_prc_clock_tree.rst``.

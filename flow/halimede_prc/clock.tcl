@@ -1,5 +1,5 @@
-# halimede_prc clock tree: clk_bb trunk from the south-west pin into the spine, an H-tree to the four
-# partitions' clock pins, and register trees under its four leaves
+# halimede_prc clock tree: clk_bb trunk from the south-west pin into the spine, an H-tree to four leaves, and
+# register trees under them balanced to the partitions' own insertion
 
 source flow/halimede_prc/setup.tcl
 read_stage place
@@ -8,6 +8,10 @@ read_constraints
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Clock wires are estimated as M5. The platform's figure of 51 ohm/um is well above M5's 19, and trees sized
+# by it come out deeper than they need to be.
+set_wire_rc -clock -layer M5
 
 # Spine and partition clock pins as the floorplan left them
 set spine_bottom 1e9
@@ -70,38 +74,141 @@ detailed_placement
 
 # Sinks to the leaves
 # Every clk_bb sink moves to the leaf of its quadrant: the partition whose pin edge the leaf faces, and the top's
-# registers, gates and SRAMs on that side of the spine's centre lines.
+# registers and gates on that side of the spine's centre lines. The CSI SRAMs come off the clock until the
+# register trees stand, because the tree builder would give them a tree of their own, well ahead of the
+# registers that read them.
+set srams {}
 foreach iterm $sinks {
-  lassign [[$iterm getInst] getLocation] x y
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq "prc_partition"} {
+  set master [$inst getMaster]
+  $iterm disconnect
+  if {[$master getName] eq "fakeram7_256x256"} {
+    lappend srams $iterm
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {[$master isBlock]} {
     set box [$inst getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
   }
   set side [expr {$y > $spine_centre * $dbu ? "north" : "south"}]_[expr {$x < $centre_x * $dbu ? "west" : "east"}]
-  $iterm disconnect
   $iterm connect [dict get $leaves $side]
 }
 
-# Register trees
-# Trees are built under the leaves, the other two clocks and every clock gate's output. Listing the nets keeps
-# the tree builder off the trunk and the H-tree.
-set tree_nets [lmap net [dict values $leaves] { $net getName }]
-foreach port {clk_fb tck} {
-  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+# Clock gates by location
+# The placer strings each pass-through stage's 96 flops along the spine, so one gate's register can span over
+# 250 um. Its tree then runs most of its depth apart from that of the next stage, and the 5% derates on the two
+# branches cost hold on every stage-to-stage path. A gate whose flops span more than 40 um is copied, one copy
+# for each 40 um column of its flops, placed at their centre, so that neighbouring stages part only near their flops.
+set column [expr {40 * $dbu}]
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set loads [lmap iterm [$gated getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {![llength $loads]} continue
+  set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
+  set left [tcl::mathfunc::min {*}$xs]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - $left}]
+  if {$span <= $column} continue
+  set columns [dict create]
+  foreach iterm $loads x $xs {
+    dict lappend columns [expr {int(($x - $left) / $column)}] $iterm
+  }
+  set first 1
+  dict for {index members} $columns {
+    if {$first} {
+      set first 0
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_column$index"]
+    foreach term {CLK ENA SE} {
+      [$copy findITerm $term] connect [[$inst findITerm $term] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_column$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
 }
+puts "clock gate copies: $copies"
+detailed_placement
+
+# Gated trees
+# The trees behind the clock gates are built first. The leaf trees then count the time behind each gate as
+# its insertion, as they do the partitions' own trees from their timing views, and balance all of them.
+set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
-      lappend tree_nets [$gated getName]
+      lappend gated_nets [$gated getName]
     }
   }
 }
-clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -max_skew 30
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew 30
+
+# Leaf trees and the other two clocks
+set tree_nets [lmap net [dict values $leaves] { $net getName }]
+foreach port {clk_fb tck} {
+  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -max_skew 30
+
+# SRAM clocks
+# Each CSI SRAM joins the register tree at the last-level clock net nearest its clock pin, so it is clocked
+# with the registers around it.
+proc clock_net_near {iterm} {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set registers 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [regexp {^(SDFH|DFF)} [[[$load getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {!$registers || [scan_clock [$inst findITerm A]] ne "clk_bb"} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+foreach iterm $srams {
+  set net [clock_net_near $iterm]
+  $iterm connect $net
+  puts "[[$iterm getInst] getName] clocked from [$net getName]"
+}
+global_connect
+detailed_placement
 set_propagated_clock [all_clocks]
+
+# Shift paths in tree order
+puts "buffers left off the shift paths: [reorder_scan_segments {u_part0 u_part1 u_part2 u_part3} scan_in {_sync\.stage1}]"
 
 # Port budgets count from the mean clock arrival, which the constraints give only once the tree is built.
 set ::clock_tree_built 1
@@ -109,15 +216,80 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-report_clock_latency -clock clk_bb > $results/reports/clock.latency.txt
-report_clock_skew -clock clk_bb > $results/reports/clock.skew.txt
+# Arrival by group
+# Late arrivals of clk_bb at the slow corner at the top's registers, the CSI SRAMs and each partition's
+# registers. A partition's registers are counted from its pin, plus the insertion of its own tree that its
+# slow timing view gives (min_ and max_clock_tree_path).
+proc view_insertion {kind} {
+  global partition_views
+  set file [open $partition_views/prc_partition_slow.lib]
+  set text [read $file]
+  close $file
+  if {![regexp "timing_type\\s*:\\s*${kind}_clock_tree_path\\s*;\[^v\]*values\\s*\\(\"(\[^\"\]*)\"" $text -> values]} {
+    return 0.0
+  }
+  set values [lrange [split $values ,] 0 4]
+  return [expr {$kind eq "max" ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}]
+}
+
+proc report_clock_groups {file} {
+  set inside_min [view_insertion min]
+  set inside_max [view_insertion max]
+  set groups [dict create]
+  foreach pin [get_pins -quiet */CLK] {
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    if {![get_property $pin is_register_clock] || "clk_bb" ni $clocks} continue
+    dict lappend groups top [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+  foreach pin [get_pins -quiet */clk] {
+    dict lappend groups srams [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+  foreach pin [get_pins -quiet u_part*/clk_bb] {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    dict lappend groups pins $pin [list $early $late]
+    dict lappend groups partitions [list [expr {$early + $inside_min}] [expr {$late + $inside_max}]]
+  }
+  set report [open $file w]
+  puts $report [format "partition tree from its view: %.1f to %.1f ps" $inside_min $inside_max]
+  puts $report "early: fast corner, early derate; late: slow corner, late derate"
+  puts $report [format "%-12s %6s %8s %8s %8s %8s" group sinks early late_min late_max spread]
+  set all_late {}
+  foreach group {top srams partitions} {
+    if {![dict exists $groups $group]} continue
+    set early [lmap entry [dict get $groups $group] { lindex $entry 0 }]
+    set late [lmap entry [dict get $groups $group] { lindex $entry 1 }]
+    if {$group ne "srams"} {
+      lappend all_late {*}$late
+    }
+    puts $report [format "%-12s %6d %8.1f %8.1f %8.1f %8.1f" $group [llength $late] \
+      [tcl::mathfunc::min {*}$early] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+      [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]]
+  }
+  foreach {pin times} [dict get $groups pins] {
+    puts $report [format "%-12s %15.1f %8.1f" [get_full_name $pin] {*}$times]
+  }
+  puts $report [format "registers of both levels: late %.1f to %.1f ps, spread %.1f ps" \
+    [tcl::mathfunc::min {*}$all_late] [tcl::mathfunc::max {*}$all_late] \
+    [expr {[tcl::mathfunc::max {*}$all_late] - [tcl::mathfunc::min {*}$all_late]}]]
+  close $report
+}
+
+report_clock_latency -clock clk_bb -include_internal_latency > $results/reports/clock.latency.txt
+report_clock_skew -clock clk_bb -include_internal_latency > $results/reports/clock.skew.txt
 report_checks -path_delay min -corner fast -group_path_count 20 > $results/reports/clock.hold_before_repair.txt
 
-# Hold after the tree
+# Repair after the tree
+# The copied gates' enables and the shift paths stitched anew are wires that placement never saw, so they are
+# buffered first.
+set_max_fanout 24 [current_design]
+repair_design
+repair_timing -setup -repair_tns 100
 repair_timing -hold
 detailed_placement
 check_placement
 estimate_parasitics -placement
 
+report_clock_groups $results/reports/clock.groups.txt
 report_stage clock
 save_stage clock

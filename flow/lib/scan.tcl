@@ -286,3 +286,159 @@ proc stitch_scan_segments {partitions clock_pin scan_in first_stage lockup} {
   }
   return [list [lsort -dictionary $lengths] $lockups]
 }
+
+# Segments in clock tree order, once the tree stands. Each run of one clock in a segment is walked again, one
+# last-level clock net at a time: the nets in order of nearness from where the run starts, and the flops of each
+# net likewise. Flops on one net share their clock path up to it, so the shift paths between them keep hold.
+proc reorder_scan_segments {partitions scan_in first_stage} {
+  set block [ord::get_db_block]
+  foreach name $partitions {
+    foreach pin [[$block findInst $name] getITerms] {
+      if {![regexp "^$scan_in\\\[\[0-9\]+\\\]\$" [[$pin getMTerm] getName]]} continue
+      set start [lindex [scan_segment $pin] 0]
+      set runs [lrange [scan_segment $pin] 1 end]
+      set previous $start
+      foreach run $runs {
+        lassign $run flops next
+        set ordered [scan_walk_by_clock $flops [scan_place $previous]]
+        set last [llength $ordered]
+        while {$last > 0 && [regexp -- $first_stage [string map {\\ ""} [[lindex $ordered $last-1] getName]]]} {
+          incr last -1
+        }
+        set ordered [concat [lreplace $ordered $last-1 $last-1] [list [lindex $ordered $last-1]]]
+        foreach inst $ordered {
+          set input [$inst findITerm SI]
+          $input disconnect
+          $input connect $previous
+          set previous [[$inst findITerm QN] getNet]
+        }
+        $next disconnect
+        $next connect $previous
+        if {[string match DLL* [[[$next getInst] getMaster] getName]]} {
+          set previous [[[$next getInst] findITerm Q] getNet]
+        }
+      }
+    }
+  }
+
+  # Buffers that repair had put on the old shift paths alone now drive nothing.
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+      if {[llength [$output getITerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+# A segment as stitched, from the partition's scan input back to its port: the port's net, then each run of
+# flops with the pin that takes the run's last output (a lockup latch's D, or the partition's scan input).
+proc scan_segment {pin} {
+  set runs {}
+  set flops {}
+  set next $pin
+  set net [$pin getNet]
+  while 1 {
+    set driver ""
+    while {$driver eq ""} {
+      if {[llength [$net getBTerms]]} {
+        break
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        set driver ""
+      }
+    }
+    if {$driver eq ""} {
+      set runs [linsert $runs 0 [list [lreverse $flops] $next]]
+      return [linsert $runs 0 $net]
+    }
+    set inst [$driver getInst]
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      set runs [linsert $runs 0 [list [lreverse $flops] $next]]
+      set flops {}
+      set next [$inst findITerm D]
+      set net [$next getNet]
+    } else {
+      lappend flops $inst
+      set net [[$inst findITerm SI] getNet]
+    }
+  }
+}
+
+proc scan_place {net} {
+  foreach port [$net getBTerms] {
+    set box [$port getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+}
+
+proc scan_walk_by_clock {flops from} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set ordered {}
+  while {[dict size $groups]} {
+    lassign $from from_x from_y
+    set best ""
+    set best_distance 1e18
+    dict for {net members} $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach inst $members {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $members]
+      set distance [expr {abs($sum_x / $count - $from_x) + abs($sum_y / $count - $from_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set members [dict get $groups $best]
+    dict unset groups $best
+    while {[llength $members]} {
+      lassign $from from_x from_y
+      set nearest 0
+      set nearest_distance 1e18
+      set index 0
+      foreach inst $members {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $index
+          set nearest_distance $distance
+        }
+        incr index
+      }
+      set inst [lindex $members $nearest]
+      set members [lreplace $members $nearest $nearest]
+      lappend ordered $inst
+      set from [$inst getLocation]
+    }
+  }
+  return $ordered
+}
