@@ -29,5 +29,5 @@ verilator:
 
 sim:
 	@mkdir -p $(BUILD)/sim
-	cd $(BUILD)/sim && $(SIM) sim $(FILES) --top tb_top_smoke --timescale 1ns/1ps --seed $(SEED) > run.log 2>&1; \
+	cd $(BUILD)/sim && $(call sim_run_ts,tb_top_smoke,$(SEED)) $(FILES) > run.log 2>&1; \
 	  status=$$?; grep -E "ERROR|SMOKE" run.log | tail -5; test $$status -eq 0 && grep -q "^SMOKE PASS" run.log
