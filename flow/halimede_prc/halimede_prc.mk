@@ -8,12 +8,14 @@ TOP_FLOW := flow/halimede_prc/setup.tcl $(wildcard flow/lib/*.tcl)
 PART_VIEWS := build/prc_partition/views
 PART_ABSTRACT := $(PART_VIEWS)/prc_partition.lef $(PART_VIEWS)/prc_partition_slow.lib $(PART_VIEWS)/prc_partition_fast.lib
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-clock top-picture top-early top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-clock top-route top-eco top-picture top-early top-clean
 top-synth: $(TOP_SYNTH)/halimede_prc.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
 top-clock: $(TOP)/clock.odb
+top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-picture: $(TOP)/place.png
 
 $(TOP_SYNTH)/inputs.digest: FORCE
@@ -36,6 +38,12 @@ $(TOP)/place.digest: $(TOP)/pdn.odb FORCE
 
 $(TOP)/clock.digest: $(TOP)/place.odb FORCE
 	$(call digest,$(TOP)/place.digest flow/halimede_prc/clock.tcl)
+
+$(TOP)/route.digest: $(TOP)/clock.odb FORCE
+	$(call digest,$(TOP)/clock.digest flow/halimede_prc/route.tcl)
+
+$(TOP)/eco.digest: $(TOP)/route.odb FORCE
+	$(call digest,$(TOP)/route.digest flow/halimede_prc/eco.tcl)
 
 $(TOP)/%.odb: $(TOP)/%.digest
 	@mkdir -p $(TOP)/logs

@@ -36,6 +36,15 @@ set min_layer M2
 set max_layer M7
 set min_clock_layer M4
 
+# Fill after routing
+# Each flavour has its own implant layer, so every flavour brings its own fillers.
+set fillers {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+
 # Partition abstract and timing views
 proc read_partition_views {} {
   global partition_views

@@ -1,0 +1,63 @@
+# halimede_prc routing: global route judged for overflow and slack, then detailed route on M2-M7, fill and extraction
+
+source flow/halimede_prc/setup.tcl
+read_stage clock
+read_partition_views
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+# Isolation clamps, as at placement
+set partition_outputs [get_pins -of_objects [get_cells {u_part0 u_part1 u_part2 u_part3}] -filter "direction == output"]
+set_dont_touch [get_nets -of_objects $partition_outputs]
+set_dont_touch [get_cells -hierarchical *u_clamp*]
+
+# Global routing
+# Overflow stops the stage here, with the congestion report, before any time goes into detailed routing.
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+if {[catch {global_route -congestion_report_file $results/reports/route.congestion.rpt} message]} {
+  error "global route left overflow ($message): see $results/reports/route.congestion.rpt"
+}
+estimate_parasitics -global_routing
+
+# Repair on the global routes
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Slack at global route
+# Detailed routing starts only within 2% of the period of closing setup, and with hold met, since the ECO stage
+# is meant for the last few paths only.
+report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  > $results/reports/route.global_slow.txt
+report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  > $results/reports/route.global_fast.txt
+set setup_floor [expr {-0.02 * 709}]
+set setup_worst [worst_slack -max]
+set hold_worst [worst_slack -min]
+puts [format "global route: setup WNS %.1f ps, hold WNS %.1f ps" $setup_worst $hold_worst]
+write_db $results/global_route.odb
+if {$setup_worst < $setup_floor || $hold_worst < 0} {
+  error [format "timing at global route is not near closure (setup %.1f ps, floor %.1f ps; hold %.1f ps)" \
+    $setup_worst $setup_floor $hold_worst]
+}
+
+# Detailed routing
+# Signals stay on M2-M7, with M1 for pin access only. M8 and M9 carry the mesh alone.
+detailed_route -output_drc $results/reports/route.drc.rpt \
+  -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+
+# Fill
+filler_placement $fillers
+global_connect
+check_placement
+
+save_stage route
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/route.spef
+report_stage route
