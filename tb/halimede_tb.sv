@@ -959,7 +959,6 @@ module halimede_tb;
     logic [3:0] captured;
     logic [15:0] pattern;
     longint start;
-    int gen;
 
     wait (trst_n);
 
@@ -997,9 +996,11 @@ module halimede_tb;
     do begin
       u_tap.shift_dr(MBIST_BITS, 256'(1), bits);
     end while (bits[5:1] !== 5'b11111 && u_traffic.cycle - start < 40000);
-    if (bits[5:1] !== 5'b11111 || bits[10:6] !== 5'b00000)
-      bench_error($sformatf("MBIST done %b fail %b", bits[5:1], bits[10:6]));
+    if (bits[0] !== 1'b1 || bits[5:1] !== 5'b11111 || bits[10:6] !== 5'b00000)
+      bench_error($sformatf("MBIST run %b done %b fail %b", bits[0], bits[5:1], bits[10:6]));
     u_tap.shift_dr(MBIST_BITS, '0, bits);
+    for (int g = 0; g < GROUPS; g++)
+      csi_known[g] = 0;
     note($sformatf("MBIST done %b fail %b, run cleared", bits[5:1], bits[10:6]));
     cycles(100);
     u_feedback.port_held = 0;
@@ -1101,9 +1102,10 @@ module halimede_tb;
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+      $fatal(1, "run %s failed", test);
     end
-    $display("BENCH FAIL (%0d errors)", error_count);
-    $fatal(1, "run %s failed", test);
   endtask
 
   // Run selection
