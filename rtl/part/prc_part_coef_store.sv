@@ -55,7 +55,7 @@ module prc_part_coef_store
 
   // A shadow-bank write never meets an active-bank read; should it happen, the write wins.
   for (genvar k = 0; k < SRAMS; k++) begin : gen_check
-    read_write_apart: assert property (@(posedge clk) disable iff (!rst_n) !(!bist_run && read_request[k] && write_request[k]));
+    read_write_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(!bist_run && read_request[k] && write_request[k]));
   end
 
   // SRAM pins

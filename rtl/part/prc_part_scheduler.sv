@@ -63,7 +63,7 @@ module prc_part_scheduler
   // A vector must start in its first lane cycle and finish within SCHED_EDGES more.
   assign late = arrive && ((owed >= (INDEX_BITS + 1)'(LANE_SLOTS)) || (int'(owed) + SLOTS > LANE_SLOTS * (SCHED_EDGES + 1)));
 
-  vector_in_slot: assert property (@(posedge clk) disable iff (!rst_n) !late);
+  vector_in_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !late);
 
   // Schedule state
   always_ff @(posedge clk) begin

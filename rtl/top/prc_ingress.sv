@@ -1,11 +1,10 @@
 // Stream ingress, join and block tracking
 //
-// Each stream has one holding register, and a group is complete in the cycle in which the last of the four beats
-// is accepted (edge 0). A complete group always leaves on the next edge, to the corner turn or the pass-through
-// line, so the holding registers never stall a group that has been accepted. Ready is a function of registers
-// only: a stream may accept when its register is free or emptying, and, outside bypass, when the credit gate has
-// a vector's worth of credit, because the block kind of the next beat is not known before it arrives. Path, map
-// and beat number are fixed when a group completes, from stream 0's first, last and kind.
+// Each stream has one holding register (edge 0), and a group is complete once all four hold a beat. A complete
+// group always leaves on the next edge, to the corner turn or the pass-through line, so an accepted group is never
+// held back. Path, map, beat number and credit of a group are settled from registers in the cycle it leaves, and
+// the stream pins reach only the holding registers and the ready register. Ready also waits for credit, planned a
+// cycle ahead by the credit gate.
 module prc_ingress
   import prc_pkg::*;
 (
@@ -46,72 +45,34 @@ module prc_ingress
   localparam logic [7:0] IDENTITY_MAP = 8'hE4;
 
   logic [3:0]  held;
-  logic        running;
+  logic [3:0]  ready_q;
   logic        lead_first_q;
   logic        lead_last_q;
   logic [1:0]  lead_kind_q;
+  logic        bypass_q;
   logic        open_q;
-  logic        group_start_q;
-  logic        group_path_q;
-  logic [7:0]  group_index_q;
-  logic [7:0]  group_map_q;
-  logic        credit_allow;
+  logic        path_q;
+  logic [7:0]  map_q;
+  logic [7:0]  count_q;
 
   // Join
   logic       fire;
   logic [3:0] accept;
-  logic [3:0] waiting;
   logic [3:0] next_held;
-  logic       complete;
 
   assign fire = &held;
-  assign accept = stream_valid & stream_ready;
-  assign waiting = held & {4{~fire}};
-  assign next_held = waiting | accept;
-  assign complete = &next_held;
-
-  // The credit check is made before the kind is known, so outside bypass every stream waits for credit. This
-  // costs at most one cycle at the start of a training or guard block that follows a data block. A functional
-  // block that is still open when bypass is selected keeps its credit check to its end.
-  logic credit_needed;
-
-  assign credit_needed = ~bypass | (open_q & ~group_path_q);
-  // The reset synchronizer asserts at once, so ready falls with the reset pin and not a cycle later.
-  assign stream_ready = {4{rst_n & running & (credit_allow | ~credit_needed)}} & (~held | {4{fire}});
-
-  // Block attributes of the completing group
-  logic       group_first;
-  logic       group_last;
-  logic [1:0] group_kind;
-  logic       group_start;
-  logic       group_path;
-  logic       enter;
-
-  assign group_first = waiting[0] ? lead_first_q : lead_first;
-  assign group_last = waiting[0] ? lead_last_q : lead_last;
-  assign group_kind = waiting[0] ? lead_kind_q : lead_kind;
-  assign group_start = group_first | ~open_q;
-  assign group_path = group_start ? (group_kind != KIND_DATA) | bypass : group_path_q;
-  assign enter = complete & ~group_path;
-
-  prc_credit_gate u_credit_gate (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .enter (enter),
-    .allow (credit_allow)
-  );
+  assign accept = stream_valid & ready_q;
+  assign next_held = (held & {4{~fire}}) | accept;
 
   // Holding registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= '0;
-      running <= 1'b0;
       lead_first_q <= 1'b0;
       lead_last_q <= 1'b0;
       lead_kind_q <= KIND_DATA;
     end else begin
       held <= next_held;
-      running <= 1'b1;
       if (accept[0]) begin
         lead_first_q <= lead_first;
         lead_last_q <= lead_last;
@@ -121,7 +82,8 @@ module prc_ingress
   end
 
   for (genvar k = 0; k < 4; k++) begin : stream
-    logic stream_clk;
+    logic                 stream_clk;
+    logic [BEAT_BITS-1:0] data_q;
 
     prc_clock_gate u_gate (
       .clk       (clk),
@@ -130,8 +92,6 @@ module prc_ingress
       .gated_clk (stream_clk)
     );
 
-    logic [BEAT_BITS-1:0] data_q;
-
     always_ff @(posedge stream_clk) begin
       data_q <= stream_data[k];
     end
@@ -139,34 +99,89 @@ module prc_ingress
     assign beat_data[k] = data_q;
   end
 
-  // Block state
+  // Block of the leaving group. A group leaves exactly one cycle after it completed, so bypass_q is the bypass of
+  // its completion cycle, from which its credit was planned.
+  logic       start;
+  logic       path;
+  logic [7:0] map;
+
+  assign start = lead_first_q | ~open_q;
+  assign path = start ? (lead_kind_q != KIND_DATA) | bypass_q : path_q;
+  assign map = start ? (bypass_q ? IDENTITY_MAP : spatial_map) : map_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      bypass_q <= 1'b1;
       open_q <= 1'b0;
-      group_start_q <= 1'b0;
-      group_path_q <= 1'b1;
-      group_index_q <= '0;
-      group_map_q <= IDENTITY_MAP;
+      path_q <= 1'b1;
+      map_q <= IDENTITY_MAP;
+      count_q <= '0;
     end else begin
-      if (complete) begin
-        open_q <= ~group_last;
-        group_start_q <= group_start;
-        group_path_q <= group_path;
-        if (group_start) begin
-          group_index_q <= '0;
-          group_map_q <= bypass ? IDENTITY_MAP : spatial_map;
-        end else begin
-          group_index_q <= group_index_q + 8'd1;
-        end
+      bypass_q <= bypass;
+      if (fire) begin
+        open_q <= ~lead_last_q;
+        path_q <= path;
+        map_q <= map;
+        count_q <= beat_group + 8'd1;
       end
     end
   end
 
-  assign block_open = open_q;
+  // Open block as seen after the group that completed last
+  assign block_open = fire ? ~lead_last_q : open_q;
+
+  // Kind of a group completing in this cycle, which leaves next cycle
+  logic       next_first;
+  logic [1:0] next_kind;
+  logic       next_functional;
+
+  assign next_first = (held[0] & ~fire) ? lead_first_q : lead_first;
+  assign next_kind = (held[0] & ~fire) ? lead_kind_q : lead_kind;
+  assign next_functional = (next_first | ~block_open) ? (next_kind == KIND_DATA) & ~bypass : ~(fire ? path : path_q);
+
+  // Credit gate. It counts a data group as it leaves, and tells whether a data group completing next cycle could
+  // leave within the credit, both when next cycle spends credit and when it does not.
+  logic enter;
+  logic allow_idle;
+  logic allow_spend;
+
+  assign enter = fire & ~path;
+
+  prc_credit_gate u_credit_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enter       (enter),
+    .allow_idle  (allow_idle),
+    .allow_spend (allow_spend)
+  );
+
+  // Ready register. A stream is ready next cycle if its register will be free or emptying, and a data group
+  // completing then could leave within the credit. This is asked of every group, because the kind of a beat is
+  // not known before it arrives, but in bypass no group spends credit and the check costs nothing. The stream
+  // pins only pick between terms that come from registers.
+  logic fire_next;
+  logic allow_after;
+
+  assign fire_next = &next_held;
+  assign allow_after = next_functional ? allow_spend : allow_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= '0;
+    end else if (fire_next) begin
+      ready_q <= {4{allow_after}};
+    end else begin
+      ready_q <= ~next_held & {4{allow_idle}};
+    end
+  end
+
+  // The reset synchronizer asserts at once, so ready falls with the reset pin and not a cycle later. On release
+  // ready_q is still 0, so only the falling edge passes this gate.
+  assign stream_ready = ready_q & {4{rst_n}};
 
   // Bank swap at the first beat of a functional block. The beat itself already carries the new bank, which the
   // bank control selects on the same edge.
-  assign swap = fire & group_start_q & ~group_path_q;
+  assign swap = fire & start & ~path;
   assign beat_bank = active_bank ^ (swap & set_ready);
 
   // Beat outputs
@@ -174,8 +189,8 @@ module prc_ingress
   assign beat_first = lead_first_q;
   assign beat_last = lead_last_q;
   assign beat_kind = lead_kind_q;
-  assign beat_path = group_path_q;
-  assign beat_group = group_index_q;
-  assign beat_map = group_map_q;
+  assign beat_path = path;
+  assign beat_group = start ? 8'd0 : count_q;
+  assign beat_map = map;
 
 endmodule

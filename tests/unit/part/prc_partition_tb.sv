@@ -52,14 +52,19 @@ module prc_partition_tb;
   logic want = 1'b0;
   logic allow;
   logic enter;
+  logic allow_idle;
+  logic allow_spend;
 
   prc_credit_gate u_gate (
-    .clk   (clk_bb),
-    .rst_n (gate_rst_n),
-    .enter (enter),
-    .allow (allow)
+    .clk         (clk_bb),
+    .rst_n       (gate_rst_n),
+    .enter       (enter),
+    .allow_idle  (allow_idle),
+    .allow_spend (allow_spend)
   );
 
+  // The unit bench reads the gate's credit directly: a group may enter in any cycle that starts with 16.
+  assign allow = u_gate.credit >= 16;
   assign enter = want && allow;
 
   // Coefficient and vector models
