@@ -100,6 +100,33 @@ buffer in the spine sees a 326 ps edge, so 211 ps pass before the trunk's first 
 leaf's. The leaf trees add 130 to 200 ps. Stronger drive at the pin, or one trunk buffer fewer, is where margin
 under 650 ps can still be found.
 
+On the partition's own views
+----------------------------
+
+Once the partition's outline was frozen and its views were written, we ran floorplan, grid, placement and
+the tree again with them (172.26 x 132.3 um, 148 to 188 ps inside at the slow corner) and with the netlist of
+the top's synthesis target (43,065 cells, 14,485 registers). The die is now 357.70 x 358.83 um. Nothing in the
+scripts changed for it.
+
+==============================  ==============
+Figure                          Value
+==============================  ==============
+Top registers                   511-565 ps
+CSI SRAM clock pins             559-562 ps
+Partition pins                  336-351 ps
+Partition registers             524-540 ps
+Spread, both levels             54 ps
+Clock gate copies               194
+Failing hold ends, buffers      1,515, 5,762
+Setup WNS, TNS (slow)           -393.7 ps, -18,656 ps
+Hold WNS (fast)                 -2.7 ps, one end
+==============================  ==============
+
+The chains are 885 or 886 flops long, with the same two lockup latches. The worst setup paths are now the
+partitions' scan outputs through their clamps to scan_out (-393.7 ps), the functional mode's budget on scan
+ports again, and the ZF engine is down to -90.8 ps over 388 ends. Routing was not started, since timing at the
+tree stage is not near closure.
+
 Unchecked
 ---------
 

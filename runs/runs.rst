@@ -18,6 +18,8 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-21  prc_partition    routing, 170 x 130.1   +11.8   0       +7.6       (none)    0       14,020 [4]
 2026-12-21  halimede_prc     placement, scan        -357.0  -24272  -5.3 [1]   0.094     (none)  14,170 [2]
 2026-12-21  halimede_prc     clock tree             -457.2  -39181  -6.1       (none)    (none)  15,458 [2]
+2026-12-21  halimede_prc     placement, scan        -356.6  -9389   -5.1 [1]   0.095     (none)  14,317 [5]
+2026-12-21  halimede_prc     clock tree             -393.7  -18656  -2.7       (none)    (none)  15,572 [5]
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -28,6 +30,9 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 
 [4] The frozen outline, with the RTL of 770a2d2 (row-sum selects a cycle early, lane operand copies, rst_n
 registered at the pin).
+
+[5] The partition's own views at the frozen outline (172.26 x 132.3 um) and the netlist of the top's synthesis
+target; the die is 357.70 x 358.83 um. Top cells and CSI SRAMs only.
 
 Records: ``prc_partition_first_synthesis.rst``, ``prc_partition_first_placement.rst``,
 ``halimede_prc_first_placement.rst``, ``prc_partition_first_route.rst``, ``prc_partition_outline.rst``,

@@ -295,9 +295,7 @@ proc reorder_scan_segments {partitions scan_in first_stage} {
   foreach name $partitions {
     foreach pin [[$block findInst $name] getITerms] {
       if {![regexp "^$scan_in\\\[\[0-9\]+\\\]\$" [[$pin getMTerm] getName]]} continue
-      set start [lindex [scan_segment $pin] 0]
-      set runs [lrange [scan_segment $pin] 1 end]
-      set previous $start
+      set runs [lassign [scan_segment $pin] previous]
       foreach run $runs {
         lassign $run flops next
         set ordered [scan_walk_by_clock $flops [scan_place $previous]]
