@@ -133,5 +133,5 @@ Unchecked
 Flat timing with the partition's netlist and parasitics (the spread at the partitions rests on the view's two
 arcs), routing, and the shift mode. The stage summary's WNS lines come from the flow library's worst_slack_at,
 which takes the first path and not the worst, so the figures above were read with worst_slack. Setup repair
-after the tree stops early (RSZ-9960) because of the far misses in the ZF engine: a run that let it go on
-closing the other ends reached -15,263 ps of TNS in place of -39,181.
+after the tree stops early because of the far misses in the ZF engine: a run that let it go on closing the
+other ends reached -15,263 ps of TNS in place of -39,181.
