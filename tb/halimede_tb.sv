@@ -690,6 +690,9 @@ module halimede_tb;
     ticket = u_feedback.send(packet);
     packet = '{32'h3000_0000, 32'h0};
     ticket = u_feedback.send(packet);
+    packet = '{32'h1000_0004, 32'h1, 32'h2, 32'h3, 32'h4, 32'h5, 32'h6, 32'h7, 32'h8, 32'h9, 32'ha, 32'hb, 32'hc,
+               32'hd, 32'he, 32'hf, 32'h10, 32'h11};
+    ticket = u_feedback.send(packet);
     ticket = u_feedback.send_config(8'h04, 32'h0);
     ticket = u_feedback.send_csi(3, csi_record(0, 3));
     u_feedback.wait_ticket(ticket);
@@ -726,11 +729,11 @@ module halimede_tb;
     if (chain_drops[1] == 0 || chain_drops[2] == 0)
       bench_error("the run dropped no beats");
 
-    // Malformed packets are dropped whole and counted once each, and a good record after them is not
+    // Malformed packets are dropped whole and counted once each, and a good record after them is not counted
     send_malformed();
     read_status(status);
-    if (status.fb_errors != 6)
-      bench_error($sformatf("fb errors %0d after six malformed packets", status.fb_errors));
+    if (status.fb_errors != 7)
+      bench_error($sformatf("fb errors %0d after seven malformed packets", status.fb_errors));
 
     // Clear, then one short drop inside a block on chain 3
     ticket = u_feedback.send_config(8'h03, 32'h0);
@@ -777,12 +780,27 @@ module halimede_tb;
 
   task automatic run_power();
     longint request_cycle;
+    int requests;
     int open_block;
     int gen;
 
     bring_up(1, 64, TRAFFIC_MIX, 64);
     write_map(8'h4E);
     read_status(status);
+
+    // A sleep request withdrawn before the block ends cancels the power-down
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
+    void'(u_traffic.add_block(KIND_DATA, 64));
+    traffic_mode = TRAFFIC_MIX;
+    wait (u_traffic.stream_beat[0] == 10);
+    requests = u_power.requests;
+    pwr_sleep_set(1);
+    cycles(12);
+    pwr_sleep_set(0);
+    cycles(600);
+    if (u_power.requests != requests)
+      bench_error("a sleep request withdrawn inside a block still raised pwr_off_req");
 
     // Sleep in the middle of a long data block, which finishes on the functional path. The rail reports good
     // for a while after the acknowledge, and the sleep request is withdrawn while it does.
@@ -813,6 +831,17 @@ module halimede_tb;
     wait (pwr_good === 1'b0);
     load_csi(0, 0, 64);
     write_config(0);
+
+    // A sleep request while the sequencer waits for power-good sends it back to the off request
+    wait (pwr_off_ack === 1'b0);
+    cycles(20);
+    requests = u_power.requests;
+    pwr_sleep_set(1);
+    for (int i = 0; i < 100 && pwr_off_ack !== 1'b1; i++)
+      cycles(1);
+    if (u_power.requests != requests + 1 || pwr_off_ack !== 1'b1)
+      bench_error("a sleep request in WAIT_GOOD did not raise pwr_off_req again");
+    pwr_sleep_set(0);
     gen = define_generation();
     gen_floor = gen;
     gen_top = gen;
@@ -967,6 +996,12 @@ module halimede_tb;
     u_tap.shift_dr(32, '0, bits);
     if (bits[31:0] !== IDCODE)
       bench_error($sformatf("IDCODE %h, expected %h", bits[31:0], IDCODE));
+
+    // IDCODE selected by its code, read in two parts with a pause between them
+    u_tap.shift_ir(IR_IDCODE, captured);
+    u_tap.shift_dr_paused(32, 13, bits);
+    if (bits[31:0] !== IDCODE)
+      bench_error($sformatf("IDCODE %h in a paused scan, expected %h", bits[31:0], IDCODE));
 
     // BYPASS, and an unused code that acts as BYPASS
     pattern = 16'hB4C5;

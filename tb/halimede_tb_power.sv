@@ -42,13 +42,21 @@ module halimede_tb_power
     rail_on_cycle = 0;
   end
 
-  // Rail off, waiting for the request to fall; rail on, waiting for the request
+  // Rail off, answering every request and waiting for it to fall; rail on, waiting for the request
   initial begin
     forever begin
-      wait (pwr_off_req === 1'b0 && rail_allowed);
-      if (pwr_off_ack) begin
-        #(17.9);
-        pwr_off_ack = 1'b0;
+      forever begin
+        if (pwr_off_req === 1'b1 && !pwr_off_ack) begin
+          #(29.3);
+          pwr_off_ack = 1'b1;
+        end else if (pwr_off_req === 1'b0 && pwr_off_ack) begin
+          #(17.9);
+          pwr_off_ack = 1'b0;
+        end else if (pwr_off_req === 1'b0 && rail_allowed) begin
+          break;
+        end else begin
+          @(pwr_off_req or rail_allowed);
+        end
       end
       #(ramp_ns);
       pwr_good = 1'b1;

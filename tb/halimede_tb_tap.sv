@@ -71,6 +71,31 @@ module halimede_tb_tap
     idle = 1;
   endtask
 
+  // A DR scan that stops in Pause-DR after the first part and resumes through Exit2-DR
+  task automatic shift_dr_paused(int length, int first_part, output logic [255:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    if (!idle)
+      reset_fsm();
+    idle = 0;
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    for (int i = 0; i < length; i++) begin
+      clock(i == first_part - 1 || i == length - 1, 1'b0, bit_out);
+      data_out[i] = bit_out;
+      if (i == first_part - 1) begin
+        move(1'b0);
+        move(1'b0);
+        move(1'b1);
+        move(1'b0);
+      end
+    end
+    move(1'b1);
+    move(1'b0);
+    idle = 1;
+  endtask
+
   task automatic shift_ir(logic [3:0] code, output logic [3:0] captured);
     logic [255:0] data_out;
     shift(1'b1, 4, 256'(code), data_out);
