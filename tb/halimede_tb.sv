@@ -566,20 +566,19 @@ module halimede_tb;
     int gen;
     real rate;
 
-    bring_up(0, 256, TRAFFIC_DATA, 256);
-    void'(u_traffic.add_block(KIND_DATA, 256, 2));
+    // Set 3 gives every group a precoder that differs from its neighbour's in all entries
+    bring_up(3, 256, TRAFFIC_DATA, 256);
+    void'(u_traffic.add_block(KIND_DATA, 256, 3));
 
-    // Sustained data while the next set is loaded and computed
+    // Sustained data while the engine computes the same channels with set 0's output gain
     u_traffic.measuring = 1;
-    load_csi(3, 0, 256);
-    write_config(3);
+    write_config(0);
     gen = define_generation();
     gen_top = gen;
     compute(command_cycle);
     wait_generation(gen, 45000, "workload");
     bench_cycles = first_gen_cycle[gen] - command_cycle;
     traffic_mode = TRAFFIC_OFF;
-    void'(u_traffic.add_block(KIND_DATA, 256, 3));
     wait_idle(2000);
     u_traffic.measuring = 0;
 
