@@ -25,3 +25,10 @@ set_false_path -from [get_ports {rst_bb_n rst_fb_n trst_n}] -to [concat $data_pi
 set_case_analysis 0 [get_pins -hierarchical *u_clamp*/B]
 
 source [file join [file dirname [info script]] common.sdc]
+
+# Scan inputs
+# With scan_en at 0, scan_in reaches only the SI pins of scan flops, which only shift selects, so its paths are
+# false in this mode and shift mode times them. The equivalence check of each netlist holds scan_en at 0 and
+# leaves the scan ports out of the reference, which proves that scan_in reaches no other register here. The
+# scan outputs need no exception: the clamps hold them at 0 in this mode.
+set_false_path -from [get_ports scan_in*]

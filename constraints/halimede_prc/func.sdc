@@ -21,3 +21,11 @@ set data_pins [lmap pin [all_registers -data_pins] { if {$pin in $reset_pins} co
 set_false_path -from [get_ports {rst_bb_n rst_fb_n trst_n}] -to [concat $data_pins [all_outputs]]
 
 source [file join [file dirname [info script]] common.sdc]
+
+# Scan ports
+# With scan_en at 0, scan_in reaches only the SI pins of scan flops, which only shift selects, and scan_out
+# carries no functional data, so these paths are false in this mode and shift mode times them. The equivalence
+# check of each netlist holds scan_en at 0 and leaves the scan ports out of the reference, which proves that
+# neither port reaches any other output or register here.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
