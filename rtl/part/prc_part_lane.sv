@@ -9,8 +9,8 @@ module prc_part_lane (
   input  logic [23:0] operand_coef_low,
   input  logic [23:0] operand_sample,
 
-  output logic [23:0] product_re,
-  output logic [23:0] product_im
+  output logic [24:0] product_re,
+  output logic [24:0] product_im
 );
 
   logic               partial_valid;
@@ -79,10 +79,11 @@ module prc_part_lane (
     .gated_clk (product_clk)
   );
 
-  // Both results fit in 24 bits, so the sums are taken modulo 2^24.
+  // Each result needs 25 bits: (-2048 - 2048j) squared has an imaginary part of 2^23. The sums are taken
+  // modulo 2^25.
   always_ff @(posedge product_clk) begin
-    product_re <= 24'((24'(re_re_high) <<< 6) - (24'(im_im_high) <<< 6) + 24'(re_re_low) - 24'(im_im_low));
-    product_im <= 24'((24'(re_im_high) <<< 6) + (24'(im_re_high) <<< 6) + 24'(re_im_low) + 24'(im_re_low));
+    product_re <= 25'((25'(re_re_high) <<< 6) - (25'(im_im_high) <<< 6) + 25'(re_re_low) - 25'(im_im_low));
+    product_im <= 25'((25'(re_im_high) <<< 6) + (25'(im_re_high) <<< 6) + 25'(re_im_low) + 25'(im_re_low));
   end
 
 endmodule

@@ -2,7 +2,7 @@
 module prc_part_round
   import prc_pkg::*;
 #(
-  localparam int SUM_BITS = 26
+  localparam int SUM_BITS = 27
 ) (
   input  logic signed [SUM_BITS-1:0] unit_re [ROW_UNITS],
   input  logic signed [SUM_BITS-1:0] unit_im [ROW_UNITS],

@@ -11,7 +11,7 @@ module prc_part_row_sum
   localparam int INDEX_BITS = $clog2(16 / LANE_GRAIN),
   localparam int COUNT_BITS = $clog2(LANES / LANE_GRAIN + 1),
   localparam int ENTRY_BITS = $clog2(ALIGN_ENTRIES),
-  localparam int SUM_BITS   = 26
+  localparam int SUM_BITS   = 27
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -20,8 +20,8 @@ module prc_part_row_sum
   input  logic [INDEX_BITS-1:0]      cycle_position,
   input  logic [ENTRY_BITS-1:0]      cycle_entry,
   input  logic [COUNT_BITS-1:0]      cycle_count,
-  input  logic [23:0]                product_re [LANES],
-  input  logic [23:0]                product_im [LANES],
+  input  logic [24:0]                product_re [LANES],
+  input  logic [24:0]                product_im [LANES],
 
   output logic signed [SUM_BITS-1:0] unit_re [ROW_UNITS],
   output logic signed [SUM_BITS-1:0] unit_im [ROW_UNITS],
@@ -127,14 +127,14 @@ module prc_part_row_sum
       next_re[t] = (t == 0) ? carry_re : ROUND_HALF;
       next_im[t] = (t == 0) ? carry_im : ROUND_HALF;
       for (int q = 0; q < 4; q++) begin
-        logic [23:0] term_re;
-        logic [23:0] term_im;
+        logic [24:0] term_re;
+        logic [24:0] term_im;
         term_re = '0;
         term_im = '0;
         for (int p = 0; p < 4; p++) begin
           if (p + 4 * t - 4 + q >= 0 && p + 4 * t - 4 + q < LANES) begin
-            term_re = term_re | ({24{take_re[p + 4 * t - 4 + q][p]}} & product_re[p + 4 * t - 4 + q]);
-            term_im = term_im | ({24{take_im[p + 4 * t - 4 + q][p]}} & product_im[p + 4 * t - 4 + q]);
+            term_re = term_re | ({25{take_re[p + 4 * t - 4 + q][p]}} & product_re[p + 4 * t - 4 + q]);
+            term_im = term_im | ({25{take_im[p + 4 * t - 4 + q][p]}} & product_im[p + 4 * t - 4 + q]);
           end
         end
         next_re[t] = next_re[t] + SUM_BITS'(signed'(term_re));

@@ -36,7 +36,7 @@ module prc_partition
   localparam int INDEX_BITS = $clog2(16 / LANE_GRAIN);
   localparam int COUNT_BITS = $clog2(LANES / LANE_GRAIN + 1);
   localparam int ENTRY_BITS = $clog2(ALIGN_ENTRIES);
-  localparam int SUM_BITS   = 26;
+  localparam int SUM_BITS   = 27;
 
   logic                       reset_n;
   logic                       gate_test;
@@ -65,8 +65,8 @@ module prc_partition
   logic [23:0]                operand_coef_high [LANES];
   logic [23:0]                operand_coef_low [LANES];
   logic [23:0]                operand_sample [LANES];
-  logic [23:0]                product_re [LANES];
-  logic [23:0]                product_im [LANES];
+  logic [24:0]                product_re [LANES];
+  logic [24:0]                product_im [LANES];
   logic signed [SUM_BITS-1:0] unit_re [ROW_UNITS];
   logic signed [SUM_BITS-1:0] unit_im [ROW_UNITS];
   logic [3:0]                 row_done;

@@ -97,7 +97,11 @@ module prc_partition_tb;
     return 12'(value);
   endfunction
 
+  // One bin in eight is -2048 - 2048j, whose square has the widest product component (2^23).
   function automatic logic [23:0] random_bin(input int magnitude_bits);
+    if ($urandom_range(7, 0) == 0) begin
+      return {12'h800, 12'h800};
+    end
     return {random_value(magnitude_bits), random_value(magnitude_bits)};
   endfunction
 
