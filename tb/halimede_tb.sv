@@ -303,6 +303,16 @@ module halimede_tb;
     return gen;
   endfunction
 
+  // Banks cleared by MBIST
+  function automatic int define_zero_generation();
+    int gen;
+    gen = generations++;
+    for (int g = 0; g < GROUPS; g++)
+      gen_word[gen][g] = '0;
+    gen_mixed[gen] = 0;
+    return gen;
+  endfunction
+
   // Each group from the record it held before (csi_previous) or from the one now in csi_store
   function automatic int define_mixed_generation();
     int gen;
@@ -987,6 +997,9 @@ module halimede_tb;
     logic [3:0] captured;
     logic [15:0] pattern;
     longint start;
+    int zero_gen;
+    int gen;
+    int sets;
 
     wait (trst_n);
 
@@ -1011,11 +1024,14 @@ module halimede_tb;
         bench_error($sformatf("bypass register returned %h for %h", bits[16:0], pattern));
     end
 
+    // A map other than the identity shows which path the training blocks take
     bring_up(0, 16, TRAFFIC_MIX, 16);
+    write_map(8'h4E);
     read_status(status);
     if (status.lanes < 5 || status.lanes > 12 || status.latency < 13 || status.latency > 15 ||
         status.latency != latency_max || status.seq_state != 0)
       bench_error($sformatf("STATUS: LANES %0d LATENCY %0d state %0d", status.lanes, status.latency, status.seq_state));
+    sets = status.set_count;
 
     // MBIST of every SRAM, with the streams and the feedback port quiet
     traffic_mode = TRAFFIC_OFF;
@@ -1032,21 +1048,31 @@ module halimede_tb;
     end while (bits[5:1] !== 5'b11111 && u_traffic.cycle - start < 40000);
     if (bits[0] !== 1'b1 || bits[5:1] !== 5'b11111 || bits[10:6] !== 5'b00000)
       bench_error($sformatf("MBIST run %b done %b fail %b", bits[0], bits[5:1], bits[10:6]));
+
+    // Every SRAM now holds zeros. The functional path returns as soon as the run bit falls, and data blocks are
+    // precoded to zero until a new set is swapped in.
     u_tap.shift_dr(MBIST_BITS, '0, bits);
     for (int g = 0; g < GROUPS; g++)
       csi_known[g] = 0;
     note($sformatf("MBIST done %b fail %b, run cleared", bits[5:1], bits[10:6]));
-    cycles(100);
+    zero_gen = define_zero_generation();
+    gen_floor = zero_gen;
+    gen_top = zero_gen;
+    path_allowed = PATH_FUNC;
+    path_target = PATH_FUNC;
+    path_required = PATH_FUNC;
+    cycles(8);
     u_feedback.port_held = 0;
-
-    // Contents are gone, so every block stays on the pass-through path until a new set is swapped in
-    path_required = PATH_BYPASS;
     traffic_mode = TRAFFIC_MIX;
     cycles(3000);
     traffic_mode = TRAFFIC_OFF;
     wait_idle(3000);
+    if (gen_blocks[zero_gen] == 0)
+      bench_error("no data block came out as zeros after MBIST");
 
-    // trst_n in the middle of a STATUS shift, then IDCODE from the first tck cycle after it
+    // trst_n in the middle of a STATUS shift, with traffic running. The controller must ignore TMS on the two
+    // tck edges that its reset synchronizer still holds, where 0 and 1 would take it to Select-DR-Scan, and the
+    // IDCODE read must start at the third edge.
     u_tap.shift_ir(IR_STATUS, captured);
     u_tap.step(1'b1);
     u_tap.step(1'b0);
@@ -1054,6 +1080,56 @@ module halimede_tb;
     repeat (40)
       u_tap.step(1'b0);
     traffic_mode = TRAFFIC_MIX;
+    pulse_trst();
+    u_tap.move(1'b0);
+    u_tap.move(1'b1);
+    u_tap.read_after_reset(bits);
+    if (bits[31:0] !== IDCODE)
+      bench_error($sformatf("IDCODE %h from the third tck edge after trst_n, expected %h", bits[31:0], IDCODE));
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
+
+    // trst_n during a second MBIST ends it as a cleared run bit would. TMS 1 and 0 on the held edges would leave
+    // the controller in Run-Test/Idle, so the 1 on the third edge would start a scan and the read would fail.
+    note("MBIST run, ended by trst_n");
+    path_allowed = PATH_BYPASS | PATH_FUNC;
+    path_required = 0;
+    u_feedback.port_held = 1;
+    u_tap.shift_ir(IR_MBIST, captured);
+    u_tap.shift_dr(MBIST_BITS, 256'(1), bits);
+    u_tap.shift_dr(MBIST_BITS, 256'(1), bits);
+    if (bits[0] !== 1'b1 || bits[5:1] === 5'b11111)
+      bench_error($sformatf("second MBIST: run %b done %b before trst_n", bits[0], bits[5:1]));
+    pulse_trst();
+    u_tap.move(1'b1);
+    u_tap.move(1'b0);
+    u_tap.move(1'b1);
+    u_tap.read_after_reset(bits);
+    if (bits[31:0] !== IDCODE)
+      bench_error($sformatf("IDCODE %h from the fourth tck edge after trst_n, expected %h", bits[31:0], IDCODE));
+    u_tap.read_register(IR_MBIST, MBIST_BITS, bits);
+    if (bits[MBIST_BITS - 1:0] !== '0)
+      bench_error($sformatf("MBIST register %b after trst_n, expected all 0", bits[MBIST_BITS - 1:0]));
+    u_feedback.port_held = 0;
+
+    // The banks hold what the aborted march left, so only training blocks run until the host's new set is done
+    path_allowed = PATH_FUNC;
+    path_required = PATH_FUNC;
+    traffic_mode = TRAFFIC_TRAINING;
+    load_csi(0, 0, 16);
+    gen = define_generation();
+    gen_top = gen;
+    compute(start);
+    wait_set_count(sets + 1, 60000, "set after MBIST");
+    gen_floor = gen;
+    traffic_mode = TRAFFIC_MIX;
+    wait_generation(gen, 3000, "set after MBIST");
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
+  endtask
+
+  // trst_n low over two rising edges of tck. It is called just after a rising edge, so trst_n rises 3 ns after one.
+  task automatic pulse_trst();
     #(4.0);
     trst_n = 1'b0;
     repeat (2) begin
@@ -1063,11 +1139,6 @@ module halimede_tb;
     end
     #(3.0);
     trst_n = 1'b1;
-    u_tap.read_after_reset(bits);
-    if (bits[31:0] !== IDCODE)
-      bench_error($sformatf("IDCODE %h after trst_n, expected %h", bits[31:0], IDCODE));
-    traffic_mode = TRAFFIC_OFF;
-    wait_idle(3000);
   endtask
 
   task automatic run_swap();
