@@ -6,10 +6,12 @@ Before design work began, the plan was reviewed by working concrete cases throug
 area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Every finding came with a failing case and was fixed in the
 plan. A second review of the plan, made in the same way, found six more cases. Later changes to the
-architecture get the same review and a row here, starting with the addition of _last.
+architecture get the same review and a row here (C1 and A1 to A4).
 
 The table keeps each case, how serious it is, what was done about it, and the testbench run or the
-project's own script that covers it. Bench runs are named by their plusarg.
+project's own check that covers it. Bench runs of the top-level testbench are named by their plusarg,
+the project's checks by their make target, and the unit benches of the RTL by their folder under
+tests/unit.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +30,9 @@ project's own script that covers it. Bench runs are named by their plusarg.
      - Schedule stage of 1, 2 or 3 edges by LANES, fixed latency 13, 14 or 15 (14 at LANES 10, with 2
        in reserve), pass-through line matched, credit gate of 16 + LANES - 1 credits kept across
        blocks. The specification tabulates latency against LANES.
-     - +test=workload (latency of every bin at full rate, maximum at most 16, spread 0),
-       +test=blocks
+     - +test=workload (latency of every bin at full rate, maximum at most 16, spread 0; it measures
+       13 at LANES 12), +test=blocks, tests/unit/part (schedule check of every gate and scheduler
+       state for LANES 5 to 12, and the partition bench at LANES 5, 8, 10 and 12)
    * - R2
      - At LANES 10, in cycle 1 lanes 0 to 5 still work on group n while lanes 6 to 9 start group n+1.
        Loading group n+1 into the only 384-bit fan-out register overwrote group n, so rows 2 and 3 of
@@ -38,7 +41,7 @@ project's own script that covers it. Bench runs are named by their plusarg.
      - The fan-out stage holds two groups' matrices and vectors (768 + 192 bits), every lane selects
        its own, and a row split across cycles carries its partial sum.
      - +test=workload, with a different random precoder per group and every bin checked against the
-       model
+       model, tests/unit/part
    * - R3
      - The CSI SRAMs are single-port. A record lands about every 45 clk_bb cycles, unrelated to the
        engine's reads, so a write and a read meet in one cycle. Either group 40 was built from a word
@@ -46,7 +49,7 @@ project's own script that covers it. Bench runs are named by their plusarg.
      - serious
      - The parser writes the whole record to both SRAMs in one cycle and always wins, and the engine
        retries its read in the next cycle. Stated in the interface specification.
-     - +test=csi_race
+     - +test=csi_race, tests/unit/zf
    * - R4
      - Chain ready sampled at the start of a block belongs to the previous block, whose beats are still
        14 cycles from the output, so the check proved nothing between back-to-back blocks.
@@ -60,7 +63,8 @@ project's own script that covers it. Bench runs are named by their plusarg.
      - serious
      - An AND clamp between every partition output pin (scan outputs included) and the top's first
        register.
-     - four-state isolation simulation
+     - make iso-sim (the four-state isolation simulation), and make iso-sim-fail, which must fail
+       with one clamp enable tied high
    * - R6
      - The sequencer's flops were on the scan chains. Shifting ones set isolation and clamped every
        partition scan_out to 0, and shifting 0101 toggled pwr_off_req to the power controller at
@@ -68,35 +72,39 @@ project's own script that covers it. Bench runs are named by their plusarg.
      - serious
      - test_mode forces isolation off, pwr_off_req low and the partition reset released. VDD_PRC is on
        during every scan test.
-     - scan shift simulation, with all-ones and alternating patterns and pwr_off_req checked low
+     - make scan-shift-part and scan-shift-top, with all-ones and alternating patterns and
+       pwr_off_req checked low, and scan-shift-top-fail, which must fail with the isolation forcing
+       gate seeing test_mode low; tests/unit/ctrl (power sequencer in test mode)
    * - R7
      - scan_en and test_mode registered at the partition boundary either left shift in the middle of
        a chain (if the register was scanned) or lagged the top by two cycles (if not), so the
        partition's chains never loaded.
      - serious
      - Both are unregistered buffer trees at every level, timed at the shift clock.
-     - scan shift simulation through every top chain and its partition segment on the netlists
+     - make scan-shift-part and scan-shift-top, through every top chain and its partition segment
+       on the layout netlists
    * - R8
      - tck runs at 20 ns in shift while the chains shift at 10 ns. A scanned TAP flop takes every
        second bit, so the partition receives 1111 for 0101.
      - serious
      - The TAP controller and its registers stay off the chains, with the reason written down.
-     - floorplan and scan check (chain membership), scan shift simulation
+     - make check-floorplan (chain membership), make scan-shift-top
    * - R9
      - After power-up the swap waited for the first data block, and that block itself still went
        through the bypass. With only training blocks arriving, power-up never completed.
      - minor
      - The reload swap takes effect as soon as the last write has landed.
-     - +test=power (power-up with only training blocks)
+     - +test=power (power-up with only training blocks), tests/unit/ctrl
    * - R10
      - The partition was sized as 63,000 x 0.13 um2 at exactly 63%, but placement and routing add 8 to
        24% of cell area and about 4,000 hold buffers on the SRAM inputs, which gives 65 to 70%.
        LANES was also to be set from the synthesized count, while 63,000 is a placed count.
      - serious
      - Partition about 190 x 156 um and die about 390 x 404 um, utilization measured on the routed
-       partition, LANES set from the placed count.
-     - floorplan and scan check on the placed and routed partition, and the outline frozen at RTL
-       freeze
+       partition, LANES set from the placed count. The routed partition later set the frozen outline
+       of 172.26 x 132.30 um (63.3%) and the die of 357.70 x 358.83 um (see A1).
+     - make check-floorplan on the routed partition, and the run record "prc_partition: outline at
+       63% utilization"
    * - R11
      - On the 50 um bump grid split between two rails, an estimate scaled from the kit gives about 2.6%
        drop at the top for 1.6 W/mm2, above the 1.8% share it had, while the SRAM row alone draws
@@ -105,8 +113,9 @@ project's own script that covers it. Bench runs are named by their plusarg.
      - Split 2.0% at the top and 0.4% in the partition (2.4% at workload power, 3% at 1.25 times),
        straps over the SRAM row, and an early top IR run with the SRAM powers before the bump map is
        fixed.
-     - sign-off IR drop at both levels with the bumps as sources, and the IR drop runs (VDD with the
-       domain off)
+     - sign-off IR drop at both levels with the bumps as sources (not yet run on the frozen die).
+       The project's own run on VDD with the domain off is not written yet, so that case is not
+       covered.
    * - R12
      - Streams 0 to 2 present beat n at cycle t and stream 3 at t+3. Counted from the first stream,
        the latency becomes 17 and varies with the skew.
@@ -120,7 +129,7 @@ project's own script that covers it. Bench runs are named by their plusarg.
      - serious
      - Both macros are simulated with the project's own behavioural models, which behave as the
        macros are specified.
-     - +test=swap (rewritten coefficient words), +test=tap (MBIST of every SRAM)
+     - +test=swap (rewritten coefficient words), +test=tap (MBIST of every SRAM), tests/unit/part
    * - S1
      - Power-down ended on pwr_off_ack = 1 alone. If the controller acknowledges while pwr_good is
        still 1 and pwr_sleep then falls, the sequencer drops pwr_off_req, sees the old pwr_good = 1
@@ -129,7 +138,8 @@ project's own script that covers it. Bench runs are named by their plusarg.
      - serious
      - Power-down ends only with pwr_off_ack = 1 and pwr_good = 0. Power-up waits for
        pwr_off_ack = 0 and only then for pwr_good = 1.
-     - +test=power (stale pwr_good)
+     - +test=power (stale pwr_good), tests/unit/ctrl (stale pwr_good on both edges, sleep withdrawn
+       in every state)
    * - S2
      - After rst_bb_n alone in the middle of traffic, active_bank was 0 although only bank 1 held a
        set, and the plan did not say whether isolation comes out of reset on or off. The next data
@@ -138,7 +148,7 @@ project's own script that covers it. Bench runs are named by their plusarg.
      - serious
      - The sequencer leaves reset isolated and in bypass, then runs the power-up sequence from the
        power-good check, with the partition reset and a full reload from the CSI store.
-     - +test=reset_bb
+     - +test=reset_bb, tests/unit/ctrl (reset with the rail on)
    * - S3
      - Power-down waits for a block boundary, but the ports had no end-of-block mark, so the only
        boundary visible was the next _first. After a 256-beat block followed by idle streams no
@@ -163,7 +173,8 @@ project's own script that covers it. Bench runs are named by their plusarg.
      - serious
      - A packet-open flag in the clk_fb domain, cleared only by rst_fb_n. After a clk_bb reset in an
        open packet, the front end discards words through fb_last.
-     - +test=reset_fb (rst_fb_n alone and rst_bb_n alone in the middle of a packet)
+     - +test=reset_fb (rst_fb_n alone and rst_bb_n alone in the middle of a packet), tests/unit/ctrl
+       (feedback and FIFO benches)
    * - S6
      - Partition outputs float while VDD_PRC is off. With the clamp written as ordinary logic,
        synthesis could merge it with the gather's source select into one complex gate, and repair
@@ -173,7 +184,8 @@ project's own script that covers it. Bench runs are named by their plusarg.
      - A preserved AND2 cell behind the wrapper ``prc_clamp``, connected directly to the partition pin,
        the pin-to-clamp nets marked dont_touch, and a netlist check that each partition output drives
        only its clamp.
-     - four-state isolation simulation, floorplan and scan check (clamp connections)
+     - make check-clamps on the top's netlist, and make check-clamps-fail, which must fail on a
+       clamp merged into another gate or with a tied enable; make iso-sim
    * - C1
      - Architecture change: _last added to the four streams and the four chains (the fix of S3). It
        must hold for a one-beat block, which has _first and _last on the same beat, for a 256-beat
@@ -183,3 +195,50 @@ project's own script that covers it. Bench runs are named by their plusarg.
        chains with it. The partition ports are unchanged, and the west and east edges gain four pins
        each (408 signal pins each).
      - +test=blocks (sizes 4 to 1,024 bins), +test=power
+   * - A1
+     - Architecture change: LANES set from the counts. At LANES 10 the partition synthesized to 30,083
+       cells and placed 32,560, about half the estimate of 63,000 from which LANES and the outline
+       were to be set. Even LANES 12 gives 32,894 at synthesis and 35,336 placed, so no LANES in the
+       range comes near the estimate, and the planned 190 x 156 um core routed at 47.1% against 63%.
+     - change
+     - LANES 12, the nearest, with SCHED_EDGES 1, LATENCY 13, PART_DEPTH 9, CREDIT_CAP 27 and 3 bins
+       per cycle per stream (4.23 Gbins/s). The miss of the estimate is reported and stands. The
+       outline was set again from the routed area (172.26 x 132.30 um, 63.3%).
+     - +test=workload (FIGURE lanes 12, 3,000 bins per 1,000 cycles, latency 13, and STATUS LANES and
+       LATENCY compared with the measured latency), tests/unit/part at LANES 12, make check-floorplan
+   * - A2
+     - Architecture change: stream ready made a register. The first top placement missed by 100.9 ps
+       on stream3_ready (logic after a far register) and by 49.4 ps from stream0_first into the credit.
+       A registered ready has to be decided a cycle ahead, and deciding it from the credit of the
+       current cycle alone is wrong: at LANES 12 with c = 23 and a group leaving, c' = 19 allows a
+       group, but if the group completing now leaves next cycle the credit then is 15, and a third data
+       group completing in that cycle would leave below 16.
+     - change
+     - The credit is counted as a group leaves. The gate gives two look-ahead tests, c' at least
+       16 - LANES when no data group leaves next cycle and at least 32 - LANES when one does, and the
+       ingress picks the one that applies. Every group waits for credit, which costs at most one
+       cycle at a training block after a data block. Ready falls with the reset pin.
+     - the credit gate's assertion in every bench run, +test=workload, +test=blocks, +test=skew,
+       +test=reset_bb, tests/unit/top (smoke test of the assembled top), tests/unit/part (gate and
+       scheduler with the pattern one cycle later)
+   * - A3
+     - Architecture change: the partition's rst_n registered at the pin. Straight from the pin, rst_n
+       fanned out to about 400 flops within the half period left inside the boundary. With the
+       register, a vector or coefficient write in the first cycle after rst_n rises is ignored.
+     - change
+     - Register at the pin, so the partition accepts vectors and writes from the second cycle after
+       rst_n rises. The top sends none that early: the reload's first write comes about 230 cycles
+       after its start, and vectors only after isolation is released.
+     - tests/unit/part (partition reset in mid-traffic, with a vector in the second cycle after the
+       release), +test=power, +test=reset_bb
+   * - A4
+     - Architecture change: the state after MBIST. March C- ends with a read of zeros, so every SRAM
+       holds zeros after the test. The functional path returns as soon as the run bit is cleared, and
+       a set that was ready before the test still swaps at the next data block, so data blocks come
+       out as zeros on every chain. The plan had kept the pass-through path until a new set.
+     - change
+     - No change to the RTL. The specification states the outcome: data blocks are precoded to zero
+       until the host has rewritten all CSI records, sent a compute command and a data block has
+       swapped the new set in.
+     - +test=tap (MBIST of every SRAM, then traffic). The run still expects the pass-through path
+       after the test, so it fails until it follows this row.

@@ -3,11 +3,11 @@ halimede-prc integration notes
 ==============================
 
 halimede-prc is the MU-MIMO transmit precoder of the 802.11ay access-point baseband, a hard block of
-about 390 x 404 um in ASAP7 for 1.41 GHz. It sits between the four FFT blocks and the four IFFT
+357.70 x 358.83 um in ASAP7 for 1.41 GHz. It sits between the four FFT blocks and the four IFFT
 blocks, and its four partitions form a switched domain that the chip's power controller turns off when
 the access point runs single-user or idle. These notes list what the block needs from the chip and
-what it hands over. Figures come from the plan in the specification and are estimates until the
-sign-off reports replace them.
+what it hands over. Sizes come from the frozen floorplan. Timing and IR-drop figures are the
+specification's, and are estimates until the sign-off reports replace them.
 
 
 What the block needs
@@ -18,14 +18,16 @@ Supplies and bumps
 
 The block has three supplies at the same voltage: VDD (always on), VDD_PRC (switched, for the four
 partitions) and VSS. The switch is in the chip's power controller, not in the block. M8 and M9 are
-power only, and the block expects bumps at 50 um pitch over its whole outline, an 8 x 8 grid at
-x = 20 + 50i and y = 27 + 50j um from the lower left corner:
+power only, and the block expects bumps at 50 um pitch over its whole outline, 7 columns at
+x = 28.85 + 50i um and 8 rows at y = 4.42 + 50j um from the lower left corner, power and ground
+alternating:
 
-* over each partition, 4 x 3 bumps, VDD_PRC and VSS alternating,
-* over the spine (the two middle rows), 8 VDD and 8 VSS, alternating.
+* over the partitions (rows 0 to 2 and 5 to 7), VDD_PRC and VSS,
+* over the spine (rows 3 and 4), VDD and VSS.
 
-That gives VDD 8 bumps, VDD_PRC 24 and VSS 32. The IR-drop budget inside the block assumes exactly
-these feed points.
+The three power sites of the middle column (x = 178.85 um) over the channel between the partitions
+have no bump. That gives VDD 7 bumps, VDD_PRC 18 and VSS 28. The IR-drop budget inside the block
+assumes exactly these feed points.
 
 Power controller
 ----------------
@@ -51,8 +53,8 @@ The FFT blocks must present the four streams aligned: same block kind, same leng
 every stream in the same cycle, with _first and _last framing each block. Skew is tolerated but adds to
 the latency. The IFFT blocks must hold chain ready at 1 whenever the block is operating, because the
 chains cannot be stalled. A beat presented while ready is 0 is dropped and counted. Latency from
-stream to chain is fixed, 14 cycles at the planned LANES of 10 and at most 16 at any LANES, and the
-TAP reports it.
+stream to chain is fixed at 13 cycles (LANES 12), and the TAP reports it. Each stream delivers 3 bins
+per cycle in data blocks (4.23 Gbins/s).
 
 Feedback and host software
 --------------------------
@@ -60,9 +62,9 @@ Feedback and host software
 The CSI store is not initialized at power-on. Before the precoders are used, the host must write all
 256 CSI records and send a compute command. A clk_bb reset returns ALPHA, OUT_SHIFT and SPATIAL_MAP to
 their reset values and reloads the precoders with those values, so a host that uses others must
-rewrite them and send a compute command. MBIST destroys every SRAM's contents, so after MBIST the host
-must again write all records and send a compute command. The block stays in bypass until that set is
-in use.
+rewrite them and send a compute command. MBIST leaves every SRAM at zero, so after MBIST the host
+must again write all records and send a compute command. Until a data block has swapped that set in,
+data blocks come out as zeros on every chain.
 
 Test
 ----
@@ -72,7 +74,9 @@ unregistered inputs, shifted at 100 MHz. test_mode = 1 keeps isolation off, hold
 and releases the partition reset. Memory BIST of all 26 SRAMs runs through the block's own IEEE 1149.1
 TAP, which has a 4-bit instruction register, no boundary-scan register, and tdo that is 0 outside the
 shift states (the chip adds any output enable). The IDCODE manufacturer field is 0 and is set at chip
-integration. The host must keep the streams idle and the feedback port quiet while MBIST runs.
+integration. The block does not check the conditions of a memory test: the host starts it only with
+the partitions on (sequencer state 0 in STATUS), keeps the streams idle, the feedback port quiet and
+the engine idle, and makes no sleep request until the run bit is cleared.
 
 UPF
 ---
@@ -81,8 +85,8 @@ The power intent is in ``upf/halimede_prc.upf``. It names two domains, PD_TOP (t
 PD_PRC (``u_part0`` to ``u_part3``, on VDD_PRC), and one isolation strategy on the outputs of PD_PRC
 with clamp value 0. The strategy relies on these names in the netlist:
 
-* the isolation enable is the net ``u_power_seq/iso_n``, active low, driven by a register of the
-  power sequencer,
+* the isolation enable is the pin ``u_power_seq/iso_n``, active low, a register of the power
+  sequencer ORed with test_mode,
 * the isolation cells are the instances of the module ``prc_clamp`` (one AND2x2_ASAP7_75t_R each),
   placed in the top, which is all always-on area,
 * each hardened partition has supply pins VDD and VSS, and its VDD pin is on VDD_PRC.

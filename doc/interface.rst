@@ -72,17 +72,17 @@ Streams (west)
      - in
      - 1
      - clk_bb
-     - first beat of a block
+     - first beat of a block, used on stream 0 only
    * - stream{k}_last
      - in
      - 1
      - clk_bb
-     - last beat of a block
+     - last beat of a block, used on stream 0 only
    * - stream{k}_kind
      - in
      - 2
      - clk_bb
-     - 0 data, 1 training, 2 guard, 3 reserved and taken as guard
+     - 0 data, 1 training, 2 guard, 3 reserved and taken as guard, used on stream 0 only
    * - stream{k}_ready
      - out
      - 1
@@ -201,7 +201,8 @@ TAP (south)
      - out
      - 1
      - tck
-     - data out, changes on the falling edge, 0 outside Shift-IR and Shift-DR
+     - data out, changes on the falling edge, 0 outside Shift-IR and Shift-DR and for the whole
+       of a trst_n pulse
 
 Power handshake (south)
 -----------------------
@@ -257,8 +258,8 @@ Test (south)
      - in
      - 1
      - shift
-     - forces iso_n = 1, pwr_off_req = 0, the partition reset released and every reset
-       synchronizer bypassed to its pin
+     - forces iso_n = 1, pwr_off_req = 0, the sequencer's partition reset released and every
+       reset synchronizer bypassed to its pin
    * - scan_in
      - in
      - 16
@@ -287,14 +288,15 @@ fb_data, fb_valid, fb_last                  0.9 ns                     clk_fb
 fb_ready                                                 0.9 ns        clk_fb
 tms, tdi                                    9 ns                       tck
 tdo                                                      9 ns          tck
-scan_in                                     4.0 ns                     shift
-scan_out                                                 4.0 ns        shift
-scan_en, test_mode                          2.0 ns                     shift
+scan_in (shift mode only)                   4.0 ns                     shift
+scan_out (shift mode only)                               4.0 ns        shift
+scan_en, test_mode                          none                       case analysis
 pwr_sleep, pwr_good, pwr_off_ack, resets    none                       async
 ==========================================  ===========  ============  ========
 
-The shift clock is 10 ns. Note that tdo leaves on the falling edge of tck, so its path inside the
-block has only 20 - 10 - 9 = 1 ns.
+The shift clock is 10 ns. scan_en and test_mode are held constant by case analysis in every mode. In the
+functional and bypass modes the scan ports carry no functional data and are not timed. Note that tdo
+leaves on the falling edge of tck, so its path inside the block has only 20 - 10 - 9 = 1 ns.
 
 
 Beats
@@ -315,52 +317,59 @@ is the same on every beat of a block. The four streams present aligned blocks: s
 and beat n of every stream in the same cycle. A block boundary is the point after an accepted beat
 with _last = 1, or any time when no block is open.
 
-The ingress takes _first, _last and _kind from stream 0 and the kind from the first beat only. If the
-framing is broken anyway, the outcome is still defined: a beat accepted while no block is open starts
-a block, a beat with _first = 1 inside an open block starts a new block with group 0, and the group
-index of a block longer than 256 beats wraps to 0.
+The ingress takes _first, _last and _kind from stream 0 and ignores them on streams 1 to 3. The path
+of a block follows the kind of its first beat, and each chain beat carries the kind of its own stream 0
+beat. A block of kind 3 takes the pass-through line like a guard block and leaves with kind 3. If the
+framing is broken, the outcome is still defined: a beat accepted while no block is open starts a block,
+a beat with _first = 1 inside an open block starts a new block with group 0, and the group index of a
+block longer than 256 beats wraps to 0.
 
 Stream acceptance
 -----------------
 
 A group is accepted at the edge at which the last of its four stream beats is accepted, and the
-latency counts from that edge. Stream k's ready is registered and never depends on the same cycle's
-inputs. Out of reset it is 1 in a cycle when both of these hold:
+latency counts from that edge. Each stream has one holding register, and an accepted group always
+leaves it in the next cycle. Stream ready is a register and never depends on the same cycle's inputs.
+Out of reset, stream k's ready is 1 in cycle t+1 when both of these hold:
 
-* stream k's skid register holds no beat that is waiting for the other streams,
-* the credit c of the credit gate is at least 16.
+* stream k's holding register will be free in t+1, because it holds no beat or because its group leaves
+  in t+1,
+* the credit gate has room in t+2 for a data group that completes in t+1.
 
 The credit rule is given in the specification, section Credit gate. The kind of a beat is not known
-before it arrives, so the first beat of any block waits for credit. Training and guard groups cost no
-credit, so once such a block has started c stays at least 16 and ready stays 1. While the pass-through
-path is selected for every block (bypass, power-up, MBIST), no group costs credit and ready is limited
-only by alignment.
+before it arrives, so every group waits for credit. Training and guard groups cost none, so once such a
+block is under way ready stays 1, and at most one cycle is lost where one follows a data block. While
+the pass-through path is selected for every block (the sequencer not in ON, or a memory test running),
+no group costs credit and ready is limited only by alignment. At LANES 12 and full rate a data block is
+accepted at three groups in every four cycles.
 
-If the streams are skewed, a stream whose beat arrives early has it accepted into its skid register,
+If the streams are skewed, a stream whose beat arrives early has it accepted into its holding register,
 and its ready then stays 0 until the other three beats have been accepted. The group's latency counts
 from the last acceptance.
+
 
 Chain presentation
 ------------------
 
-Each group leaves on all four chains exactly LATENCY edges after it was accepted (14 at LANES 10).
+Each group leaves on all four chains exactly LATENCY edges after it was accepted (13 at LANES 12).
 chain{m}_valid is 1 for that one cycle, and _first, _last and _kind are those of the block. The data is
 
 * the precoded bins y[m], for a data block in the functional state,
 * stream SPATIAL_MAP[2m+1:2m], for a training or guard block in the functional state,
-* stream m, for every block while the partitions are off, reloading or under MBIST.
+* stream m, for every block that starts while the sequencer is not in ON or a memory test runs.
 
-While _valid is 0 the other chain outputs carry no beat and are not checked. A beat presented while
-chain{m}_ready is 0 is dropped for that chain only: drop counter m counts it and overrun flag m is set.
-Nothing else changes, and acceptance and latency stay the same.
+While _valid is 0 the other chain outputs carry no beat and are not checked. The egress data register is
+loaded only with a beat, so chain data holds its last beat while _valid is 0. A beat presented while
+chain{m}_ready is 0 is dropped for that chain only: drop counter m counts it and overrun flag m is set,
+two cycles after the drop. Nothing else changes, and acceptance and latency stay the same.
 
 
 Feedback port
 =============
 
 The feedback port is a valid/ready port of 32-bit words on clk_fb, and fb_last marks the last word
-of a packet. fb_ready is 1 whenever the front end is out of reset, except while MBIST holds the port.
-The parser is faster than the port, so the FIFO never fills in normal operation.
+of a packet. fb_ready is 1 whenever the front end and both sides of the FIFO are out of reset. The parser is
+faster than the port, so the FIFO (16 words) never fills in normal operation.
 
 After a clk_bb reset that came in the middle of a packet, the front end accepts the rest of that
 packet up to and including fb_last and discards it (the packet-open flag, see the specification,
@@ -404,7 +413,8 @@ fb_last and counted once in the fb error counter. The parser then starts again w
 fb_last. A dropped CSI record writes nothing.
 
 For example, the record of group 7 with H[0][0] = 0.5 starts with the words 0x1000_0007 and
-0x4000_0000, and is written to the CSI store one cycle after its 17th word is parsed.
+0x4000_0000, and is written to the CSI store one cycle after its 17th word is parsed. A record that
+arrives while a memory test runs is lost and not counted.
 
 Packets are handled in the order they arrive. A compute command therefore sees every record and
 configuration write sent before it.
@@ -430,14 +440,14 @@ ignored. rst_bb_n returns them to their reset values.
      - ALPHA
      - [23:0]
      - 0x000100
-     - regularization, two's complement at scale 2^12 (reset value 1/16). Values below 1 act as 1
-     - at the start of the next set
+     - regularization, unsigned at scale 2^12 (reset value 1/16), 0 acts as 1 LSB
+     - at the launch of the next set
    * - 0x01
      - OUT_SHIFT
      - [3:0]
      - 0x1
      - right shift from the engine's scale 2^12 to the coefficient, 1 gives unit gain
-     - at the start of the next set
+     - at the launch of the next set
    * - 0x02
      - SPATIAL_MAP
      - [7:0]
@@ -451,11 +461,11 @@ ignored. rst_bb_n returns them to their reset values.
      - any write clears the overrun flags, the drop counters and the fb error counter
      - in the cycle of the write
 
-"The next set" is the next one to start after the write. A set that is running keeps the values it
-latched at its start, and a write in the cycle in which a set starts applies from the set after it.
-SPATIAL_MAP is sampled when a block's first beat is accepted, so a block that is open keeps the old
-map, and a write in the same cycle as a first beat applies from the block after it. In bypass every
-block uses the identity map, whatever SPATIAL_MAP holds.
+The engine latches ALPHA and OUT_SHIFT when it launches a set. A set that is running keeps the values
+it latched, and a set whose start was held uses the values at its own launch, which include writes that
+arrived after its command. SPATIAL_MAP is read in the cycle after the edge that accepts a block's first
+beat, so a block that is open keeps the old map. In bypass every block uses the identity map, whatever
+SPATIAL_MAP holds. STATUS_CLEAR ignores its data word.
 
 
 Status
@@ -468,15 +478,18 @@ Status
    * - item
      - behaviour
    * - drop counter, per chain
-     - 16 bits, counts beats dropped on that chain, saturates at 0xFFFF
+     - 16 bits, counts beats dropped on that chain, saturates at 0xFFFF, changes two cycles after
+       the drop
    * - overrun flag, per chain
      - set by the first drop on that chain, sticky
    * - fb error counter
      - 16 bits, counts dropped feedback packets, saturates at 0xFFFF
    * - set count
-     - 16 bits, counts completed sets (reloads included), wraps, not cleared by STATUS_CLEAR
+     - 16 bits, counts completed sets (reloads and sets whose writes were lost included), wraps,
+       not cleared by STATUS_CLEAR
    * - last set time
-     - 24 bits, cycles from the start of the last completed set to set_ready
+     - 24 bits, cycles from the start of the last completed set to set_ready, saturating (33,894
+       for a set at LANES 12)
    * - sequencer state
      - 4-bit code, see below
 
@@ -491,13 +504,13 @@ code  state         meaning
 1     ROUTE         pwr_sleep seen, new blocks to the pass-through path, waiting for a boundary
 2     DRAIN         waiting LATENCY + 2 cycles for the partitions to drain
 3     ISOLATE       iso_n = 0, one cycle before the request
-4     OFF_REQUEST   pwr_off_req = 1, waiting for pwr_off_ack = 1 and pwr_good = 0
+4     OFF_REQUEST   pwr_off_req = 1, partition reset on, waiting for pwr_off_ack = 1, pwr_good = 0
 5     OFF           domain off, bypass
-6     WAIT_ACK_LOW  pwr_off_req = 0, waiting for pwr_off_ack = 0 (entered after rst_bb_n)
+6     WAIT_ACK_LOW  pwr_off_req = 0, waiting for pwr_off_ack = 0 (also the state after rst_bb_n)
 7     WAIT_GOOD     waiting for pwr_good = 1
 8     PART_RESET    partition reset held for 16 cycles
 9     RELOAD        reload set running, swap as soon as set_ready
-10    RELEASE       iso_n = 1, one cycle before the functional path is selected again
+10    RELEASE       iso_n = 1, one cycle before bypass falls
 ====  ============  ==========================================================================
 
 Codes 11 to 15 are not used. MBIST does not change the sequencer state, and its progress is read in
@@ -509,7 +522,13 @@ TAP
 
 The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register and has no
 boundary-scan register. Capture-IR loads 0b0001. Every register shifts least significant bit first,
-so bit 0 is the first bit on tdo.
+so bit 0 is the first bit on tdo. Test-Logic-Reset, reached by trst_n or by five tck cycles with tms at
+1, loads IDCODE and clears the MBIST run bit.
+
+trst_n passes a reset synchronizer on tck. tdo falls at once when trst_n is asserted, but the
+controller enters Test-Logic-Reset at the next rising edge of tck and stays there for two more rising
+edges after trst_n rises. It follows tms from the third rising edge after trst_n rises and ignores it
+at the first two, so an access that starts at the first edge after the reset is lost.
 
 ====  ===========  ====  =====================================================
 code  instruction  bits  data register
@@ -538,11 +557,17 @@ bits     access   meaning
 =======  =======  ==========================================================================
 
 Memory groups 0 to 3 are the six SRAMs of ``u_part0`` to ``u_part3``, and group 4 is the two CSI
-SRAMs. Update-DR writes only bit 0. The host sets run, polls until all five done bits are 1, reads the
-fail bits and clears run. done rises when a group's March C- has finished and stays 1 until run is
-cleared, fail is sticky while run is 1, and both read 0 while run is 0. A run starts only on a 0 to 1
-change of the run bit that the clk_bb side sees after its own reset, and only from the functional
-state (it is held until then). MBIST destroys the contents of every SRAM.
+SRAMs. Capture-DR reads back the run bit, and Update-DR writes only bit 0. The host sets run, polls
+until all five done bits are 1, reads the fail bits and clears run. done rises when a group's March C-
+has finished and stays 1 until run is cleared, fail is sticky while run is 1, and both read 0 while run
+is 0. Each group's done and fail pair is always read as its old or its new value, and never shows done
+without its final fail.
+
+The run bit is a level. The test starts whenever the clk_bb side sees it at 1 and is not already
+testing, also after rst_bb_n if it is still 1. From the run bit to the start there are two clk_bb
+cycles of synchronizer, the wait for no open block and LATENCY + 2 cycles of drain, and the test then
+takes about 2,570 clk_bb cycles. The conditions that the host must keep during a test are given in the
+specification, section Memory BIST. After the test every SRAM holds zeros.
 
 STATUS register
 ---------------
@@ -563,10 +588,12 @@ bits       field
 [135:120]  drop counter, chain 3
 =========  ================================================
 
-Capture-DR loads a consistent snapshot of all fields. The clk_bb side copies the fields every 256
-clk_bb cycles (and once on every STATUS_CLEAR), and a copy reaches tck within four tck periods, so a
-captured value is at most 256 clk_bb cycles plus four tck periods old (about 260 ns). A check that
-reads STATUS after an event waits at least that long. Update-DR does nothing.
+LANES reads 12 and LATENCY 13. Capture-DR loads a consistent snapshot of all fields. The clk_bb side
+copies the fields every 256 clk_bb cycles (and once on every STATUS_CLEAR), and a copy reaches tck
+within four tck periods, so a captured value is at most 256 clk_bb cycles plus four tck periods old
+(about 260 ns). A check that reads STATUS after an event waits at least that long. After trst_n the
+fields above bit 7 read 0 until the next copy, and after rst_bb_n they may still show the values from
+before the reset until then. Update-DR does nothing.
 
 
 Power handshake
@@ -585,9 +612,10 @@ to be seen.
    pwr_off_ack  _______________________/-------------------\________________________
                    a      b  c    d    e          f     g  h       i        j
 
-* a: pwr_sleep rises. The sequencer waits for a block boundary and LATENCY + 2 cycles more.
+* a: pwr_sleep rises. The sequencer waits for a cycle with no block open and LATENCY + 2 cycles
+  more.
 * b: iso_n falls and the partition outputs are clamped.
-* c: pwr_off_req rises one cycle later.
+* c: pwr_off_req rises one cycle later, and the partition reset is asserted.
 * d: the controller lowers pwr_good before it starts to switch VDD_PRC off.
 * e: with the rail off, the controller raises pwr_off_ack. Seeing pwr_off_ack = 1 and pwr_good = 0,
   the sequencer is off.
@@ -595,8 +623,8 @@ to be seen.
 * h: the controller lowers pwr_off_ack and switches the rail on. Only now does the sequencer look at
   pwr_good.
 * i: the controller raises pwr_good when the rail is within its limits.
-* j: after 16 cycles of partition reset, the reload (at most 40,000 cycles) and the swap, iso_n rises.
-  The functional path returns at the next block boundary.
+* j: after 16 cycles of partition reset, the reload (33,894 cycles at LANES 12) and the swap, iso_n
+  rises. One cycle later bypass falls, and blocks that start from then on are precoded.
 
 The power controller must follow these rules:
 
@@ -608,10 +636,11 @@ The power controller must follow these rules:
 
 The block guarantees these:
 
-* pwr_off_req rises only while iso_n = 0, and at least LATENCY + 3 cycles after the block boundary.
+* pwr_off_req rises only while iso_n = 0. From ON it rises at least LATENCY + 3 cycles after the
+  cycle with no block open.
 * pwr_off_req falls only in the off state or after rst_bb_n, and it is 0 while test_mode is 1.
-* iso_n rises only after pwr_good = 1 has been seen, the partition reset has been held for 16 cycles
-  and a full set has been swapped in.
+* Once iso_n has fallen, it rises only after pwr_good = 1 has been seen, the partition reset has been
+  held for 16 cycles and a reload set has been swapped in.
 
 
 Partition ports
@@ -636,7 +665,8 @@ delay used when the partition is signed off alone.
    * - rst_n
      - in
      - 1
-     - synchronous reset, active low, a register of the power sequencer
+     - synchronous reset, active low, from the power sequencer through a corner-turn register,
+       registered again at the pin
    * - in_valid
      - in
      - 1
@@ -656,11 +686,12 @@ delay used when the partition is signed off alone.
    * - out_valid
      - out
      - 1
-     - 1 exactly PART_DEPTH edges after the partition input register captured in_valid = 1
+     - 1 exactly PART_DEPTH edges (9 at LANES 12) after the partition input register captured
+       in_valid = 1
    * - out_data
      - out
      - 96
-     - y[m], chain m's value of that bin, at bits [24m+23:24m]
+     - y[m], chain m's value of that bin, at bits [24m+23:24m], held while out_valid is 0
    * - coef_valid
      - in
      - 1
@@ -711,13 +742,25 @@ delay used when the partition is signed off alone.
      - chain outputs, tied to 0 in the RTL until the flow stitches the chains
 
 A coefficient write stores coef_data into word coef_addr of slice coef_slice of bank coef_bank. The
-engine writes each group as three such writes, in any order, to all four partitions in the same
-cycles. bist_done and bist_fail are 0 while bist_start is 0. While rst_n is 0 the partition ignores
-in_valid, coef_valid and bist_start, and out_valid, bist_done and bist_fail are 0. Every output passes a
-clamp in the top, so with iso_n = 0 the top sees all of them as 0.
+engine writes each group as slices 0, 1 and 2 in three consecutive cycles, to all four partitions in
+the same cycles, and the partition accepts the slices in any order. A write to the bank that a vector
+reads in the same cycle is a protocol error: an assertion fires and the write wins.
 
-At the partition level LATENCY is not visible, only PART_DEPTH (10 at LANES 10). The partition input
-register is at edge 2 of the top's count and the output register at edge LATENCY-2.
+The partition takes rst_n into a register at the pin, so its logic enters and leaves reset one cycle
+after rst_n. in_valid, coef_valid and bist_start are ignored in the first cycle in which rst_n is 1 and
+taken from the second, and they are ignored from the second cycle in which rst_n is 0. out_valid,
+bist_done and bist_fail are 0 while the logic is in reset.
+
+bist_done rises about 2,566 cycles after bist_start rises and stays 1 until bist_start falls, and
+bist_fail is sticky while bist_start is 1. Both are 0 while bist_start is 0, and they fall two edges
+after bist_start falls. While bist_start is 1 the March engine owns the SRAM pins, vectors and
+coefficient writes are ignored, and the SRAMs end holding zeros. Every output passes a clamp in the
+top, so with iso_n = 0 the top sees all of them as 0.
+
+At the partition level LATENCY is not visible, only PART_DEPTH. The partition input register is at
+edge 2 of the top's count and the output register at edge LATENCY-2. The partition delivers the fixed
+depth for every arrival pattern that the credit gate allows, with in_valid one cycle after the group
+left the ingress, and an assertion fires if a vector would miss its slot.
 
 
 Resets at the ports
@@ -726,13 +769,16 @@ Resets at the ports
 No port accepts a transfer while the logic behind it is in reset.
 
 * During rst_bb_n, every stream ready and fb_ready are 0, and no chain beat is presented. After
-  rst_bb_n rises, stream ready rises within 4 clk_bb cycles, and the blocks move along the pass-through
-  path until power-up has completed.
-* During rst_fb_n, fb_ready is 0. fb_ready rises within 8 clk_fb cycles after both rst_fb_n and
-  rst_bb_n are 1.
+  rst_bb_n rises, stream ready is 1 from the third rising edge of clk_bb at which rst_bb_n is 1 (one
+  edge later if the release lands too close to an edge for the synchronizer), so the first beat can be
+  accepted at the fourth. Blocks then move along the pass-through path until power-up has completed.
+* During rst_fb_n, fb_ready is 0. fb_ready rises by the tenth rising edge of clk_fb after the later of
+  rst_fb_n and rst_bb_n rises, at the nominal clock periods. Both clocks must run for the FIFO's two
+  sides to leave reset.
 * A beat or word that is presented in the first cycle after a reset ends is held by its sender until
   ready rises, and is then accepted like any other. Beats and words accepted before a reset are lost.
-* pwr_off_req is 0 during rst_bb_n. During trst_n the TAP is in Test-Logic-Reset and tdo is 0.
+* pwr_off_req is 0 during rst_bb_n. During trst_n tdo is 0, and the TAP follows tms from the third
+  rising edge of tck after trst_n rises.
 
 What each reset does inside is given in the specification, section Clocks and resets.
 
@@ -750,59 +796,75 @@ Wherever two requests can meet on one address or resource, the outcome is fixed 
      - outcome
    * - CSI record write and an engine read of the CSI store in the same cycle
      - The parser writes. The engine reads again in the next cycle. A retry never meets another
-       write, so a group costs at most one retry.
+       write, so a group costs at most one retry, and the set time does not change.
    * - CSI record for group g while a set is being computed
      - The set uses the old or the new record of g as a whole, never a mix: the new one if the write
        lands in or before the cycle of the engine's read of g, the old one otherwise.
    * - two records for one group
      - The later one in the stream is kept.
+   * - CSI record while a memory test runs
+     - The record is lost and not counted.
    * - coefficient write and the active bank
      - Never. The engine writes only the shadow bank, so no partition SRAM is read and written in one
        cycle outside BIST.
    * - swap and beats in flight
-     - Each beat carries its bank, so beats accepted before the swapping beat read the old bank. The
-       retired bank is written no earlier than LATENCY + 4 cycles after the swap.
+     - Each beat carries its bank, so beats that left the ingress before the swapping beat read the
+       old bank. The engine launches no set for LATENCY + 4 cycles after a swap, and a set's first
+       write comes about 230 cycles after its start.
    * - swap and set_ready rising in the same cycle
-     - A data block's first beat swaps only if set_ready was already 1 before the edge that accepts
-       it. Otherwise the swap waits for the next data block.
+     - A data block swaps if set_ready is 1 in the cycle in which its first beat leaves the ingress,
+       the cycle after the edge that accepts it. set_ready rises three cycles after the engine presents
+       the set's last slice. Otherwise the block keeps the current bank and the swap waits for the next
+       data block.
+   * - swap of a reload set and a data block
+     - Never. A reload set is swapped as soon as set_ready rises, while every block takes the
+       pass-through path.
    * - configuration write during a set computation
-     - ALPHA and OUT_SHIFT are latched at the start of a set. A write applies from the next set,
-       and a write in the cycle a set starts applies from the set after it.
+     - ALPHA and OUT_SHIFT are latched when the engine launches a set. A running set keeps the values
+       it latched. A held set uses the values at its own launch.
    * - SPATIAL_MAP write in the middle of a block
-     - The open block keeps the old map. The new one applies from the next block boundary, and a
-       write in the cycle of a first beat applies from the block after it.
+     - The open block keeps the old map. The new one applies from the first block whose first beat
+       leaves the ingress after the write.
    * - compute command during a computation
-     - Held, and started when the running set ends. Further commands while one is held merge with
-       it.
+     - Held, and started when the running set reaches set_ready. Further commands while one is held
+       merge with it.
    * - compute command while a finished set waits for its swap
      - The new set starts, set_ready falls and the finished set is overwritten. No swap happens
        until the new set is complete.
    * - compute command during power-down, off or power-up
-     - A set running or held when isolation is asserted is abandoned. Commands up to the reload are
-       merged into the power-up reload. During the reload a command is held as usual.
+     - The set runs as usual, but its writes reach partitions that are in reset or off and are lost.
+       It counts in the set count and leaves set_ready at 1, which no block can use, because every
+       block takes the pass-through path until the reload set has been swapped in. The reload starts
+       on the reload request once any running set has ended, and a command held together with it
+       gives one reload set.
    * - STATUS_CLEAR in the same cycle as a drop or a dropped packet
      - The clear comes first, so the counter reads 1 and the flag is set.
    * - pwr_sleep falls during power-down
-     - Before isolation (ROUTE, DRAIN) the power-down is cancelled and the partitions stay in use.
-       In ISOLATE, power-up follows from WAIT_ACK_LOW. Once pwr_off_req has risen, power-down
-       completes (pwr_off_ack = 1 and pwr_good = 0) and power-up follows at once.
+     - In ROUTE and DRAIN the power-down is cancelled and the partitions stay in use. In ISOLATE,
+       power-up follows from WAIT_ACK_LOW. Once pwr_off_req has risen, power-down completes
+       (pwr_off_ack = 1 and pwr_good = 0) and power-up follows at once.
    * - pwr_sleep rises during power-up
      - In WAIT_ACK_LOW and WAIT_GOOD the sequencer returns to OFF_REQUEST. From PART_RESET on,
        power-up completes to ON and power-down then starts.
-   * - pwr_sleep and an MBIST run in the functional state together
-     - Power-down goes first. The MBIST run is held until the functional state returns.
-   * - MBIST while traffic runs
-     - The host must keep the streams idle and the feedback port quiet. If it does not, every block
-       goes through the pass-through path with the identity map at one beat per cycle, and fb_ready
-       stays 0 until the run bit is cleared. The contents of every SRAM are lost, and the
-       functional path returns only after the host's new set has been swapped in.
+   * - pwr_sleep during a memory test, or a test started outside ON
+     - The two do not wait for each other, and the host must not let them meet. If they do, isolation
+       clamps the partitions' done and fail to 0, the partitions' test is lost, and while the run bit
+       stays 1 the reload of a power-up waits for the CSI store.
+   * - memory test while traffic runs
+     - Every block that starts takes the pass-through path with the identity map at one beat per
+       cycle. Records sent during the test are lost, a running set waits for the CSI store and its
+       coefficient writes during the test are ignored, so it ends incomplete. The contents of every
+       SRAM are lost, and once the run bit is cleared data blocks are precoded with zeros until a new
+       set has been swapped in.
    * - rst_bb_n in the middle of a feedback packet
      - The rest of the packet is accepted and discarded through fb_last.
    * - rst_fb_n in the middle of a feedback packet
      - The packet is dropped without being counted. The sender starts a new packet.
-   * - rst_bb_n during MBIST
-     - MBIST is aborted. A new run needs the run bit written 0 and then 1.
-   * - trst_n during MBIST
+   * - rst_bb_n during a memory test
+     - The test is aborted. If the run bit is still 1 it starts again once the reset has ended, while
+       the sequencer runs power-up with the partitions in reset and isolated, so the host clears the
+       run bit and starts again after power-up.
+   * - trst_n during a memory test
      - The run bit falls, with the same outcome as the host clearing it.
    * - STATUS capture while counters change
      - The captured fields are one snapshot, at most 256 clk_bb cycles plus four tck periods old.
@@ -810,5 +872,5 @@ Wherever two requests can meet on one address or resource, the outcome is fixed 
      - The beat is dropped on that chain only, counted and flagged. Acceptance and latency do not
        change.
    * - streams skewed
-     - Early beats wait in their skid registers with ready 0. The latency counts from the last
+     - Early beats wait in their holding registers with ready 0. The latency counts from the last
        stream's acceptance.

@@ -5,11 +5,10 @@ halimede-prc specification
 halimede-prc is the transmit precoder of the 802.11ay access-point baseband. It takes four
 frequency-domain streams from the FFT blocks, multiplies every bin by a 4x4 complex precoder that is
 chosen per group of four bins, and hands four transmit chains to the IFFT blocks. It is built in ASAP7
-for 1.41 GHz at the slow corner (SS, 0.63 V, 100 C), with about 290,000 placed instances and 26 SRAMs
-on two supply rails.
+for 1.41 GHz at the slow corner (SS, 0.63 V, 100 C), with 26 SRAMs on two supply rails.
 
-This document is the plan of the block. The ports, registers and packet formats are in the interface
-specification, and the faults found in the plan, with their fixes, are in the design review.
+The ports, registers and packet formats are given in the interface specification, and the faults
+found in the plan, with their fixes and the tests that cover them, in the design review.
 
 
 Function
@@ -52,6 +51,9 @@ Because group n lands one bin in each partition, every partition needs the same 
 address. The engine therefore writes each precoder to all four partitions at address n in the same
 cycle, and the four coefficient stores always hold identical sets.
 
+The block is built with LANES = 12. The sections below give the rules for the whole range of LANES
+(5 to 12) where they depend on it, and the figures at 12.
+
 
 Units
 =====
@@ -65,11 +67,12 @@ Units
      - job
    * - top
      - stream ingress
-     - skid register per stream, join of the four streams, credit gate, block kind and framing
+     - holding register per stream, join of the four streams, credit gate, registered stream ready,
+       block framing, path and map of each block
    * - top
      - corner turn
      - sends beat position p of every stream to partition p as one 96-bit vector, with its group
-       index and bank
+       index and bank, and holds every register that drives a partition input pin
    * - top
      - pass-through line
      - fixed-latency delay line from west to east, with the spatial map, for training, guard and
@@ -77,7 +80,7 @@ Units
    * - top
      - gather
      - clamps every partition output bit under isolation, puts the partitions' bins back into chain
-       beats and selects partition or pass-through data
+       beats, selects partition or pass-through data, counts drops per chain
    * - top
      - feedback front end
      - clk_fb interface with the packet-open flag, asynchronous FIFO of 32-bit words into clk_bb
@@ -86,35 +89,38 @@ Units
      - CSI records and configuration packets, configuration registers, fb error counter
    * - top
      - CSI store
-     - two 256x256 SRAMs (``u_csi_lo``, ``u_csi_hi``), one record per group, and their BIST engine
+     - two 256x256 SRAMs (``u_csi_lo``, ``u_csi_hi``), one record per group, with a BIST port
    * - top
      - ZF engine
-     - computes each group's precoder, writes it to the four shadow banks, keeps the bank register and set_ready
+     - Gram unit, eliminator and output stage, computes each group's precoder and writes it to the
+       four shadow banks
+   * - top
+     - bank control
+     - active bank register, set_ready, the swap and the guard on the retired bank
    * - top
      - power sequencer
-     - isolation, partition reset, power handshake, reload, path select, MBIST sequencing
+     - isolation, partition reset, power handshake, reload request, bypass select
    * - top
-     - TAP and MBIST control
-     - IEEE 1149.1 TAP on tck, status snapshot, start and result of every BIST engine
+     - TAP, status snapshot and MBIST control
+     - IEEE 1149.1 TAP on tck, STATUS copy from clk_bb to tck, start and result of every BIST engine,
+       and the March C- engine of the CSI store
    * - partition
-     - input and scheduler
-     - registers the vector, starts the coefficient read, places the vector's 16 products on the
+     - input registers and scheduler
+     - registers every input pin, starts the coefficient read, places the vector's 16 products on the
        lanes
    * - partition
      - coefficient store
-     - six 256x128 SRAMs, banks 0 and 1 with three 128-bit slices each
+     - six 256x128 SRAMs, banks 0 and 1 with three 128-bit slices each, and their March C- engine
    * - partition
      - coefficient fan-out
-     - holds the matrices and vectors of two consecutive groups (768 + 192 bits) for the lanes
+     - holds the matrices and vectors of two consecutive groups (768 + 192 bits) and gives every lane
+       its own operand register
    * - partition
      - lanes
      - LANES complex multipliers (12x12-bit I/Q), row sums, rounding and saturation to 12 bits
    * - partition
      - output alignment
      - re-times every bin to the fixed latency
-   * - partition
-     - BIST engine
-     - March C- over the six SRAMs at clk_bb
 
 
 Datapath pipeline
@@ -127,6 +133,7 @@ pass-through line has exactly the same number of stages, so blocks of any kind f
 chains with the same spacing as at the streams.
 
 S below is SCHED_EDGES, the number of edges that the lane schedule spreads over (see the next section).
+At LANES 12, S is 1 and LATENCY is 13.
 
 .. list-table::
    :header-rows: 1
@@ -136,14 +143,14 @@ S below is SCHED_EDGES, the number of edges that the lane schedule spreads over 
      - functional path
      - pass-through line
    * - 0
-     - ingress register at the west end of the spine
-     - ingress register
+     - ingress holding registers at the west end of the spine
+     - ingress holding registers
    * - 1
-     - corner-turn stage in the spine
-     - line stage 1
+     - corner-turn register in the spine, beside the partition's pin edge
+     - line stage 1 (streams as they came, with the block's map)
    * - 2
      - partition input register, coefficient read address to the SRAMs
-     - line stage 2
+     - line stage 2 (map applied)
    * - 3
      - SRAM read
      - line stages 3 to LATENCY-2
@@ -151,7 +158,7 @@ S below is SCHED_EDGES, the number of edges that the lane schedule spreads over 
      - SRAM data register
      -
    * - 5
-     - fan-out register (two groups' matrices and vectors reach the lanes)
+     - lane operand registers (each lane takes its coefficient and sample from one of two groups)
      -
    * - 6, 7
      - complex multiply, two stages
@@ -163,7 +170,7 @@ S below is SCHED_EDGES, the number of edges that the lane schedule spreads over 
      - schedule spread, partial row sums carried between cycles
      -
    * - 9+S
-     - round and saturate
+     - round, saturate and write the output alignment buffer
      -
    * - 10+S = LATENCY-2
      - partition output register
@@ -177,26 +184,27 @@ S below is SCHED_EDGES, the number of edges that the lane schedule spreads over 
 
 Every partition port is registered on both sides of the boundary, so each side has half the period
 for the wire. PART_DEPTH = LATENCY - 4 is the partition's own depth from its input register to its
-output register.
+output register (9 at LANES 12).
 
 One bin's path
 --------------
 
-Take bin 22 of stream 1 in a data block at LANES 10 (LATENCY 14). It sits in beat 5 (group 5) at
+Take bin 22 of stream 1 in a data block at LANES 12 (LATENCY 13). It sits in beat 5 (group 5) at
 position 2, bits [71:48].
 
-* Edge 0: the four streams' beat 5 (bins 20 to 23 of each) is in the ingress register.
+* Edge 0: the last of the four streams' beat 5 (bins 20 to 23 of each) is accepted into the ingress.
 * Edge 1: the corner turn builds the vector for ``u_part2``. Bits [71:48] of stream k's beat become
   x[k] at bits [24k+23:24k], so bin 22 of stream 1 is x[1]. The vector carries group 5 and the bank
   that was active when the block started.
 * Edge 2: ``u_part2`` registers the vector and sends address 5 to the three slices of that bank.
-* Edges 3 to 5: the 384-bit matrix of group 5 is read, registered and put on the fan-out register.
-* Edges 6 to 10: the 16 products W[m][k] x[k] are made and summed per row, over at most three cycles.
-* Edges 11 and 12: the four row sums are rounded and saturated, and y[m] sits at bits [24m+23:24m] of
-  the partition output register.
-* Edge 13: each bit passes its clamp and is captured by the top's return register.
-* Edge 14: the gather puts y[m] into bits [71:48] of chain m's beat 5, so it leaves as bin 22 of every
-  chain, 14 edges after the beat was accepted.
+* Edges 3 to 5: the 384-bit matrix of group 5 is read and registered, and each lane takes its
+  operands.
+* Edges 6 to 9: the 16 products W[m][k] x[k] are made and summed per row, over at most two cycles.
+* Edges 10 and 11: the four row sums are rounded and saturated, and y[m] sits at bits [24m+23:24m]
+  of the partition output register.
+* Edge 12: each bit passes its clamp and is captured by the top's return register.
+* Edge 13: the gather puts y[m] into bits [71:48] of chain m's beat 5, so it leaves as bin 22 of every
+  chain, 13 edges after the beat was accepted.
 
 
 Lane schedule and latency
@@ -205,73 +213,81 @@ Lane schedule and latency
 A partition completes one vector (one group) in 16 complex products, 4 rows of 4. The lanes run as
 a row of product slots, LANES slots per cycle. At full rate, vector v takes slots 16v to 16v+15 in row
 order (product p = 4m + k for row m and stream k), so a vector's products can straddle two, three or
-four cycles and one cycle can hold products of two groups. The fan-out register therefore holds two
-groups' matrices and vectors, and each lane selects its own. A row that is split across cycles keeps
-its partial sum until the rest arrives.
+four cycles and one cycle can hold products of two groups. The fan-out therefore holds two groups'
+matrices and vectors, and each lane selects its own. A row that is split across cycles keeps its
+partial sum until the rest arrives.
 
-This is the schedule at LANES 10, with the credit gate (next section) letting vectors in at cycles 0, 1,
-3, 4 and 6.
+This is the schedule at LANES 12, with the credit gate (next section) letting vectors in at cycles 0,
+1 and 2, and again from cycle 4.
 
-=====  ===============================================
-cycle  lanes 0 to 9
-=====  ===============================================
-0      vector 0, products 0 to 9
-1      vector 0, products 10 to 15 (lanes 0 to 5), vector 1, products 0 to 3 (lanes 6 to 9)
-2      vector 1, products 4 to 13
-3      vector 1, products 14 and 15 (lanes 0, 1), vector 2, products 0 to 7 (lanes 2 to 9)
-4      vector 2, products 8 to 15 (lanes 0 to 7), vector 3, products 0 and 1 (lanes 8, 9)
-5      vector 3, products 2 to 11
-6      vector 3, products 12 to 15 (lanes 0 to 3), vector 4, products 0 to 5 (lanes 4 to 9)
-7      vector 4, products 6 to 15
-=====  ===============================================
+=====  =====================================================================
+cycle  lanes 0 to 11
+=====  =====================================================================
+0      vector 0, products 0 to 11
+1      vector 0, products 12 to 15 (lanes 0 to 3), vector 1, products 0 to 7 (lanes 4 to 11)
+2      vector 1, products 8 to 15 (lanes 0 to 7), vector 2, products 0 to 3 (lanes 8 to 11)
+3      vector 2, products 4 to 15
+=====  =====================================================================
 
-Vector 1 spans cycles 1 to 3. Row 0 is done in cycle 1 and rows 1 and 2 in cycle 2, while row 3 is
-split: products 12 and 13 run on lanes 8 and 9 in cycle 2, products 14 and 15 on lanes 0 and 1 in
-cycle 3. Vector 0 needs only cycles 0 and 1, so the output alignment holds it one edge longer. The
-pattern repeats every 8 cycles with 5 vectors, which is LANES/16 vectors per cycle.
+The pattern repeats every 4 cycles with 3 vectors, which is LANES/16 vectors per cycle. Every vector
+spans two cycles. At LANES 12 the slots move in steps of 4, so a row never straddles two cycles. At
+LANES 10, by contrast, vector 1 spans cycles 1 to 3 and its row 3 is split between lanes 8 and 9 of
+cycle 2 and lanes 0 and 1 of cycle 3.
 
-The longest span decides the schedule stage. A vector that enters with s slots of the current cycle
-already taken ends in cycle floor((s + 15) / LANES) after its first, and the credit gate keeps s at
-most LANES - gcd(16, LANES). The schedule stage S and the latency follow.
+The longest span decides the schedule stage. Let r be the slots still owed to earlier vectors when a
+vector arrives. The vector ends in cycle floor((r + 15) / LANES) after its first. The credit gate keeps r
+at most LANES - 1, and r is always a multiple of g = gcd(16, LANES), so r is at most LANES - g.
 
-=====  ============  ==============  ======  =======  ==========
-LANES  longest span  schedule edges  credit  LATENCY  PART_DEPTH
-=====  ============  ==============  ======  =======  ==========
-5      4 cycles      3               20      15       11
-6      4 cycles      3               21      15       11
-7      4 cycles      3               22      15       11
-8      2 cycles      1               23      13       9
-9      3 cycles      2               24      14       10
-10     3 cycles      2               25      14       10
-11     3 cycles      2               26      14       10
-12     2 cycles      1               27      13       9
-=====  ============  ==============  ======  =======  ==========
+=====  ==  =========  ============  ==============  ======  =======  ==========
+LANES  g   largest r  longest span  schedule edges  credit  LATENCY  PART_DEPTH
+=====  ==  =========  ============  ==============  ======  =======  ==========
+5      1   4          4 cycles      3               20      15       11
+6      2   4          4 cycles      3               21      15       11
+7      1   6          4 cycles      3               22      15       11
+8      8   0          2 cycles      1               23      13       9
+9      1   8          3 cycles      2               24      14       10
+10     2   8          3 cycles      2               25      14       10
+11     1   10         3 cycles      2               26      14       10
+12     4   8          2 cycles      1               27      13       9
+=====  ==  =========  ============  ==============  ======  =======  ==========
 
-Every LANES in the range meets the 16-cycle limit. At the planned 10 lanes the latency is 14 and 2
-edges are left for stages that placed timing may ask for.
+Every LANES in the range meets the 16-cycle limit. At the built 12 lanes the latency is 13, so 3 edges
+are left for stages that placed timing may ask for. The partition's unit bench walks every state of the
+credit gate and the scheduler together for LANES 5 to 12, and an assertion in the scheduler fires if a
+vector would miss its slot.
 
 
 Credit gate
 ===========
 
 The credit gate sits in the top's ingress and holds data blocks to the rate that the lanes can take.
-It keeps a credit c, which is CAP minus the product slots already taken in the current and later
-cycles, with CAP = 16 + LANES - 1. It resets to CAP. In every cycle
+It keeps a credit c, which is CAP minus the product slots owed to the lanes, with CAP = 16 + LANES - 1
+(27 at LANES 12). It resets to CAP. A data group spends its credit in the cycle in which it leaves the
+holding registers for the corner turn (the cycle before edge 1). In every cycle
 
-* if a data group enters the functional path, c becomes min(c - 16 + LANES, CAP),
+* if a data group leaves for the functional path, c becomes min(c - 16 + LANES, CAP),
 * otherwise c becomes min(c + LANES, CAP),
 
-and a data group may enter only when c is at least 16. Training and guard groups, and every group
-while the pass-through path is selected, cost nothing. The credit is kept across block boundaries, so a
-data block that follows another data block starts without a bubble.
+and a data group may leave only when c is at least 16. Training and guard groups, and every group
+of a block that takes the pass-through path, cost nothing. The credit is kept across block boundaries,
+so a data block that follows another data block starts without a bubble.
 
-Entering with c at least 16 means at most LANES - 1 slots of the entry cycle are taken, which is what
-bounds the span in the table above. Because c only ever moves by LANES or by 16 - LANES, the taken
-slots are always a multiple of gcd(16, LANES), and that gives the tighter bound at LANES 6, 8, 10 and
-12. The partition keeps the fixed latency for every arrival pattern that this gate allows.
+Stream ready is a register, so the ingress decides in cycle t whether the streams may deliver in
+cycle t+1. With c' the credit after cycle t, a data group that completes in t+1 and leaves in t+2 has
+enough credit if c' is at least 16 - LANES when no data group leaves in t+1, and at least 32 - LANES
+when one does. The ingress sets ready for t+1 from the one of these two tests that applies, so every
+data group that it accepts leaves in the cycle after it completes. The kind of a beat is not known
+before it arrives, so the test is made for every group. Training and guard groups therefore wait for
+credit as well, which costs at most one cycle at a training or guard block that follows a data block.
 
-At LANES 10 the credit runs 25, 19, 13, 23, 17, 11, 21, 15 and back to 25 over the 8 cycles of the
-schedule above, and groups enter at cycles 0, 1, 3, 4 and 6.
+Entering with c at least 16 means at most LANES - 1 slots are owed when the vector arrives, which is
+what bounds the span in the table above. Because c only ever moves by LANES or by 16 - LANES, the owed
+slots are always a multiple of gcd(16, LANES). The partition keeps the fixed latency for every arrival
+pattern that this gate allows, and an assertion in the gate fires if a data group leaves with c below
+16.
+
+At LANES 12 and full rate the credit runs 27, 23, 19, 15 and back to 27, and groups leave in the first
+three of every four cycles.
 
 
 Throughput
@@ -294,7 +310,9 @@ LANES  bins per cycle per stream         Gbins/s per stream at 1.41 GHz
 12     3.0                               4.23
 =====  ================================  ====================================
 
-At LANES 10 a full 1,024-bin data block takes 409.6 cycles, about 290 ns.
+At LANES 12 a full 1,024-bin data block takes about 341 cycles (242 ns). The sustained-workload run of
+the testbench (+test=workload) measures 3,000 bins per 1,000 cycles per stream and a latency of 13 for
+every bin.
 
 
 Sizing parameter
@@ -302,31 +320,47 @@ Sizing parameter
 
 LANES is a constant of the package ``prc_pkg``, and every derived constant (SCHED_EDGES, LATENCY,
 PART_DEPTH, CREDIT_CAP) is computed there. The partition is instantiated without a parameter
-override, so the package is the only place where LANES is set. The range is 5 to 12, and 10 is
-planned.
+override, so the package is the only place where LANES is set. The range is 5 to 12.
 
-The partition estimate is 63,000 placed instances. We count the cells at the first synthesis and again
-at the first placement, and then set LANES so that the placed count comes nearest 63,000. The placed
-count is the one that matters, because placement and routing add buffers and the hold buffers on the
-SRAM inputs. The outline is set from the first routed partition and frozen at RTL freeze.
+The partition estimate is 63,000 placed instances, and LANES was to be set so that the placed count
+comes nearest it. The counts came out at about half the estimate at every stage, so LANES is 12, the
+top of its range.
+
+==================================================  =======  ============
+count                                               LANES    cells
+==================================================  =======  ============
+first synthesis                                     10       30,083
+first placement (no taps)                           10       32,560
+first synthesis                                     12       32,894
+first placement (no taps)                           12       35,336
+first routing, on the planned 190 x 156 um core     12       36,881
+routed, at the frozen outline                       12       38,054
+==================================================  =======  ============
+
+The figures are from the run records "prc_partition: first synthesis", "prc_partition: first
+placement", "prc_partition: first routed partition" and "prc_partition: outline at 63% utilization".
+The routed partition holds 38,054 cells and 2,732 taps, about 61% of the estimate of 63,000. This is a
+miss of the estimate, and it stands: no logic was added to reach a size. The lanes and their operand
+fan-out hold most of the logic. The top's synthesis gives 43,065 cells against its estimate of
+38,000.
 
 
 Fixed-point formats
 ===================
 
-All values are two's complement. "Scale" is the power of two that an integer is divided by to give
-its value.
+All values are two's complement unless marked unsigned. "Scale" is the power of two that an integer
+is divided by to give its value.
 
-==================================  =====  ======  ==========================
+==================================  =====  ======  ====================================
 quantity                            bits   scale   range of the value
-==================================  =====  ======  ==========================
+==================================  =====  ======  ====================================
 stream and chain bin, I and Q       12     2^11    [-1, 1)
 precoder coefficient W, I and Q     12     2^11    [-1, 1)
 CSI channel value H, I and Q        16     2^15    [-1, 1)
 Gram matrix, augmented matrix A     24     2^12    [-2048, 2048)
-ALPHA (configuration)               24     2^12    [-2048, 2048), below 1 LSB taken as 1 LSB
-pivot reciprocal q (unsigned)       17     2^31    (2^15, 2^16] as an integer
-==================================  =====  ======  ==========================
+ALPHA (configuration, unsigned)     24     2^12    [0, 4096), 0 taken as 1 LSB
+pivot reciprocal q (unsigned)       17     2^31    [2^15, 2^16] as an integer
+==================================  =====  ======  ====================================
 
 
 Partition arithmetic
@@ -339,7 +373,8 @@ For each chain m and each component (I and Q) the partition computes
    y[m] = \mathrm{sat}_{12}\Big(\mathrm{rnd}\big(\textstyle\sum_{k=0}^{3} W[m][k]\,x[k],\ 11\big)\Big)
 
 The complex products are exact (re = ac - bd, im = ad + bc) and so is their sum. Each component of a
-product fits 24 bits and the sum of four fits 26 bits. The functions used are
+product needs 25 bits, because (-2048 - 2048j) squared has an imaginary part of 2^23, and the
+lanes keep 25-bit products and 27-bit row sums. The functions used are
 
 .. code-block:: text
 
@@ -364,7 +399,7 @@ For every group the engine computes the regularized zero-forcing precoder
 by Gauss-Jordan elimination on the augmented matrix [G | H], with G = H H^H + alpha I. The result
 Y = G^-1 H gives W = Y^H. This section is the bit-exact definition that the reference model and the RTL
 both implement. Indices i, j, r, c run over 0 to 3 unless stated otherwise, h[r][c] are the 16-bit CSI
-values and ALPHA is the configuration register.
+values and ALPHA is the configuration register, an unsigned number.
 
 .. code-block:: text
 
@@ -373,7 +408,7 @@ values and ALPHA is the configuration register.
         g[i][j] = sat24(rnd(G, 18))                                  per component
         g[j][i] = conj(g[i][j])                                      im negated, then sat24
       diagonal
-        g[i][i].re = sat24(rnd(sum over c of |h[i][c]|^2, 18) + max(ALPHA, 1))
+        g[i][i].re = sat24(rnd(sum over c of |h[i][c]|^2, 18) + max(ALPHA, 1))   formed wide, saturated once
         g[i][i].im = 0
 
    2. Augmented matrix A, 4 rows by 8 columns
@@ -385,7 +420,7 @@ values and ALPHA is the configuration register.
         n = bit length of p (1..23)
         e = n - 16
         m = p >> e if e >= 0, else p << -e              so 2^15 <= m < 2^16
-        q = floor(2^31 / m)                             so 2^15 < q <= 2^16
+        q = floor(2^31 / m)                             so 2^15 <= q <= 2^16
         for j = k+1..7
           A[k][j] = sat24(rnd(A[k][j] * q, 19 + e))     per component, real times complex
         for every i != k, for j = k+1..7
@@ -396,8 +431,9 @@ values and ALPHA is the configuration register.
       coefficient[m][k] = sat12(rnd(W[m][k], OUT_SHIFT))   per component
 
 In step 3, x is the exact complex product, rnd is applied to each component before the subtraction,
-A[i][k] is the value from before step k and A[k][j] is the value just scaled. Columns up to k are not
-updated and are never read again. Because p is normalized before the division, q keeps 16 significant
+A[i][k] is the value from before step k and A[k][j] is the value just scaled. Step k rewrites only columns k+1 to 7.
+The pivot is never set to one, column k is never cleared, the imaginary part of the pivot is ignored,
+and the rows other than k may be updated in any order. Because p is normalized before the division, q keeps 16 significant
 bits whatever the size of the pivot, and the shift 19 + e puts the quotient back at scale 2^12.
 
 OUT_SHIFT sets the output gain. Y is at scale 2^12 and the coefficient at 2^11, so OUT_SHIFT = 1 (the
@@ -416,36 +452,71 @@ Let H = 0.5 I (h[i][i] = 16384, all others 0) with the reset ALPHA of 256 (1/16)
 * With OUT_SHIFT = 1 the coefficient is sat12(rnd(6554, 1)) = sat12(3277) = 2047, so the diagonal
   saturates. With OUT_SHIFT = 2 it is rnd(6554, 2) = 1639 (0.800).
 
-Schedule
---------
+Structure and schedule
+----------------------
 
-The work per group is fixed: 40 complex products for the Gram matrix, 22 real-by-complex scalings and
-66 complex products for the elimination, and four reciprocals. The engine shares a few pipelined
-complex multipliers and one pipelined reciprocal between these steps, and its schedule does not depend
-on the data. It must average at most 150 cycles per group, so that a full set of 256 groups fits in
-40,000 cycles: 256 x 150 = 38,400 cycles, plus at most 256 read retries (see CSI store), leaves about
-1,300 cycles for the pipeline tail and for the wait after a swap.
+The engine has three parts in a row, and its schedule does not depend on the data.
 
-A 24x24 multiply needs three pipeline stages at 709 ps and a 12x12 multiply two. The engine latches
-ALPHA and OUT_SHIFT when a set starts and uses them for the whole set.
+* The Gram unit reads a group's CSI record (retrying while the parser writes) and builds the ten upper
+  entries g[i][j] with two 16x16 multipliers, eight cycles per entry, 80 cycles per group. The rounding
+  bias, and ALPHA on the diagonal, enter with the first column. It works one group ahead of the
+  eliminator and holds the finished group until the eliminator has copied its augmented rows.
+* The eliminator keeps the 4 x 8 matrix A in 32 clock-gated complex registers. One pipelined complex
+  multiplier (the three-multiplication form, four stages) serves both the scaling and the update, and
+  its results come back through rounding, subtraction and saturation (three stages), 9 cycles after
+  the operands enter. The reciprocal is a restoring divider that retires two quotient bits a cycle
+  and is ready 12 cycles after it starts.
+* The output stage conjugates, rounds by OUT_SHIFT and saturates each value of Y, one register stage
+  each, and then writes the group's 384-bit word as slices 0, 1 and 2 in three consecutive cycles.
+
+The eliminator's schedule is counted in cycles (ticks) from the start of a group. In step k the
+reciprocal of the pivot starts, the pivot row's 7 - k elements are scaled, and the other three rows'
+3(7 - k) elements are updated. Scaling waits for the reciprocal and for the multiplier to be free, and
+the first update of step k yields the next pivot.
+
+=====  ==========  =======  ======
+step   reciprocal  scaling  update
+=====  ==========  =======  ======
+0      1           13       22
+1      31          43       52
+2      61          73       82
+3      91          103      112
+=====  ==========  =======  ======
+
+The last update of step 3 is written back in tick 0 of the next group, so a group takes 132 cycles,
+with 88 of them used by the multiplier (22 scalings and 66 updates). A full set takes 33,894 cycles from
+its start to set_ready: about 95 for the first read and the Gram matrix of group 0, 256 x 132 =
+33,792 for the groups, and the rest for the last group's slices and their way to the partition
+SRAMs. That is within the 40,000 cycles required. A read retry costs nothing unless one group's read
+waits more than about 25 cycles, which the feedback rate cannot cause (see CSI store), so the set time
+is the same whatever the CSI traffic. The sustained-workload run reads 33,894 cycles in STATUS.
+
+The engine latches ALPHA and OUT_SHIFT when it launches a set and uses them for the whole set. A set
+starts on a compute command or on the rising edge of the power sequencer's reload request, and only
+once the guard on the retired bank has run out (see Coefficient banks and swap). A start that arrives
+while a set runs is held and begins when that set reaches set_ready. Further starts while one is held
+merge with it, and a compute command held together with a reload request gives one set, marked as a
+reload. The set time is counted from the cycle after the launch to the first cycle of set_ready, and
+for a held start from that set's own launch.
 
 
 Feedback path
 =============
 
-The feedback port runs on clk_fb (500 MHz). The front end registers each 32-bit word and writes it
-into an asynchronous FIFO that the parser reads in clk_bb. The parser takes one word per clk_bb cycle,
-which is faster than the port can deliver, so the FIFO never fills and fb_ready stays 1 in normal
-operation.
+The feedback port runs on clk_fb (500 MHz). The front end passes each 32-bit word, with fb_last, into
+an asynchronous FIFO of 16 entries that the parser reads in clk_bb. The parser takes one word per
+clk_bb cycle, which is faster than the port can deliver, so the FIFO never fills and fb_ready stays 1
+in normal operation.
 
 The parser knows three packets: a CSI record (a header and 16 channel values), a configuration write
 (a header and one data word) and a compute command (one word). Anything else, and any packet of the
-wrong length, is dropped through fb_last and counted. The formats and the registers are given in the
-interface specification, sections Feedback packets and Configuration registers.
+wrong length, is dropped through fb_last and counted once. The formats and the registers are given in
+the interface specification, sections Feedback packets and Configuration registers.
 
-The stream is processed in order. A CSI record is written to the CSI store one cycle after its last
+The stream is processed in order. A CSI record is written to the CSI store in the cycle after its last
 word is parsed, and a compute command reaches the engine after every earlier packet has been handled,
-so a set always sees the records and the ALPHA and OUT_SHIFT values sent before its command.
+so a set always sees the records and the ALPHA and OUT_SHIFT values sent before its command. A set
+whose start was held also sees the configuration writes that arrived before it was launched.
 
 Packet-open flag
 ----------------
@@ -479,56 +550,63 @@ is written in the cycle in which the engine reads group 40, the engine reads aga
 and uses the new record. If it is written one cycle later, the set uses the old record for group 40 and
 the next set uses the new one.
 
-The store keeps no valid bits. After the first power-on the SRAMs hold whatever they came up with, and
-the host must write all 256 records before it relies on the precoders.
+While the memory test owns the store, parser writes are ignored (the record is lost and not counted)
+and engine reads are not granted, so a running set waits. The store keeps no valid bits. After the
+first power-on, and after every memory test, the host must write all 256 records before it relies on
+the precoders.
 
 
 Coefficient banks and swap
 ==========================
 
-Each partition has two banks, and the top keeps one ``active_bank`` register for all four. Data beats
-only read the active bank and the engine only writes the other one, the shadow bank, so no SRAM is
-read and written in the same cycle outside BIST. The bank that a beat reads travels with it as
+Each partition has two banks, and the bank control keeps one ``active_bank`` register for all four.
+Data beats only read the active bank and the engine only writes the other one, the shadow bank, so no
+SRAM is read and written in the same cycle outside BIST. The bank that a beat reads travels with it as
 ``in_bank``.
 
-A full set takes 768 writes (256 groups, three slices each), broadcast to the four partitions. The
-engine keeps a ``set_ready`` flag, and these rules hold:
+A full set takes 768 writes (256 groups, three slices each), broadcast to the four partitions. A write
+reaches the partition pins one cycle after the engine presents it and the SRAM at the partition's
+input register one cycle later. The bank control keeps a ``set_ready`` flag, and these rules hold:
 
-* set_ready is cleared when a set starts, which is before its first write, and by the swap itself.
-* set_ready is set only after the last write of the set has landed in all four partitions' SRAMs.
+* set_ready is cleared when a set starts, which is before its first write, and by a swap. Nothing else
+  clears it.
+* set_ready is set in the cycle after the last write of the set has reached the partitions' SRAMs,
+  three cycles after the engine presents it.
 * A swap happens only while set_ready is 1. In normal operation it happens at the first beat of a data
-  block that enters the functional path. That beat, and every beat after it, carries the new bank.
-  During a reload (power-up, or after MBIST) it happens as soon as set_ready rises, since no beat then
+  block that takes the functional path, in the cycle in which that beat leaves the ingress. That beat,
+  and every beat after it, carries the new bank.
+* A reload set (power-up, or after rst_bb_n) is swapped in the cycle set_ready rises, since no beat then
   reads the partitions.
-* After a swap the engine waits LATENCY + 4 cycles before it writes the bank that was just retired, so
-  no beat still in flight reads a word that is being rewritten.
-* A compute command that arrives during a set is held and starts when that set ends. Further commands
-  while one is held are merged with it.
-* set_ready is also cleared when isolation is asserted for power-down and when MBIST starts, because
-  the shadow contents are lost in both cases.
+* After a swap the guard runs for LATENCY + 4 cycles, and the engine launches no set while it runs, so
+  no beat still in flight reads a word that is being rewritten. A set's first write comes about 230
+  cycles after its start, well after the guard.
 
-A swap therefore only ever activates a bank that holds one complete set. For example, a set that
-finishes while only training blocks arrive keeps set_ready at 1 and waits. If a new compute command
-comes first, set_ready falls as that set starts, the waiting set is overwritten, and the next data
-block keeps the current bank until the new set is complete. A host that wants every set used sends the
-next command only after the previous set has been swapped in.
+A swap therefore only ever activates a bank that holds one complete set, with two exceptions that no
+data block can see. A set that ran while the partitions were in reset or off, or while their memory
+test ran, ends with set_ready at 1 although its writes were lost. During power-down and power-up every
+block takes the pass-through path, and the reload set clears set_ready when it starts, before the
+functional path returns. After a memory test the functional path returns at once, but both banks then
+hold zeros anyway (see Memory BIST).
 
-The set time is counted from the cycle the set starts (for a held command, the cycle the previous set
-ends) to the cycle set_ready rises, and the last one is readable through the TAP.
+For example, a set that finishes while only training blocks arrive keeps set_ready at 1 and waits. If a
+new compute command comes first, set_ready falls as that set starts, the waiting set is overwritten,
+and the next data block keeps the current bank until the new set is complete. A host that wants every
+set used sends the next command only after the previous set has been swapped in.
 
 
 Pass-through line and spatial map
 =================================
 
-The pass-through line carries a whole beat of each stream from the ingress register to the egress
-register in exactly LATENCY edges. In the functional state, training and guard blocks take it and go
-through the spatial map, in which chain m takes stream SPATIAL_MAP[2m+1:2m]. The reset map is the
-identity (stream k to chain k). While the partitions are off, reloading or under MBIST, every block of
-every kind takes the line with the identity map and moves at one beat per cycle.
+The pass-through line carries a whole beat of each stream from the ingress to the egress register in
+exactly LATENCY edges. In the functional state, training and guard blocks take it and go through the
+spatial map, in which chain m takes stream SPATIAL_MAP[2m+1:2m]. The reset map is the identity (stream
+k to chain k). While the power sequencer is not in ON, and while a memory test is running, every block
+of every kind takes the line with the identity map and moves at one beat per cycle.
 
-The path and the map are chosen for a whole block at its first beat and travel with its beats, so the
-gather switches source exactly between blocks. A SPATIAL_MAP write therefore applies from the next
-block.
+The path and the map are chosen for a whole block from its first group and travel with its beats, so
+the gather switches source exactly between blocks. The path is pass-through if the first group's kind
+is not data, or if bypass is selected in the cycle in which that group completes. SPATIAL_MAP is read
+in the cycle in which the first group leaves the ingress, so a write applies from the next block.
 
 
 Chains
@@ -537,70 +615,78 @@ Chains
 The chains cannot be held back without breaking the fixed latency that the IFFT relies on. A beat is
 presented at its fixed time, for one cycle, whether or not chain ready is high, and the IFFT must keep
 chain ready high while the block is operating. A beat presented while ready is low is dropped. The
-drop is counted per chain and sets a sticky overrun flag, and nothing else changes. Acceptance and
-latency stay the same.
+drop is counted per chain (16 bits, saturating) and sets a sticky overrun flag, and nothing else
+changes. Acceptance and latency stay the same. The drop and the clear are each registered once before
+the counter, so the counter and flag change two cycles after the drop.
 
 
 Power sequencing
 ================
 
 The power sequencer is a clk_bb state machine in the top. Its outputs (iso_n, the partition reset,
-pwr_off_req and the path select) are registers. iso_n is active low and reaches every clamp through a
-buffer tree in always-on area. The handshake inputs (pwr_sleep, pwr_good, pwr_off_ack) are
-asynchronous and each passes a two-flop synchronizer.
+pwr_off_req, bypass and the reload request) are registers. test_mode forces iso_n and the partition
+reset high and pwr_off_req low after the registers. iso_n is active low and reaches every clamp
+through a buffer tree in always-on area. The partition reset passes one more register in the corner
+turn on its way to the partitions. The handshake inputs (pwr_sleep, pwr_good, pwr_off_ack) are
+asynchronous and pass one two-flop synchronizer. The state codes and names are those of the interface
+specification, section Status.
 
 Power-down
 ----------
 
-Power-down starts when pwr_sleep is 1 in the functional state.
+Power-down starts when pwr_sleep is 1 in ON.
 
-1. At the next block boundary, every new block goes to the pass-through path with the identity map.
-   A block boundary is the point after an accepted beat with _last, or any time no block is open, so
-   with idle streams this is immediate.
-2. The sequencer waits LATENCY + 2 cycles, so the partitions drain.
-3. It clears iso_n, which clamps every partition output to 0, and clears set_ready. The engine
-   abandons a set in progress.
-4. One cycle later it raises pwr_off_req.
-5. It waits until it sees pwr_off_ack = 1 and pwr_good = 0 together. Only then is power-down complete.
+1. ROUTE: bypass is selected, so every block that starts from now on takes the pass-through path with
+   the identity map. The sequencer waits for a cycle in which no block is open. A block boundary is the
+   point after an accepted beat with _last, or any time no block is open, so with idle streams this is
+   immediate.
+2. DRAIN: the sequencer waits LATENCY + 2 cycles, so the partitions drain.
+3. ISOLATE: iso_n falls, which clamps every partition output to 0.
+4. OFF_REQUEST: one cycle later pwr_off_req rises and the partition reset is asserted. The sequencer
+   waits until it sees pwr_off_ack = 1 and pwr_good = 0 together.
+5. OFF: power-down is complete.
+
+The engine is not stopped. A set that runs on is written into partitions that are in reset or off, and
+its writes are lost (see Coefficient banks and swap).
 
 Power-up
 --------
 
-Power-up starts when pwr_sleep is 0 in the off state.
+Power-up starts when pwr_sleep is 0 in OFF.
 
-1. The sequencer drops pwr_off_req.
-2. It waits for pwr_off_ack = 0, and only then looks at pwr_good and waits for pwr_good = 1. A pwr_good
-   left over from before the controller has acted is therefore never used.
-3. It holds the partition reset for 16 cycles and releases it.
-4. The engine recomputes the full set from the CSI store into the shadow bank. A compute command held
-   from before, or received while the domain was off, is merged into this reload.
-5. The bank is swapped as soon as set_ready rises.
-6. The sequencer sets iso_n.
-7. At the next block boundary, new blocks take the functional path again.
+1. WAIT_ACK_LOW: pwr_off_req falls, and the sequencer waits for pwr_off_ack = 0.
+2. WAIT_GOOD: only then does it look at pwr_good, and it waits for pwr_good = 1. A pwr_good left over
+   from before the controller has acted is therefore never used.
+3. PART_RESET: the partition reset, asserted since OFF_REQUEST, is held for 16 more cycles.
+4. RELOAD: the partition reset is released and the reload request rises. The engine computes a full
+   set from the CSI store into the shadow bank, once any set that is running has ended, and the bank
+   control swaps it in as soon as set_ready rises.
+5. RELEASE: iso_n rises one edge after the edge of the swap.
+6. ON: one edge later bypass falls, and blocks that start from then on take the functional path.
 
 Bypass traffic flows at one beat per cycle throughout both sequences. Power-up never waits for a data
-block, so it completes with only training blocks arriving, or with none.
+block, so it completes with only training blocks arriving, or with none. The reload uses the ALPHA and
+OUT_SHIFT values held at its launch.
 
 Requests in the middle of a sequence
 ------------------------------------
 
-A change of pwr_sleep in the middle of a sequence is handled by where the sequence has got to. The
-state names are those of the interface specification, section Status.
+A change of pwr_sleep in the middle of a sequence is handled by where the sequence has got to.
 
-* Before isolation (ROUTE, DRAIN), pwr_sleep = 0 cancels the power-down. Nothing in the partitions has
-  changed, so blocks that start after that take the functional path again.
-* In ISOLATE, pwr_sleep = 0 leads to power-up from step 2. No request has been made, but the set was
-  abandoned, so the partitions are reset and reloaded.
+* In ROUTE and DRAIN, pwr_sleep = 0 returns to ON. Nothing in the partitions has changed, so blocks
+  that start after that take the functional path again.
+* In ISOLATE, pwr_sleep = 0 goes to WAIT_ACK_LOW, so the partitions are reset and reloaded although
+  no request was made.
 * Once pwr_off_req has risen (OFF_REQUEST), power-down always completes through pwr_off_ack = 1 and
-  pwr_good = 0, and power-up follows at once if pwr_sleep is 0 by then.
+  pwr_good = 0. If pwr_sleep is 0 by then, power-up follows from OFF in the next cycle.
 * While power-up waits for the controller (WAIT_ACK_LOW, WAIT_GOOD), pwr_sleep = 1 returns to
-  OFF_REQUEST. The partitions are still isolated and have not been touched.
+  OFF_REQUEST. The partitions are still isolated and in reset.
 * From PART_RESET on, power-up runs to ON, and a pwr_sleep = 1 then starts a new power-down.
 
 The third rule is the one that matters. If the sequencer dropped pwr_off_req as soon as pwr_sleep fell,
 it could see pwr_off_ack = 0 and a pwr_good = 1 that the controller is just about to withdraw, release
 the partition reset, and reload into a rail that then goes down. Waiting for the full acknowledge
-costs an off and on cycle, with its reload of up to 40,000 cycles, for a sleep request withdrawn late.
+costs an off and on cycle, with its reload of about 34,000 cycles, for a sleep request withdrawn late.
 
 CSI records and configuration writes are accepted during both sequences, since the parser and the CSI
 store are always on.
@@ -613,11 +699,11 @@ There are two domains. PD_TOP is the whole top level on VDD, including the CSI S
 ``u_part0`` to ``u_part3`` on VDD_PRC. Both share VSS and run at the same voltage, so no level shifters
 are needed. The power switch is outside the block, in the chip's power controller.
 
-The library has no isolation cells, so the isolation is built in the top's RTL. Every partition
-output bit (out_valid, out_data, bist_done, bist_fail and scan_out) passes an AND2 clamp, the wrapper
-``prc_clamp``, whose other input is iso_n. A clamp is connected directly to the partition pin, with no
-buffer in between, and sits in front of the top's first register, so no top flop ever captures an
-unclamped output. The whole top is always-on area, so the clamps and the iso_n tree lie in it by
+The library has no isolation cells, so the isolation is built in the top's RTL. Every partition output
+bit (out_valid, out_data, bist_done, bist_fail and scan_out) passes an AND2 clamp (412 in all), the
+wrapper ``prc_clamp``, whose other input is iso_n. A clamp is connected directly to the partition pin,
+with no buffer in between, and sits in front of the top's first register, so no top flop ever captures
+an unclamped output. The whole top is always-on area, so the clamps and the iso_n tree lie in it by
 construction. This avoids the split always-on regions that the note "ICC Power thing", section Step 1,
 has to work around. The flow marks the nets from the partition pins to the clamps dont_touch, and a
 netlist check confirms that each partition output drives only its clamp.
@@ -639,21 +725,28 @@ Clocks and resets
 clock   source                                period     domain
 ======  ====================================  =========  ======================================
 clk_bb  pin at the southwest corner, M7       709 ps     everything except the two below
-clk_fb  south pin                             2.0 ns     feedback front end up to the FIFO
+clk_fb  south pin                             2.0 ns     feedback front end and the FIFO entries
 tck     south pin                             20 ns      TAP and its data registers
 ======  ====================================  =========  ======================================
 
 The three clocks are asynchronous to each other. Every crossing is a two-flop synchronizer
 (``prc_sync``), the Gray-coded pointers of the feedback FIFO, or, for multi-bit clk_bb values read
-through the TAP, a snapshot of held data qualified by a synchronized toggle. Uncertainty is 21 ps for
-setup and 8 ps for hold in every mode. Derates are 5% early and late on cells and wires, and 10% on
-the SRAMs, whose timing views are typical only.
+through the TAP, a held copy qualified by a synchronized toggle. The MBIST done and fail pair of each
+memory group changes one bit per cycle on clk_bb, in an order that never shows done without its final
+fail, so it crosses to tck through plain synchronizers. Uncertainty is 21 ps for setup and 8 ps for
+hold in every mode. Derates are 5% early and late on cells and wires, and 10% on the SRAMs, whose
+timing views are typical only.
 
 Each of rst_bb_n, rst_fb_n and trst_n is active low, asserts asynchronously at its pin and passes its
-own reset synchronizer (``prc_reset_sync``). Every other flop has a synchronous reset, because no ASAP7
-scan flop has an asynchronous one. The partitions' rst_n is a register of the power sequencer.
+own reset synchronizer (``prc_reset_sync``), which releases after two rising edges of its clock. Every
+other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The partitions'
+rst_n is a register of the power sequencer, passed through a register of the corner turn, and each
+partition takes it into one more register at its pin, so its logic enters and leaves reset one cycle
+after rst_n.
 
-While the logic behind a port is in reset, the port accepts nothing: stream ready and fb_ready are 0.
+While the logic behind a port is in reset, the port accepts nothing: stream ready and fb_ready fall as
+soon as the reset pin is asserted, without waiting for a clock edge. The timing of ready after each
+reset is given in the interface specification, section Resets at the ports.
 
 Reset of clk_bb alone (rst_bb_n)
 --------------------------------
@@ -664,36 +757,43 @@ Every clk_bb flop returns to its reset value.
   chains show no beat for them. The credit returns to CAP.
 * The configuration registers return to their reset values, and the drop counters, overrun flags, fb
   error counter, set count and last set time are cleared.
-* The engine stops, a held compute command is dropped, active_bank returns to 0 and set_ready to 0.
-* The clk_bb side of the feedback FIFO is reset, and so is its clk_fb side, through rst_bb_n
-  synchronized into clk_fb. Words in the FIFO are lost. The packet-open flag is kept, so the rest of an
-  interrupted packet is discarded through fb_last. A record is only written when all its words have
-  been parsed, so the CSI store never holds a partial record.
-* The power sequencer comes out of reset with iso_n = 0, the pass-through path selected, the partition
-  reset asserted and pwr_off_req = 0. It then runs the power-up sequence from step 2 (wait for
-  pwr_off_ack = 0, then pwr_good = 1), with the partition reset, a full reload from the CSI store, the
-  swap, the release of isolation and the return to the functional path at the next block boundary.
-  The reload uses the reset values of ALPHA and OUT_SHIFT, so a host that uses others must rewrite
-  them and send a compute command.
-* A running MBIST is aborted. A new MBIST needs the run bit written to 0 and then to 1 again.
+* The engine stops, a held start is dropped, active_bank returns to 0 and set_ready to 0.
+* The clk_bb side of the feedback FIFO is reset, and so is its clk_fb side. Words in the FIFO are lost.
+  The packet-open flag is kept, so the rest of an interrupted packet is discarded through fb_last. A
+  record is only written when all its words have been parsed, so the CSI store never holds a partial
+  record.
+* The power sequencer comes out of reset in WAIT_ACK_LOW with iso_n = 0, bypass selected, the partition
+  reset asserted and pwr_off_req = 0, and runs the power-up sequence from step 1: it waits for
+  pwr_off_ack = 0 and then pwr_good = 1, resets the partitions, reloads from the CSI store, swaps,
+  releases isolation and returns to the functional path. If pwr_sleep is 1 it goes to OFF_REQUEST
+  instead. The reload uses the reset values of ALPHA and OUT_SHIFT, so a host that uses others must
+  rewrite them and send a compute command.
+* The MBIST control and the CSI store's March C- engine return to idle and the partitions' bist_start
+  falls. If the run bit is still 1, the MBIST control starts again from its routing step once the reset
+  has ended (see Memory BIST).
 
-The CSI SRAMs keep their contents, and the TAP is not affected.
+The CSI SRAMs keep their contents, and the TAP is not affected. The STATUS copy on the tck side is not
+reset, so STATUS may show the values from before the reset until the next snapshot.
 
 Reset of clk_fb alone (rst_fb_n)
 --------------------------------
 
-The feedback front end and both sides of the FIFO are reset (rst_fb_n is synchronized into clk_bb for
-the read side), the packet-open flag is cleared and the parser drops the packet it was assembling
-without counting it. fb_ready is 0 until both sides are out of reset. Nothing else changes: the
-datapath, the configuration registers, the CSI store, the engine and the sequencer go on. The sender
-starts with a new packet.
+The feedback front end and both sides of the FIFO are reset. rst_fb_n also enters the clk_bb side
+through a reset synchronizer of its own, and the two sides exchange a hold and an echo bit, so both are
+empty before either leaves reset, however short the pulse. The packet-open flag is cleared and the
+parser drops the packet it was assembling without counting it. Nothing else changes: the datapath, the
+configuration registers, the CSI store, the engine and the sequencer go on. The sender starts with a
+new packet.
 
 Reset of tck alone (trst_n)
 ---------------------------
 
 The TAP controller goes to Test-Logic-Reset with IDCODE in the instruction register, and its data
-registers return to their reset values. The MBIST run bit falls, which ends a running MBIST exactly as
-if the host had cleared it. Nothing in clk_bb or clk_fb is reset.
+registers return to their reset values. tdo is held at 0 for the whole of the trst_n pulse. The MBIST
+run bit falls, which ends a running MBIST exactly as if the host had cleared it. The tck sides of the
+STATUS copy and of the MBIST result synchronizers are reset, so STATUS reads 0 above bit 7 until the
+next snapshot. Nothing in clk_bb or clk_fb is reset. The reset acts at tck edges, so tck must run for
+it to take effect.
 
 
 Test modes
@@ -715,91 +815,119 @@ Both levels are full scan. The top has 16 chains and the partition has 4. Top ch
 top segment and then through chain c mod 4 of partition c div 4 (chain 6, for example, is top segment
 6 followed by chain 2 of ``u_part1``). The RTL only declares scan_en, test_mode, scan_in and scan_out,
 and the flow stitches the chains by location after a first global placement. A chain that changes
-clock passes a lockup latch, and no chain ends on the first stage of a synchronizer.
+clock passes a lockup latch, and no chain ends on the first stage of a synchronizer. The flops of the
+reset synchronizers have an asynchronous reset and no scan twin, so they stay off the chains, and in
+test mode each synchronizer passes its pin straight through.
 
 The TAP controller and its registers stay off the chains. tck runs at 20 ns in shift while the chains
 shift at 10 ns, so a scanned TAP flop would take every second bit.
 
-scan_en and test_mode are never registered. They reach every level as buffer trees and are timed at
-the shift clock, because a registered enable would leave the partition's chains one or two cycles
-behind the top's. While test_mode is 1, iso_n is forced to 1, pwr_off_req is held at 0, the partition
-reset is released and the reset synchronizers pass their pins straight through. Shifting through the
-sequencer therefore can neither clamp the partitions' scan outputs nor toggle the request to the power
-controller. VDD_PRC must be on during every scan test.
+scan_en and test_mode are never registered. They reach every level as buffer trees, because a
+registered enable would leave the partition's chains one or two cycles behind the top's. While
+test_mode is 1, iso_n is forced to 1, pwr_off_req is held at 0 and the sequencer's partition reset is
+released, all after the sequencer's registers. Shifting through the sequencer therefore can neither
+clamp the partitions' scan outputs nor toggle the request to the power controller. VDD_PRC must be on
+during every scan test.
 
 Clock gating
 ------------
 
-Every large register bank (the pass-through stages, the fan-out registers, the engine's matrix store)
-is clock-gated through the wrapper ``prc_clock_gate`` around the kit's ICG cell, whose scan enable is
-scan_en, so all clocks run during shift.
+Every large register bank (the stream holding registers, the pass-through stages, the return and
+egress registers, the lane stages, the engine's matrix registers and the parser's record words) is
+clock-gated through the wrapper ``prc_clock_gate`` around the kit's ICG cell. Its scan enable is
+scan_en at the top and scan_en or test_mode in the partition, so all clocks run during shift and, in
+the partition, during capture.
 
 Memory BIST
 -----------
 
 Every SRAM has a March C- engine at clk_bb: one in each partition for its six SRAMs, and one in the
-CSI store for its two. The TAP starts them and reads their results through the MBIST instruction.
-When the run bit is set, the MBIST control waits until the sequencer is in ON, sends every new block
-to the pass-through path at the next block boundary and stops the feedback port (fb_ready = 0). The engine
-abandons a set in progress and drops a held command. Once LATENCY + 2 cycles have passed and the
-feedback FIFO is empty, all five BIST engines start at once. Isolation stays off, so that bist_done
-and bist_fail reach the top.
+MBIST control for the two CSI SRAMs. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+down(r1,w0) and up(r0), about 2,570 cycles for 256 words. The TAP starts them and reads their results
+through the MBIST register.
 
-The host must keep the streams idle and the feedback port quiet while MBIST runs. MBIST destroys the
-contents of every SRAM, so when the run bit is cleared the top stays on the pass-through path with the
-identity map until the host has rewritten all CSI records and sent a compute command, and that set has
-been swapped in. Only then does the functional path return, at the next block boundary.
+When the clk_bb side sees the run bit at 1, the MBIST control selects the pass-through path for every
+new block, waits for a cycle with no block open, waits LATENCY + 2 cycles more for the partitions to
+drain, and then starts all five engines at once. From then until the run bit is cleared, the CSI store
+belongs to the test: parser writes are ignored and engine reads wait. While bist_start is 1 a
+partition's engine owns its SRAM pins, and vectors and coefficient writes are ignored. Clearing the run
+bit stops the engines and clears done and fail, and new blocks take the functional path again at once.
+
+March C- ends with a read of zeros, so after MBIST every SRAM holds zeros. Both coefficient banks then
+hold the zero matrix, and data blocks come out as zeros on every chain until the host has rewritten all
+CSI records, sent a compute command, and a data block has swapped that set in. Training and guard blocks
+pass through the spatial map as usual. A set that was ready before the test keeps set_ready at 1, so
+the first data block after the test swaps, but both banks are zero, so nothing changes at the chains.
+
+The block does not check the conditions of a test, and the host must keep them:
+
+* the power sequencer is in ON, so that the partitions are powered, out of reset and not isolated
+  (isolation clamps their done and fail to 0),
+* no pwr_sleep request is made until the run bit has been cleared,
+* the streams are idle, although blocks that arrive still pass through with the identity map,
+* the feedback port is quiet and the engine is idle, because a record sent during the test is lost
+  and a set that runs across it is left incomplete.
 
 
 Floorplan
 =========
 
+The figures below are as built unless marked as estimates, and each names the run record it comes
+from. Layout slack in these records is from the router's own extraction, not from sign-off.
+
 Partition
 ---------
 
-The partition is sized at 63% utilization, counting cells and SRAMs over the core area, measured on
-the routed partition.
+The partition was planned at 190 x 156 um from the estimate of 63,000 placed instances. The first
+routed partition at LANES 12 filled only 47.1% of that core, so the outline was set again from the
+routed area and frozen ("prc_partition: outline at 63% utilization").
 
-==========================================================  ================
-item                                                        estimate
-==========================================================  ================
-placed instances                                            63,000
-hold buffers on SRAM inputs (6 SRAMs x 138 inputs x 5)      about 4,100
-cell area at 0.13 um2 per instance                          8,720 um2
-with 16% growth in placement and routing (8 to 24% here)    10,100 um2
-SRAMs, 6 x 16.72 x 84 um                                    8,430 um2
-core area at 63%, (10,100 + 8,430) / 0.63                   29,400 um2
-outline                                                     190 x 156 um
-==========================================================  ================
+==========================================================  ==========================
+item                                                        value
+==========================================================  ==========================
+cells and taps, routed (first try of the new width)         5,513 um2
+SRAMs, 6 x 16.72 x 84 um                                    8,427 um2
+core at 63%, (5,513 + 8,427) / 0.63                         22,127 um2
+width from the SRAM row, 6 x 16.72 + 2 x 2.16 + 3 x 21.8    170.10 um (3,150 sites)
+height, 22,127 / 170.10 = 130.08 um                         482 rows, 130.14 um
+core                                                        170.10 x 130.14 um
+die, with a margin of four rows (1.08 um)                   172.26 x 132.30 um
+==========================================================  ==========================
 
-The outline is 29,640 um2, so the plan sits at 62.5%. Its height follows from the SRAMs, which are 84
-um tall: 84 um for the SRAM row, a 2 um halo and a 70 um band for the lanes. The width then follows
-from the area.
+On the frozen outline the routed partition holds 5,593 um2 of cells and taps, which gives 63.3%
+utilization. Its slow-corner setup slack is +11.8 ps and its fast-corner hold slack +7.6 ps, with no
+router violations, 257,886 um of signal wire and 256 SLVT cells (0.7%). One row more or less moves the
+count by about 1,000 cells, mostly hold buffers, so the utilization moves by a few tenths of a percent
+from run to run.
 
-The six SRAMs stand in a row along the outer edge, in three pairs. Slice j of bank 0 is mirrored
-beside slice j of bank 1, so their pin edges face a common channel of about 15 um that holds the
-slice's read multiplexer and hold buffers. A pair is then about 48 um wide, and the three pairs with
-their gaps take about 160 of the 190 um. The lanes fill the band between the SRAMs and the spine edge,
-each lane group fed by its own fan-out register.
+The six SRAMs stand in a row along the outer edge, in three pairs. Slice j of bank 0 is mirrored (MY)
+beside slice j of bank 1 (R0), so their pin edges face a channel of 21.8 um that holds the slice's bank
+multiplexer and the hold buffers on the SRAM inputs. The pairs are 2.16 um apart, and a halo of four
+rows keeps cells off the SRAM edges. The lanes fill the band of about 45 um between the SRAMs and the
+spine edge.
 
-All pins are on the spine edge: input and coefficient pins on its west half, output pins on its east
-half and clk_bb at its centre. The partition has 255 input and 103 output signal pins, so each half of
-the 190 um edge has ample room.
+All pins are on the spine edge, on M4 and M5: input, coefficient, reset, BIST start and test pins on its
+west half, output pins on its east half and clk_bb (M5) at its centre. The partition has 254 input and
+103 output signal pins besides the clock, so each half of the 172 um edge has ample room.
 
 Top
 ---
 
-The die is about 390 x 404 um.
+The die is 357.70 x 358.83 um, with an aspect ratio of 1.003 ("halimede_prc: clock tree balanced to the
+partitions' insertion", section On the partition's own views). The floorplan script derives it from
+the partition's abstract.
 
-* Width: two partitions of 190 um and a vertical channel of 10 um between them (at most 12 um).
-* Height: two partitions of 156 um and a horizontal spine of 92 um between them.
-* Aspect ratio 404 / 390 = 1.04, inside the limit of 1.2.
+* Width: a margin of 1.30 um, two partitions of 172.26 um with a vertical channel of 10.48 um between
+  them, and the margin again, on the common grid of 0.432 um of sites and M5 tracks, so that the
+  partitions' M5 pins fall on the top's tracks in both columns.
+* Height: a margin of 1.08 um, two partitions of 132.30 um with a horizontal spine of 92.07 um (341
+  rows) between them, and the margin again.
 
-The spine height is set by the CSI SRAMs, which are 84 um tall and stand side by side at its centre,
-with 4 um above and below for the top's boundary registers and clamps of the partition pins they face.
-The top's cells come to about 38,000 x 0.13 um2 x 1.16 = 5,700 um2, and with the two SRAMs (5,590 um2)
-they fill only about a third of the spine. The rest is needed for wiring, because the spine carries
-the data across the die.
+The channel is within the limit of 12 um and holds wires only, since pieces of row there would be
+under 14 um long and get no tap. The spine is the only place with rows at the top. Its height is set by
+the CSI SRAMs (33.25 x 84 um), which stand at its centre 40 um apart for the ZF engine, with
+``u_csi_lo`` mirrored (MY) so that both pin edges face the engine. That leaves about 4 um above and
+below them.
 
 The densest point is the centre, where the SRAMs block M1 to M4 and only M6 runs east-west over them.
 There, about 810 signals cross: the inputs of the two east partitions (2 x 106), the outputs of the two
@@ -812,30 +940,30 @@ west partitions (2 x 97) and the pass-through line (4 x 101). Over the 84 um SRA
 
    * - region
      - contents
-   * - spine, west end
-     - stream pins (M4 and M6), ingress and skid registers, join and credit gate, start of the
+   * - spine, west end (30 um)
+     - stream pins (M4 and M6), ingress holding registers, join and credit gate, start of the
        pass-through line
    * - spine, centre
-     - CSI SRAMs, the left one mirrored so that both pin edges face the ZF engine between them,
-       coefficient broadcast to the four partitions, clock root
-   * - spine, beside each partition's pin edge
-     - the top's boundary registers for that partition, with the clamps between its output pins and
-       the return registers
-   * - spine, east end
-     - gather, source select, egress registers, chain pins (M4 and M6)
-   * - spine, south side of centre
-     - feedback front end and parser, TAP, MBIST control, power sequencer
+     - CSI SRAMs with the ZF engine between them, coefficient broadcast to the four partitions, clock
+       root
+   * - spine, a 12 um band beside each partition's pin edge
+     - the corner-turn registers of that partition by its input half, its clamps and return registers
+       by its output half
+   * - spine, east end (30 um)
+     - gather, source select, egress registers and drop counters, chain pins (M4 and M6)
+   * - spine, south half of the centre (140 um)
+     - feedback front end and parser, TAP, MBIST control, power sequencer, reset synchronizers
    * - north partitions
      - ``u_part0`` (west) and ``u_part1`` (east), orientation R0
    * - south partitions
      - ``u_part2`` (west) and ``u_part3`` (east), orientation MX, so that every pin edge faces the
        spine
 
-The west and east edges each carry 408 signal pins (4 x 101 stream or chain signals and 4 ready
-signals) within the spine's 92 um, on M4 and M6, which is about 0.45 um per pin on each layer. The
-south edge carries about 80 slow signals (feedback, TAP, power handshake, resets and scan). They reach
-the spine up the channel on M3 and M5, where their buffers can be placed, or on M7 over the south
-partitions. The 10 um channel has about 270 M3 and 200 M5 tracks.
+The regions hold their members but let other cells in. The west and east edges each carry 408 signal
+pins (4 x 101 stream or chain signals and 4 ready signals) within the spine's 92 um, on M4 and M6. The
+south edge carries the slow signals (feedback, TAP, power handshake, resets and scan) under the channel,
+and they reach the spine up the channel. clk_bb enters on M7 at the south edge, 12 um from the west
+corner.
 
 Layers
 ------
@@ -848,28 +976,40 @@ Clock tree
 ==========
 
 clk_bb enters on M7 at the south edge near the southwest corner, the point farthest from the
-northeast partition. Its trunk runs straight north on M7 with a double-width rule over
-``u_part2`` into the spine, then east on M6 to the centre of the spine, where an H-tree reaches the four
-partition clock pins and the top's registers.
+northeast partition. Its trunk runs straight north on M7, with double width and spacing, over
+``u_part2`` (about 133 um, where no buffer can stand) into the spine, then east to the centre of the
+spine, where an H-tree of BUFx24 reaches four leaves, one beside each partition's clock pin. The
+partition pins and the top's registers of each quadrant hang on its leaf.
 
-The 156 um over ``u_part2`` cannot take a buffer. With the kit's M7 values (12.5 ohm and 0.147 fF per
-um at single width) that length has about 2 kohm and 23 fF, an Elmore delay of about 22 ps, and about
-half that at double width, so the segment is short enough to run unbuffered.
+The top's registers are balanced to the partitions' own registers, which sit one partition tree behind
+the pin. The gated trees are built first and the leaf trees after them, so that the second build counts
+the delay behind each clock gate, and the partition's insertion arcs, as insertion and balances all of
+them. A clock gate whose flops span more than 40 um is copied once per 40 um column of them (194
+copies), and the CSI SRAMs join the last-level net nearest their clock pin.
 
-=======================================================  =======
-budget                                                   ps
-=======================================================  =======
-top tree, clk_bb pin to the partition clock pins         300
-partition tree, clock pin to any register or SRAM        300
-sum                                                      600
-insertion limit                                          650
-margin (5% derate on 600 is 30 ps)                       50
-=======================================================  =======
+These are the late arrivals of clk_bb at the slow corner with the late derate, from the run on the
+partition's own views ("halimede_prc: clock tree balanced to the partitions' insertion", section On the
+partition's own views). They are estimates: the arrivals inside the partitions rest on the two
+insertion arcs of the partition's timing view (148 to 188 ps), and flat timing across the hierarchy has
+not been run.
 
-The top's own registers are balanced to the partitions' insertion, so that every clk_bb register of the
-hierarchy sees nearly the same delay. The skew limit of 120 ps over all of them, measured flat, is
-split as 30 ps between the four partition clock pins, 60 ps inside a partition and 30 ps between the
-top's registers and the partitions' registers.
+============================================  ============  =======
+figure                                        as built      limit
+============================================  ============  =======
+top registers                                 511-565 ps
+CSI SRAM clock pins                           559-562 ps
+partition clock pins                          336-351 ps
+partition registers                           524-540 ps
+latest clk_bb register of either level        565 ps        650 ps
+spread over both levels                       54 ps         120 ps
+============================================  ============  =======
+
+The partition's own tree, built alone on the frozen outline, reaches its 5,043 sinks in 190 to 205 ps
+with 15 ps of skew ("prc_partition: outline at 63% utilization"). The plan gave 300 ps to each level
+and split the skew as 30 ps between the partition pins, 60 ps inside a partition and 30 ps between the
+top's registers and the partitions' registers. Most of the top's insertion is ahead of the leaves,
+because the port's driver feeds the whole unbuffered M7 stretch over ``u_part2``, so stronger drive at
+the pin is where margin under 650 ps can still be found.
 
 clk_fb and tck are slow and have short trees near the south pins.
 
@@ -877,11 +1017,18 @@ clk_fb and tck are slow and have short trees near the south pins.
 Power grid and IR drop
 ======================
 
-Bumps at 50 um pitch cover the whole outline: VDD_PRC and VSS over the partitions, VDD and VSS over
-the spine. On the 390 x 404 um outline this is a grid of 8 x 8 bumps, at x = 20 + 50i and y = 27 + 50j
-um. Each partition lies under 4 x 3 of them (6 VDD_PRC and 6 VSS) and the spine under two rows of 8
-(8 VDD and 8 VSS), with power and ground alternating, so VDD has 8 bumps, VDD_PRC 24 and VSS 32. The
-sign-off feeds each net at its bumps, not over all straps.
+Bumps at 50 um pitch cover the outline: VDD_PRC and VSS over the partitions, VDD and VSS over the
+spine. On the frozen die the grid script places 7 columns at x = 28.85 + 50i um and 8 rows at
+y = 4.42 + 50j um, so that two rows (y = 154.42 and 204.42 um) fall in the spine and three over each row
+of partitions. Power and ground alternate like a checkerboard. A power site over the channel column
+(x = 178.85 um) lies over neither a partition nor the spine and is left out, which gives VDD 7,
+VDD_PRC 18 and VSS 28 bumps (53 in all). Sign-off feeds each net at its bumps, not over all straps.
+
+The partition has rails on M1 and M2, M5 straps every 2.16 um, M6 straps every 4.32 um and its supply
+pins on M6, with M5 straps over the SRAMs to take their M4 supply bars up. The top has M5 straps every
+2.7 um, M6 every 5.4 um and M7 every 5 um in the spine, M7 every 10 um over the partitions, and an M8
+and M9 mesh of strap pairs every 10 um, placed so that every bump has straps of its own net under it.
+The M9 VDD_PRC strap over the channel crosses the spine and joins the north and south partitions.
 
 The limit is 3% of the supply at 1.25 times the peak-workload power. Static drop is linear in current,
 so this is 2.4% at the workload's own power, which is how the runs are made. Because the top and
@@ -895,10 +1042,49 @@ partition: from its M6 pins to the cell rails                 0.4%
 ============================================================  =====
 
 The partition's share is small because its path is short, while the top's feed points per rail are
-few. The partition's SRAM row draws 24 mW (six SRAMs at 4 mW) in 8,430 um2, which is 2.85 W/mm2, so
-the partition grid puts VDD_PRC and VSS straps over the SRAM row. The CSI SRAMs count 6 mW each. The
-top's drop is run early with the SRAM powers, before the bump map is fixed, and the top's drop on VDD
-with the partitions off is measured on the bypass workload by the project's own IR drop runs.
+few. The partition's SRAM row draws 24 mW (six SRAMs at 4 mW) in 8,427 um2, which is 2.85 W/mm2, so
+the partition grid has straps over the SRAM row. The CSI SRAMs count 6 mW each.
+
+The only drop figures so far are estimates from the first top placement ("halimede_prc: first
+placement", section Early drop), made on the placeholder die of 397.44 x 410.67 um with default
+activity, 6 mW per CSI SRAM and an assumed 100 mW per partition: 2.42% on VDD, 2.79% on VSS and 2.71% on
+VDD_PRC, after the M5 and M7 pitches in the spine were halved. These are above the top's 2.0% share.
+The drop has not yet been run at the workload's power or on the frozen die.
 
 The peak workload is full-rate four-stream data with random bins while the engine rewrites the shadow
-banks (bench run +test=workload), which also gives the activity for power.
+banks (bench run +test=workload), which also gives the activity for power. The top's drop on VDD with
+the partitions off is to be measured on bypass traffic.
+
+
+Known deviations
+================
+
+These are the places where the block does not yet do what the requirements or this specification ask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state
+   * - partition size
+     - The estimate is 63,000 placed instances. The partition synthesizes to 32,894 cells at LANES 12,
+       about half the estimate, and routes to 38,054 cells and 2,732 taps on the frozen outline. LANES
+       is at the top of its range, so the miss stands. The top synthesizes to 43,065 cells against its
+       estimate of 38,000.
+   * - top timing
+     - At the top's clock-tree stage on the partition's own views the slow-corner setup slack is
+       -393.7 ps. The worst paths were the partitions' scan outputs under the functional mode's budget
+       on scan ports, which the constraints now declare false in the functional and bypass modes. The
+       ZF engine's own stages miss by up to 90.8 ps over 388 endpoints. The top has not been routed.
+   * - IR drop
+     - The early top estimate (2.42% on VDD, 2.79% on VSS) is above the top's 2.0% share, and no drop
+       has been run at the workload's power, on the frozen die, or on VDD with the domain off.
+   * - MBIST conditions
+     - The block does not enforce the conditions of a memory test (sequencer in ON, no sleep request,
+       feedback port and engine idle). The host must keep them, as listed in Memory BIST.
+   * - final-netlist simulations
+     - The exit criteria ask for the isolation, power-sequence, scan-shift and BIST simulations on the
+       final netlists. The isolation simulation runs on the RTL, the scan shift simulation on the
+       latest layout of each level, and the power-sequence and BIST runs of the testbench on the RTL.
+       The top has no final netlist yet.
