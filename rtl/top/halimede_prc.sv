@@ -616,6 +616,7 @@ module halimede_prc
     .mbist_run       (mbist_run),
     .mbist_done      (mbist_done),
     .mbist_fail      (mbist_fail),
+    .power_on        (seq_state == 4'd0),
     .block_open      (block_open),
     .mbist_route     (mbist_route),
     .part_bist_start (bist_start),

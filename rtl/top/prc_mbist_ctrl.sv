@@ -18,7 +18,8 @@ module prc_mbist_ctrl
   output logic [4:0]   mbist_done,
   output logic [4:0]   mbist_fail,
 
-  // ingress
+  // power sequencer and ingress
+  input  logic         power_on,
   input  logic         block_open,
   output logic         mbist_route,
 
@@ -69,9 +70,13 @@ module prc_mbist_ctrl
       part_bist_start <= 1'b0;
     end else begin
       case (state)
+        // A run starts only with the partitions powered and out of isolation, so that a run bit left set
+        // through a clk_bb reset waits for the power-up reload instead of stalling it at the CSI store.
         IDLE: begin
-          state <= ROUTE;
-          mbist_route <= 1'b1;
+          if (power_on) begin
+            state <= ROUTE;
+            mbist_route <= 1'b1;
+          end
         end
         ROUTE: begin
           if (!block_open) begin

@@ -85,6 +85,8 @@ module tb_tap;
 
   // MBIST control, CSI SRAMs and partition BIST models
   logic         block_open = 1'b0;
+  logic         power_on = 1'b1;
+  logic         start_q = 1'b0;
   logic         mbist_route;
   logic         part_bist_start;
   logic [3:0]   part_bist_done = '0;
@@ -107,6 +109,7 @@ module tb_tap;
     .mbist_run       (mbist_run),
     .mbist_done      (mbist_done),
     .mbist_fail      (mbist_fail),
+    .power_on        (power_on),
     .block_open      (block_open),
     .mbist_route     (mbist_route),
     .part_bist_start (part_bist_start),
@@ -167,6 +170,14 @@ module tb_tap;
     $display("ERROR %0t: %s", $time, message);
     errors++;
   endtask
+
+  // MBIST starts only in the sequencer's on state
+  always @(posedge clk_bb) begin
+    start_q <= part_bist_start;
+    if (part_bist_start && !start_q && !power_on) begin
+      fail("MBIST started while the partitions were not powered");
+    end
+  end
 
   // Test data out must change only on the falling edge of tck, or fall at once with trst_n
   always @(tdo) begin
@@ -444,11 +455,15 @@ module tb_tap;
     // MBIST of all groups with a partition failure, then with a CSI failure, a block open at the start
     part_fails = 4'b0100;
     block_open = 1'b1;
+    power_on = 1'b0;
     fork
       begin
-        repeat (2000) @(posedge clk_bb);
+        repeat (200) @(posedge clk_bb);
         @(negedge clk_bb);
         block_open = 1'b0;
+        repeat (1300) @(posedge clk_bb);
+        @(negedge clk_bb);
+        power_on = 1'b1;
       end
     join_none
     run_mbist(5'b00100, "MBIST with partition 2 failing");
