@@ -32,3 +32,20 @@ check-flow-fail: route
 	  > $(CI_OUT)/bad_flow/route.summary.txt
 	echo "violation type: Short" > $(CI_OUT)/bad_flow/route.drc.rpt
 	! $(PYTHON) scripts/check_flow.py --level prc_partition --reports $(CI_OUT)/bad_flow --stage route --pending /dev/null
+
+# Whole sign-off, outside CI: every level from a clean checkout to GDS, the ECO stages included, then the
+# sign-off command at each level (the partition first, since the top's level check reads its report) and the
+# project's own checks
+.PHONY: signoff signoff-part signoff-top own-checks
+
+signoff: signoff-part signoff-top own-checks
+
+signoff-part: gds views
+	$(SIGNOFF) run signoff/prc_partition.toml
+
+signoff-top: signoff-part top-final
+	$(SIGNOFF) run signoff/halimede_prc.toml
+
+own-checks:
+	scripts/run_steps.sh check-floorplan check-clamps iso-sim scan-shift-part scan-shift-top equiv-part equiv-top \
+	  $(OWN_LEVEL_CHECKS)
