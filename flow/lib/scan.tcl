@@ -159,7 +159,6 @@ proc split_by_shares {entries shares} {
 # order of the pins. A strip is walked like a chain of stitch_scan_chains, one clock at a time, with the
 # partition's own clock last, so the segment enters the partition without a change of clock.
 proc stitch_scan_segments {partitions clock_pin scan_in first_stage lockup} {
-  set db [ord::get_db]
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set row_pitch [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
@@ -257,14 +256,14 @@ proc stitch_scan_segments {partitions clock_pin scan_in first_stage lockup} {
         set run [concat [lreplace $run $last-1 $last-1] [list [lindex $run $last-1]]]
 
         if {$previous_flop ne ""} {
-          set latch [odb::dbInst_create $block [$db findMaster $lockup] scan_lockup_$lockups]
-          [$latch findITerm D] connect $previous
-          [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
-          set output [odb::dbNet_create $block scan_lockup_$lockups]
-          [$latch findITerm Q] connect $output
-          $latch setLocation {*}[$previous_flop getLocation]
-          $latch setPlacementStatus PLACED
-          set previous $output
+          set previous [add_scan_lockup $lockup scan_lockup_$lockups $previous \
+            [[$previous_flop findITerm CLK] getNet] [$previous_flop getLocation]]
+          incr lockups
+        } elseif {$clock ne $home_clock} {
+          # The scan ports are timed on the partition's clock, so a segment that opens on another clock
+          # changes clock at its first flop and gets a lockup there too.
+          set previous [add_scan_lockup $lockup scan_lockup_$lockups $previous \
+            [[[$pin getInst] findITerm $clock_pin] getNet] [[lindex $run 0] getLocation]]
           incr lockups
         }
         foreach inst $run {
@@ -287,6 +286,19 @@ proc stitch_scan_segments {partitions clock_pin scan_in first_stage lockup} {
   return [list [lsort -dictionary $lengths] $lockups]
 }
 
+# A lockup latch from the input net, on the given clock net, placed at a location for legalizing
+proc add_scan_lockup {master name input clock location} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$latch findITerm D] connect $input
+  [$latch findITerm CLK] connect $clock
+  set output [odb::dbNet_create $block $name]
+  [$latch findITerm Q] connect $output
+  $latch setLocation {*}$location
+  $latch setPlacementStatus PLACED
+  return $output
+}
+
 # Segments in clock tree order, once the tree stands. Each run of one clock in a segment is walked again, one
 # last-level clock net at a time: the nets in order of nearness from where the run starts, and the flops of each
 # net likewise. Flops on one net share their clock path up to it, so the shift paths between them keep hold.
@@ -303,7 +315,9 @@ proc reorder_scan_segments {partitions scan_in first_stage} {
         while {$last > 0 && [regexp -- $first_stage [string map {\\ ""} [[lindex $ordered $last-1] getName]]]} {
           incr last -1
         }
-        set ordered [concat [lreplace $ordered $last-1 $last-1] [list [lindex $ordered $last-1]]]
+        if {$last > 0} {
+          set ordered [concat [lreplace $ordered $last-1 $last-1] [list [lindex $ordered $last-1]]]
+        }
         foreach inst $ordered {
           set input [$inst findITerm SI]
           $input disconnect
