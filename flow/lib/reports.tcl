@@ -51,10 +51,11 @@ proc report_stage {stage {timing 1}} {
   report_design_area > $reports/$stage.area.txt
 }
 
+# The paths come one for each path group, in the order of the groups, so the worst is the least of them.
 proc worst_slack_at {corner side} {
   set paths [find_timing_paths -corner $corner -path_delay $side]
   if {![llength $paths]} {
     return 0.0
   }
-  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+  return [sta::time_sta_ui [tcl::mathfunc::min {*}[lmap path $paths { $path slack }]]]
 }
