@@ -49,3 +49,22 @@ signoff-top: signoff-part top-final
 own-checks:
 	scripts/run_steps.sh check-floorplan check-clamps iso-sim scan-shift-part scan-shift-top equiv-part equiv-top \
 	  $(OWN_LEVEL_CHECKS)
+
+# Layout pictures for the documents: each level's latest saved stage, scaled down
+.PHONY: pictures
+PICTURE_STAGE_TOP ?= $(lastword $(wildcard build/halimede_prc/place.def build/halimede_prc/clock.def \
+  build/halimede_prc/route.def build/halimede_prc/final/halimede_prc.def))
+PICTURE_STAGE_PART ?= $(lastword $(wildcard build/prc_partition/place.def build/prc_partition/clock.def \
+  build/prc_partition/route.def build/prc_partition/final/prc_partition.def))
+
+pictures:
+	@mkdir -p doc/images build/pictures
+	PICTURE_DEF=$(PICTURE_STAGE_TOP) PICTURE_PNG=build/pictures/halimede_prc.png QT_QPA_PLATFORM=offscreen \
+	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram7_256x256.lef build/prc_partition/views/prc_partition.lef" \
+	  $(VIEWER) -exit -no_splash flow/lib/picture.tcl > build/pictures/top.log 2>&1
+	PICTURE_DEF=$(PICTURE_STAGE_PART) PICTURE_PNG=build/pictures/prc_partition.png QT_QPA_PLATFORM=offscreen \
+	  PICTURE_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  $(VIEWER) -exit -no_splash flow/lib/picture.tcl > build/pictures/part.log 2>&1
+	convert build/pictures/halimede_prc.png -resize 560x560 -colors 64 -strip doc/images/halimede_prc.png
+	convert build/pictures/prc_partition.png -resize 480x480 -colors 64 -strip doc/images/prc_partition.png
+	@echo "pictures from $(PICTURE_STAGE_TOP) and $(PICTURE_STAGE_PART)"
