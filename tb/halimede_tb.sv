@@ -623,6 +623,18 @@ module halimede_tb;
     void'(u_traffic.add_block(KIND_RESERVED, 9));
     wait_idle(20000);
 
+    // Broken framing. A beat with no block open starts a block at group 0 and takes the path of its own kind, a
+    // _first inside an open block starts a new block, and the group index wraps after 256 beats.
+    void'(u_traffic.add_block(KIND_DATA, 12));
+    u_traffic.break_framing(u_traffic.add_block(KIND_DATA, 9), 1, 0);
+    u_traffic.break_framing(u_traffic.add_block(KIND_TRAINING, 5), 1, 0);
+    u_traffic.break_framing(u_traffic.add_block(KIND_DATA, 7), 1, 1);
+    void'(u_traffic.add_block(KIND_GUARD, 6));
+    u_traffic.break_framing(u_traffic.add_block(KIND_DATA, 10), 0, 1);
+    void'(u_traffic.add_block(KIND_DATA, 4));
+    void'(u_traffic.add_block(KIND_DATA, 300));
+    wait_idle(3000);
+
     // Map writes while blocks are open
     traffic_mode = TRAFFIC_MIX;
     traffic_beats = 256;
@@ -738,6 +750,22 @@ module halimede_tb;
     if (chain_drops[1] == 0 || chain_drops[2] == 0)
       bench_error("the run dropped no beats");
 
+    // Every chain held low until its drop counter saturates
+    for (int c = 0; c < 4; c++)
+      u_traffic.ready_mode[c] = 2;
+    traffic_mode = TRAFFIC_MIX;
+    for (int i = 0; i < 80000 && chain_drops[0] < 65600; i++)
+      cycles(1);
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(2000);
+    for (int c = 0; c < 4; c++)
+      u_traffic.ready_mode[c] = 0;
+    read_status(status);
+    for (int c = 0; c < 4; c++)
+      if (status.drops[c] != 65535 || !status.overrun[c] || chain_drops[c] <= 65535)
+        bench_error($sformatf("chain %0d: STATUS drop count %0d overrun %0b after %0d drops, expected 65535 1", c,
+                              status.drops[c], status.overrun[c], chain_drops[c]));
+
     // Malformed packets are dropped whole and counted once each, and a good record after them is not counted
     send_malformed();
     read_status(status);
@@ -792,6 +820,8 @@ module halimede_tb;
     int requests;
     int open_block;
     int gen;
+    int probe;
+    bit isolated;
 
     bring_up(1, 64, TRAFFIC_MIX, 64);
     write_map(8'h4E);
@@ -850,6 +880,44 @@ module halimede_tb;
       cycles(1);
     if (u_power.requests != requests + 1 || pwr_off_ack !== 1'b1)
       bench_error("a sleep request in WAIT_GOOD did not raise pwr_off_req again");
+    read_status(status);
+    if (status.seq_state != 5)
+      bench_error($sformatf("sequencer state %0d with the rail off, expected 5 (OFF)", status.seq_state));
+
+    // A sleep request while the sequencer waits for pwr_off_ack to fall sends it back to the off request
+    requests = u_power.requests;
+    pwr_sleep_set(0);
+    wait (pwr_off_req === 1'b0);
+    cycles(1);
+    pwr_sleep_set(1);
+    for (int i = 0; i < 20 && pwr_off_req !== 1'b1; i++)
+      cycles(1);
+    if (u_power.requests != requests + 1 || pwr_off_ack !== 1'b1)
+      bench_error("a sleep request in WAIT_ACK_LOW did not raise pwr_off_req again before pwr_off_ack fell");
+    wait (pwr_off_ack === 1'b0);
+    wait (pwr_off_ack === 1'b1);
+    cycles(20);
+
+    // test_mode holds pwr_off_req at 0. The controller sees the request fall and answers it again.
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
+    #(0.2);
+    test_mode = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      #(0.1);
+      if (pwr_off_req !== 1'b0)
+        bench_error($sformatf("pwr_off_req is %b while test_mode is 1", pwr_off_req));
+      @(posedge clk_bb);
+    end
+    #(0.2);
+    test_mode = 1'b0;
+    cycles(2);
+    if (pwr_off_req !== 1'b1)
+      bench_error("pwr_off_req did not return after test_mode fell in the off state");
+    wait (pwr_off_ack === 1'b0);
+    wait (pwr_off_ack === 1'b1);
+    cycles(20);
+    traffic_mode = TRAFFIC_TRAINING;
     pwr_sleep_set(0);
     gen = define_generation();
     gen_floor = gen;
@@ -866,25 +934,39 @@ module halimede_tb;
     wait_generation(gen, 3000, "power-up");
     u_power.stale_good = 0;
 
-    // Sleep with no block open goes down at once
+    // Sleep requests withdrawn after a growing number of cycles with no block open. Up to DRAIN the power-down is
+    // cancelled and a one-beat data block is precoded. Withdrawn in ISOLATE, the request turns into a power-up
+    // without pwr_off_req, so the block takes the pass-through line. The sweep must meet ISOLATE before it
+    // reaches the request, which also shows that the sequencer does not wait with no block open.
     traffic_mode = TRAFFIC_OFF;
     wait_idle(3000);
+    path_target = 0;
     path_allowed = PATH_BYPASS | PATH_FUNC;
-    path_target = PATH_BYPASS;
-    request_cycle = u_traffic.cycle;
-    pwr_sleep_set(1);
-    wait (pwr_off_req === 1'b1);
-    if (u_traffic.cycle - request_cycle > 40)
-      bench_error($sformatf("pwr_off_req took %0d cycles with no block open", u_traffic.cycle - request_cycle));
-    wait (pwr_off_ack === 1'b1 && pwr_good === 1'b0);
-    path_required = PATH_BYPASS;
-    traffic_mode = TRAFFIC_MIX;
-    cycles(1000);
-    traffic_mode = TRAFFIC_OFF;
-    wait_idle(3000);
+    requests = u_power.requests;
+    isolated = 0;
+    for (int delay = 4; delay < 40 && !isolated; delay++) begin
+      @(posedge clk_bb);
+      pwr_sleep_set(1);
+      cycles(delay);
+      pwr_sleep_set(0);
+      cycles(30);
+      if (u_power.requests != requests) begin
+        bench_error($sformatf("a sleep request withdrawn after %0d cycles raised pwr_off_req before one met ISOLATE",
+                              delay));
+        break;
+      end
+      probe = u_traffic.add_block(KIND_DATA, 1);
+      wait_idle(200);
+      isolated = u_traffic.block_path[probe] == PATH_BYPASS;
+      if (isolated)
+        note($sformatf("sleep withdrawn after %0d cycles met ISOLATE", delay));
+    end
+    if (!isolated)
+      bench_error("no withdrawn sleep request met ISOLATE");
     read_status(status);
-    if (status.seq_state != 5)
-      bench_error($sformatf("sequencer state %0d with the rail off, expected 5 (OFF)", status.seq_state));
+    if (status.seq_state != 9 || u_power.requests != requests)
+      bench_error($sformatf("after a sleep withdrawn in ISOLATE: state %0d, %0d requests", status.seq_state,
+                            u_power.requests - requests));
   endtask
 
   task automatic pwr_sleep_set(logic value);
@@ -1000,6 +1082,7 @@ module halimede_tb;
     int zero_gen;
     int gen;
     int sets;
+    int open_block;
 
     wait (trst_n);
 
@@ -1023,6 +1106,16 @@ module halimede_tb;
       if (bits[0] !== 1'b0 || bits[16:1] !== pattern)
         bench_error($sformatf("bypass register returned %h for %h", bits[16:0], pattern));
     end
+
+    // Instructions loaded through Pause-IR, and a DR scan that pauses before its first shift
+    u_tap.shift_ir_paused(IR_BYPASS, 1, captured);
+    u_tap.shift_dr(17, 256'(pattern), bits);
+    if (bits[0] !== 1'b0 || bits[16:1] !== pattern)
+      bench_error($sformatf("bypass register returned %h after a paused IR scan", bits[16:0]));
+    u_tap.shift_ir_paused(IR_IDCODE, 0, captured);
+    u_tap.shift_dr_late(32, bits);
+    if (bits[31:0] !== IDCODE)
+      bench_error($sformatf("IDCODE %h in a scan paused before its first shift, expected %h", bits[31:0], IDCODE));
 
     // A map other than the identity shows which path the training blocks take
     bring_up(0, 16, TRAFFIC_MIX, 16);
@@ -1089,17 +1182,33 @@ module halimede_tb;
     traffic_mode = TRAFFIC_OFF;
     wait_idle(3000);
 
-    // trst_n during a second MBIST ends it as a cleared run bit would. TMS 1 and 0 on the held edges would leave
-    // the controller in Run-Test/Idle, so the 1 on the third edge would start a scan and the read would fail.
-    note("MBIST run, ended by trst_n");
+    // A second MBIST, requested while a long data block is open and traffic goes on. The open block ends on the
+    // functional path and the blocks after it take the pass-through line. trst_n then ends the test as a cleared
+    // run bit would. TMS 1 and 0 on the held edges would leave the controller in Run-Test/Idle, so the 1 on the
+    // third edge would start a scan and the read would fail.
+    note("MBIST run with a block open, ended by trst_n");
+    u_tap.shift_ir(IR_MBIST, captured);
+    open_block = u_traffic.add_block(KIND_DATA, 600);
+    traffic_mode = TRAFFIC_MIX;
+    wait (u_traffic.stream_beat[0] == 20);
     path_allowed = PATH_BYPASS | PATH_FUNC;
+    path_target = PATH_BYPASS;
     path_required = 0;
     u_feedback.port_held = 1;
-    u_tap.shift_ir(IR_MBIST, captured);
     u_tap.shift_dr(MBIST_BITS, 256'(1), bits);
+    if (u_traffic.stream_block[0] != open_block)
+      bench_error("the long data block ended before the MBIST run bit was set");
+    wait_path(PATH_BYPASS, 3000, "MBIST with traffic");
+    if (u_traffic.block_path[open_block] != PATH_FUNC)
+      bench_error("the block open at the MBIST request did not finish on the functional path");
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
     u_tap.shift_dr(MBIST_BITS, 256'(1), bits);
     if (bits[0] !== 1'b1 || bits[5:1] === 5'b11111)
       bench_error($sformatf("second MBIST: run %b done %b before trst_n", bits[0], bits[5:1]));
+    traffic_mode = TRAFFIC_TRAINING;
+    path_target = PATH_FUNC;
+    path_allowed = PATH_BYPASS | PATH_FUNC;
     pulse_trst();
     u_tap.move(1'b1);
     u_tap.move(1'b0);
@@ -1111,11 +1220,11 @@ module halimede_tb;
     if (bits[MBIST_BITS - 1:0] !== '0)
       bench_error($sformatf("MBIST register %b after trst_n, expected all 0", bits[MBIST_BITS - 1:0]));
     u_feedback.port_held = 0;
+    wait_path(PATH_FUNC, 3000, "MBIST ended by trst_n");
 
     // The banks hold what the aborted march left, so only training blocks run until the host's new set is done
     path_allowed = PATH_FUNC;
     path_required = PATH_FUNC;
-    traffic_mode = TRAFFIC_TRAINING;
     load_csi(0, 0, 16);
     gen = define_generation();
     gen_top = gen;

@@ -96,6 +96,59 @@ module halimede_tb_tap
     idle = 1;
   endtask
 
+  // An IR scan that leaves Capture-IR for Exit1-IR, waits in Pause-IR, shifts from Exit2-IR and then either
+  // pauses again or goes straight to Update-IR
+  task automatic shift_ir_paused(logic [3:0] code, bit pause_again, output logic [3:0] captured);
+    logic bit_out;
+    captured = '0;
+    if (!idle)
+      reset_fsm();
+    idle = 0;
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    move(1'b1);
+    move(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      clock(i == 3, code[i], bit_out);
+      captured[i] = bit_out;
+    end
+    if (pause_again) begin
+      move(1'b0);
+      move(1'b1);
+    end
+    move(1'b1);
+    move(1'b0);
+    idle = 1;
+    if (captured !== 4'b0001)
+      bench_error($sformatf("IR capture %b in a paused scan, expected 0001", captured));
+  endtask
+
+  // A DR scan that goes from Capture-DR to Exit1-DR and Pause-DR before the first shift
+  task automatic shift_dr_late(int length, output logic [255:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    if (!idle)
+      reset_fsm();
+    idle = 0;
+    move(1'b1);
+    move(1'b0);
+    move(1'b1);
+    move(1'b0);
+    move(1'b1);
+    move(1'b0);
+    for (int i = 0; i < length; i++) begin
+      clock(i == length - 1, 1'b0, bit_out);
+      data_out[i] = bit_out;
+    end
+    move(1'b1);
+    move(1'b0);
+    idle = 1;
+  endtask
+
   task automatic shift_ir(logic [3:0] code, output logic [3:0] captured);
     logic [255:0] data_out;
     shift(1'b1, 4, 256'(code), data_out);

@@ -30,6 +30,8 @@ module halimede_tb_traffic
     logic [3:0]      source;
     logic [3:0][7:0] skew;
     logic [7:0]      gap_percent;
+    logic            no_first;
+    logic            no_last;
   } block_t;
 
   typedef struct {
@@ -129,8 +131,16 @@ module halimede_tb_traffic
     block.source = 4'(source);
     block.skew = skew;
     block.gap_percent = 8'(gap_percent);
+    block.no_first = 1'b0;
+    block.no_last = 1'b0;
     blocks.push_back(block);
     return blocks.size() - 1;
+  endfunction
+
+  // Broken framing: the first beat goes without _first, or the last without _last
+  function automatic void break_framing(int id, bit no_first, bit no_last);
+    blocks[id].no_first = no_first;
+    blocks[id].no_last = no_last;
   endfunction
 
   function automatic int blocks_ahead();
@@ -280,8 +290,8 @@ module halimede_tb_traffic
       end else if (stream_block[k] < blocks.size()) begin
         stream_valid[k] <= 1'b1;
         stream_data[k] <= beat_value(stream_block[k], stream_beat[k], k);
-        stream_first[k] <= stream_beat[k] == 0;
-        stream_last[k] <= stream_beat[k] == int'(blocks[stream_block[k]].beats) - 1;
+        stream_first[k] <= stream_beat[k] == 0 && !blocks[stream_block[k]].no_first;
+        stream_last[k] <= stream_beat[k] == int'(blocks[stream_block[k]].beats) - 1 && !blocks[stream_block[k]].no_last;
         stream_kind[k] <= blocks[stream_block[k]].kind;
       end else begin
         stream_valid[k] <= 1'b0;
@@ -327,6 +337,9 @@ module halimede_tb_traffic
 
   function automatic void check_group(group_t group, quad_t actual, logic [1:0] kind, bit first, bit last);
     block_t block;
+    bit block_first;
+    bit block_last;
+    int index;
     int mask;
     int live;
     int path;
@@ -335,13 +348,17 @@ module halimede_tb_traffic
     quad_t expected;
     string text;
 
-    // Reserved kind 3 is taken as guard, and the chains may show it as either
+    // Reserved kind 3 is taken as guard, and the chains may show it as either. The chains carry _first and _last
+    // as the streams sent them, and a block longer than 256 beats starts again at group 0.
     block = blocks[group.block];
+    block_first = group.beat == 0;
+    block_last = group.beat == int'(block.beats) - 1;
+    index = group.beat % GROUPS;
     if (!(kind === block.kind || (block.kind == KIND_RESERVED && kind === KIND_GUARD)) ||
-        first !== (group.beat == 0) || last !== (group.beat == int'(block.beats) - 1))
+        first !== (block_first && !block.no_first) || last !== (block_last && !block.no_last))
       bench_error($sformatf("block %0d beat %0d: chain kind %0d first %0b last %0b, expected %0d %0b %0b",
-                            group.block, group.beat, kind, first, last, block.kind, group.beat == 0,
-                            group.beat == int'(block.beats) - 1));
+                            group.block, group.beat, kind, first, last, block.kind, block_first && !block.no_first,
+                            block_last && !block.no_last));
 
     if (!expects[group.block].started) begin
       expects[group.block].mask = first_mask(group.block, block.kind);
@@ -356,14 +373,14 @@ module halimede_tb_traffic
         else if (block.kind != KIND_DATA)
           expected = spatial_map((c == 1) ? expects[group.block].map_low : expects[group.block].map_high, group.x);
         else if (gen_mixed[c - 1]) begin
-          if (mixed_match(c - 1, group.beat, group.x, actual, new_record)) begin
+          if (mixed_match(c - 1, index, group.x, actual, new_record)) begin
             live |= 1 << c;
             if (new_record && mask == (1 << c))
-              group_new[group.beat] = 1;
+              group_new[index] = 1;
           end
           continue;
         end else
-          expected = precode(gen_word[c - 1][group.beat], group.x);
+          expected = precode(gen_word[c - 1][index], group.x);
         if (expected == actual)
           live |= 1 << c;
       end
@@ -380,7 +397,7 @@ module halimede_tb_traffic
             else if (block.kind != KIND_DATA)
               expected = spatial_map((c == 1) ? expects[group.block].map_low : expects[group.block].map_high, group.x);
             else
-              expected = precode(gen_word[c - 1][group.beat], group.x);
+              expected = precode(gen_word[c - 1][index], group.x);
             text = {text, $sformatf("\n    candidate %0d chain 0 expected %h", c, expected[0])};
           end
         text = {text, $sformatf("\n    chain 0 got %h", actual[0])};
@@ -390,7 +407,7 @@ module halimede_tb_traffic
           if (block.kind == KIND_DATA)
             for (int c = 1; c < 10; c++)
               if (mask[c])
-                text = {text, $sformatf("\n    generation %0d word %h", c - 1, gen_word[c - 1][group.beat])};
+                text = {text, $sformatf("\n    generation %0d word %h", c - 1, gen_word[c - 1][index])};
         end
         beat_error(text);
       end
@@ -399,7 +416,7 @@ module halimede_tb_traffic
     end
     expects[group.block].mask = live;
 
-    if (last && !expects[group.block].failed) begin
+    if (block_last && !expects[group.block].failed) begin
       path = (live == 1) ? PATH_BYPASS : (live[0] ? 0 : PATH_FUNC);
       block_path[group.block] = path;
       path_blocks[path]++;
