@@ -1,0 +1,211 @@
+# Checks across the levels that the sign-off command does not make: flat timing, clk_bb insertion and skew over
+# both levels, and the static drop on VDD with the partitions off
+
+include tools/levels.mk
+
+LEVELS := build/levels
+PYTHON ?= python3
+
+.PHONY: levels levels-top levels-part flat-timing flat-timing-fail clock-skew clock-skew-fail
+.PHONY: ir-domain-off ir-domain-off-fail
+levels: flat-timing clock-skew ir-domain-off
+
+# Layouts
+# The top comes from its newest stage among the clock tree, routing and ECO. A routed stage brings its own
+# extracted SPEF; the clock tree stage gets wire estimates from its placement. The partition comes from its
+# sign-off run, or from its routed stage where that is newer. Each is copied here first, so that a stage rebuilt
+# meanwhile cannot mix two layouts in a check.
+TOP_STAGES := $(foreach stage,clock route eco,build/halimede_prc/$(stage).odb)
+LEVELS_TOP_DB ?= $(firstword $(shell ls -t $(wildcard $(TOP_STAGES)) 2>/dev/null))
+LEVELS_TOP_STAGE = $(basename $(notdir $(LEVELS_TOP_DB)))
+LEVELS_PART_SIGNOFF ?= build/prc_partition/signoff
+LEVELS_PART_FROM ?= $(shell [ -f $(LEVELS_PART_SIGNOFF)/parasitics/FF.spef ] \
+  && [ ! $(LEVELS_PART_SIGNOFF)/layout/final.v -ot build/prc_partition/route.odb ] && echo signoff || echo route)
+LEVELS_PART_STAMP = $(if $(filter signoff,$(LEVELS_PART_FROM)),$(LEVELS_PART_SIGNOFF) of \
+  $(shell date -r $(LEVELS_PART_SIGNOFF)/parasitics/FF.spef '+%F %T'),build/prc_partition/route.odb of \
+  $(shell date -r build/prc_partition/route.odb '+%F %T' 2>/dev/null))
+LEVELS_TOP := $(LEVELS)/top
+LEVELS_PART := $(LEVELS)/part
+
+levels-top:
+	@test -n "$(LEVELS_TOP_DB)" || { echo "no clock tree, routed or ECO database of halimede_prc"; exit 1; }
+	@mkdir -p $(LEVELS_TOP)
+	@if cmp -s $(LEVELS_TOP_DB) $(LEVELS_TOP)/top.odb; then \
+	  true; \
+	elif [ -n "$$(find build/halimede_prc/bumps_VDD.vsrc build/halimede_prc/bumps_VSS.vsrc -newer $(LEVELS_TOP_DB))" ] \
+	  && [ -f $(LEVELS_TOP)/source ]; then \
+	  echo "the top's flow is running (its bump files are newer than $(LEVELS_TOP_DB)): the earlier copy serves"; \
+	elif [ -n "$$(find build/halimede_prc/bumps_VDD.vsrc build/halimede_prc/bumps_VSS.vsrc -newer $(LEVELS_TOP_DB))" ]; then \
+	  echo "the top's flow is running (its bump files are newer than $(LEVELS_TOP_DB))"; exit 1; \
+	elif [ "$(LEVELS_TOP_STAGE)" != clock ] && [ ! -f build/halimede_prc/$(LEVELS_TOP_STAGE).spef ]; then \
+	  echo "no build/halimede_prc/$(LEVELS_TOP_STAGE).spef beside $(LEVELS_TOP_DB)"; exit 1; \
+	else \
+	  echo "copying $(LEVELS_TOP_DB) to $(LEVELS_TOP)"; \
+	  rm -f $(LEVELS_TOP)/*; \
+	  cp $(LEVELS_TOP_DB) $(LEVELS_TOP)/top.odb; \
+	  cp build/halimede_prc/bumps_VDD.vsrc build/halimede_prc/bumps_VSS.vsrc $(LEVELS_TOP)/; \
+	  NETLIST_DB=$(LEVELS_TOP)/top.odb NETLIST_OUT=$(LEVELS_TOP)/top.v $(LAYOUT_RUN) scripts/write_netlist.tcl \
+	    > $(LEVELS_TOP)/netlist.log 2>&1; \
+	  if [ "$(LEVELS_TOP_STAGE)" = clock ]; then \
+	    LEVELS_TOP_DB=$(LEVELS_TOP)/top.odb LEVELS_TOP_SPEF=$(LEVELS_TOP)/top.spef \
+	      $(LAYOUT_RUN) scripts/flat_parasitics.tcl > $(LEVELS_TOP)/parasitics.log 2>&1; \
+	    echo "estimate" > $(LEVELS_TOP)/parasitics; \
+	  else \
+	    cp build/halimede_prc/$(LEVELS_TOP_STAGE).spef $(LEVELS_TOP)/top_slow.spef; \
+	    cp build/halimede_prc/$(LEVELS_TOP_STAGE).spef $(LEVELS_TOP)/top_fast.spef; \
+	    echo "extract" > $(LEVELS_TOP)/parasitics; \
+	  fi; \
+	  echo "$(LEVELS_TOP_DB)" > $(LEVELS_TOP)/source; \
+	fi
+	@test -f $(LEVELS_TOP)/top.v && test -f $(LEVELS_TOP)/top_slow.spef && test -f $(LEVELS_TOP)/top_fast.spef \
+	  || { echo "the copy of the top in $(LEVELS_TOP) is not complete"; rm -f $(LEVELS_TOP)/*; exit 1; }
+	@echo "top: $$(cat $(LEVELS_TOP)/source) of $$(date -r $(LEVELS_TOP)/top.odb '+%F %T'), parasitics: $$(cat $(LEVELS_TOP)/parasitics)"
+
+levels-part:
+	@mkdir -p $(LEVELS_PART)
+	@if [ "$$(cat $(LEVELS_PART)/source 2>/dev/null)" = "$(LEVELS_PART_STAMP)" ]; then \
+	  true; \
+	elif [ "$(LEVELS_PART_FROM)" = signoff ]; then \
+	  echo "copying the partition's netlist and parasitics from $(LEVELS_PART_SIGNOFF)"; \
+	  rm -f $(LEVELS_PART)/*; \
+	  cp $(LEVELS_PART_SIGNOFF)/layout/final.v $(LEVELS_PART)/final.v; \
+	  cp $(LEVELS_PART_SIGNOFF)/parasitics/SS.spef $(LEVELS_PART)/slow.spef; \
+	  cp $(LEVELS_PART_SIGNOFF)/parasitics/FF.spef $(LEVELS_PART)/fast.spef; \
+	  echo "$(LEVELS_PART_STAMP)" > $(LEVELS_PART)/source; \
+	elif [ -f build/prc_partition/route.odb ] && [ ! build/prc_partition/route.spef -ot build/prc_partition/route.odb ]; then \
+	  echo "writing the partition's netlist from build/prc_partition/route.odb"; \
+	  rm -f $(LEVELS_PART)/*; \
+	  NETLIST_DB=build/prc_partition/route.odb NETLIST_OUT=$(LEVELS_PART)/final.v $(LAYOUT_RUN) \
+	    scripts/write_netlist.tcl > $(LEVELS_PART)/netlist.log 2>&1; \
+	  cp build/prc_partition/route.spef $(LEVELS_PART)/slow.spef; \
+	  cp build/prc_partition/route.spef $(LEVELS_PART)/fast.spef; \
+	  echo "$(LEVELS_PART_STAMP)" > $(LEVELS_PART)/source; \
+	else \
+	  echo "no routed partition with its SPEF, and no sign-off run of it"; exit 1; \
+	fi
+	@test -f $(LEVELS_PART)/final.v && test -f $(LEVELS_PART)/slow.spef && test -f $(LEVELS_PART)/fast.spef \
+	  || { echo "the copy of the partition in $(LEVELS_PART) is not complete"; rm -f $(LEVELS_PART)/*; exit 1; }
+	@echo "partition: $$(cat $(LEVELS_PART)/source)"
+
+# One flat session: $(1) output folder, $(2) script, $(3) mode, $(4) corner, $(5) partition SPEF, then settings
+define flat_run
+	@mkdir -p $(1)
+	LEVELS_OUT=$(1) LEVELS_MODE=$(3) LEVELS_CORNER=$(4) \
+	  LEVELS_TOP_NETLIST=$(LEVELS_TOP)/top.v LEVELS_TOP_SPEF=$(LEVELS_TOP)/top_$(4).spef \
+	  LEVELS_TOP_PARASITICS="$$(cat $(LEVELS_TOP)/parasitics), $$(cat $(LEVELS_TOP)/source)" \
+	  LEVELS_PART_NETLIST=$(LEVELS_PART)/final.v LEVELS_PART_SPEF=$(5) $(6) \
+	  $(LAYOUT_RUN) $(2) > $(1)/run.log 2>&1 && echo "session exit 0" >> $(1)/run.log \
+	  || echo "session exit $$?" >> $(1)/run.log
+	@grep -E "^(FIGURE|out of|into|inside|timed nets|insertion|FLAT TIMING|CLOCK SKEW)|^Error" $(1)/run.log || tail -5 $(1)/run.log
+endef
+
+# Flat timing
+# Setup at the slow corner and hold at the fast one, in every mode, one corner a session. Every session must
+# end with a pass.
+LEVELS_MODES := func bypass shift
+LEVELS_CORNERS := slow fast
+FLAT_RUNS := $(foreach mode,$(LEVELS_MODES),$(foreach corner,$(LEVELS_CORNERS),$(mode)_$(corner)))
+
+.NOTPARALLEL: flat-timing levels
+
+flat-timing: $(addprefix flat-run-,$(FLAT_RUNS))
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  grep -q "^session exit 0" $(LEVELS)/timing/$$run/run.log && grep -q "^FLAT TIMING PASS" $(LEVELS)/timing/$$run/run.log \
+	    || failed=1; \
+	done; test $$failed = 0 && echo "flat timing passes in every mode and corner" \
+	  || { echo "flat timing fails: see $(LEVELS)/timing/*/summary.txt"; exit 1; }
+
+flat-run-%: run_mode = $(word 1,$(subst _, ,$*))
+flat-run-%: run_corner = $(word 2,$(subst _, ,$*))
+
+flat-run-%: levels-top levels-part
+	$(call flat_run,$(LEVELS)/timing/$*,scripts/flat_timing.tcl,$(run_mode),$(run_corner),$(LEVELS_PART)/$(run_corner).spef)
+
+# The partition's SPEF with 0.5 pF on its out_valid port must fail, on the boundary paths out of the partitions,
+# where the real SPEF passed them.
+flat-timing-fail: levels-top levels-part
+	@mkdir -p $(LEVELS)/cases
+	$(PYTHON) tests/levels/load_port.py $(LEVELS_PART)/slow.spef $(LEVELS)/cases/heavy_out_valid.spef \
+	  --port out_valid --add-pf 0.5
+	$(call flat_run,$(LEVELS)/timing/func_slow,scripts/flat_timing.tcl,func,slow,$(LEVELS_PART)/slow.spef)
+	$(call flat_run,$(LEVELS)/cases/heavy_out_valid,scripts/flat_timing.tcl,func,slow,$(LEVELS)/cases/heavy_out_valid.spef)
+	@grep -q "^session exit 0" $(LEVELS)/cases/heavy_out_valid/run.log || { echo "the session did not finish"; exit 1; }
+	@grep -qE "^FIGURE flat_setup_out_func_ps [0-9]" $(LEVELS)/timing/func_slow/run.log \
+	  || { echo "the real SPEF already fails out of the partitions, so the case shows nothing"; exit 1; }
+	@grep -q "^FLAT TIMING FAIL" $(LEVELS)/cases/heavy_out_valid/run.log || { echo "the case passed, but must fail"; exit 1; }
+	@grep -qE "^FIGURE flat_setup_out_func_ps -" $(LEVELS)/cases/heavy_out_valid/run.log \
+	  || { echo "the case did not fail on the paths out of the partitions"; exit 1; }
+	@echo "flat timing fails as expected with 0.5 pF on out_valid inside the partition"
+
+# clk_bb insertion and skew, flat, at the slow corner
+LEVELS_INSERTION_LIMIT_PS ?= 650
+LEVELS_SKEW_LIMIT_PS ?= 120
+
+clock-skew: levels-top levels-part
+	$(call flat_run,$(LEVELS)/skew,scripts/clock_skew.tcl,func,slow,$(LEVELS_PART)/slow.spef,\
+	  LEVELS_INSERTION_LIMIT_PS=$(LEVELS_INSERTION_LIMIT_PS) LEVELS_SKEW_LIMIT_PS=$(LEVELS_SKEW_LIMIT_PS))
+	@grep -q "^session exit 0" $(LEVELS)/skew/run.log && grep -q "^CLOCK SKEW PASS" $(LEVELS)/skew/run.log
+
+# Limits 60 ps below the measured latest insertion and skew must fail on both.
+clock-skew-fail: clock-skew
+	$(call flat_run,$(LEVELS)/cases/skew_tight,scripts/clock_skew.tcl,func,slow,$(LEVELS_PART)/slow.spef,\
+	  LEVELS_INSERTION_LIMIT_PS=$$(awk '/^FIGURE clock_insertion_max_ps/ { print $$3 - 60 }' $(LEVELS)/skew/run.log) \
+	  LEVELS_SKEW_LIMIT_PS=$$(awk '/^FIGURE clock_skew_ps/ { print $$3 - 60 }' $(LEVELS)/skew/run.log))
+	@grep -q "^session exit 0" $(LEVELS)/cases/skew_tight/run.log || { echo "the session did not finish"; exit 1; }
+	@grep -q "^CLOCK SKEW FAIL: insertion .*; skew" $(LEVELS)/cases/skew_tight/run.log \
+	  || { echo "the tightened limits did not fail on both insertion and skew"; exit 1; }
+	@echo "clock skew fails as expected on both tightened limits"
+
+# Drop on VDD with the partitions off
+# The bypass workload runs on the top's netlist with every partition off, and its dump gives the activity.
+LEVELS_IR := $(LEVELS)/ir
+LEVELS_IR_CORNER ?= slow
+LEVELS_IR_LIMIT_PCT ?= 2.0
+LEVELS_IR_MODELS = $(SCAN_CELLS) tb/models/fakeram7_256x256.v tests/levels/prc_partition_off.sv
+
+LEVELS_VCD := $(LEVELS_IR)/bypass.vcd
+LEVELS_BENCH := tests/levels/bypass_tb.sv tests/levels/prc_partition_off.sv
+
+# The dump is made again whenever the copy of the top or the bench is newer. It is no prerequisite, because the
+# copy is refreshed by a recipe.
+define ir_workload
+	@mkdir -p $(LEVELS_IR)
+	@test -n "$(SCAN_CELLS)" || { echo "no cell models: include tests/scan/scan.mk first"; exit 1; }
+	@if [ ! -f $(LEVELS_VCD) ] || [ -n "$$(find $(LEVELS_TOP)/top.v $(LEVELS_BENCH) -newer $(LEVELS_VCD))" ]; then \
+	  printf '%s\n' $(abspath $(LEVELS_IR_MODELS) $(LEVELS_TOP)/top.v tests/levels/bypass_tb.sv) > $(LEVELS_IR)/files.f; \
+	  rm -f $(LEVELS_VCD); \
+	  echo "bypass workload on $(LEVELS_TOP)/top.v"; \
+	  cd $(LEVELS_IR) && { $(LEVELS_SIM_RUN) -f files.f +dump=$(abspath $(LEVELS_VCD)) > sim.log 2>&1 \
+	    && echo "simulation exit 0" >> sim.log || echo "simulation exit $$?" >> sim.log; }; \
+	fi
+	@grep -E "^BYPASS|rror" $(LEVELS_IR)/sim.log | head -10
+	@grep -q "^BYPASS PASS" $(LEVELS_IR)/sim.log && grep -q "^simulation exit 0" $(LEVELS_IR)/sim.log \
+	  || { rm -f $(LEVELS_VCD); echo "the bypass workload failed: see $(LEVELS_IR)/sim.log"; exit 1; }
+endef
+
+# $(1) output folder, $(2) limit in percent
+define ir_run
+	@mkdir -p $(1)
+	LEVELS_IR_OUT=$(1) LEVELS_IR_CORNER=$(LEVELS_IR_CORNER) LEVELS_IR_LIMIT_PCT=$(2) \
+	  LEVELS_TOP_DB=$(LEVELS_TOP)/top.odb LEVELS_TOP_PARASITICS=$$(cat $(LEVELS_TOP)/parasitics) \
+	  LEVELS_BUMPS=$(LEVELS_TOP) LEVELS_VCD=$(LEVELS_VCD) LEVELS_VCD_SCOPE=bypass_tb/dut \
+	  $(LAYOUT_RUN) scripts/ir_domain_off.tcl > $(1)/run.log 2>&1 && echo "session exit 0" >> $(1)/run.log \
+	  || echo "session exit $$?" >> $(1)/run.log
+	@grep -E "^(FIGURE|IR DOMAIN OFF)|^Error" $(1)/run.log || tail -5 $(1)/run.log
+	@cat $(1)/ir.txt 2>/dev/null || true
+endef
+
+ir-domain-off: levels-top scan-cells
+	$(ir_workload)
+	$(call ir_run,$(LEVELS_IR)/$(LEVELS_IR_CORNER),$(LEVELS_IR_LIMIT_PCT))
+	@grep -q "^session exit 0" $(LEVELS_IR)/$(LEVELS_IR_CORNER)/run.log \
+	  && grep -q "^IR DOMAIN OFF PASS" $(LEVELS_IR)/$(LEVELS_IR_CORNER)/run.log
+
+# A limit of half the measured drop on VDD must fail on VDD.
+ir-domain-off-fail: ir-domain-off
+	$(call ir_run,$(LEVELS)/cases/ir_tight,$$(awk '/^FIGURE ir_domain_off_VDD_pct/ { print $$3 / 2 }' \
+	  $(LEVELS_IR)/$(LEVELS_IR_CORNER)/run.log))
+	@grep -q "^session exit 0" $(LEVELS)/cases/ir_tight/run.log || { echo "the session did not finish"; exit 1; }
+	@grep -q "^IR DOMAIN OFF FAIL: VDD" $(LEVELS)/cases/ir_tight/run.log \
+	  || { echo "the halved limit did not fail on VDD"; exit 1; }
+	@echo "the drop with the partitions off fails as expected at half the measured drop"
