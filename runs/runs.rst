@@ -20,6 +20,7 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-21  halimede_prc     clock tree             -457.2  -39181  -6.1       (none)    (none)  15,458 [2]
 2026-12-21  halimede_prc     placement, scan        -356.6  -9389   -5.1 [1]   0.095     (none)  14,317 [5]
 2026-12-21  halimede_prc     clock tree             -393.7  -18656  -2.7       (none)    (none)  15,572 [5]
+2026-12-21  both, flat       clock tree [6]         -8.8    -70     +1.3       (none)    (none)  (none)
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -34,6 +35,9 @@ registered at the pin).
 [5] The partition's own views at the frozen outline (172.26 x 132.3 um) and the netlist of the top's synthesis
 target; the die is 357.70 x 358.83 um. Top cells and CSI SRAMs only.
 
+[6] Both levels timed flat in every mode: the top's clock tree database with wires estimated from its
+placement, and the partition's sign-off netlist and SPEF under each of its four instances.
+
 Records: ``prc_partition_first_synthesis.rst``, ``prc_partition_first_placement.rst``,
 ``halimede_prc_first_placement.rst``, ``prc_partition_first_route.rst``, ``prc_partition_outline.rst``,
-``halimede_prc_scan.rst``, ``halimede_prc_clock_tree.rst``.
+``halimede_prc_scan.rst``, ``halimede_prc_clock_tree.rst``, ``halimede_prc_levels.rst``.

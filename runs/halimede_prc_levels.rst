@@ -1,0 +1,114 @@
+Both levels flat: timing, clk_bb skew and the drop with the partitions off
+==========================================================================
+
+The top's sign-off times the partitions through their Liberty views, counts clock skew over the top's own
+registers only, and takes every supply as on. Three checks of our own (``scripts/levels.mk``) cover the rest:
+timing of both levels read flat, clk_bb insertion and skew over every register and SRAM clock pin of both
+levels, and the static drop of the top with the partition domain off. This record is their first run. The top
+was not routed yet, so everything here rests on the top's clock tree database with wires estimated from its
+placement.
+
+How the checks read the layouts
+-------------------------------
+
+The top's netlist is written from its newest stage (clock tree, routing or ECO) and the partition's netlist and
+SPEF come from its sign-off run, or from its routed stage where that is newer. A routed top brings its own
+extracted SPEF; until then its wires are estimated from the placement, as the flow does, and written to a SPEF.
+Both are copied to ``build/levels`` first, because the flows of both levels were rebuilt several times during
+this work and a check must never mix two layouts.
+
+The first flat link merged every boundary net into one, and the top's SPEF then found no partition pins at all.
+With the hierarchy kept, each boundary net gets its top part from the top's SPEF and its inner part from the
+partition's, read once for each copy under ``u_part0`` to ``u_part3``. For example ``u_part0/bist_done`` carries
+2.9 fF of estimated top wire and 1.0 fF inside the partition. Read back from its SPEF, the estimate gives the
+same clock arrivals as the flow's own session (633.0 ps at the latest register in both).
+
+Flat timing is judged at the slow corner for setup and the fast corner for hold, one corner a session, in each
+of the three modes with the top's SDC of the mode, its 5% derates and 21/8 ps uncertainty, and 10% on the
+partition SRAMs, which the top's SDC does not name. Besides WNS and TNS it reports the worst path out of the
+partitions, into them, and inside them. A path out of a partition does not only end at a register: ``out_valid``
+goes through its clamp to the enable of the gather's result clock gate, and that is the worst path out (the
+first version looked at registers only and missed it, which the failure case below showed).
+
+For the drop, a testbench of our own (``tests/levels/bypass_tb.sv``) runs the top's gate netlist in the
+simulator with every partition replaced by a model whose outputs are X. The power controller holds sleep,
+acknowledge and no power-good from reset on, so the sequencer goes straight to its off state with isolation on,
+and all four streams run random data through the pass-through line at one beat per cycle. Every chain beat is
+compared with its stream beat. The 1,000-cycle window is dumped at the netlist's own level only (52 MB; with the
+cells' insides it was 412 MB), and it ends the run, so that the dump holds traffic alone (a closing ``$dumpoff``
+writes every net as X). Power is
+computed at the slow corner from that activity (223,323 pins annotated, none left), the partitions draw nothing
+and the two CSI SRAMs count at 6 mW each. The grid's static drop is then solved on VDD and VSS, fed at the bump
+points that the top's grid stage writes.
+
+Results
+-------
+
+Both flows were rebuilt during this work, so the checks ran on two pairs of layouts. The last pair is the top's
+clock tree database of 15:27 with the partition's second sign-off run (its layout routed at 15:22); the earlier
+pair is the clock tree database of 15:07 with the partition's first sign-off run.
+
+=====================================  ==================  ==================
+Figure                                 Earlier pair        Last pair
+=====================================  ==================  ==================
+func setup WNS, TNS (slow)             -42.2, -2,620 ps    -8.8, -70 ps
+func hold WNS (fast)                   -4.6 ps             +1.3 ps
+Setup out of, into, inside partitions  +274.5, +125.2,     +290.6, +120.5,
+                                       +15.1 ps            +17.9 ps
+Hold out of, into, inside partitions   +42.0, +52.6,       +41.1, +38.5,
+                                       +8.0 ps             +7.1 ps
+shift setup WNS (slow)                 +261.9 ps           +85.3 ps
+clk_bb insertion, both levels          546.0-633.0 ps      580.3-643.8 ps
+clk_bb skew, both levels               87.0 ps             63.4 ps
+VDD drop, partitions off               1.414% (8.91 mV)    1.274% (8.03 mV)
+VSS drop, partitions off               1.320% (8.31 mV)    1.251% (7.88 mV)
+=====================================  ==================  ==================
+
+Bypass timing equals func on every path that does not leave a partition. No path leaves one in bypass, because
+the case analysis holds every clamp's enable at 0. Every timed net had parasitics in every session.
+
+The setup misses of the last pair are top paths that the top's own flow and sign-off also see::
+
+    -8.78  u_zf_engine.u_gram.y1[13] -> u_zf_engine.u_gram.p1_chunk[3][19]
+    -7.73  stream3_valid -> u_ingress.ready_q[0]
+
+None of the misses crosses the boundary. The worst paths inside the partitions meet with 18 ps (setup) and 7 ps
+(hold), as in the partition's own routed timing. The clock tree meets both limits, but the latest register
+(``u_passthrough.stage[10].chain[2].data_q[65]``) is only 6 ps under 650 ps:
+
+===================  =======  ==============  ==============
+Group                Sinks    First (ps)      Last (ps)
+===================  =======  ==============  ==============
+Top registers        13,622   580.3           643.8
+CSI SRAMs            2        620.8           628.5
+Partition registers  20,268   580.8           626.1
+Partition SRAMs      24       590.4           620.3
+===================  =======  ==============  ==============
+
+The drop with the partitions off is well inside the top's 2.0%. The grid carries 52.9 mW, of which 12 mW is the
+two CSI SRAMs counted as active, although the workload leaves them idle.
+
+Failure cases
+-------------
+
+Each check was seen to fail on a bad input, on the last pair (``make flat-timing-fail clock-skew-fail
+ir-domain-off-fail``):
+
+========================================  ============================================================
+Input                                     Verdict
+========================================  ============================================================
+Partition SPEF with 0.5 pF on out_valid   FLAT TIMING FAIL, setup out of the partitions -1,801.3 ps
+                                          (+290.6 ps with the real SPEF)
+Limits 60 ps under the measured figures   CLOCK SKEW FAIL on insertion (33,577 sinks over) and skew
+Limit at half the measured VDD drop       IR DOMAIN OFF FAIL on VDD and VSS
+========================================  ============================================================
+
+Not checked
+-----------
+
+Everything above rests on wire estimates of the top. The checks run again on the routed top as soon as its
+stage and SPEF exist. The partition SPEF has one RC set, as the kit has, so both corners read the same file.
+Insertion and skew are the late arrivals at the slow corner with the late derate; the early-to-late spread that
+the derates add is not judged. In bypass the partitions are timed as if they were on. The simulation is zero
+delay, so glitches are not counted, and the drop is at the slow corner (0.63 V at the bumps), where leakage is
+highest, while the sign-off command's own drop uses the typical corner.
