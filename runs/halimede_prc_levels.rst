@@ -45,8 +45,8 @@ Results
 -------
 
 Both flows were rebuilt during this work, so the checks ran on two pairs of layouts. The last pair is the top's
-clock tree database of 15:27 with the partition's second sign-off run (its layout routed at 15:22); the earlier
-pair is the clock tree database of 15:07 with the partition's first sign-off run.
+clock tree database of 15:22 with the partition's second sign-off run (its layout routed at 15:22); the earlier
+pair is the clock tree database of 15:05 with the partition's first sign-off run.
 
 =====================================  ==================  ==================
 Figure                                 Earlier pair        Last pair

@@ -34,6 +34,7 @@ if {[dict size $groups] != 4} {
 # Range by group and over both levels
 set all {}
 set table [open $out/skew.txt w]
+puts $table [join $sources \n]
 puts $table [format "%-20s %7s %9s %9s  %s" group sinks first_ps last_ps "latest sink"]
 foreach group {{top registers} {top SRAMs} {partition registers} {partition SRAMs}} {
   set sorted [lsort -real -index 0 [dict get $groups $group]]

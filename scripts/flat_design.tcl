@@ -9,8 +9,9 @@ set corner $::env(LEVELS_CORNER)
 set mode $::env(LEVELS_MODE)
 set partitions {u_part0 u_part1 u_part2 u_part3}
 puts "flat design: mode $mode, corner $corner"
-puts "top: $::env(LEVELS_TOP_NETLIST), parasitics $::env(LEVELS_TOP_SPEF) ($::env(LEVELS_TOP_PARASITICS))"
-puts "partition: $::env(LEVELS_PART_NETLIST), parasitics $::env(LEVELS_PART_SPEF)"
+set sources [list "top: $::env(LEVELS_TOP_SOURCE), wires $::env(LEVELS_TOP_PARASITICS) ($::env(LEVELS_TOP_SPEF))" \
+  "partition: $::env(LEVELS_PART_SOURCE), wires extracted ($::env(LEVELS_PART_SPEF))"]
+puts [join $sources \n]
 
 read_libraries $corner
 read_verilog $::env(LEVELS_PART_NETLIST)

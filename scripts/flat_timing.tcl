@@ -82,6 +82,7 @@ close $file
 
 # Summary
 set summary [open $out/summary.txt w]
+puts $summary [join $sources \n]
 foreach channel [list stdout $summary] {
   puts $channel [format "FIGURE flat_%s_wns_%s_ps %.1f" $check $mode $wns]
   puts $channel [format "FIGURE flat_%s_tns_%s_ps %.1f" $check $mode $tns]

@@ -19,10 +19,13 @@ set_propagated_clock [all_clocks]
 # same database is not read back here, because the timer then finds none of its pins.
 if {$::env(LEVELS_TOP_PARASITICS) eq "extract"} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set wires "extracted"
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+  set wires "estimated from the placement, not routed"
 }
+puts "top: $::env(LEVELS_TOP_SOURCE), wires $wires"
 
 # Activity of the bypass workload
 # The dump holds the netlist's nets only: drivers take their net's switching, and loads get it by propagation.
@@ -52,6 +55,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # The bump files give each source the supply voltage, ground bumps too, so every drop is counted from there.
 set failed {}
 set table [open $out/ir.txt w]
+puts $table "top: $::env(LEVELS_TOP_SOURCE), wires $wires; workload $::env(LEVELS_VCD)"
 puts $table [format "%-6s %10s %10s %8s %8s" net source_V worst_V drop_mV drop_pct]
 foreach net {VDD VSS} {
   set sources $::env(LEVELS_BUMPS)/bumps_$net.vsrc

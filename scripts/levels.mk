@@ -19,31 +19,34 @@ TOP_STAGES := $(foreach stage,clock route eco,build/halimede_prc/$(stage).odb)
 LEVELS_TOP_DB ?= $(firstword $(shell ls -t $(wildcard $(TOP_STAGES)) 2>/dev/null))
 LEVELS_TOP_STAGE = $(basename $(notdir $(LEVELS_TOP_DB)))
 LEVELS_PART_SIGNOFF ?= build/prc_partition/signoff
+PART_ROUTED := build/prc_partition/route.odb
 LEVELS_PART_FROM ?= $(shell [ -f $(LEVELS_PART_SIGNOFF)/parasitics/FF.spef ] \
-  && [ ! $(LEVELS_PART_SIGNOFF)/layout/final.v -ot build/prc_partition/route.odb ] && echo signoff || echo route)
+  && [ ! $(LEVELS_PART_SIGNOFF)/layout/final.v -ot $(PART_ROUTED) ] && echo signoff || echo route)
 LEVELS_PART_STAMP = $(if $(filter signoff,$(LEVELS_PART_FROM)),$(LEVELS_PART_SIGNOFF) of \
-  $(shell date -r $(LEVELS_PART_SIGNOFF)/parasitics/FF.spef '+%F %T'),build/prc_partition/route.odb of \
-  $(shell date -r build/prc_partition/route.odb '+%F %T' 2>/dev/null))
+  $(shell date -r $(LEVELS_PART_SIGNOFF)/parasitics/FF.spef '+%F %T'),$(PART_ROUTED) of \
+  $(shell date -r $(PART_ROUTED) '+%F %T' 2>/dev/null))
 LEVELS_TOP := $(LEVELS)/top
 LEVELS_PART := $(LEVELS)/part
+
+TOP_BUMPS := build/halimede_prc/bumps_VDD.vsrc build/halimede_prc/bumps_VSS.vsrc
 
 levels-top:
 	@test -n "$(LEVELS_TOP_DB)" || { echo "no clock tree, routed or ECO database of halimede_prc"; exit 1; }
 	@mkdir -p $(LEVELS_TOP)
-	@if cmp -s $(LEVELS_TOP_DB) $(LEVELS_TOP)/top.odb; then \
+	@running="$$(find $(TOP_BUMPS) -newer $(LEVELS_TOP_DB))"; \
+	if cmp -s $(LEVELS_TOP_DB) $(LEVELS_TOP)/top.odb; then \
 	  true; \
-	elif [ -n "$$(find build/halimede_prc/bumps_VDD.vsrc build/halimede_prc/bumps_VSS.vsrc -newer $(LEVELS_TOP_DB))" ] \
-	  && [ -f $(LEVELS_TOP)/source ]; then \
+	elif [ -n "$$running" ] && [ -f $(LEVELS_TOP)/source ]; then \
 	  echo "the top's flow is running (its bump files are newer than $(LEVELS_TOP_DB)): the earlier copy serves"; \
-	elif [ -n "$$(find build/halimede_prc/bumps_VDD.vsrc build/halimede_prc/bumps_VSS.vsrc -newer $(LEVELS_TOP_DB))" ]; then \
+	elif [ -n "$$running" ]; then \
 	  echo "the top's flow is running (its bump files are newer than $(LEVELS_TOP_DB))"; exit 1; \
 	elif [ "$(LEVELS_TOP_STAGE)" != clock ] && [ ! -f build/halimede_prc/$(LEVELS_TOP_STAGE).spef ]; then \
 	  echo "no build/halimede_prc/$(LEVELS_TOP_STAGE).spef beside $(LEVELS_TOP_DB)"; exit 1; \
 	else \
 	  echo "copying $(LEVELS_TOP_DB) to $(LEVELS_TOP)"; \
 	  rm -f $(LEVELS_TOP)/*; \
-	  cp $(LEVELS_TOP_DB) $(LEVELS_TOP)/top.odb; \
-	  cp build/halimede_prc/bumps_VDD.vsrc build/halimede_prc/bumps_VSS.vsrc $(LEVELS_TOP)/; \
+	  cp -p $(LEVELS_TOP_DB) $(LEVELS_TOP)/top.odb; \
+	  cp $(TOP_BUMPS) $(LEVELS_TOP)/; \
 	  NETLIST_DB=$(LEVELS_TOP)/top.odb NETLIST_OUT=$(LEVELS_TOP)/top.v $(LAYOUT_RUN) scripts/write_netlist.tcl \
 	    > $(LEVELS_TOP)/netlist.log 2>&1; \
 	  if [ "$(LEVELS_TOP_STAGE)" = clock ]; then \
@@ -55,11 +58,11 @@ levels-top:
 	    cp build/halimede_prc/$(LEVELS_TOP_STAGE).spef $(LEVELS_TOP)/top_fast.spef; \
 	    echo "extract" > $(LEVELS_TOP)/parasitics; \
 	  fi; \
-	  echo "$(LEVELS_TOP_DB)" > $(LEVELS_TOP)/source; \
+	  echo "$(LEVELS_TOP_DB) of $$(date -r $(LEVELS_TOP_DB) '+%F %T')" > $(LEVELS_TOP)/source; \
 	fi
 	@test -f $(LEVELS_TOP)/top.v && test -f $(LEVELS_TOP)/top_slow.spef && test -f $(LEVELS_TOP)/top_fast.spef \
 	  || { echo "the copy of the top in $(LEVELS_TOP) is not complete"; rm -f $(LEVELS_TOP)/*; exit 1; }
-	@echo "top: $$(cat $(LEVELS_TOP)/source) of $$(date -r $(LEVELS_TOP)/top.odb '+%F %T'), parasitics: $$(cat $(LEVELS_TOP)/parasitics)"
+	@echo "top: $$(cat $(LEVELS_TOP)/source), wires: $$(cat $(LEVELS_TOP)/parasitics)"
 
 levels-part:
 	@mkdir -p $(LEVELS_PART)
@@ -72,10 +75,10 @@ levels-part:
 	  cp $(LEVELS_PART_SIGNOFF)/parasitics/SS.spef $(LEVELS_PART)/slow.spef; \
 	  cp $(LEVELS_PART_SIGNOFF)/parasitics/FF.spef $(LEVELS_PART)/fast.spef; \
 	  echo "$(LEVELS_PART_STAMP)" > $(LEVELS_PART)/source; \
-	elif [ -f build/prc_partition/route.odb ] && [ ! build/prc_partition/route.spef -ot build/prc_partition/route.odb ]; then \
-	  echo "writing the partition's netlist from build/prc_partition/route.odb"; \
+	elif [ -f $(PART_ROUTED) ] && [ ! build/prc_partition/route.spef -ot $(PART_ROUTED) ]; then \
+	  echo "writing the partition's netlist from $(PART_ROUTED)"; \
 	  rm -f $(LEVELS_PART)/*; \
-	  NETLIST_DB=build/prc_partition/route.odb NETLIST_OUT=$(LEVELS_PART)/final.v $(LAYOUT_RUN) \
+	  NETLIST_DB=$(PART_ROUTED) NETLIST_OUT=$(LEVELS_PART)/final.v $(LAYOUT_RUN) \
 	    scripts/write_netlist.tcl > $(LEVELS_PART)/netlist.log 2>&1; \
 	  cp build/prc_partition/route.spef $(LEVELS_PART)/slow.spef; \
 	  cp build/prc_partition/route.spef $(LEVELS_PART)/fast.spef; \
@@ -92,11 +95,13 @@ define flat_run
 	@mkdir -p $(1)
 	LEVELS_OUT=$(1) LEVELS_MODE=$(3) LEVELS_CORNER=$(4) \
 	  LEVELS_TOP_NETLIST=$(LEVELS_TOP)/top.v LEVELS_TOP_SPEF=$(LEVELS_TOP)/top_$(4).spef \
-	  LEVELS_TOP_PARASITICS="$$(cat $(LEVELS_TOP)/parasitics), $$(cat $(LEVELS_TOP)/source)" \
+	  LEVELS_TOP_PARASITICS="$$(sed 's/^estimate$$/estimated from the placement, not routed/' $(LEVELS_TOP)/parasitics)" \
+	  LEVELS_TOP_SOURCE="$$(cat $(LEVELS_TOP)/source)" LEVELS_PART_SOURCE="$$(cat $(LEVELS_PART)/source)" \
 	  LEVELS_PART_NETLIST=$(LEVELS_PART)/final.v LEVELS_PART_SPEF=$(5) $(6) \
 	  $(LAYOUT_RUN) $(2) > $(1)/run.log 2>&1 && echo "session exit 0" >> $(1)/run.log \
 	  || echo "session exit $$?" >> $(1)/run.log
-	@grep -E "^(FIGURE|out of|into|inside|timed nets|insertion|FLAT TIMING|CLOCK SKEW)|^Error" $(1)/run.log || tail -5 $(1)/run.log
+	@grep -E "^(FIGURE|top:|out of|into|inside|timed nets|insertion|FLAT TIMING|CLOCK SKEW)|^Error" $(1)/run.log \
+	  || tail -5 $(1)/run.log
 endef
 
 # Flat timing
@@ -110,16 +115,17 @@ FLAT_RUNS := $(foreach mode,$(LEVELS_MODES),$(foreach corner,$(LEVELS_CORNERS),$
 
 flat-timing: $(addprefix flat-run-,$(FLAT_RUNS))
 	@failed=0; for run in $(FLAT_RUNS); do \
-	  grep -q "^session exit 0" $(LEVELS)/timing/$$run/run.log && grep -q "^FLAT TIMING PASS" $(LEVELS)/timing/$$run/run.log \
-	    || failed=1; \
+	  log=$(LEVELS)/timing/$$run/run.log; \
+	  grep -q "^session exit 0" $$log && grep -q "^FLAT TIMING PASS" $$log || failed=1; \
 	done; test $$failed = 0 && echo "flat timing passes in every mode and corner" \
 	  || { echo "flat timing fails: see $(LEVELS)/timing/*/summary.txt"; exit 1; }
 
 flat-run-%: run_mode = $(word 1,$(subst _, ,$*))
 flat-run-%: run_corner = $(word 2,$(subst _, ,$*))
+flat-run-%: run_spef = $(LEVELS_PART)/$(run_corner).spef
 
 flat-run-%: levels-top levels-part
-	$(call flat_run,$(LEVELS)/timing/$*,scripts/flat_timing.tcl,$(run_mode),$(run_corner),$(LEVELS_PART)/$(run_corner).spef)
+	$(call flat_run,$(LEVELS)/timing/$*,scripts/flat_timing.tcl,$(run_mode),$(run_corner),$(run_spef))
 
 # The partition's SPEF with 0.5 pF on its out_valid port must fail, on the boundary paths out of the partitions,
 # where the real SPEF passed them.
@@ -132,7 +138,8 @@ flat-timing-fail: levels-top levels-part
 	@grep -q "^session exit 0" $(LEVELS)/cases/heavy_out_valid/run.log || { echo "the session did not finish"; exit 1; }
 	@grep -qE "^FIGURE flat_setup_out_func_ps [0-9]" $(LEVELS)/timing/func_slow/run.log \
 	  || { echo "the real SPEF already fails out of the partitions, so the case shows nothing"; exit 1; }
-	@grep -q "^FLAT TIMING FAIL" $(LEVELS)/cases/heavy_out_valid/run.log || { echo "the case passed, but must fail"; exit 1; }
+	@grep -q "^FLAT TIMING FAIL" $(LEVELS)/cases/heavy_out_valid/run.log \
+	  || { echo "the case passed, but must fail"; exit 1; }
 	@grep -qE "^FIGURE flat_setup_out_func_ps -" $(LEVELS)/cases/heavy_out_valid/run.log \
 	  || { echo "the case did not fail on the paths out of the partitions"; exit 1; }
 	@echo "flat timing fails as expected with 0.5 pF on out_valid inside the partition"
@@ -188,10 +195,11 @@ define ir_run
 	@mkdir -p $(1)
 	LEVELS_IR_OUT=$(1) LEVELS_IR_CORNER=$(LEVELS_IR_CORNER) LEVELS_IR_LIMIT_PCT=$(2) \
 	  LEVELS_TOP_DB=$(LEVELS_TOP)/top.odb LEVELS_TOP_PARASITICS=$$(cat $(LEVELS_TOP)/parasitics) \
+	  LEVELS_TOP_SOURCE="$$(cat $(LEVELS_TOP)/source)" \
 	  LEVELS_BUMPS=$(LEVELS_TOP) LEVELS_VCD=$(LEVELS_VCD) LEVELS_VCD_SCOPE=bypass_tb/dut \
 	  $(LAYOUT_RUN) scripts/ir_domain_off.tcl > $(1)/run.log 2>&1 && echo "session exit 0" >> $(1)/run.log \
 	  || echo "session exit $$?" >> $(1)/run.log
-	@grep -E "^(FIGURE|IR DOMAIN OFF)|^Error" $(1)/run.log || tail -5 $(1)/run.log
+	@grep -E "^(FIGURE|top:|IR DOMAIN OFF)|^Error" $(1)/run.log || tail -5 $(1)/run.log
 	@cat $(1)/ir.txt 2>/dev/null || true
 endef
 

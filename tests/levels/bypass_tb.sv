@@ -219,8 +219,8 @@ module bypass_tb;
     if (errors != 0) begin
       $fatal(1, "BYPASS FAIL: %0d errors", errors);
     end
-    $display("BYPASS PASS: %0d beats through the pass-through line, %0d in the window of %0d cycles, every one equal to its streams",
-             received, received - start_received, DUMP_CYCLES);
+    $display("BYPASS PASS: %0d beats through the pass-through line, %0d in the window of %0d cycles, %s",
+             received, received - start_received, DUMP_CYCLES, "every one equal to its streams");
     $finish;
   end
 
