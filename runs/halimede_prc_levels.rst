@@ -23,6 +23,10 @@ partition's, read once for each copy under ``u_part0`` to ``u_part3``. For examp
 2.9 fF of estimated top wire and 1.0 fF inside the partition. Read back from its SPEF, the estimate gives the
 same clock arrivals as the flow's own session (633.0 ps at the latest register in both).
 
+The router's timer runs each flat session in about 25 s. As a cross-check, OpenSTA alone read the same files
+for func at the slow corner (7.7 minutes) and gave the same WNS (-8.78 ps), the same arrivals at the latest
+top and partition registers (643.8 and 626.1 ps) and a TNS of -65.6 ps against -70.3 ps.
+
 Flat timing is judged at the slow corner for setup and the fast corner for hold, one corner a session, in each
 of the three modes with the top's SDC of the mode, its 5% derates and 21/8 ps uncertainty, and 10% on the
 partition SRAMs, which the top's SDC does not name. Besides WNS and TNS it reports the worst path out of the
