@@ -656,6 +656,10 @@ module halimede_tb;
     int ticket;
     int renewed;
 
+    // Every chain stays low for the whole run, which must change nothing but the drop counters, and those
+    // saturate at 0xFFFF
+    for (int c = 0; c < 4; c++)
+      u_traffic.ready_mode[c] = 2;
     bring_up(0, 256, TRAFFIC_DATA, 256);
     read_status(status);
     sets = status.set_count;
@@ -696,6 +700,11 @@ module halimede_tb;
     for (int g = 0; g < GROUPS; g++)
       renewed += group_new[g];
     note($sformatf("the held set took the new record in %0d of groups 8 to 255", renewed));
+    read_status(status);
+    for (int c = 0; c < 4; c++)
+      if (status.drops[c] != 65535 || !status.overrun[c] || chain_drops[c] <= 65535)
+        bench_error($sformatf("chain %0d: STATUS drop count %0d overrun %0b after %0d drops, expected 65535 1", c,
+                              status.drops[c], status.overrun[c], chain_drops[c]));
   endtask
 
   task automatic send_malformed();
@@ -749,22 +758,6 @@ module halimede_tb;
     end
     if (chain_drops[1] == 0 || chain_drops[2] == 0)
       bench_error("the run dropped no beats");
-
-    // Every chain held low until its drop counter saturates
-    for (int c = 0; c < 4; c++)
-      u_traffic.ready_mode[c] = 2;
-    traffic_mode = TRAFFIC_MIX;
-    for (int i = 0; i < 80000 && chain_drops[0] < 65600; i++)
-      cycles(1);
-    traffic_mode = TRAFFIC_OFF;
-    wait_idle(2000);
-    for (int c = 0; c < 4; c++)
-      u_traffic.ready_mode[c] = 0;
-    read_status(status);
-    for (int c = 0; c < 4; c++)
-      if (status.drops[c] != 65535 || !status.overrun[c] || chain_drops[c] <= 65535)
-        bench_error($sformatf("chain %0d: STATUS drop count %0d overrun %0b after %0d drops, expected 65535 1", c,
-                              status.drops[c], status.overrun[c], chain_drops[c]));
 
     // Malformed packets are dropped whole and counted once each, and a good record after them is not counted
     send_malformed();
