@@ -33,22 +33,24 @@ about 354.5 x 356.6 um (aspect 1.01).
 Results
 -------
 
-===============================  ============  ============  ============  ============
-Figure                           190 x 156     170 x 130.4   170 x 130.4   170 x 130.1
-===============================  ============  ============  ============  ============
-Placed cells (no taps, fill)     36,881        37,095        36,983        38,054
-Taps and end caps                3,821         2,737         2,737         2,732
-Cell area (taps included)        5,550 um2     5,523 um2     5,513 um2     5,593 um2
-Utilization                      47.1%         62.9%         62.8%         63.3%
-Slow-corner WNS                  +0.4 ps       -12.1 ps      +19.8 ps      +11.8 ps
-Slow-corner TNS                  0             -119.5 ps     0             0
-Fast-corner hold WNS             +6.5 ps       +8.1 ps       +6.9 ps       +7.6 ps
-Router violations                0             0             0             0
-===============================  ============  ============  ============  ============
+===============================  ============  ============  ============  ============  ============
+Figure                           190 x 156     170 x 130.4   170 x 130.4   170 x 130.1   170 x 130.1
+===============================  ============  ============  ============  ============  ============
+Placed cells (no taps, fill)     36,881        37,095        36,983        38,054        37,125
+Taps and end caps                3,821         2,737         2,737         2,732         2,732
+Cell area (taps included)        5,550 um2     5,523 um2     5,513 um2     5,593 um2     5,561 um2
+Utilization                      47.1%         62.9%         62.8%         63.3%         63.2%
+Slow-corner WNS                  +0.4 ps       -12.1 ps      +19.8 ps      +11.8 ps      +13.5 ps
+Slow-corner TNS                  0             -119.5 ps     0             0             0
+Fast-corner hold WNS             +6.5 ps       +8.1 ps       +6.9 ps       +7.6 ps       +5.4 ps
+Router violations                0             0             0             0             0
+===============================  ============  ============  ============  ============  ============
 
-The first two columns are the RTL from before the row-sum change (b58b89a), the last two that of 770a2d2, and the
-last column is the frozen outline. Its tree reaches 5,043 sinks in 190 to 205 ps (15 ps skew), the signal
-wire is 257,886 um, and SLVT is 256 cells (0.7%). The floorplan and scan check passes on its routed DEF.
+The first two columns are the RTL from before the row-sum change (b58b89a), the next two that of 770a2d2, and the
+last that of 7bfaa3d (25-bit products and 27-bit row sums, 34,104 cells at synthesis against 33,002). The last
+two columns are the frozen outline. In the last run the tree reaches 5,073 sinks in 200 to 213 ps (13 ps skew),
+the signal wire is 267,751 um, and SLVT is 361 cells (1.0%). The floorplan and scan check passes on its routed
+DEF.
 
 On the first try of the smaller core, with the older RTL, every miss started at the row-sum phase register, as on
 the first routed partition::
@@ -71,9 +73,9 @@ SRAM clocks
 -----------
 
 The tree builder put the six SRAMs on the same tree as the registers. At the slow corner their clock pins see
-210 to 214 ps, inside the registers' 200 to 215 ps (mean 207 ps), so they are not early. The flow adds about
-1,500 hold buffers, which is high, but only 20 of the chains end at an SRAM pin. Of the rest, 779 end at scan
-inputs (neighbours on a chain clocked from different leaves) and 562 at data pins, mostly the registers behind
+210 to 214 ps, inside the registers' 200 to 215 ps (mean 207 ps), so they are not early (run at 770a2d2). The
+flow adds 1,000 to 1,800 hold buffers, which is high, but of the 1,498 hold chains of that run only 20 end at an
+SRAM pin. Of the rest, 779 end at scan inputs (neighbours on a chain clocked from different leaves) and 562 at data pins, mostly the registers behind
 the in_data and coef_data ports, whose minimum input delay is 0. Moving the SRAM clock pins to the register tree
 would not touch either group, so the tree is left as it is.
 

@@ -21,6 +21,8 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-21  halimede_prc     placement, scan        -356.6  -9389   -5.1 [1]   0.095     (none)  14,317 [5]
 2026-12-21  halimede_prc     clock tree             -393.7  -18656  -2.7       (none)    (none)  15,572 [5]
 2026-12-21  both, flat       clock tree [6]         -8.8    -70     +1.3       (none)    (none)  (none)
+2026-12-21  prc_partition    routing, 170 x 130.1   +13.5   0       +5.4       (none)    0       13,988 [7]
+2026-12-21  prc_partition    sign-off (FAIL)        +18.3   0       +4.3       (none)    0       13,988 [7]
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -38,6 +40,9 @@ target; the die is 357.70 x 358.83 um. Top cells and CSI SRAMs only.
 [6] Both levels timed flat in every mode: the top's clock tree database with wires estimated from its
 placement, and the partition's sign-off netlist and SPEF under each of its four instances.
 
+[7] RTL of 7bfaa3d (25-bit lane products, 27-bit row sums). The sign-off row gives the command's own slack.
+
 Records: ``prc_partition_first_synthesis.rst``, ``prc_partition_first_placement.rst``,
 ``halimede_prc_first_placement.rst``, ``prc_partition_first_route.rst``, ``prc_partition_outline.rst``,
-``halimede_prc_scan.rst``, ``halimede_prc_clock_tree.rst``, ``halimede_prc_levels.rst``.
+``halimede_prc_scan.rst``, ``halimede_prc_clock_tree.rst``, ``halimede_prc_levels.rst``,
+``prc_partition_signoff.rst``.
