@@ -9,7 +9,7 @@ BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 0.709
 
 # Sources and runs as design.json names them, in its compile order. The kit cells that the RTL instantiates
-# come from the bench's own models, since the sign-off command adds its own there.
+# take the bench's cell models, which the sign-off command supplies for itself.
 bench_json = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 BENCH_TOP := $(call bench_json,[d["bench"]["top"]])
 BENCH_RTL := $(foreach pattern,$(call bench_json,d["files"]),$(sort $(wildcard $(pattern))))
