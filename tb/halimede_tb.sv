@@ -393,6 +393,11 @@ module halimede_tb;
     repeat (count) @(posedge clk_bb);
   endtask
 
+  task automatic wait_until(realtime moment);
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
   task automatic wait_idle(int limit);
     int waited;
     waited = 0;
@@ -1076,6 +1081,7 @@ module halimede_tb;
     int gen;
     int sets;
     int open_block;
+    realtime run_time;
 
     wait (trst_n);
 
@@ -1129,6 +1135,21 @@ module halimede_tb;
     u_tap.shift_ir(IR_MBIST, captured);
     u_tap.shift_dr(MBIST_BITS, 256'(1), bits);
     start = u_traffic.cycle;
+
+    // The march takes about 2,570 cycles after the run bit's synchronizer and the drain of LATENCY + 2 cycles, and
+    // done returns through a tck synchronizer. Reads captured 2,330 and 2,830 cycles after the run bit was written
+    // must show no group done and every group done, so a march of the wrong length fails.
+    run_time = $realtime;
+    wait_until(run_time + 2330.0 * period_ns() - 70.0);
+    u_tap.shift_dr(MBIST_BITS, 256'(1), bits);
+    if (bits[5:1] !== 5'b00000 || u_tap.capture_time > run_time + 2330.0 * period_ns())
+      bench_error($sformatf("MBIST done %b %0.0f cycles after the run bit, expected none yet", bits[5:1],
+                            (u_tap.capture_time - run_time) / period_ns()));
+    wait_until(run_time + 2830.0 * period_ns() - 50.0);
+    u_tap.shift_dr(MBIST_BITS, 256'(1), bits);
+    if (bits[5:1] !== 5'b11111 || u_tap.capture_time < run_time + 2830.0 * period_ns())
+      bench_error($sformatf("MBIST done %b %0.0f cycles after the run bit, expected all", bits[5:1],
+                            (u_tap.capture_time - run_time) / period_ns()));
     do begin
       u_tap.shift_dr(MBIST_BITS, 256'(1), bits);
     end while (bits[5:1] !== 5'b11111 && u_traffic.cycle - start < 40000);

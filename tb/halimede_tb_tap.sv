@@ -13,10 +13,14 @@ module halimede_tb_tap
   // The controller is known to be in Run-Test/Idle only after reset_fsm or a completed scan
   bit idle;
 
+  // Time of the last Capture-DR or Capture-IR of a full scan
+  realtime capture_time;
+
   initial begin
     tms = 1'b1;
     tdi = 1'b0;
     idle = 0;
+    capture_time = 0.0;
   end
 
   task automatic clock(logic tms_value, logic tdi_value, output logic tdo_value);
@@ -60,6 +64,7 @@ module halimede_tb_tap
       move(1'b1);
     move(1'b0);
     move(1'b0);
+    capture_time = $realtime;
     for (int i = 0; i < length; i++) begin
       clock(i == length - 1, data_in[i], bit_out);
       if ($isunknown(bit_out))
