@@ -292,7 +292,7 @@ proc add_scan_lockup {master name input clock location} {
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$latch findITerm D] connect $input
   [$latch findITerm CLK] connect $clock
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   [$latch findITerm Q] connect $output
   $latch setLocation {*}$location
   $latch setPlacementStatus PLACED
