@@ -20,7 +20,7 @@ proc snap_down {value step} {
 
 # Outline
 # Partition corners stay on 0.432 um, the common grid of sites (0.054) and M5 tracks (0.048), so that the
-# partitions' M5 pins fall on the top's M5 tracks in both columns. The spine is 341 rows (92.07 um).
+# partitions' M5 pins fall on the top's M5 tracks in both columns.
 set partition [[ord::get_db] findMaster prc_partition]
 set partition_width [expr {[$partition getWidth] / double($dbu)}]
 set partition_height [expr {[$partition getHeight] / double($dbu)}]
@@ -28,7 +28,13 @@ set site_width 0.054
 set row_height 0.27
 set grid_step 0.432
 set channel 10.368
-set spine_height [expr {341 * $row_height}]
+
+# Spine height
+# The CSI SRAMs are 84 um tall and block M1-M4, so over them only M6 and the strips above and below them carry
+# wires from west to east. About 2,050 nets cross each SRAM column, and a spine of 341 rows (92.07 um) left room
+# for about 1,230 of them at the router's 25% layer adjustment. At 445 rows (120.15 um) the strips are 18 um
+# each and hold about 2,370.
+set spine_height [expr {445 * $row_height}]
 
 set west_x [expr {3 * $grid_step}]
 set east_x [snap_up [expr {$west_x + $partition_width + $channel}] $grid_step]
@@ -69,8 +75,10 @@ foreach {name x y orientation} [list \
 }
 
 # CSI SRAMs
-# Side by side in the spine centre with 40 um between them for the ZF engine. u_csi_lo is mirrored (MY), so
-# both pin edges face the engine. The bottom edges sit on a multiple of the M4 pitch so the M4 pins are on track.
+# Side by side in the spine centre with the ZF engine between them. u_csi_lo is mirrored (MY), so both pin
+# edges face the engine. The bottom edges sit on a multiple of the M4 pitch so the M4 pins are on track.
+# The engine gap is 80 um. At 40 um the engine and the 1,500 SRAM pins filled it, and global routing led the
+# engine's own nets round it (operand selects 600 ps late).
 proc find_csi_sram {name} {
   set found [lmap inst [find_insts "(^|\[./\])$name\[./\]"] {
     if {[[$inst getMaster] getName] eq "fakeram7_256x256"} { set inst } else continue
@@ -84,7 +92,7 @@ proc find_csi_sram {name} {
 set sram [[ord::get_db] findMaster fakeram7_256x256]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
-set engine_width 40.0
+set engine_width 80.0
 set centre_x [expr {$die_width / 2}]
 set sram_y [snap_down [expr {$spine_bottom + ($spine_height - $sram_height) / 2}] 0.048]
 set csi_lo_x [snap_down [expr {$centre_x - $engine_width / 2 - $sram_width}] $site_width]

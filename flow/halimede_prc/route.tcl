@@ -22,7 +22,8 @@ if {[catch {global_route -congestion_report_file $results/reports/route.congesti
 estimate_parasitics -global_routing
 
 # Repair on the global routes
-repair_design
+# Timing only. A repair_design here put 21,690 buffers on nets that met their limits, for margins that no limit
+# asks for, and the incremental route then overflowed.
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
