@@ -1,8 +1,8 @@
-include = "signoff/halimede_prc.limits.toml"
+include = ["signoff/halimede_prc.limits.toml", "signoff/halimede_prc.power.toml"]
 design = "design.json"
 
 [files]
-synth = "build/halimede_prc/synth/halimede_prc.v"
+synth = "build/synth/halimede_prc/halimede_prc.v"
 def = "build/halimede_prc/final/halimede_prc.def"
 gds = "build/halimede_prc/final/halimede_prc.gds"
 
