@@ -7,8 +7,8 @@ CI_OUT := build/ci
 .PHONY: ci ci-bench part-flow-check top-flow-check check-flow-fail
 
 CI_STEPS := model-test ci-bench route part-flow-check part-early views top-clock top-flow-check top-early \
-  equiv-part check-floorplan check-floorplan-fail check-clamps check-clamps-fail iso-sim iso-sim-fail check-flow-fail \
-  scan-shift-part scan-shift-fail scan-shift-top scan-shift-top-fail
+  top-power-sources-check equiv-part check-floorplan check-floorplan-fail check-clamps check-clamps-fail iso-sim \
+  iso-sim-fail check-flow-fail scan-shift-part scan-shift-fail scan-shift-top scan-shift-top-fail
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
