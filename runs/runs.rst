@@ -23,6 +23,15 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-21  both, flat       clock tree [6]         -8.8    -70     +1.3       (none)    (none)  (none)
 2026-12-21  prc_partition    routing, 170 x 130.1   +13.5   0       +5.4       (none)    0       13,988 [7]
 2026-12-21  prc_partition    sign-off (FAIL)        +18.3   0       +4.3       (none)    0       13,988 [7]
+2026-12-21  halimede_prc     placement, new RTL     -14.0   -143    -4.8 [1]   (lost)    (none)  14,340 [8]
+2026-12-21  halimede_prc     clock tree             +1.2    0       +5.0       (none)    (none)  15,782 [8]
+2026-12-21  halimede_prc     clock tree             -49.3   -2645   +2.6       (none)    (none)  15,467 [8]
+2026-12-21  halimede_prc     global route overflow  (none)  (none)  (none)     66,807    (none)  (none) [8]
+2026-12-21  halimede_prc     placement, 120 um      +1.1    0       -5.8 [1]   0.095     (none)  14,468 [9]
+2026-12-21  halimede_prc     clock tree             -45.0   -1941   +6.3       (none)    (none)  15,785 [9]
+2026-12-21  halimede_prc     global route           -78.0   (none)  -5.8       0         (none)  (none) [9]
+2026-12-21  halimede_prc     routing past the gate  -48.2   -3872   -0.4       (none)    0       16,149 [9]
+2026-12-21  halimede_prc     ECO of the row above   -33.3   -399    +7.4       (none)    0       16,376 [9]
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -42,7 +51,14 @@ placement, and the partition's sign-off netlist and SPEF under each of its four 
 
 [7] RTL of 7bfaa3d (25-bit lane products, 27-bit row sums). The sign-off row gives the command's own slack.
 
+[8] The top with the pipelined ZF engine and the registered stream ready, on the 92 um spine. The overflow
+is global routing's, in tracks.
+
+[9] A spine of 445 rows (120.15 um) with 80 um between the CSI SRAMs, and the partition views of 7bfaa3d. The
+die is 357.70 x 386.91 um. The global route row is after its repair, and the route stage stops there. The two
+rows below it were run by hand past that gate.
+
 Records: ``prc_partition_first_synthesis.rst``, ``prc_partition_first_placement.rst``,
 ``halimede_prc_first_placement.rst``, ``prc_partition_first_route.rst``, ``prc_partition_outline.rst``,
 ``halimede_prc_scan.rst``, ``halimede_prc_clock_tree.rst``, ``halimede_prc_levels.rst``,
-``prc_partition_signoff.rst``.
+``prc_partition_signoff.rst``, ``halimede_prc_route.rst``.
