@@ -21,6 +21,7 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-21  halimede_prc     placement, scan        -356.6  -9389   -5.1 [1]   0.095     (none)  14,317 [5]
 2026-12-21  halimede_prc     clock tree             -393.7  -18656  -2.7       (none)    (none)  15,572 [5]
 2026-12-21  both, flat       clock tree [6]         -8.8    -70     +1.3       (none)    (none)  (none)
+2026-12-21  both, flat       routing [6]            -48.2   -3959   -0.4       (none)    (none)  (none)
 2026-12-21  prc_partition    routing, 170 x 130.1   +13.5   0       +5.4       (none)    0       13,988 [7]
 2026-12-21  prc_partition    sign-off (FAIL)        +18.3   0       +4.3       (none)    0       13,988 [7]
 2026-12-21  halimede_prc     placement, new RTL     -14.0   -143    -4.8 [1]   (lost)    (none)  14,340 [8]
@@ -46,8 +47,10 @@ registered at the pin).
 [5] The partition's own views at the frozen outline (172.26 x 132.3 um) and the netlist of the top's synthesis
 target; the die is 357.70 x 358.83 um. Top cells and CSI SRAMs only.
 
-[6] Both levels timed flat in every mode: the top's clock tree database with wires estimated from its
-placement, and the partition's sign-off netlist and SPEF under each of its four instances.
+[6] Both levels timed flat in every mode, with the partition's sign-off netlist and SPEF under each of its four
+instances: first the top's clock tree database with wires estimated from its placement, then its routed
+database and SPEF. Hold is between registers. Port paths are left to the top's own sign-off, because a flat
+session counts port budgets from the mean clock arrival over both levels (stream input hold reads -14.3 ps).
 
 [7] RTL of 7bfaa3d (25-bit lane products, 27-bit row sums). The sign-off row gives the command's own slack.
 

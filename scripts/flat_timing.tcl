@@ -6,7 +6,7 @@ file mkdir $out
 set side [dict get {slow max fast min} $corner]
 set check [dict get {max setup min hold} $side]
 
-# Whole design
+# Whole design, ports included
 set wns [worst_slack -$side]
 set tns [total_negative_slack -$side]
 report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
@@ -35,9 +35,12 @@ foreach cell [concat [all_registers -cells] [get_cells -hierarchical -filter "re
   }
 }
 set crossing {}
-set labels {out "out of the partitions" in "into the partitions" inside "inside the partitions"}
+set labels {out "out of the partitions" in "into the partitions" inside "inside the partitions"
+            registers "between registers" ports "from and to ports"}
+set registers [concat [lrange $top_starts [llength [all_inputs]] end] $partition_starts]
+set ends [concat [lrange $top_ends [llength [all_outputs]] end] $partition_ends]
 foreach {direction from to} [list out $partition_starts $top_ends in $top_starts $partition_ends \
-                               inside $partition_starts $partition_ends] {
+                               inside $partition_starts $partition_ends registers $registers $ends] {
   set paths [find_timing_paths -from $from -to $to -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
     -sort_by_slack]
   if {![llength $paths]} {
@@ -51,8 +54,25 @@ foreach {direction from to} [list out $partition_starts $top_ends in $top_starts
   }}} $paths] 0]
   dict set crossing $direction [list [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
     [get_full_name [get_property $worst endpoint]]]
-  report_checks -from $from -to $to -path_delay $side -group_path_count 10 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {slew cap fanout} > $out/partition_$direction.txt
+  if {$direction ne "registers"} {
+    report_checks -from $from -to $to -path_delay $side -group_path_count 10 -endpoint_path_count 1 \
+      -format full_clock_expanded -fields {slew cap fanout} > $out/partition_$direction.txt
+  }
+}
+
+# Ports
+# The top's SDC counts port budgets from the mean clock arrival of the registers, which a flat session takes over
+# both levels, while the top's sign-off takes it over the top's own registers alone. Port paths are therefore
+# reported here and judged by the top's sign-off.
+set port_paths [concat \
+  [find_timing_paths -from [all_inputs] -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] \
+  [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]]
+if {[llength $port_paths]} {
+  set worst [lindex [lsort -real -command {apply {{a b} {
+    expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}
+  }}} $port_paths] 0]
+  dict set crossing ports [list [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
+    [get_full_name [get_property $worst endpoint]]]
 }
 
 # Parasitics
@@ -95,11 +115,8 @@ foreach channel [list stdout $summary] {
   puts $channel "timed nets without parasitics: [llength $missing]"
 }
 set failed {}
-if {$wns < 0} {
-  lappend failed [format "%s WNS %.1f ps, TNS %.1f ps" $check $wns $tns]
-}
 dict for {direction worst} $crossing {
-  if {[lindex $worst 0] < 0} {
+  if {$direction ne "ports" && [lindex $worst 0] < 0} {
     lappend failed [format "%s %s %.1f ps" $check [dict get $labels $direction] [lindex $worst 0]]
   }
 }
@@ -110,7 +127,8 @@ foreach channel [list stdout $summary] {
   if {[llength $failed]} {
     puts $channel "FLAT TIMING FAIL: $mode $corner: [join $failed {; }]"
   } else {
-    puts $channel [format "FLAT TIMING PASS: %s %s: %s WNS %.1f ps" $mode $corner $check $wns]
+    puts $channel [format "FLAT TIMING PASS: %s %s: worst %s slack between registers %.1f ps" $mode $corner $check \
+      [lindex [dict get $crossing registers] 0]]
   }
 }
 close $summary

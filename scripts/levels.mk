@@ -95,12 +95,14 @@ define flat_run
 	@mkdir -p $(1)
 	LEVELS_OUT=$(1) LEVELS_MODE=$(3) LEVELS_CORNER=$(4) \
 	  LEVELS_TOP_NETLIST=$(LEVELS_TOP)/top.v LEVELS_TOP_SPEF=$(LEVELS_TOP)/top_$(4).spef \
-	  LEVELS_TOP_PARASITICS="$$(sed 's/^estimate$$/estimated from the placement, not routed/' $(LEVELS_TOP)/parasitics)" \
+	  LEVELS_TOP_PARASITICS="$$(sed -e 's/^estimate$$/estimated from the placement, not routed/' \
+	    -e 's/^extract$$/extracted/' $(LEVELS_TOP)/parasitics)" \
 	  LEVELS_TOP_SOURCE="$$(cat $(LEVELS_TOP)/source)" LEVELS_PART_SOURCE="$$(cat $(LEVELS_PART)/source)" \
 	  LEVELS_PART_NETLIST=$(LEVELS_PART)/final.v LEVELS_PART_SPEF=$(5) $(6) \
 	  $(LAYOUT_RUN) $(2) > $(1)/run.log 2>&1 && echo "session exit 0" >> $(1)/run.log \
 	  || echo "session exit $$?" >> $(1)/run.log
-	@grep -E "^(FIGURE|top:|out of|into|inside|timed nets|insertion|FLAT TIMING|CLOCK SKEW)|^Error" $(1)/run.log \
+	@grep -E "^(FIGURE|top:|out of|into|inside|between|from and|timed nets|insertion|FLAT TIMING|CLOCK SKEW)|^Error" \
+	  $(1)/run.log \
 	  || tail -5 $(1)/run.log
 endef
 
