@@ -16,7 +16,7 @@ set_propagated_clock [all_clocks]
 
 # Wires
 # Until the top is routed, its wires are estimated from the placement as in the flow. A SPEF written from the
-# same database is not read back here, because the timer then finds none of its pins.
+# same database is not read back here, because the timer then misses many of its pins.
 if {$::env(LEVELS_TOP_PARASITICS) eq "extract"} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   set wires "extracted"
