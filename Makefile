@@ -121,4 +121,5 @@ part-clean:
 
 -include scripts/checks.mk
 -include tests/scan/scan.mk
+-include scripts/levels.mk
 include scripts/ci.mk
