@@ -121,7 +121,8 @@ puts "scan flops: [swap_scan_flops scan_en tck]"
 # The registers on each partition's pins are held in a band beside its pin edge: the corner-turn registers by
 # its input half and the clamps and return registers by its output half. The ingress is held at the west end,
 # the egress at the east end, and the feedback, TAP, BIST and power control by the south pins in the centre.
-# Regions are inclusive, so other cells may use them too.
+# Regions are inclusive, so other cells may use them too. They must not overlap, because the legalizer gives
+# each site to one region, and a member placed where two met was judged outside its own (147 cells).
 proc hold_in_region {name box pattern} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -156,9 +157,11 @@ foreach {partition x edge} [list 0 $west_x north 1 $east_x north 2 $west_x south
   hold_in_region returns_$partition [list $middle $bottom [expr {$x + $partition_width}] $top] \
     "^u_gather\\.part\\\[$partition\\\]\\."
 }
-hold_in_region ingress [list $core_left $spine_bottom [expr {$core_left + 30}] $spine_top] {^u_ingress\.}
-hold_in_region egress [list [expr {$core_right - 30}] $spine_bottom $core_right $spine_top] {^u_gather\.(chain|clear)}
-hold_in_region control [list [expr {$centre_x - 70}] $spine_bottom [expr {$centre_x + 70}] \
+set inner_bottom [expr {$spine_bottom + $band}]
+set inner_top [expr {$spine_top - $band}]
+hold_in_region ingress [list $core_left $inner_bottom [expr {$core_left + 30}] $inner_top] {^u_ingress\.}
+hold_in_region egress [list [expr {$core_right - 30}] $inner_bottom $core_right $inner_top] {^u_gather\.(chain|clear)}
+hold_in_region control [list [expr {$centre_x - 70}] $inner_bottom [expr {$centre_x + 70}] \
   [expr {$spine_bottom + $spine_height / 2}]] {^u_(fb_|tap|mbist|power_seq|rst_)}
 
 # Pins
