@@ -6,6 +6,19 @@ synth = "build/synth/halimede_prc/halimede_prc.v"
 def = "build/halimede_prc/final/halimede_prc.def"
 gds = "build/halimede_prc/final/halimede_prc.gds"
 
+# Lockup latches of the scan chains, one at each change of clock along a chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1), placed by the flow where a chain changes clock"
+
+# Block framing is read on stream 0 alone
+[[allow]]
+what = "unread_input"
+names = ["stream1_first", "stream1_last", "stream1_kind", "stream2_first", "stream2_last", "stream2_kind",
+         "stream3_first", "stream3_last", "stream3_kind"]
+reason = "the streams present aligned blocks, and the ingress reads their framing on stream 0 alone (interface specification)"
+
 # Memories, with the project's own behavioural models
 [[macro]]
 name = "fakeram7_256x256"
