@@ -124,24 +124,33 @@ module prc_zf_elim (
   logic signed [23:0] base_im;
   logic signed [23:0] result_re;
   logic signed [23:0] result_im;
+  logic [3:0]  load_row;
   logic        load_now;
 
   // Group timing
+  // The row loads are decoded a tick early into one register per matrix row, so that running and tick do not
+  // fan out to all 32 entry enables. Row i is loaded in tick i + 1.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running   <= 1'b0;
       tick      <= '0;
       gram_take <= 1'b0;
+      load_row  <= '0;
     end else begin
       gram_take <= running && (tick == 8'd3);
       if (!running) begin
-        running <= gram_ready;
-        tick    <= '0;
+        running  <= gram_ready;
+        tick     <= '0;
+        load_row <= '0;
       end else if (tick == 8'(PERIOD - 1)) begin
-        running <= gram_ready;
-        tick    <= '0;
+        running  <= gram_ready;
+        tick     <= '0;
+        load_row <= '0;
       end else begin
         tick <= tick + 8'd1;
+        for (int i = 0; i < 4; i++) begin
+          load_row[i] <= (tick == 8'(i));
+        end
       end
     end
   end
@@ -155,7 +164,7 @@ module prc_zf_elim (
   // Row load: the Gram unit registers row t in tick t, and the matrix takes it in tick t + 1
   assign row_load = running && (tick < 8'd4);
   assign row_sel  = tick[1:0];
-  assign load_now = running && (tick >= 8'd1) && (tick <= 8'd4);
+  assign load_now = |load_row;
 
   // Operation decode
   always_comb begin
@@ -360,7 +369,7 @@ module prc_zf_elim (
     end
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 8; j++) begin
-        entry_en[i][j] = (load_now && tick[1:0] == 2'(i + 1)) ||
+        entry_en[i][j] = load_row[i] ||
                          (tag_valid[TAGS-1] && tag[TAGS-1].row == 2'(i) && tag[TAGS-1].col == 3'(j));
       end
     end
