@@ -550,9 +550,10 @@ module halimede_prc
     .set_count     (set_count)
   );
 
-  // A coefficient word passes the corner turn's register and the partition's input register before the SRAM pins.
+  // A coefficient word passes the corner turn's relay and pin registers and the partition's input register before
+  // the SRAM pins.
   prc_bank_ctrl #(
-    .COEF_STAGES (2)
+    .COEF_STAGES (3)
   ) u_bank_ctrl (
     .clk         (clk_bb),
     .rst_n       (rst_bb_sync_n),

@@ -3,7 +3,8 @@
 // Partition p owns bin 4n+p of every stream, so its input vector takes 24 bits from each of the four stream
 // beats. Every register that drives a partition input pin is here, one set per partition, so that the floorplan
 // can place each set beside its own partition's pin edge. Nothing but wire lies between these registers and the
-// pins.
+// pins. Coefficient writes pass one more register per partition on their way from the engine, so that no single
+// engine register has to reach all four partitions in one cycle.
 module prc_corner_turn
   import prc_pkg::*;
 (
@@ -45,6 +46,52 @@ module prc_corner_turn
 
   assign functional = beat_valid & ~beat_path;
 
+  // Coefficient relay
+  // These registers stay out of the part[p] scope, which the floorplan holds beside the pin edge, so that the
+  // placer is free to put them between the engine and the partition.
+  logic [3:0]                  relay_valid;
+  logic [3:0]                  relay_bank;
+  logic [3:0][7:0]             relay_addr;
+  logic [3:0][1:0]             relay_slice;
+  logic [3:0][SLICE_BITS-1:0]  relay_data;
+
+  for (genvar p = 0; p < 4; p++) begin : relay
+    logic                  coef_clk;
+    logic                  coef_valid_q;
+    logic                  coef_bank_q;
+    logic [7:0]            coef_addr_q;
+    logic [1:0]            coef_slice_q;
+    logic [SLICE_BITS-1:0] coef_data_q;
+
+    prc_clock_gate u_coef_gate (
+      .clk       (clk),
+      .enable    (coef_valid),
+      .scan_en   (scan_en),
+      .gated_clk (coef_clk)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        coef_valid_q <= 1'b0;
+      end else begin
+        coef_valid_q <= coef_valid;
+      end
+    end
+
+    always_ff @(posedge coef_clk) begin
+      coef_bank_q <= coef_bank;
+      coef_addr_q <= coef_addr;
+      coef_slice_q <= coef_slice;
+      coef_data_q <= coef_data;
+    end
+
+    assign relay_valid[p] = coef_valid_q;
+    assign relay_bank[p] = coef_bank_q;
+    assign relay_addr[p] = coef_addr_q;
+    assign relay_slice[p] = coef_slice_q;
+    assign relay_data[p] = coef_data_q;
+  end
+
   for (genvar p = 0; p < 4; p++) begin : part
     logic [BEAT_BITS-1:0] vector;
     logic                 beat_clk;
@@ -64,7 +111,7 @@ module prc_corner_turn
 
     prc_clock_gate u_coef_gate (
       .clk       (clk),
-      .enable    (coef_valid),
+      .enable    (relay_valid[p]),
       .scan_en   (scan_en),
       .gated_clk (coef_clk)
     );
@@ -90,7 +137,7 @@ module prc_corner_turn
         rst_n_q <= 1'b0;
       end else begin
         in_valid_q <= functional;
-        coef_valid_q <= coef_valid;
+        coef_valid_q <= relay_valid[p];
         bist_start_q <= bist_start;
         rst_n_q <= sequencer_rst_n;
       end
@@ -105,10 +152,10 @@ module prc_corner_turn
 
     // Coefficient registers
     always_ff @(posedge coef_clk) begin
-      coef_bank_q <= coef_bank;
-      coef_addr_q <= coef_addr;
-      coef_slice_q <= coef_slice;
-      coef_data_q <= coef_data;
+      coef_bank_q <= relay_bank[p];
+      coef_addr_q <= relay_addr[p];
+      coef_slice_q <= relay_slice[p];
+      coef_data_q <= relay_data[p];
     end
 
     // Pins
