@@ -15,7 +15,7 @@ ci:
 
 # Sign-off command: lock, design description and testbench on the RTL
 ci-bench:
-	$(SIGNOFF) run signoff/halimede_prc.toml --only lock,design,bench --out $(CI_OUT)/signoff_bench
+	$(SIGNOFF) run signoff/halimede_prc.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff_bench
 
 # The last stage of each level's flow holds no negative slack and no router violation that signoff/pending
 # does not list
