@@ -115,6 +115,36 @@ module halimede_prc
     .rst_sync_n  (rst_fb_sync_n)
   );
 
+  // Reset copies
+  // Every clk_bb unit takes the synchronized reset through a copy register of its own, one per partition band
+  // where a unit spans them, so that no single net carries it to all of the top's flops. All copies are one
+  // flop deep, so these units enter and leave reset on the same edge, one after the synchronizer. In test mode
+  // the copies pass the pin's reset on at the next edge.
+  //
+  // The units behind the ports stay on the synchronizer, so that the ports behave in reset exactly as before:
+  // the ingress (stream ready), the gather's egress (chain beats), the power sequencer (pwr_off_req) and the
+  // feedback FIFO's read side, whose cross-reset handshake must start with the pin. Each of them leaves reset an
+  // edge before the copies, and none can hand anything to a unit behind a copy before that unit has released.
+  logic [3:0] corner_rst_n;
+  logic [3:0] return_rst_n;
+  logic       line_rst_n;
+  logic       parser_rst_n;
+  logic       engine_rst_n;
+  logic       bank_rst_n;
+  logic       mbist_rst_n;
+  logic       status_rst_n;
+
+  always_ff @(posedge clk_bb) begin
+    corner_rst_n <= {4{rst_bb_sync_n}};
+    return_rst_n <= {4{rst_bb_sync_n}};
+    line_rst_n <= rst_bb_sync_n;
+    parser_rst_n <= rst_bb_sync_n;
+    engine_rst_n <= rst_bb_sync_n;
+    bank_rst_n <= rst_bb_sync_n;
+    mbist_rst_n <= rst_bb_sync_n;
+    status_rst_n <= rst_bb_sync_n;
+  end
+
   // Stream ingress
   logic [3:0][BEAT_BITS-1:0] stream_data;
   logic [3:0]                stream_valid;
@@ -194,7 +224,7 @@ module halimede_prc
 
   prc_corner_turn u_corner_turn (
     .clk             (clk_bb),
-    .rst_n           (rst_bb_sync_n),
+    .rst_n           (corner_rst_n),
     .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_path       (beat_path),
@@ -231,7 +261,7 @@ module halimede_prc
 
   prc_passthrough u_passthrough (
     .clk        (clk_bb),
-    .rst_n      (rst_bb_sync_n),
+    .rst_n      (line_rst_n),
     .scan_en    (scan_en),
     .beat_valid (beat_valid),
     .beat_first (beat_first),
@@ -366,6 +396,7 @@ module halimede_prc
   prc_gather u_gather (
     .clk            (clk_bb),
     .rst_n          (rst_bb_sync_n),
+    .return_rst_n   (return_rst_n),
     .scan_en        (scan_en),
     .iso_n          (iso_n),
     .part_out_valid (part_out_valid),
@@ -467,7 +498,7 @@ module halimede_prc
 
   prc_fb_parser u_fb_parser (
     .clk_bb           (clk_bb),
-    .rst_bb_n         (rst_bb_sync_n),
+    .rst_bb_n         (parser_rst_n),
     .scan_en          (scan_en),
     .fifo_rd_valid    (fifo_rd_valid),
     .fifo_rd_data     (fifo_rd_data),
@@ -522,7 +553,7 @@ module halimede_prc
 
   prc_zf_engine u_zf_engine (
     .clk           (clk_bb),
-    .rst_n         (rst_bb_sync_n),
+    .rst_n         (engine_rst_n),
     .scan_en       (scan_en),
     .compute_start (compute_start),
     .reload_req    (reload_req),
@@ -556,7 +587,7 @@ module halimede_prc
     .COEF_STAGES (3)
   ) u_bank_ctrl (
     .clk         (clk_bb),
-    .rst_n       (rst_bb_sync_n),
+    .rst_n       (bank_rst_n),
     .set_start   (set_start),
     .set_reload  (set_reload),
     .set_done    (set_done),
@@ -611,7 +642,7 @@ module halimede_prc
 
   prc_mbist_ctrl u_mbist (
     .clk_bb          (clk_bb),
-    .rst_bb_n        (rst_bb_sync_n),
+    .rst_bb_n        (mbist_rst_n),
     .tck             (tck),
     .tck_rst_n       (tck_rst_n),
     .mbist_run       (mbist_run),
@@ -633,7 +664,7 @@ module halimede_prc
 
   prc_status_snapshot u_status (
     .clk_bb      (clk_bb),
-    .rst_bb_n    (rst_bb_sync_n),
+    .rst_bb_n    (status_rst_n),
     .scan_en     (scan_en),
     .tck         (tck),
     .tck_rst_n   (tck_rst_n),

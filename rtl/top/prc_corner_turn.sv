@@ -9,7 +9,7 @@ module prc_corner_turn
   import prc_pkg::*;
 (
   input  logic                      clk,
-  input  logic                      rst_n,
+  input  logic [3:0]                rst_n,
   input  logic                      scan_en,
 
   // beat from the ingress
@@ -71,7 +71,7 @@ module prc_corner_turn
     );
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n[p]) begin
         coef_valid_q <= 1'b0;
       end else begin
         coef_valid_q <= coef_valid;
@@ -130,7 +130,7 @@ module prc_corner_turn
 
     // Control registers
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n[p]) begin
         in_valid_q <= 1'b0;
         coef_valid_q <= 1'b0;
         bist_start_q <= 1'b0;

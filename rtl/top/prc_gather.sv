@@ -10,6 +10,7 @@ module prc_gather
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic [3:0]                return_rst_n,
   input  logic                      scan_en,
   input  logic                      iso_n,
 
@@ -96,13 +97,13 @@ module prc_gather
     // only on a valid result.
     prc_clock_gate u_result_gate (
       .clk       (clk),
-      .enable    (valid_clamped | ~rst_n),
+      .enable    (valid_clamped | ~return_rst_n[p]),
       .scan_en   (scan_en),
       .gated_clk (result_clk)
     );
 
     always_ff @(posedge result_clk) begin
-      if (!rst_n) begin
+      if (!return_rst_n[p]) begin
         result_q <= '0;
       end else begin
         result_q <= data_clamped;
@@ -110,7 +111,7 @@ module prc_gather
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!return_rst_n[p]) begin
         done_q <= 1'b0;
         fail_q <= 1'b0;
       end else begin
