@@ -30,14 +30,16 @@ $(EQUIV_OUT)/halimede_prc/synth/halimede_prc.v: $(TOP_SYNTH)/halimede_prc.v tool
 
 # One proof
 # $(1) level, $(2) netlist, $(3) run folder, $(4) clocks, $(5) RTL files, $(6) extra reference options,
-# $(7) extra job lines. The folder holds the job and the inputs one folder below it, and eqcheck runs in its real
-# path, since it refuses paths through links. The scan outputs leave the reference and a copy of the netlist,
-# scan_en is held at 0, and only exit 0 passes.
+# $(7) extra job lines, $(8) box pins (cell/pin) that take the reference's joins in the netlist copy. The folder
+# holds the job and the inputs one folder below it, and eqcheck runs in its real path, since it refuses paths
+# through links. The scan outputs leave the reference and a copy of the netlist, scan_en is held at 0, and only
+# exit 0 passes.
 define equiv_run
 	rm -rf $(3) && mkdir -p $(3)/in
 	$(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(6) --remove-port scan_out \
 	  --findings $(3)/in/findings.txt -o $(3)/in/ref.v $(5) > $(3)/ref.log 2>&1
 	$(PYTHON) tools/equiv/remove_ports.py $(2) $(3)/in/netlist.v $(1) scan_out
+	$(foreach pin,$(8),$(PYTHON) tools/equiv/join_box_pins.py $(3)/in/netlist.v $(3)/in/ref.v $(1) $(subst /, ,$(pin)) &&) true
 	cp -r $(EQUIV_OUT)/$(1)/synth/stages $(3)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -63,8 +65,8 @@ endef
 comma := ,
 space := $(empty) $(empty)
 
-PART_LAST_DB ?= $(lastword $(wildcard $(PART)/place.odb $(PART)/clock.odb $(PART)/route.odb $(PART)/final.odb))
-TOP_LAST_DB ?= $(lastword $(wildcard $(TOP)/place.odb $(TOP)/clock.odb $(TOP)/route.odb $(TOP)/final.odb))
+PART_LAST_DB ?= $(lastword $(wildcard $(PART)/place.odb $(PART)/clock.odb $(PART)/route.odb $(PART)/eco.odb))
+TOP_LAST_DB ?= $(lastword $(wildcard $(TOP)/place.odb $(TOP)/clock.odb $(TOP)/route.odb $(TOP)/eco.odb))
 
 equiv-part-synth: $(EQUIV_OUT)/prc_partition/synth/prc_partition.v
 	$(call equiv_run,prc_partition,$(PART_SYNTH)/prc_partition.v,$(EQUIV_OUT)/prc_partition/synth_proof,clk_bb,\
@@ -82,6 +84,14 @@ equiv-part: $(EQUIV_OUT)/prc_partition/synth/prc_partition.v
 # the sign-off command's crossing check.
 EQUIV_TOP_JOB = echo "control_rule: off";
 
+# Layout stages
+# The clock tree stage copies clock gates by column, hence cloned_gates. After stitching, each partition scan
+# input takes the end of a top segment instead of its scan_in port. With scan_en at 0 no flop reads that pin,
+# and eqcheck has no key to leave a box pin out, so the netlist copy gets the reference's joins back at these
+# pins alone. The shift path through them is checked by scan-shift-top.
+EQUIV_TOP_LAYOUT_JOB = $(EQUIV_TOP_JOB) echo "cloned_gates: allow";
+EQUIV_TOP_LAYOUT_PINS = prc_partition/scan_in
+
 equiv-top-synth: $(EQUIV_OUT)/halimede_prc/synth/halimede_prc.v
 	$(call equiv_run,halimede_prc,$(TOP_SYNTH)/halimede_prc.v,$(EQUIV_OUT)/halimede_prc/synth_proof,clk_bb clk_fb tck,\
 	  $(EQUIV_TOP_FILES),--blackbox prc_partition,$(EQUIV_TOP_JOB))
@@ -91,4 +101,4 @@ equiv-top: $(EQUIV_OUT)/halimede_prc/synth/halimede_prc.v
 	NETLIST_DB=$(TOP_LAST_DB) NETLIST_OUT=$(EQUIV_OUT)/halimede_prc/layout.v $(LAYOUT_RUN) scripts/write_netlist.tcl \
 	  > $(EQUIV_OUT)/halimede_prc/layout_netlist.log 2>&1
 	$(call equiv_run,halimede_prc,$(EQUIV_OUT)/halimede_prc/layout.v,$(EQUIV_OUT)/halimede_prc/layout_proof,\
-	  clk_bb clk_fb tck,$(EQUIV_TOP_FILES),--blackbox prc_partition,$(EQUIV_TOP_JOB))
+	  clk_bb clk_fb tck,$(EQUIV_TOP_FILES),--blackbox prc_partition,$(EQUIV_TOP_LAYOUT_JOB),$(EQUIV_TOP_LAYOUT_PINS))
