@@ -171,7 +171,30 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -max_skew 30
 
 # SRAM clocks
 # Each CSI SRAM joins the register tree at the last-level clock net nearest its clock pin, so it is clocked
-# with the registers around it.
+# with the registers around it. The net must reach clk_bb through buffers and inverters alone: a net behind a
+# clock gate would clock the SRAM only while that gate is enabled.
+proc ungated_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+        break
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|(CK)?INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 proc clock_net_near {iterm} {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -188,7 +211,7 @@ proc clock_net_near {iterm} {
         incr registers
       }
     }
-    if {!$registers || [scan_clock [$inst findITerm A]] ne "clk_bb"} continue
+    if {!$registers || [ungated_source [$inst findITerm A]] ne "clk_bb"} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
