@@ -6,7 +6,8 @@ Before design work began, the plan was reviewed by working concrete cases throug
 area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Every finding came with a failing case and was fixed in the
 plan. A second review of the plan, made in the same way, found six more cases. Later changes to the
-architecture get the same review and a row here (C1 and A1 to A4).
+architecture get the same review and a row here (C1 and A1 to A4). Faults that the testbench and the
+checks found in the RTL after the plan review, and that changed the design, are rows F1 to F4.
 
 The table keeps each case, how serious it is, what was done about it, and the testbench run or the
 project's own check that covers it. Bench runs of the top-level testbench are named by their plusarg,
@@ -102,7 +103,8 @@ tests/unit.
      - serious
      - Partition about 190 x 156 um and die about 390 x 404 um, utilization measured on the routed
        partition, LANES set from the placed count. The routed partition later set the frozen outline
-       of 172.26 x 132.30 um (63.3%) and the die of 357.70 x 358.83 um (see A1).
+       of 172.26 x 132.30 um (63.3%). With the spine raised to 120.15 um for routing, the die is
+       357.70 x 386.91 um (see A1).
      - make check-floorplan on the routed partition, and the run record "prc_partition: outline at
        63% utilization"
    * - R11
@@ -113,9 +115,10 @@ tests/unit.
      - Split 2.0% at the top and 0.4% in the partition (2.4% at workload power, 3% at 1.25 times),
        straps over the SRAM row, and an early top IR run with the SRAM powers before the bump map is
        fixed.
-     - sign-off IR drop at both levels with the bumps as sources (not yet run on the frozen die).
-       The project's own run on VDD with the domain off is not written yet, so that case is not
-       covered.
+     - sign-off IR drop at both levels with the bumps as sources (the partition's run gives 0.22%,
+       the top's is not yet run on the current die), make ir-domain-off (the top with the domain
+       off, 1.459% on VDD), and make ir-domain-off-fail, which must fail with the limit at half the
+       measured drop
    * - R12
      - Streams 0 to 2 present beat n at cycle t and stream 3 at t+3. Counted from the first stream,
        the latency becomes 17 and varies with the skew.
@@ -240,5 +243,49 @@ tests/unit.
      - No change to the RTL. The specification states the outcome: data blocks are precoded to zero
        until the host has rewritten all CSI records, sent a compute command and a data block has
        swapped the new set in.
-     - +test=tap (MBIST of every SRAM, then traffic). The run still expects the pass-through path
-       after the test, so it fails until it follows this row.
+     - +test=tap (MBIST of every SRAM, then traffic, with every data block expected as zeros until
+       the new set is swapped in)
+   * - F1
+     - +test=blocks sent full-scale data, and Q came out as -513 for 2047. The square of
+       -2048 - 2048j has an imaginary part of 2^23, which wrapped in the 24-bit lane product, and
+       four such products overflowed the 26-bit row sum.
+     - serious
+     - Lane products of 25 bits and row sums of 27 bits.
+     - +test=blocks, tests/unit/part (one bin in eight is -2048 - 2048j, and the previous RTL fails on
+       1,001 vectors)
+   * - F2
+     - A sleep request withdrawn while pwr_off_req waited for its acknowledge dropped the request at
+       once. The sequencer could then see pwr_off_ack still at 0 and a pwr_good that was about to
+       fall, and reload into a rail that was going down.
+     - serious
+     - Once pwr_off_req has risen, power-down completes with pwr_off_ack = 1 and pwr_good = 0, and
+       power-up follows from OFF.
+     - tests/unit/ctrl (the request is held after the withdrawal, and the previous RTL fails),
+       +test=power (sleep withdrawn after the acknowledge with pwr_good still 1)
+   * - F3
+     - tdo came from a tck flop with a synchronous reset, so a trst_n pulse shorter than a tck period
+       left it at its last value, or at X after power-up, instead of 0.
+     - minor
+     - tdo is gated by the synchronized trst_n, which asserts at once.
+     - tests/unit/ctrl (TAP bench, tdo during a 5 ns pulse), +test=tap (tdo during trst_n)
+   * - F4
+     - A run bit left at 1 through a clk_bb reset restarted MBIST during power-up. The test took the
+       CSI store, and the reload waited for it until the host cleared the bit, so power-up did not
+       complete.
+     - serious
+     - A test starts only while the sequencer is in ON, so power-up completes first.
+     - tests/unit/ctrl (TAP bench requests MBIST with the domain off, and the previous RTL fails)
+
+
+Coverage
+========
+
+The ten runs of the testbench give the coverage and mutant figures below, as the sign-off command
+measures them.
+
+=========  =====  ========  ========================  ========================
+level      lines  branches  mutants caught            mutants caught, control
+=========  =====  ========  ========================  ========================
+top        98.5%  97.5%     27 of 30 (90%)            19 of 20 (95%)
+partition  99.3%  98.8%     26 of 30 (86.7%)          18 of 20 (90%)
+=========  =====  ========  ========================  ========================

@@ -3,11 +3,12 @@ halimede-prc integration notes
 ==============================
 
 halimede-prc is the MU-MIMO transmit precoder of the 802.11ay access-point baseband, a hard block of
-357.70 x 358.83 um in ASAP7 for 1.41 GHz. It sits between the four FFT blocks and the four IFFT
+357.70 x 386.91 um in ASAP7 for 1.41 GHz. It sits between the four FFT blocks and the four IFFT
 blocks, and its four partitions form a switched domain that the chip's power controller turns off when
 the access point runs single-user or idle. These notes list what the block needs from the chip and
-what it hands over. Sizes come from the frozen floorplan. Timing and IR-drop figures are the
-specification's, and are estimates until the sign-off reports replace them.
+what it hands over. The RTL is frozen at commit fb0e5e6, and sizes come from the current floorplan.
+Timing and IR-drop figures are the specification's, and are estimates until the sign-off reports
+replace them.
 
 
 What the block needs
@@ -19,7 +20,7 @@ Supplies and bumps
 The block has three supplies at the same voltage: VDD (always on), VDD_PRC (switched, for the four
 partitions) and VSS. The switch is in the chip's power controller, not in the block. M8 and M9 are
 power only, and the block expects bumps at 50 um pitch over its whole outline, 7 columns at
-x = 28.85 + 50i um and 8 rows at y = 4.42 + 50j um from the lower left corner, power and ground
+x = 28.85 + 50i um and 8 rows at y = 18.455 + 50j um from the lower left corner, power and ground
 alternating:
 
 * over the partitions (rows 0 to 2 and 5 to 7), VDD_PRC and VSS,
@@ -44,7 +45,8 @@ Clocks and resets
 clk_bb (709 ps) comes from the baseband PLL to a pin on M7 at the south edge, at the southwest corner.
 clk_fb (2.0 ns) and tck (20 ns) enter on the south edge and are asynchronous to clk_bb and to each
 other. The resets rst_bb_n, rst_fb_n and trst_n are active low and may be asserted asynchronously. The
-block synchronizes each of them.
+block synchronizes each of them, so a reset takes effect only while its own clock runs. After trst_n
+rises, the TAP follows tms from the third rising edge of tck, and the first access starts there.
 
 Streams and chains
 ------------------
@@ -74,9 +76,10 @@ unregistered inputs, shifted at 100 MHz. test_mode = 1 keeps isolation off, hold
 and releases the partition reset. Memory BIST of all 26 SRAMs runs through the block's own IEEE 1149.1
 TAP, which has a 4-bit instruction register, no boundary-scan register, and tdo that is 0 outside the
 shift states (the chip adds any output enable). The IDCODE manufacturer field is 0 and is set at chip
-integration. The block does not check the conditions of a memory test: the host starts it only with
-the partitions on (sequencer state 0 in STATUS), keeps the streams idle, the feedback port quiet and
-the engine idle, and makes no sleep request until the run bit is cleared.
+integration. A memory test starts only while the sequencer is on (state 0 in STATUS), and a run bit
+set earlier waits for power-up to complete. During the test the host keeps the streams idle, the
+feedback port quiet and the engine idle, and makes no sleep request until the run bit is cleared,
+because the block checks none of these.
 
 UPF
 ---

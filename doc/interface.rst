@@ -488,7 +488,7 @@ Status
      - 16 bits, counts completed sets (reloads and sets whose writes were lost included), wraps,
        not cleared by STATUS_CLEAR
    * - last set time
-     - 24 bits, cycles from the start of the last completed set to set_ready, saturating (33,894
+     - 24 bits, cycles from the start of the last completed set to set_ready, saturating (33,895
        for a set at LANES 12)
    * - sequencer state
      - 4-bit code, see below
@@ -525,10 +525,10 @@ boundary-scan register. Capture-IR loads 0b0001. Every register shifts least sig
 so bit 0 is the first bit on tdo. Test-Logic-Reset, reached by trst_n or by five tck cycles with tms at
 1, loads IDCODE and clears the MBIST run bit.
 
-trst_n passes a reset synchronizer on tck. tdo falls at once when trst_n is asserted, but the
-controller enters Test-Logic-Reset at the next rising edge of tck and stays there for two more rising
-edges after trst_n rises. It follows tms from the third rising edge after trst_n rises and ignores it
-at the first two, so an access that starts at the first edge after the reset is lost.
+trst_n passes a two-stage reset synchronizer on tck. tdo falls at once when trst_n is asserted, and
+the controller enters Test-Logic-Reset at the next rising edge of tck. After trst_n rises, the
+controller stays in Test-Logic-Reset at the first two rising edges and ignores tms there. It follows
+tms from the third rising edge, so the first access after trst_n starts at that edge.
 
 ====  ===========  ====  =====================================================
 code  instruction  bits  data register
@@ -563,11 +563,12 @@ has finished and stays 1 until run is cleared, fail is sticky while run is 1, an
 is 0. Each group's done and fail pair is always read as its old or its new value, and never shows done
 without its final fail.
 
-The run bit is a level. The test starts whenever the clk_bb side sees it at 1 and is not already
-testing, also after rst_bb_n if it is still 1. From the run bit to the start there are two clk_bb
-cycles of synchronizer, the wait for no open block and LATENCY + 2 cycles of drain, and the test then
-takes about 2,570 clk_bb cycles. The conditions that the host must keep during a test are given in the
-specification, section Memory BIST. After the test every SRAM holds zeros.
+The run bit is a level. The test starts when the clk_bb side sees it at 1 while the power sequencer
+is in ON (state 0) and no test is running. A run bit that is set in another state, or that is still 1
+after rst_bb_n, waits until power-up has completed. From the run bit to the start there are two clk_bb
+cycles of synchronizer, any wait for ON, the wait for no open block and LATENCY + 2 cycles of drain,
+and the test then takes about 2,570 clk_bb cycles. The conditions that the host must keep during a
+test are given in the specification, section Memory BIST. After the test every SRAM holds zeros.
 
 STATUS register
 ---------------
@@ -623,7 +624,7 @@ to be seen.
 * h: the controller lowers pwr_off_ack and switches the rail on. Only now does the sequencer look at
   pwr_good.
 * i: the controller raises pwr_good when the rail is within its limits.
-* j: after 16 cycles of partition reset, the reload (33,894 cycles at LANES 12) and the swap, iso_n
+* j: after 16 cycles of partition reset, the reload (33,895 cycles at LANES 12) and the swap, iso_n
   rises. One cycle later bypass falls, and blocks that start from then on are precoded.
 
 The power controller must follow these rules:
@@ -813,7 +814,7 @@ Wherever two requests can meet on one address or resource, the outcome is fixed 
        write comes about 230 cycles after its start.
    * - swap and set_ready rising in the same cycle
      - A data block swaps if set_ready is 1 in the cycle in which its first beat leaves the ingress,
-       the cycle after the edge that accepts it. set_ready rises three cycles after the engine presents
+       the cycle after the edge that accepts it. set_ready rises four cycles after the engine presents
        the set's last slice. Otherwise the block keeps the current bank and the swap waits for the next
        data block.
    * - swap of a reload set and a data block
@@ -846,10 +847,12 @@ Wherever two requests can meet on one address or resource, the outcome is fixed 
    * - pwr_sleep rises during power-up
      - In WAIT_ACK_LOW and WAIT_GOOD the sequencer returns to OFF_REQUEST. From PART_RESET on,
        power-up completes to ON and power-down then starts.
-   * - pwr_sleep during a memory test, or a test started outside ON
-     - The two do not wait for each other, and the host must not let them meet. If they do, isolation
-       clamps the partitions' done and fail to 0, the partitions' test is lost, and while the run bit
-       stays 1 the reload of a power-up waits for the CSI store.
+   * - memory test requested while the sequencer is not in ON
+     - The test waits until the sequencer is in ON again, after power-up, and then starts as usual.
+   * - pwr_sleep during a memory test
+     - The sequencer does not wait for the test, and the host must not let them meet. If they do,
+       isolation clamps the partitions' done and fail to 0, the partitions' test is lost, and while the
+       run bit stays 1 the reload of a power-up waits for the CSI store.
    * - memory test while traffic runs
      - Every block that starts takes the pass-through path with the identity map at one beat per
        cycle. Records sent during the test are lost, a running set waits for the CSI store and its
@@ -861,9 +864,8 @@ Wherever two requests can meet on one address or resource, the outcome is fixed 
    * - rst_fb_n in the middle of a feedback packet
      - The packet is dropped without being counted. The sender starts a new packet.
    * - rst_bb_n during a memory test
-     - The test is aborted. If the run bit is still 1 it starts again once the reset has ended, while
-       the sequencer runs power-up with the partitions in reset and isolated, so the host clears the
-       run bit and starts again after power-up.
+     - The test is aborted. If the run bit is still 1, the test starts again once the sequencer has
+       completed power-up and is in ON.
    * - trst_n during a memory test
      - The run bit falls, with the same outcome as the host clearing it.
    * - STATUS capture while counters change

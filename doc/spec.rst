@@ -52,7 +52,8 @@ address. The engine therefore writes each precoder to all four partitions at add
 cycle, and the four coefficient stores always hold identical sets.
 
 The block is built with LANES = 12. The sections below give the rules for the whole range of LANES
-(5 to 12) where they depend on it, and the figures at 12.
+(5 to 12) where they depend on it, and the figures at 12. They describe the RTL as frozen at commit
+fb0e5e6.
 
 
 Units
@@ -72,7 +73,8 @@ Units
    * - top
      - corner turn
      - sends beat position p of every stream to partition p as one 96-bit vector, with its group
-       index and bank, and holds every register that drives a partition input pin
+       index and bank, holds every register that drives a partition input pin, and relays the
+       coefficient writes through one register per partition
    * - top
      - pass-through line
      - fixed-latency delay line from west to east, with the spatial map, for training, guard and
@@ -341,8 +343,14 @@ The figures are from the run records "prc_partition: first synthesis", "prc_part
 placement", "prc_partition: first routed partition" and "prc_partition: outline at 63% utilization".
 The routed partition holds 38,054 cells and 2,732 taps, about 61% of the estimate of 63,000. This is a
 miss of the estimate, and it stands: no logic was added to reach a size. The lanes and their operand
-fan-out hold most of the logic. The top's synthesis gives 43,065 cells against its estimate of
-38,000.
+fan-out hold most of the logic. With the 25-bit lane products the partition synthesizes to 34,098
+cells, and its sign-off layout holds 37,125 placed cells at 63.2% utilization ("prc_partition: first
+full sign-off run").
+
+The top's estimate is 38,000 placed instances. Its last synthesis gave 43,498 cells, and its first
+routed layout 62,895 placed cells, among them about 6,200 hold buffers ("halimede_prc: new RTL
+through the tree, a taller spine, and the first routed top"). Both runs come before the coefficient
+relay and the reset copies, which add 560 and 14 registers.
 
 
 Fixed-point formats
@@ -484,12 +492,12 @@ step   reciprocal  scaling  update
 =====  ==========  =======  ======
 
 The last update of step 3 is written back in tick 0 of the next group, so a group takes 132 cycles,
-with 88 of them used by the multiplier (22 scalings and 66 updates). A full set takes 33,894 cycles from
+with 88 of them used by the multiplier (22 scalings and 66 updates). A full set takes 33,895 cycles from
 its start to set_ready: about 95 for the first read and the Gram matrix of group 0, 256 x 132 =
 33,792 for the groups, and the rest for the last group's slices and their way to the partition
 SRAMs. That is within the 40,000 cycles required. A read retry costs nothing unless one group's read
 waits more than about 25 cycles, which the feedback rate cannot cause (see CSI store), so the set time
-is the same whatever the CSI traffic. The sustained-workload run reads 33,894 cycles in STATUS.
+is the same whatever the CSI traffic. The sustained-workload run reads 33,895 cycles in STATUS.
 
 The engine latches ALPHA and OUT_SHIFT when it launches a set and uses them for the whole set. A set
 starts on a compute command or on the rising edge of the power sequencer's reload request, and only
@@ -564,14 +572,18 @@ Data beats only read the active bank and the engine only writes the other one, t
 SRAM is read and written in the same cycle outside BIST. The bank that a beat reads travels with it as
 ``in_bank``.
 
-A full set takes 768 writes (256 groups, three slices each), broadcast to the four partitions. A write
-reaches the partition pins one cycle after the engine presents it and the SRAM at the partition's
-input register one cycle later. The bank control keeps a ``set_ready`` flag, and these rules hold:
+A full set takes 768 writes (256 groups, three slices each), broadcast to the four partitions. On its
+way a write passes a relay register, one per partition, and then the corner-turn register beside the
+partition's pin edge. It reaches the partition pins two cycles after the engine presents it, and the
+SRAM one cycle later, from the partition's input register. The relay registers are placed freely
+between the engine and the pin bands, so that no engine register has to reach all four partitions
+in one cycle. The bank control keeps a ``set_ready`` flag, and these rules hold:
 
 * set_ready is cleared when a set starts, which is before its first write, and by a swap. Nothing else
   clears it.
 * set_ready is set in the cycle after the last write of the set has reached the partitions' SRAMs,
-  three cycles after the engine presents it.
+  four cycles after the engine presents it. The bank control follows that write through the three
+  registers on its way (COEF_STAGES = 3).
 * A swap happens only while set_ready is 1. In normal operation it happens at the first beat of a data
   block that takes the functional path, in the cycle in which that beat leaves the ingress. That beat,
   and every beat after it, carries the new bank.
@@ -744,6 +756,17 @@ rst_n is a register of the power sequencer, passed through a register of the cor
 partition takes it into one more register at its pin, so its logic enters and leaves reset one cycle
 after rst_n.
 
+The synchronized clk_bb reset goes straight only to the units that decide what the ports do in reset:
+the ingress (stream ready), the gather's egress (chain beats), the power sequencer (pwr_off_req) and
+the read side of the feedback FIFO, whose reset handshake with the clk_fb side must start with the
+pin. Every other clk_bb unit takes it through a copy register of its own. These are the corner turn
+and the gather's return registers, with one copy per partition band, and the pass-through line, the
+parser, the engine, the bank control, the MBIST control and the status snapshot. We added the copies
+because one synchronizer driving about 14,000 flops missed timing after global routing. Every copy is
+one flop deep, so these units enter and leave reset one edge after the synchronizer, and none of them
+can receive anything from a unit on the synchronizer before it has left reset. Nothing changes at the
+ports. In test mode the copies pass the pin's reset on at the next edge.
+
 While the logic behind a port is in reset, the port accepts nothing: stream ready and fb_ready fall as
 soon as the reset pin is asserted, without waiting for a clock edge. The timing of ready after each
 reset is given in the interface specification, section Resets at the ports.
@@ -769,8 +792,8 @@ Every clk_bb flop returns to its reset value.
   instead. The reload uses the reset values of ALPHA and OUT_SHIFT, so a host that uses others must
   rewrite them and send a compute command.
 * The MBIST control and the CSI store's March C- engine return to idle and the partitions' bist_start
-  falls. If the run bit is still 1, the MBIST control starts again from its routing step once the reset
-  has ended (see Memory BIST).
+  falls. If the run bit is still 1, the MBIST control starts again once power-up has completed and
+  the sequencer is in ON (see Memory BIST).
 
 The CSI SRAMs keep their contents, and the TAP is not affected. The STATUS copy on the tck side is not
 reset, so STATUS may show the values from before the reset until the next snapshot.
@@ -794,6 +817,10 @@ run bit falls, which ends a running MBIST exactly as if the host had cleared it.
 STATUS copy and of the MBIST result synchronizers are reset, so STATUS reads 0 above bit 7 until the
 next snapshot. Nothing in clk_bb or clk_fb is reset. The reset acts at tck edges, so tck must run for
 it to take effect.
+
+trst_n passes a two-stage synchronizer, so the controller stays in Test-Logic-Reset at the first two
+rising edges of tck after trst_n rises and ignores tms there. It follows tms from the third rising
+edge, and the first access after trst_n starts at that edge.
 
 
 Test modes
@@ -846,12 +873,17 @@ MBIST control for the two CSI SRAMs. The elements are up(w0), up(r0,w1), up(r1,w
 down(r1,w0) and up(r0), about 2,570 cycles for 256 words. The TAP starts them and reads their results
 through the MBIST register.
 
-When the clk_bb side sees the run bit at 1, the MBIST control selects the pass-through path for every
-new block, waits for a cycle with no block open, waits LATENCY + 2 cycles more for the partitions to
-drain, and then starts all five engines at once. From then until the run bit is cleared, the CSI store
-belongs to the test: parser writes are ignored and engine reads wait. While bist_start is 1 a
-partition's engine owns its SRAM pins, and vectors and coefficient writes are ignored. Clearing the run
-bit stops the engines and clears done and fail, and new blocks take the functional path again at once.
+When the clk_bb side sees the run bit at 1 and the power sequencer is in ON, the MBIST control selects
+the pass-through path for every new block, waits for a cycle with no block open, waits LATENCY + 2
+cycles more for the partitions to drain, and then starts all five engines at once. A run bit that is
+set in any other state, or that stays at 1 through a clk_bb reset, waits until power-up has completed.
+A test therefore starts only with the partitions powered, out of reset and not isolated, and a run bit
+left at 1 cannot hold the power-up reload at the CSI store.
+
+From the start until the run bit is cleared, the CSI store belongs to the test: parser writes are
+ignored and engine reads wait. While bist_start is 1 a partition's engine owns its SRAM pins, and
+vectors and coefficient writes are ignored. Clearing the run bit stops the engines and clears done and
+fail, and new blocks take the functional path again at once.
 
 March C- ends with a read of zeros, so after MBIST every SRAM holds zeros. Both coefficient banks then
 hold the zero matrix, and data blocks come out as zeros on every chain until the host has rewritten all
@@ -859,11 +891,10 @@ CSI records, sent a compute command, and a data block has swapped that set in. T
 pass through the spatial map as usual. A set that was ready before the test keeps set_ready at 1, so
 the first data block after the test swaps, but both banks are zero, so nothing changes at the chains.
 
-The block does not check the conditions of a test, and the host must keep them:
+Once the test has started, the block checks nothing else, and the host must keep these conditions:
 
-* the power sequencer is in ON, so that the partitions are powered, out of reset and not isolated
-  (isolation clamps their done and fail to 0),
-* no pwr_sleep request is made until the run bit has been cleared,
+* no pwr_sleep request is made until the run bit has been cleared, because isolation clamps the
+  partitions' done and fail to 0,
 * the streams are idle, although blocks that arrive still pass through with the identity map,
 * the feedback port is quiet and the engine is idle, because a record sent during the test is lost
   and a set that runs across it is left incomplete.
@@ -913,26 +944,29 @@ west half, output pins on its east half and clk_bb (M5) at its centre. The parti
 Top
 ---
 
-The die is 357.70 x 358.83 um, with an aspect ratio of 1.003 ("halimede_prc: clock tree balanced to the
-partitions' insertion", section On the partition's own views). The floorplan script derives it from
-the partition's abstract.
+The die is 357.70 x 386.91 um, with an aspect ratio of 1.08 ("halimede_prc: new RTL through the tree,
+a taller spine, and the first routed top", section Global routing). The floorplan script derives it
+from the partition's abstract.
 
 * Width: a margin of 1.30 um, two partitions of 172.26 um with a vertical channel of 10.48 um between
   them, and the margin again, on the common grid of 0.432 um of sites and M5 tracks, so that the
   partitions' M5 pins fall on the top's tracks in both columns.
-* Height: a margin of 1.08 um, two partitions of 132.30 um with a horizontal spine of 92.07 um (341
+* Height: a margin of 1.08 um, two partitions of 132.30 um with a horizontal spine of 120.15 um (445
   rows) between them, and the margin again.
 
 The channel is within the limit of 12 um and holds wires only, since pieces of row there would be
-under 14 um long and get no tap. The spine is the only place with rows at the top. Its height is set by
-the CSI SRAMs (33.25 x 84 um), which stand at its centre 40 um apart for the ZF engine, with
-``u_csi_lo`` mirrored (MY) so that both pin edges face the engine. That leaves about 4 um above and
-below them.
+under 14 um long and get no tap. The spine is the only place with rows at the top. The CSI SRAMs
+(33.25 x 84 um) stand at its centre, 80 um apart for the ZF engine, with ``u_csi_lo`` mirrored (MY) so
+that both pin edges face the engine.
 
-The densest point is the centre, where the SRAMs block M1 to M4 and only M6 runs east-west over them.
-There, about 810 signals cross: the inputs of the two east partitions (2 x 106), the outputs of the two
-west partitions (2 x 97) and the pass-through line (4 x 101). Over the 84 um SRAM height M6 has about
-1,310 tracks, so the crossing needs about 62% of them before power straps.
+The spine's height is set by the wires that cross the SRAMs. The SRAMs block M1 to M4, so over them
+only M6 and the strips of rows above and below them carry signals from west to east, and about 2,050
+nets have pins on both sides of each SRAM column. The first spine of 341 rows (92.07 um) left strips of
+about 4 um, with room for about 1,230 of these nets, and global routing overflowed by 66,807 tracks.
+At 445 rows the strips are about 18 um each and hold about 2,370, and the route has no overflow. The
+engine gap was 40 um at first, but the engine and the 1,500 SRAM pins filled it, global routing led
+the engine's own nets round it, and its operand selects came out about 610 ps late. At 80 um the
+engine's nets stay inside the gap.
 
 .. list-table::
    :header-rows: 1
@@ -960,7 +994,7 @@ west partitions (2 x 97) and the pass-through line (4 x 101). Over the 84 um SRA
        spine
 
 The regions hold their members but let other cells in. The west and east edges each carry 408 signal
-pins (4 x 101 stream or chain signals and 4 ready signals) within the spine's 92 um, on M4 and M6. The
+pins (4 x 101 stream or chain signals and 4 ready signals) within the spine's 120 um, on M4 and M6. The
 south edge carries the slow signals (feedback, TAP, power handshake, resets and scan) under the channel,
 and they reach the spine up the channel. clk_bb enters on M7 at the south edge, 12 um from the west
 corner.
@@ -984,25 +1018,30 @@ partition pins and the top's registers of each quadrant hang on its leaf.
 The top's registers are balanced to the partitions' own registers, which sit one partition tree behind
 the pin. The gated trees are built first and the leaf trees after them, so that the second build counts
 the delay behind each clock gate, and the partition's insertion arcs, as insertion and balances all of
-them. A clock gate whose flops span more than 40 um is copied once per 40 um column of them (194
-copies), and the CSI SRAMs join the last-level net nearest their clock pin.
+them. A clock gate whose flops span more than 40 um is copied once per 40 um column of them. Each CSI
+SRAM joins the last-level net nearest its clock pin among those that reach clk_bb through buffers and
+inverters alone, because a net behind a clock gate would clock the SRAM only while that gate is
+enabled.
 
-These are the late arrivals of clk_bb at the slow corner with the late derate, from the run on the
-partition's own views ("halimede_prc: clock tree balanced to the partitions' insertion", section On the
-partition's own views). They are estimates: the arrivals inside the partitions rest on the two
-insertion arcs of the partition's timing view (148 to 188 ps), and flat timing across the hierarchy has
-not been run.
+These are the late arrivals of clk_bb at the slow corner with the late derate, timed flat over both
+levels on the first routed top with its extracted wires and the partition's sign-off layout under each
+instance ("Both levels flat: timing, clk_bb skew and the drop with the partitions off", section
+Results on the routed top). That top was built from the RTL before the freeze and is not closed.
 
 ============================================  ============  =======
 figure                                        as built      limit
 ============================================  ============  =======
-top registers                                 511-565 ps
-CSI SRAM clock pins                           559-562 ps
-partition clock pins                          336-351 ps
-partition registers                           524-540 ps
-latest clk_bb register of either level        565 ps        650 ps
-spread over both levels                       54 ps         120 ps
+top registers                                 534-615 ps
+CSI SRAM clock pins                           560-576 ps
+partition registers                           516-603 ps
+partition SRAM clock pins                     525-598 ps
+latest clk_bb register of either level        615 ps        650 ps
+spread over both levels                       100 ps        120 ps
 ============================================  ============  =======
+
+After routing, the partitions' registers come earlier than the top's, and the latest register is
+one of the top's. In that layout both CSI SRAMs still hung on nets behind clock gates of the ZF engine,
+which the equivalence check of the routed top found, so their arrivals will change in the next run.
 
 The partition's own tree, built alone on the frozen outline, reaches its 5,043 sinks in 190 to 205 ps
 with 15 ps of skew ("prc_partition: outline at 63% utilization"). The plan gave 300 ps to each level
@@ -1018,11 +1057,12 @@ Power grid and IR drop
 ======================
 
 Bumps at 50 um pitch cover the outline: VDD_PRC and VSS over the partitions, VDD and VSS over the
-spine. On the frozen die the grid script places 7 columns at x = 28.85 + 50i um and 8 rows at
-y = 4.42 + 50j um, so that two rows (y = 154.42 and 204.42 um) fall in the spine and three over each row
-of partitions. Power and ground alternate like a checkerboard. A power site over the channel column
-(x = 178.85 um) lies over neither a partition nor the spine and is left out, which gives VDD 7,
-VDD_PRC 18 and VSS 28 bumps (53 in all). Sign-off feeds each net at its bumps, not over all straps.
+spine. On the current die the grid script places 7 columns at x = 28.85 + 50i um and 8 rows at
+y = 18.455 + 50j um, centred on the spine, so that two rows (y = 168.455 and 218.455 um) fall in the
+spine and three over each row of partitions. Power and ground alternate like a checkerboard. A power
+site over the channel column (x = 178.85 um) lies over neither a partition nor the spine and is left
+out, which gives VDD 7, VDD_PRC 18 and VSS 28 bumps (53 in all). Sign-off feeds each net at its bumps,
+not over all straps.
 
 The partition has rails on M1 and M2, M5 straps every 2.16 um, M6 straps every 4.32 um and its supply
 pins on M6, with M5 straps over the SRAMs to take their M4 supply bars up. The top has M5 straps every
@@ -1045,15 +1085,24 @@ The partition's share is small because its path is short, while the top's feed p
 few. The partition's SRAM row draws 24 mW (six SRAMs at 4 mW) in 8,427 um2, which is 2.85 W/mm2, so
 the partition grid has straps over the SRAM row. The CSI SRAMs count 6 mW each.
 
-The only drop figures so far are estimates from the first top placement ("halimede_prc: first
-placement", section Early drop), made on the placeholder die of 397.44 x 410.67 um with default
-activity, 6 mW per CSI SRAM and an assumed 100 mW per partition: 2.42% on VDD, 2.79% on VSS and 2.71% on
-VDD_PRC, after the M5 and M7 pitches in the spine were halved. These are above the top's 2.0% share.
-The drop has not yet been run at the workload's power or on the frozen die.
-
 The peak workload is full-rate four-stream data with random bins while the engine rewrites the shadow
-banks (bench run +test=workload), which also gives the activity for power. The top's drop on VDD with
-the partitions off is to be measured on bypass traffic.
+banks (bench run +test=workload), which also gives the activity for power.
+
+=========================================  ======  =======  ======  =====
+run                                        VDD     VDD_PRC  VSS     share
+=========================================  ======  =======  ======  =====
+partition, sign-off, workload (65.0 mW)            0.22%    0.21%   0.4%
+top, routed, partitions off, bypass        1.459%           1.351%  2.0%
+top, first placement, estimate             2.42%   2.71%    2.79%   2.0%
+=========================================  ======  =======  ======  =====
+
+The partition figures are from "prc_partition: first full sign-off run". The drop with the partitions
+off comes from a gate-level simulation of the routed top under bypass traffic, 56.8 mW in the grid
+with each CSI SRAM counted at 6 mW ("Both levels flat: timing, clk_bb skew and the drop with the
+partitions off"). The top's drop at the workload's power has not been run on the current die. The only
+figures for it are the estimates from the first top placement ("halimede_prc: first placement", section
+Early drop), made on a placeholder die of 397.44 x 410.67 um with default activity and an assumed
+100 mW per partition. They are above the top's share.
 
 
 Known deviations
@@ -1068,23 +1117,26 @@ These are the places where the block does not yet do what the requirements or th
    * - item
      - state
    * - partition size
-     - The estimate is 63,000 placed instances. The partition synthesizes to 32,894 cells at LANES 12,
-       about half the estimate, and routes to 38,054 cells and 2,732 taps on the frozen outline. LANES
-       is at the top of its range, so the miss stands. The top synthesizes to 43,065 cells against its
-       estimate of 38,000.
+     - The estimate is 63,000 placed instances. At LANES 12, the top of its range, the partition
+       synthesizes to 34,098 cells and its sign-off layout holds 37,125 placed cells, about 59% of the
+       estimate. The miss stands.
+   * - top size
+     - The estimate is 38,000 placed instances. The top synthesized to 43,498 cells, and its first
+       routed layout holds 62,895 placed cells.
    * - top timing
-     - At the top's clock-tree stage on the partition's own views the slow-corner setup slack is
-       -393.7 ps. The worst paths were the partitions' scan outputs under the functional mode's budget
-       on scan ports, which the constraints now declare false in the functional and bypass modes. The
-       ZF engine's own stages miss by up to 90.8 ps over 388 endpoints. The top has not been routed.
+     - The first routed top, built from the RTL before the freeze, misses setup at the slow corner by
+       33.3 ps after its ECO, and its route stage stops at its own gate. The misses are stream ready
+       behind the synchronized reset, the CSI SRAM read into the MBIST compare (-20.8 ps) and the
+       engine's chunk products and reciprocal (-11 to -15 ps). The last three changes before the
+       freeze remove the causes of the worst paths before the ECO (the row-load registers in the
+       eliminator, -48 ps, the coefficient relay, -45 ps, and the reset copies, -78 ps), and the copies
+       also unload the reset behind stream ready. No layout of the top from the frozen RTL is recorded
+       yet.
    * - IR drop
-     - The early top estimate (2.42% on VDD, 2.79% on VSS) is above the top's 2.0% share, and no drop
-       has been run at the workload's power, on the frozen die, or on VDD with the domain off.
-   * - MBIST conditions
-     - The block does not enforce the conditions of a memory test (sequencer in ON, no sleep request,
-       feedback port and engine idle). The host must keep them, as listed in Memory BIST.
+     - The top's drop at the workload's power has not been run on the current die. The early estimate
+       (2.42% on VDD, 2.79% on VSS) is above the top's 2.0% share.
    * - final-netlist simulations
      - The exit criteria ask for the isolation, power-sequence, scan-shift and BIST simulations on the
-       final netlists. The isolation simulation runs on the RTL, the scan shift simulation on the
-       latest layout of each level, and the power-sequence and BIST runs of the testbench on the RTL.
-       The top has no final netlist yet.
+       final netlists. The scan shift simulation runs on the latest layout netlist of each level. The
+       isolation simulation, and the power and tap runs of the testbench, have only been run on the
+       RTL. The top has no signed-off netlist yet.
