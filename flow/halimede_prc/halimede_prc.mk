@@ -20,7 +20,7 @@ top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final/halimede_prc.def $(TOP)/final/halimede_prc.gds
 top-picture: $(TOP)/place.png
 
-$(TOP_SYNTH)/inputs.digest: FORCE
+$(TOP_SYNTH)/inputs.digest: $(PART_VIEWS)/prc_partition_slow.lib FORCE
 	$(call digest,$(COMMON_RTL) $(PART_RTL) $(TOP_RTL) $(TOP_SDC) $(PART_VIEWS)/prc_partition_slow.lib \
 	  tools/synth.tcl tools/tools.mk)
 
