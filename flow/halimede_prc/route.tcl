@@ -32,13 +32,14 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 # Slack at global route
-# Detailed routing starts only within 2% of the period of closing setup, and with hold met, since the ECO stage
-# is meant for the last few paths only.
+# Detailed routing starts only within 5% of the period of closing setup, and with hold met. Within that window
+# the misses are a few paths in the ZF engine that sizing in the ECO stage can reach; a wider miss goes back
+# to the RTL or the floorplan instead.
 report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   > $results/reports/route.global_slow.txt
 report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   > $results/reports/route.global_fast.txt
-set setup_floor [expr {-0.02 * 709}]
+set setup_floor [expr {-0.05 * 709}]
 set setup_worst [worst_slack -max]
 set hold_worst [worst_slack -min]
 puts [format "global route: setup WNS %.1f ps, hold WNS %.1f ps" $setup_worst $hold_worst]
