@@ -6,6 +6,13 @@ synth = "build/synth/halimede_prc/halimede_prc.v"
 def = "build/halimede_prc/final/halimede_prc.def"
 gds = "build/halimede_prc/final/halimede_prc.gds"
 
+# Scan segments, lockup latches and the joins into the partitions' chains come from the layout flow.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+stage = "layout"
+reason = "scan flops, lockup latches and the top segments of the chains are added by the layout flow, after synthesis"
+
 # Lockup latches of the scan chains, one at each change of clock along a chain
 [[allow]]
 what = "latch"
