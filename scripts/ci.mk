@@ -6,7 +6,7 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-bench part-flow-check top-flow-check check-flow-fail
 
-CI_STEPS := model-test ci-bench route part-flow-check part-early views top-clock top-flow-check top-early \
+CI_STEPS := model-test ci-bench route part-flow-check part-early views top-eco top-flow-check top-early \
   top-power-sources-check equiv-part check-floorplan check-floorplan-fail check-clamps check-clamps-fail iso-sim \
   iso-sim-fail check-flow-fail scan-shift-part scan-shift-fail scan-shift-top scan-shift-top-fail
 
@@ -22,8 +22,8 @@ ci-bench:
 part-flow-check: route
 	$(PYTHON) scripts/check_flow.py --level prc_partition --reports build/prc_partition/reports --stage route
 
-top-flow-check: top-clock
-	$(PYTHON) scripts/check_flow.py --level halimede_prc --reports build/halimede_prc/reports --stage clock
+top-flow-check: top-eco
+	$(PYTHON) scripts/check_flow.py --level halimede_prc --reports build/halimede_prc/reports --stage eco
 
 # The flow check must fail on a summary with negative slack and a router violation
 check-flow-fail: route
