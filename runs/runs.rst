@@ -33,6 +33,10 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-21  halimede_prc     global route           -78.0   (none)  -5.8       0         (none)  (none) [9]
 2026-12-21  halimede_prc     routing past the gate  -48.2   -3872   -0.4       (none)    0       16,149 [9]
 2026-12-21  halimede_prc     ECO of the row above   -33.3   -399    +7.4       (none)    0       16,376 [9]
+2026-12-21  halimede_prc     placement, frozen RTL  -55.9   -4695   -5.8 [1]   (none)    (none)  14,706 [10]
+2026-12-21  halimede_prc     clock tree             -68.4   -6996   +2.7       (none)    (none)  16,125 [10]
+2026-12-21  halimede_prc     routing                -18.6   -261    -0.1       0         0       16,886 [10]
+2026-12-21  halimede_prc     ECO of the row above   -13.0   -76.5   +2.7       (none)    0       17,030 [10]
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -64,4 +68,8 @@ rows below it were run by hand past that gate.
 Records: ``prc_partition_first_synthesis.rst``, ``prc_partition_first_placement.rst``,
 ``halimede_prc_first_placement.rst``, ``prc_partition_first_route.rst``, ``prc_partition_outline.rst``,
 ``halimede_prc_scan.rst``, ``halimede_prc_clock_tree.rst``, ``halimede_prc_levels.rst``,
-``prc_partition_signoff.rst``, ``halimede_prc_route.rst``.
+``prc_partition_signoff.rst``, ``halimede_prc_route.rst``, ``halimede_prc_frozen_route.rst``.
+
+[10] The RTL frozen at fb0e5e6 with the ungated SRAM clocks (76aab24), from a clean checkout; record
+``halimede_prc_frozen_route.rst``. Area is the top's cell area with taps (9,120 to 11,444 um2) plus the two CSI
+SRAMs (5,586 um2).
