@@ -18,8 +18,10 @@ The pictures in `doc/images/` are made by `make pictures` from each level's late
 
 **The design is not signed off.** The RTL is frozen at commit fb0e5e6. Both levels are routed with no router
 violation and streamed to GDS. The partition's last whole sign-off run failed only on its bench, coverage and
-mutant checks, which have been answered since but not rerun as a whole. The top misses setup by 13.0 ps after its
-ECO stage. Open items are listed in `signoff/pending` and below.
+mutant checks, which have been answered since but not rerun as a whole. The top's one whole sign-off run judged
+a layout from before the last RTL fixes and ended SIGNOFF FAIL with 17 checks passing; each of its failures has a
+row in `signoff/pending` with its figure and cause (record `runs/halimede_prc_signoff.rst`). The top built from
+the frozen RTL misses setup by 13.0 ps after its ECO stage and has not yet been judged by the sign-off command.
 
 ## Targets and results
 
@@ -58,6 +60,8 @@ the scan shift simulation of both levels, the floorplan, scan and clamp checks, 
 Open:
 
 - the top's 13.0 ps setup miss on the chain 3 egress ports, and a whole sign-off run on the final top layout;
+- the top's crossings, which still need their `[[crossing]]` entries, and its slew and port-buffer misses on the
+  scan_en tree and the scan outputs (all listed in `signoff/pending`);
 - a whole sign-off rerun of the partition after the bench fixes;
 - equivalence of the top's routed netlist, which ends undecided (no proof within its time budget);
 - flat timing, skew and the domain-off drop rerun on the frozen RTL's top layout;
