@@ -13,7 +13,8 @@ has a latency of 13 cycles and each stream moves 3 bins per cycle.
 
 ![Top-level layout](doc/images/halimede_prc.png)
 
-The top with the four partitions (abstracts) 2x2 about the spine, which holds the top logic and the two CSI SRAMs.
+The routed top from the frozen RTL: the four partitions (abstracts) 2x2 about the spine, which holds the top logic
+and the two CSI SRAMs, with the south pins reaching the spine up the channel.
 The pictures in `doc/images/` are made by `make pictures` from each level's latest saved stage.
 
 **The design is not signed off.** The RTL is frozen at commit fb0e5e6. Both levels are routed with no router
