@@ -18,8 +18,8 @@ and the two CSI SRAMs, with the south pins reaching the spine up the channel.
 The pictures in `doc/images/` are made by `make pictures` from each level's latest saved stage.
 
 **The design is not signed off.** The RTL is frozen at commit fb0e5e6. Both levels are routed with no router
-violation and streamed to GDS. The partition's last whole sign-off run failed only on its bench, coverage and
-mutant checks, which have been answered since but not rerun as a whole. The top's one whole sign-off run judged
+violation and streamed to GDS. The partition, `prc_partition`, is signed off: its whole sign-off run gives
+SIGNOFF PASS (record `runs/prc_partition_signoff_pass.rst`). The top's one whole sign-off run judged
 a layout from before the last RTL fixes and ended SIGNOFF FAIL with 17 checks passing; each of its failures has a
 row in `signoff/pending` with its figure and cause (record `runs/halimede_prc_signoff.rst`). The top built from
 the frozen RTL misses setup by 13.0 ps after its ECO stage and has not yet been judged by the sign-off command.
@@ -39,7 +39,7 @@ the frozen RTL misses setup by 13.0 ps after its ECO stage and has not yet been 
 | SLVT share | <= 28% of instances | 1.0% (partition) | met | make check-floorplan |
 | clk_bb insertion, both levels | <= 650 ps | 515 to 615 ps | met on the previous routed top | runs/halimede_prc_levels.rst |
 | clk_bb skew, both levels | <= 120 ps | 99.8 ps | met on the previous routed top | runs/halimede_prc_levels.rst |
-| Partition setup and hold | no negative slack | +18.3 ps, +4.3 ps | met | runs/prc_partition_signoff.rst |
+| Partition setup and hold | no negative slack | +18.3 ps, +4.3 ps | met (SIGNOFF PASS) | runs/prc_partition_signoff_pass.rst |
 | Top setup and hold | no negative slack | -13.0 ps, +2.7 ps (router's figures) | open | runs/halimede_prc_frozen_route.rst |
 | Static IR drop, partition | 0.4% | 0.22% VDD, 0.21% VSS | met | runs/prc_partition_signoff.rst |
 | Static IR drop, top, domain off | 2.0% | 1.46% VDD, 1.35% VSS | met on the previous routed top | runs/halimede_prc_levels.rst |
@@ -63,7 +63,6 @@ Open:
 - the top's 13.0 ps setup miss on the chain 3 egress ports, and a whole sign-off run on the final top layout;
 - the top's crossings, which still need their `[[crossing]]` entries, and its slew and port-buffer misses on the
   scan_en tree and the scan outputs (all listed in `signoff/pending`);
-- a whole sign-off rerun of the partition after the bench fixes;
 - equivalence of the top's routed netlist, which ends undecided (no proof within its time budget);
 - flat timing, skew and the domain-off drop rerun on the frozen RTL's top layout;
 - the top's IR drop with the domain on at the workload's power;
