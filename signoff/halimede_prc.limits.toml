@@ -96,3 +96,8 @@ max = 0
 [[goal]]
 figure = "bench_max_set_cycles"
 max = 40000
+
+# outline at RTL freeze: the partitions 2x2 with a 10.4 um channel about a 120 um spine, die 357.70 x 386.91 um
+[[goal]]
+figure = "die_area_um2"
+max = 138500

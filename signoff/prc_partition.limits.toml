@@ -32,3 +32,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.021]
+
+# outline at RTL freeze: 63% utilization on the 170.10 x 130.14 um core, die 172.26 x 132.30 um
+[[goal]]
+figure = "die_area_um2"
+max = 22800
