@@ -13,7 +13,8 @@ SHELL := /bin/bash
 COMMON_RTL := rtl/pkg/prc_pkg.sv $(filter-out rtl/pkg/%,$(sort $(wildcard rtl/common/*.sv)))
 
 # A stage runs again when the content of its inputs changes. Each stage keeps a digest of its inputs, which is
-# rewritten only when it differs, so its date moves only with the content.
+# rewritten only when it differs, so its date moves only with the content. The floorplan hashes the netlist
+# itself, so a synthesis rerun that writes the same netlist leaves the layout alone.
 define digest
 	@mkdir -p $(dir $@)
 	@sha256sum $(1) | sha256sum > $@.new
@@ -52,7 +53,7 @@ $(PART_SYNTH)/prc_partition.v: $(PART_SYNTH)/inputs.digest
 	  files "$(COMMON_RTL) $(PART_RTL)" > $(PART_SYNTH)/synth.log 2>&1
 
 $(PART)/floorplan.digest: $(PART_SYNTH)/prc_partition.v FORCE
-	$(call digest,$(PART_SYNTH)/inputs.digest flow/prc_partition/floorplan.tcl $(PART_FLOW))
+	$(call digest,$(PART_SYNTH)/prc_partition.v flow/prc_partition/floorplan.tcl $(PART_FLOW))
 
 $(PART)/pdn.digest: $(PART)/floorplan.odb FORCE
 	$(call digest,$(PART)/floorplan.digest flow/prc_partition/pdn.tcl)

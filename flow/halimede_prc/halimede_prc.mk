@@ -30,7 +30,7 @@ $(TOP_SYNTH)/halimede_prc.v: $(TOP_SYNTH)/inputs.digest $(PART_VIEWS)/prc_partit
 	  blackbox_lib $(PART_VIEWS)/prc_partition_slow.lib > $(TOP_SYNTH)/synth.log 2>&1
 
 $(TOP)/floorplan.digest: $(TOP_SYNTH)/halimede_prc.v $(PART_ABSTRACT) FORCE
-	$(call digest,$(TOP_SYNTH)/inputs.digest $(PART_ABSTRACT) flow/halimede_prc/floorplan.tcl $(TOP_FLOW))
+	$(call digest,$(TOP_SYNTH)/halimede_prc.v $(PART_ABSTRACT) flow/halimede_prc/floorplan.tcl $(TOP_FLOW))
 
 $(TOP)/pdn.digest: $(TOP)/floorplan.odb FORCE
 	$(call digest,$(TOP)/floorplan.digest flow/halimede_prc/pdn.tcl)
