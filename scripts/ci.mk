@@ -1,21 +1,25 @@
 PYTHON ?= python3
 
-# Continuous integration: the steps that every landing runs, in order
+# Continuous integration: the steps that every landing runs. The bench and the RTL checks need no layout, so they
+# run in a lane of their own beside the flow, whose stages follow each other.
 
 CI_OUT := build/ci
+CI_BENCH_CORES ?= 10
 
 .PHONY: ci ci-bench part-flow-check top-flow-check check-flow-fail
 
-CI_STEPS := model-test ci-bench route part-flow-check part-early views top-eco top-flow-check top-early \
-  top-power-sources-check equiv-part check-floorplan check-floorplan-fail check-clamps check-clamps-fail iso-sim \
-  iso-sim-fail check-flow-fail scan-shift-part scan-shift-fail scan-shift-top scan-shift-top-fail
+CI_STEPS := model-test ci-bench iso-sim iso-sim-fail :: \
+  route part-flow-check part-early views top-eco top-flow-check top-early top-power-sources-check equiv-part \
+  check-floorplan check-floorplan-fail check-clamps check-clamps-fail check-flow-fail scan-shift-part \
+  scan-shift-fail scan-shift-top scan-shift-top-fail
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
 # Sign-off command: lock, design description and testbench on the RTL
 ci-bench:
-	$(SIGNOFF) run signoff/halimede_prc.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff_bench
+	$(SIGNOFF) run signoff/halimede_prc.toml --only lock,design,bench,mutants,coverage -j $(CI_BENCH_CORES) \
+	  --out $(CI_OUT)/signoff_bench
 
 # The last stage of each level's flow holds no negative slack and no router violation that signoff/pending
 # does not list

@@ -1,24 +1,61 @@
 #!/usr/bin/env bash
-# Runs each named make target in turn, keeps going after a failure, and closes with a count.
+# Runs make targets and closes with a count. A "::" between targets starts another lane: the lanes run side by
+# side, the targets of one lane in turn, and every target runs even after another has failed.
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/lane_*.results
+
+run_lane() {
+  local lane=$1
+  shift
+  local target start result
+  for target in "$@"; do
+    start=$(date +%s)
+    if make --no-print-directory "$target" > "build/ci/$target.log" 2>&1; then
+      result=PASS
+    else
+      result=FAIL
+    fi
+    printf '%s %s %d\n' "$target" "$result" $(( $(date +%s) - start )) >> "build/ci/lane_$lane.results"
+  done
+}
+
+# Lanes
+lanes=0
+current=()
+pids=()
+for word in "$@" ::; do
+  if [ "$word" = "::" ]; then
+    if [ "${#current[@]}" -gt 0 ]; then
+      : > "build/ci/lane_$lanes.results"
+      run_lane "$lanes" "${current[@]}" &
+      pids+=($!)
+      lanes=$((lanes + 1))
+    fi
+    current=()
+  else
+    current+=("$word")
+  fi
+done
+for pid in "${pids[@]}"; do
+  wait "$pid"
+done
+
+# Results, lane by lane
 passed=0
 failed=0
 failures=()
-for target in "$@"; do
-  start=$(date +%s)
-  if make --no-print-directory "$target" > "build/ci/$target.log" 2>&1; then
-    result=PASS
-    passed=$((passed + 1))
-  else
-    result=FAIL
-    failed=$((failed + 1))
-    failures+=("$target")
-  fi
-  printf '%-28s %s  %5d s\n' "$target" "$result" $(( $(date +%s) - start ))
-  if [ "$result" = FAIL ]; then
-    tail -n 25 "build/ci/$target.log" | sed 's/^/    /'
-  fi
+for ((lane = 0; lane < lanes; lane++)); do
+  while read -r target result seconds; do
+    printf '%-28s %s  %5d s  (lane %d)\n' "$target" "$result" "$seconds" "$lane"
+    if [ "$result" = PASS ]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$target")
+      tail -n 25 "build/ci/$target.log" | sed 's/^/    /'
+    fi
+  done < "build/ci/lane_$lane.results"
 done
 [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
