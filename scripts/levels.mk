@@ -11,97 +11,128 @@ PYTHON ?= python3
 levels: flat-timing clock-skew ir-domain-off
 
 # Layouts
-# The top comes from its newest stage among the clock tree, routing and ECO. A routed stage brings its own
-# extracted SPEF; the clock tree stage gets wire estimates from its placement. The partition comes from its
-# sign-off run, or from its routed stage where that is newer. Each is copied here first, so that a stage rebuilt
-# meanwhile cannot mix two layouts in a check.
-TOP_STAGES := $(foreach stage,clock route eco,build/halimede_prc/$(stage).odb)
-LEVELS_TOP_DB ?= $(firstword $(shell ls -t $(wildcard $(TOP_STAGES)) 2>/dev/null))
-LEVELS_TOP_STAGE = $(basename $(notdir $(LEVELS_TOP_DB)))
-LEVELS_PART_SIGNOFF ?= build/prc_partition/signoff
-PART_ROUTED := build/prc_partition/route.odb
-LEVELS_PART_FROM ?= $(shell [ -f $(LEVELS_PART_SIGNOFF)/parasitics/FF.spef ] \
-  && [ ! $(LEVELS_PART_SIGNOFF)/layout/final.v -ot $(PART_ROUTED) ] && echo signoff || echo route)
-LEVELS_PART_STAMP = $(if $(filter signoff,$(LEVELS_PART_FROM)),$(LEVELS_PART_SIGNOFF) of \
-  $(shell date -r $(LEVELS_PART_SIGNOFF)/parasitics/FF.spef '+%F %T'),$(PART_ROUTED) of \
-  $(shell date -r $(PART_ROUTED) '+%F %T' 2>/dev/null))
+# The defaults are what make signoff leaves: the top's ECO stage with its extracted SPEF, and the partition's
+# sign-off run. LEVELS_TOP_STAGE=clock or route reads an earlier stage of the top (the clock tree stage gets wire
+# estimates from its placement), and LEVELS_PART_FROM=route reads the partition's routed stage before it has a
+# sign-off run. Each is copied here first, so that a stage rebuilt meanwhile cannot mix two layouts in a check.
+LEVELS_TOP_STAGE ?= eco
+LEVELS_TOP_DB ?= build/halimede_prc/$(LEVELS_TOP_STAGE).odb
+LEVELS_TOP_DEF ?= $(basename $(LEVELS_TOP_DB)).def
+LEVELS_TOP_SPEF ?= $(basename $(LEVELS_TOP_DB)).spef
+LEVELS_TOP_BUMPS ?= $(dir $(LEVELS_TOP_DB))bumps_VDD.vsrc $(dir $(LEVELS_TOP_DB))bumps_VSS.vsrc
+LEVELS_PART_FROM ?= signoff
+LEVELS_PART_SIGNOFF ?= build/signoff/prc_partition
+LEVELS_PART_LAYOUT ?= build/prc_partition/final/prc_partition.def
+LEVELS_PART_ROUTED ?= build/prc_partition/route.odb
 LEVELS_TOP := $(LEVELS)/top
 LEVELS_PART := $(LEVELS)/part
 
-TOP_BUMPS := build/halimede_prc/bumps_VDD.vsrc build/halimede_prc/bumps_VSS.vsrc
-
+# The copy is refreshed whenever its database or SPEF differs from the stage's, whatever the files' dates say.
 levels-top:
-	@test -n "$(LEVELS_TOP_DB)" || { echo "no clock tree, routed or ECO database of halimede_prc"; exit 1; }
+	@test -f $(LEVELS_TOP_DB) || { echo "no database $(LEVELS_TOP_DB) of halimede_prc"; exit 1; }
+	@test -f $(LEVELS_TOP_DEF) || { echo "no DEF $(LEVELS_TOP_DEF) beside $(LEVELS_TOP_DB)"; exit 1; }
 	@mkdir -p $(LEVELS_TOP)
-	@running="$$(find $(TOP_BUMPS) -newer $(LEVELS_TOP_DB))"; \
-	if cmp -s $(LEVELS_TOP_DB) $(LEVELS_TOP)/top.odb; then \
+	@running="$$(find $(LEVELS_TOP_BUMPS) -newer $(LEVELS_TOP_DB))"; \
+	if cmp -s $(LEVELS_TOP_DB) $(LEVELS_TOP)/top.odb && [ -f $(LEVELS_TOP)/source ] \
+	  && { [ "$(LEVELS_TOP_STAGE)" = clock ] || cmp -s $(LEVELS_TOP_SPEF) $(LEVELS_TOP)/top_slow.spef; }; then \
 	  true; \
 	elif [ -n "$$running" ] && [ -f $(LEVELS_TOP)/source ]; then \
 	  echo "the top's flow is running (its bump files are newer than $(LEVELS_TOP_DB)): the earlier copy serves"; \
 	elif [ -n "$$running" ]; then \
 	  echo "the top's flow is running (its bump files are newer than $(LEVELS_TOP_DB))"; exit 1; \
-	elif [ "$(LEVELS_TOP_STAGE)" != clock ] && [ ! -f build/halimede_prc/$(LEVELS_TOP_STAGE).spef ]; then \
-	  echo "no build/halimede_prc/$(LEVELS_TOP_STAGE).spef beside $(LEVELS_TOP_DB)"; exit 1; \
+	elif [ "$(LEVELS_TOP_STAGE)" != clock ] && [ ! -f $(LEVELS_TOP_SPEF) ]; then \
+	  echo "no $(LEVELS_TOP_SPEF) beside $(LEVELS_TOP_DB)"; exit 1; \
 	else \
 	  echo "copying $(LEVELS_TOP_DB) to $(LEVELS_TOP)"; \
 	  rm -f $(LEVELS_TOP)/*; \
 	  cp -p $(LEVELS_TOP_DB) $(LEVELS_TOP)/top.odb; \
-	  cp $(TOP_BUMPS) $(LEVELS_TOP)/; \
+	  cp $(LEVELS_TOP_DEF) $(LEVELS_TOP)/top.def; \
+	  cp $(LEVELS_TOP_BUMPS) $(LEVELS_TOP)/; \
 	  NETLIST_DB=$(LEVELS_TOP)/top.odb NETLIST_OUT=$(LEVELS_TOP)/top.v $(LAYOUT_RUN) scripts/write_netlist.tcl \
 	    > $(LEVELS_TOP)/netlist.log 2>&1; \
 	  if [ "$(LEVELS_TOP_STAGE)" = clock ]; then \
 	    LEVELS_TOP_DB=$(LEVELS_TOP)/top.odb LEVELS_TOP_SPEF=$(LEVELS_TOP)/top.spef \
 	      $(LAYOUT_RUN) scripts/flat_parasitics.tcl > $(LEVELS_TOP)/parasitics.log 2>&1; \
+	    cp $(LEVELS_TOP)/top.spef $(LEVELS_TOP)/top_slow.spef; \
+	    mv $(LEVELS_TOP)/top.spef $(LEVELS_TOP)/top_fast.spef; \
 	    echo "estimate" > $(LEVELS_TOP)/parasitics; \
 	  else \
-	    cp build/halimede_prc/$(LEVELS_TOP_STAGE).spef $(LEVELS_TOP)/top_slow.spef; \
-	    cp build/halimede_prc/$(LEVELS_TOP_STAGE).spef $(LEVELS_TOP)/top_fast.spef; \
+	    cp $(LEVELS_TOP_SPEF) $(LEVELS_TOP)/top_slow.spef; \
+	    cp $(LEVELS_TOP_SPEF) $(LEVELS_TOP)/top_fast.spef; \
 	    echo "extract" > $(LEVELS_TOP)/parasitics; \
 	  fi; \
 	  echo "$(LEVELS_TOP_DB) of $$(date -r $(LEVELS_TOP_DB) '+%F %T')" > $(LEVELS_TOP)/source; \
 	fi
-	@test -f $(LEVELS_TOP)/top.v && test -f $(LEVELS_TOP)/top_slow.spef && test -f $(LEVELS_TOP)/top_fast.spef \
+	@test -s $(LEVELS_TOP)/top.v && test -s $(LEVELS_TOP)/top.def && test -s $(LEVELS_TOP)/top_slow.spef \
+	  && test -s $(LEVELS_TOP)/top_fast.spef \
 	  || { echo "the copy of the top in $(LEVELS_TOP) is not complete"; rm -f $(LEVELS_TOP)/*; exit 1; }
 	@echo "top: $$(cat $(LEVELS_TOP)/source), wires: $$(cat $(LEVELS_TOP)/parasitics)"
 
+# A sign-off run serves only while its layout is the one that the top holds: its own copy of the DEF must
+# equal the partition's final DEF.
 levels-part:
 	@mkdir -p $(LEVELS_PART)
-	@if [ "$$(cat $(LEVELS_PART)/source 2>/dev/null)" = "$(LEVELS_PART_STAMP)" ]; then \
-	  true; \
-	elif [ "$(LEVELS_PART_FROM)" = signoff ]; then \
-	  echo "copying the partition's netlist and parasitics from $(LEVELS_PART_SIGNOFF)"; \
-	  rm -f $(LEVELS_PART)/*; \
-	  cp $(LEVELS_PART_SIGNOFF)/layout/final.v $(LEVELS_PART)/final.v; \
-	  cp $(LEVELS_PART_SIGNOFF)/parasitics/SS.spef $(LEVELS_PART)/slow.spef; \
-	  cp $(LEVELS_PART_SIGNOFF)/parasitics/FF.spef $(LEVELS_PART)/fast.spef; \
-	  echo "$(LEVELS_PART_STAMP)" > $(LEVELS_PART)/source; \
-	elif [ -f $(PART_ROUTED) ] && [ ! build/prc_partition/route.spef -ot $(PART_ROUTED) ]; then \
-	  echo "writing the partition's netlist from $(PART_ROUTED)"; \
-	  rm -f $(LEVELS_PART)/*; \
-	  NETLIST_DB=$(PART_ROUTED) NETLIST_OUT=$(LEVELS_PART)/final.v $(LAYOUT_RUN) \
-	    scripts/write_netlist.tcl > $(LEVELS_PART)/netlist.log 2>&1; \
-	  cp build/prc_partition/route.spef $(LEVELS_PART)/slow.spef; \
-	  cp build/prc_partition/route.spef $(LEVELS_PART)/fast.spef; \
-	  echo "$(LEVELS_PART_STAMP)" > $(LEVELS_PART)/source; \
+	@if [ "$(LEVELS_PART_FROM)" = signoff ]; then \
+	  for file in layout/final.v layout/final.def parasitics/SS.spef parasitics/FF.spef; do \
+	    test -f $(LEVELS_PART_SIGNOFF)/$$file || { echo "no $(LEVELS_PART_SIGNOFF)/$$file: run make signoff-part"; exit 1; }; \
+	  done; \
+	  test -f $(LEVELS_PART_LAYOUT) || { echo "no partition layout $(LEVELS_PART_LAYOUT)"; exit 1; }; \
+	  cmp -s $(LEVELS_PART_SIGNOFF)/layout/final.def $(LEVELS_PART_LAYOUT) || { \
+	    echo "the sign-off run in $(LEVELS_PART_SIGNOFF) is not of the layout $(LEVELS_PART_LAYOUT)"; \
+	    echo "run make signoff-part, or set LEVELS_PART_FROM=route"; exit 1; }; \
+	  if cmp -s $(LEVELS_PART_SIGNOFF)/layout/final.v $(LEVELS_PART)/final.v \
+	    && cmp -s $(LEVELS_PART_SIGNOFF)/parasitics/SS.spef $(LEVELS_PART)/slow.spef \
+	    && cmp -s $(LEVELS_PART_SIGNOFF)/parasitics/FF.spef $(LEVELS_PART)/fast.spef \
+	    && cmp -s $(LEVELS_PART_SIGNOFF)/layout/final.def $(LEVELS_PART)/final.def; then \
+	    true; \
+	  else \
+	    echo "copying the partition's netlist, DEF and parasitics from $(LEVELS_PART_SIGNOFF)"; \
+	    rm -f $(LEVELS_PART)/*; \
+	    cp $(LEVELS_PART_SIGNOFF)/layout/final.v $(LEVELS_PART)/final.v; \
+	    cp $(LEVELS_PART_SIGNOFF)/layout/final.def $(LEVELS_PART)/final.def; \
+	    cp $(LEVELS_PART_SIGNOFF)/parasitics/SS.spef $(LEVELS_PART)/slow.spef; \
+	    cp $(LEVELS_PART_SIGNOFF)/parasitics/FF.spef $(LEVELS_PART)/fast.spef; \
+	    echo "$(LEVELS_PART_SIGNOFF) of $$(date -r $(LEVELS_PART_SIGNOFF)/parasitics/SS.spef '+%F %T')" \
+	      > $(LEVELS_PART)/source; \
+	  fi; \
+	elif [ "$(LEVELS_PART_FROM)" = route ]; then \
+	  spef=$(basename $(LEVELS_PART_ROUTED)).spef; \
+	  test -f $(LEVELS_PART_ROUTED) && test -f $$spef && test -f $(basename $(LEVELS_PART_ROUTED)).def \
+	    || { echo "no routed partition $(LEVELS_PART_ROUTED) with its DEF and SPEF"; exit 1; }; \
+	  if cmp -s $(LEVELS_PART_ROUTED) $(LEVELS_PART)/route.odb; then \
+	    true; \
+	  else \
+	    echo "writing the partition's netlist from $(LEVELS_PART_ROUTED)"; \
+	    rm -f $(LEVELS_PART)/*; \
+	    cp $(LEVELS_PART_ROUTED) $(LEVELS_PART)/route.odb; \
+	    NETLIST_DB=$(LEVELS_PART)/route.odb NETLIST_OUT=$(LEVELS_PART)/final.v $(LAYOUT_RUN) \
+	      scripts/write_netlist.tcl > $(LEVELS_PART)/netlist.log 2>&1; \
+	    cp $(basename $(LEVELS_PART_ROUTED)).def $(LEVELS_PART)/final.def; \
+	    cp $$spef $(LEVELS_PART)/slow.spef; \
+	    cp $$spef $(LEVELS_PART)/fast.spef; \
+	    echo "$(LEVELS_PART_ROUTED) of $$(date -r $(LEVELS_PART_ROUTED) '+%F %T')" > $(LEVELS_PART)/source; \
+	  fi; \
 	else \
-	  echo "no routed partition with its SPEF, and no sign-off run of it"; exit 1; \
+	  echo "LEVELS_PART_FROM is signoff or route, not $(LEVELS_PART_FROM)"; exit 1; \
 	fi
-	@test -f $(LEVELS_PART)/final.v && test -f $(LEVELS_PART)/slow.spef && test -f $(LEVELS_PART)/fast.spef \
+	@test -s $(LEVELS_PART)/final.v && test -s $(LEVELS_PART)/final.def && test -s $(LEVELS_PART)/slow.spef \
+	  && test -s $(LEVELS_PART)/fast.spef \
 	  || { echo "the copy of the partition in $(LEVELS_PART) is not complete"; rm -f $(LEVELS_PART)/*; exit 1; }
 	@echo "partition: $$(cat $(LEVELS_PART)/source)"
 
 # One flat session: $(1) output folder, $(2) script, $(3) mode, $(4) corner, $(5) partition SPEF, then settings
 define flat_run
 	@mkdir -p $(1)
-	LEVELS_OUT=$(1) LEVELS_MODE=$(3) LEVELS_CORNER=$(4) \
+	start=$$(date +%s); LEVELS_OUT=$(1) LEVELS_MODE=$(3) LEVELS_CORNER=$(4) \
 	  LEVELS_TOP_NETLIST=$(LEVELS_TOP)/top.v LEVELS_TOP_SPEF=$(LEVELS_TOP)/top_$(4).spef \
 	  LEVELS_TOP_PARASITICS="$$(sed -e 's/^estimate$$/estimated from the placement, not routed/' \
 	    -e 's/^extract$$/extracted/' $(LEVELS_TOP)/parasitics)" \
 	  LEVELS_TOP_SOURCE="$$(cat $(LEVELS_TOP)/source)" LEVELS_PART_SOURCE="$$(cat $(LEVELS_PART)/source)" \
 	  LEVELS_PART_NETLIST=$(LEVELS_PART)/final.v LEVELS_PART_SPEF=$(5) $(6) \
 	  $(LAYOUT_RUN) $(2) > $(1)/run.log 2>&1 && echo "session exit 0" >> $(1)/run.log \
-	  || echo "session exit $$?" >> $(1)/run.log
-	@grep -E "^(FIGURE|top:|out of|into|inside|between|from and|timed nets|insertion|FLAT TIMING|CLOCK SKEW)|^Error" \
+	  || echo "session exit $$?" >> $(1)/run.log; \
+	  echo "session time $$(( $$(date +%s) - start )) s" >> $(1)/run.log
+	@grep -E "^(FIGURE|top:|out of|into|inside|between|from and|timed nets|insertion|session time|FLAT TIMING|CLOCK SKEW)|^Error" \
 	  $(1)/run.log \
 	  || tail -5 $(1)/run.log
 endef
@@ -184,10 +215,12 @@ define ir_workload
 	  printf '%s\n' $(abspath $(LEVELS_IR_MODELS) $(LEVELS_TOP)/top.v tests/levels/bypass_tb.sv) > $(LEVELS_IR)/files.f; \
 	  rm -f $(LEVELS_VCD); \
 	  echo "bypass workload on $(LEVELS_TOP)/top.v"; \
+	  start=$$(date +%s); \
 	  cd $(LEVELS_IR) && { $(LEVELS_SIM_RUN) -f files.f +dump=$(abspath $(LEVELS_VCD)) > sim.log 2>&1 \
 	    && echo "simulation exit 0" >> sim.log || echo "simulation exit $$?" >> sim.log; }; \
+	  echo "simulation time $$(( $$(date +%s) - start )) s" >> sim.log; \
 	fi
-	@grep -E "^BYPASS|rror" $(LEVELS_IR)/sim.log | head -10
+	@grep -E "^BYPASS|^simulation time|rror" $(LEVELS_IR)/sim.log | head -10
 	@grep -q "^BYPASS PASS" $(LEVELS_IR)/sim.log && grep -q "^simulation exit 0" $(LEVELS_IR)/sim.log \
 	  || { rm -f $(LEVELS_VCD); echo "the bypass workload failed: see $(LEVELS_IR)/sim.log"; exit 1; }
 endef
@@ -195,13 +228,14 @@ endef
 # $(1) output folder, $(2) limit in percent
 define ir_run
 	@mkdir -p $(1)
-	LEVELS_IR_OUT=$(1) LEVELS_IR_CORNER=$(LEVELS_IR_CORNER) LEVELS_IR_LIMIT_PCT=$(2) \
+	start=$$(date +%s); LEVELS_IR_OUT=$(1) LEVELS_IR_CORNER=$(LEVELS_IR_CORNER) LEVELS_IR_LIMIT_PCT=$(2) \
 	  LEVELS_TOP_DB=$(LEVELS_TOP)/top.odb LEVELS_TOP_PARASITICS=$$(cat $(LEVELS_TOP)/parasitics) \
 	  LEVELS_TOP_SOURCE="$$(cat $(LEVELS_TOP)/source)" \
 	  LEVELS_BUMPS=$(LEVELS_TOP) LEVELS_VCD=$(LEVELS_VCD) LEVELS_VCD_SCOPE=bypass_tb/dut \
 	  $(LAYOUT_RUN) scripts/ir_domain_off.tcl > $(1)/run.log 2>&1 && echo "session exit 0" >> $(1)/run.log \
-	  || echo "session exit $$?" >> $(1)/run.log
-	@grep -E "^(FIGURE|top:|IR DOMAIN OFF)|^Error" $(1)/run.log || tail -5 $(1)/run.log
+	  || echo "session exit $$?" >> $(1)/run.log; \
+	  echo "session time $$(( $$(date +%s) - start )) s" >> $(1)/run.log
+	@grep -E "^(FIGURE|top:|session time|IR DOMAIN OFF)|^Error" $(1)/run.log || tail -5 $(1)/run.log
 	@cat $(1)/ir.txt 2>/dev/null || true
 endef
 
@@ -219,3 +253,4 @@ ir-domain-off-fail: ir-domain-off
 	@grep -q "^IR DOMAIN OFF FAIL: VDD" $(LEVELS)/cases/ir_tight/run.log \
 	  || { echo "the halved limit did not fail on VDD"; exit 1; }
 	@echo "the drop with the partitions off fails as expected at half the measured drop"
+
