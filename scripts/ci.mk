@@ -46,7 +46,7 @@ signoff-part: gds views
 signoff-top: signoff-part top-final
 	$(SIGNOFF) run signoff/halimede_prc.toml
 
-OWN_LEVEL_CHECKS := flat-timing clock-skew ir-domain-off
+OWN_LEVEL_CHECKS := flat-timing clock-skew ir-domain-off design-figures
 
 own-checks:
 	scripts/run_steps.sh check-floorplan check-clamps iso-sim scan-shift-part scan-shift-top equiv-part equiv-top \

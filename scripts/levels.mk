@@ -1,5 +1,5 @@
 # Checks across the levels that the sign-off command does not make: flat timing, clk_bb insertion and skew over
-# both levels, and the static drop on VDD with the partitions off
+# both levels, the static drop on VDD with the partitions off, and the whole-design figures
 
 include tools/levels.mk
 
@@ -7,8 +7,8 @@ LEVELS := build/levels
 PYTHON ?= python3
 
 .PHONY: levels levels-top levels-part flat-timing flat-timing-fail clock-skew clock-skew-fail
-.PHONY: ir-domain-off ir-domain-off-fail
-levels: flat-timing clock-skew ir-domain-off
+.PHONY: ir-domain-off ir-domain-off-fail design-figures design-figures-fail
+levels: flat-timing clock-skew ir-domain-off design-figures
 
 # Layouts
 # The defaults are what make signoff leaves: the top's ECO stage with its extracted SPEF, and the partition's
@@ -254,3 +254,49 @@ ir-domain-off-fail: ir-domain-off
 	  || { echo "the halved limit did not fail on VDD"; exit 1; }
 	@echo "the drop with the partitions off fails as expected at half the measured drop"
 
+# Whole-design figures
+# Utilization of each level and of the whole, the channels between the partitions, the die's aspect ratio and
+# the SLVT share of every cell at both levels, each copy of the partition counted, from the copies above.
+LEVELS_PART_LEF ?= build/prc_partition/views/prc_partition.lef
+FIGURES_LEFS = $(CELL_LEFS) $(ASAP7_LEF)/fakeram7_256x256.lef $(ASAP7_LEF)/fakeram_256x128.lef $(LEVELS_PART_LEF)
+FIGURES := $(LEVELS)/figures
+
+design-figures: levels-top levels-part
+	@mkdir -p $(FIGURES)
+	start=$$(date +%s); $(PYTHON) scripts/design_figures.py --top-def $(LEVELS_TOP)/top.def \
+	  --part-def $(LEVELS_PART)/final.def --top-netlist $(LEVELS_TOP)/top.v --part-netlist $(LEVELS_PART)/final.v \
+	  --lef $(FIGURES_LEFS) > $(FIGURES)/figures.txt 2>&1 && echo "figures exit 0" >> $(FIGURES)/figures.txt \
+	  || echo "figures exit $$?" >> $(FIGURES)/figures.txt; \
+	  echo "figures time $$(( $$(date +%s) - start )) s" >> $(FIGURES)/figures.txt
+	@grep -v "^FIGURE" $(FIGURES)/figures.txt
+	@grep -q "^figures exit 0" $(FIGURES)/figures.txt && grep -q "^DESIGN FIGURES PASS" $(FIGURES)/figures.txt
+
+# Each case in tests/levels edits one input and must fail on exactly the figures that it names.
+FIGURES_CASES := $(wildcard tests/levels/figures_*.sed)
+
+design-figures-fail: levels-top levels-part
+	@test -n "$(FIGURES_CASES)" || { echo "no figures_*.sed cases in tests/levels"; exit 1; }
+	@mkdir -p $(LEVELS)/cases
+	@declare -A inputs=([top-def]=$(LEVELS_TOP)/top.def [part-def]=$(LEVELS_PART)/final.def \
+	  [top-netlist]=$(LEVELS_TOP)/top.v [part-netlist]=$(LEVELS_PART)/final.v); \
+	for case in $(FIGURES_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  input=$$(sed -n 's/^# input: //p' $$case); \
+	  original=$${inputs[$$input]:-}; \
+	  test -n "$$original" || { echo "$$name: no input named '$$input'"; exit 1; }; \
+	  edited=$(LEVELS)/cases/$$name.$${original##*.}; \
+	  sed -E -f $$case $$original > $$edited; \
+	  if cmp -s $$original $$edited; then echo "$$name: the case changed nothing"; exit 1; fi; \
+	  declare -A used; for key in "$${!inputs[@]}"; do used[$$key]=$${inputs[$$key]}; done; \
+	  used[$$input]=$$edited; \
+	  $(PYTHON) scripts/design_figures.py --top-def $${used[top-def]} --part-def $${used[part-def]} \
+	    --top-netlist $${used[top-netlist]} --part-netlist $${used[part-netlist]} --lef $(FIGURES_LEFS) \
+	    > $(LEVELS)/cases/$$name.log 2>&1 && { echo "$$name: passed, but must fail"; exit 1; }; \
+	  rm -f $$edited; \
+	  grep -q "^DESIGN FIGURES FAIL" $(LEVELS)/cases/$$name.log || { echo "$$name: no verdict"; exit 1; }; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case | sort); \
+	  failed=$$(grep -E " (FAIL|missed)$$" $(LEVELS)/cases/$$name.log | cut -c1-30 | sed 's/ *$$//' | sort); \
+	  if [ "$$expected" != "$$failed" ]; then \
+	    echo "$$name: failed on [$$(echo $$failed)], expected [$$(echo $$expected)]"; exit 1; fi; \
+	  echo "$$name: fails as expected on $$(echo "$$failed" | paste -sd ';' | sed 's/;/; /g')"; \
+	done
