@@ -64,7 +64,7 @@ levels-top:
 	  echo "$(LEVELS_TOP_DB) of $$(date -r $(LEVELS_TOP_DB) '+%F %T')" > $(LEVELS_TOP)/source; \
 	fi
 	@test -s $(LEVELS_TOP)/top.v && test -s $(LEVELS_TOP)/top.def && test -s $(LEVELS_TOP)/top_slow.spef \
-	  && test -s $(LEVELS_TOP)/top_fast.spef \
+	  && test -s $(LEVELS_TOP)/top_fast.spef && test -s $(LEVELS_TOP)/source \
 	  || { echo "the copy of the top in $(LEVELS_TOP) is not complete"; rm -f $(LEVELS_TOP)/*; exit 1; }
 	@echo "top: $$(cat $(LEVELS_TOP)/source), wires: $$(cat $(LEVELS_TOP)/parasitics)"
 
@@ -83,7 +83,7 @@ levels-part:
 	  if cmp -s $(LEVELS_PART_SIGNOFF)/layout/final.v $(LEVELS_PART)/final.v \
 	    && cmp -s $(LEVELS_PART_SIGNOFF)/parasitics/SS.spef $(LEVELS_PART)/slow.spef \
 	    && cmp -s $(LEVELS_PART_SIGNOFF)/parasitics/FF.spef $(LEVELS_PART)/fast.spef \
-	    && cmp -s $(LEVELS_PART_SIGNOFF)/layout/final.def $(LEVELS_PART)/final.def; then \
+	    && cmp -s $(LEVELS_PART_SIGNOFF)/layout/final.def $(LEVELS_PART)/final.def && [ -f $(LEVELS_PART)/source ]; then \
 	    true; \
 	  else \
 	    echo "copying the partition's netlist, DEF and parasitics from $(LEVELS_PART_SIGNOFF)"; \
@@ -99,7 +99,7 @@ levels-part:
 	  spef=$(basename $(LEVELS_PART_ROUTED)).spef; \
 	  test -f $(LEVELS_PART_ROUTED) && test -f $$spef && test -f $(basename $(LEVELS_PART_ROUTED)).def \
 	    || { echo "no routed partition $(LEVELS_PART_ROUTED) with its DEF and SPEF"; exit 1; }; \
-	  if cmp -s $(LEVELS_PART_ROUTED) $(LEVELS_PART)/route.odb; then \
+	  if cmp -s $(LEVELS_PART_ROUTED) $(LEVELS_PART)/route.odb && [ -f $(LEVELS_PART)/source ]; then \
 	    true; \
 	  else \
 	    echo "writing the partition's netlist from $(LEVELS_PART_ROUTED)"; \
@@ -116,7 +116,7 @@ levels-part:
 	  echo "LEVELS_PART_FROM is signoff or route, not $(LEVELS_PART_FROM)"; exit 1; \
 	fi
 	@test -s $(LEVELS_PART)/final.v && test -s $(LEVELS_PART)/final.def && test -s $(LEVELS_PART)/slow.spef \
-	  && test -s $(LEVELS_PART)/fast.spef \
+	  && test -s $(LEVELS_PART)/fast.spef && test -s $(LEVELS_PART)/source \
 	  || { echo "the copy of the partition in $(LEVELS_PART) is not complete"; rm -f $(LEVELS_PART)/*; exit 1; }
 	@echo "partition: $$(cat $(LEVELS_PART)/source)"
 
