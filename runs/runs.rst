@@ -39,6 +39,7 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-21  halimede_prc     ECO of the row above   -13.0   -76.5   +2.7       (none)    0       17,030 [10]
 2026-12-21  halimede_prc     sign-off (FAIL)        -16.3   -84.6   +2.0       (none)    0       16,376 [11]
 2026-12-21  halimede_prc     routing                +0.4    0       +8.6       0         0       16,366 [12]
+2026-12-21  both, flat       ECO, frozen RTL [13]   +2.7    0       +7.1       (none)    (none)  (none)
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -71,7 +72,7 @@ Records: ``prc_partition_first_synthesis.rst``, ``prc_partition_first_placement.
 ``halimede_prc_first_placement.rst``, ``prc_partition_first_route.rst``, ``prc_partition_outline.rst``,
 ``halimede_prc_scan.rst``, ``halimede_prc_clock_tree.rst``, ``halimede_prc_levels.rst``,
 ``prc_partition_signoff.rst``, ``halimede_prc_route.rst``, ``halimede_prc_frozen_route.rst``,
-``halimede_prc_signoff.rst``.
+``halimede_prc_signoff.rst``, ``halimede_prc_levels_final.rst``.
 
 [10] The RTL frozen at fb0e5e6 with the ungated SRAM clocks (76aab24), from a clean checkout; record
 ``halimede_prc_frozen_route.rst``. Area is the top's cell area with taps (9,120 to 11,444 um2) plus the two CSI
@@ -81,3 +82,7 @@ SRAMs (5,586 um2).
 
 [12] The RTL of note [9] through the committed flow with the placement regions kept apart and the CSI SRAMs
 on ungated clock nets; it passed the route stage's gate (-6.6 ps at global route). Not signed off.
+
+[13] The ECO stage of note [10] with the partition's passing sign-off run under each instance, in every mode.
+WNS, TNS and hold are between registers; the port paths (-41.8 ps setup, -25.8 ps hold) are left to the top's
+own sign-off, as in note [6]. Record ``halimede_prc_levels_final.rst``.
