@@ -7,9 +7,12 @@ def = "build/halimede_prc/final/halimede_prc.def"
 gds = "build/halimede_prc/final/halimede_prc.gds"
 
 # Scan segments, lockup latches and the joins into the partitions' chains come from the layout flow.
+# Only top ports can be listed as rewired. The partitions' scan_in pins take the end of a top segment, which
+# carries a functional register when scan_en is 0, so they differ from the RTL until the chains leave them on
+# their ports.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, lockup latches and the top segments of the chains are added by the layout flow, after synthesis"
 
