@@ -10,7 +10,7 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(EQUIV_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nld
 EQUIV_PART_FILES = $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 EQUIV_TOP_FILES = $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
-.PHONY: equiv-part-synth equiv-part equiv-top-synth equiv-top
+.PHONY: equiv-part-synth equiv-part equiv-top-synth equiv-top equiv-top-fail
 
 # Stages
 # tools/equiv/synth_stages.tcl runs the flow's synthesis script with the stages kept, so its netlist is the
@@ -30,17 +30,23 @@ $(EQUIV_OUT)/halimede_prc/synth/halimede_prc.v: $(TOP_SYNTH)/halimede_prc.v tool
 
 # One proof
 # $(1) level, $(2) netlist, $(3) run folder, $(4) clocks, $(5) RTL files, $(6) extra reference options,
-# $(7) extra job lines, $(8) box pins (cell/pin) that take the reference's joins in the netlist copy. The folder
-# holds the job and the inputs one folder below it, and eqcheck runs in its real path, since it refuses paths
-# through links. The scan outputs leave the reference and a copy of the netlist, scan_en is held at 0, and only
-# exit 0 passes.
+# $(7) extra job lines, $(8) box pins (cell/pin) that take the reference's joins in the netlist copy, $(9) scripts
+# that edit the netlist copy, given its path and the top, $(10) a sed script that plants a fault in the copy. The
+# folder holds the job and the inputs one folder below it, and eqcheck runs in its real path, since it refuses
+# paths through links. The scan outputs leave the reference and a copy of the netlist, and scan_en is held at 0.
+# The synthesis stages name the black boxes without holding them, and eqcheck leaves out a ladder that it cannot
+# read, so every stage in the run folder takes the reference's box modules.
 define equiv_run
 	rm -rf $(3) && mkdir -p $(3)/in
 	$(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(6) --remove-port scan_out \
 	  --findings $(3)/in/findings.txt -o $(3)/in/ref.v $(5) > $(3)/ref.log 2>&1
 	$(PYTHON) tools/equiv/remove_ports.py $(2) $(3)/in/netlist.v $(1) scan_out
 	$(foreach pin,$(8),$(PYTHON) tools/equiv/join_box_pins.py $(3)/in/netlist.v $(3)/in/ref.v $(1) $(subst /, ,$(pin)) &&) true
+	$(foreach edit,$(9),$(PYTHON) $(edit) $(3)/in/netlist.v $(1) &&) true
+	$(if $(10),cp $(3)/in/netlist.v $(3)/in/good.v && sed -E -i -f $(10) $(3)/in/netlist.v && \
+	  ! cmp -s $(3)/in/good.v $(3)/in/netlist.v && rm $(3)/in/good.v)
 	cp -r $(EQUIV_OUT)/$(1)/synth/stages $(3)/in/stages
+	for stage in $(3)/in/stages/*.v; do cat $(3)/in/ref.v.boxes >> $$stage; done
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
@@ -58,9 +64,13 @@ define equiv_run
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
 	  $(7) true; } > $(3)/job.yaml
-	cd "$$(realpath $(3))" && { $(EQUIV) --config job.yaml > run.log 2>&1 && status=0 || status=$$?; }; tail -5 run.log; \
-	  echo "eqcheck exit $$status"; test $$status -eq 0
+	cd "$$(realpath $(3))" && { $(EQUIV) --config job.yaml > run.log 2>&1 && status=0 || status=$$?; }; \
+	  echo $$status > status; tail -5 run.log; echo "eqcheck exit $$status"
 endef
+
+# Only exit 0 passes: 1 is a difference, 2 no answer within the budget, and higher codes a job or an input that
+# was refused.
+equiv_pass = test "$$(cat $(1)/status)" -eq 0
 
 comma := ,
 space := $(empty) $(empty)
@@ -71,6 +81,7 @@ TOP_LAST_DB ?= $(lastword $(wildcard $(TOP)/place.odb $(TOP)/clock.odb $(TOP)/ro
 equiv-part-synth: $(EQUIV_OUT)/prc_partition/synth/prc_partition.v
 	$(call equiv_run,prc_partition,$(PART_SYNTH)/prc_partition.v,$(EQUIV_OUT)/prc_partition/synth_proof,clk_bb,\
 	  $(EQUIV_PART_FILES),,)
+	$(call equiv_pass,$(EQUIV_OUT)/prc_partition/synth_proof)
 
 # The netlist of a layout stage is written from its database, without taps and fill.
 equiv-part: $(EQUIV_OUT)/prc_partition/synth/prc_partition.v
@@ -79,26 +90,62 @@ equiv-part: $(EQUIV_OUT)/prc_partition/synth/prc_partition.v
 	  > $(EQUIV_OUT)/prc_partition/layout_netlist.log 2>&1
 	$(call equiv_run,prc_partition,$(EQUIV_OUT)/prc_partition/layout.v,$(EQUIV_OUT)/prc_partition/layout_proof,clk_bb,\
 	  $(EQUIV_PART_FILES),,)
+	$(call equiv_pass,$(EQUIV_OUT)/prc_partition/layout_proof)
 
 # The top has three clocks, so the guard against new pulses on clocks and crossings is off and those are left to
 # the sign-off command's crossing check.
 EQUIV_TOP_JOB = echo "control_rule: off";
 
 # Layout stages
-# The clock tree stage copies clock gates by column, hence cloned_gates. After stitching, each partition scan
-# input takes the end of a top segment instead of its scan_in port. With scan_en at 0 no flop reads that pin,
-# and eqcheck has no key to leave a box pin out, so the netlist copy gets the reference's joins back at these
-# pins alone. The shift path through them is checked by scan-shift-top.
-EQUIV_TOP_LAYOUT_JOB = $(EQUIV_TOP_JOB) echo "cloned_gates: allow";
+# After stitching, each partition scan input takes the end of a top segment instead of its scan_in port. With
+# scan_en at 0 no flop reads that pin, and eqcheck has no key to leave a box pin out, so the netlist copy gets
+# the reference's joins back at these pins alone. The shift path through them is checked by scan-shift-top.
 EQUIV_TOP_LAYOUT_PINS = prc_partition/scan_in
+
+# The clock tree stage copies clock gates by 40 um column. With cloned_gates: allow, eqcheck left the flops
+# behind the copies undecided whether the registers were free or paired, so the netlist copy gets each gate
+# copy folded into its original instead. The script stops unless the copy's clock, enable and test pin come
+# from the original's nets through buffers alone.
+EQUIV_TOP_LAYOUT_EDITS = tools/equiv/merge_gate_copies.py
+EQUIV_TOP_LAYOUT_DIR = $(EQUIV_OUT)/halimede_prc
 
 equiv-top-synth: $(EQUIV_OUT)/halimede_prc/synth/halimede_prc.v
 	$(call equiv_run,halimede_prc,$(TOP_SYNTH)/halimede_prc.v,$(EQUIV_OUT)/halimede_prc/synth_proof,clk_bb clk_fb tck,\
 	  $(EQUIV_TOP_FILES),--blackbox prc_partition,$(EQUIV_TOP_JOB))
+	$(call equiv_pass,$(EQUIV_OUT)/halimede_prc/synth_proof)
 
-equiv-top: $(EQUIV_OUT)/halimede_prc/synth/halimede_prc.v
+# The netlist of the last layout stage, written again whenever the database is newer. The database is no
+# prerequisite, so that a check never starts the flow.
+$(EQUIV_TOP_LAYOUT_DIR)/layout.v: FORCE
 	@test -n "$(TOP_LAST_DB)" || { echo "no layout stage of halimede_prc"; exit 1; }
-	NETLIST_DB=$(TOP_LAST_DB) NETLIST_OUT=$(EQUIV_OUT)/halimede_prc/layout.v $(LAYOUT_RUN) scripts/write_netlist.tcl \
-	  > $(EQUIV_OUT)/halimede_prc/layout_netlist.log 2>&1
-	$(call equiv_run,halimede_prc,$(EQUIV_OUT)/halimede_prc/layout.v,$(EQUIV_OUT)/halimede_prc/layout_proof,\
-	  clk_bb clk_fb tck,$(EQUIV_TOP_FILES),--blackbox prc_partition,$(EQUIV_TOP_LAYOUT_JOB),$(EQUIV_TOP_LAYOUT_PINS))
+	@mkdir -p $(dir $@)
+	if [ ! -f $@ ] || [ $(TOP_LAST_DB) -nt $@ ]; then \
+	  NETLIST_DB=$(TOP_LAST_DB) NETLIST_OUT=$@ $(LAYOUT_RUN) scripts/write_netlist.tcl \
+	    > $(EQUIV_TOP_LAYOUT_DIR)/layout_netlist.log 2>&1; fi
+
+equiv-top: $(EQUIV_OUT)/halimede_prc/synth/halimede_prc.v $(EQUIV_TOP_LAYOUT_DIR)/layout.v
+	$(call equiv_run,halimede_prc,$(EQUIV_TOP_LAYOUT_DIR)/layout.v,$(EQUIV_TOP_LAYOUT_DIR)/layout_proof,\
+	  clk_bb clk_fb tck,$(EQUIV_TOP_FILES),--blackbox prc_partition,$(EQUIV_TOP_JOB),$(EQUIV_TOP_LAYOUT_PINS),\
+	  $(EQUIV_TOP_LAYOUT_EDITS))
+	$(call equiv_pass,$(EQUIV_TOP_LAYOUT_DIR)/layout_proof)
+
+# Planted faults
+# A product register of the engine's complex multiplier with its data pin tied low must end in a difference
+# (exit 1), and a gate copy with its enable tied high must stop the folding.
+EQUIV_TOP_FAULT_CASE := tests/checks/equiv_top_product_tied.sed
+EQUIV_TOP_COPY_CASE := tests/checks/equiv_top_copy_enable.sed
+
+equiv-top-fail: $(EQUIV_OUT)/halimede_prc/synth/halimede_prc.v $(EQUIV_TOP_LAYOUT_DIR)/layout.v
+	rm -rf $(EQUIV_TOP_LAYOUT_DIR)/copy_fault && mkdir -p $(EQUIV_TOP_LAYOUT_DIR)/copy_fault
+	sed -E -f $(EQUIV_TOP_COPY_CASE) $(EQUIV_TOP_LAYOUT_DIR)/layout.v > $(EQUIV_TOP_LAYOUT_DIR)/copy_fault/netlist.v
+	! cmp -s $(EQUIV_TOP_LAYOUT_DIR)/layout.v $(EQUIV_TOP_LAYOUT_DIR)/copy_fault/netlist.v
+	! $(PYTHON) tools/equiv/merge_gate_copies.py $(EQUIV_TOP_LAYOUT_DIR)/copy_fault/netlist.v halimede_prc \
+	  > $(EQUIV_TOP_LAYOUT_DIR)/copy_fault/fold.log 2>&1
+	grep -q "ENA comes from 1'b1" $(EQUIV_TOP_LAYOUT_DIR)/copy_fault/fold.log
+	@echo "the folding stops at a gate copy with its enable tied high: $$(cat $(EQUIV_TOP_LAYOUT_DIR)/copy_fault/fold.log)"
+	$(call equiv_run,halimede_prc,$(EQUIV_TOP_LAYOUT_DIR)/layout.v,$(EQUIV_TOP_LAYOUT_DIR)/fault_proof,\
+	  clk_bb clk_fb tck,$(EQUIV_TOP_FILES),--blackbox prc_partition,$(EQUIV_TOP_JOB),$(EQUIV_TOP_LAYOUT_PINS),\
+	  $(EQUIV_TOP_LAYOUT_EDITS),$(EQUIV_TOP_FAULT_CASE))
+	test "$$(cat $(EQUIV_TOP_LAYOUT_DIR)/fault_proof/status)" -eq 1
+	@echo "the proof finds the planted product fault: $$(grep -o 'Found difference for [^(]*' \
+	  $(EQUIV_TOP_LAYOUT_DIR)/fault_proof/run.log | head -1)"

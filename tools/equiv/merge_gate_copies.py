@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+"""Fold the clock tree stage's copies of clock gates back into their originals, in a netlist copy for eqcheck."""
+
+import re
+import sys
+
+CELL = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)[ \t]*\((.*?)\);[ \t]*\n", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
+
+
+def main():
+    netlist_path, top = sys.argv[1:]
+    with open(netlist_path) as handle:
+        text = handle.read()
+    start = re.search(rf"\bmodule\s+{re.escape(top)}\b", text)
+    if not start:
+        sys.exit(f"no module {top}")
+    end = text.index("endmodule", start.end())
+
+    cells = {}
+    drivers = {}
+    for match in CELL.finditer(text, start.end(), end):
+        master, name, body = match.groups()
+        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+        cells[name.lstrip("\\")] = (master, pins, match.span())
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                drivers[net] = (master, pins)
+
+    copies = {}
+    for name, (master, pins, span) in cells.items():
+        copied = re.fullmatch(r"(.*)_column\d+", name)
+        if not copied or not master.startswith("ICG"):
+            continue
+        original = cells.get(copied.group(1))
+        if original is None or not original[0].startswith("ICG"):
+            sys.exit(f"{name}: no clock gate {copied.group(1)} to be a copy of")
+        copies[name] = (copied.group(1), pins, original[1], span)
+    if not copies:
+        sys.exit("no copies of clock gates found")
+    renames = {pins["GCLK"]: original["GCLK"] for _, pins, original, _ in copies.values()}
+
+    # A net seen through buffers and gate copies, as far as the first other cell or a port
+    def source(net):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            net = renames.get(net, net)
+            if net not in drivers:
+                break
+            master, pins = drivers[net]
+            if not re.match(r"(BUF|HB)", master):
+                break
+            net = pins["A"]
+        return net
+
+    # A copy must take its clock, enable and test pin from the nets of its original, or folding it would hide
+    # a fault.
+    for name, (original_name, pins, original, _) in copies.items():
+        for pin in ("CLK", "ENA", "SE"):
+            if source(pins.get(pin, "")) != source(original.get(pin, "")):
+                sys.exit(f"{name}: {pin} comes from {source(pins.get(pin, ''))}, "
+                         f"not from {source(original.get(pin, ''))} as at {original_name}")
+    spans = [span for _, _, _, span in copies.values()]
+
+    for begin, finish in sorted(spans, reverse=True):
+        text = text[:begin] + text[finish:]
+    loads = re.compile(r"\.(\w+)\((\s*)(" + "|".join(re.escape(net) for net in renames) + r")(\s*)\)")
+    text = loads.sub(lambda match: f".{match.group(1)}({match.group(2)}{renames[match.group(3)]}{match.group(4)})",
+                     text)
+    with open(netlist_path, "w") as handle:
+        handle.write(text)
+    print(f"{len(spans)} copies of clock gates folded into their originals")
+
+
+if __name__ == "__main__":
+    main()
