@@ -7,7 +7,7 @@ area and pin counts against the floorplan, timing budgets across boundaries and 
 power plans, and the design's own hazards. Every finding came with a failing case and was fixed in the
 plan. A second review of the plan, made in the same way, found six more cases. Later changes to the
 architecture get the same review and a row here (C1 and A1 to A4). Faults that the testbench and the
-checks found in the RTL after the plan review, and that changed the design, are rows F1 to F4.
+checks found in the RTL after the plan review, and that changed the design, are rows F1 to F5.
 
 The table keeps each case, how serious it is, what was done about it, and the testbench run or the
 project's own check that covers it. Bench runs of the top-level testbench are named by their plusarg,
@@ -275,6 +275,18 @@ tests/unit.
      - serious
      - A test starts only while the sequencer is in ON, so power-up completes first.
      - tests/unit/ctrl (TAP bench requests MBIST with the domain off, and the previous RTL fails)
+   * - F5
+     - Sign-off of the top: ``fail port_skew/func/SS/clk_bb: 0.044637 ns (at most 0.03545),
+       u_rst_bb_sync.stage2$_DFF_PN0_/CLK at 0.5714, mean 0.5268; 1 of 805 port registers over``.
+       Stream ready was ready_q AND the synchronized reset, so the synchronizer's second stage, whose
+       clock arrives 45 ps after the mean, counted as a port register of the streams.
+     - serious
+     - Stream ready is the ingress's ready register alone. The synchronized reset clears it in its D
+       logic, so it falls at the first edge after rst_bb_n falls, and the rest of the ingress takes the
+       reset through a copy one edge later, so a beat admitted at that edge is taken by running logic
+       and then lost. The release timing is unchanged.
+     - +test=reset_bb (ready must be 0 from the second edge of the reset, and a beat is accepted
+       within 4 cycles of the release, and the ready register without its reset fails), +test=reset_fb
 
 
 Coverage

@@ -769,7 +769,9 @@ Resets at the ports
 
 No port accepts a transfer while the logic behind it is in reset.
 
-* During rst_bb_n, every stream ready and fb_ready are 0, and no chain beat is presented. After
+* During rst_bb_n, fb_ready is 0. Stream ready and chain valid are registers, so from the first
+  rising edge of clk_bb after rst_bb_n falls until the reset ends every stream ready is 0 and no chain
+  beat is presented. A stream beat taken at that first edge is lost with the beats in flight. After
   rst_bb_n rises, stream ready is 1 from the third rising edge of clk_bb at which rst_bb_n is 1 (one
   edge later if the release lands too close to an edge for the synchronizer), so the first beat can be
   accepted at the fourth. Blocks then move along the pass-through path until power-up has completed.

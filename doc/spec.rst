@@ -756,20 +756,27 @@ rst_n is a register of the power sequencer, passed through a register of the cor
 partition takes it into one more register at its pin, so its logic enters and leaves reset one cycle
 after rst_n.
 
-The synchronized clk_bb reset goes straight only to the units that decide what the ports do in reset:
-the ingress (stream ready), the gather's egress (chain beats), the power sequencer (pwr_off_req) and
-the read side of the feedback FIFO, whose reset handshake with the clk_fb side must start with the
-pin. Every other clk_bb unit takes it through a copy register of its own. These are the corner turn
-and the gather's return registers, with one copy per partition band, and the pass-through line, the
-parser, the engine, the bank control, the MBIST control and the status snapshot. We added the copies
+The synchronized clk_bb reset goes straight only to the registers that decide what the ports do in
+reset: the ingress's stream ready register, the gather's egress (chain beats), the power sequencer
+(pwr_off_req) and the read side of the feedback FIFO, whose reset handshake with the clk_fb side must
+start with the pin. Every other clk_bb unit takes it through a copy register of its own. These are the
+rest of the ingress, the corner turn and the gather's return registers, with one copy per partition
+band, and the pass-through line, the parser, the engine, the bank control, the MBIST control and the
+status snapshot. We added the copies
 because one synchronizer driving about 14,000 flops missed timing after global routing. Every copy is
 one flop deep, so these units enter and leave reset one edge after the synchronizer, and none of them
 can receive anything from a unit on the synchronizer before it has left reset. Nothing changes at the
 ports. In test mode the copies pass the pin's reset on at the next edge.
 
-While the logic behind a port is in reset, the port accepts nothing: stream ready and fb_ready fall as
-soon as the reset pin is asserted, without waiting for a clock edge. The timing of ready after each
-reset is given in the interface specification, section Resets at the ports.
+While the logic behind a port is in reset, the port accepts nothing. fb_ready falls as soon as the
+reset pin is asserted. Stream ready is the output of a flop with no gate after it, because a gate with
+the synchronized reset put the synchronizer among the port registers, whose clock arrival must match.
+It therefore falls at the first rising edge of clk_bb after rst_bb_n is asserted. The rest of the
+ingress leaves and enters reset one edge after the ready register, so a beat that ready still admits at
+that first edge is taken by running logic and is then lost with the other beats in flight. On release
+the ready register rises at the last edge at which the rest of the ingress is held in reset, so the
+first beat it admits meets running logic. The timing of ready after each reset is given in the
+interface specification, section Resets at the ports.
 
 Reset of clk_bb alone (rst_bb_n)
 --------------------------------

@@ -73,6 +73,7 @@ module halimede_tb_traffic
   longint   pending_base;
   longint   chain_seq;
   bit       reset_edge;
+  bit       stream_reset_edge;
   bit       reset_applied;
 
   expect_t  expects [int];
@@ -99,6 +100,7 @@ module halimede_tb_traffic
     cycle = 0;
     last_accept_cycle = 0;
     reset_edge = 0;
+    stream_reset_edge = 0;
     reset_applied = 0;
     measuring = 0;
     measure_beats = 0;
@@ -262,23 +264,29 @@ module halimede_tb_traffic
     chain_seq = pending_base;
   endfunction
 
-  always @(negedge rst_bb_n)
+  always @(negedge rst_bb_n) begin
     reset_edge = 1;
+    stream_reset_edge = 1;
+  end
 
   // Stream drivers
+  // Stream ready is a plain register, so it falls at the first edge after rst_bb_n falls. A beat taken at that
+  // edge is lost with the others in flight. From the next edge on ready must be 0 until the reset ends.
   always @(posedge clk_bb) begin
+    bit first_reset_edge;
+
     cycle <= cycle + 1;
+    first_reset_edge = stream_reset_edge;
+    stream_reset_edge = 0;
 
     if (reset_edge || !rst_bb_n)
       abandon_blocks();
 
     for (int k = 0; k < 4; k++) begin
-      if (stream_valid[k] && stream_ready[k] === 1'b1) begin
-        if (!rst_bb_n)
-          bench_error($sformatf("stream %0d accepted a beat while rst_bb_n is low", k));
-        else
-          accept(k);
-      end
+      if (reset_applied && !rst_bb_n && !first_reset_edge && stream_ready[k] !== 1'b0)
+        bench_error($sformatf("stream%0d_ready is %b while rst_bb_n is low", k, stream_ready[k]));
+      else if (stream_valid[k] && stream_ready[k] === 1'b1 && rst_bb_n)
+        accept(k);
       if (reset_applied && rst_bb_n && $isunknown(stream_ready[k]))
         bench_error($sformatf("stream%0d_ready is unknown", k));
     end

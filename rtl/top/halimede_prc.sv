@@ -121,10 +121,12 @@ module halimede_prc
   // flop deep, so these units enter and leave reset on the same edge, one after the synchronizer. In test mode
   // the copies pass the pin's reset on at the next edge.
   //
-  // The units behind the ports stay on the synchronizer, so that the ports behave in reset exactly as before:
-  // the ingress (stream ready), the gather's egress (chain beats), the power sequencer (pwr_off_req) and the
-  // feedback FIFO's read side, whose cross-reset handshake must start with the pin. Each of them leaves reset an
-  // edge before the copies, and none can hand anything to a unit behind a copy before that unit has released.
+  // The registers that decide what the ports do in reset stay on the synchronizer: the ingress's stream ready,
+  // the gather's egress (chain beats), the power sequencer (pwr_off_req) and the feedback FIFO's read side, whose
+  // cross-reset handshake must start with the pin. Each of them leaves reset an edge before the copies, and none
+  // can hand anything to a unit behind a copy before that unit has released. The rest of the ingress is behind a
+  // copy, because stream ready is a plain register and still admits a beat at the first edge of a reset.
+  logic       ingress_rst_n;
   logic [3:0] corner_rst_n;
   logic [3:0] return_rst_n;
   logic       line_rst_n;
@@ -135,6 +137,7 @@ module halimede_prc
   logic       status_rst_n;
 
   always_ff @(posedge clk_bb) begin
+    ingress_rst_n <= rst_bb_sync_n;
     corner_rst_n <= {4{rst_bb_sync_n}};
     return_rst_n <= {4{rst_bb_sync_n}};
     line_rst_n <= rst_bb_sync_n;
@@ -177,7 +180,8 @@ module halimede_prc
 
   prc_ingress u_ingress (
     .clk          (clk_bb),
-    .rst_n        (rst_bb_sync_n),
+    .rst_n        (ingress_rst_n),
+    .ready_rst_n  (rst_bb_sync_n),
     .scan_en      (scan_en),
     .stream_data  (stream_data),
     .stream_valid (stream_valid),

@@ -4,12 +4,14 @@
 // group always leaves on the next edge, to the corner turn or the pass-through line, so an accepted group is never
 // held back. Path, map, beat number and credit of a group are settled from registers in the cycle it leaves, and
 // the stream pins reach only the holding registers and the ready register. Ready also waits for credit, planned a
-// cycle ahead by the credit gate.
+// cycle ahead by the credit gate. The ready register takes the synchronized reset, and the rest of the ingress a
+// copy one edge later, so a beat that ready admits at the first edge of a reset is taken by running logic.
 module prc_ingress
   import prc_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      ready_rst_n,
   input  logic                      scan_en,
 
   // streams
@@ -165,8 +167,11 @@ module prc_ingress
   assign fire_next = &next_held;
   assign allow_after = next_functional ? allow_spend : allow_idle;
 
+  // Each ready pin is this register's output with no gate after it. It clears at the first edge after the reset
+  // pin falls, while the holding registers still run, and on release it is loaded at their last reset edge, so
+  // the first beat that it admits meets running logic.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ready_rst_n) begin
       ready_q <= '0;
     end else if (fire_next) begin
       ready_q <= {4{allow_after}};
@@ -175,9 +180,7 @@ module prc_ingress
     end
   end
 
-  // The reset synchronizer asserts at once, so ready falls with the reset pin and not a cycle later. On release
-  // ready_q is still 0, so only the falling edge passes this gate.
-  assign stream_ready = ready_q & {4{rst_n}};
+  assign stream_ready = ready_q;
 
   // Bank swap at the first beat of a functional block. The beat itself already carries the new bank, which the
   // bank control selects on the same edge.
