@@ -7,7 +7,7 @@ area and pin counts against the floorplan, timing budgets across boundaries and 
 power plans, and the design's own hazards. Every finding came with a failing case and was fixed in the
 plan. A second review of the plan, made in the same way, found six more cases. Later changes to the
 architecture get the same review and a row here (C1 and A1 to A4). Faults that the testbench and the
-checks found in the RTL after the plan review, and that changed the design, are rows F1 to F5.
+checks found in the RTL after the plan review, and that changed the design, are rows F1 to F6.
 
 The table keeps each case, how serious it is, what was done about it, and the testbench run or the
 project's own check that covers it. Bench runs of the top-level testbench are named by their plusarg,
@@ -287,6 +287,17 @@ tests/unit.
        and then lost. The release timing is unchanged.
      - +test=reset_bb (ready must be 0 from the second edge of the reset, and a beat is accepted
        within 4 cycles of the release, and the ready register without its reset fails), +test=reset_fb
+   * - F6
+     - The reset synchronizers' test bypass was a multiplexer, which synthesis merged into the reset
+       logic behind it, so case analysis on test_mode = 0 could not cut the reset pins' paths, and the
+       functional and bypass constraints needed a false path from rst_bb_n, rst_fb_n and trst_n to
+       every data pin and output.
+     - minor
+     - The pin passes a kept AND2 cell with test_mode, whose output is constant under test_mode = 0.
+       The false path is gone from both mode constraints.
+     - Static timing of the synthesized top with each mode's constraints (the pins reach only the
+       synchronizer stages and the AND cells' inputs, and 851 data pins and outputs once the
+       test_mode case is removed), +test=reset_bb, +test=reset_fb, +test=tap
 
 
 Coverage

@@ -851,7 +851,9 @@ top segment and then through chain c mod 4 of partition c div 4 (chain 6, for ex
 and the flow stitches the chains by location after a first global placement. A chain that changes
 clock passes a lockup latch, and no chain ends on the first stage of a synchronizer. The flops of the
 reset synchronizers have an asynchronous reset and no scan twin, so they stay off the chains, and in
-test mode each synchronizer passes its pin straight through.
+test mode each synchronizer passes its pin straight through. The pin passes a kept AND cell with
+test_mode for this, so that with test_mode at 0 the cell's output is a constant and timing analysis
+cuts the pin's path there, in functional and bypass mode alike.
 
 The TAP controller and its registers stay off the chains. tck runs at 20 ns in shift while the chains
 shift at 10 ns, so a scanned TAP flop would take every second bit.

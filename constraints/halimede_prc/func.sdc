@@ -11,14 +11,9 @@ set scan_budget 354.5
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Reset synchronizer bypass
-# With test_mode at 0 the raw resets reach the logic only through their synchronizers' flops, but synthesis
-# merges each bypass multiplexer into the reset logic behind it as an OR-AND gate with the consensus term
-# (pin or stage2), whose pin input the case analysis cannot cut. Their paths to register data pins and to
-# outputs are therefore false here. The synchronizers' asynchronous pins count among the data pins, so they
-# are taken out of the list and keep their bound.
-set reset_pins [all_registers -async_pins]
-set data_pins [lmap pin [all_registers -data_pins] { if {$pin in $reset_pins} continue; set pin }]
-set_false_path -from [get_ports {rst_bb_n rst_fb_n trst_n}] -to [concat $data_pins [all_outputs]]
+# Each synchronizer passes its pin through a kept AND cell with test_mode, so the case analysis above makes
+# that cell's output constant and the pin reaches nothing but the synchronizer's two asynchronous pins, which
+# keep their bound in the common constraints. No exception is needed.
 
 source [file join [file dirname [info script]] common.sdc]
 

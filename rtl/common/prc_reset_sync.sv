@@ -20,7 +20,19 @@ module prc_reset_sync (
     end
   end
 
-  // In test mode the reset comes straight from the pin, so the tester controls it.
-  assign rst_sync_n = test_mode ? rst_async_n : stage2;
+  // Test bypass
+  // In test mode the reset comes straight from the pin, so the tester controls it. The pin passes a kept AND
+  // cell with test_mode, whose output is a constant 0 when test_mode is 0. Timing analysis then cuts the pin's
+  // path there by case analysis, which it could not do once synthesis had merged a multiplexer into the reset
+  // logic behind it.
+  logic pin_reset_n;
+
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A (rst_async_n),
+    .B (test_mode),
+    .Y (pin_reset_n)
+  );
+
+  assign rst_sync_n = pin_reset_n | (stage2 & ~test_mode);
 
 endmodule
