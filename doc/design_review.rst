@@ -7,7 +7,7 @@ area and pin counts against the floorplan, timing budgets across boundaries and 
 power plans, and the design's own hazards. Every finding came with a failing case and was fixed in the
 plan. A second review of the plan, made in the same way, found six more cases. Later changes to the
 architecture get the same review and a row here (C1 and A1 to A4). Faults that the testbench and the
-checks found in the RTL after the plan review, and that changed the design, are rows F1 to F6.
+checks found in the RTL after the plan review, and that changed the design, are rows F1 to F7.
 
 The table keeps each case, how serious it is, what was done about it, and the testbench run or the
 project's own check that covers it. Bench runs of the top-level testbench are named by their plusarg,
@@ -298,6 +298,15 @@ tests/unit.
      - Static timing of the synthesized top with each mode's constraints (the pins reach only the
        synchronizer stages and the AND cells' inputs, and 851 data pins and outputs once the
        test_mode case is removed), +test=reset_bb, +test=reset_fb, +test=tap
+   * - F7
+     - Sign-off of the top: ``fail setup/func/SS: -0.016288 ns (at least 0),
+       u_csi_store.u_csi_lo.u_macro/rd_out[202] to u_mbist.u_march.fail$_SDFFE_PP0P_/D; 16 of 30553
+       endpoints miss``. The CSI SRAM's read data went through the all-0 and all-1 reduction into the
+       fail flop in one cycle.
+     - serious
+     - The MBIST control registers the CSI read data behind a clock gate that runs only during the
+       test, and its March C- engine compares with a read latency of two.
+     - +test=tap (no group done at 2,330 cycles, all done and none failed at 2,830)
 
 
 Coverage

@@ -880,7 +880,9 @@ Memory BIST
 Every SRAM has a March C- engine at clk_bb: one in each partition for its six SRAMs, and one in the
 MBIST control for the two CSI SRAMs. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
 down(r1,w0) and up(r0), about 2,570 cycles for 256 words. The TAP starts them and reads their results
-through the MBIST register.
+through the MBIST register. The MBIST control registers the CSI SRAMs' read data before the compare,
+because the macro's output into the compare and its fail flop missed setup at the slow corner, so that
+engine compares two cycles after each read and ends one cycle later than the partitions' engines.
 
 When the clk_bb side sees the run bit at 1 and the power sequencer is in ON, the MBIST control selects
 the pass-through path for every new block, waits for a cycle with no block open, waits LATENCY + 2

@@ -647,6 +647,7 @@ module halimede_prc
   prc_mbist_ctrl u_mbist (
     .clk_bb          (clk_bb),
     .rst_bb_n        (mbist_rst_n),
+    .scan_en         (scan_en),
     .tck             (tck),
     .tck_rst_n       (tck_rst_n),
     .mbist_run       (mbist_run),

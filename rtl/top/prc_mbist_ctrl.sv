@@ -4,12 +4,14 @@
 // waits for the open functional block to end and the partitions to drain, and then starts the March C- engines of
 // the four partitions and of the CSI store together. Each memory group's done and fail pair is changed one bit
 // per cycle on clk_bb, in an order that never shows done without its final fail, so the pair crosses to tck
-// through plain synchronizers and is always read as its old or its new value.
+// through plain synchronizers and is always read as its old or its new value. The CSI store's read data is
+// registered before its compare, so that engine runs with a read latency of two.
 module prc_mbist_ctrl
   import prc_pkg::*;
 (
   input  logic         clk_bb,
   input  logic         rst_bb_n,
+  input  logic         scan_en,
   input  logic         tck,
   input  logic         tck_rst_n,
 
@@ -97,6 +99,23 @@ module prc_mbist_ctrl
     end
   end
 
+  // CSI read data register
+  // The macro's read data reached the compare and its fail flop in the same cycle, which missed setup at the
+  // slow corner, so the compare takes a registered copy. Its clock runs only while the test has the memories.
+  logic         compare_clk;
+  logic [511:0] compare_data;
+
+  prc_clock_gate u_compare_gate (
+    .clk       (clk_bb),
+    .enable    (part_bist_start),
+    .scan_en   (scan_en),
+    .gated_clk (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    compare_data <= csi_rd_data;
+  end
+
   // CSI store engine
   logic [1:0]        march_ce;
   logic [1:0]        march_we;
@@ -110,7 +129,7 @@ module prc_mbist_ctrl
     .DATA_WIDTH   (256),
     .ADDR_WIDTH   (8),
     .MEMORIES     (2),
-    .READ_LATENCY (1)
+    .READ_LATENCY (2)
   ) u_march (
     .clk       (clk_bb),
     .rst_n     (rst_bb_n),
@@ -122,7 +141,7 @@ module prc_mbist_ctrl
     .mem_we    (march_we),
     .mem_addr  (march_addr),
     .mem_wdata (march_wdata),
-    .mem_rdata (csi_rd_data)
+    .mem_rdata (compare_data)
   );
 
   // Both macros take the same pins, so memory 0's copy drives them.
