@@ -1196,6 +1196,18 @@ module halimede_tb;
     traffic_mode = TRAFFIC_OFF;
     wait_idle(3000);
 
+    // trst_n with test_mode at 1, where the reset comes straight from the pin. TMS stays 0, so only the reset
+    // can take the controller off STATUS, and it must be in Run-Test/Idle with IDCODE at the first edge after.
+    u_tap.shift_ir(IR_STATUS, captured);
+    test_mode = 1'b1;
+    pulse_trst();
+    repeat (3)
+      u_tap.move(1'b0);
+    test_mode = 1'b0;
+    u_tap.shift_dr(32, '0, bits);
+    if (bits[31:0] !== IDCODE)
+      bench_error($sformatf("IDCODE %h after trst_n in test mode, expected %h", bits[31:0], IDCODE));
+
     // A second MBIST, requested while a long data block is open and traffic goes on. The open block ends on the
     // functional path and the blocks after it take the pass-through line. trst_n then ends the test as a cleared
     // run bit would. TMS 1 and 0 on the held edges would leave the controller in Run-Test/Idle, so the 1 on the
