@@ -297,7 +297,8 @@ tests/unit.
        The false path is gone from both mode constraints.
      - Static timing of the synthesized top with each mode's constraints (the pins reach only the
        synchronizer stages and the AND cells' inputs, and 851 data pins and outputs once the
-       test_mode case is removed), +test=reset_bb, +test=reset_fb, +test=tap
+       test_mode case is removed), +test=tap (trst_n with test_mode at 1 must select IDCODE, and the
+       AND cell's pin input tied to 1 fails), +test=reset_bb, +test=reset_fb
    * - F7
      - Sign-off of the top: ``fail setup/func/SS: -0.016288 ns (at least 0),
        u_csi_store.u_csi_lo.u_macro/rd_out[202] to u_mbist.u_march.fail$_SDFFE_PP0P_/D; 16 of 30553
@@ -318,6 +319,6 @@ measures them.
 =========  =====  ========  ========================  ========================
 level      lines  branches  mutants caught            mutants caught, control
 =========  =====  ========  ========================  ========================
-top        98.5%  97.5%     27 of 30 (90%)            19 of 20 (95%)
+top        98.6%  97.5%     26 of 30 (86.7%)          19 of 20 (95%)
 partition  99.3%  98.8%     26 of 30 (86.7%)          18 of 20 (90%)
 =========  =====  ========  ========================  ========================

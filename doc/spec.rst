@@ -53,7 +53,8 @@ cycle, and the four coefficient stores always hold identical sets.
 
 The block is built with LANES = 12. The sections below give the rules for the whole range of LANES
 (5 to 12) where they depend on it, and the figures at 12. They describe the RTL as frozen at commit
-fb0e5e6.
+fb0e5e6, with the three changes that the top's first sign-off run called for (stream ready, the reset
+synchronizers' test bypass and the MBIST compare, rows F5 to F7 of the design review).
 
 
 Units
