@@ -7,7 +7,7 @@ area and pin counts against the floorplan, timing budgets across boundaries and 
 power plans, and the design's own hazards. Every finding came with a failing case and was fixed in the
 plan. A second review of the plan, made in the same way, found six more cases. Later changes to the
 architecture get the same review and a row here (C1 and A1 to A4). Faults that the testbench and the
-checks found in the RTL after the plan review, and that changed the design, are rows F1 to F4.
+checks found in the RTL after the plan review, and that changed the design, are rows F1 to F7.
 
 The table keeps each case, how serious it is, what was done about it, and the testbench run or the
 project's own check that covers it. Bench runs of the top-level testbench are named by their plusarg,
@@ -275,6 +275,39 @@ tests/unit.
      - serious
      - A test starts only while the sequencer is in ON, so power-up completes first.
      - tests/unit/ctrl (TAP bench requests MBIST with the domain off, and the previous RTL fails)
+   * - F5
+     - Sign-off of the top: ``fail port_skew/func/SS/clk_bb: 0.044637 ns (at most 0.03545),
+       u_rst_bb_sync.stage2$_DFF_PN0_/CLK at 0.5714, mean 0.5268; 1 of 805 port registers over``.
+       Stream ready was ready_q AND the synchronized reset, so the synchronizer's second stage, whose
+       clock arrives 45 ps after the mean, counted as a port register of the streams.
+     - serious
+     - Stream ready is the ingress's ready register alone. The synchronized reset clears it in its D
+       logic, so it falls at the first edge after rst_bb_n falls, and the rest of the ingress takes the
+       reset through a copy one edge later, so a beat admitted at that edge is taken by running logic
+       and then lost. The release timing is unchanged.
+     - +test=reset_bb (ready must be 0 from the second edge of the reset, and a beat is accepted
+       within 4 cycles of the release, and the ready register without its reset fails), +test=reset_fb
+   * - F6
+     - The reset synchronizers' test bypass was a multiplexer, which synthesis merged into the reset
+       logic behind it, so case analysis on test_mode = 0 could not cut the reset pins' paths, and the
+       functional and bypass constraints needed a false path from rst_bb_n, rst_fb_n and trst_n to
+       every data pin and output.
+     - minor
+     - The pin passes a kept AND2 cell with test_mode, whose output is constant under test_mode = 0.
+       The false path is gone from both mode constraints.
+     - Static timing of the synthesized top with each mode's constraints (the pins reach only the
+       synchronizer stages and the AND cells' inputs, and 851 data pins and outputs once the
+       test_mode case is removed), +test=tap (trst_n with test_mode at 1 must select IDCODE, and the
+       AND cell's pin input tied to 1 fails), +test=reset_bb, +test=reset_fb
+   * - F7
+     - Sign-off of the top: ``fail setup/func/SS: -0.016288 ns (at least 0),
+       u_csi_store.u_csi_lo.u_macro/rd_out[202] to u_mbist.u_march.fail$_SDFFE_PP0P_/D; 16 of 30553
+       endpoints miss``. The CSI SRAM's read data went through the all-0 and all-1 reduction into the
+       fail flop in one cycle.
+     - serious
+     - The MBIST control registers the CSI read data behind a clock gate that runs only during the
+       test, and its March C- engine compares with a read latency of two.
+     - +test=tap (no group done at 2,330 cycles, all done and none failed at 2,830)
 
 
 Coverage
@@ -286,6 +319,6 @@ measures them.
 =========  =====  ========  ========================  ========================
 level      lines  branches  mutants caught            mutants caught, control
 =========  =====  ========  ========================  ========================
-top        98.5%  97.5%     27 of 30 (90%)            19 of 20 (95%)
+top        98.6%  97.5%     26 of 30 (86.7%)          19 of 20 (95%)
 partition  99.3%  98.8%     26 of 30 (86.7%)          18 of 20 (90%)
 =========  =====  ========  ========================  ========================

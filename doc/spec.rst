@@ -53,7 +53,8 @@ cycle, and the four coefficient stores always hold identical sets.
 
 The block is built with LANES = 12. The sections below give the rules for the whole range of LANES
 (5 to 12) where they depend on it, and the figures at 12. They describe the RTL as frozen at commit
-fb0e5e6.
+fb0e5e6, with the three changes that the top's first sign-off run called for (stream ready, the reset
+synchronizers' test bypass and the MBIST compare, rows F5 to F7 of the design review).
 
 
 Units
@@ -756,20 +757,27 @@ rst_n is a register of the power sequencer, passed through a register of the cor
 partition takes it into one more register at its pin, so its logic enters and leaves reset one cycle
 after rst_n.
 
-The synchronized clk_bb reset goes straight only to the units that decide what the ports do in reset:
-the ingress (stream ready), the gather's egress (chain beats), the power sequencer (pwr_off_req) and
-the read side of the feedback FIFO, whose reset handshake with the clk_fb side must start with the
-pin. Every other clk_bb unit takes it through a copy register of its own. These are the corner turn
-and the gather's return registers, with one copy per partition band, and the pass-through line, the
-parser, the engine, the bank control, the MBIST control and the status snapshot. We added the copies
+The synchronized clk_bb reset goes straight only to the registers that decide what the ports do in
+reset: the ingress's stream ready register, the gather's egress (chain beats), the power sequencer
+(pwr_off_req) and the read side of the feedback FIFO, whose reset handshake with the clk_fb side must
+start with the pin. Every other clk_bb unit takes it through a copy register of its own. These are the
+rest of the ingress, the corner turn and the gather's return registers, with one copy per partition
+band, and the pass-through line, the parser, the engine, the bank control, the MBIST control and the
+status snapshot. We added the copies
 because one synchronizer driving about 14,000 flops missed timing after global routing. Every copy is
 one flop deep, so these units enter and leave reset one edge after the synchronizer, and none of them
 can receive anything from a unit on the synchronizer before it has left reset. Nothing changes at the
 ports. In test mode the copies pass the pin's reset on at the next edge.
 
-While the logic behind a port is in reset, the port accepts nothing: stream ready and fb_ready fall as
-soon as the reset pin is asserted, without waiting for a clock edge. The timing of ready after each
-reset is given in the interface specification, section Resets at the ports.
+While the logic behind a port is in reset, the port accepts nothing. fb_ready falls as soon as the
+reset pin is asserted. Stream ready is the output of a flop with no gate after it, because a gate with
+the synchronized reset put the synchronizer among the port registers, whose clock arrival must match.
+It therefore falls at the first rising edge of clk_bb after rst_bb_n is asserted. The rest of the
+ingress leaves and enters reset one edge after the ready register, so a beat that ready still admits at
+that first edge is taken by running logic and is then lost with the other beats in flight. On release
+the ready register rises at the last edge at which the rest of the ingress is held in reset, so the
+first beat it admits meets running logic. The timing of ready after each reset is given in the
+interface specification, section Resets at the ports.
 
 Reset of clk_bb alone (rst_bb_n)
 --------------------------------
@@ -844,7 +852,9 @@ top segment and then through chain c mod 4 of partition c div 4 (chain 6, for ex
 and the flow stitches the chains by location after a first global placement. A chain that changes
 clock passes a lockup latch, and no chain ends on the first stage of a synchronizer. The flops of the
 reset synchronizers have an asynchronous reset and no scan twin, so they stay off the chains, and in
-test mode each synchronizer passes its pin straight through.
+test mode each synchronizer passes its pin straight through. The pin passes a kept AND cell with
+test_mode for this, so that with test_mode at 0 the cell's output is a constant and timing analysis
+cuts the pin's path there, in functional and bypass mode alike.
 
 The TAP controller and its registers stay off the chains. tck runs at 20 ns in shift while the chains
 shift at 10 ns, so a scanned TAP flop would take every second bit.
@@ -871,7 +881,9 @@ Memory BIST
 Every SRAM has a March C- engine at clk_bb: one in each partition for its six SRAMs, and one in the
 MBIST control for the two CSI SRAMs. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
 down(r1,w0) and up(r0), about 2,570 cycles for 256 words. The TAP starts them and reads their results
-through the MBIST register.
+through the MBIST register. The MBIST control registers the CSI SRAMs' read data before the compare,
+because the macro's output into the compare and its fail flop missed setup at the slow corner, so that
+engine compares two cycles after each read and ends one cycle later than the partitions' engines.
 
 When the clk_bb side sees the run bit at 1 and the power sequencer is in ON, the MBIST control selects
 the pass-through path for every new block, waits for a cycle with no block open, waits LATENCY + 2
