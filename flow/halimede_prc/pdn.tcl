@@ -16,21 +16,25 @@ global_connect
 set_voltage_domain -name Core -power VDD -ground VSS -secondary_power VDD_PRC
 
 # Outline as the floorplan left it
+proc microns {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
 set core [$block getCoreArea]
-set core_left [expr {[$core xMin] / double($dbu)}]
-set core_right [expr {[$core xMax] / double($dbu)}]
-set core_bottom [expr {[$core yMin] / double($dbu)}]
-set core_top [expr {[$core yMax] / double($dbu)}]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
 set spine_bottom $core_top
 set spine_top $core_bottom
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set spine_bottom [expr {min($spine_bottom, [$box yMin] / double($dbu))}]
-  set spine_top [expr {max($spine_top, [$box yMax] / double($dbu))}]
+  set spine_bottom [expr {min($spine_bottom, [microns [$box yMin]])}]
+  set spine_top [expr {max($spine_top, [microns [$box yMax]])}]
 }
 set partition_boxes [lmap inst [find_insts {^u_part[0-3]$}] {
   set box [$inst getBBox]
-  lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$edge / double($dbu)} }
+  lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $edge }
 }]
 set channel_left [lindex [lsort -real [lmap box $partition_boxes { lindex $box 2 }]] 0]
 set channel_right [lindex [lsort -real [lmap box $partition_boxes { lindex $box 0 }]] end]
@@ -38,19 +42,15 @@ set channel_right [lindex [lsort -real [lmap box $partition_boxes { lindex $box 
 # Bump map
 # Bumps stand at 50 um pitch, centred on the die across and on the spine up and down, so that two rows fall in
 # the spine and three over each row of partitions. Power and ground alternate like a checkerboard. A power bump
-# is VDD_PRC over a partition and VDD over the spine; a bump over neither is left out.
+# is VDD in the spine and VDD_PRC elsewhere. The power sites over the channel column take VDD_PRC, because their
+# pads overlap the partitions on both sides and the M8 straps under them run into both.
 set bump_pitch 50.0
-set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set footprint 16.0
+set die_width [microns [[$block getDieArea] xMax]]
 set columns [expr {int(floor(($die_width - $footprint) / $bump_pitch)) + 1}]
 set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set spine_centre [expr {($spine_bottom + $spine_top) / 2}]
 set first_y [expr {$spine_centre - $bump_pitch / 2 - floor(($spine_centre - $core_bottom - $bump_pitch / 2) / $bump_pitch) * $bump_pitch}]
-
-proc inside {x y box} {
-  lassign $box left bottom right top
-  expr {$x > $left && $x < $right && $y > $bottom && $y < $top}
-}
 
 set bumps {}
 for {set row 0} {$first_y + $row * $bump_pitch < $core_top} {incr row} {
@@ -61,24 +61,23 @@ for {set row 0} {$first_y + $row * $bump_pitch < $core_top} {incr row} {
       set net VSS
     } elseif {$y > $spine_bottom && $y < $spine_top} {
       set net VDD
-    } elseif {[llength [lmap box $partition_boxes { if {[inside $x $y $box]} { set box } else continue }]]} {
-      set net VDD_PRC
     } else {
-      continue
+      set net VDD_PRC
     }
     lappend bumps [list $x $y $net]
   }
 }
 
 # Mesh on M8 and M9
-# Straps come in pairs every 10 um, power 2.5 um before each bump line and ground 2.5 um after it, so every
-# bump has straps of its own net under its footprint. Ground straps run the whole core. M8 power straps take
-# the rail of the band they lie in and run the full width, which joins the two partitions of a row across the
-# channel. M9 power straps are cut at the spine edges, except the pair over the channel, whose VDD_PRC strap
-# crosses the spine and joins the north and south partitions.
-set strap_pitch 10.0
-set strap_width 1.6
-set spine_gap 0.5
+# Each layer carries strap pairs, power then ground, every 6 um. The straps are 2.0 um wide with 1.0 um between
+# them, the deck's maximum width and its spacing for long edges, so each net covers a third of the layer. M8 runs
+# across and is laid out band by band, so its power straps take VDD in the spine and VDD_PRC in the partition
+# rows, and run the full width, which joins the two partitions of a row across the channel. M9 ground straps run
+# the whole core. M9 power straps are cut at the spine edges, except those over the channel, which stay VDD_PRC
+# across the spine and join the north and south partitions.
+set strap_width 2.0
+set strap_pitch 6.0
+set band_gap 1.0
 
 proc draw_strap {net layer left bottom right top} {
   set block [ord::get_db_block]
@@ -94,24 +93,31 @@ proc draw_strap {net layer left bottom right top} {
 }
 
 set half [expr {$strap_width / 2}]
-set first_line [expr {$first_y - 2.5 - floor(($first_y - 2.5 - $core_bottom - $half) / $strap_pitch) * $strap_pitch}]
-for {set y $first_line} {$y + 5.0 + $half < $core_top} {set y [expr {$y + $strap_pitch}]} {
-  set power [expr {$y > $spine_bottom && $y < $spine_top ? "VDD" : "VDD_PRC"}]
-  draw_strap $power M8 $core_left [expr {$y - $half}] $core_right [expr {$y + $half}]
-  draw_strap VSS M8 $core_left [expr {$y + 5.0 - $half}] $core_right [expr {$y + 5.0 + $half}]
+set offset [expr {$strap_pitch / 2}]
+foreach {bottom top power} [list $core_bottom $spine_bottom VDD_PRC $spine_bottom $spine_top VDD \
+                              $spine_top $core_top VDD_PRC] {
+  set pairs [expr {int(floor(($top - $bottom) / $strap_pitch))}]
+  set start [expr {($bottom + $top - ($pairs - 1) * $strap_pitch - $offset) / 2}]
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    set y [expr {$start + $pair * $strap_pitch}]
+    draw_strap $power M8 $core_left [expr {$y - $half}] $core_right [expr {$y + $half}]
+    draw_strap VSS M8 $core_left [expr {$y + $offset - $half}] $core_right [expr {$y + $offset + $half}]
+  }
 }
 
-set first_line [expr {$first_x - 2.5 - floor(($first_x - 2.5 - $core_left - $half) / $strap_pitch) * $strap_pitch}]
-for {set x $first_line} {$x + 5.0 + $half < $core_right} {set x [expr {$x + $strap_pitch}]} {
+set pairs [expr {int(floor(($core_right - $core_left) / $strap_pitch))}]
+set start [expr {($core_left + $core_right - ($pairs - 1) * $strap_pitch - $offset) / 2}]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set x [expr {$start + $pair * $strap_pitch}]
   set left [expr {$x - $half}]
   set right [expr {$x + $half}]
-  draw_strap VSS M9 [expr {$left + 5.0}] $core_bottom [expr {$right + 5.0}] $core_top
+  draw_strap VSS M9 [expr {$left + $offset}] $core_bottom [expr {$right + $offset}] $core_top
   if {$x > $channel_left && $x < $channel_right} {
     draw_strap VDD_PRC M9 $left $core_bottom $right $core_top
   } else {
-    draw_strap VDD_PRC M9 $left $core_bottom $right [expr {$spine_bottom - $spine_gap}]
-    draw_strap VDD M9 $left [expr {$spine_bottom + $spine_gap}] $right [expr {$spine_top - $spine_gap}]
-    draw_strap VDD_PRC M9 $left [expr {$spine_top + $spine_gap}] $right $core_top
+    draw_strap VDD_PRC M9 $left $core_bottom $right [expr {$spine_bottom - $band_gap / 2}]
+    draw_strap VDD M9 $left [expr {$spine_bottom + $band_gap / 2}] $right [expr {$spine_top - $band_gap / 2}]
+    draw_strap VDD_PRC M9 $left [expr {$spine_top + $band_gap / 2}] $right $core_top
   }
 }
 
@@ -164,17 +170,17 @@ foreach bump $bumps {
     $terminal setSigType [$supply getSigType]
     $terminal setIoType INOUT
   }
+  set pad_bottom [expr {$bump_y - $footprint / 2}]
+  set pad_top [expr {$bump_y + $footprint / 2}]
   foreach wire [$supply getSWires] {
     foreach box [$wire getWires] {
       if {[$box getTechLayer] ne $m9 || [$box isVia]} continue
-      set left [expr {[$box xMin] / double($dbu)}]
-      set right [expr {[$box xMax] / double($dbu)}]
-      set centre [expr {($left + $right) / 2}]
-      if {abs($centre - $bump_x) > $footprint / 2 || [$box yMin] / double($dbu) > $bump_y - $footprint / 2 ||
-          [$box yMax] / double($dbu) < $bump_y + $footprint / 2} continue
+      set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      if {abs($centre - $bump_x) > $footprint / 2 || [microns [$box yMin]] > $pad_bottom ||
+          [microns [$box yMax]] < $pad_top} continue
       set pin [odb::dbBPin_create $terminal]
-      odb::dbBox_create $pin $m9 [$box xMin] [expr {round(($bump_y - $footprint / 2) * $dbu)}] \
-        [$box xMax] [expr {round(($bump_y + $footprint / 2) * $dbu)}]
+      odb::dbBox_create $pin $m9 [$box xMin] [expr {round($pad_bottom * $dbu)}] \
+        [$box xMax] [expr {round($pad_top * $dbu)}]
       $pin setPlacementStatus FIRM
       foreach offset {-6.0 -2.0 2.0 6.0} {
         dict lappend sources $net [list $centre [expr {$bump_y + $offset}]]
@@ -182,7 +188,6 @@ foreach bump $bumps {
     }
   }
 }
-
 set toml [open $results/power_sources.toml w]
 puts $toml "# bumps at [format %.0f $bump_pitch] um pitch: [llength $bumps] in all, points on their M9 straps"
 puts $toml "\[power\]"
