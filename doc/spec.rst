@@ -1060,15 +1060,18 @@ Bumps at 50 um pitch cover the outline: VDD_PRC and VSS over the partitions, VDD
 spine. On the current die the grid script places 7 columns at x = 28.85 + 50i um and 8 rows at
 y = 18.455 + 50j um, centred on the spine, so that two rows (y = 168.455 and 218.455 um) fall in the
 spine and three over each row of partitions. Power and ground alternate like a checkerboard. A power
-site over the channel column (x = 178.85 um) lies over neither a partition nor the spine and is left
-out, which gives VDD 7, VDD_PRC 18 and VSS 28 bumps (53 in all). Sign-off feeds each net at its bumps,
-not over all straps.
+site in the spine is VDD and any other is VDD_PRC. The three power sites over the channel column
+(x = 178.85 um) are VDD_PRC too, because a 16 um pad there overlaps the partitions on both sides and the
+M8 straps under it run into both. That gives VDD 7, VDD_PRC 21 and VSS 28 bumps (56 in all). Sign-off
+feeds each net at its bumps, not over all straps.
 
 The partition has rails on M1 and M2, M5 straps every 2.16 um, M6 straps every 4.32 um and its supply
 pins on M6, with M5 straps over the SRAMs to take their M4 supply bars up. The top has M5 straps every
-2.7 um, M6 every 5.4 um and M7 every 5 um in the spine, M7 every 10 um over the partitions, and an M8
-and M9 mesh of strap pairs every 10 um, placed so that every bump has straps of its own net under it.
-The M9 VDD_PRC strap over the channel crosses the spine and joins the north and south partitions.
+2.7 um, M6 every 5.4 um and M7 every 5 um in the spine, and M7 every 10 um over the partitions, which
+lands on the partitions' M6 pins. Above them M8 (across) and M9 (up and down) carry strap pairs, power
+then ground, every 6 um. M8 power straps take VDD in the spine and VDD_PRC in the partition rows and
+join the two partitions of a row across the channel. M9 power straps are cut at the spine edges, except
+the two over the channel, which stay VDD_PRC and join the north and south partitions.
 
 The limit is 3% of the supply at 1.25 times the peak-workload power. Static drop is linear in current,
 so this is 2.4% at the workload's own power, which is how the runs are made. Because the top and
@@ -1086,23 +1089,95 @@ few. The partition's SRAM row draws 24 mW (six SRAMs at 4 mW) in 8,427 um2, whic
 the partition grid has straps over the SRAM row. The CSI SRAMs count 6 mW each.
 
 The peak workload is full-rate four-stream data with random bins while the engine rewrites the shadow
-banks (bench run +test=workload), which also gives the activity for power.
+banks (bench run +test=workload). Sign-off's power check runs it on the final netlist with extracted
+wires, and its figures are the powers used below.
+
+Sizing the mesh
+---------------
+
+Each rail's current enters at a few bumps and spreads out through M9 and M8, so the mesh is sized from
+the current per bump. M7 and the vias below it carry the same current spread over hundreds of crossings
+and add little.
+
+==========  =========================================  ========  ========  =====  ===============
+rail        load                                       power     current   bumps  current a bump
+==========  =========================================  ========  ========  =====  ===============
+VDD_PRC     four partitions at 65.0 mW                 260.0 mW  412.7 mA  21     18.8 to 20.6 mA
+VDD         top cells 49.3 mW, CSI SRAMs 2 x 9.9 mW    69.1 mW   109.7 mA  7      15.7 mA
+VSS         both                                       329.1 mW  522.4 mA  28     18.6 mA (mean)
+==========  =========================================  ========  ========  =====  ===============
+
+The partition's 65.0 mW is its own sign-off run's figure, which sign-off also counts for each instance
+at the top. The top's cells and the CSI SRAMs' Liberty power (3.9 mW each) come from the top's sign-off
+power check on the routed layout, and each SRAM gets the specification's 6 mW on top. A north partition
+row has ten VDD_PRC bumps for two partitions (20.6 mA each) and a south row eleven (18.8 mA).
+
+M8 and M9 are 0.4 ohm per square in sign-off, the same as M7, so a strap of width w has 0.4 / w ohm per
+um. Seen from one net, straps of width w every p um act as a sheet of 0.4 p / w ohm per square in their
+own direction. The old mesh had 1.6 um straps in pairs every 10 um (2.5 ohm per square). The new one has
+2.0 um straps with 1.0 um between them, in pairs every 6 um (1.2 ohm per square, 0.20 ohm per um of
+strap). That width is the deck's maximum for M8 and M9, and that gap is its spacing for straps longer
+than 1 um, so each net gets a third of both layers. A bump that feeds an area A of uniform load through
+a pad of radius r = 9.0 um (the circle of a 16 um pad's area) then sees about::
+
+    dV = R_sheet * I / (2 pi) * (ln(R / r) - 1/2),   with R = sqrt(A / pi)
+
+For a north partition row on the old mesh this gives 10.8 mV, or 1.71%. The flow's own analysis of
+that grid at the same power gave 3.12%, 1.8 times as much, because a pad feeds only the two or three
+straps of its net that pass under it and the current crowds into them near the pad. We keep that
+factor for the new mesh. The percentages are of 0.63 V, and all figures in this table are estimates.
+
+==============================  =====  ========  =========  =======  ======  ===========
+region and rail                 bumps  a bump    area each  R        sheet   times 1.8
+==============================  =====  ========  =========  =======  ======  ===========
+VDD_PRC, north row, old mesh    8      25.8 mA   5,697 um2  42.6 um  1.71%   3.12%
+VDD_PRC, north row              10     20.6 mA   4,557 um2  38.1 um  0.59%   1.07%
+VDD_PRC, south row              11     18.8 mA   4,143 um2  36.3 um  0.51%   0.92%
+VSS, north row                  11     18.8 mA   4,143 um2  36.3 um  0.51%   0.92%
+VSS, south row                  10     20.6 mA   4,557 um2  38.1 um  0.59%   1.07%
+VDD and VSS, spine              7      15.7 mA   6,095 um2  44.0 um  0.52%   0.94%
+==============================  =====  ========  =========  =======  ======  ===========
+
+In the spine the grid below M8 adds its own drop, because the cells' rails reach M8 through M5, M6 and
+M7. That grid is as it was, and the flow's analysis puts the spine's VDD at 1.08% in all.
+
+The vias are arrays at every crossing of two straps of one net. Their counts per partition and the
+current through each array, at 103.2 mA per partition, show that they are not where the drop is:
+
+=========  =============================  ======  =========  ==========  ==========  ========
+via        where                          cuts    ohm each   per net     current     drop
+=========  =============================  ======  =========  ==========  ==========  ========
+V8         M8 under M9, 2.0 x 2.0 um      306     0.021      about 630   0.16 mA     < 0.01 mV
+V7         M7 under M8, 0.544 x 2.0 um    182     0.045      374         0.28 mA     0.01 mV
+V6         partition M6 pin under M7      28      0.29       527         0.20 mA     0.06 mV
+=========  =============================  ======  =========  ==========  ==========  ========
+
+The cut resistances are the platform's (V6 and V7 8.2 ohm, V8 6.3 ohm a cut). V8 keeps a cut pitch of
+0.114 um and V6 one of 0.078 um, which the kit's spacing rules need. Near a bump the current of a pad
+passes through about nine V8 arrays under it (2.3 mA each, 0.05 mV), so the vias stay negligible there
+too.
+
+Results
+-------
+
+The flow's drop analysis was run on the routed top of the frozen RTL, with the
+new mesh put onto its routed database in place of the old one ("halimede_prc: power grid to the bumps").
+M7 and all below it stay as routed. The flow's analysis takes the SS supply of 0.63 V and a 16 um square source at each
+bump. It uses the powers in the table above.
 
 =========================================  ======  =======  ======  =====
 run                                        VDD     VDD_PRC  VSS     share
 =========================================  ======  =======  ======  =====
 partition, sign-off, workload (65.0 mW)            0.22%    0.21%   0.4%
+top, pairs every 10 um, flow analysis      1.47%   3.12%    2.18%   2.0%
+top, pairs every 6 um, flow analysis       1.08%   1.13%    1.07%   2.0%
 top, routed, partitions off, bypass        1.459%           1.351%  2.0%
-top, first placement, estimate             2.42%   2.71%    2.79%   2.0%
 =========================================  ======  =======  ======  =====
 
 The partition figures are from "prc_partition: first full sign-off run". The drop with the partitions
 off comes from a gate-level simulation of the routed top under bypass traffic, 56.8 mW in the grid
-with each CSI SRAM counted at 6 mW ("Both levels flat: timing, clk_bb skew and the drop with the
-partitions off"). The top's drop at the workload's power has not been run on the current die. The only
-figures for it are the estimates from the first top placement ("halimede_prc: first placement", section
-Early drop), made on a placeholder die of 397.44 x 410.67 um with default activity and an assumed
-100 mW per partition. They are above the top's share.
+with each CSI SRAM counted at 6 mW, on the mesh of pairs every 10 um ("Both levels flat: timing, clk_bb
+skew and the drop with the partitions off"). It has not been run again on the new mesh.
 
 
 Known deviations
