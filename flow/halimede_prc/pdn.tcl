@@ -136,9 +136,15 @@ add_pdn_connect -grid spine -layers {M5 M6}
 add_pdn_connect -grid spine -layers {M6 M7} -cut_pitch 0.078
 
 # Partitions, joined from above at their M6 supply pins
+# Sign-off draws a partition's current from its M6 pins where they cross the partition's vertical centre line.
+# The regular VSS strap lands 0.87 um from that line and the nearest VDD_PRC strap 4.1 um, so one more VDD_PRC
+# strap runs on the line itself, and the M6 pins no longer carry the partition's current sideways to it.
+set partition_width [expr {[[[ord::get_db] findMaster prc_partition] getWidth] / double($dbu)}]
 define_pdn_grid -name partition -macro -instances {^u_part[0-3]$} -voltage_domains Core -grid_over_boundary \
   -halo {0 0 0 0}
 add_pdn_stripe -grid partition -layer M7 -width 0.544 -pitch 10.0 -offset 2.0 -nets {VDD_PRC VSS}
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -pitch $partition_width -offset [expr {$partition_width / 2}] \
+  -nets {VDD_PRC}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # CSI SRAMs
