@@ -1071,7 +1071,8 @@ pins on M6, with M5 straps over the SRAMs to take their M4 supply bars up. The t
 lands on the partitions' M6 pins. Above them M8 (across) and M9 (up and down) carry strap pairs, power
 then ground, every 6 um. M8 power straps take VDD in the spine and VDD_PRC in the partition rows and
 join the two partitions of a row across the channel. M9 power straps are cut at the spine edges, except
-the two over the channel, which stay VDD_PRC and join the north and south partitions.
+the two over the channel, which stay VDD_PRC and join the north and south partitions. One more VDD_PRC
+M7 strap runs on each partition's vertical centre line (see below).
 
 The limit is 3% of the supply at 1.25 times the peak-workload power. Static drop is linear in current,
 so this is 2.4% at the workload's own power, which is how the runs are made. Because the top and
@@ -1152,29 +1153,53 @@ V7         M7 under M8, 0.544 x 2.0 um    182     0.045      374         0.28 mA
 V6         partition M6 pin under M7      28      0.29       527         0.20 mA     0.06 mV
 =========  =============================  ======  =========  ==========  ==========  ========
 
-The cut resistances are the platform's (V6 and V7 8.2 ohm, V8 6.3 ohm a cut). V8 keeps a cut pitch of
-0.114 um and V6 one of 0.078 um, which the kit's spacing rules need. Near a bump the current of a pad
-passes through about nine V8 arrays under it (2.3 mA each, 0.05 mV), so the vias stay negligible there
-too.
+The centre strap adds 30 V6 and 22 V7 arrays a partition on VDD_PRC. The cut resistances are the
+platform's (V6 and V7 8.2 ohm, V8 6.3 ohm a cut). V8 keeps a cut pitch of 0.114 um and V6 one of
+0.078 um, which the kit's spacing rules need. Near a bump the current of a pad passes through about
+nine V8 arrays under it (2.3 mA each, 0.05 mV), so the vias stay negligible there too.
+
+Sign-off's load model
+---------------------
+
+The estimates above spread each partition's current over its pins, as the flow's analysis does.
+Sign-off instead draws a partition's current from its M6 pins where they cross the partition's vertical
+centre line (x = 87.43 um in the west column and 270.16 um in the east). Its current map of the 6 um
+mesh shows this. On every pin row the two M6 pieces that end on the centre line carry 1.5 to 2.9 mA,
+and all other pieces of the row under 0.2 mA. The nearest VDD_PRC M7 strap stood 4.1 um from the line
+(the other 5.9 um), and the M6 pin between (0.288 um wide, about 1.3 ohm per um) took an estimated 12 to
+16 mV of the 18.8 mV that sign-off gave VDD_PRC. The regular VSS strap happens to stand 0.87 um from
+the line. A VDD_PRC strap on the line itself takes that piece out.
+
+This is where sign-off puts the load, not where the partition draws it (its SRAM row, 73% of its power,
+lies along the outer edge). The strap costs one M7 track width in each partition column, and global
+routing of the same placement gives the same wire length and vias with it as without.
 
 Results
 -------
 
-The flow's drop analysis was run on the routed top of the frozen RTL, with the
-new mesh put onto its routed database in place of the old one ("halimede_prc: power grid to the bumps").
-M7 and all below it stay as routed. The flow's analysis takes the SS supply of 0.63 V and a 16 um square source at each
-bump. It uses the powers in the table above.
+The grid was measured on the routed top of the frozen RTL, with the new grid put onto its routed
+database in place of the old one ("halimede_prc: power grid to the bumps"). Every signal wire stays as
+routed. The flow's analysis takes the SS supply of 0.63 V, a 16 um square source at each bump and the
+partitions' current spread over their pins. Sign-off takes the typical supply of 0.70 V, which its power
+check uses, its points on the M9 straps under each pad and its load model above. Both use the powers in
+the first table of this section.
 
 =========================================  ======  =======  ======  =====
 run                                        VDD     VDD_PRC  VSS     share
 =========================================  ======  =======  ======  =====
 partition, sign-off, workload (65.0 mW)            0.22%    0.21%   0.4%
 top, pairs every 10 um, flow analysis      1.47%   3.12%    2.18%   2.0%
+top, pairs every 10 um, sign-off           1.15%   3.83%    3.08%   2.0%
 top, pairs every 6 um, flow analysis       1.08%   1.13%    1.07%   2.0%
+top, pairs every 6 um, sign-off            0.76%   2.68%    1.84%   2.0%
+top, and the centre straps, sign-off       0.76%   1.46%    1.84%   2.0%
 top, routed, partitions off, bypass        1.459%           1.351%  2.0%
 =========================================  ======  =======  ======  =====
 
-The partition figures are from "prc_partition: first full sign-off run". The drop with the partitions
+All three rails are within the top's share in sign-off, VSS with the least margin (12.9 mV at the
+north-east partition's centre line, where the regular VSS strap stands 0.87 um off). The figures use
+the partitions' power from their own run (65.04 mW each) and the CSI SRAMs at 9.9 mW. The partition
+figures are from "prc_partition: first full sign-off run". The drop with the partitions
 off comes from a gate-level simulation of the routed top under bypass traffic, 56.8 mW in the grid
 with each CSI SRAM counted at 6 mW, on the mesh of pairs every 10 um ("Both levels flat: timing, clk_bb
 skew and the drop with the partitions off"). It has not been run again on the new mesh.
