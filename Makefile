@@ -122,5 +122,6 @@ part-clean:
 
 -include scripts/checks.mk
 -include tests/scan/scan.mk
+-include tests/netlist/netlist.mk
 -include scripts/levels.mk
 include scripts/ci.mk
