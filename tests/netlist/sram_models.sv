@@ -23,7 +23,8 @@ module netlist_sram_watch #(
   logic  read_pending;
   logic [7:0] read_address;
 
-  // The path is the macro's own instance, one level up
+  // The path is the macro's own instance, one level up. The default fault word, 37, lies above the 16 groups
+  // that the tap run sends, so only the memory test reads it.
   initial begin
     string path;
     path = $sformatf("%m");
