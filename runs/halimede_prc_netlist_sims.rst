@@ -20,7 +20,8 @@ The testbench reaches the design only at its ports, so it runs unchanged on a ne
   its place in the top's netlist. While the rail is off every output of that module is X, and so is every input
   of the netlist inside but the clock, so its registers lose their values within a few cycles. The six SRAM
   models of each partition fill with X when the rail falls. After 256 cycles off, the partition's clock stops
-  too, which took the power run from 324 s to about 100 s. Nothing forces a clamp or any net of the top.
+  too, because a partition full of X with its clock running cost about 2.7 ms of simulation a cycle more than
+  one that is on. Nothing forces a clamp or any net of the top.
 * SRAM models. The models of ``tb/models`` are used as they are, renamed to ``*_array`` under a model of the
   macro's name that records every read and can plant a stuck-at-0 bit in one word of one SRAM (``+sram_fault``).
   The two CSI SRAMs, which are on VDD, start with random words rather than X. The reload computes all 256 groups,
@@ -54,11 +55,11 @@ BENCH                       Every check of the top-level testbench, including th
 ==========================  =====================================================================================
 
 test_mode forces the clamps open and the partition reset off, also with the rail down, and the power run raises
-it for eight cycles in the off state to check that pwr_off_req falls. The partitions' X then enters the top by
+it for eight cycles in the off state to check that it holds pwr_off_req at 0. The partitions' X then enters the top by
 design. In the first run it reached the MBIST result synchronizer (``u_mbist.u_result_sync.stage2[5]`` to
 ``[8]``, the done and fail bits of the partition groups) at the next tck edge. The iso and sequence checks
-therefore pause while test_mode is 1 and for 64 clk_bb cycles after, which covers two tck periods. A chip must
-not raise test_mode with VDD_PRC off.
+therefore pause while test_mode is 1 and for 64 clk_bb cycles after, which covers two tck periods. The chip must
+not raise test_mode while VDD_PRC is off.
 
 Netlists
 --------
@@ -70,7 +71,10 @@ level's flow instead (12 s for both), and ``NETLIST_TOP`` and ``NETLIST_PART`` n
 copied to ``build/netlist/source`` before the runs, and the scan shift (``make netlist-scan``) runs the trace and
 the bench of ``make scan-shift-top`` on that same copy.
 
-The runs below used the sign-off netlists of the frozen RTL: the top's of 19:12 and the partition's of 18:07.
+The runs below used the sign-off netlists of the frozen RTL, the top's of 19:12 and the partition's of 18:07,
+with the testbench as it stands after the RTL changes that followed the top's first sign-off run (its tap run
+now also pulses trst_n with test_mode at 1). The power sequences also passed on the netlists written from the
+flow's ECO stages (``NETLIST_FROM=flow``, the top's of 17:46 and the partition's of 19:19) in 128 s.
 
 Results
 -------
@@ -78,7 +82,7 @@ Results
 ==================  ===============================  =======  ======  ===============================================
 Target              Run                              Verdict  Time    Figures
 ==================  ===============================  =======  ======  ===============================================
-netlist-iso         +test=power, 91,840 cycles       PASS     114 s   0 registers went unknown in 12,062 reads; 0
+netlist-iso         +test=power, 91,840 cycles       PASS     141 s   0 registers went unknown in 12,062 reads; 0
                                                                       unknown clamp outputs; 11,251 cycles off
                                                                       (3,100 before the first power-up), 11,221
                                                                       bypass beats in them
@@ -86,14 +90,15 @@ netlist-power       the same run                     PASS     (same)  3 pwr_off_
                                                                       per partition 3 reset releases and 2 reloads
                                                                       checked at the first vector; 89,861 chain
                                                                       beats, 0 errors, latency 13
-netlist-mbist       +test=tap                        PASS     49 s    MBIST done 11111 fail 00000; 26 of 26 SRAM
+netlist-mbist       +test=tap                        PASS     45 s    MBIST done 11111 fail 00000; 26 of 26 SRAM
                                                                       models read as solid 0 and 1 at every word
-netlist-scan        scan shift, 16 chains            PASS     24 s    2,188 to 2,190 stages; clamp enables held at
+netlist-scan        scan shift, 16 chains            PASS     23 s    2,188 to 2,190 stages; clamp enables held at
                                                                       1 and pwr_off_req at 0 throughout
 ==================  ===============================  =======  ======  ===============================================
 
-The time is the simulator's, compile included. ``make netlist-sims`` runs the power sequences once for both of
-the first two targets, about 4 minutes in all.
+The time is the simulator's, compile included, and it varied by a quarter with the load of the machine (the
+power run took 114 s to 141 s). ``make netlist-sims`` runs the power sequences once for both of the first two
+targets and took 226 s in all, and ``make netlist-sims-fail`` took 294 s.
 
 Bad inputs
 ----------
@@ -105,18 +110,18 @@ lets it run on until a register is seen to go unknown.
 ===========================  ==============================================  ========================================  ======
 Case                         Fault                                           Reported                                  Time
 ===========================  ==============================================  ========================================  ======
-netlist-iso-fail             the enable of u_part2's out_valid clamp tied    ``u_gather.part[2].result_q`` (42         56 s
+netlist-iso-fail             the enable of u_part2's out_valid clamp tied    ``u_gather.part[2].result_q`` (42         58 s
 (clamp_enable_high)          high                                            registers) unknown at 31,182 ns, rail
                                                                              off; the testbench itself passes
-netlist-power-fail           u_part1's rst_n pin tied high                   u_part1: rst_n is 1 while the rail is     7 s
+netlist-power-fail           u_part1's rst_n pin tied high                   u_part1: rst_n is 1 while the rail is     8 s
 (partition_reset_released)                                                   off, at 116 ns
 netlist-power-fail           u_part3's coef_valid pin tied low               isolation released before a bank of       57 s
 (coefficients_lost)                                                          u_part3 was reloaded, at 26,404 ns
-netlist-mbist-fail           bit 5 of word 37 of u_part2's                   MBIST run 1 done 11111 fail 00100         30 s
+netlist-mbist-fail           bit 5 of word 37 of u_part2's                   MBIST run 1 done 11111 fail 00100         32 s
 (sram_fault_part2)           ``u_store.u_sram_b0_s0`` stuck at 0
-netlist-mbist-fail           bit 5 of word 37 of                             MBIST run 1 done 11111 fail 10000         32 s
+netlist-mbist-fail           bit 5 of word 37 of                             MBIST run 1 done 11111 fail 10000         36 s
 (sram_fault_csi)             ``u_csi_store.u_csi_hi`` stuck at 0
-netlist-scan-fail            the test_mode gate in front of the clamp        clamp enables away from 1 1,645 times,    22 s
+netlist-scan-fail            the test_mode gate in front of the clamp        clamp enables away from 1 1,645 times,    21 s
 (isolation_unforced)         enables sees test_mode at 0                     SCAN SHIFT FAIL
 ===========================  ==============================================  ========================================  ======
 
@@ -129,10 +134,12 @@ What was not run
 ----------------
 
 * The netlists of the RTL changed after the first sign-off (stream ready, reset synchronizer bypass, MBIST
-  compare) were not built when these runs were made.
+  compare) had not been built into the sign-off folders when these runs were last made, so none of this has run
+  on them yet.
 * Timing. The runs are zero delay, without SDF, so they show function and X propagation, not glitches.
-* Registers are read every 8 edges, so a register that goes X and back between two reads is not seen. An X
-  that comes from a partition can only enter through a clamp output, and those are checked at every edge.
+* Registers are read every 8 edges, because one read of all 15,070 costs about 5 ms of simulation. A register
+  that goes X and back between two reads is not seen. An X that comes from a partition can only enter through
+  a clamp output, and those are checked at every edge.
 * The other runs of the testbench (workload, blocks, resets and the rest) were not run on the netlists here.
   The sign-off command runs them all on the final netlist in two-state simulation.
 * ``own-checks`` in ``scripts/ci.mk`` does not list these targets yet, so ``make signoff`` does not run them.
