@@ -53,8 +53,8 @@ signoff-top: signoff-part top-final
 OWN_LEVEL_CHECKS := flat-timing clock-skew ir-domain-off design-figures
 
 own-checks:
-	scripts/run_steps.sh check-floorplan check-clamps iso-sim scan-shift-part scan-shift-top equiv-part equiv-top \
-	  $(OWN_LEVEL_CHECKS)
+	scripts/run_steps.sh check-floorplan check-clamps iso-sim scan-shift-part scan-shift-top netlist-sims \
+	  equiv-part equiv-top $(OWN_LEVEL_CHECKS)
 
 # Layout pictures for the documents: each level's latest saved stage, scaled down
 .PHONY: pictures
