@@ -231,7 +231,7 @@ detailed_placement
 set_propagated_clock [all_clocks]
 
 # Shift paths in tree order
-puts "buffers left off the shift paths: [reorder_scan_segments {u_part0 u_part1 u_part2 u_part3} scan_in {_sync\.stage1}]"
+puts "buffers left off the shift paths: [reorder_scan_segments scan_out {_sync\.stage1}]"
 
 # Port budgets count from the mean clock arrival, which the constraints give only once the tree is built.
 set ::clock_tree_built 1

@@ -29,12 +29,12 @@ set density 0.55
 global_placement -skip_io -density $density
 
 # Scan segments
-# Chain c runs from scan_in[c] through a top segment into chain c mod 4 of partition c div 4. The clk_fb flops
-# of the feedback front end come first in their segments, with a lockup latch on each side of them, because
-# the scan ports are timed on clk_bb.
-lassign [stitch_scan_segments {u_part0 u_part1 u_part2 u_part3} clk_bb scan_in {_sync\.stage1} DLLx1_ASAP7_75t_L] \
-  segments lockups
-puts "scan segments: [join $segments {, }]; lockup latches: $lockups"
+# Chain c runs from scan_in[c] into chain c mod 4 of partition c div 4, then from its clamp through a top
+# segment to scan_out[c]. The clk_fb flops of the feedback front end come last in their segments, with a
+# lockup latch on each side of them.
+lassign [stitch_scan_segments {u_part0 u_part1 u_part2 u_part3} clk_bb scan_in scan_out {_sync\.stage1} \
+  DLLx1_ASAP7_75t_L BUFx4_ASAP7_75t_L] segments lockups buffers
+puts "scan segments: [join $segments {, }]; lockup latches: $lockups; port buffers: $buffers"
 
 # Placement with timing
 global_placement -timing_driven -density $density

@@ -152,38 +152,85 @@ proc split_by_shares {entries shares} {
   return $pieces
 }
 
-# Chains through hardened partitions, after a first global placement. Every partition scan input that the
-# netlist joins to a scan_in port gets a segment of the top's flops between the two. The flops are shared out
-# to the partitions by location (north and south rows, then west to east) in proportion to their scan inputs,
-# and each partition's share is cut into strips from west to east, one for each of its inputs, taken in the
-# order of the pins. A strip is walked like a chain of stitch_scan_chains, one clock at a time, with the
-# partition's own clock last, so the segment enters the partition without a change of clock.
-proc stitch_scan_segments {partitions clock_pin scan_in first_stage lockup} {
+# Chains through hardened partitions, after a first global placement. Each partition scan input stays on its
+# scan_in port, behind a port buffer. Each partition scan output passes its clamp into a segment of the top's
+# flops, which ends at the scan_out port that the clamp drove, through another port buffer. The flops are
+# shared out to the partitions by location (north and south rows, then west to east) in proportion to their
+# scan outputs, and each partition's share is cut into strips from west to east, one for each output, taken in
+# the order of the pins. A strip is walked like a chain of stitch_scan_chains, one clock at a time, with the
+# partition's own clock first, so the segment leaves the partition without a change of clock.
+proc stitch_scan_segments {partitions clock_pin scan_in scan_out first_stage lockup buffer} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set row_pitch [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
-  # Partition inputs and the ports behind them
-  set inputs [dict create]
+  # Partition inputs on their ports
+  set buffers 0
+  foreach name $partitions {
+    set partition [$block findInst $name]
+    foreach pin [$partition getITerms] {
+      set term [[$pin getMTerm] getName]
+      if {![regexp "^$scan_in\\\[\[0-9\]+\\\]\$" $term]} continue
+      set net [$pin getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+        error "$name/$term is not joined to a port alone"
+      }
+      set port [[lindex [$net getBTerms] 0] getName]
+      if {![regexp "^$scan_in\\\[(\[0-9\]+)\\\]\$" $port -> index]} {
+        error "$name/$term is joined to $port"
+      }
+      set buffered [odb::dbNet_create $block ${scan_in}_buffered_$index]
+      $pin disconnect
+      $pin connect $buffered
+      add_scan_buffer $buffer ${scan_in}_buffer_$index $net $buffered [scan_port_place $net]
+      incr buffers
+    }
+  }
+
+  # Partition outputs, their clamps and the ports behind them
+  set outputs [dict create]
   foreach name $partitions {
     set partition [$block findInst $name]
     set pins {}
     foreach pin [$partition getITerms] {
-      if {![regexp "^$scan_in\\\[\[0-9\]+\\\]\$" [[$pin getMTerm] getName]]} continue
+      set term [[$pin getMTerm] getName]
+      if {![regexp "^$scan_out\\\[\[0-9\]+\\\]\$" $term]} continue
       set net [$pin getNet]
-      if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
-        error "$name/[[$pin getMTerm] getName] is not joined to a port"
+      if {$net eq "NULL"} {
+        error "$name/$term is open"
       }
-      set port [[lindex [$net getBTerms] 0] getName]
-      if {![string match "$scan_in\\\[*" $port]} {
-        error "$name/[[$pin getMTerm] getName] is joined to $port"
+      set loads [lmap iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { set iterm } else continue
+      }]
+      if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+        error "$name/$term does not drive one clamp alone"
       }
-      lappend pins [list [[$pin getBBox] xMin] $pin $net $port]
+      set clamp [[lindex $loads 0] getInst]
+      set clamp_output [lindex [lmap iterm [$clamp getITerms] {
+        if {[$iterm isOutputSignal]} { set iterm } else continue
+      }] 0]
+      set port_net [$clamp_output getNet]
+      if {$port_net eq "NULL" || [llength [$port_net getBTerms]] != 1 || [llength [$port_net getITerms]] != 1} {
+        error "the clamp [$clamp getName] behind $name/$term does not drive a port alone"
+      }
+      set port [[lindex [$port_net getBTerms] 0] getName]
+      if {![regexp "^$scan_out\\\[(\[0-9\]+)\\\]\$" $port -> index]} {
+        error "the clamp [$clamp getName] behind $name/$term drives $port"
+      }
+
+      # The clamps are dont_touch for repair, and the database refuses to reconnect such a cell.
+      set start [odb::dbNet_create $block ${scan_out}_clamped_$index]
+      set touch [$clamp isDoNotTouch]
+      $clamp setDoNotTouch 0
+      $clamp_output disconnect
+      $clamp_output connect $start
+      $clamp setDoNotTouch $touch
+      lappend pins [list [[$pin getBBox] xMin] $start $port_net $port $index]
     }
     set box [$partition getBBox]
-    dict set inputs $name [dict create pins [lsort -integer -index 0 $pins] \
+    dict set outputs $name [dict create pins [lsort -integer -index 0 $pins] \
       x [expr {([$box xMin] + [$box xMax]) / 2}] y [expr {([$box yMin] + [$box yMax]) / 2}] \
-      clock [scan_clock [$partition findITerm $clock_pin]]]
+      clock [scan_clock [$partition findITerm $clock_pin]] clock_net [[$partition findITerm $clock_pin] getNet]]
   }
 
   # Flops and their clocks
@@ -200,21 +247,21 @@ proc stitch_scan_segments {partitions clock_pin scan_in first_stage lockup} {
 
   # Rows of partitions, north first, and their shares of the flops
   set rows [dict create]
-  foreach name [lsort -dictionary [dict keys $inputs]] {
-    dict lappend rows [dict get $inputs $name y] $name
+  foreach name [lsort -dictionary [dict keys $outputs]] {
+    dict lappend rows [dict get $outputs $name y] $name
   }
   set row_keys [lsort -integer -decreasing [dict keys $rows]]
   set row_shares [lmap key $row_keys {
-    tcl::mathop::+ {*}[lmap name [dict get $rows $key] { llength [dict get $inputs $name pins] }]
+    tcl::mathop::+ {*}[lmap name [dict get $rows $key] { llength [dict get $outputs $name pins] }]
   }]
   set strips [dict create]
   foreach key $row_keys row_flops [split_by_shares [lsort -integer -decreasing -index 1 $flops] $row_shares] {
-    set row [lsort -command [list apply {{inputs a b} {
-      expr {[dict get $inputs $a x] - [dict get $inputs $b x]}
-    }} $inputs] [dict get $rows $key]]
-    set shares [lmap name $row { llength [dict get $inputs $name pins] }]
+    set row [lsort -command [list apply {{outputs a b} {
+      expr {[dict get $outputs $a x] - [dict get $outputs $b x]}
+    }} $outputs] [dict get $rows $key]]
+    set shares [lmap name $row { llength [dict get $outputs $name pins] }]
     foreach name $row share [split_by_shares [lsort -integer -index 0 $row_flops] $shares] {
-      set pins [dict get $inputs $name pins]
+      set pins [dict get $outputs $name pins]
       dict set strips $name [split_by_shares [lsort -integer -index 0 $share] [lrepeat [llength $pins] 1]]
     }
   }
@@ -225,9 +272,9 @@ proc stitch_scan_segments {partitions clock_pin scan_in first_stage lockup} {
   set lengths {}
   set lockups 0
   dict for {name strip_list} $strips {
-    set home_clock [dict get $inputs $name clock]
-    foreach strip $strip_list entry [dict get $inputs $name pins] {
-      lassign $entry pin_x pin port_net port
+    set home_clock [dict get $outputs $name clock]
+    foreach strip $strip_list entry [dict get $outputs $name pins] {
+      lassign $entry pin_x start port_net port index
       set by_clock [dict create]
       foreach flop $strip {
         lassign $flop x y inst clock
@@ -236,11 +283,10 @@ proc stitch_scan_segments {partitions clock_pin scan_in first_stage lockup} {
       }
       set clocks [lsort [dict keys $by_clock]]
       if {$home_clock in $clocks} {
-        set clocks [concat [lsearch -all -inline -exact -not $clocks $home_clock] [list $home_clock]]
+        set clocks [concat [list $home_clock] [lsearch -all -inline -exact -not $clocks $home_clock]]
       }
 
-      $pin disconnect
-      set previous $port_net
+      set previous $start
       set previous_flop ""
       foreach clock $clocks {
         set run [lmap entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $by_clock $clock]]] {
@@ -251,7 +297,7 @@ proc stitch_scan_segments {partitions clock_pin scan_in first_stage lockup} {
           incr last -1
         }
         if {$last == 0} {
-          error "every $clock flop of the segment to $name/$scan_in is a synchronizer's first stage"
+          error "every $clock flop of the segment to $port is a synchronizer's first stage"
         }
         set run [concat [lreplace $run $last-1 $last-1] [list [lindex $run $last-1]]]
 
@@ -260,10 +306,9 @@ proc stitch_scan_segments {partitions clock_pin scan_in first_stage lockup} {
             [[$previous_flop findITerm CLK] getNet] [$previous_flop getLocation]]
           incr lockups
         } elseif {$clock ne $home_clock} {
-          # The scan ports are timed on the partition's clock, so a segment that opens on another clock
-          # changes clock at its first flop and gets a lockup there too.
+          # A strip without flops of the partition's clock changes clock at its first flop.
           set previous [add_scan_lockup $lockup scan_lockup_$lockups $previous \
-            [[[$pin getInst] findITerm $clock_pin] getNet] [[lindex $run 0] getLocation]]
+            [dict get $outputs $name clock_net] [[lindex $run 0] getLocation]]
           incr lockups
         }
         foreach inst $run {
@@ -276,14 +321,21 @@ proc stitch_scan_segments {partitions clock_pin scan_in first_stage lockup} {
           set previous_flop $inst
         }
       }
-      $pin connect $previous
+
+      # A segment that ends on another clock than the partition's gets a last lockup latch on the clock of
+      # its last flop. That flop's tree runs ahead of clk_bb's in shift (clk_fb by about 250 ps), so a latch
+      # on clk_bb would still be open when the new bit comes and pass it at once.
       if {$previous_flop ne "" && [scan_clock [$previous_flop findITerm CLK]] ne $home_clock} {
-        error "segment to $name from $port ends on [scan_clock [$previous_flop findITerm CLK]], not $home_clock"
+        set previous [add_scan_lockup $lockup scan_lockup_$lockups $previous \
+          [[$previous_flop findITerm CLK] getNet] [$previous_flop getLocation]]
+        incr lockups
       }
+      add_scan_buffer $buffer ${scan_out}_buffer_$index $previous $port_net [scan_port_place $port_net]
+      incr buffers
       lappend lengths "$port [llength $strip]"
     }
   }
-  return [list [lsort -dictionary $lengths] $lockups]
+  return [list [lsort -dictionary $lengths] $lockups $buffers]
 }
 
 # A lockup latch from the input net, on the given clock net, placed at a location for legalizing
@@ -299,36 +351,54 @@ proc add_scan_lockup {master name input clock location} {
   return $output
 }
 
+# A port buffer between two nets, placed for legalizing
+proc add_scan_buffer {master name input output location} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$cell findITerm A] connect $input
+  [$cell findITerm Y] connect $output
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# The core point nearest a port's pin
+proc scan_port_place {net} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
+  return [list $x $y]
+}
+
 # Segments in clock tree order, once the tree stands. Each run of one clock in a segment is walked again, one
 # last-level clock net at a time: the nets in order of nearness from where the run starts, and the flops of each
 # net likewise. Flops on one net share their clock path up to it, so the shift paths between them keep hold.
-proc reorder_scan_segments {partitions scan_in first_stage} {
+proc reorder_scan_segments {scan_out first_stage} {
   set block [ord::get_db_block]
-  foreach name $partitions {
-    foreach pin [[$block findInst $name] getITerms] {
-      if {![regexp "^$scan_in\\\[\[0-9\]+\\\]\$" [[$pin getMTerm] getName]]} continue
-      set runs [lassign [scan_segment $pin] previous]
-      foreach run $runs {
-        lassign $run flops next
-        set ordered [scan_walk_by_clock $flops [scan_place $previous]]
-        set last [llength $ordered]
-        while {$last > 0 && [regexp -- $first_stage [string map {\\ ""} [[lindex $ordered $last-1] getName]]]} {
-          incr last -1
-        }
-        if {$last > 0} {
-          set ordered [concat [lreplace $ordered $last-1 $last-1] [list [lindex $ordered $last-1]]]
-        }
-        foreach inst $ordered {
-          set input [$inst findITerm SI]
-          $input disconnect
-          $input connect $previous
-          set previous [[$inst findITerm QN] getNet]
-        }
-        $next disconnect
-        $next connect $previous
-        if {[string match DLL* [[[$next getInst] getMaster] getName]]} {
-          set previous [[[$next getInst] findITerm Q] getNet]
-        }
+  foreach port [$block getBTerms] {
+    if {![regexp "^$scan_out\\\[\[0-9\]+\\\]\$" [$port getName]]} continue
+    set runs [lassign [scan_segment $port] previous]
+    foreach run $runs {
+      lassign $run flops next
+      set ordered [scan_walk_by_clock $flops [scan_place $previous]]
+      set last [llength $ordered]
+      while {$last > 0 && [regexp -- $first_stage [string map {\\ ""} [[lindex $ordered $last-1] getName]]]} {
+        incr last -1
+      }
+      if {$last > 0} {
+        set ordered [concat [lreplace $ordered $last-1 $last-1] [list [lindex $ordered $last-1]]]
+      }
+      foreach inst $ordered {
+        set input [$inst findITerm SI]
+        $input disconnect
+        $input connect $previous
+        set previous [[$inst findITerm QN] getNet]
+      }
+      $next disconnect
+      $next connect $previous
+      if {[string match DLL* [[[$next getInst] getMaster] getName]]} {
+        set previous [[[$next getInst] findITerm Q] getNet]
       }
     }
   }
@@ -352,43 +422,53 @@ proc reorder_scan_segments {partitions scan_in first_stage} {
   return $removed
 }
 
-# A segment as stitched, from the partition's scan input back to its port: the port's net, then each run of
-# flops with the pin that takes the run's last output (a lockup latch's D, or the partition's scan input).
-proc scan_segment {pin} {
+# A segment as stitched, walked back from its scan_out port to the clamp that starts it: the clamp's output
+# net, then each run of flops with the pin that takes the run's last output (a lockup latch's D, or the input
+# of the buffers in front of the port). Repair buffers between flops and in front of a lockup are passed and
+# drop out when the run is joined again, while those in front of the port stay.
+proc scan_segment {port} {
   set runs {}
   set flops {}
-  set next $pin
-  set net [$pin getNet]
+  set next ""
+  set open 1
+  set net [$port getNet]
   while 1 {
     set driver ""
-    while {$driver eq ""} {
-      if {[llength [$net getBTerms]]} {
-        break
-      }
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      set master [[[$driver getInst] getMaster] getName]
-      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
-        set net [[[$driver getInst] findITerm A] getNet]
-        set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
       }
     }
     if {$driver eq ""} {
-      set runs [linsert $runs 0 [list [lreverse $flops] $next]]
-      return [linsert $runs 0 $net]
+      error "[$port getName]: [$net getName] has no driver"
     }
     set inst [$driver getInst]
-    if {[string match DLL* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set input [$inst findITerm A]
+      if {$open} {
+        set next $input
+      }
+      set net [$input getNet]
+    } elseif {[string match DLL* $master]} {
+      if {$next eq ""} {
+        error "[$port getName] has no port buffer"
+      }
       set runs [linsert $runs 0 [list [lreverse $flops] $next]]
       set flops {}
+      set open 0
       set next [$inst findITerm D]
       set net [$next getNet]
-    } else {
+    } elseif {[string match SDFH* $master]} {
+      if {$next eq ""} {
+        error "[$port getName] has no port buffer"
+      }
+      set open 0
       lappend flops $inst
       set net [[$inst findITerm SI] getNet]
+    } else {
+      set runs [linsert $runs 0 [list [lreverse $flops] $next]]
+      return [linsert $runs 0 $net]
     }
   }
 }
