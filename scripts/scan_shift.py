@@ -517,13 +517,20 @@ def main():
     tracer = Tracer(graph, partitions, partition_chains)
     chains, faults, seen = tracer.trace(args.chains)
 
-    # Each top chain enters its own partition chain
+    # Each top chain enters its own partition chain straight from its port and leaves it through one clamp
     for chain in chains if partitions else []:
         part, inner = divmod(chain["index"], args.partition_chains)
         wanted = f"u_part{part}/scan_in[{inner}]"
         names = [tap["name"] for tap in chain["taps"]]
+        clamps = [entry["cell"] for entry in chain["clamps"]]
         if names != [wanted]:
             faults.append(f"chain {chain['index']} passes {names or 'no partition'}, not {wanted}")
+        elif chain["taps"][0]["length"]:
+            stages = chain["taps"][0]["length"]
+            faults.append(f"chain {chain['index']} reaches {wanted} through {stages} flop{'s' * (stages > 1)}, "
+                          f"not straight from scan_in[{chain['index']}]")
+        if len(clamps) != 1:
+            faults.append(f"chain {chain['index']} passes {len(clamps)} clamps after {wanted}, not one")
     lengths = [c["length"] for c in chains]
     ok &= row("chains", f"{len(chains)} chains, {min(lengths)}-{max(lengths)} stages",
               f"scan_in[c] to scan_out[c]", not faults)

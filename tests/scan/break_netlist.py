@@ -10,7 +10,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "scripts"))
 import scan_shift  # noqa: E402
 
-CASES = ("link_swap", "si_tied", "gate_enable_low", "isolation_unforced")
+CASES = ("link_swap", "si_tied", "gate_enable_low", "isolation_unforced", "entry_late", "clamp_bypassed")
 
 
 def escaped(name):
@@ -86,6 +86,29 @@ def main():
             sys.exit(f"test_mode does not reach {gate}, which drives the enable of {clamp}")
         net = set_pin(lines, gate, pin, "1'b1" if loads[(gate, pin)] else "1'b0")
         print(f"{gate} {pin} takes the value of test_mode = 0 instead of {net}")
+
+    # Flop 10 of chain 0 leaves its place in the top segment and goes between scan_in[0] and its port buffer,
+    # so the partition's chain starts one stage late. The chain stays whole and shifts as well as before.
+    elif args.case == "entry_late":
+        loads = [inst for inst, _ in graph.loads.get("scan_in[0]", [])
+                 if inst != "PORT" and scan_shift.FOLLOWER.match(graph.master[inst])]
+        if len(loads) != 1:
+            sys.exit(f"scan_in[0] drives {len(loads)} buffers, not one")
+        buffer = loads[0]
+        previous, moved, following = flops[0][9:12]
+        set_pin(lines, following, "SI", set_pin(lines, moved, "SI"))
+        set_pin(lines, moved, "SI", set_pin(lines, buffer, "A"))
+        set_pin(lines, buffer, "A", set_pin(lines, moved, "QN"))
+        print(f"{moved} moves from between {previous} and {following} to the front of {buffer}")
+
+    # The first flop after chain 5's clamp takes the partition's scan output straight from the pin.
+    elif args.case == "clamp_bypassed":
+        chain = table["chains"][5]
+        clamp = chain["clamps"][0]["cell"]
+        inst = flops[5][0]
+        net = scan_shift.reference(graph.pins[clamp]["A"], graph.module)
+        old = set_pin(lines, inst, "SI", net)
+        print(f"{inst} SI takes {net} instead of {old}, past {clamp}")
 
     # A clock gate whose scan enable is low stops its flops whenever the functional enable is 0 or unknown.
     else:

@@ -65,7 +65,7 @@ endef
 
 # $(1) case: fails on exactly the verdicts that SCAN_EXPECT_<case> names, and the simulation gives its verdict
 define scan_expect
-	@grep -q "^SCAN SHIFT FAIL" $(SCAN)/cases/$(1)/sim.log || { echo "$(1): the simulation gave no verdict"; exit 1; }
+	@grep -qE "^SCAN SHIFT (PASS|FAIL)$$" $(SCAN)/cases/$(1)/sim.log || { echo "$(1): the simulation gave no verdict"; exit 1; }
 	@failed="$$(grep -q '^SCAN TRACE PASS' $(SCAN)/cases/$(1)/trace.log || echo trace) \
 	  $$(grep -q '^SCAN SHIFT PASS' $(SCAN)/cases/$(1)/sim.log || echo shift)"; \
 	  if [ "$$(echo $$failed)" != "$(SCAN_EXPECT_$(1))" ]; then \
@@ -100,8 +100,8 @@ scan-shift-top: scan-cells $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST)
 	$(call scan_verdict,$(SCAN)/halimede_prc)
 
 # Faults that the check must find, each in a copy of the partition's netlist
-# Each case names the verdicts that must fail: the simulation always, and the trace where the chain order itself
-# is broken. A clock gate held off by its scan enable is seen by the simulation alone.
+# Each case names the verdicts that must fail: the simulation wherever a bit is lost, and the trace where the
+# chain order itself is broken. A clock gate held off by its scan enable is seen by the simulation alone.
 SCAN_CASES := link_swap si_tied gate_enable_low
 SCAN_EXPECT_link_swap := trace shift
 SCAN_EXPECT_si_tied := trace shift
@@ -118,9 +118,12 @@ scan-case-%: scan-shift-part
 	$(call scan_expect,$*)
 
 # The same for the top: with its forcing gate seeing test_mode low, the isolation flop shifts into the clamp
-# enables, which the bench must see, and the clamped partition chains with them.
-SCAN_TOP_CASES := isolation_unforced
+# enables, which the bench must see, and the clamped partition chains with them. A partition chain entered
+# behind a top flop, or left past its clamp, still shifts, so only the trace sees those.
+SCAN_TOP_CASES := isolation_unforced entry_late clamp_bypassed
 SCAN_EXPECT_isolation_unforced := shift
+SCAN_EXPECT_entry_late := trace
+SCAN_EXPECT_clamp_bypassed := trace
 
 scan-shift-top-fail: $(addprefix scan-top-case-,$(SCAN_TOP_CASES))
 
