@@ -425,7 +425,9 @@ proc reorder_scan_segments {scan_out first_stage} {
 # A segment as stitched, walked back from its scan_out port to the clamp that starts it: the clamp's output
 # net, then each run of flops with the pin that takes the run's last output (a lockup latch's D, or the input
 # of the buffers in front of the port). Repair buffers between flops and in front of a lockup are passed and
-# drop out when the run is joined again, while those in front of the port stay.
+# drop out when the run is joined again. In front of the port only the buffers that drive nothing else stay
+# with it: a repair buffer on the last flop's output may also drive its functional loads, and moving that
+# buffer to another flop would change the logic.
 proc scan_segment {port} {
   set runs {}
   set flops {}
@@ -434,9 +436,12 @@ proc scan_segment {port} {
   set net [$port getNet]
   while 1 {
     set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
       }
     }
     if {$driver eq ""} {
@@ -446,8 +451,10 @@ proc scan_segment {port} {
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set input [$inst findITerm A]
-      if {$open} {
+      if {$open && $loads == ($next eq "" ? 0 : 1)} {
         set next $input
+      } elseif {$next ne ""} {
+        set open 0
       }
       set net [$input getNet]
     } elseif {[string match DLL* $master]} {
