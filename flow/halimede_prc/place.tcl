@@ -30,7 +30,7 @@ global_placement -skip_io -density $density
 
 # Scan segments
 # Chain c runs from scan_in[c] into chain c mod 4 of partition c div 4, then from its clamp through a top
-# segment to scan_out[c]. The clk_fb flops of the feedback front end come last in their segments, with a
+# segment to scan_out[c]. The clk_fb flops of the feedback front end sit inside their segments, with a
 # lockup latch on each side of them.
 lassign [stitch_scan_segments {u_part0 u_part1 u_part2 u_part3} clk_bb scan_in scan_out {_sync\.stage1} \
   DLLx1_ASAP7_75t_L BUFx4_ASAP7_75t_L] segments lockups buffers

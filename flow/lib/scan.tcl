@@ -158,7 +158,7 @@ proc split_by_shares {entries shares} {
 # shared out to the partitions by location (north and south rows, then west to east) in proportion to their
 # scan outputs, and each partition's share is cut into strips from west to east, one for each output, taken in
 # the order of the pins. A strip is walked like a chain of stitch_scan_chains, one clock at a time, with the
-# partition's own clock first, so the segment leaves the partition without a change of clock.
+# partition's own clock at both ends, so the segment leaves the partition and reaches its port on clk_bb.
 proc stitch_scan_segments {partitions clock_pin scan_in scan_out first_stage lockup buffer} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -281,23 +281,43 @@ proc stitch_scan_segments {partitions clock_pin scan_in scan_out first_stage loc
         set row [expr {($y - [$core yMin]) / $row_pitch}]
         dict lappend by_clock $clock [list $row [expr {$row % 2 ? -$x : $x}] $inst]
       }
-      set clocks [lsort [dict keys $by_clock]]
-      if {$home_clock in $clocks} {
-        set clocks [concat [list $home_clock] [lsearch -all -inline -exact -not $clocks $home_clock]]
+      # Runs of one clock
+      # The partition's clock takes both ends of the segment and every other clock sits between two lockup
+      # latches, each on the clock of the flop before it. A segment that ended on clk_fb would meet the port
+      # from a clk_fb latch, which the constraints time as a crossing, or from a clk_bb latch, which would
+      # still be open when clk_fb's tree (about 250 ps ahead in shift) brings the next bit.
+      if {![dict exists $by_clock $home_clock]} {
+        error "the segment to $port has no $home_clock flop to end on"
+      }
+      set runs {}
+      foreach clock [lsort [dict keys $by_clock]] {
+        set run [lmap entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $by_clock $clock]]] {
+          lindex $entry 2
+        }]
+        if {$clock eq $home_clock} {
+          set home_run $run
+        } else {
+          lappend runs [list $clock $run]
+        }
+      }
+      set half [expr {[llength $home_run] / 2}]
+      if {[llength $runs] && $half > 0} {
+        set runs [concat [list [list $home_clock [lrange $home_run 0 $half-1]]] $runs \
+          [list [list $home_clock [lrange $home_run $half end]]]]
+      } else {
+        lappend runs [list $home_clock $home_run]
       }
 
       set previous $start
       set previous_flop ""
-      foreach clock $clocks {
-        set run [lmap entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $by_clock $clock]]] {
-          lindex $entry 2
-        }]
+      foreach entry $runs {
+        lassign $entry clock run
         set last [llength $run]
         while {$last > 0 && [regexp -- $first_stage [string map {\\ ""} [[lindex $run $last-1] getName]]]} {
           incr last -1
         }
         if {$last == 0} {
-          error "every $clock flop of the segment to $port is a synchronizer's first stage"
+          error "every $clock flop of a run in the segment to $port is a synchronizer's first stage"
         }
         set run [concat [lreplace $run $last-1 $last-1] [list [lindex $run $last-1]]]
 
@@ -306,7 +326,7 @@ proc stitch_scan_segments {partitions clock_pin scan_in scan_out first_stage loc
             [[$previous_flop findITerm CLK] getNet] [$previous_flop getLocation]]
           incr lockups
         } elseif {$clock ne $home_clock} {
-          # A strip without flops of the partition's clock changes clock at its first flop.
+          # A strip with a single flop of the partition's clock changes clock at its first flop.
           set previous [add_scan_lockup $lockup scan_lockup_$lockups $previous \
             [dict get $outputs $name clock_net] [[lindex $run 0] getLocation]]
           incr lockups
@@ -320,15 +340,6 @@ proc stitch_scan_segments {partitions clock_pin scan_in scan_out first_stage loc
           set previous [$output getNet]
           set previous_flop $inst
         }
-      }
-
-      # A segment that ends on another clock than the partition's gets a last lockup latch on the clock of
-      # its last flop. That flop's tree runs ahead of clk_bb's in shift (clk_fb by about 250 ps), so a latch
-      # on clk_bb would still be open when the new bit comes and pass it at once.
-      if {$previous_flop ne "" && [scan_clock [$previous_flop findITerm CLK]] ne $home_clock} {
-        set previous [add_scan_lockup $lockup scan_lockup_$lockups $previous \
-          [[$previous_flop findITerm CLK] getNet] [$previous_flop getLocation]]
-        incr lockups
       }
       add_scan_buffer $buffer ${scan_out}_buffer_$index $previous $port_net [scan_port_place $port_net]
       incr buffers
