@@ -30,20 +30,18 @@ $(EQUIV_OUT)/halimede_prc/synth/halimede_prc.v: $(TOP_SYNTH)/halimede_prc.v tool
 
 # One proof
 # $(1) level, $(2) netlist, $(3) run folder, $(4) clocks, $(5) RTL files, $(6) extra reference options,
-# $(7) extra job lines, $(8) box pins (cell/pin) that take the reference's joins in the netlist copy, $(9) scripts
-# that edit the netlist copy, given its path and the top, $(10) a sed script that plants a fault in the copy. The
-# folder holds the job and the inputs one folder below it, and eqcheck runs in its real path, since it refuses
-# paths through links. The scan outputs leave the reference and a copy of the netlist, and scan_en is held at 0.
-# The synthesis stages name the black boxes without holding them, and eqcheck leaves out a ladder that it cannot
-# read, so every stage in the run folder takes the reference's box modules.
+# $(7) extra job lines, $(8) scripts that edit the netlist copy, given its path and the top, $(9) a sed script
+# that plants a fault in the copy. The folder holds the job and the inputs one folder below it, and eqcheck runs
+# in its real path, since it refuses paths through links. The scan outputs leave the reference and a copy of the
+# netlist, and scan_en is held at 0. The synthesis stages name the black boxes without holding them, and eqcheck
+# leaves out a ladder that it cannot read, so every stage in the run folder takes the reference's box modules.
 define equiv_run
 	rm -rf $(3) && mkdir -p $(3)/in
 	$(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(6) --remove-port scan_out \
 	  --findings $(3)/in/findings.txt -o $(3)/in/ref.v $(5) > $(3)/ref.log 2>&1
 	$(PYTHON) tools/equiv/remove_ports.py $(2) $(3)/in/netlist.v $(1) scan_out
-	$(foreach pin,$(8),$(PYTHON) tools/equiv/join_box_pins.py $(3)/in/netlist.v $(3)/in/ref.v $(1) $(subst /, ,$(pin)) &&) true
-	$(foreach edit,$(9),$(PYTHON) $(edit) $(3)/in/netlist.v $(1) &&) true
-	$(if $(10),cp $(3)/in/netlist.v $(3)/in/good.v && sed -E -i -f $(10) $(3)/in/netlist.v && \
+	$(foreach edit,$(8),$(PYTHON) $(edit) $(3)/in/netlist.v $(1) &&) true
+	$(if $(9),cp $(3)/in/netlist.v $(3)/in/good.v && sed -E -i -f $(9) $(3)/in/netlist.v && \
 	  ! cmp -s $(3)/in/good.v $(3)/in/netlist.v && rm $(3)/in/good.v)
 	cp -r $(EQUIV_OUT)/$(1)/synth/stages $(3)/in/stages
 	for stage in $(3)/in/stages/*.v; do cat $(3)/in/ref.v.boxes >> $$stage; done
@@ -97,11 +95,6 @@ equiv-part: $(EQUIV_OUT)/prc_partition/synth/prc_partition.v
 EQUIV_TOP_JOB = echo "control_rule: off";
 
 # Layout stages
-# After stitching, each partition scan input takes the end of a top segment instead of its scan_in port. With
-# scan_en at 0 no flop reads that pin, and eqcheck has no key to leave a box pin out, so the netlist copy gets
-# the reference's joins back at these pins alone. The shift path through them is checked by scan-shift-top.
-EQUIV_TOP_LAYOUT_PINS = prc_partition/scan_in
-
 # The clock tree stage copies clock gates by 40 um column. With cloned_gates: allow, eqcheck left the flops
 # behind the copies undecided whether the registers were free or paired, so the netlist copy gets each gate
 # copy folded into its original instead. The script stops unless the copy's clock, enable and test pin come
@@ -125,8 +118,7 @@ $(EQUIV_TOP_LAYOUT_DIR)/layout.v: FORCE
 
 equiv-top: $(EQUIV_OUT)/halimede_prc/synth/halimede_prc.v $(EQUIV_TOP_LAYOUT_DIR)/layout.v
 	$(call equiv_run,halimede_prc,$(EQUIV_TOP_LAYOUT_DIR)/layout.v,$(EQUIV_TOP_LAYOUT_DIR)/layout_proof,\
-	  clk_bb clk_fb tck,$(EQUIV_TOP_FILES),--blackbox prc_partition,$(EQUIV_TOP_JOB),$(EQUIV_TOP_LAYOUT_PINS),\
-	  $(EQUIV_TOP_LAYOUT_EDITS))
+	  clk_bb clk_fb tck,$(EQUIV_TOP_FILES),--blackbox prc_partition,$(EQUIV_TOP_JOB),$(EQUIV_TOP_LAYOUT_EDITS))
 	$(call equiv_pass,$(EQUIV_TOP_LAYOUT_DIR)/layout_proof)
 
 # Planted faults
@@ -144,8 +136,8 @@ equiv-top-fail: $(EQUIV_OUT)/halimede_prc/synth/halimede_prc.v $(EQUIV_TOP_LAYOU
 	grep -q "ENA comes from 1'b1" $(EQUIV_TOP_LAYOUT_DIR)/copy_fault/fold.log
 	@echo "the folding stops at a gate copy with its enable tied high: $$(cat $(EQUIV_TOP_LAYOUT_DIR)/copy_fault/fold.log)"
 	$(call equiv_run,halimede_prc,$(EQUIV_TOP_LAYOUT_DIR)/layout.v,$(EQUIV_TOP_LAYOUT_DIR)/fault_proof,\
-	  clk_bb clk_fb tck,$(EQUIV_TOP_FILES),--blackbox prc_partition,$(EQUIV_TOP_JOB),$(EQUIV_TOP_LAYOUT_PINS),\
-	  $(EQUIV_TOP_LAYOUT_EDITS),$(EQUIV_TOP_FAULT_CASE))
+	  clk_bb clk_fb tck,$(EQUIV_TOP_FILES),--blackbox prc_partition,$(EQUIV_TOP_JOB),$(EQUIV_TOP_LAYOUT_EDITS),\
+	  $(EQUIV_TOP_FAULT_CASE))
 	test "$$(cat $(EQUIV_TOP_LAYOUT_DIR)/fault_proof/status)" -eq 1
 	@echo "the proof finds the planted product fault: $$(grep -o 'Found difference for [^(]*' \
 	  $(EQUIV_TOP_LAYOUT_DIR)/fault_proof/run.log | head -1)"
