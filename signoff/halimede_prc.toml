@@ -6,15 +6,14 @@ synth = "build/synth/halimede_prc/halimede_prc.v"
 def = "build/halimede_prc/final/halimede_prc.def"
 gds = "build/halimede_prc/final/halimede_prc.gds"
 
-# Scan segments, lockup latches and the joins into the partitions' chains come from the layout flow.
-# Only top ports can be listed as rewired. The partitions' scan_in pins take the end of a top segment, which
-# carries a functional register when scan_en is 0, so they differ from the RTL until the chains leave them on
-# their ports.
+# Scan segments, lockup latches and port buffers come from the layout flow. Each partition's scan_in pins
+# stay on their ports behind a buffer, as in the RTL. Only scan_out is rewired: it takes the end of a top
+# segment instead of its clamp.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops, lockup latches and the top segments of the chains are added by the layout flow, after synthesis"
+reason = "scan flops, lockup latches and the top segments of the chains are added by the layout flow, after synthesis, between each partition's clamped scan output and scan_out"
 
 # Lockup latches of the scan chains, one at each change of clock along a chain
 [[allow]]
