@@ -593,8 +593,8 @@ LANES reads 12 and LATENCY 13. Capture-DR loads a consistent snapshot of all fie
 copies the fields every 256 clk_bb cycles (and once on every STATUS_CLEAR), and a copy reaches tck
 within four tck periods, so a captured value is at most 256 clk_bb cycles plus four tck periods old
 (about 260 ns). A check that reads STATUS after an event waits at least that long. After trst_n the
-fields above bit 7 read 0 until the next copy, and after rst_bb_n they may still show the values from
-before the reset until then. Update-DR does nothing.
+fields above bit 7 read 0 until the next copy, and after rst_bb_n they may show the values from before
+the reset, or a mix of those and zeros, until then (see Status snapshot). Update-DR does nothing.
 
 
 Power handshake
@@ -784,6 +784,222 @@ No port accepts a transfer while the logic behind it is in reset.
 What each reset does inside is given in the specification, section Clocks and resets.
 
 
+Clock-domain crossings
+======================
+
+clk_bb, clk_fb and tck are asynchronous to each other, and the power handshake inputs and the three
+reset pins are asynchronous to all of them. The table lists every register that a signal from another
+domain reaches, and the structure that makes the crossing safe. Register names are those of the
+netlist, so a verification run can find them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 14 24
+
+   * - from
+     - to (first register)
+     - clocks
+     - structure
+   * - pwr_sleep, pwr_good, pwr_off_ack
+     - ``u_power_seq.u_pwr_sync.stage1``
+     - pin to clk_bb
+     - synchronizer
+   * - rst_bb_n
+     - ``u_rst_bb_sync``, ``u_fb_fifo.u_rd_pin_sync``
+     - pin to clk_bb, clk_fb
+     - reset synchronizer
+   * - rst_fb_n
+     - ``u_rst_fb_sync``, ``u_fb_fifo.u_wr_pin_sync``
+     - pin to clk_fb, clk_bb
+     - reset synchronizer
+   * - trst_n
+     - ``u_tap.u_reset_sync``
+     - pin to tck
+     - reset synchronizer
+   * - ``u_fb_fifo.wr_gray``
+     - ``u_fb_fifo.u_wr_gray_sync.stage1``
+     - clk_fb to clk_bb
+     - Gray pointer, synchronizer
+   * - ``u_fb_fifo.rd_gray``
+     - ``u_fb_fifo.u_rd_gray_sync.stage1``
+     - clk_bb to clk_fb
+     - Gray pointer, synchronizer
+   * - ``u_fb_fifo.wr_hold``, ``u_fb_fifo.wr_echo``
+     - ``u_fb_fifo.u_wr_hold_sync.stage1``, ``u_fb_fifo.u_wr_echo_sync.stage1``
+     - clk_fb to clk_bb
+     - reset handshake, synchronizer
+   * - ``u_fb_fifo.rd_hold``, ``u_fb_fifo.rd_echo``
+     - ``u_fb_fifo.u_rd_hold_sync.stage1``, ``u_fb_fifo.u_rd_echo_sync.stage1``
+     - clk_bb to clk_fb
+     - reset handshake, synchronizer
+   * - ``u_fb_fifo.slot[i].word``
+     - ``u_fb_parser.word``, ``u_fb_parser.last``
+     - clk_fb to clk_bb
+     - FIFO words behind the synchronized write pointer
+   * - ``u_tap.mbist_run``
+     - ``u_mbist.u_run_sync.stage1``
+     - tck to clk_bb
+     - synchronizer
+   * - ``u_mbist.done_q``, ``u_mbist.fail_q``
+     - ``u_mbist.u_result_sync.stage1``
+     - clk_bb to tck
+     - synchronizer, one bit change per cycle
+   * - ``u_status.flag``
+     - ``u_status.u_flag_sync.stage1``
+     - clk_bb to tck
+     - toggle, synchronizer
+   * - ``u_status.ack``
+     - ``u_status.u_ack_sync.stage1``
+     - tck to clk_bb
+     - toggle, synchronizer
+   * - ``u_status.held``
+     - ``u_status.image``
+     - clk_bb to tck
+     - held data behind the synchronized flag
+   * - scan_in
+     - lockup latches at the head of a chain
+     - pin to clk_bb
+     - scan only, see Scan lockup latches
+
+Nothing else crosses. The partitions, the corner turn, the gather, the engine and the CSI store are on
+clk_bb alone, and pwr_off_req leaves as a clk_bb register that the power controller reads on its own
+clock.
+
+Synchronizers
+-------------
+
+Every synchronizer is a ``prc_sync``, two flops on the destination clock. The first flop takes only the
+foreign signal and drives only the second, and the logic reads only the second. A bus is synchronized
+bit by bit, so it may cross this way only where at most one of its bits changes between two samples (a
+Gray pointer, the MBIST result pairs), or where it is a set of independent levels (the power
+handshake).
+
+The constraints bound every crossing path, from the source register or pin to the first flop of a
+synchronizer or to a capture register of held data, at 709 ps (one clk_bb period) and check no hold on
+them. This keeps the skew between the bits of a Gray pointer below one period of its destination.
+
+A level is seen at the destination two or three rising edges after it changes, so it must stay for at
+least three destination periods to be seen. The host holds the MBIST run bit for a whole test.
+
+Reset synchronizers
+-------------------
+
+Each reset pin reaches only the asynchronous reset pins of the two flops of its ``prc_reset_sync``.
+These are the only flops with an asynchronous reset. Their output asserts as soon as the pin is
+asserted and releases at the second rising edge of the clock after the pin rises. All other logic takes
+the synchronized reset on a synchronous reset input, directly or through a copy register.
+
+rst_bb_n and rst_fb_n each have a second synchronizer on the other side of the feedback FIFO
+(``u_fb_fifo.u_rd_pin_sync`` on clk_fb and ``u_fb_fifo.u_wr_pin_sync`` on clk_bb), so either pin
+empties both sides at once. trst_n has only the TAP's.
+
+In test mode (test_mode = 1) every reset synchronizer passes its pin straight to its output, so the
+tester controls the resets. In the functional and bypass modes this path does not exist.
+
+Feedback FIFO
+-------------
+
+The FIFO has 16 entries of 33 bits (fb_last and the word), held in clk_fb flops
+(``u_fb_fifo.slot[i].word``). Each pointer is 5 bits, the entry address and a wrap bit, and is kept
+both in binary and in Gray code on its own side. The Gray pointers cross, each bit through its own flop
+of ``u_wr_gray_sync`` or ``u_rd_gray_sync``. One write or read changes one bit of a Gray pointer, so
+the other side always samples the old or the new pointer, never a third value.
+
+An entry is written through its own clock gate at the clk_fb edge at which wr_gray moves past it. The
+read side selects the entry at its binary read pointer and the parser's input register
+(``u_fb_parser.word`` and ``u_fb_parser.last``) takes the multiplexer's output at every clk_bb edge,
+without a synchronizer. The parser uses the register only when ``u_fb_parser.take`` is 1, and take is
+set on the same edge only if the FIFO showed a word, which follows from the synchronized write pointer.
+The pointer needs two clk_bb edges to pass its synchronizer and one more to set the FIFO's valid, so an
+entry has been still for more than two clk_bb periods when the parser takes it. The writer comes back
+to that entry only after the read pointer has passed the clk_fb synchronizer. While the FIFO is empty
+the input register may sample an entry that is being written, and may even go metastable, but the
+parser takes no word then.
+
+The two sides also exchange a reset handshake, four levels that each pass a ``prc_sync``:
+
+==========  =========  ===================================================================
+bit         clock      meaning
+==========  =========  ===================================================================
+wr_hold     clk_fb     set by a reset of the write side, cleared when wr_echo of the read
+                       side is seen
+wr_echo     clk_fb     the synchronized rd_hold, one edge later
+rd_hold     clk_bb     set by a reset of the read side, cleared when the synchronized
+                       wr_echo is seen
+rd_echo     clk_bb     the synchronized wr_hold, one edge later
+==========  =========  ===================================================================
+
+A side clears its pointers during its own reset and while the other side's pin is asserted, while its
+own hold is set, while it sees the other side's hold or echo, and from the release of the other side's
+pin until that side's hold arrives (``wr_bridge`` and ``rd_bridge``). The echo is one edge behind the
+synchronized hold, so an echo that reaches the other side means that this side has already cleared its
+pointers. Both sides are therefore empty before either leaves reset, however short the reset pulse. The
+Gray pointer synchronizers are reset by the clear of their own side.
+
+MBIST run and results
+---------------------
+
+The run bit (``u_tap.mbist_run``) is a tck register written at Update-DR, and it passes
+``u_mbist.u_run_sync`` to clk_bb as a level.
+
+For each memory group the clk_bb side keeps a done and fail pair (``u_mbist.done_q``,
+``u_mbist.fail_q``) that follows the engine's own pair one bit per clk_bb cycle. While done is 0 a
+change of fail goes first, and while done is 1 a fall of done goes first. Each of the ten bits passes
+its own flop of ``u_mbist.u_result_sync`` on tck. Two changes of a pair come at least one clk_bb period
+apart, and the 709 ps bound keeps the later one from arriving first, so every tck sample of a pair is a
+value that the pair really had, and done is never seen without its final fail.
+
+Status snapshot
+---------------
+
+The STATUS fields are counted on clk_bb and read on tck. They cross as held data, with a toggle
+handshake deciding when the held copy may be read.
+
+====================  ======  ====================================================================
+register              clock   function
+====================  ======  ====================================================================
+u_status.held         clk_bb  128-bit copy of the status fields, loaded only at a take
+u_status.flag         clk_bb  toggles at every take
+u_status.u_ack_sync   clk_bb  ack, synchronized
+u_status.u_flag_sync  tck     flag, synchronized
+u_status.ack          tck     the synchronized flag, one edge later
+u_status.image        tck     loaded from held in the cycle in which the synchronized flag differs
+                              from ack, read by Capture-DR of STATUS
+====================  ======  ====================================================================
+
+The clk_bb side holds the data. A copy is wanted every 256 clk_bb cycles and at every STATUS_CLEAR, and
+it is taken only when the synchronized ack equals flag, which means that the tck side has taken the
+previous copy. At a take, held is loaded and flag toggles on the same edge. held then stays still until
+the next take.
+
+The tck side synchronizes flag. In the tck cycle in which the synchronized flag differs from ack, the
+clock gate of image opens and image takes held, and on the same edge ack takes the synchronized flag,
+which closes the gate again. image is therefore loaded exactly once for every copy.
+
+held needs no synchronizer, because it is still on both sides of the edge at which image takes it. The
+synchronized flag changes at the second or third tck edge after the toggle, and image loads one edge
+later, so held has been still for at least 40 ns (two tck periods) by then. The new ack must pass
+``u_ack_sync`` before the next take, so held stays still for at least two clk_bb periods after that
+edge. The 709 ps bound on the paths from held to image is far inside these margins.
+
+A clk_bb reset is the exception. It clears held and flag at once, without the handshake, so a copy that
+is in flight when rst_bb_n is asserted can leave image with a mix of old values and zeros, even within
+one field. Where the reset changes flag, that change starts a copy of the cleared held, and a copy of
+the new values follows within 256 clk_bb cycles of the reset's release. A STATUS capture within that
+time after rst_bb_n may therefore not be a consistent snapshot. trst_n resets only the tck side (ack,
+the synchronized flag and image), and the next copy after it is consistent.
+
+Scan lockup latches
+-------------------
+
+Where a chain starts on a clk_fb flop, the flow puts a clk_bb lockup latch (``scan_lockup_N``) at the
+head of the chain, because scan_in is timed against clk_bb. Its D pin is the scan_in port. In the
+functional and bypass modes scan_in is not timed, so the latch counts as a crossing from an
+asynchronous input. Its output reaches only the SI pin of the chain's first flop, and scan_en = 0
+deselects that pin, so nothing is captured from it. Which chains have such a latch depends on the
+stitching of the layout.
+
+
 Requests that meet
 ==================
 
@@ -870,6 +1086,9 @@ Wherever two requests can meet on one address or resource, the outcome is fixed 
      - The run bit falls, with the same outcome as the host clearing it.
    * - STATUS capture while counters change
      - The captured fields are one snapshot, at most 256 clk_bb cycles plus four tck periods old.
+   * - rst_bb_n while a STATUS copy crosses to tck
+     - The reset clears the held copy at once, so the tck image can take a mix of old values and
+       zeros. A consistent copy follows within 256 clk_bb cycles of the reset's release.
    * - chain ready low while a beat is presented
      - The beat is dropped on that chain only, counted and flagged. Acceptance and latency do not
        change.

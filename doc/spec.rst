@@ -741,13 +741,15 @@ clk_fb  south pin                             2.0 ns     feedback front end and 
 tck     south pin                             20 ns      TAP and its data registers
 ======  ====================================  =========  ======================================
 
-The three clocks are asynchronous to each other. Every crossing is a two-flop synchronizer
-(``prc_sync``), the Gray-coded pointers of the feedback FIFO, or, for multi-bit clk_bb values read
-through the TAP, a held copy qualified by a synchronized toggle. The MBIST done and fail pair of each
-memory group changes one bit per cycle on clk_bb, in an order that never shows done without its final
-fail, so it crosses to tck through plain synchronizers. Uncertainty is 21 ps for setup and 8 ps for
-hold in every mode. Derates are 5% early and late on cells and wires, and 10% on the SRAMs, whose
-timing views are typical only.
+The three clocks are asynchronous to each other. The power handshake, the MBIST run bit and results and
+the FIFO's reset handshake are levels through two-flop synchronizers (``prc_sync``). The feedback
+FIFO's pointers cross in Gray code, and its words are read behind the synchronized write pointer. The
+STATUS fields cross as a held copy that a synchronized toggle qualifies. The MBIST done and fail pair
+of each memory group changes one bit per cycle on clk_bb, in an order that never shows done without its
+final fail, so it crosses to tck through plain synchronizers. The interface specification, section
+Clock-domain crossings, lists every crossing with its registers and the bound on its paths. Uncertainty
+is 21 ps for setup and 8 ps for hold in every mode. Derates are 5% early and late on cells and wires,
+and 10% on the SRAMs, whose timing views are typical only.
 
 Each of rst_bb_n, rst_fb_n and trst_n is active low, asserts asynchronously at its pin and passes its
 own reset synchronizer (``prc_reset_sync``), which releases after two rising edges of its clock. Every
@@ -796,7 +798,9 @@ Every clk_bb flop returns to its reset value.
   the sequencer is in ON (see Memory BIST).
 
 The CSI SRAMs keep their contents, and the TAP is not affected. The STATUS copy on the tck side is not
-reset, so STATUS may show the values from before the reset until the next snapshot.
+reset, so STATUS may show the values from before the reset until the next snapshot. A copy that was
+crossing to tck when the reset came can show a mix of those values and zeros (interface
+specification, section Status snapshot).
 
 Reset of clk_fb alone (rst_fb_n)
 --------------------------------
