@@ -896,7 +896,9 @@ rst_bb_n and rst_fb_n each have a second synchronizer on the other side of the f
 empties both sides at once. trst_n has only the TAP's.
 
 In test mode (test_mode = 1) every reset synchronizer passes its pin straight to its output, so the
-tester controls the resets. In the functional and bypass modes this path does not exist.
+tester controls the resets. The pin reaches that output through a kept AND cell with test_mode
+(``u_bypass``), which is constant 0 in the functional and bypass modes, so there the pin's path ends at
+that cell.
 
 Feedback FIFO
 -------------
