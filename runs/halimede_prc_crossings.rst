@@ -52,31 +52,47 @@ run accepted every listed structure::
 Reset pins into the logic
 -------------------------
 
-The 975 crossings per mode that stay unlisted all start at a reset pin and end at ordinary logic (for example
-rst_bb_n to ``u_fb_frontend.packet_open``, ``u_ingress.ready_q``, ``u_gather.chain[*].data_q`` and the reset
-copy registers, trst_n to ``u_tap.dr_shift`` and ``u_status.image``). Each reset synchronizer's test-mode
-multiplexer was merged by synthesis into the reset logic behind it, with the pin as a direct input that case
-analysis on test_mode cannot cut, which is why the functional SDC sets those paths false. We wrote no entry for
-them. The synchronizer's bypass is to become a preserved kit cell, and these crossings should then disappear.
+The 975 crossings per mode that stayed unlisted all started at a reset pin and ended at ordinary logic (for
+example rst_bb_n to ``u_fb_frontend.packet_open``, ``u_ingress.ready_q``, ``u_gather.chain[*].data_q`` and the
+reset copy registers, trst_n to ``u_tap.dr_shift`` and ``u_status.image``). Synthesis had merged each reset
+synchronizer's test-mode multiplexer into the reset logic behind it, with the pin as a direct input that case
+analysis on test_mode could not cut, which is also why the mode constraints set those paths false. We wrote no
+entry for them.
+
+The RTL now passes the pin through a kept AND cell with test_mode (98cb4a4), and we merged that into this
+branch. The synthesized netlist and layout of the top in the main build had not been rebuilt from it when this
+record was written, so we ran the check once more on the only layout of the new RTL that existed, the one from
+the flow branch (synthesized at 20:23, routed at 21:01), copied into our own build for that run alone::
+
+    signoff run signoff/halimede_prc.toml --only crossings --out build/so_cross_preview -j 2
+
+    FAIL  crossings    19 of 20 items passed, 218 s
+    fail pending/unlisted/*: nothing fails under the pending row halimede_prc:crossings:unlisted/*: remove the row
+
+Every reset pin now reaches only its synchronizer flops, every entry still matches (the two chain-head lockup
+latches kept their names), and nothing is unlisted. The one failure is the open row in signoff/pending, which
+must go once the main build holds a layout of the new RTL.
 
 Results
 -------
 
-======================================  ==========  ==========  =================================
+======================================  ==========  ==========  ===========================================
 Run                                     func        bypass      note
-======================================  ==========  ==========  =================================
+======================================  ==========  ==========  ===========================================
 first whole run, earlier layout         2,568       2,176       no entries
-routed top of the frozen RTL            1,673       1,673       no entries (whole run on main)
+routed top of the frozen RTL            1,673       1,673       no entries (whole run on the main build)
 the same, with the entries              975         975         every listed scheme accepted
-======================================  ==========  ==========  =================================
+new RTL, flow branch's layout           0           0           every listed scheme accepted
+======================================  ==========  ==========  ===========================================
 
-The figures are crossings with no entry. On the frozen RTL's layout the entries cover 698 crossings in each
-mode: 528 FIFO word bits, 128 status bits, 30 synchronizer inputs, 10 reset-synchronizer flops and 2
-lockup latches.
+The figures are crossings with no entry. On both layouts the entries cover 698 crossings in each mode: 528
+FIFO word bits, 128 status bits, 30 synchronizer inputs, 10 reset-synchronizer flops and 2 lockup latches.
 
 Not checked
 -----------
 
 The check judges structure only. Gray coding, the data's stability, pulse widths and reconvergence rest on the
 testbench, and the scan lockup entry rests on its reason alone. The lockup latch names come from the chain
-stitching, so a new layout can rename them. The shift mode was not searched.
+stitching, so a new layout can rename them. The shift mode was not searched. The check has not yet run on a
+layout of the new RTL from the main build. No bench run asserts rst_bb_n while a STATUS copy crosses to tck, the case in
+which the interface specification allows a mixed image.
