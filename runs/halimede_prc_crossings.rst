@@ -94,5 +94,5 @@ Not checked
 The check judges structure only. Gray coding, the data's stability, pulse widths and reconvergence rest on the
 testbench, and the scan lockup entry rests on its reason alone. The lockup latch names come from the chain
 stitching, so a new layout can rename them. The shift mode was not searched. The check has not yet run on a
-layout of the new RTL from the main build. No bench run asserts rst_bb_n while a STATUS copy crosses to tck, the case in
-which the interface specification allows a mixed image.
+layout of the new RTL from the main build. No bench run asserts rst_bb_n while a STATUS copy crosses to tck,
+the case in which the interface specification allows a mixed image.
