@@ -5,6 +5,7 @@ source flow/halimede_prc/setup.tcl
 read_stage place
 read_partition_views
 read_constraints
+free_test_ports
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -236,6 +237,7 @@ puts "buffers left off the shift paths: [reorder_scan_segments {u_part0 u_part1 
 # Port budgets count from the mean clock arrival, which the constraints give only once the tree is built.
 set ::clock_tree_built 1
 read_sdc $sdc
+free_test_ports
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -305,10 +307,12 @@ report_checks -path_delay min -corner fast -group_path_count 20 > $results/repor
 # Repair after the tree
 # The copied gates' enables and the shift paths stitched anew are wires that placement never saw, so they are
 # buffered first.
+# The margins leave room for the routed wires, since no repair_design runs after the tree.
 set_max_fanout 24 [current_design]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold
+puts "port buffers added again: [add_port_buffers]"
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -5,6 +5,7 @@ read_stage route
 read_partition_views
 set ::clock_tree_built 1
 read_constraints
+free_test_ports
 set_propagated_clock [all_clocks]
 
 set partition_outputs [get_pins -of_objects [get_cells {u_part0 u_part1 u_part2 u_part3}] -filter "direction == output"]
@@ -80,6 +81,7 @@ check_placement
 save_stage eco
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/eco.spef
+puts "ports without a buffer: [llength [unbuffered_ports]]"
 puts [format "ECO: setup WNS %.1f -> %.1f ps, hold WNS %.1f -> %.1f ps" \
   [lindex $before 0] [worst_slack -max] [lindex $before 1] [worst_slack -min]]
 report_stage eco

@@ -13,6 +13,7 @@ foreach corner {slow fast} {
 read_stage pdn
 read_partition_views
 read_constraints
+free_test_ports
 
 # Isolation clamps
 # Every partition output must drive its own clamp and nothing else, with no buffer between, so repair leaves
@@ -35,6 +36,9 @@ global_placement -skip_io -density $density
 lassign [stitch_scan_segments {u_part0 u_part1 u_part2 u_part3} clk_bb scan_in {_sync\.stage1} DLLx1_ASAP7_75t_L] \
   segments lockups
 puts "scan segments: [join $segments {, }]; lockup latches: $lockups"
+
+# Port buffers, once the scan ports have their final loads
+puts "port buffers: [add_port_buffers]"
 
 # Placement with timing
 global_placement -timing_driven -density $density

@@ -5,6 +5,7 @@ read_stage clock
 read_partition_views
 set ::clock_tree_built 1
 read_constraints
+free_test_ports
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
@@ -39,6 +40,7 @@ report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_c
   > $results/reports/route.global_slow.txt
 report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   > $results/reports/route.global_fast.txt
+puts "ports without a buffer: [llength [unbuffered_ports]]"
 set setup_floor [expr {-0.05 * 709}]
 set setup_worst [worst_slack -max]
 set hold_worst [worst_slack -min]

@@ -65,3 +65,81 @@ proc find_insts {pattern} {
     if {[regexp -- $pattern [string map {\\ ""} [$inst getName]]]} { set inst } else continue
   }
 }
+
+# Test ports as the flow times them
+# The constraints hold scan_en and test_mode at 0 by case analysis, and repair then leaves the nets of both ports
+# and of every constant gate behind them as they are. The flow times both as free inputs, so that their trees are
+# buffered like any other net and hold repair sees the shift paths. Sign-off still holds them in each mode.
+proc free_test_ports {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+# Port buffers
+# Every port that switches gets a buffer of its own, so that its net joins the pin to one buffer or inverter pin
+# alone. The chain outputs mostly leave through the inverter after their QN flops, which counts as such a cell.
+# The clock inputs are the roots of their trees, and inputs that nothing reads are left as they are. On scan_out
+# the buffer comes after the isolation clamp, so each partition output still drives its clamp and nothing else.
+set port_buffer BUFx4_ASAP7_75t_R
+set clock_ports {clk_bb clk_fb tck}
+
+proc unbuffered_ports {} {
+  global clock_ports
+  set ports {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$port getName] in $clock_ports} continue
+    set pins [$net getITerms]
+    if {![llength $pins]} continue
+    if {[llength $pins] == 1 && [regexp {^(BUF|INV)} [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
+    lappend ports $port
+  }
+  return $ports
+}
+
+proc add_port_buffers {} {
+  global port_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $port_buffer]
+
+  # Rows lie in the spine alone, so each buffer starts at the point of the spine nearest its pin.
+  set rows_box [[lindex [$block getRows] 0] getBBox]
+  set left [$rows_box xMin]
+  set bottom [$rows_box yMin]
+  set right [$rows_box xMax]
+  set top [$rows_box yMax]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left [expr {min($left, [$box xMin])}]
+    set bottom [expr {min($bottom, [$box yMin])}]
+    set right [expr {max($right, [$box xMax])}]
+    set top [expr {max($top, [$box yMax])}]
+  }
+
+  set added 0
+  foreach port [unbuffered_ports] {
+    set name [string map {[ _ ] ""} [$port getName]]
+    set net [$port getNet]
+    set buffer [odb::dbInst_create $block $master port_buffer_$name]
+    set inner [odb::dbNet_create $block port_$name]
+    if {[$port getIoType] eq "INPUT"} {
+      foreach pin [$net getITerms] {
+        $pin disconnect
+        $pin connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      $port disconnect
+      $port connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    }
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, $left), $right - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, $bottom), $top - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  return $added
+}
