@@ -236,10 +236,173 @@ puts "buffers left off the shift paths: [reorder_scan_segments {u_part0 u_part1 
 
 # Port budgets count from the mean clock arrival, which the constraints give only once the tree is built.
 set ::clock_tree_built 1
-read_sdc $sdc
-free_test_ports
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_sdc_at_arrivals
+
+# Port registers at the mean arrival
+# The port budgets count from the mean arrival at the top's registers, but the tree balances the registers of the
+# streams and chains only among all its sinks. The ingress and egress banks sit at the ends of the spine behind
+# clock gates of their own, and came out up to 43 ps late there. Each gate, or ungated register, whose port
+# registers are more than 8 ps off the mean at the slow corner moves to the ungated clock net nearby whose
+# arrival makes up the difference. A net takes at most three such pins in a pass, because each one delays it.
+proc sta_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc late_arrival {iterm} {
+  get_property [sta_pin $iterm] arrival_max_rise
+}
+
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# The pin that sets a register's clock: the clock pin of the gate ahead of it, or its own
+proc clock_handle {iterm} {
+  set net [$iterm getNet]
+  while {[set driver [driver_of $net]] ne ""} {
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [[$driver getInst] findITerm CLK]
+    }
+    if {![regexp {^(BUF|HB|(CK)?INV)} $master]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $iterm
+}
+
+proc register_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      set pin [$inst findITerm CLK]
+      if {[ungated_source $pin] eq "clk_bb" || [ungated_source [clock_handle $pin]] eq "clk_bb"} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc port_register_pins {} {
+  set block [ord::get_db_block]
+  set names {}
+  set inputs [get_ports -filter "direction == input" {stream* chain*}]
+  set outputs [get_ports -filter "direction == output" {stream* chain*}]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    lappend names [get_full_name [get_cells -of_objects $pin]]
+  }
+  set pins {}
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst [regsub -all {([][])} $name {\\\1}]]
+    if {$inst eq "NULL" || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+    lappend pins [$inst findITerm CLK]
+  }
+  return $pins
+}
+
+proc mean_late_arrival {pins} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins { late_arrival $pin }]] / [llength $pins]}
+}
+
+# Ungated clk_bb nets of the register trees: {net x y arrival at the driver}
+proc ungated_clock_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {[ungated_source [$inst findITerm A]] ne "clk_bb"} continue
+    lassign [$inst getLocation] x y
+    lappend nets [list $net $x $y [late_arrival $output]]
+  }
+  return $nets
+}
+
+proc balance_port_registers {tolerance reach} {
+  set mean [mean_late_arrival [register_clock_pins]]
+  set groups [dict create]
+  foreach pin [port_register_pins] {
+    dict lappend groups [clock_handle $pin] $pin
+  }
+  set candidates [ungated_clock_nets]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {$reach * $micron}]
+  set moved 0
+  set taken [dict create]
+  dict for {handle pins} $groups {
+    set offset [expr {[mean_late_arrival $pins] - $mean}]
+    if {abs($offset) <= $tolerance} continue
+    # A move keeps the pin's own wire delay, plus about 0.1 ps a micron of the longer way.
+    set target [expr {[late_arrival $handle] - $offset}]
+    lassign [[$handle getInst] getLocation] x y
+    set driver [driver_of [$handle getNet]]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set span [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set wire [expr {[late_arrival $handle] - [late_arrival $driver]}]
+    set best ""
+    set best_error [expr {abs($offset) - 4.0}]
+    foreach candidate $candidates {
+      lassign $candidate net net_x net_y arrival
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$distance > $reach || $net eq [$handle getNet]} continue
+      if {[dict exists $taken $net] && [dict get $taken $net] >= 3} continue
+      set error [expr {abs($arrival + $wire + 0.1 * ($distance - $span) / $micron - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    set name "[[$handle getInst] getName]/[[$handle getMTerm] getName]"
+    if {$best eq ""} {
+      puts [format "port registers: %s (%d) %+.1f ps off the mean, no nearer net" $name [llength $pins] $offset]
+      continue
+    }
+    puts [format "port registers: %s (%d) %+.1f ps off the mean, moves from %s to %s" $name [llength $pins] \
+      $offset [[$handle getNet] getName] [$best getName]]
+    $handle disconnect
+    $handle connect $best
+    dict incr taken $best
+    incr moved
+  }
+  return $moved
+}
+
+proc report_port_registers {file} {
+  set report [open $file w]
+  set all [register_clock_pins]
+  set ports [port_register_pins]
+  puts $report "late arrival of clk_bb at the slow corner, against the mean of the top's registers"
+  set mean [mean_late_arrival $all]
+  set offsets [lmap pin $ports { expr {[late_arrival $pin] - $mean} }]
+  puts $report [format "registers %d, mean %.1f ps" [llength $all] $mean]
+  puts $report [format "port registers %d, %+.1f to %+.1f ps" [llength $ports] \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  set groups [dict create]
+  foreach pin $ports offset $offsets {
+    dict lappend groups [clock_handle $pin] $offset
+  }
+  dict for {handle values} $groups {
+    puts $report [format "  %-60s %4d %+6.1f %+6.1f" "[[$handle getInst] getName]/[[$handle getMTerm] getName]" \
+      [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  close $report
+}
+
+report_port_registers $results/reports/clock.ports_before.txt
+for {set pass 0} {$pass < 3} {incr pass} {
+  if {![balance_port_registers 8.0 80.0]} break
+  estimate_parasitics -placement
+}
+read_sdc_at_arrivals
+report_port_registers $results/reports/clock.ports.txt
 
 # Arrival by group
 # Late arrivals of clk_bb at the slow corner at the top's registers, the CSI SRAMs and each partition's
@@ -316,6 +479,7 @@ puts "port buffers added again: [add_port_buffers]"
 detailed_placement
 check_placement
 estimate_parasitics -placement
+report_port_registers $results/reports/clock.ports_repaired.txt
 
 report_clock_groups $results/reports/clock.groups.txt
 report_stage clock

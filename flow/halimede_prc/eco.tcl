@@ -13,6 +13,7 @@ set_dont_touch [get_nets -of_objects $partition_outputs]
 set_dont_touch [get_cells -hierarchical *u_clamp*]
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_sdc_at_arrivals
 report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 > $results/reports/eco.before_slow.txt
 report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 > $results/reports/eco.before_fast.txt
 set before [list [worst_slack -max] [worst_slack -min]]

@@ -21,6 +21,7 @@ if {[catch {global_route -congestion_report_file $results/reports/route.congesti
   error "global route left overflow ($message): see $results/reports/route.congestion.rpt"
 }
 estimate_parasitics -global_routing
+read_sdc_at_arrivals
 
 # Repair on the global routes
 # Timing only. A repair_design here put 21,690 buffers on nets that met their limits, for margins that no limit

@@ -74,6 +74,16 @@ proc free_test_ports {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
+# Port budgets count from the register nearest the mean clock arrival, which the constraints pick when they are
+# read. Read before any wire is estimated, they pick a register that is well off the mean once wires are in
+# (34 ps late on the first routed top), so after the tree they are read again once the parasitics are in.
+proc read_sdc_at_arrivals {} {
+  global sdc
+  read_sdc $sdc
+  free_test_ports
+  set_propagated_clock [all_clocks]
+}
+
 # Port buffers
 # Every port that switches gets a buffer of its own, so that its net joins the pin to one buffer or inverter pin
 # alone. The chain outputs mostly leave through the inverter after their QN flops, which counts as such a cell.
