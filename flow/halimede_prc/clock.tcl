@@ -472,7 +472,7 @@ report_checks -path_delay min -corner fast -group_path_count 20 > $results/repor
 # buffered first.
 # The margins leave room for the routed wires, since no repair_design runs after the tree.
 set_max_fanout 24 [current_design]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design_with_test_mode -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold
 puts "port buffers added again: [add_port_buffers]"

@@ -46,7 +46,7 @@ estimate_parasitics -placement
 
 # scan_en reaches every flop, so it gets a buffer tree like any other high-fanout net.
 set_max_fanout 24 [current_design]
-repair_design
+repair_design_with_test_mode
 detailed_placement
 
 repair_timing -setup -repair_tns 100

@@ -67,11 +67,24 @@ proc find_insts {pattern} {
 }
 
 # Test ports as the flow times them
-# The constraints hold scan_en and test_mode at 0 by case analysis, and repair then leaves the nets of both ports
-# and of every constant gate behind them as they are. The flow times both as free inputs, so that their trees are
-# buffered like any other net and hold repair sees the shift paths. Sign-off still holds them in each mode.
+# The constraints hold scan_en at 0 by case analysis, and repair then leaves the port's net, its tree and every
+# constant gate behind it as they are. The flow times scan_en as a free input, so that its tree is buffered
+# like any other net and hold repair sees the shift paths. The scan ports' paths are false in the functional
+# constraints, so their hold is timed again here, as shift mode times it on the same clock with a minimum delay
+# of 0. Sign-off still holds each mode to its own constraints.
 proc free_test_ports {} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  unset_case_analysis [get_ports scan_en]
+  unset_path_exceptions -hold -from [get_ports scan_in*]
+  unset_path_exceptions -hold -to [get_ports scan_out*]
+}
+
+# test_mode stays at 0 for timing, because with it free the raw resets would reach the reset logic through the
+# synchronizers' bypass gates. Repair of slew and load frees it for the time being, or the test_mode net and the
+# constant gates behind it would keep their loads as they are.
+proc repair_design_with_test_mode {args} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Port budgets count from the register nearest the mean clock arrival, which the constraints pick when they are
