@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
 }
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 2
+puts "port buffers added again: [add_port_buffers]"
 detailed_placement
 foreach name $locked {
   set inst [$block findInst $name]

@@ -161,8 +161,11 @@ set inner_bottom [expr {$spine_bottom + $band}]
 set inner_top [expr {$spine_top - $band}]
 hold_in_region ingress [list $core_left $inner_bottom [expr {$core_left + 30}] $inner_top] {^u_ingress\.}
 hold_in_region egress [list [expr {$core_right - 30}] $inner_bottom $core_right $inner_top] {^u_gather\.(chain|clear)}
+
+# The MBIST's registered copy of the CSI read data (512 flops) stays out of the control region and is placed by
+# the SRAM pins. Held in the region, it crowded the region's east end, and global routing went 6,792 tracks over.
 hold_in_region control [list [expr {$centre_x - 70}] $inner_bottom [expr {$centre_x + 70}] \
-  [expr {$spine_bottom + $spine_height / 2}]] {^u_(fb_|tap|mbist|power_seq|rst_)}
+  [expr {$spine_bottom + $spine_height / 2}]] {^u_(fb_|tap|power_seq|rst_)|^u_mbist\.(?!compare_)}
 
 # Pins
 # Streams enter on the west edge and chains leave on the east edge, both within the spine's height. Feedback,

@@ -28,6 +28,11 @@ read_sdc_at_arrivals
 # asks for, and the incremental route then overflowed.
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
+
+# Hold buffers load the nets they hang on, and on the RTL with the registered MBIST compare they took the ZF
+# complex multiplier from -15.0 to -67.3 ps, so setup is repaired once more after them.
+repair_timing -setup -repair_tns 100
+puts "port buffers added again: [add_port_buffers]"
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
