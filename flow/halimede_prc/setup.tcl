@@ -80,9 +80,11 @@ proc free_test_ports {} {
 
 # test_mode stays at 0 for timing, because with it free the raw resets would reach the reset logic through the
 # synchronizers' bypass gates. Repair of slew and load frees it for the time being, or the test_mode net and the
-# constant gates behind it would keep their loads as they are.
+# constant gates behind it would keep their loads as they are. Constant nets get no wire estimate, so the wires
+# are estimated again once it is free (the test_mode net read 39 ps without them and 665 ps with them).
 proc repair_design_with_test_mode {args} {
   unset_case_analysis [get_ports test_mode]
+  estimate_parasitics -placement
   repair_design {*}$args
   set_case_analysis 0 [get_ports test_mode]
 }
