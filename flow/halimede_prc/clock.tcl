@@ -243,8 +243,10 @@ read_sdc_at_arrivals
 # The port budgets count from the mean arrival at the top's registers, but the tree balances the registers of the
 # streams and chains only among all its sinks. The ingress and egress banks sit at the ends of the spine behind
 # clock gates of their own, and came out up to 43 ps late there. Each gate, or ungated register, whose port
-# registers are more than 8 ps off the mean at the slow corner moves to the ungated clock net nearby whose
+# registers are more than 6 ps off the mean at the slow corner moves to the ungated clock net nearby whose
 # arrival makes up the difference. A net takes at most three such pins in a pass, because each one delays it.
+# An early pin with no such net nearby gets a buffer ahead of it instead. The routed top kept the port registers
+# about 10 ps earlier against the mean than the clock stage had them, so the margin is kept small.
 proc sta_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -326,7 +328,7 @@ proc ungated_clock_nets {} {
   return $nets
 }
 
-proc balance_port_registers {tolerance reach} {
+proc balance_port_registers {tolerance reach delay_cell} {
   set mean [mean_late_arrival [register_clock_pins]]
   set groups [dict create]
   foreach pin [port_register_pins] {
@@ -361,6 +363,14 @@ proc balance_port_registers {tolerance reach} {
       }
     }
     set name "[[$handle getInst] getName]/[[$handle getMTerm] getName]"
+    if {$best eq "" && $offset < 0} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [sta_pin $handle] -buffer_name port_clock_delay \
+        -net_name port_clock_delay
+      puts [format "port registers: %s (%d) %+.1f ps off the mean, behind a %s" $name [llength $pins] $offset \
+        $delay_cell]
+      incr moved
+      continue
+    }
     if {$best eq ""} {
       puts [format "port registers: %s (%d) %+.1f ps off the mean, no nearer net" $name [llength $pins] $offset]
       continue
@@ -398,7 +408,7 @@ proc report_port_registers {file} {
 
 report_port_registers $results/reports/clock.ports_before.txt
 for {set pass 0} {$pass < 3} {incr pass} {
-  if {![balance_port_registers 8.0 80.0]} break
+  if {![balance_port_registers 6.0 80.0 BUFx2_ASAP7_75t_L]} break
   estimate_parasitics -placement
 }
 read_sdc_at_arrivals
