@@ -242,7 +242,7 @@ read_sdc_at_arrivals
 # Port registers at the mean arrival
 # The port budgets count from the mean arrival at the top's registers, but the tree balances the registers of the
 # streams and chains only among all its sinks. The ingress and egress banks sit at the ends of the spine behind
-# clock gates of their own, and came out up to 43 ps late there. Each gate, or ungated register, whose port
+# clock gates of their own, and came out up to 64 ps off it there. Each gate, or ungated register, whose port
 # registers are more than 6 ps off the mean at the slow corner moves to the ungated clock net nearby whose
 # arrival makes up the difference. A net takes at most three such pins in a pass, because each one delays it.
 # An early pin with no such net nearby gets a buffer ahead of it instead. The routed top kept the port registers
