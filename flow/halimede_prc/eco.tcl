@@ -5,6 +5,7 @@ read_stage route
 read_partition_views
 set ::clock_tree_built 1
 read_constraints
+free_test_ports
 set_propagated_clock [all_clocks]
 
 set partition_outputs [get_pins -of_objects [get_cells {u_part0 u_part1 u_part2 u_part3}] -filter "direction == output"]
@@ -12,6 +13,7 @@ set_dont_touch [get_nets -of_objects $partition_outputs]
 set_dont_touch [get_cells -hierarchical *u_clamp*]
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_sdc_at_arrivals
 report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 > $results/reports/eco.before_slow.txt
 report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 > $results/reports/eco.before_fast.txt
 set before [list [worst_slack -max] [worst_slack -min]]
@@ -44,6 +46,7 @@ foreach inst [$block getInsts] {
 }
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 2
+puts "port buffers added again: [add_port_buffers]"
 detailed_placement
 foreach name $locked {
   set inst [$block findInst $name]
@@ -80,6 +83,7 @@ check_placement
 save_stage eco
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/eco.spef
+puts "ports without a buffer: [llength [unbuffered_ports]]"
 puts [format "ECO: setup WNS %.1f -> %.1f ps, hold WNS %.1f -> %.1f ps" \
   [lindex $before 0] [worst_slack -max] [lindex $before 1] [worst_slack -min]]
 report_stage eco

@@ -13,6 +13,7 @@ foreach corner {slow fast} {
 read_stage pdn
 read_partition_views
 read_constraints
+free_test_ports
 
 # Isolation clamps
 # Every partition output must drive its own clamp and nothing else, with no buffer between, so repair leaves
@@ -36,13 +37,16 @@ lassign [stitch_scan_segments {u_part0 u_part1 u_part2 u_part3} clk_bb scan_in s
   DLLx1_ASAP7_75t_L BUFx4_ASAP7_75t_L] segments lockups buffers
 puts "scan segments: [join $segments {, }]; lockup latches: $lockups; port buffers: $buffers"
 
+# Port buffers, once the scan ports have their final loads
+puts "port buffers: [add_port_buffers]"
+
 # Placement with timing
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
 
 # scan_en reaches every flop, so it gets a buffer tree like any other high-fanout net.
 set_max_fanout 24 [current_design]
-repair_design
+repair_design_with_test_mode
 detailed_placement
 
 repair_timing -setup -repair_tns 100

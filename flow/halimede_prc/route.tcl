@@ -5,6 +5,7 @@ read_stage clock
 read_partition_views
 set ::clock_tree_built 1
 read_constraints
+free_test_ports
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
@@ -20,12 +21,18 @@ if {[catch {global_route -congestion_report_file $results/reports/route.congesti
   error "global route left overflow ($message): see $results/reports/route.congestion.rpt"
 }
 estimate_parasitics -global_routing
+read_sdc_at_arrivals
 
 # Repair on the global routes
 # Timing only. A repair_design here put 21,690 buffers on nets that met their limits, for margins that no limit
 # asks for, and the incremental route then overflowed.
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
+
+# Hold buffers load the nets they hang on, and on the RTL with the registered MBIST compare they took the ZF
+# complex multiplier from -15.0 to -67.3 ps, so setup is repaired once more after them.
+repair_timing -setup -repair_tns 100
+puts "port buffers added again: [add_port_buffers]"
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -39,6 +46,7 @@ report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_c
   > $results/reports/route.global_slow.txt
 report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   > $results/reports/route.global_fast.txt
+puts "ports without a buffer: [llength [unbuffered_ports]]"
 set setup_floor [expr {-0.05 * 709}]
 set setup_worst [worst_slack -max]
 set hold_worst [worst_slack -min]
