@@ -11,6 +11,7 @@ set_propagated_clock [all_clocks]
 set partition_outputs [get_pins -of_objects [get_cells {u_part0 u_part1 u_part2 u_part3}] -filter "direction == output"]
 set_dont_touch [get_nets -of_objects $partition_outputs]
 set_dont_touch [get_cells -hierarchical *u_clamp*]
+set_dont_touch [get_cells -hierarchical *u_bypass*]
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_sdc_at_arrivals

@@ -13,6 +13,7 @@ set_wire_rc -clock -layer M5
 set partition_outputs [get_pins -of_objects [get_cells {u_part0 u_part1 u_part2 u_part3}] -filter "direction == output"]
 set_dont_touch [get_nets -of_objects $partition_outputs]
 set_dont_touch [get_cells -hierarchical *u_clamp*]
+set_dont_touch [get_cells -hierarchical *u_bypass*]
 
 # Global routing
 # Overflow stops the stage here, with the congestion report, before any time goes into detailed routing.
