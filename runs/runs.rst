@@ -40,6 +40,7 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-21  halimede_prc     sign-off (FAIL)        -16.3   -84.6   +2.0       (none)    0       16,376 [11]
 2026-12-21  halimede_prc     routing                +0.4    0       +8.6       0         0       16,366 [12]
 2026-12-21  both, flat       ECO, frozen RTL [13]   +2.7    0       +7.1       (none)    (none)  (none)
+2026-12-21  halimede_prc     sign-off (FAIL) [14]   +9.5    0       -77.7      (none)    0       11,304 [14]
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -86,3 +87,6 @@ on ungated clock nets; it passed the route stage's gate (-6.6 ps at global route
 [13] The ECO stage of note [10] with the partition's passing sign-off run under each instance, in every mode.
 WNS, TNS and hold are between registers; the port paths (-41.8 ps setup, -25.8 ps hold) are left to the top's
 own sign-off, as in note [6]. Record ``halimede_prc_levels_final.rst``.
+
+[14] The sign-off command's whole run on the layout of note [10] (halimede_prc_signoff_frozen.rst). Hold is the
+worst of every mode and corner (shift, scan_in[11]); area is the standard-cell area of the sign-off report.
