@@ -22,11 +22,6 @@ set partition_outputs [get_pins -of_objects [get_cells {u_part0 u_part1 u_part2 
 set_dont_touch [get_nets -of_objects $partition_outputs]
 set_dont_touch [get_cells -hierarchical *u_clamp*]
 
-# Reset synchronizer bypass
-# The test-mode AND cell of each reset synchronizer stays as instantiated, so that case analysis on test_mode
-# keeps cutting the reset pin's path into the logic.
-set_dont_touch [get_cells -hierarchical *u_bypass*]
-
 # The spine's rows are about 40% full, so a density of 0.55 keeps the logic near its pins and leaves room for
 # the wires of the 384-bit buses.
 set density 0.55
@@ -44,6 +39,11 @@ puts "scan segments: [join $segments {, }]; lockup latches: $lockups; port buffe
 
 # Port buffers, once the scan ports have their final loads
 puts "port buffers: [add_port_buffers]"
+
+# Reset synchronizer bypass
+# The test-mode AND cell of each reset synchronizer stays as instantiated from here on, so that case analysis on
+# test_mode keeps cutting the reset pin's path into the logic. Its pin side has its port buffer by now.
+set_dont_touch [get_cells -hierarchical *u_bypass*]
 
 # Placement with timing
 global_placement -timing_driven -density $density
