@@ -48,7 +48,10 @@ report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_c
 report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   > $results/reports/route.global_fast.txt
 puts "ports without a buffer: [llength [unbuffered_ports]]"
-set setup_floor [expr {-0.05 * 709}]
+# ROUTE_GATE_PCT widens the window for a run that is to be judged after its ECO stage anyway; the run record
+# then says so.
+set gate_pct [expr {[info exists ::env(ROUTE_GATE_PCT)] ? $::env(ROUTE_GATE_PCT) : 5}]
+set setup_floor [expr {-0.01 * $gate_pct * 709}]
 set setup_worst [worst_slack -max]
 set hold_worst [worst_slack -min]
 puts [format "global route: setup WNS %.1f ps, hold WNS %.1f ps" $setup_worst $hold_worst]
