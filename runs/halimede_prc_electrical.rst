@@ -78,7 +78,7 @@ clock pin of each gate that drives port registers, or of the port register where
 ungated clk_bb net within 80 um whose arrival makes up the offset. It does so in up to three passes and moves
 at most three pins onto a net in a pass, since each one delays it. An early pin with no such net nearby gets
 a BUFx2 ahead of it instead, which the egress banks' ungated flag registers needed on the new RTL (they stayed
-29 ps early at the clock stage without it, and 38 ps early once routed). The port registers are found by
+29 ps early at the clock stage without it, and 36.9 ps early once routed, by sign-off's count). The port registers are found by
 tracing the stream and chain ports (805 on the frozen RTL, 804 on the new one), so the step follows the RTL.
 
 Late arrival at the slow corner against the mean of the top's registers, at the clock stage:
@@ -149,8 +149,8 @@ Hold WNS, sign-off, shift, worst corner            -77.7 ps (SS)       -35.6 ps 
 Pins over the slew limit, SS                       151                 0                   20 [1]
 Pins over the capacitance limit                    0                   0                   0
 Ports without a buffer                             28                  0                   0
-Port skew, clk_bb, SS / TT / FF (ps)               44.1 / 35.8 / pass  20.9 / 15.8 / 13.2  38.3 / - / 26.2 [2]
-Clock pin slew, TT                                 72.3 ps             39.0 ps             not judged
+Port skew, clk_bb, SS / TT / FF (ps)               44.1 / 35.8 / pass  20.9 / 15.8 / 13.2  36.9 / 29.3 / 25.6
+Clock pin slew, TT (limit 60 ps)                   72.3 ps             39.0 ps             75.8 ps [2]
 Latest clk_bb register, both levels                629.2 ps            643.5 ps [3]        632.7 ps
 Skew over both levels                              113.2 ps            133.8 ps [3]        146.8 ps
 Router violations                                  0                   0                   0
@@ -158,9 +158,7 @@ Router violations                                  0                   0        
 
 [1] All on the test_mode net (worst u_part0/test_mode 0.409 ns), which the re-estimate after run B repairs.
 
-[2] Measured as sign-off counts it (midway between early and late, against the mean of the top's registers)
-on the router's extraction, since the sign-off clocks check of run B had not finished. The same measure gave
-21.1 ps on the first run, where sign-off gave 20.9 ps. The delay buffers came after run B.
+[2] Eight clock pins of the ZF eliminator's registers, at ``u_zf_engine.u_elim.select_a[0][0]`` and others.
 
 [3] The router's extraction, with each partition's registers at its clock pin plus the insertion of its slow
 view. The other two columns are flat timing of both levels (``make clock-skew``), which fails run B on the
@@ -176,5 +174,10 @@ Open
   (485.9 ps), whose clock pin the north-east leaf reaches 100 ps before ``u_part2``'s, and the latest are the
   pass-through line's registers (632.7 ps). The port register step moves only the port registers' clock pins
   and was seen to leave the first and last sinks as they were.
+* The port skew of run B (36.9 ps at SS on two egress flag registers, against 35.45 ps) is what the delay
+  buffers address, but no routed layout has them yet, since every later run stopped at the routing gate.
+* Clock pin slew at the typical corner: 75.8 ps on eight ZF eliminator registers in run B (72.3 ps before),
+  against 60 ps. The register trees under the engine's clock gates are built by the tree builder with the
+  flow's buffer list and have not been looked at here.
 * Not run on any of these layouts: the whole sign-off command, the checks across the levels other than the
   clock skew of run B, the scan shift simulation and the top's equivalence proof.
