@@ -850,11 +850,14 @@ shift   scan shift, clk_bb and clk_fb at 10 ns, tck at 20 ns   scan_en = 1, test
 Scan
 ----
 
-Both levels are full scan. The top has 16 chains and the partition has 4. Top chain c runs through a
-top segment and then through chain c mod 4 of partition c div 4 (chain 6, for example, is top segment
-6 followed by chain 2 of ``u_part1``). The RTL only declares scan_en, test_mode, scan_in and scan_out,
-and the flow stitches the chains by location after a first global placement. A chain that changes
-clock passes a lockup latch, and no chain ends on the first stage of a synchronizer. The flops of the
+Both levels are full scan. The top has 16 chains and the partition has 4. Top chain c enters chain
+c mod 4 of partition c div 4 straight from its scan_in port, leaves it through that output's clamp and
+then runs through a top segment to scan_out[c] (chain 6, for example, is chain 2 of ``u_part1``
+followed by top segment 6). The partitions' scan pins are thus joined as in the RTL, and only the
+top segments are added after synthesis. The RTL only declares scan_en, test_mode, scan_in and scan_out,
+and the flow stitches the segments by location after a first global placement. A segment starts and
+ends on clk_bb flops, with its clk_fb flops between two lockup latches, and no chain ends on the first
+stage of a synchronizer. The flops of the
 reset synchronizers have an asynchronous reset and no scan twin, so they stay off the chains, and in
 test mode each synchronizer passes its pin straight through. The pin passes a kept AND cell with
 test_mode for this, so that with test_mode at 0 the cell's output is a constant and timing analysis
