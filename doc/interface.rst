@@ -859,9 +859,9 @@ netlist, so a verification run can find them.
      - clk_bb to tck
      - held data behind the synchronized flag
    * - scan_in
-     - lockup latches at the head of a chain
+     - the partitions' scan_in pins
      - pin to clk_bb
-     - scan only, see Scan lockup latches
+     - scan only, see Scan inputs
 
 Nothing else crosses. The partitions, the corner turn, the gather, the engine and the CSI store are on
 clk_bb alone, and pwr_off_req leaves as a clk_bb register that the power controller reads on its own
@@ -993,15 +993,13 @@ the new values follows within 256 clk_bb cycles of the reset's release. A STATUS
 time after rst_bb_n may therefore not be a consistent snapshot. trst_n resets only the tck side (ack,
 the synchronized flag and image), and the next copy after it is consistent.
 
-Scan lockup latches
--------------------
+Scan inputs
+-----------
 
-Where a chain starts on a clk_fb flop, the flow puts a clk_bb lockup latch (``scan_lockup_N``) at the
-head of the chain, because scan_in is timed against clk_bb. Its D pin is the scan_in port. In the
-functional and bypass modes scan_in is not timed, so the latch counts as a crossing from an
-asynchronous input. Its output reaches only the SI pin of the chain's first flop, and scan_en = 0
-deselects that pin, so nothing is captured from it. Which chains have such a latch depends on the
-stitching of the layout.
+Each scan_in port reaches, through its port buffer, the scan_in pin of the partition whose chain starts
+the top chain. In the functional and bypass modes scan_in is not timed, so that pin counts as a crossing
+from an asynchronous input. Inside the partition the pin reaches only the SI pin of the chain's first
+flop, and scan_en = 0 deselects that pin, so nothing is captured from it.
 
 
 Requests that meet

@@ -128,12 +128,13 @@ from = ["u_status.held"]
 to = ["u_status.image"]
 reason = "held data: the clk_bb side loads held only with a flag toggle and not again until the acknowledge of that toggle is back, and the tck side loads image through a clock gate opened by the synchronized flag (interface specification, section Status snapshot)"
 
-# Scan lockup latches at the head of a chain
+# Scan inputs at the head of each chain
 [[crossing]]
 scheme = "other"
 from = ["scan_in"]
-to = ["scan_lockup_0", "scan_lockup_2"]
-reason = "these lockup latches take scan_in on their D pin, and their output reaches only the SI pin of the chain's first flop, which scan_en = 0 deselects in this mode (interface specification, section Scan lockup latches)"
+to = ["u_part0.scan_in", "u_part1.scan_in", "u_part2.scan_in", "u_part3.scan_in"]
+modes = ["func", "bypass"]
+reason = "each scan_in goes through its port buffer to a partition's scan_in pin, which only the SI pin of that chain's first flop reads, and scan_en = 0 deselects it in this mode (specification, section Scan)"
 
 # Memories, with the project's own behavioural models
 [[macro]]

@@ -81,6 +81,24 @@ filler_placement $fillers
 global_connect
 check_placement
 
+# Port net names
+# A port buffer on an output drives a new net, which the port moves to, while the old net inside keeps the
+# port's name. A netlist written from the database then gives both nets the port's Verilog name, which shorts
+# the buffer's input to its output. Each port's net takes the port's name back, and the net inside takes the
+# buffer net's name; no wire or cell changes.
+set renamed 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getName] eq [$port getName]} continue
+  set inside [$block findNet [$port getName]]
+  if {$inside ne "NULL"} {
+    $inside rename "[$net getName]_in"
+  }
+  $net rename [$port getName]
+  incr renamed
+}
+puts "port nets renamed: $renamed"
+
 save_stage eco
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/eco.spef
