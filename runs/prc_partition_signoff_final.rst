@@ -5,7 +5,7 @@ The partition's own files did not change after its first passing run (``prc_part
 its bench is the top's testbench and its file list holds the common wrappers, and both changed with the top's
 closure (the reset synchronizer's kept AND cell, stream ready from one register, the BIST compare register, a
 TAP reset test). The top's level check needs a passing partition run on the same files, so the partition was
-judged again at fb39a12 with ``--record``, on the same GDS (its layout was rebuilt from an empty folder and came
+judged again at 594066f with ``--record``, on the same GDS (its layout was rebuilt from an empty folder and came
 out byte-identical, see ``halimede_prc_integration.rst``).
 
 The verdict was SIGNOFF PASS, with 28 checks passing, after 42 minutes on a shared machine::
