@@ -62,6 +62,8 @@ module netlist_tb;
   int unsigned         state_samples = 0;
   int unsigned         clamp_events = 0;
   int unsigned         output_events = 0;
+  bit [15:0]           scan_known = '0;
+  bit [15:0]           scan_now;
   int                  unknown_at_first_off = -1;
   longint              off_cycles = 0;
   longint              bypass_beats = 0;
@@ -104,10 +106,13 @@ module netlist_tb;
                    rail_on ? "on" : "off");
       end
 
+    // scan_out carries the last flop of a top segment outside shift, so like the registers it counts once it
+    // goes from a known value to X; a data register that was never written is X from the start.
+    scan_now = bench.scan_out | ~bench.scan_out;
     if (watching) begin
       if ($isunknown({bench.stream_ready, bench.chain_data, bench.chain_valid, bench.chain_first, bench.chain_last,
                       bench.chain_kind, bench.fb_ready, bench.tdo, bench.pwr_off_req}) ||
-          (!rail_on && $isunknown(bench.scan_out))) begin
+          (!rail_on && (scan_known & ~scan_now) != '0)) begin
         output_events++;
         if (output_events <= 20)
           $display("[%0t] unknown top output (rail %s): ready %b valid %b fb_ready %b tdo %b req %b scan_out %b",
@@ -121,6 +126,7 @@ module netlist_tb;
           bypass_beats++;
       end
     end
+    scan_known = scan_now;
   end
 
   always @(negedge rail_on) begin
