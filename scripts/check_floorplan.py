@@ -736,12 +736,21 @@ def check_scan(report, level, settings, design, macros, rtl):
     faults = []
     lengths = []
     ends = []
+    partition_faults = []
     for chain in range(expected):
         start = f"scan_in[{chain}]"
         if start not in design["ports"]:
             faults.append(f"no port {start}")
             continue
         net = design["ports"][start].net
+        if level == "halimede_prc":
+            # The chain enters its partition straight from the port and leaves it through one clamp, after
+            # which the top segment runs to scan_out.
+            net = partition_exit(netlist, chain, net, partition_faults)
+            if net is None:
+                lengths.append(0)
+                ends.append(None)
+                continue
         members = []
         last = None
         while True:
@@ -777,10 +786,7 @@ def check_scan(report, level, settings, design, macros, rtl):
 
         # Where the chain must leave
         if end is not None:
-            if level == "prc_partition":
-                wanted = ("PIN", f"scan_out[{chain}]")
-            else:
-                wanted = (f"u_part{chain // 4}", f"scan_in[{chain % 4}]")
+            wanted = ("PIN", f"scan_out[{chain}]")
             if end != wanted:
                 faults.append(f"chain {chain} ends at {' '.join(end)}, not {' '.join(wanted)}")
 
@@ -798,7 +804,7 @@ def check_scan(report, level, settings, design, macros, rtl):
 
     doubles = [n for n, chains in membership.items() if len(chains) > 1]
     missing = sorted(scan_flops - set(membership))
-    # A top chain holds a top segment before its partition chain, so it may not be empty.
+    # A top chain holds a top segment after its partition chain, so it may not be empty.
     shortest = min(lengths, default=0)
     report.rule("scan chains", f"{len(lengths)} chains, lengths {shortest}-{max(lengths, default=0)}",
                 f"{expected} chains, scan_in[c] to its own end", len(lengths) == expected and not faults
@@ -823,28 +829,30 @@ def check_scan(report, level, settings, design, macros, rtl):
     report.detail(bad_ends)
 
     if level == "halimede_prc":
-        check_partition_scan_outputs(report, netlist, design)
+        report.rule("partition chains in the top chains", f"{expected - len(partition_faults)} of {expected}",
+                    "scan_in[4p+k] to u_partp scan_in[k], out through its clamp", not partition_faults)
+        report.detail(partition_faults)
 
 
-def check_partition_scan_outputs(report, netlist, design):
-    """Partition chain k of u_partp leaves through its clamp on top scan_out[4p+k]."""
-    faults = []
-    for part in range(4):
-        for chain in range(4):
-            net = netlist.pin_net[f"u_part{part}"].get(f"scan_out[{chain}]")
-            loads = netlist.loads.get(net, []) if net else []
-            clamp = [(i, p) for i, p in loads if i != "PIN" and ".u_clamp" in i and p == "A"]
-            if net is None or len(loads) != 1 or len(clamp) != 1:
-                faults.append(f"u_part{part} scan_out[{chain}] does not drive exactly one clamp")
-                continue
-            output = netlist.pin_net[clamp[0][0]].get("Y")
-            reached = [p for i, p in netlist.scan_successors(output) if i == "PIN"] if output else []
-            wanted = f"scan_out[{4 * part + chain}]"
-            if reached != [wanted]:
-                faults.append(f"u_part{part} scan_out[{chain}] reaches {reached}, not {wanted}")
-    report.rule("partition chains to top scan_out", f"{16 - len(faults)} of 16", "chain 4p+k through its clamp",
-                not faults)
-    report.detail(faults)
+def partition_exit(netlist, chain, net, faults):
+    """Top chain 4p+k: scan_in reaches u_partp scan_in[k] alone, and that partition's scan_out[k] drives its clamp
+    alone. Gives the clamp's output net, where the top segment starts."""
+    part, index = chain // 4, chain % 4
+    successors = netlist.scan_successors(net)
+    wanted = (f"u_part{part}", f"scan_in[{index}]")
+    if successors != [wanted]:
+        faults.append(f"scan_in[{chain}] reaches {successors[:3]}, not {' '.join(wanted)}")
+        return None
+    pin_net = netlist.pin_net[f"u_part{part}"].get(f"scan_out[{index}]")
+    loads = netlist.loads.get(pin_net, []) if pin_net else []
+    clamp = [(i, p) for i, p in loads if i != "PIN" and ".u_clamp" in i and p == "A"]
+    if pin_net is None or len(loads) != 1 or len(clamp) != 1:
+        faults.append(f"u_part{part} scan_out[{index}] does not drive exactly one clamp")
+        return None
+    output = netlist.pin_net[clamp[0][0]].get("Y")
+    if output is None:
+        faults.append(f"the clamp of u_part{part} scan_out[{index}] has no output net")
+    return output
 
 
 SITE = (0.054, 0.27)

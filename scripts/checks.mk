@@ -11,7 +11,7 @@ SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_
   $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
 .PHONY: checks check-floorplan check-floorplan-part check-floorplan-top check-floorplan-fail
-.PHONY: check-clamps check-clamps-fail iso-sim iso-sim-fail
+.PHONY: check-clamps check-clamps-fail iso-sim iso-sim-fail check-floorplan-top-fail
 checks: check-floorplan check-clamps iso-sim
 
 # Floorplan and scan
@@ -47,6 +47,26 @@ check-floorplan-fail:
 	  $(PYTHON) scripts/check_floorplan.py --level prc_partition --def $(CHECKS)/cases/$$name.def \
 	    --lef $(CELL_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef > $(CHECKS)/cases/$$name.log 2>&1 \
 	    && { echo "$$name: passed, but must fail"; exit 1; }; \
+	  grep -q "^FLOORPLAN CHECK FAIL" $(CHECKS)/cases/$$name.log || { echo "$$name: no verdict"; exit 1; }; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case | sort); \
+	  failed=$$(grep -E " FAIL$$" $(CHECKS)/cases/$$name.log | cut -c1-33 | sed 's/ *$$//' | sort); \
+	  if [ "$$expected" != "$$failed" ]; then echo "$$name: failed on [$$failed], expected [$$expected]"; exit 1; fi; \
+	  echo "$$name: fails as expected on $$(echo $$failed | tr '\n' ' ')"; \
+	done
+
+# The top's chain rules must fail on a top DEF whose chain 0 misses its partition.
+TOP_FLOORPLAN_CASES := $(wildcard tests/checks/floorplan_top_*.sed)
+
+check-floorplan-top-fail:
+	@test -n "$(TOP_CHECK_DEF)" || { echo "no placed or routed DEF of halimede_prc"; exit 1; }
+	@mkdir -p $(CHECKS)/cases
+	@for case in $(TOP_FLOORPLAN_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  sed -E -f $$case $(TOP_CHECK_DEF) > $(CHECKS)/cases/$$name.def; \
+	  if cmp -s $(TOP_CHECK_DEF) $(CHECKS)/cases/$$name.def; then echo "$$name: the case changed nothing"; exit 1; fi; \
+	  $(PYTHON) scripts/check_floorplan.py --level halimede_prc --def $(CHECKS)/cases/$$name.def \
+	    --lef $(CELL_LEFS) $(ASAP7_LEF)/fakeram7_256x256.lef $(TOP_CHECK_PARTITION_LEF) \
+	    > $(CHECKS)/cases/$$name.log 2>&1 && { echo "$$name: passed, but must fail"; exit 1; }; \
 	  grep -q "^FLOORPLAN CHECK FAIL" $(CHECKS)/cases/$$name.log || { echo "$$name: no verdict"; exit 1; }; \
 	  expected=$$(sed -n 's/^# expect: //p' $$case | sort); \
 	  failed=$$(grep -E " FAIL$$" $(CHECKS)/cases/$$name.log | cut -c1-33 | sed 's/ *$$//' | sort); \

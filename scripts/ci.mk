@@ -10,8 +10,8 @@ CI_BENCH_CORES ?= 10
 
 CI_STEPS := model-test ci-bench iso-sim iso-sim-fail :: \
   route part-flow-check part-early views top-eco top-flow-check top-early top-power-sources-check equiv-part \
-  check-floorplan check-floorplan-fail check-clamps check-clamps-fail check-flow-fail scan-shift-part \
-  scan-shift-fail scan-shift-top scan-shift-top-fail equiv-top equiv-top-fail
+  check-floorplan check-floorplan-fail check-floorplan-top-fail check-clamps check-clamps-fail check-flow-fail \
+  scan-shift-part scan-shift-fail scan-shift-top scan-shift-top-fail equiv-top equiv-top-fail
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
