@@ -125,3 +125,7 @@ part-clean:
 -include tests/netlist/netlist.mk
 -include scripts/levels.mk
 include scripts/ci.mk
+
+# Hand-off views for chip integration
+
+include scripts/handoff.mk
