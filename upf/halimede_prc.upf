@@ -43,8 +43,9 @@ add_pst_state functional -pst prc_pst -state {ON ON ON}
 add_pst_state bypass -pst prc_pst -state {ON OFF ON}
 
 # Isolation of partition outputs
-# Clamp to 0 from the always-on supply set, as in the isolation examples of the section Supply set and
-# supply set handle. Both rails run at one voltage, so inputs need neither isolation nor level shifters.
+# Clamp to 0 from the always-on supply set, as in the isolation examples of "Low-power design and its UPF
+# implementation, part 2", section Supply set and supply set handle. Both rails run at one voltage, so inputs
+# need neither isolation nor level shifters.
 set_isolation prc_iso \
     -domain PD_PRC \
     -applies_to outputs \
@@ -58,10 +59,25 @@ set_isolation prc_inputs -domain PD_PRC -applies_to inputs -no_isolation
 set_level_shifter prc_no_shift -domain PD_PRC -applies_to both -no_shift
 
 # Clamp cells
-# The library has no isolation cells, so the clamps are prc_clamp instances (one AND2 each) written
-# into the top's RTL. They and the iso_n buffer tree lie in the parent, which is all always-on area, so
-# the split always-on regions of "ICC Power thing", section Step 1, do not arise.
-use_interface_cell prc_iso_cells \
-    -strategy prc_iso \
-    -domain PD_PRC \
-    -lib_cells {prc_clamp}
+# The library has no isolation cells, so the top's RTL holds a prc_clamp on each of the 412 partition output
+# bits, and its one AND2 cell, u_and, is declared here as a cell of the strategy with the -instance option of
+# set_isolation ("IEEE Standard for Design and Verification of Low-Power, Energy-Aware Electronic Systems"), so
+# nothing is inserted. The clamps and the iso_n tree lie in the parent, all of it always-on area, which avoids
+# the split always-on regions of "ICC Power thing", section Step 1. The gate netlist is flat, and there
+# u_gather/part[0]/data_bit[5]/u_clamp/u_and is the cell u_gather.part[0].data_bit[5].u_clamp.u_and.
+set clamp_cells {}
+foreach clamp_part {0 1 2 3} {
+  set gather "u_gather/part\[$clamp_part\]"
+  set pins "u_part$clamp_part"
+  lappend clamp_cells [list $gather/u_clamp_valid/u_and $pins/out_valid]
+  for {set clamp_bit 0} {$clamp_bit < 96} {incr clamp_bit} {
+    lappend clamp_cells [list $gather/data_bit\[$clamp_bit\]/u_clamp/u_and $pins/out_data\[$clamp_bit\]]
+  }
+  lappend clamp_cells [list $gather/u_clamp_done/u_and $pins/bist_done]
+  lappend clamp_cells [list $gather/u_clamp_fail/u_and $pins/bist_fail]
+  for {set clamp_bit 0} {$clamp_bit < 4} {incr clamp_bit} {
+    lappend clamp_cells [list $gather/scan_bit\[$clamp_bit\]/u_clamp/u_and $pins/scan_out\[$clamp_bit\]]
+  }
+}
+
+set_isolation prc_iso -domain PD_PRC -update -instance $clamp_cells
