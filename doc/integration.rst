@@ -3,128 +3,274 @@ halimede-prc integration notes
 ==============================
 
 halimede-prc is the MU-MIMO transmit precoder of the 802.11ay access-point baseband, a hard block of
-357.70 x 386.91 um in ASAP7 for 1.41 GHz. It sits between the four FFT blocks and the four IFFT
-blocks, and its four partitions form a switched domain that the chip's power controller turns off when
-the access point runs single-user or idle. These notes list what the block needs from the chip and
-what it hands over. The RTL is frozen at commit fb0e5e6, and sizes come from the current floorplan.
-Timing and IR-drop figures are the specification's, and are estimates until the sign-off reports
-replace them.
+357.70 x 386.91 um in ASAP7 for 1.41 GHz at the slow corner. It takes four streams from the FFT blocks on
+its west edge and hands four chains to the IFFT blocks on its east edge. Inside, the always-on top level
+(``halimede_prc``, on VDD) drives four copies of one hardened partition (``prc_partition``, on the switched
+rail VDD_PRC), placed 2x2 about a horizontal spine. The chip's power controller switches VDD_PRC, and the
+block isolates the partitions itself. What the ports do is given in the interface specification.
+
+The RTL is frozen at commit fb0e5e6. The partition is signed off (record ``runs/prc_partition_signoff_pass.rst``).
+The top is not signed off yet, and its layout will still change while its timing is closed, so its figures
+are given here as references to the run records in ``runs/`` and the open list in ``signoff/pending``.
 
 
-What the block needs
-====================
+Hand-off views
+==============
 
-Supplies and bumps
-------------------
-
-The block has three supplies at the same voltage: VDD (always on), VDD_PRC (switched, for the four
-partitions) and VSS. The switch is in the chip's power controller, not in the block. M8 and M9 are
-power only, and the block expects bumps at 50 um pitch over its whole outline, 7 columns at
-x = 28.85 + 50i um and 8 rows at y = 18.455 + 50j um from the lower left corner, power and ground
-alternating:
-
-* over the partitions (rows 0 to 2 and 5 to 7), VDD_PRC and VSS,
-* over the spine (rows 3 and 4), VDD and VSS.
-
-The three power sites of the middle column (x = 178.85 um) over the channel between the partitions
-have no bump. That gives VDD 7 bumps, VDD_PRC 18 and VSS 28. The IR-drop budget inside the block
-assumes exactly these feed points.
-
-Power controller
-----------------
-
-The controller drives pwr_sleep, pwr_good and pwr_off_ack and receives pwr_off_req, all asynchronous.
-It must answer every pwr_off_req = 1 with pwr_off_ack = 1 and hold it until the request falls, lower
-pwr_good before it starts to switch VDD_PRC off, and raise pwr_good only once the rail is within its
-limits. The full handshake, with its timing, is in the interface specification, section Power
-handshake. VDD_PRC must be on for every scan test and for MBIST.
-
-Clocks and resets
------------------
-
-clk_bb (709 ps) comes from the baseband PLL to a pin on M7 at the south edge, at the southwest corner.
-clk_fb (2.0 ns) and tck (20 ns) enter on the south edge and are asynchronous to clk_bb and to each
-other. The resets rst_bb_n, rst_fb_n and trst_n are active low and may be asserted asynchronously. The
-block synchronizes each of them, so a reset takes effect only while its own clock runs. After trst_n
-rises, the TAP follows tms from the third rising edge of tck, and the first access starts there.
-
-Streams and chains
-------------------
-
-The FFT blocks must present the four streams aligned: same block kind, same length, and beat n of
-every stream in the same cycle, with _first and _last framing each block. Skew is tolerated but adds to
-the latency. The IFFT blocks must hold chain ready at 1 whenever the block is operating, because the
-chains cannot be stalled. A beat presented while ready is 0 is dropped and counted. Latency from
-stream to chain is fixed at 13 cycles (LANES 12), and the TAP reports it. Each stream delivers 3 bins
-per cycle in data blocks (4.23 Gbins/s).
-
-Feedback and host software
---------------------------
-
-The CSI store is not initialized at power-on. Before the precoders are used, the host must write all
-256 CSI records and send a compute command. A clk_bb reset returns ALPHA, OUT_SHIFT and SPATIAL_MAP to
-their reset values and reloads the precoders with those values, so a host that uses others must
-rewrite them and send a compute command. MBIST leaves every SRAM at zero, so after MBIST the host
-must again write all records and send a compute command. Until a data block has swapped that set in,
-data blocks come out as zeros on every chain.
-
-Test
-----
-
-The block has 16 scan chains (scan_in and scan_out, 16 bits each), with scan_en and test_mode as
-unregistered inputs, shifted at 100 MHz. test_mode = 1 keeps isolation off, holds pwr_off_req at 0
-and releases the partition reset. Memory BIST of all 26 SRAMs runs through the block's own IEEE 1149.1
-TAP, which has a 4-bit instruction register, no boundary-scan register, and tdo that is 0 outside the
-shift states (the chip adds any output enable). The IDCODE manufacturer field is 0 and is set at chip
-integration. A memory test starts only while the sequencer is on (state 0 in STATUS), and a run bit
-set earlier waits for power-up to complete. During the test the host keeps the streams idle, the
-feedback port quiet and the engine idle, and makes no sleep request until the run bit is cleared,
-because the block checks none of these.
-
-UPF
----
-
-The power intent is in ``upf/halimede_prc.upf``. It names two domains, PD_TOP (the top, on VDD) and
-PD_PRC (``u_part0`` to ``u_part3``, on VDD_PRC), and one isolation strategy on the outputs of PD_PRC
-with clamp value 0. The strategy relies on these names in the netlist:
-
-* the isolation enable is the pin ``u_power_seq/iso_n``, active low, a register of the power
-  sequencer ORed with test_mode,
-* the isolation cells are the instances of the module ``prc_clamp`` (one AND2x2_ASAP7_75t_R each),
-  placed in the top, which is all always-on area,
-* each hardened partition has supply pins VDD and VSS, and its VDD pin is on VDD_PRC.
-
-The kit has no isolation cells and no power switch, so nothing is inserted from the UPF. It describes
-cells that are already in the netlist.
-
-
-What the block hands over
-=========================
-
-The repository's Makefile builds every item below from a clean checkout.
+``make handoff`` builds the views below into ``build/handoff`` from a clean checkout, through synthesis, layout,
+views and the whole sign-off run of each level, which takes most of the time (the top's first whole run took
+107 minutes, ``runs/halimede_prc_signoff.rst``). ``make handoff HANDOFF_BUILD=DIR`` collects the views from
+another build folder instead, which it only reads, and lists whatever is missing there. ``manifest.tsv`` lists
+every file with its sha256, its size and its source, the verdict of each level's sign-off run, and whether
+that run judged the same file.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 42 58
 
-   * - item
+   * - file
      - content
-   * - partition GDS
-     - ``prc_partition``, hardened once and placed four times
-   * - partition abstract
-     - LEF with pins, obstructions and supply pins
-   * - partition timing views
-     - Liberty at the slow and fast corners, made from the routed partition
-   * - top GDS
-     - ``halimede_prc`` with the four partitions merged
-   * - UPF
-     - ``upf/halimede_prc.upf``
-   * - netlists
-     - routed netlists of the partition and the top, with scan stitched
-   * - parasitics
-     - SPEF of the partition and the top at both corners
-   * - constraints
-     - SDC of each level in the modes func, bypass and shift
-   * - sign-off reports
-     - the sign-off run of the partition and of the top, with the project's own checks (isolation,
-       scan shift, floorplan and scan, IR drop with the domain off)
+   * - ``prc_partition/prc_partition.gds``
+     - the routed partition
+   * - ``prc_partition/prc_partition.lef``
+     - abstract with signal pins, obstructions and the VDD and VSS pins
+   * - ``prc_partition/prc_partition_{slow,typical,fast}.lib``
+     - timing models at the three corners
+   * - ``prc_partition/prc_partition.v``, ``prc_partition.pg.v``
+     - netlist of the sign-off run, without and with supply pins
+   * - ``prc_partition/prc_partition_{slow,typical,fast}.spef``
+     - parasitics of the sign-off run
+   * - ``prc_partition/sdc/``
+     - ``func.sdc``, ``bypass.sdc``, ``shift.sdc`` and the ``common.sdc`` they source
+   * - ``prc_partition/signoff/``
+     - the sign-off report (``report.json``), the timing, routing and DRC reports, and the effective SDC of
+       each mode and corner
+   * - ``halimede_prc/halimede_prc.gds``
+     - the routed top with the four partitions merged
+   * - ``halimede_prc/halimede_prc.v``, ``halimede_prc.pg.v``
+     - netlist of the sign-off run, without and with supply pins
+   * - ``halimede_prc/halimede_prc_{slow,typical,fast}.spef``
+     - parasitics of the sign-off run, top nets only
+   * - ``halimede_prc/sdc/``, ``halimede_prc/signoff/``
+     - as for the partition
+   * - ``halimede_prc/halimede_prc.upf``
+     - the power intent
+
+The netlists and parasitics are those that each level's sign-off run wrote from the final layout, so they
+are exactly what its report describes. The kit has one RC set, so the three SPEF files of a level hold the
+same extraction. The top's netlist instantiates ``prc_partition`` four times. The block can be timed at chip
+level with the top's netlist and SPEF and the partition's Liberty, or flat, with the partition's netlist
+and SPEF read under each of ``u_part0`` to ``u_part3`` (``read_spef -path``).
+
+
+Supplies and bumps
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - net
+     - state
+     - feeds
+   * - VDD
+     - always on, 0.63 V (SS)
+     - the top, including the two CSI SRAMs
+   * - VDD_PRC
+     - switched by the chip
+     - the VDD pins of the four partitions
+   * - VSS
+     - always on
+     - both, joined in metal
+
+Both rails run at the same voltage, so no level shifters are needed. The block has no power switch, since the
+kit has none.
+
+The block is fed through bumps at 50 um pitch on its M9 straps, with a footprint of 16 um. The grid stage
+places them, and ``signoff/halimede_prc.power.toml`` holds the points that sign-off feeds. Positions are the
+bump centres in um from the lower left corner of the die. A power site over the channel between the
+partitions (x = 178.848 um, outside the spine) lies over neither rail's region and has no bump.
+
+===========  ========  ========  ========  ========  ========  ========  ========
+y \\ x        28.848    78.848    128.848   178.848   228.848   278.848   328.848
+===========  ========  ========  ========  ========  ========  ========  ========
+368.455      VSS       VDD_PRC   VSS                 VSS       VDD_PRC   VSS
+318.455      VDD_PRC   VSS       VDD_PRC   VSS       VDD_PRC   VSS       VDD_PRC
+268.455      VSS       VDD_PRC   VSS                 VSS       VDD_PRC   VSS
+218.455      VDD       VSS       VDD       VSS       VDD       VSS       VDD
+168.455      VSS       VDD       VSS       VDD       VSS       VDD       VSS
+118.455      VDD_PRC   VSS       VDD_PRC   VSS       VDD_PRC   VSS       VDD_PRC
+68.455       VSS       VDD_PRC   VSS                 VSS       VDD_PRC   VSS
+18.455       VDD_PRC   VSS       VDD_PRC   VSS       VDD_PRC   VSS       VDD_PRC
+===========  ========  ========  ========  ========  ========  ========  ========
+
+That is 7 bumps for VDD, 18 for VDD_PRC and 28 for VSS. The rows at y = 168.455 and 218.455 um lie over the
+spine, the others over the partitions. The drop inside the block was budgeted for exactly these feed points.
+
+The specification allows 3% static drop at 1.25 times the peak-workload power, which is 2.4% at the
+workload's own power, shared as 2.0% for the top (bumps to partition pins) and 0.4% for the partition. The
+chip's own drop up to the bumps comes on top of these.
+
+=====================================  ======================================  ==================================
+case                                   result                                  record
+=====================================  ======================================  ==================================
+partition, workload (65.0 mW)          0.22% VDD_PRC, 0.21% VSS                ``prc_partition_signoff.rst``
+top, partitions off, bypass traffic    within 2.0% on the first routed top     ``halimede_prc_levels.rst``
+top, partitions on, workload           not measured                            ``signoff/pending``, ir_domain_on
+=====================================  ======================================  ==================================
+
+
+Pins and layers
+===============
+
+=====  ==========================================================  =======  ================
+edge   signals                                                     pins     layers
+=====  ==========================================================  =======  ================
+west   streams 0 to 3 (data, valid, first, last, kind) and ready   408      M4, M6
+east   chains 0 to 3 (data, valid, first, last, kind) and ready    408      M4, M6
+south  feedback, TAP, power handshake, resets, scan and test       81       M5
+south  clk_bb, 12 um from the west corner                          1        M7
+=====  ==========================================================  =======  ================
+
+The west and east pins lie within the spine's height (y = 135.38 to 251.53 um), grouped by stream and chain.
+The south pins other than clk_bb lie under the vertical channel between the partitions
+(x = 174.56 to 183.03 um). The exact pin positions are those of the pin shapes in the top's GDS. The top
+routes on M1 to M7 and crosses the partitions only on M7, and M8 and M9 carry the power mesh over the whole
+outline, so the chip has no routing layer across the block.
+
+
+Clocks and resets
+=================
+
+======  ======================  ========  ================================================
+clock   pin                     period    domain
+======  ======================  ========  ================================================
+clk_bb  south, M7, x = 12 um    709 ps    everything but the two below
+clk_fb  south                   2.0 ns    feedback front end and the FIFO entries
+tck     south                   20 ns     TAP and its data registers
+======  ======================  ========  ================================================
+
+The three clocks are asynchronous to each other. clk_bb enters at the southwest corner, the point farthest from
+the northeast partition, and its trunk runs north on M7 over ``u_part2`` to an H-tree in the spine. Its
+insertion from the pin to any register or SRAM clock pin of either level must stay within 650 ps, with at most
+120 ps of skew over both levels. The partition's own tree adds a mean of 189 ps with 17 ps of skew inside it
+(``runs/prc_partition_signoff.rst``), and the partition's timing models carry that insertion in their arcs.
+Over both levels both limits were met on the first routed top (``runs/halimede_prc_levels.rst``), and they
+have not yet been measured on the frozen RTL's layout. clk_fb and tck have short trees near their pins, whose
+insertion no run records.
+
+The port budgets (interface specification, section Port budgets) count from the mean clk_bb arrival at the
+block's own registers, not from the clk_bb pin. The SDC states this with a reference pin on each input and
+output delay. The chip's clock tree must therefore reach the registers of the FFT and IFFT blocks that face
+these ports with about the same insertion as the block's registers.
+
+rst_bb_n, rst_fb_n and trst_n are active low and may be asserted asynchronously. Each passes a synchronizer of
+its own clock, so it takes effect only while that clock runs.
+
+
+Power sequencing
+================
+
+The chip's power controller and the block exchange four levels: pwr_sleep, pwr_good and pwr_off_ack into the
+block (each synchronized inside, so a level must last at least three clk_bb cycles) and pwr_off_req out of it,
+a clk_bb register. To switch the partitions off, the controller raises pwr_sleep. The block routes new blocks
+to the pass-through path, drains the partitions, clamps their outputs and raises pwr_off_req. The controller
+then lowers pwr_good, switches VDD_PRC off and raises pwr_off_ack. To switch them on again, it lowers
+pwr_sleep, waits for pwr_off_req to fall, lowers pwr_off_ack, switches the rail on and raises pwr_good once
+the rail is within its limits. The block then holds the partitions in reset, reloads their precoders from
+the retained CSI (33,895 clk_bb cycles, about 24 us) and only then releases the clamps. The waveform, the
+rules that the controller must keep and those that the block guarantees are in the interface specification,
+section Power handshake.
+
+While VDD_PRC is off, the top passes stream k to chain k at one beat per cycle. VDD_PRC must be on for every
+scan test and for MBIST. The partitions' outputs are clamped inside the block, so the chip needs no isolation
+on the block's ports.
+
+Power intent
+------------
+
+``upf/halimede_prc.upf`` states two domains, PD_TOP (the top, on VDD) and PD_PRC (``u_part0`` to ``u_part3``,
+on VDD_PRC), the supply ports VDD, VDD_PRC and VSS, one supply set per rail, the states of both rails, and the
+isolation strategy ``prc_iso`` on the outputs of PD_PRC. The strategy clamps to 0 from the always-on supply
+set and is enabled by ``u_power_seq/iso_n``, active low, which is a register of the power sequencer ORed with
+test_mode. Its isolation cells are the 412 clamps that the top's RTL places on every partition output bit,
+one AND2x2_ASAP7_75t_R each, which the UPF names with the partition pin that each one clamps. Nothing is
+inserted from the UPF.
+
+The UPF uses the RTL hierarchy. The gate netlists are flat, so a clamp named
+``u_gather/part[2]/scan_bit[1]/u_clamp/u_and`` in the UPF is the cell ``u_gather.part[2].scan_bit[1].u_clamp.u_and``
+in ``halimede_prc.v``, and ``iso_n`` has no name of its own there.
+
+
+Timing models and estimates
+===========================
+
+The partition's Liberty views are written from its routed database, one corner per session, from the
+partition's SDC without the port drivers, because the top drives those pins itself. The top has no Liberty view
+or LEF abstract of its own. Each level's SDC sources ``/opt/signoff/sdc.tcl``, a helper of the sign-off command
+that finds the reference pin for the port budgets. Where that helper is not installed, the effective SDCs under
+``signoff/timing/MODE/CORNER/`` give the same constraints with the reference pins resolved.
+
+The SRAMs are the flow platform's abstract memories (``fakeram_256x128`` in the partition, ``fakeram7_256x256`` at the
+top), whose Liberty views are typical only. Their delays get a derate of 10% instead of 5% at every corner, and
+every figure on a path into or out of an SRAM is an estimate. Their power is counted at 4 mW and 6 mW each.
+
+========================================  ================================  ===============================
+figure                                    value                             record
+========================================  ================================  ===============================
+partition setup slack, slow               +18.3 ps                          ``prc_partition_signoff_pass.rst``
+partition hold slack, fast                +4.3 ps                           ``prc_partition_signoff_pass.rst``
+partition power, workload, typical        65.0 mW, SRAMs counted            ``prc_partition_signoff_pass.rst``
+top setup and hold                        not closed                        ``halimede_prc_frozen_route.rst``
+top CSI SRAM paths                        estimates                         ``halimede_prc_signoff.rst``
+========================================  ================================  ===============================
+
+The partition's slacks cover the paths into and out of its SRAMs, and those paths are estimates. The partition
+boundary is registered on both sides, so the Liberty arcs of the partition pins begin or end at registers and
+no arc passes through an SRAM.
+
+
+Test access
+===========
+
+The block has its own IEEE 1149.1 TAP on the south edge, with a 4-bit instruction register and no
+boundary-scan register. It holds IDCODE, MBIST, STATUS and BYPASS, described in the interface specification,
+section TAP. tdo is 0 outside Shift-IR and Shift-DR and has no output enable, which the chip adds if it needs
+one. The IDCODE manufacturer field is 0 and must be set at chip integration.
+
+Both levels are full scan with 16 chains at the top, shifted at 100 MHz with clk_bb and clk_fb at 10 ns and tck
+at 20 ns. Chain c runs through a segment of top flops and then through chain c mod 4 of partition c div 4, and
+leaves through that partition's clamp. A lockup latch stands wherever a chain changes clock. The TAP and the
+reset synchronizers stay off the chains. scan_en and test_mode are not registered. test_mode = 1 holds
+isolation off, keeps pwr_off_req at 0, releases the partition reset and bypasses every reset synchronizer.
+The chain lengths and latches of the current layout are in ``runs/halimede_prc_scan.rst`` and
+``runs/halimede_prc_route.rst``.
+
+Memory BIST of all 26 SRAMs runs March C- through the TAP's MBIST register, in about 2,570 clk_bb cycles, and
+reports done and fail for each partition and for the CSI store. A test starts only while the power sequencer
+is on. During it the host keeps the streams idle, the feedback port quiet and the engine idle, and makes no
+sleep request (specification, section Memory BIST). Afterwards every SRAM holds zeros, so the host must write
+all 256 CSI records again and send a compute command.
+
+
+What is missing or was not run
+==============================
+
+The top's open items stand in ``signoff/pending`` with their figures and causes.
+
+* The top is not signed off. Its first whole sign-off run judged a layout from before the last RTL fixes
+  (``runs/halimede_prc_signoff.rst``), and the layout of the frozen RTL misses setup at the chain 3 egress
+  ports (``runs/halimede_prc_frozen_route.rst``). The manifest gives the verdict of the run whose reports are
+  handed over.
+* The GDS files hold no SRAM layout. The memories are abstracts with no layout in the kit, so their cells are
+  empty in both GDS files and must be filled with real memories.
+* There is no LEF abstract and no Liberty view of the whole block.
+* The top's drop with the partitions on has not been measured at the workload's power, and flat timing, skew
+  and the drop with the partitions off have not been rerun on the frozen RTL's layout.
+* The isolation, power-sequence and BIST simulations pass on the RTL but have not run on the final netlists.
+  The scan shift simulation passes on the routed netlists of both levels.
+* The top's routed netlist is not proved equal to the RTL, because equivalence ends without a verdict. The
+  partition's netlists are proved equal.
+* The UPF is not judged by sign-off. Its commands were read by the router and by OpenROAD on the synthesized
+  top, and the clamp list was checked against that netlist, but neither tool reads the ``-instance`` form that
+  declares the clamp cells (``runs/handoff.rst``).
