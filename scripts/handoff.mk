@@ -4,6 +4,11 @@ HANDOFF := build/handoff
 HANDOFF_BUILD ?= build
 SIGNOFF_OUT := build/signoff
 
+# The constraints and the UPF come from the checkout that the build folder belongs to, since sign-off judged the
+# constraints of that checkout. A build folder elsewhere needs HANDOFF_CHECKOUT.
+HANDOFF_CHECKOUT ?= $(if $(filter build,$(HANDOFF_BUILD)),.,$(patsubst %/,%,$(dir $(patsubst %/,%,$(HANDOFF_BUILD)))))
+CHECKOUT_FROM := $(if $(filter .,$(HANDOFF_CHECKOUT)),,$(HANDOFF_CHECKOUT)/)
+
 .PHONY: handoff handoff-sources handoff-clean
 
 # Sign-off runs
@@ -45,13 +50,13 @@ HANDOFF_PAIRS := \
   prc_partition/prc_partition.v=$(PART_SIGNOFF_FROM)/layout/final.v \
   prc_partition/prc_partition.pg.v=$(PART_SIGNOFF_FROM)/layout/final.pg.v \
   $(foreach corner,SS TT FF,prc_partition/prc_partition_$(CORNER_$(corner)).spef=$(PART_SIGNOFF_FROM)/parasitics/$(corner).spef) \
-  $(foreach mode,$(MODES),prc_partition/sdc/$(mode).sdc=constraints/prc_partition/$(mode).sdc) \
+  $(foreach mode,$(MODES),prc_partition/sdc/$(mode).sdc=$(CHECKOUT_FROM)constraints/prc_partition/$(mode).sdc) \
   halimede_prc/halimede_prc.gds=$(TOP_FROM)/final/halimede_prc.gds \
   halimede_prc/halimede_prc.v=$(TOP_SIGNOFF_FROM)/layout/final.v \
   halimede_prc/halimede_prc.pg.v=$(TOP_SIGNOFF_FROM)/layout/final.pg.v \
   $(foreach corner,SS TT FF,halimede_prc/halimede_prc_$(CORNER_$(corner)).spef=$(TOP_SIGNOFF_FROM)/parasitics/$(corner).spef) \
-  $(foreach mode,$(MODES),halimede_prc/sdc/$(mode).sdc=constraints/halimede_prc/$(mode).sdc) \
-  halimede_prc/halimede_prc.upf=upf/halimede_prc.upf
+  $(foreach mode,$(MODES),halimede_prc/sdc/$(mode).sdc=$(CHECKOUT_FROM)constraints/halimede_prc/$(mode).sdc) \
+  halimede_prc/halimede_prc.upf=$(CHECKOUT_FROM)upf/halimede_prc.upf
 
 pair_file = $(HANDOFF)/$(firstword $(subst =, ,$(1)))
 pair_source = $(lastword $(subst =, ,$(1)))
@@ -94,14 +99,14 @@ $(HANDOFF)/halimede_prc/signoff/report.json: $(TOP_SIGNOFF_FROM)/report.json
 HANDOFF_REPORTS := $(HANDOFF)/prc_partition/signoff/report.json $(HANDOFF)/halimede_prc/signoff/report.json
 
 $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) $(HANDOFF_REPORTS) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --build $(HANDOFF_BUILD) \
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --build $(HANDOFF_BUILD) --checkout $(HANDOFF_CHECKOUT) \
 	  --report prc_partition=$(PART_SIGNOFF_FROM)/report.json --report halimede_prc=$(TOP_SIGNOFF_FROM)/report.json \
 	  $(HANDOFF_PAIRS) prc_partition/signoff=$(PART_SIGNOFF_FROM) halimede_prc/signoff=$(TOP_SIGNOFF_FROM) \
 	  > $@.new
 	mv $@.new $@
 
-# From another build folder nothing can be rebuilt, and that folder is never written. Every missing source is
-# listed before anything is copied.
+# From another build folder nothing can be rebuilt, and neither that folder nor its checkout is written. Every
+# missing source is listed before anything is copied.
 ifneq ($(HANDOFF_BUILD),build)
 handoff-sources:
 	@missing="$(filter-out $(wildcard $(HANDOFF_SOURCES)),$(HANDOFF_SOURCES))"; \
@@ -113,7 +118,8 @@ endif
 handoff: handoff-sources
 	$(MAKE) --no-print-directory $(HANDOFF)/manifest.tsv
 	@grep '^# sign-off' $(HANDOFF)/manifest.tsv
-	@echo "hand-off in $(HANDOFF), $$(grep -vc '^#' $(HANDOFF)/manifest.tsv) lines in manifest.tsv"
+	@awk -F'\t' '$$5 ~ / other/ { print "differs from the file that sign-off judged: " $$1 }' $(HANDOFF)/manifest.tsv
+	@echo "hand-off in $(HANDOFF): $$(($$(grep -vc '^#' $(HANDOFF)/manifest.tsv) - 1)) files in manifest.tsv"
 
 handoff-clean:
 	rm -rf $(HANDOFF)
