@@ -20,9 +20,9 @@ Hand-off views
 ``make handoff`` builds the views below into ``build/handoff`` from a clean checkout, through synthesis, layout,
 views and the whole sign-off run of each level, which takes most of the time (the top's first whole run took
 107 minutes, ``runs/halimede_prc_signoff.rst``). ``make handoff HANDOFF_BUILD=DIR`` collects the views from
-another build folder instead, which it only reads, and lists whatever is missing there. ``manifest.tsv`` lists
-every file with its sha256, its size and its source, the verdict of each level's sign-off run, and whether
-that run judged the same file.
+another build folder instead, with the constraints and the UPF of the checkout that holds it, reads only, and
+lists whatever is missing there. ``manifest.tsv`` lists every file with its sha256, its size and its source,
+the verdict of each level's sign-off run, and whether that run judged the same file.
 
 .. list-table::
    :header-rows: 1
