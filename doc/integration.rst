@@ -9,20 +9,23 @@ its west edge and hands four chains to the IFFT blocks on its east edge. Inside,
 rail VDD_PRC), placed 2x2 about a horizontal spine. The chip's power controller switches VDD_PRC, and the
 block isolates the partitions itself. What the ports do is given in the interface specification.
 
-The RTL is frozen at commit fb0e5e6. The partition is signed off (record ``runs/prc_partition_signoff_pass.rst``).
-The top is not signed off yet, and its layout will still change while its timing is closed, so its figures
-are given here as references to the run records in ``runs/`` and the open list in ``signoff/pending``.
+The RTL is the one frozen at commit fb0e5e6 with the three changes that the top's first sign-off run called
+for (specification, section Function). The partition is signed off on it (record
+``runs/prc_partition_signoff_final.rst``). The top is not signed off yet, and its layout will still change
+while its timing is closed, so its figures are given here as references to the run records in ``runs/`` and
+the open list in ``signoff/pending``.
 
 
 Hand-off views
 ==============
 
 ``make handoff`` builds the views below into ``build/handoff`` from a clean checkout, through synthesis, layout,
-views and the whole sign-off run of each level, which takes most of the time (the top's first whole run took
-107 minutes, ``runs/halimede_prc_signoff.rst``). ``make handoff HANDOFF_BUILD=DIR`` collects the views from
-another build folder instead, with the constraints and the UPF of the checkout that holds it, reads only, and
-lists whatever is missing there. ``manifest.tsv`` lists every file with its sha256, its size and its source,
-the verdict of each level's sign-off run, and whether that run judged the same file.
+views and the whole sign-off run of each level, which takes most of the time (the top's run on the frozen
+RTL's layout took 2 h 42 min, ``runs/halimede_prc_signoff_frozen.rst``). ``make handoff HANDOFF_BUILD=DIR``
+collects the views from another build folder instead, with the constraints and the UPF of the checkout that
+holds it. It only reads there, and lists whatever is missing. ``manifest.tsv`` lists every file with its
+sha256, its size and its source, the verdict of each level's sign-off run, and whether that run judged the
+same file.
 
 .. list-table::
    :header-rows: 1
@@ -88,36 +91,40 @@ kit has none.
 
 The block is fed through bumps at 50 um pitch on its M9 straps, with a footprint of 16 um. The grid stage
 places them, and ``signoff/halimede_prc.power.toml`` holds the points that sign-off feeds. Positions are the
-bump centres in um from the lower left corner of the die. A power site over the channel between the
-partitions (x = 178.848 um, outside the spine) lies over neither rail's region and has no bump.
+bump centres in um from the lower left corner of the die. The power sites over the channel between the
+partitions (x = 178.848 um) are VDD_PRC, because their pads overlap the partitions on both sides.
 
 ===========  ========  ========  ========  ========  ========  ========  ========
 y \\ x        28.848    78.848    128.848   178.848   228.848   278.848   328.848
 ===========  ========  ========  ========  ========  ========  ========  ========
-368.455      VSS       VDD_PRC   VSS                 VSS       VDD_PRC   VSS
+368.455      VSS       VDD_PRC   VSS       VDD_PRC   VSS       VDD_PRC   VSS
 318.455      VDD_PRC   VSS       VDD_PRC   VSS       VDD_PRC   VSS       VDD_PRC
-268.455      VSS       VDD_PRC   VSS                 VSS       VDD_PRC   VSS
+268.455      VSS       VDD_PRC   VSS       VDD_PRC   VSS       VDD_PRC   VSS
 218.455      VDD       VSS       VDD       VSS       VDD       VSS       VDD
 168.455      VSS       VDD       VSS       VDD       VSS       VDD       VSS
 118.455      VDD_PRC   VSS       VDD_PRC   VSS       VDD_PRC   VSS       VDD_PRC
-68.455       VSS       VDD_PRC   VSS                 VSS       VDD_PRC   VSS
+68.455       VSS       VDD_PRC   VSS       VDD_PRC   VSS       VDD_PRC   VSS
 18.455       VDD_PRC   VSS       VDD_PRC   VSS       VDD_PRC   VSS       VDD_PRC
 ===========  ========  ========  ========  ========  ========  ========  ========
 
-That is 7 bumps for VDD, 18 for VDD_PRC and 28 for VSS. The rows at y = 168.455 and 218.455 um lie over the
+That is 7 bumps for VDD, 21 for VDD_PRC and 28 for VSS. The rows at y = 168.455 and 218.455 um lie over the
 spine, the others over the partitions. The drop inside the block was budgeted for exactly these feed points.
 
 The specification allows 3% static drop at 1.25 times the peak-workload power, which is 2.4% at the
 workload's own power, shared as 2.0% for the top (bumps to partition pins) and 0.4% for the partition. The
 chip's own drop up to the bumps comes on top of these.
 
-=====================================  ======================================  ==================================
-case                                   result                                  record
-=====================================  ======================================  ==================================
-partition, workload (65.0 mW)          0.22% VDD_PRC, 0.21% VSS                ``prc_partition_signoff.rst``
-top, partitions off, bypass traffic    within 2.0% on the first routed top     ``halimede_prc_levels.rst``
-top, partitions on, workload           not measured                            ``signoff/pending``, ir_domain_on
-=====================================  ======================================  ==================================
+=====================================  =========================================  ==============================
+case                                   result                                     record
+=====================================  =========================================  ==============================
+partition, workload (65.0 mW)          0.22% VDD_PRC, 0.21% VSS                   ``prc_partition_signoff.rst``
+top, partitions on, workload           within 2.0% on every rail, frozen RTL's    ``halimede_prc_grid.rst``
+                                       layout with the present mesh
+top, partitions off, bypass traffic    within 2.0% on VDD and VSS, frozen RTL's   ``halimede_prc_levels_final.rst``
+                                       layout
+=====================================  =========================================  ==============================
+
+The top's drops have not yet been measured on the layout with the closure changes.
 
 
 Pins and layers
@@ -155,9 +162,10 @@ the northeast partition, and its trunk runs north on M7 over ``u_part2`` to an H
 insertion from the pin to any register or SRAM clock pin of either level must stay within 650 ps, with at most
 120 ps of skew over both levels. The partition's own tree adds a mean of 189 ps with 17 ps of skew inside it
 (``runs/prc_partition_signoff.rst``), and the partition's timing models carry that insertion in their arcs.
-Over both levels both limits were met on the first routed top (``runs/halimede_prc_levels.rst``), and they
-have not yet been measured on the frozen RTL's layout. clk_fb and tck have short trees near their pins, whose
-insertion no run records.
+Over both levels both limits were met on the frozen RTL's final top, with little skew to spare
+(``runs/halimede_prc_levels_final.rst``). The top rebuilt with the closure changes has deeper leaf trees and
+has not been measured across both levels (``runs/halimede_prc_integration.rst``). clk_fb and tck have short
+trees near their pins, whose insertion no run records.
 
 The port budgets (interface specification, section Port budgets) count from the mean clk_bb arrival at the
 block's own registers, not from the clk_bb pin. The SDC states this with a reference pin on each input and
@@ -217,19 +225,18 @@ The SRAMs are the flow platform's abstract memories (``fakeram_256x128`` in the 
 top), whose Liberty views are typical only. Their delays get a derate of 10% instead of 5% at every corner, and
 every figure on a path into or out of an SRAM is an estimate. Their power is counted at 4 mW and 6 mW each.
 
-========================================  ================================  ===============================
-figure                                    value                             record
-========================================  ================================  ===============================
-partition setup slack, slow               +18.3 ps                          ``prc_partition_signoff_pass.rst``
-partition hold slack, fast                +4.3 ps                           ``prc_partition_signoff_pass.rst``
-partition power, workload, typical        65.0 mW, SRAMs counted            ``prc_partition_signoff_pass.rst``
-top setup and hold                        not closed                        ``halimede_prc_frozen_route.rst``
-top CSI SRAM paths                        estimates                         ``halimede_prc_signoff.rst``
-========================================  ================================  ===============================
+==================================  ========  ==================================
+figure                              value     record
+==================================  ========  ==================================
+partition setup slack, slow         +18.3 ps  ``prc_partition_signoff_final.rst``
+partition hold slack, fast          +4.3 ps   ``prc_partition_signoff_final.rst``
+partition power, workload, typical  65.0 mW   ``prc_partition_signoff_pass.rst``
+==================================  ========  ==================================
 
 The partition's slacks cover the paths into and out of its SRAMs, and those paths are estimates. The partition
 boundary is registered on both sides, so the Liberty arcs of the partition pins begin or end at registers and
-no arc passes through an SRAM.
+no arc passes through an SRAM. The top's timing is not closed (``signoff/pending``), and its paths into and
+out of the CSI SRAMs will be estimates in every run.
 
 
 Test access
@@ -241,12 +248,14 @@ section TAP. tdo is 0 outside Shift-IR and Shift-DR and has no output enable, wh
 one. The IDCODE manufacturer field is 0 and must be set at chip integration.
 
 Both levels are full scan with 16 chains at the top, shifted at 100 MHz with clk_bb and clk_fb at 10 ns and tck
-at 20 ns. Chain c runs through a segment of top flops and then through chain c mod 4 of partition c div 4, and
-leaves through that partition's clamp. A lockup latch stands wherever a chain changes clock. The TAP and the
-reset synchronizers stay off the chains. scan_en and test_mode are not registered. test_mode = 1 holds
-isolation off, keeps pwr_off_req at 0, releases the partition reset and bypasses every reset synchronizer.
-The chain lengths and latches of the current layout are in ``runs/halimede_prc_scan.rst`` and
-``runs/halimede_prc_route.rst``.
+at 20 ns. Chain c enters chain c mod 4 of partition c div 4 straight from scan_in[c], leaves it through that
+partition's clamp and runs through a segment of top flops to scan_out[c]. A segment starts and ends on clk_bb
+flops, with its clk_fb flops between two lockup latches. The TAP and the reset synchronizers stay off the
+chains. scan_en and test_mode are not registered. test_mode = 1 holds isolation off, keeps pwr_off_req at 0,
+releases the partition reset and bypasses every reset synchronizer. VDD_PRC must therefore be on whenever
+test_mode is 1, because the open clamps would otherwise pass the unknown outputs of the unpowered partitions
+into the top (``runs/halimede_prc_netlist_sims.rst``). The chain order and lengths are in
+``runs/halimede_prc_scan_order.rst``.
 
 Memory BIST of all 26 SRAMs runs March C- through the TAP's MBIST register, in about 2,570 clk_bb cycles, and
 reports done and fail for each partition and for the CSI store. A test starts only while the power sequencer
@@ -260,19 +269,18 @@ What is missing or was not run
 
 The top's open items stand in ``signoff/pending`` with their figures and causes.
 
-* The top is not signed off. Its first whole sign-off run judged a layout from before the last RTL fixes
-  (``runs/halimede_prc_signoff.rst``), and the layout of the frozen RTL misses setup at the chain 3 egress
-  ports (``runs/halimede_prc_frozen_route.rst``). The manifest gives the verdict of the run whose reports are
-  handed over.
+* The top is not signed off. Its whole run on the frozen RTL's layout failed on classes that the closure
+  changes answer (``runs/halimede_prc_signoff_frozen.rst``), and the layout with those changes misses setup in
+  the ZF engine (``runs/halimede_prc_integration.rst``). The manifest gives the verdict of the run whose
+  reports are handed over.
 * The GDS files hold no SRAM layout. The memories are abstracts with no layout in the kit, so their cells are
   empty in both GDS files and must be filled with real memories.
 * There is no LEF abstract and no Liberty view of the whole block.
-* The top's drop with the partitions on has not been measured at the workload's power, and flat timing, skew
-  and the drop with the partitions off have not been rerun on the frozen RTL's layout.
-* The isolation, power-sequence and BIST simulations pass on the RTL but have not run on the final netlists.
-  The scan shift simulation passes on the routed netlists of both levels.
-* The top's routed netlist is not proved equal to the RTL, because equivalence ends without a verdict. The
-  partition's netlists are proved equal.
+* Flat timing, clk_bb insertion and skew across both levels, the drops, the netlist simulations of
+  isolation, power sequencing, MBIST and scan shift, and the proof of the routed top against the RTL all
+  passed on the frozen RTL's layout (records ``halimede_prc_levels_final.rst``, ``halimede_prc_grid.rst``,
+  ``halimede_prc_netlist_sims.rst`` and ``halimede_prc_equivalence.rst``). None of them has run on the layout
+  with the closure changes yet.
 * The UPF is not judged by sign-off. Its commands were read by the router and by OpenROAD on the synthesized
   top, and the clamp list was checked against that netlist, but neither tool reads the ``-instance`` form that
   declares the clamp cells (``runs/handoff.rst``).
