@@ -110,7 +110,7 @@ $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) $(HANDOFF_REPORTS) scripts/handoff_man
 ifneq ($(HANDOFF_BUILD),build)
 handoff-sources:
 	@missing="$(filter-out $(wildcard $(HANDOFF_SOURCES)),$(HANDOFF_SOURCES))"; \
-	if [ -n "$$missing" ]; then echo "missing in $(HANDOFF_BUILD):"; printf '  %s\n' $$missing; exit 1; fi
+	if [ -n "$$missing" ]; then echo "missing sources:"; printf '  %s\n' $$missing; exit 1; fi
 else
 handoff-sources:
 endif
