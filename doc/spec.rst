@@ -1240,22 +1240,20 @@ These are the places where the block does not yet do what the requirements or th
        synthesizes to 34,098 cells and its sign-off layout holds 37,125 placed cells, about 59% of the
        estimate. The miss stands.
    * - top size
-     - The estimate is 38,000 placed instances. The top synthesized to 43,498 cells, and its first
-       routed layout holds 62,895 placed cells.
+     - The estimate is 38,000 placed instances. The top synthesizes to 46,651 cells and its final layout
+       holds 72,673 placed cells without taps (53,521 after placement; the clock tree, hold repair and the
+       ECO add the rest).
    * - top timing
-     - The first routed top, built from the RTL before the freeze, misses setup at the slow corner by
-       33.3 ps after its ECO, and its route stage stops at its own gate. The misses are stream ready
-       behind the synchronized reset, the CSI SRAM read into the MBIST compare (-20.8 ps) and the
-       engine's chunk products and reciprocal (-11 to -15 ps). The last three changes before the
-       freeze remove the causes of the worst paths before the ECO (the row-load registers in the
-       eliminator, -48 ps, the coefficient relay, -45 ps, and the reset copies, -78 ps), and the copies
-       also unload the reset behind stream ready. No layout of the top from the frozen RTL is recorded
-       yet.
-   * - IR drop
-     - The top's drop at the workload's power has not been run on the current die. The early estimate
-       (2.42% on VDD, 2.79% on VSS) is above the top's 2.0% share.
-   * - final-netlist simulations
-     - The exit criteria ask for the isolation, power-sequence, scan-shift and BIST simulations on the
-       final netlists. The scan shift simulation runs on the latest layout netlist of each level. The
-       isolation simulation, and the power and tap runs of the testbench, have only been run on the
-       RTL. The top has no signed-off netlist yet.
+     - The top's final layout misses setup at the slow corner by 46.9 ps at sign-off (66 endpoints), in
+       the ZF engine's Gram unit and complex multiplier. Placement meets setup with ideal clocks; the
+       clock tree costs about 60 ps. Its leaf trees run ten buffers deep below the leaf buffers, so the 5%
+       derates part launch and capture by some 70 ps before pessimism removal, and hold repair puts
+       buffers ahead of the engine's capture registers that setup then pays for. A shallower leaf tree is
+       the next step.
+   * - clk_bb insertion and skew
+     - Over both levels the insertion runs from 493 to 699 ps and the skew is 205.8 ps, against 650 ps and
+       120 ps. The latest sinks are behind the deep leaf trees of the top, the earliest are inside the
+       partitions.
+   * - slew
+     - Two hold buffers' inputs and three clock pins (70.3 ps at TT against 60 ps) are over their slew
+       limits at sign-off.
