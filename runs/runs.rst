@@ -41,6 +41,13 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-21  halimede_prc     routing                +0.4    0       +8.6       0         0       16,366 [12]
 2026-12-21  both, flat       ECO, frozen RTL [13]   +2.7    0       +7.1       (none)    (none)  (none)
 2026-12-21  halimede_prc     sign-off (FAIL) [14]   +9.5    0       -77.7      (none)    0       11,304 [14]
+2026-12-21  halimede_prc     placement, closure     +21.8   0       +4.4 [1]   (none)    (none)  15,040 [15]
+2026-12-21  halimede_prc     clock tree             -39.5   -1221   +6.3       (none)    (none)  16,726 [15]
+2026-12-21  halimede_prc     global route           -68.1   (none)  +1.2       0         (none)  (none) [15]
+2026-12-21  halimede_prc     routing past the gate  -53.3   -1267   -2.6       (none)    0       17,406 [15]
+2026-12-21  halimede_prc     ECO of the row above   -52.2   -1242   +2.4       (none)    0       17,459 [15]
+2026-12-21  prc_partition    sign-off (PASS) [16]   +18.3   0       +4.3       (none)    0       13,988 [16]
+2026-12-22  halimede_prc     sign-off (FAIL) [17]   -46.9   -749    +0.5       (none)    0       17,319 [17]
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -90,3 +97,14 @@ own sign-off, as in note [6]. Record ``halimede_prc_levels_final.rst``.
 
 [14] The sign-off command's whole run on the layout of note [10] (halimede_prc_signoff_frozen.rst). Hold is the
 worst of every mode and corner (shift, scan_in[11]); area is the standard-cell area of the sign-off report.
+
+[15] The top with every closure change (RTL, flow, mesh, chain order) from an existing partition, record
+``halimede_prc_integration.rst``; routed with the global-route window at 12% of the period. Area is cell area
+with taps plus the two CSI SRAMs (5,586 um2).
+
+[16] The partition's second whole run, on the same GDS, against the closure RTL's files; record
+``prc_partition_signoff_final.rst``.
+
+[17] The sign-off command's whole run on the ECO stage of note [15] after the port nets were renamed (b3c6194),
+record ``halimede_prc_signoff_final.rst``. Setup is between registers (scan_out in bypass reads -133.1 ps,
+since fixed in the constraints); TNS is the command's sum over the missing endpoints.
