@@ -52,26 +52,47 @@ The top's GDS is a fact of a build that goes on while its runs are judged, and t
 were our fault: sign-off judged the constraints of the checkout that owns the build folder, and the target took
 those of the checkout it ran in. The target now takes the constraints and the UPF from the build folder's
 checkout (``HANDOFF_CHECKOUT``, by default the folder that holds ``build``), and it prints every file whose
-content differs from the one sign-off judged. A partial rerun (``make -k``) took the SDCs and the UPF from the
-main checkout, but the top's next run had emptied its folder by then, so the whole target has not run again
-since the fix.
+content differs from the one sign-off judged.
+
+After the fix the target ran again once the top's next whole run had finished (SIGNOFF FAIL, open on setup).
+It took 18 s, and every file that a report lists is the one that the report judged::
+
+    # constraints and UPF from the checkout /work/main at d0bdd9a92664, with uncommitted changes
+    # sign-off prc_partition: SIGNOFF PASS, report /work/main/build/signoff/prc_partition/report.json of 2026-12-21 22:24 UTC
+    # sign-off halimede_prc: SIGNOFF FAIL, report /work/main/build/signoff/halimede_prc/report.json of 2026-12-21 23:59 UTC
+    hand-off in build/handoff: 213 files in manifest.tsv
+
+=====================================  =================  =================
+Figure                                 first run          after the fix
+=====================================  =================  =================
+files, size                            211, 875 MB        213, 869 MB
+files listed among a report's inputs   12                 12
+of those, other than judged            3                  0
+=====================================  =================  =================
+
+The UPF of that hand-off is the main checkout's, which is still the one from before the change below.
 
 Reading the views back
 ----------------------
 
-The partition's views were read in OpenROAD at the slow corner from ``build/handoff`` alone (LEF, netlist,
-SPEF and each mode's SDC with its ``common.sdc``). Every SDC reads, and 25 drivers have no parasitics, all of
-them full-adder carry outputs that drive nothing. In shift mode the plain session reports 7,632 unconstrained
-endpoints (4,630 SI pins, 2,904 D pins, 96 out_data and 2 scan_out ports), where sign-off's endpoint check
-reports none. For one of those SI pins it finds no path at all, although the launching flop is clocked through
-a clock gate whose SE pin is at 1. We have not found why. The
-effective SDCs of the sign-off reports give times in ns, so a session that reads the ASAP7 libraries first
-(ps) needs ``set_cmd_units -time ns`` before them, which the integration notes now say.
+Both levels' views were read in OpenROAD at the slow corner from ``build/handoff`` alone (LEF, netlist, SPEF
+and a mode's SDC with its ``common.sdc``, and at the top the partition's slow Liberty and LEF), the partition
+in each mode and the top in func. Every SDC reads. The drivers without parasitics drive nothing: 25 full-adder
+carry outputs in the partition, and at the top 105 carry and sum outputs, two other unused outputs and the
+framing inputs of streams 1 to 3, which the ingress does not read. At the top in func, the inputs and the
+output without a port delay are the resets, the power handshake and pwr_off_req, which the SDC bounds with a
+maximum delay instead, and the 16 unconstrained endpoints are the partitions' scan_in pins, false in that mode.
+
+In the partition's shift mode the plain session reports 7,632 unconstrained endpoints (4,630 SI pins, 2,904 D
+pins, 96 out_data and 2 scan_out ports), where sign-off's endpoint check reports none. For one of those SI pins
+it finds no path at all, although the launching flop is clocked through a clock gate whose SE pin is at 1. We
+have not found why. The effective SDCs of the sign-off reports give times in ns, so a session that reads the
+ASAP7 libraries first (ps) needs ``set_cmd_units -time ns`` before them, which the integration notes now say.
 
 Not run: the target in its own build folder, which would start a whole sign-off run of each level. A dry run
 (``make -n handoff``) lists the chain in order: partition synthesis, its layout stages, GDS and the three views,
 its sign-off run, then the top's synthesis, layout stages, GDS and sign-off run, then the copies and the
-manifest. The top's views were not read back.
+manifest. Only the top's functional mode was read back.
 
 UPF
 ---
