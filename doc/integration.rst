@@ -118,13 +118,12 @@ chip's own drop up to the bumps comes on top of these.
 case                                   result                                     record
 =====================================  =========================================  ==============================
 partition, workload (65.0 mW)          0.22% VDD_PRC, 0.21% VSS                   ``prc_partition_signoff.rst``
-top, partitions on, workload           within 2.0% on every rail, frozen RTL's    ``halimede_prc_grid.rst``
-                                       layout with the present mesh
+top, partitions on, workload           within 2.0% on every rail, final layout    ``halimede_prc_signoff_final.rst``
 top, partitions off, bypass traffic    within 2.0% on VDD and VSS, frozen RTL's   ``halimede_prc_levels_final.rst``
                                        layout
 =====================================  =========================================  ==============================
 
-The top's drops have not yet been measured on the layout with the closure changes.
+The drop with the partitions off has not yet been measured on the top's final layout.
 
 
 Pins and layers
@@ -163,8 +162,9 @@ insertion from the pin to any register or SRAM clock pin of either level must st
 120 ps of skew over both levels. The partition's own tree adds a mean of 189 ps with 17 ps of skew inside it
 (``runs/prc_partition_signoff.rst``), and the partition's timing models carry that insertion in their arcs.
 Over both levels both limits were met on the frozen RTL's final top, with little skew to spare
-(``runs/halimede_prc_levels_final.rst``). The top rebuilt with the closure changes has deeper leaf trees and
-has not been measured across both levels (``runs/halimede_prc_integration.rst``). clk_fb and tck have short
+(``runs/halimede_prc_levels_final.rst``). The top's final layout, with the closure changes, misses both
+because of its deeper leaf trees (specification, section Known deviations), so the insertion that the chip
+sees will change with the top's closure. clk_fb and tck have short
 trees near their pins, whose insertion no run records.
 
 The port budgets (interface specification, section Port budgets) count from the mean clk_bb arrival at the
@@ -269,18 +269,18 @@ What is missing or was not run
 
 The top's open items stand in ``signoff/pending`` with their figures and causes.
 
-* The top is not signed off. Its whole run on the frozen RTL's layout failed on classes that the closure
-  changes answer (``runs/halimede_prc_signoff_frozen.rst``), and the layout with those changes misses setup in
-  the ZF engine (``runs/halimede_prc_integration.rst``). The manifest gives the verdict of the run whose
-  reports are handed over.
+* The top is not signed off. Its whole run on the final layout (``runs/halimede_prc_signoff_final.rst``)
+  fails on setup in the ZF engine, clock slew and two slew pins, and clk_bb insertion and skew across both
+  levels are over their limits (specification, section Known deviations). The manifest gives the verdict of
+  the run whose reports are handed over.
 * The GDS files hold no SRAM layout. The memories are abstracts with no layout in the kit, so their cells are
   empty in both GDS files and must be filled with real memories.
 * There is no LEF abstract and no Liberty view of the whole block.
-* Flat timing, clk_bb insertion and skew across both levels, the drops, the netlist simulations of
-  isolation, power sequencing, MBIST and scan shift, and the proof of the routed top against the RTL all
-  passed on the frozen RTL's layout (records ``halimede_prc_levels_final.rst``, ``halimede_prc_grid.rst``,
-  ``halimede_prc_netlist_sims.rst`` and ``halimede_prc_equivalence.rst``). None of them has run on the layout
-  with the closure changes yet.
+* Flat timing across both levels, the drop with the partitions off, the netlist simulations of isolation,
+  power sequencing, MBIST and scan shift, and the project's own proof of the routed top against the RTL
+  passed on the frozen RTL's layout (records ``halimede_prc_levels_final.rst``,
+  ``halimede_prc_netlist_sims.rst`` and ``halimede_prc_equivalence.rst``). Their records have no run on the
+  final layout yet, whose sign-off run passes its own equivalence, drop and gate-level checks.
 * The UPF is not judged by sign-off. Its commands were read by the router and by OpenROAD on the synthesized
   top, and the clamp list was checked against that netlist, but neither tool reads the ``-instance`` form that
   declares the clamp cells (``runs/handoff.rst``).

@@ -70,7 +70,7 @@ files listed among a report's inputs   12                 12
 of those, other than judged            3                  0
 =====================================  =================  =================
 
-The UPF of that hand-off is the main checkout's, which is still the one from before the change below.
+The main checkout had taken these changes in by then, so that hand-off carries the UPF described below.
 
 Reading the views back
 ----------------------
