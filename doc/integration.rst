@@ -162,10 +162,9 @@ insertion from the pin to any register or SRAM clock pin of either level must st
 120 ps of skew over both levels. The partition's own tree adds a mean of 189 ps with 17 ps of skew inside it
 (``runs/prc_partition_signoff.rst``), and the partition's timing models carry that insertion in their arcs.
 Over both levels both limits were met on the frozen RTL's final top, with little skew to spare
-(``runs/halimede_prc_levels_final.rst``). The top's final layout, with the closure changes, misses both
-because of its deeper leaf trees (specification, section Known deviations), so the insertion that the chip
-sees will change with the top's closure. clk_fb and tck have short
-trees near their pins, whose insertion no run records.
+(``runs/halimede_prc_levels_final.rst``). The top's final layout, with the closure changes, misses both because
+of its deeper leaf trees (specification, section Known deviations), so the insertion that the chip sees will
+change with the top's closure. clk_fb and tck have short trees near their pins, whose insertion no run records.
 
 The port budgets (interface specification, section Port budgets) count from the mean clk_bb arrival at the
 block's own registers, not from the clk_bb pin. The SDC states this with a reference pin on each input and
@@ -190,9 +189,8 @@ the retained CSI (33,895 clk_bb cycles, about 24 us) and only then releases the 
 rules that the controller must keep and those that the block guarantees are in the interface specification,
 section Power handshake.
 
-While VDD_PRC is off, the top passes stream k to chain k at one beat per cycle. VDD_PRC must be on for every
-scan test and for MBIST. The partitions' outputs are clamped inside the block, so the chip needs no isolation
-on the block's ports.
+While VDD_PRC is off, the top passes stream k to chain k at one beat per cycle. The partitions' outputs are
+clamped inside the block, so the chip needs no isolation on the block's ports.
 
 Power intent
 ------------
