@@ -213,11 +213,11 @@ Timing models and estimates
 
 The partition's Liberty views are written from its routed database, one corner per session, from the
 partition's SDC without the port drivers, because the top drives those pins itself. The top has no Liberty view
-or LEF abstract of its own. Each level's SDC sources ``/opt/signoff/sdc.tcl``, a helper of the sign-off command
-that finds the reference pin for the port budgets. Where that helper is not installed, the effective SDCs under
-``signoff/timing/MODE/CORNER/`` give the same constraints with the reference pins resolved. Note that they give
-times in ns, while the project's SDCs and the cell libraries use ps, so a session that reads them with the cell
-libraries first needs ``set_cmd_units -time ns``.
+or LEF abstract of its own. Each level's SDC sources ``/opt/signoff/sdc.tcl``, a Tcl file of the sign-off
+command that finds the reference pin for the port budgets. Where that file is not installed, the effective SDCs
+under ``signoff/timing/MODE/CORNER/`` give the same constraints with the reference pins resolved. Note that
+they give times in ns, while the project's SDCs and the cell libraries use ps, so a session that reads them
+with the cell libraries first needs ``set_cmd_units -time ns``.
 
 The SRAMs are the flow platform's abstract memories (``fakeram_256x128`` in the partition, ``fakeram7_256x256`` at the
 top), whose Liberty views are typical only. Their delays get a derate of 10% instead of 5% at every corner, and
