@@ -21,9 +21,10 @@ set_case_analysis 0 [get_pins -hierarchical *u_clamp*/B]
 
 source [file join [file dirname [info script]] common.sdc]
 
-# Scan inputs
-# With scan_en at 0, scan_in reaches only the SI pins of scan flops, which only shift selects, so its paths are
-# false in this mode and shift mode times them. The equivalence check of each netlist holds scan_en at 0 and
-# leaves the scan ports out of the reference, which proves that scan_in reaches no other register here. The
-# scan outputs need no exception: the clamps hold them at 0 in this mode.
+# Scan ports
+# With scan_en at 0, scan_in reaches only the SI pins of scan flops, which only shift selects, and scan_out
+# carries the last flop of a top segment, which holds no output data, so these paths are false in this mode and
+# shift mode times them. The equivalence check of each netlist holds scan_en at 0 and leaves the scan ports out
+# of the reference, which proves that neither port reaches any other output or register here.
 set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
