@@ -15,6 +15,15 @@ RAW_NETS = [
 ]
 PARTITIONS = re.compile(r"\.dut\.u_part\d(\.|$)")
 
+# Waived at the start of the dump only: the BIST read register of the CSI SRAMs is clocked only while a test
+# runs, so it and the March engine's compare behind it hold X until the first BIST. The engine's fail flop
+# reads the compare only in a check cycle of a running test, and stays 0 otherwise. Going unknown later still
+# fails.
+START_WAIVED = [
+    re.compile(r"\.dut\.u_mbist\.compare_data$"),
+    re.compile(r"\.dut\.u_mbist\.u_march\.(mismatch|mem_rdata)$"),
+]
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -101,6 +110,10 @@ def main():
     if not names:
         print("no top signals in the dump")
         failed = True
+    waived = {code for code in baseline_unknown if all(any(w.search(n) for w in START_WAIVED) for n in names[code])}
+    for code in sorted(waived):
+        print(f"unknown at the start, waived (BIST read data, loaded only by a test): {names[code][0]}")
+    baseline_unknown -= waived
     for code in sorted(baseline_unknown):
         print(f"unknown before the domain went off: {names[code][0]}")
     for code, at in sorted(went_unknown.items(), key=lambda item: item[1])[:40]:
