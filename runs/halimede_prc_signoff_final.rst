@@ -58,3 +58,21 @@ The setup miss between registers is the ZF engine's, as the integration record d
 two hold buffers' inputs, and the clock slew three leaf pins, all left by the repair of the ECO stage.
 
 Not judged: antenna (the kit has none), frozen and rebuilt (nothing listed).
+
+After the run
+-------------
+
+These changes came after the run and were judged only as stated.
+
+* The bypass constraints make scan_out false. The early run on the top's placement passes sdc (31 of 31) and
+  exceptions; the partial run on the final layout is described in the README.
+* The project's floorplan check follows the new chain order (partition first from its own port, top segment
+  after the clamp) and fails on a top DEF whose chain 0 misses its partition.
+* The isolation simulation's X scan waives two signals at the start of its dump only: the CSI BIST read
+  register, which is clocked only while a test runs, and the March compare behind it. Both are X until the
+  first BIST, and the fail flop reads the compare only in a check cycle of a running test. Going unknown later
+  still fails, and the clamp case still fails the check. A reset or qualifier in the RTL would remove the
+  waiver; it was not made here, since it would need another whole run.
+* The netlist isolation run counts scan_out like a register (known to X), since it now carries a top
+  segment's last flop. On the final netlists all four simulations pass (isolation, power sequences, BIST of 26
+  SRAMs, scan shift), and their failure cases fail.
