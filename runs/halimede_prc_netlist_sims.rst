@@ -143,3 +143,22 @@ What was not run
 * The other runs of the testbench (workload, blocks, resets and the rest) were not run on the netlists here.
   The sign-off command runs them all on the final netlist in two-state simulation.
 * ``own-checks`` in ``scripts/ci.mk`` does not list these targets yet, so ``make signoff`` does not run them.
+
+On the closure layout
+---------------------
+
+All four ran again on the final netlists that the top's last whole sign-off run wrote
+(``halimede_prc_signoff_final.rst``), with the partition's from its second passing run. The first isolation run
+failed: scan_out showed X while the rail was off, because with the new chain order it carries the last flop of
+a top segment, a data register that may never have been written. The bench now counts scan_out like the
+registers, once it goes from known to X.
+
+==================  ======  ==========================================================================
+Run                 Result  Figures
+==================  ======  ==========================================================================
+netlist-iso         PASS    11,221 beats through the bypass while off; 0 registers or outputs went unknown
+netlist-power       PASS    3 power-downs, stale pwr_good and withdrawn sleep covered; 0 sequence errors
+netlist-mbist       PASS    26 of 26 SRAMs read back as all 0 and all 1
+netlist-scan        PASS    16 chains
+netlist-iso-fail    fails   42 registers unknown with a clamp enable tied high
+==================  ======  ==========================================================================
