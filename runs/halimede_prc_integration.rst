@@ -43,8 +43,8 @@ derates part launch and capture by about 74 ps before pessimism removal, and the
 buffers, most of them ahead of ZF registers, which then take setup. The remedy is a shallower leaf tree (fewer
 levels for the same sinks) or room for the ZF engine's arithmetic, not another round of repair.
 
-One attempt on the tree was tried and dropped: assigning every top sink to the leaf of its unit's quadrant
-(branch h-clock), so that a unit's own paths stay on one leaf. At the clock stage it gave -77.8 ps against
+One attempt on the tree was tried and dropped: assigning every top sink to the leaf of its unit's quadrant,
+so that a unit's own paths stay on one leaf. At the clock stage it gave -77.8 ps against
 -39.5 ps, with the complex multiplier's own paths the worst, so the leaf of a path was not the cause.
 
 Partition reproduced

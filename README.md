@@ -18,7 +18,13 @@ logic and the two CSI SRAMs, with the south pins reaching the spine up the chann
 from the top's final DEF.
 
 **The design is not signed off.** The partition, `prc_partition`, is: its whole sign-off run gives SIGNOFF PASS
-(`runs/prc_partition_signoff_final.rst`). The top, `halimede_prc`, TOP_VERDICT_SENTENCE
+(`runs/prc_partition_signoff_final.rst`). The top, `halimede_prc`, is not: its whole sign-off run on the final layout ends SIGNOFF FAIL with 25 checks
+passing (`runs/halimede_prc_signoff_final.rst`). Equivalence against the synthesized netlist and the RTL,
+crossings, structure, gate-level runs, power, the drop on all three rails, DRC, LVS, the level check, mutants and
+coverage pass. Setup misses by 46.9 ps in the ZF engine, two hold buffers' inputs and three clock pins are over
+their slew limits, and scan_out had no budget in bypass, which the constraints have fixed since (a partial run
+judges that change, below). The project's own checks pass but for flat setup (the same ZF paths) and clk_bb
+insertion and skew over both levels.
 
 ## Targets and results
 
@@ -38,23 +44,27 @@ Figures come from the runs named in the last column, on the layouts built at b3c
 | Die aspect ratio | <= 1.2 | 1.08 (357.70 x 386.91 um) | met | make design-figures |
 | SLVT share, whole design | <= 28% of instances | 0.67% | met | make design-figures |
 | Partition setup, hold | no negative slack | +18.3 ps, +4.3 ps | met | runs/prc_partition_signoff_final.rst |
-| Top setup | no negative slack | TOP_SETUP | open | runs/halimede_prc_signoff_final.rst |
-| Top hold, every mode | no negative slack | TOP_HOLD | TOP_HOLD_STATUS | runs/halimede_prc_signoff_final.rst |
-| Port budgets | streams 300 ps in, chains 320 ps out | TOP_PORTS | TOP_PORTS_STATUS | runs/halimede_prc_signoff_final.rst |
-| Port skew, top | <= 35.45 ps | TOP_PORT_SKEW | TOP_PORT_SKEW_STATUS | runs/halimede_prc_signoff_final.rst |
+| Top setup | no negative slack | -46.9 ps between registers (ZF engine), 66 endpoints | open | runs/halimede_prc_signoff_final.rst |
+| Top hold, every mode | no negative slack | +0.5 ps | met | runs/halimede_prc_signoff_final.rst |
+| Port budgets | streams 300 ps in, chains 320 ps out | met in every mode | met | runs/halimede_prc_signoff_final.rst |
+| Port skew, top | <= 35.45 ps | 29.7 ps in func; 74.0 ps in bypass from the scan_out budget, since fixed | met in func | runs/halimede_prc_signoff_final.rst |
 | clk_bb insertion, both levels | <= 650 ps | 493 to 699 ps | miss | make clock-skew |
 | clk_bb skew, both levels | <= 120 ps | 205.8 ps | miss | make clock-skew |
 | Static drop, partition | 0.4% share | 0.22% | met | runs/prc_partition_signoff_final.rst |
-| Static drop, top, domain on | 2.0% share | TOP_IR | TOP_IR_STATUS | runs/halimede_prc_signoff_final.rst |
+| Static drop, top, domain on | 2.0% share | VDD 0.71%, VDD_PRC 1.46%, VSS 1.83% | met | runs/halimede_prc_signoff_final.rst |
 | Static drop, top, domain off | 2.0% share | VDD 0.91%, VSS 0.89% | met | make ir-domain-off |
 | Clamps on partition outputs | every output | 412 of 412 | met | make check-clamps |
-| Mutants, top | bars of the sign-off command | TOP_MUTANTS | met | runs/halimede_prc_signoff_final.rst |
-| Coverage, top | bars of the sign-off command | TOP_COVERAGE | met | runs/halimede_prc_signoff_final.rst |
+| Mutants, top | bars of the sign-off command | 86.7% all, 95% control | met | runs/halimede_prc_signoff_final.rst |
+| Coverage, top | bars of the sign-off command | 98.6% lines, 97.5% branches | met | runs/halimede_prc_signoff_final.rst |
 | Netlist simulations | isolation, power, BIST, scan on final netlists | all four pass | met | runs/halimede_prc_netlist_sims.rst |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (28 checks) | met | runs/prc_partition_signoff_final.rst |
-| Sign-off, top | SIGNOFF PASS | TOP_VERDICT | open | runs/halimede_prc_signoff_final.rst |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass | open | runs/halimede_prc_signoff_final.rst |
 
 The drop shares, the 1.25 factor and the mesh are derived in the specification's power section.
+
+After the whole run, the bypass constraints make scan_out false as the functional ones do. The early sign-off
+run on the top's placement then passes sdc (31 of 31) and exceptions, and a partial run on the final layout
+(`--only sdc,exceptions,clocks,slack`) no longer shows the bypass output miss; PARTIAL_RESULT
 
 ## What is closed and what is open
 
@@ -66,7 +76,14 @@ checks; the four simulations on the final netlists; the floorplan, clamp and sca
 
 Open (each has a row in `signoff/pending` with its figure and cause):
 
-TOP_OPEN_LIST
+- the top's setup miss of 46.9 ps in the ZF engine's Gram unit and complex multiplier, which the deep leaf
+  clock trees and the hold buffers behind them cause (`runs/halimede_prc_integration.rst`);
+- clk_bb insertion (up to 699 ps) and skew (205.8 ps) over both levels, from the same leaf trees;
+- two slew pins at hold buffers and three clock pins at 70.3 ps against 60 ps at TT;
+- the bypass budget of scan_out, fixed in the constraints after the whole run and judged only by a partial run;
+- the size misses against the estimates, which are reported and not padded;
+- `make signoff` from a clean checkout has not been run end to end; each level was built and judged from the
+  committed flow, and the partition was rebuilt from an empty folder byte for byte.
 
 ## Repository
 
