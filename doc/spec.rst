@@ -1240,7 +1240,7 @@ These are the places where the block does not yet do what the requirements or th
        synthesizes to 34,098 cells and its sign-off layout holds 37,125 placed cells, about 59% of the
        estimate. The miss stands.
    * - top size
-     - The estimate is 38,000 placed instances. The top synthesizes to 46,651 cells and its final layout
+     - The estimate is 38,000 placed instances. The top synthesizes to 46,645 cells and its final layout
        holds 72,673 placed cells without taps (53,521 after placement; the clock tree, hold repair and the
        ECO add the rest).
    * - top timing

@@ -17,14 +17,14 @@ The routed top: the four partitions (abstracts under the M8/M9 mesh) 2x2 about t
 logic and the two CSI SRAMs, with the south pins reaching the spine up the channel. `make pictures` draws it
 from the top's final DEF.
 
-**The design is not signed off.** The partition, `prc_partition`, is: its whole sign-off run gives SIGNOFF PASS
-(`runs/prc_partition_signoff_final.rst`). The top, `halimede_prc`, is not: its whole sign-off run on the final layout ends SIGNOFF FAIL with 25 checks
-passing (`runs/halimede_prc_signoff_final.rst`). Equivalence against the synthesized netlist and the RTL,
-crossings, structure, gate-level runs, power, the drop on all three rails, DRC, LVS, the level check, mutants and
-coverage pass. Setup misses by 46.9 ps in the ZF engine, two hold buffers' inputs and three clock pins are over
-their slew limits, and scan_out had no budget in bypass, which the constraints have fixed since (a partial run
-judges that change, below). The project's own checks pass but for flat setup (the same ZF paths) and clk_bb
-insertion and skew over both levels.
+**The design is not signed off.** The partition, `prc_partition`, is signed off: its whole sign-off run gives
+SIGNOFF PASS (`runs/prc_partition_signoff_final.rst`). The top, `halimede_prc`, is not: its whole sign-off run
+on the final layout ends SIGNOFF FAIL with 25 checks passing (`runs/halimede_prc_signoff_final.rst`).
+Equivalence against the synthesized netlist and the RTL, crossings, structure, gate-level runs, power, the drop
+on all three rails, DRC, LVS, the level check, mutants and coverage pass. Setup misses by 46.9 ps in the ZF
+engine, two hold buffers' inputs and three clock pins are over their slew limits, and scan_out had no budget in
+bypass, which the constraints have fixed since (a partial run judges that change, below). The project's own
+checks pass but for flat setup (the same ZF paths) and clk_bb insertion and skew over both levels.
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ Figures come from the runs named in the last column, on the layouts built at b3c
 | Latency, every bin | <= 16 cycles, no spread | 13 cycles, spread 0 | met | sign-off bench, every run |
 | Full precoder set | <= 40,000 cycles | 34,100 cycles | met | sign-off bench, +test=workload |
 | Partition size | estimate 63,000 placed instances | 37,125 placed cells | reported miss | runs/prc_partition_signoff_final.rst |
-| Top size | estimate 38,000 placed instances | 72,673 placed cells (46,651 synthesized) | reported miss | runs/halimede_prc_integration.rst |
+| Top size | estimate 38,000 placed instances | 72,673 placed cells (46,645 synthesized) | reported miss | runs/halimede_prc_integration.rst |
 | Whole design | about 290,000 placed instances | 221,173 cells (top and four partitions) | reported miss | make design-figures |
 | Partition utilization | 63% | 63.2% | met | runs/prc_partition_signoff_final.rst |
 | Channel between partitions | <= 12 um | 10.48 um | met | make design-figures |
