@@ -76,3 +76,5 @@ These changes came after the run and were judged only as stated.
 * The netlist isolation run counts scan_out like a register (known to X), since it now carries a top
   segment's last flop. On the final netlists all four simulations pass (isolation, power sequences, BIST of 26
   SRAMs, scan shift), and their failure cases fail.
+* A CI run from a clean clone at 163ae87 rebuilt both levels; their ECO-stage DEFs are byte-identical to the
+  ones judged here (top sha256 0e87b336..., partition 4f7c320f...).

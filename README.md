@@ -82,8 +82,9 @@ Open (each has a row in `signoff/pending` with its figure and cause):
 - two slew pins at hold buffers and three clock pins at 70.3 ps against 60 ps at TT;
 - the bypass budget of scan_out, fixed in the constraints after the whole run and judged only by a partial run;
 - the size misses against the estimates, which are reported and not padded;
-- `make signoff` from a clean checkout has not been run end to end; each level was built and judged from the
-  committed flow, and the partition was rebuilt from an empty folder byte for byte.
+- `make signoff` from a clean checkout has not been run end to end. A CI run from a clean clone at 163ae87 built
+  both levels' ECO-stage DEFs byte for byte as judged here (sha256 0e87b336... top, 4f7c320f... partition), but
+  the whole sign-off runs were made on the working build.
 
 ## Repository
 
