@@ -65,7 +65,15 @@ After the run
 These changes came after the run and were judged only as stated.
 
 * The bypass constraints make scan_out false. The early run on the top's placement passes sdc (31 of 31) and
-  exceptions; the partial run on the final layout is described in the README.
+  exceptions. A partial run on the final layout with that change (``--only sdc,exceptions,clocks,slack``, 84
+  minutes on three cores) passes sdc (31 of 31) and exceptions, port skew passes in every mode (29.7 ps at SS
+  in func and bypass), and slack and clocks keep only the setup miss between registers (-46.9 ps) and the
+  clock slew at TT (70.3 ps)::
+
+      OPEN  slack        61 of 63 items passed
+      PASS  exceptions   3 of 3 items passed
+      OPEN  clocks       30 of 33 items passed
+      PASS  sdc          31 of 31 items passed
 * The project's floorplan check follows the new chain order (partition first from its own port, top segment
   after the clamp) and fails on a top DEF whose chain 0 misses its partition.
 * The isolation simulation's X scan waives two signals at the start of its dump only: the CSI BIST read
