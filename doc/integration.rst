@@ -119,11 +119,8 @@ case                                   result                                   
 =====================================  =========================================  ==============================
 partition, workload (65.0 mW)          0.22% VDD_PRC, 0.21% VSS                   ``prc_partition_signoff.rst``
 top, partitions on, workload           within 2.0% on every rail, final layout    ``halimede_prc_signoff_final.rst``
-top, partitions off, bypass traffic    within 2.0% on VDD and VSS, frozen RTL's   ``halimede_prc_levels_final.rst``
-                                       layout
+top, partitions off, bypass traffic    0.91% VDD, 0.89% VSS, final layout         ``halimede_prc_levels_final.rst``
 =====================================  =========================================  ==============================
-
-The drop with the partitions off has not yet been measured on the top's final layout.
 
 
 Pins and layers
@@ -274,11 +271,10 @@ The top's open items stand in ``signoff/pending`` with their figures and causes.
 * The GDS files hold no SRAM layout. The memories are abstracts with no layout in the kit, so their cells are
   empty in both GDS files and must be filled with real memories.
 * There is no LEF abstract and no Liberty view of the whole block.
-* Flat timing across both levels, the drop with the partitions off, the netlist simulations of isolation,
-  power sequencing, MBIST and scan shift, and the project's own proof of the routed top against the RTL
-  passed on the frozen RTL's layout (records ``halimede_prc_levels_final.rst``,
-  ``halimede_prc_netlist_sims.rst`` and ``halimede_prc_equivalence.rst``). Their records have no run on the
-  final layout yet, whose sign-off run passes its own equivalence, drop and gate-level checks.
+* On the final layout the netlist simulations of isolation, power sequencing, MBIST and scan shift pass, the
+  project's own proof of the routed top against the RTL ends EQUIVALENT, and the drop with the partitions off
+  is within its share. Flat timing misses setup by 52.2 ps on the ZF engine's paths, as the top's own run
+  does (records ``halimede_prc_levels_final.rst``, ``halimede_prc_netlist_sims.rst``).
 * The UPF is not judged by sign-off. Its commands were read by the router and by OpenROAD on the synthesized
   top, and the clamp list was checked against that netlist, but neither tool reads the ``-instance`` form that
   declares the clamp cells (``runs/handoff.rst``).

@@ -201,3 +201,26 @@ partitions are timed as if they were on. The drop is at the slow corner, where l
 zero-delay simulation that counts no glitches, and with both CSI SRAMs at 6 mW although the workload leaves them
 idle. The top and whole-design utilizations have no target. The partition has no SPEF of its ECO stage, so
 ``LEVELS_PART_FROM=route`` reads its routed stage, which here equals the final DEF.
+
+On the closure layout
+---------------------
+
+The same checks ran on the top's final ECO stage (b3c6194) with the partition's second passing run:
+
+==========================================  ==========================  ==========  ========
+Check                                       Figure                      Limit       Verdict
+==========================================  ==========================  ==========  ========
+flat setup between registers, func/bypass   -52.2 ps (ZF Gram unit)     0           FAIL
+flat hold between registers, every mode     +6.2 ps                     0           PASS
+flat setup inside the partitions            +17.9 ps                    0           PASS
+clk_bb insertion over both levels           493.4 to 699.2 ps           650 ps      FAIL
+clk_bb skew over both levels                205.8 ps                    120 ps      FAIL
+drop with the partitions off, VDD / VSS     0.911% / 0.892%             2.0%        PASS
+SLVT share, whole design                    0.67% of 221,173 cells      28%         PASS
+channels, aspect ratio                      10.476 um, 1.082            12 um, 1.2  PASS
+==========================================  ==========================  ==========  ========
+
+The latest clk_bb sink is u_fb_fifo.u_wr_gray_sync.stage2[3] behind the top's ten-level leaf trees, the
+earliest u_part1/u_input.write_data[99], so the spread between the top's leaves and the partitions' own trees
+is what misses. The first flat timing run on this layout also reported 11 nets without parasitics, the port
+nets whose names the ECO stage had left doubled; after the rename there are none.
