@@ -151,3 +151,11 @@ Open
   are left to the sign-off crossing check, and x in the RTL (the coefficient writer's slice read past bit 383)
   may take any value.
 * CI does not run ``equiv-top`` and ``equiv-top-fail`` yet.
+
+On the closure layout
+---------------------
+
+With the partitions' scan_in pins on their ports (chain order of ``halimede_prc_scan_order.rst``) the proof
+needs no join of those pins. On the final ECO stage (b3c6194) ``make equiv-top`` ends EQUIVALENT (exit 0) in
+40 s, and ``make equiv-top-fail`` sees both planted faults fail; the sign-off command's equiv and rtl checks pass
+on the same layout (``halimede_prc_signoff_final.rst``). A CI run from a clean clone ran both targets too.
