@@ -15,3 +15,7 @@ LAYOUT_RUN = $(PNR) -exit
 sim_run      = $(SIM) sim --top $(1) --seed $(2)
 sim_run_ts   = $(SIM) sim --timescale 1ns/1ps --top $(1) --seed $(2)
 sim_run_list = $(SIM) sim -f $(3) --top $(1) --seed $(2) --cache $(4)
+
+# The top's ECO stage repairs with the place-and-route tool's own routed repair (flow/halimede_prc/eco.tcl
+# falls back to an incremental round of OpenROAD commands when this is empty).
+export ROUTED_REPAIR_HOOK ?= tools/hooks/routed_repair.tcl
