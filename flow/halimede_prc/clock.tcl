@@ -1,5 +1,5 @@
-# halimede_prc clock tree: clk_bb trunk from the south-west pin into the spine, an H-tree to four leaves, and
-# register trees under them balanced to the partitions' own insertion
+# halimede_prc clock tree: one tree for clk_bb from its south-west pin over the whole spine, with the partition
+# pins among its sinks at their own insertion, and trees for clk_fb and tck
 
 source flow/halimede_prc/setup.tcl
 read_stage place
@@ -14,87 +14,15 @@ set dbu [$block getDbUnitsPerMicron]
 # by it come out deeper than they need to be.
 set_wire_rc -clock -layer M5
 
-# Spine and partition clock pins as the floorplan left them
-set spine_bottom 1e9
-set spine_top 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set spine_bottom [expr {min($spine_bottom, [$box yMin] / double($dbu))}]
-  set spine_top [expr {max($spine_top, [$box yMax] / double($dbu))}]
-}
-set spine_centre [expr {($spine_bottom + $spine_top) / 2}]
-set centre_x [expr {[[$block getDieArea] xMax] / double($dbu) / 2}]
-
-proc clock_pin_x {partition} {
-  set box [[[[ord::get_db_block] findInst $partition] findITerm clk_bb] getBBox]
-  expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
-set west_x [clock_pin_x u_part0]
-set east_x [clock_pin_x u_part1]
-
-# Trunk and H-tree rule
-# Double width and spacing on M4-M7. Over u_part2 only M7 is open, so the first stretch of the trunk is on M7.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
-
-# Buffers of the trunk and the H-tree
-# Each buffer is placed by hand, left for detailed placement to legalize, and drives a new net with the trunk rule.
-set clock_buffer BUFx24_ASAP7_75t_L
-proc add_clock_buffer {name x y input} {
-  global clock_buffer
-  set block [ord::get_db_block]
-  place_inst -name $name -cell $clock_buffer -location [list $x $y]
-  set inst [$block findInst $name]
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  assign_ndr -ndr clock_trunk -net ${name}_out
-  return $output
-}
-
+# The CSI SRAMs come off the clock until the register tree stands, because the tree builder would give them a
+# tree of their own, well ahead of the registers that read them.
 set root [[$block findBTerm clk_bb] getNet]
-assign_ndr -ndr clock_trunk -net [$root getName]
-set sinks [lmap iterm [$root getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-
-set pin_x [expr {[lindex [[[$block findBTerm clk_bb] getBBox] xMin] 0] / double($dbu)}]
-set trunk_north [add_clock_buffer clock_trunk_north $pin_x [expr {$spine_bottom + 2.0}] $root]
-set trunk_middle [add_clock_buffer clock_trunk_middle [expr {($pin_x + $centre_x) / 2}] $spine_centre $trunk_north]
-set tree_root [add_clock_buffer clock_root $centre_x $spine_centre $trunk_middle]
-set west_arm [add_clock_buffer clock_arm_west $west_x $spine_centre $tree_root]
-set east_arm [add_clock_buffer clock_arm_east $east_x $spine_centre $tree_root]
-set leaves [dict create]
-foreach {leaf arm x y} [list \
-    north_west $west_arm $west_x [expr {$spine_top - 8.0}] \
-    south_west $west_arm $west_x [expr {$spine_bottom + 8.0}] \
-    north_east $east_arm $east_x [expr {$spine_top - 8.0}] \
-    south_east $east_arm $east_x [expr {$spine_bottom + 8.0}]] {
-  dict set leaves $leaf [add_clock_buffer clock_leaf_$leaf $x $y $arm]
-}
-global_connect
-detailed_placement
-
-# Sinks to the leaves
-# Every clk_bb sink moves to the leaf of its quadrant: the partition whose pin edge the leaf faces, and the top's
-# registers and gates on that side of the spine's centre lines. The CSI SRAMs come off the clock until the
-# register trees stand, because the tree builder would give them a tree of their own, well ahead of the
-# registers that read them.
 set srams {}
-foreach iterm $sinks {
-  set inst [$iterm getInst]
-  set master [$inst getMaster]
-  $iterm disconnect
-  if {[$master getName] eq "fakeram7_256x256"} {
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "fakeram7_256x256"} {
+    $iterm disconnect
     lappend srams $iterm
-    continue
   }
-  lassign [$inst getLocation] x y
-  if {[$master isBlock]} {
-    set box [$inst getBBox]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  }
-  set side [expr {$y > $spine_centre * $dbu ? "north" : "south"}]_[expr {$x < $centre_x * $dbu ? "west" : "east"}]
-  $iterm connect [dict get $leaves $side]
 }
 
 # Clock gates by location
@@ -148,27 +76,15 @@ foreach inst [$block getInsts] {
 puts "clock gate copies: $copies"
 detailed_placement
 
-# Gated trees
-# The trees behind the clock gates are built first. The leaf trees then count the time behind each gate as
-# its insertion, as they do the partitions' own trees from their timing views, and balance all of them.
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
-      lappend gated_nets [$gated getName]
-    }
-  }
-}
+# Trees
+# One build from each clock's pin. The builder balances the branches behind every clock gate against the rest,
+# and each partition pin against the top's registers by the insertion arcs of the partition's timing view, so
+# the top's registers and the partitions' own arrive together. The earlier scheme, a trunk and an H-tree by hand
+# to four leaves with a tree built under each leaf after the gated trees, left each leaf balanced to itself
+# alone: 169 ps of spread at the top's registers, ten buffers below the leaves and 8,811 hold buffers
+# (runs/halimede_prc_clock_tree_stock.rst).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew 30
-
-# Leaf trees and the other two clocks
-set tree_nets [lmap net [dict values $leaves] { $net getName }]
-foreach port {clk_fb tck} {
-  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
-}
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -max_skew 30
+clock_tree_synthesis -buf_list $clock_buffers -max_skew 30
 
 # SRAM clocks
 # Each CSI SRAM joins the register tree at the last-level clock net nearest its clock pin, so it is clocked

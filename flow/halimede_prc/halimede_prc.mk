@@ -44,12 +44,12 @@ $(TOP)/clock.digest: $(TOP)/place.odb FORCE
 $(TOP)/route.digest: $(TOP)/clock.odb FORCE
 	$(call digest,$(TOP)/clock.digest flow/halimede_prc/route.tcl)
 
-$(TOP)/eco.digest: $(TOP)/route.odb FORCE
-	$(call digest,$(TOP)/route.digest flow/halimede_prc/eco.tcl)
+$(TOP)/shift_eco.digest: $(TOP)/route.odb FORCE
+	$(call digest,$(TOP)/route.digest flow/halimede_prc/shift_eco.tcl flow/halimede_prc/repair.tcl $(TOP_SDC))
 
-# The route stage's slack window stands at 12% of the period while the ZF engine's setup miss is open
-# (signoff/pending, runs/halimede_prc_integration.rst), so that the flow reaches the ECO stage and sign-off.
-export ROUTE_GATE_PCT ?= 12
+$(TOP)/eco.digest: $(TOP)/shift_eco.odb FORCE
+	$(call digest,$(TOP)/shift_eco.digest flow/halimede_prc/eco.tcl flow/halimede_prc/repair.tcl \
+	  $(ROUTED_REPAIR_HOOK))
 
 $(TOP)/%.odb: $(TOP)/%.digest
 	@mkdir -p $(TOP)/logs

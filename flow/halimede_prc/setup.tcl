@@ -154,10 +154,13 @@ proc add_port_buffers {} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $inner
     } else {
-      $port disconnect
-      $port connect $inner
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
+      # The driver side moves to the new net, so the port's net keeps the port's name.
+      foreach pin [$net getITerms] {
+        $pin disconnect
+        $pin connect $inner
+      }
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
     }
     set box [$port getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, $left), $right - [$master getWidth])}]
