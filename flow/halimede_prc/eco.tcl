@@ -20,6 +20,41 @@ report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_c
 report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 > $results/reports/eco.before_fast.txt
 set before [list [worst_slack -max] [worst_slack -min]]
 
+# SRAM clock pins
+# The clock stage hangs each CSI SRAM on the last-level clk_bb net nearest its clock pin. On the closure layout
+# that net ran up to 100 um to the SRAM's pin, and its edge reached the net's registers at 81.6 ps at TT,
+# against a limit of 60 ps (sign-off clocks class, runs/halimede_prc_clock_tree_stock.rst). Each SRAM's clock
+# pin gets a buffer of its own at the pin, so the net carries one buffer input in place of the SRAM's pin. The
+# edit is made here on the routed design, since at the clock stage the same buffers moved the placer's and
+# the global router's estimates enough to turn the route stage's gate (-49.7 ps at global route).
+proc buffer_sram_clocks {} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+    set iterm [$inst findITerm clk]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
+      -buffer_name sram_clock_buffer$index -net_name sram_clock$index
+    set buffer ""
+    foreach pin [[$iterm getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set buffer [$pin getInst]
+      }
+    }
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      error "no clock buffer at [$inst getName]"
+    }
+    set box [$iterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    puts "[$inst getName]: clock through [$buffer getName]"
+    incr index
+  }
+}
+incremental_edit buffer_sram_clocks $results/reports/eco_sram_clocks.drc.rpt
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
 # The place-and-route tool's own routed repair, where tools/tools.mk names it, repairs and routes in rounds and
 # undoes a round that loses; the incremental round above is the portable stand-in.
 if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
@@ -32,7 +67,7 @@ if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""}
   detailed_route -output_drc $results/reports/eco.drc.rpt \
     -bottom_routing_layer $min_layer -top_routing_layer $max_layer
 } else {
-  incremental_repair {} 2
+  incremental_repair {} 2 $results/reports/eco.drc.rpt
 }
 
 # Fill

@@ -1,8 +1,9 @@
 # halimede_prc repair rounds shared by the ECO stages
 
-# Incremental round: repair on the extracted wires, then only the touched nets routed again
-proc incremental_repair {setup_args hold_margin} {
-  global min_layer max_layer results
+# Incremental edit: the command EDIT changes the routed design, then only the touched nets are routed again.
+# The router's report goes to REPORT.
+proc incremental_edit {edit report} {
+  global min_layer max_layer
   # Pins and places of every signal net, to find the nets that the repair touches
   proc net_signature {net} {
     lsort [lmap iterm [$net getITerms] {
@@ -19,8 +20,7 @@ proc incremental_repair {setup_args hold_margin} {
     }
   }
 
-  # Repair
-  # Cells as routed are locked, so that legalizing moves only what the repair adds or resizes.
+  # Cells as routed are locked, so that legalizing moves only what the edit adds or resizes.
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
@@ -29,11 +29,7 @@ proc incremental_repair {setup_args hold_margin} {
       lappend locked [$inst getName]
     }
   }
-  repair_timing -setup -repair_tns 100 {*}$setup_args
-  if {$hold_margin ne ""} {
-    repair_timing -hold -hold_margin $hold_margin
-  }
-  puts "port buffers added again: [add_port_buffers]"
+  uplevel #0 $edit
   detailed_placement
   foreach name $locked {
     set inst [$block findInst $name]
@@ -59,6 +55,19 @@ proc incremental_repair {setup_args hold_margin} {
   global_route -end_incremental
   puts "nets routed again: $touched"
 
-  detailed_route -output_drc $results/reports/eco.drc.rpt \
-    -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+  detailed_route -output_drc $report -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+}
+
+# Incremental repair: setup repair with SETUP_ARGS, hold repair to HOLD_MARGIN unless it is empty, and port
+# buffers for any port that lost its own
+proc repair_round {setup_args hold_margin} {
+  repair_timing -setup -repair_tns 100 {*}$setup_args
+  if {$hold_margin ne ""} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  puts "port buffers added again: [add_port_buffers]"
+}
+
+proc incremental_repair {setup_args hold_margin report} {
+  incremental_edit [list repair_round $setup_args $hold_margin] $report
 }

@@ -51,7 +51,7 @@ if {[llength $failing]} {
   set_dont_touch [get_cells -hierarchical *u_clamp*]
   set_dont_touch [get_cells -hierarchical *u_bypass*]
   puts "cells free for repair: [llength $cone_cells]"
-  incremental_repair {} {}
+  incremental_repair {} {} $results/reports/shift_eco.drc.rpt
   # The marks are kept in the database, so all but the usual ones are lifted again for the func ECO stage.
   unset_dont_touch [get_cells *]
   unset_dont_touch [get_nets *]
