@@ -154,14 +154,13 @@ tck     south                   20 ns     TAP and its data registers
 ======  ======================  ========  ================================================
 
 The three clocks are asynchronous to each other. clk_bb enters at the southwest corner, the point farthest from
-the northeast partition, and its trunk runs north on M7 over ``u_part2`` to an H-tree in the spine. Its
-insertion from the pin to any register or SRAM clock pin of either level must stay within 650 ps, with at most
-120 ps of skew over both levels. The partition's own tree adds a mean of 189 ps with 17 ps of skew inside it
-(``runs/prc_partition_signoff.rst``), and the partition's timing models carry that insertion in their arcs.
-Over both levels both limits were met on the frozen RTL's final top, with little skew to spare
-(``runs/halimede_prc_levels_final.rst``). The top's final layout, with the closure changes, misses both because
-of its deeper leaf trees (specification, section Known deviations), so the insertion that the chip sees will
-change with the top's closure. clk_fb and tck have short trees near their pins, whose insertion no run records.
+the northeast partition; the pin's wire runs north on M7 over ``u_part2`` to one tree in the spine, which
+reaches the top's registers and the four partition pins. Its insertion from the pin to any register or SRAM
+clock pin of either level must stay within 650 ps, with at most 120 ps of skew over both levels. The
+partition's own tree adds a mean of 189 ps with 17 ps of skew inside it (``runs/prc_partition_signoff.rst``),
+and the partition's timing models carry that insertion in their arcs, which the top's tree balances against.
+The README gives the flat figures over both levels with their run.
+clk_fb and tck have short trees near their pins, whose insertion no run records.
 
 The port budgets (interface specification, section Port budgets) count from the mean clk_bb arrival at the
 block's own registers, not from the clk_bb pin. The SDC states this with a reference pin on each input and

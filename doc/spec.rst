@@ -1029,45 +1029,25 @@ Clock tree
 ==========
 
 clk_bb enters on M7 at the south edge near the southwest corner, the point farthest from the
-northeast partition. Its trunk runs straight north on M7, with double width and spacing, over
-``u_part2`` (about 133 um, where no buffer can stand) into the spine, then east to the centre of the
-spine, where an H-tree of BUFx24 reaches four leaves, one beside each partition's clock pin. The
-partition pins and the top's registers of each quadrant hang on its leaf.
+northeast partition. The pin's wire runs north on M7 over ``u_part2`` (about 133 um, where no buffer can
+stand) to the first buffer of the tree in the spine. From there one tree, built by the tree builder from the
+pin, reaches the top's registers and the four partition clock pins. The builder counts a partition's own
+tree from the insertion arcs of its timing view and the branches behind every clock gate as they stand, and
+balances all of them against each other, so the top's registers arrive with the partitions' registers, one
+partition tree behind their pins. A clock gate whose flops span more than 40 um is copied once per 40 um
+column of them before the build. Each CSI SRAM joins the last-level net nearest its clock pin among those
+that reach clk_bb through buffers and inverters alone, because a net behind a clock gate would clock the
+SRAM only while that gate is enabled.
 
-The top's registers are balanced to the partitions' own registers, which sit one partition tree behind
-the pin. The gated trees are built first and the leaf trees after them, so that the second build counts
-the delay behind each clock gate, and the partition's insertion arcs, as insertion and balances all of
-them. A clock gate whose flops span more than 40 um is copied once per 40 um column of them. Each CSI
-SRAM joins the last-level net nearest its clock pin among those that reach clk_bb through buffers and
-inverters alone, because a net behind a clock gate would clock the SRAM only while that gate is
-enabled.
+This replaces the plan's trunk and H-tree to four leaves, which the layout first followed. With a tree built
+under each leaf, every leaf was balanced to itself alone: the south-east leaf's registers came 150 ps after
+the north-east leaf's, the spread over both levels was 170 ps, and the hold repair behind it cost setup in
+the ZF engine ("halimede_prc: one clock tree from the pin, a shift-mode ECO stage and the routed repair").
+From the same placement the one tree brought the spread to 46 ps at the clock stage and the hold buffers
+from 8,811 to 2,460.
 
-These are the late arrivals of clk_bb at the slow corner with the late derate, timed flat over both
-levels on the first routed top with its extracted wires and the partition's sign-off layout under each
-instance ("Both levels flat: timing, clk_bb skew and the drop with the partitions off", section
-Results on the routed top). That top was built from the RTL before the freeze and is not closed.
-
-============================================  ============  =======
-figure                                        as built      limit
-============================================  ============  =======
-top registers                                 534-615 ps
-CSI SRAM clock pins                           560-576 ps
-partition registers                           516-603 ps
-partition SRAM clock pins                     525-598 ps
-latest clk_bb register of either level        615 ps        650 ps
-spread over both levels                       100 ps        120 ps
-============================================  ============  =======
-
-After routing, the partitions' registers come earlier than the top's, and the latest register is
-one of the top's. In that layout both CSI SRAMs still hung on nets behind clock gates of the ZF engine,
-which the equivalence check of the routed top found, so their arrivals will change in the next run.
-
-The partition's own tree, built alone on the frozen outline, reaches its 5,043 sinks in 190 to 205 ps
-with 15 ps of skew ("prc_partition: outline at 63% utilization"). The plan gave 300 ps to each level
-and split the skew as 30 ps between the partition pins, 60 ps inside a partition and 30 ps between the
-top's registers and the partitions' registers. Most of the top's insertion is ahead of the leaves,
-because the port's driver feeds the whole unbuffered M7 stretch over ``u_part2``, so stronger drive at
-the pin is where margin under 650 ps can still be found.
+Insertion and skew over both levels are measured flat on the final layout by ``make clock-skew``; the
+README gives the figures with their run.
 
 clk_fb and tck are slow and have short trees near the south pins.
 

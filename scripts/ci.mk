@@ -44,11 +44,14 @@ check-flow-fail: route
 
 signoff: signoff-part signoff-top own-checks
 
+# Each level's run writes its figures to runs/signoff.csv.
+SIGNOFF_RUN_ARGS ?= --record
+
 signoff-part: gds views
-	$(SIGNOFF) run signoff/prc_partition.toml
+	$(SIGNOFF) run signoff/prc_partition.toml $(SIGNOFF_RUN_ARGS)
 
 signoff-top: signoff-part top-final
-	$(SIGNOFF) run signoff/halimede_prc.toml
+	$(SIGNOFF) run signoff/halimede_prc.toml $(SIGNOFF_RUN_ARGS)
 
 OWN_LEVEL_CHECKS := flat-timing clock-skew ir-domain-off design-figures
 
