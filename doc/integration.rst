@@ -10,10 +10,8 @@ rail VDD_PRC), placed 2x2 about a horizontal spine. The chip's power controller 
 block isolates the partitions itself. What the ports do is given in the interface specification.
 
 The RTL is the one frozen at commit fb0e5e6 with the three changes that the top's first sign-off run called
-for (specification, section Function). The partition is signed off on it (record
-``runs/prc_partition_signoff_final.rst``). The top is not signed off yet, and its layout will still change
-while its timing is closed, so its figures are given here as references to the run records in ``runs/`` and
-the open list in ``signoff/pending``.
+for (specification, section Function). Both levels are signed off on it from one clean build (record
+``runs/halimede_prc_release.rst``, release 1.0).
 
 
 Hand-off views
@@ -261,19 +259,16 @@ all 256 CSI records again and send a compute command.
 What is missing or was not run
 ==============================
 
-The top's open items stand in ``signoff/pending`` with their figures and causes.
+Both levels pass their whole sign-off runs and the project's own checks; ``signoff/pending`` holds no row.
+The manifest gives the verdict of the run whose reports are handed over.
 
-* The top is not signed off. Its whole run on the final layout (``runs/halimede_prc_signoff_final.rst``)
-  fails on setup in the ZF engine, clock slew and two slew pins, and clk_bb insertion and skew across both
-  levels are over their limits (specification, section Known deviations). The manifest gives the verdict of
-  the run whose reports are handed over.
 * The GDS files hold no SRAM layout. The memories are abstracts with no layout in the kit, so their cells are
   empty in both GDS files and must be filled with real memories.
 * There is no LEF abstract and no Liberty view of the whole block.
 * On the final layout the netlist simulations of isolation, power sequencing, MBIST and scan shift pass, the
-  project's own proof of the routed top against the RTL ends EQUIVALENT, and the drop with the partitions off
-  is within its share. Flat timing misses setup by 52.2 ps on the ZF engine's paths, as the top's own run
-  does (records ``halimede_prc_levels_final.rst``, ``halimede_prc_netlist_sims.rst``).
+  project's own proofs of both routed levels against the RTL end EQUIVALENT, flat timing over both levels
+  meets setup (+3.5 ps) and hold (+5.9 ps) between registers, and the drop with the partitions off is within
+  its share (``runs/halimede_prc_release.rst``).
 * The UPF is not judged by sign-off. Its commands were read by the router and by OpenROAD on the synthesized
   top, and the clamp list was checked against that netlist, but neither tool reads the ``-instance`` form that
   declares the clamp cells (``runs/handoff.rst``).

@@ -1220,20 +1220,6 @@ These are the places where the block does not yet do what the requirements or th
        synthesizes to 34,098 cells and its sign-off layout holds 37,125 placed cells, about 59% of the
        estimate. The miss stands.
    * - top size
-     - The estimate is 38,000 placed instances. The top synthesizes to 46,645 cells and its final layout
-       holds 72,673 placed cells without taps (53,521 after placement; the clock tree, hold repair and the
-       ECO add the rest).
-   * - top timing
-     - The top's final layout misses setup at the slow corner by 46.9 ps at sign-off (66 endpoints), in
-       the ZF engine's Gram unit and complex multiplier. Placement meets setup with ideal clocks; the
-       clock tree costs about 60 ps. Its leaf trees run ten buffers deep below the leaf buffers, so the 5%
-       derates part launch and capture by some 70 ps before pessimism removal, and hold repair puts
-       buffers ahead of the engine's capture registers that setup then pays for. A shallower leaf tree is
-       the next step.
-   * - clk_bb insertion and skew
-     - Over both levels the insertion runs from 493 to 699 ps and the skew is 205.8 ps, against 650 ps and
-       120 ps. The latest sinks are behind the deep leaf trees of the top, the earliest are inside the
-       partitions.
-   * - slew
-     - Two hold buffers' inputs and three clock pins (70.3 ps at TT against 60 ps) are over their slew
-       limits at sign-off.
+     - The estimate is 38,000 placed instances. The top synthesizes to 46,645 cells and its signed-off
+       layout holds 61,907 placed cells without taps; the clock tree, hold repair and the ECO stages add
+       the difference.

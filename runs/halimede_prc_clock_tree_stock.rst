@@ -1,5 +1,5 @@
 halimede_prc: one clock tree from the pin, a shift-mode ECO stage and the routed repair
-=====================================================================================
+=======================================================================================
 
 The top's closure layout missed setup by 46.9 ps at sign-off (``halimede_prc_signoff_final.rst``) and clk_bb
 insertion and skew over both levels (``halimede_prc_levels_final.rst``). This record reads the clock tree

@@ -48,6 +48,16 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-21  halimede_prc     ECO of the row above   -52.2   -1242   +2.4       (none)    0       17,459 [15]
 2026-12-21  prc_partition    sign-off (PASS) [16]   +18.3   0       +4.3       (none)    0       13,988 [16]
 2026-12-22  halimede_prc     sign-off (FAIL) [17]   -46.9   -749    +0.5       (none)    0       17,319 [17]
+2026-12-22  halimede_prc     clock tree, stock      +12.4   0       +3.7       (none)    (none)  (none) [18]
+2026-12-22  halimede_prc     routing                +7.5    0       +1.4       0         0       (none) [18]
+2026-12-22  halimede_prc     placement, new names   -23.4   (none)  +5.6 [1]   (none)    (none)  (none) [19]
+2026-12-22  halimede_prc     clock tree             +8.2    0       +6.6       (none)    (none)  (none) [19]
+2026-12-22  halimede_prc     global route           -35.1   (none)  +9.1       0         (none)  (none) [19]
+2026-12-22  halimede_prc     routing                -12.9   (none)  +4.8       (none)    0       (none) [19]
+2026-12-22  halimede_prc     ECO, routed repair     +3.5    0       +5.1       (none)    0       (none) [19]
+2026-12-22  halimede_prc     sign-off, partial      +9.4    0       +3.8       (none)    0       (none) [20]
+2026-12-22  prc_partition    sign-off (PASS) [21]   +18.3   0       +4.3       (none)    0       13,907 [21]
+2026-12-22  halimede_prc     sign-off (PASS) [21]   +9.4    0       +3.8       (none)    0       16,055 [21]
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -108,3 +118,17 @@ with taps plus the two CSI SRAMs (5,586 um2).
 [17] The sign-off command's whole run on the ECO stage of note [15] after the port nets were renamed (b3c6194),
 record ``halimede_prc_signoff_final.rst``. Setup is between registers (scan_out in bypass reads -133.1 ps,
 since fixed in the constraints); TNS is the command's sum over the missing endpoints.
+
+[18] The stock clock tree from the committed placement of note [15]'s flow, with the rest of the flow unchanged
+(record ``halimede_prc_clock_tree_stock.rst``). The ECO stage of the old flow kept +7.5 ps and +4.1 ps.
+
+[19] The committed flow with the stock tree and the output port buffers named at the source, which changed the
+placer's draw; the ECO row is the routed repair on the shift-mode ECO stage's database, with the SRAM clock
+buffers. Area is the top's cell area within its rows (design figures) plus nothing for the SRAMs.
+
+[20] ``--only slack,electrical,clocks`` on the layout of note [19]; setup is the worst of every mode at SS, hold
+at FF.
+
+[21] ``make signoff`` from a clean checkout of d9aa2c0, both levels with ``--record`` and the own checks, 63
+minutes (record ``halimede_prc_release.rst``). Area is the sign-off report's standard-cell area plus the SRAMs
+(8,426.9 um2 in the partition, 5,586 um2 at the top).

@@ -4,20 +4,20 @@ halimede_prc,bench_lanes,12
 halimede_prc,bench_latency_cycles,13
 halimede_prc,bench_set_cycles,34100
 halimede_prc,bins_per_kcycle_per_lane,250
-halimede_prc,cell_area_um2,11733
+halimede_prc,cell_area_um2,10469.4
 halimede_prc,core_area_um2,42665.7
 halimede_prc,die_area_um2,138396
-halimede_prc,excepted_endpoints,3113
-halimede_prc,exceptions,20
-halimede_prc,hold_slack_ns,0.000519
+halimede_prc,excepted_endpoints,3129
+halimede_prc,exceptions,21
+halimede_prc,hold_slack_ns,0.003795
 halimede_prc,latency_spread_cycles,0
 halimede_prc,max_delays_ns,12.709
 halimede_prc,period_ns,0.709
-halimede_prc,power_mw,328.329
-halimede_prc,setup_slack_ns,-0.133137
+halimede_prc,power_mw,320.519
+halimede_prc,setup_slack_ns,0.00942
 halimede_prc,synth_cells,46645
-halimede_prc,timed_endpoints,99369
-halimede_prc,wire_length_um,952071
+halimede_prc,timed_endpoints,99314
+halimede_prc,wire_length_um,930834
 prc_partition,bench_bins_per_kcycle,3000
 prc_partition,bench_lanes,12
 prc_partition,bench_latency_cycles,13

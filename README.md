@@ -17,77 +17,68 @@ The routed top: the four partitions (abstracts under the M8/M9 mesh) 2x2 about t
 logic and the two CSI SRAMs, with the south pins reaching the spine up the channel. `make pictures` draws it
 from the top's final DEF.
 
-**The design is not signed off.** The partition, `prc_partition`, is signed off: its whole sign-off run gives
-SIGNOFF PASS (`runs/prc_partition_signoff_final.rst`). The top, `halimede_prc`, is not: its whole sign-off run
-on the final layout ends SIGNOFF FAIL with 25 checks passing (`runs/halimede_prc_signoff_final.rst`).
-Equivalence against the synthesized netlist and the RTL, crossings, structure, gate-level runs, power, the drop
-on all three rails, DRC, LVS, the level check, mutants and coverage pass. Setup misses by 46.9 ps in the ZF
-engine, two hold buffers' inputs and three clock pins are over their slew limits, and scan_out had no budget in
-bypass, which the constraints have fixed since (a partial run judges that change, below). The project's own
-checks pass but for flat setup (the same ZF paths) and clk_bb insertion and skew over both levels.
+**Both levels are signed off.** One `make signoff` from a clean checkout of d9aa2c0 rebuilt both levels to GDS
+and gave SIGNOFF PASS for the partition, `prc_partition` (27 checks), and for the top, `halimede_prc` (28
+checks), and the project's own twelve checks passed (`runs/halimede_prc_release.rst`). That commit is tagged
+release 1.0.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the layouts built at b3c6194 (top) and 594066f
-(partition, unchanged since its first passing run); this README was written at the commit that last changed it.
+Every figure below comes from that run, on the layouts built at d9aa2c0 (the later commits change documents
+and records only), unless the last column names another run.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
 | Throughput per stream | LANES/4 bins per cycle, >= 1,250 per kcycle | 3,000 bins per kcycle (LANES 12) | met | sign-off bench, +test=workload |
 | Latency, every bin | <= 16 cycles, no spread | 13 cycles, spread 0 | met | sign-off bench, every run |
 | Full precoder set | <= 40,000 cycles | 34,100 cycles | met | sign-off bench, +test=workload |
-| Partition size | estimate 63,000 placed instances | 37,125 placed cells | reported miss | runs/prc_partition_signoff_final.rst |
-| Top size | estimate 38,000 placed instances | 72,673 placed cells (46,645 synthesized) | reported miss | runs/halimede_prc_integration.rst |
-| Whole design | about 290,000 placed instances | 221,173 cells (top and four partitions) | reported miss | make design-figures |
-| Partition utilization | 63% | 63.2% | met | runs/prc_partition_signoff_final.rst |
+| Partition size | estimate 63,000 placed instances | 37,125 placed cells (34,098 synthesized) | reported miss | sign-off, prc_partition |
+| Top size | estimate 38,000 placed instances | 61,907 placed cells (46,645 synthesized) | reported miss | sign-off, halimede_prc |
+| Whole design | about 290,000 placed instances | 210,407 cells (top and four partitions) | reported miss | make design-figures |
+| Partition utilization | 63% | 63.2% | met | sign-off, prc_partition |
 | Channel between partitions | <= 12 um | 10.48 um | met | make design-figures |
 | Die aspect ratio | <= 1.2 | 1.08 (357.70 x 386.91 um) | met | make design-figures |
-| SLVT share, whole design | <= 28% of instances | 0.67% | met | make design-figures |
-| Partition setup, hold | no negative slack | +18.3 ps, +4.3 ps | met | runs/prc_partition_signoff_final.rst |
-| Top setup | no negative slack | -46.9 ps between registers (ZF engine), 66 endpoints | open | runs/halimede_prc_signoff_final.rst |
-| Top hold, every mode | no negative slack | +0.5 ps | met | runs/halimede_prc_signoff_final.rst |
-| Port budgets | streams 300 ps in, chains 320 ps out | met in every mode | met | runs/halimede_prc_signoff_final.rst |
-| Port skew, top | <= 35.45 ps | 29.7 ps in func and bypass (bypass after the scan_out fix, partial run) | met | runs/halimede_prc_signoff_final.rst |
-| clk_bb insertion, both levels | <= 650 ps | 493 to 699 ps | miss | make clock-skew |
-| clk_bb skew, both levels | <= 120 ps | 205.8 ps | miss | make clock-skew |
-| Static drop, partition | 0.4% share | 0.22% | met | runs/prc_partition_signoff_final.rst |
-| Static drop, top, domain on | 2.0% share | VDD 0.71%, VDD_PRC 1.46%, VSS 1.83% | met | runs/halimede_prc_signoff_final.rst |
-| Static drop, top, domain off | 2.0% share | VDD 0.91%, VSS 0.89% | met | make ir-domain-off |
+| SLVT share, whole design | <= 28% of instances | 0.71% | met | make design-figures |
+| Partition setup, hold | no negative slack | +18.3 ps, +4.3 ps | met | sign-off, prc_partition |
+| Top setup, every mode | no negative slack | +9.4 ps (ZF complex multiplier) | met | sign-off, halimede_prc |
+| Top hold, every mode | no negative slack | +3.8 ps | met | sign-off, halimede_prc |
+| Flat setup, hold over both levels | no negative slack | +3.5 ps, +5.9 ps between registers | met | make flat-timing |
+| Port budgets | streams 300 ps in, chains 320 ps out | met in every mode | met | sign-off, halimede_prc |
+| Port skew, top | <= 35.45 ps | 8.0 ps (clk_bb, SS) | met | sign-off, halimede_prc |
+| Clock slew at TT | <= 60 ps | 46.7 ps (top), 26.6 ps (partition) | met | sign-off, both levels |
+| clk_bb insertion, both levels | <= 650 ps | 469.4 to 557.8 ps | met | make clock-skew |
+| clk_bb skew, both levels | <= 120 ps | 88.4 ps | met | make clock-skew |
+| Static drop, partition | 0.4% share | VDD 0.22%, VSS 0.21% | met | sign-off, prc_partition |
+| Static drop, top, domain on | 2.0% share | VDD 0.62%, VDD_PRC 1.46%, VSS 1.83% | met | sign-off, halimede_prc |
+| Static drop, top, domain off | 2.0% share | VDD 0.80%, VSS 0.78% | met | make ir-domain-off |
 | Clamps on partition outputs | every output | 412 of 412 | met | make check-clamps |
-| Mutants, top | bars of the sign-off command | 86.7% all, 95% control | met | runs/halimede_prc_signoff_final.rst |
-| Coverage, top | bars of the sign-off command | 98.6% lines, 97.5% branches | met | runs/halimede_prc_signoff_final.rst |
-| Netlist simulations | isolation, power, BIST, scan on final netlists | all four pass | met | runs/halimede_prc_netlist_sims.rst |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (28 checks) | met | runs/prc_partition_signoff_final.rst |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass | open | runs/halimede_prc_signoff_final.rst |
+| Mutants | bars of the sign-off command | top 86.7% all, 95% control; partition 86.7%, 90% | met | sign-off, both levels |
+| Coverage | bars of the sign-off command | top 98.6% lines, 97.5% branches; partition 99.3%, 98.8% | met | sign-off, both levels |
+| Netlist simulations | isolation, power, BIST, scan on final netlists | all four pass | met | make netlist-sims |
+| Equivalence, own proofs | a proof at each level | EQUIVALENT (exit 0) at both levels | met | make equiv-part equiv-top |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (27 checks) | met | runs/halimede_prc_release.rst |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks) | met | runs/halimede_prc_release.rst |
 
-The drop shares, the 1.25 factor and the mesh are derived in the specification's power section.
-
-After the whole run, the bypass constraints make scan_out false as the functional ones do. The early sign-off
-run on the top's placement then passes sdc (31 of 31) and exceptions, and a partial run on the final layout
-(`--only sdc,exceptions,clocks,slack`) no longer shows the bypass output miss: port skew passes in every mode (29.7 ps at SS in func and bypass),
-and slack and clocks keep only the setup miss and the clock slew listed above (record
-`runs/halimede_prc_signoff_final.rst`).
+The drop shares, the 1.25 factor and the mesh are derived in the specification's power section. The workload
+power of the top with its partitions is 320.5 mW at TT.
 
 ## What is closed and what is open
 
 Closed: the specification, interface, design review and integration documents; the UPF; the bit-exact reference
-model and its vectors; the RTL at full size; the ten-run testbench, with mutants and coverage above their bars;
-the partition from RTL to GDS, signed off; the top from RTL to GDS with no router violation; the top's
-crossings, equivalence (the sign-off command's and the project's own proof), structure, grid, power and drop
-checks; the four simulations on the final netlists; the floorplan, clamp and scan checks.
+model and its vectors; the RTL at full size; the testbench, with mutants and coverage above their bars; both
+levels from RTL to GDS, signed off; the project's own checks (floorplan, clamps, isolation, scan shift through
+every chain, the four netlist simulations, both equivalence proofs, flat timing, clock insertion and skew over
+both levels, the drop with the domain off, the whole-design figures); the hand-off views (`make handoff`).
 
-Open (each has a row in `signoff/pending` with its figure and cause):
+Open or weak, none of them a failing check (`signoff/pending` holds no row):
 
-- the top's setup miss of 46.9 ps in the ZF engine's Gram unit and complex multiplier, which the deep leaf
-  clock trees and the hold buffers behind them cause (`runs/halimede_prc_integration.rst`);
-- clk_bb insertion (up to 699 ps) and skew (205.8 ps) over both levels, from the same leaf trees;
-- two slew pins at hold buffers and three clock pins at 70.3 ps against 60 ps at TT;
-- the bypass budget of scan_out, fixed in the constraints after the whole run and judged by a partial run only
-  (sdc, exceptions, clocks and slack), not yet by a whole run;
 - the size misses against the estimates, which are reported and not padded;
-- `make signoff` from a clean checkout has not been run end to end. A CI run from a clean clone at 163ae87 built
-  both levels' ECO-stage DEFs byte for byte as judged here (sha256 0e87b336... top, 4f7c320f... partition), but
-  the whole sign-off runs were made on the working build.
+- surviving mutants at both levels, above the bars, without a test that catches them yet (listed in
+  `runs/halimede_prc_release.rst`);
+- the isolation simulation's X scan waives the top's BIST read registers at the dump's start;
+- paths through the SRAMs rest on typical-only views, so they are estimates;
+- the top's setup margin is small (+9.4 ps), and a small change moves the route stage's estimate by tens of
+  picoseconds (`runs/halimede_prc_clock_tree_stock.rst`).
 
 ## Repository
 
@@ -125,4 +116,5 @@ project's own checks. It ends with a count of passed and failed steps; from a cl
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the whole sign-off at each level and
 the own checks (floorplan, clamps, isolation, scan shift, the netlist simulations, equivalence, flat timing,
 clock insertion and skew over both levels, the drop with the domain off and the whole-design figures); it runs
-outside CI, and a whole top run takes about two hours. `make handoff` collects the hand-off views.
+outside CI. From a clean checkout at d9aa2c0 it took 63 minutes on 15 cores, and each level's run wrote its
+figures to `runs/signoff.csv`. `make handoff` collects the hand-off views.
