@@ -67,3 +67,11 @@ What stays weak
 * Paths through the CSI SRAMs are estimates, since the SRAM views are typical only (10% derate).
 * Setup margin at the top is small (+9.4 ps at sign-off, +3.5 ps flat), and a small change to the netlist or the
   placement moves it by tens of picoseconds at global route (``halimede_prc_clock_tree_stock.rst``).
+
+CI on the release
+-----------------
+
+``make ci`` from a clean clone at 4151625 (the release record's commit, which changes documents, records and
+``signoff/pending`` alone after d9aa2c0) gave 25 passed, 0 failed in 15 minutes 48 seconds on 15 cores, with
+the top's flow through both ECO stages in 450 s. Its ECO-stage DEFs are byte-identical to the release run's
+(6ca75ce1... top, 4f7c320f... partition).

@@ -110,8 +110,9 @@ The test command, which CI runs through `.ci/run`:
 It runs, in two lanes side by side, the model tests, the sign-off command's lock, design, bench, mutant and
 coverage checks and the RTL isolation simulation; and both levels' flows at full size through detailed routing
 (the top through its ECO stage), the early sign-off run of each level, both levels' equivalence proofs and the
-project's own checks. It ends with a count of passed and failed steps; from a clean clone at 163ae87 it gave
-25 passed, 0 failed in 30 minutes.
+project's own checks. It ends with a count of passed and failed steps; from a clean clone at 4151625 it gave
+25 passed, 0 failed in 16 minutes on 15 cores, and built both levels' ECO-stage DEFs byte for byte as the
+release run signed them off (sha256 6ca75ce1... top, 4f7c320f... partition).
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the whole sign-off at each level and
 the own checks (floorplan, clamps, isolation, scan shift, the netlist simulations, equivalence, flat timing,
