@@ -227,8 +227,7 @@ partition power, workload, typical  65.0 mW   ``prc_partition_signoff_pass.rst``
 
 The partition's slacks cover the paths into and out of its SRAMs, and those paths are estimates. The partition
 boundary is registered on both sides, so the Liberty arcs of the partition pins begin or end at registers and
-no arc passes through an SRAM. The top's timing is not closed (``signoff/pending``), and its paths into and
-out of the CSI SRAMs will be estimates in every run.
+no arc passes through an SRAM. The top's paths into and out of the CSI SRAMs are estimates in the same way.
 
 
 Test access

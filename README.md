@@ -19,8 +19,9 @@ from the top's final DEF.
 
 **Both levels are signed off.** One `make signoff` from a clean checkout of d9aa2c0 rebuilt both levels to GDS
 and gave SIGNOFF PASS for the partition, `prc_partition` (27 checks), and for the top, `halimede_prc` (28
-checks), and the project's own twelve checks passed (`runs/halimede_prc_release.rst`). That commit is tagged
-release 1.0.
+checks), and the project's own twelve checks passed (`runs/halimede_prc_release.rst`). Release 1.0 (tag
+`v1.0`) is the commit that records this run; the commits after d9aa2c0 up to it change documents, records and
+`signoff/pending` alone.
 
 ## Targets and results
 
