@@ -916,6 +916,7 @@ module halimede_tb;
     wait (pwr_off_ack === 1'b1);
     cycles(20);
     traffic_mode = TRAFFIC_TRAINING;
+    traffic_beats = 1;
     pwr_sleep_set(0);
     gen = define_generation();
     gen_floor = gen;
@@ -929,6 +930,7 @@ module halimede_tb;
     read_status(status);
     check_reload_after_good("power-up");
     traffic_mode = TRAFFIC_MIX;
+    traffic_beats = 64;
     wait_generation(gen, 3000, "power-up");
     u_power.stale_good = 0;
 
@@ -972,13 +974,18 @@ module halimede_tb;
     u_power.set_sleep(value);
   endtask
 
-  // The functional path may only return after the rail came up and a whole set was recomputed
+  // Power-up time from pwr_good to the first functional block, with one-beat blocks so that a block starts in
+  // every cycle. Counted from the first clk_bb edge after pwr_good rises, the steps take at least 21 cycles
+  // besides the set time: two synchronizer edges, 16 cycles of partition reset, one cycle from the launch to the
+  // start of the set time, and one edge each for iso_n and bypass after the swap. The synchronizer, the launch,
+  // the swap and the first group that sees bypass low may each take one edge more.
   task automatic check_reload_after_good(string what);
-    longint earliest;
-    earliest = u_power.rail_on_cycle + 16 + status.set_cycles;
-    if (path_change_cycle < earliest)
-      bench_error($sformatf("%s: functional at cycle %0d, before rail good (%0d) plus the reload (%0d)", what,
-                            path_change_cycle, u_power.rail_on_cycle, status.set_cycles));
+    longint steps;
+    steps = path_change_cycle - u_power.rail_on_cycle - status.set_cycles;
+    note($sformatf("%s: functional %0d cycles plus the set time after pwr_good", what, steps));
+    if (steps < 21 || steps > 25)
+      bench_error($sformatf("%s: functional %0d cycles plus the set time (%0d) after pwr_good, expected 21 to 25",
+                            what, steps, status.set_cycles));
   endtask
 
   task automatic run_reset_bb();
