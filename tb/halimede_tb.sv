@@ -16,6 +16,8 @@ module halimede_tb;
   localparam logic [31:0] IDCODE       = 32'h14A11001;
   localparam int          STATUS_BITS  = 136;
   localparam int          MBIST_BITS   = 11;
+  localparam int          LANES        = 12;
+  localparam int          LATENCY      = 13;
 
   typedef struct {
     int         lanes;
@@ -247,6 +249,7 @@ module halimede_tb;
   int          traffic_skew;
   int          traffic_gap;
   status_t     status;
+  logic [STATUS_BITS-1:0] status_bits;
 
   function automatic csi_t csi_record(int set, int group);
     csi_t record;
@@ -380,8 +383,33 @@ module halimede_tb;
     value.set_cycles = int'(bits[71:48]);
     for (int c = 0; c < 4; c++)
       value.drops[c] = int'(bits[72 + 16 * c +: 16]);
-    if ($isunknown(bits[STATUS_BITS - 1:0]))
-      bench_error($sformatf("STATUS has unknown bits: %h", bits[STATUS_BITS - 1:0]));
+    status_bits = bits[STATUS_BITS - 1:0];
+    if ($isunknown(status_bits))
+      bench_error($sformatf("STATUS has unknown bits: %h", status_bits));
+  endtask
+
+  function automatic logic [STATUS_BITS-1:0] status_word(status_t value);
+    logic [STATUS_BITS-1:0] word;
+    word[3:0] = 4'(value.lanes);
+    word[7:4] = 4'(value.latency);
+    word[11:8] = 4'(value.seq_state);
+    word[15:12] = value.overrun;
+    word[31:16] = 16'(value.fb_errors);
+    word[47:32] = 16'(value.set_count);
+    word[71:48] = 24'(value.set_cycles);
+    for (int c = 0; c < 4; c++)
+      word[72 + 16 * c +: 16] = 16'(value.drops[c]);
+    return word;
+  endfunction
+
+  // Every bit of STATUS against the whole expected word
+  task automatic check_status(status_t expected, string what);
+    logic [STATUS_BITS-1:0] word;
+    word = status_word(expected);
+    read_status(status);
+    if (status_bits !== word)
+      bench_error($sformatf("%s: STATUS %h, expected %h, differing bits %h", what, status_bits, word,
+                            status_bits ^ word));
   endtask
 
   function automatic void note(string text);
@@ -734,7 +762,11 @@ module halimede_tb;
   endtask
 
   task automatic run_chain_ready();
-    longint expected [4];
+    longint expected_drops [4];
+    status_t expected;
+    logic [31:0] packet [$];
+    logic [31:0] header;
+    longint command_cycle;
     int ticket;
 
     start_bypass(TRAFFIC_MIX, 64);
@@ -756,8 +788,8 @@ module halimede_tb;
 
     read_status(status);
     for (int c = 0; c < 4; c++) begin
-      expected[c] = (chain_drops[c] > 65535) ? 65535 : chain_drops[c];
-      if (status.drops[c] != expected[c] || status.overrun[c] != (chain_drops[c] != 0))
+      expected_drops[c] = (chain_drops[c] > 65535) ? 65535 : chain_drops[c];
+      if (status.drops[c] != expected_drops[c] || status.overrun[c] != (chain_drops[c] != 0))
         bench_error($sformatf("chain %0d: STATUS drop count %0d overrun %0b, bench counted %0d", c, status.drops[c],
                               status.overrun[c], chain_drops[c]));
     end
@@ -792,6 +824,36 @@ module halimede_tb;
     if (status.overrun != 4'b1000 || status.drops[3] != chain_drops[3] || chain_drops[3] == 0)
       bench_error($sformatf("after the clear: overrun %b, chain 3 drops %0d, bench counted %0d", status.overrun,
                             status.drops[3], chain_drops[3]));
+
+    // Eight sets with the rail off, whose writes are lost but which still count
+    load_csi(0, 0, 256);
+    for (int n = 1; n <= 8; n++) begin
+      compute(command_cycle);
+      wait_set_count(n, 40000, "sets with the rail off");
+    end
+
+    // One-word packets of every type but the compute command, all dropped. 3,000 of them set bit 11 of the fb
+    // error counter and a mix of lower bits.
+    for (int i = 0; i < 3000; i++) begin
+      header = 32'(mix(32'(i)));
+      if (header[31:28] == 4'h3)
+        header[31:28] = 4'h0;
+      packet = '{header};
+      ticket = u_feedback.send(packet);
+    end
+    u_feedback.wait_ticket(ticket);
+
+    // The rail was never allowed on, so the sequencer still waits for pwr_good
+    expected.lanes = LANES;
+    expected.latency = LATENCY;
+    expected.seq_state = 7;
+    expected.overrun = 4'b1000;
+    expected.fb_errors = 3000;
+    expected.set_count = 8;
+    expected.set_cycles = 33895;
+    for (int c = 0; c < 4; c++)
+      expected.drops[c] = int'(chain_drops[c]);
+    check_status(expected, "after eight sets and 3,000 dropped packets");
   endtask
 
   task automatic run_skew();
