@@ -14,7 +14,9 @@ bench_json = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json"
 BENCH_TOP := $(call bench_json,[d["bench"]["top"]])
 BENCH_RTL := $(foreach pattern,$(call bench_json,d["files"]),$(sort $(wildcard $(pattern))))
 BENCH_SOURCES := $(BENCH_RTL) tb/cells/asap7_cells.v $(call bench_json,d["bench"]["files"])
-BENCH_RUNS := $(patsubst +test=%,%,$(call bench_json,d["bench"]["plusargs"]))
+# A run with more plusargs than its test is named test,plusarg,... and gets them back in that order.
+comma := ,
+BENCH_RUNS := $(call bench_json,[a[len("+test="):].replace(" +"$(comma) "$(comma)") for a in d["bench"]["plusargs"]])
 BENCH_LOGS := $(addprefix $(BENCH_OUT)/,$(addsuffix .log,$(BENCH_RUNS)))
 
 .PHONY: bench-sim
@@ -28,7 +30,7 @@ bench-sim: $(BENCH_LOGS)
 $(BENCH_OUT)/%.log: $(BENCH_SOURCES) design.json
 	@mkdir -p $(BENCH_OUT)
 	@rm -f $@ $(BENCH_OUT)/$*.fail
-	$(call sim_run_ts,$(BENCH_TOP),$(BENCH_SEED)) $(BENCH_SOURCES) +test=$* +period_ns=$(BENCH_PERIOD_NS) \
+	$(call sim_run_ts,$(BENCH_TOP),$(BENCH_SEED)) $(BENCH_SOURCES) +test=$(subst $(comma), +,$*) +period_ns=$(BENCH_PERIOD_NS) \
 	  > $(BENCH_OUT)/$*.fail 2>&1 || { tail -20 $(BENCH_OUT)/$*.fail; exit 1; }
 	@tail -1 $(BENCH_OUT)/$*.fail | grep -qx 'BENCH PASS' || { tail -20 $(BENCH_OUT)/$*.fail; exit 1; }
 	@mv $(BENCH_OUT)/$*.fail $@

@@ -1222,8 +1222,9 @@ module halimede_tb;
     do begin
       u_tap.shift_dr(MBIST_BITS, 256'(1), bits);
     end while (bits[5:1] !== 5'b11111 && u_traffic.cycle - start < 40000);
-    if (bits[0] !== 1'b1 || bits[5:1] !== 5'b11111 || bits[10:6] !== 5'b00000)
-      bench_error($sformatf("MBIST run %b done %b fail %b", bits[0], bits[5:1], bits[10:6]));
+    if (bits[0] !== 1'b1 || bits[5:1] !== 5'b11111 || bits[10:6] !== planted_faults())
+      bench_error($sformatf("MBIST run %b done %b fail %b, expected fail %b", bits[0], bits[5:1], bits[10:6],
+                            planted_faults()));
 
     // Every SRAM now holds zeros. The functional path returns as soon as the run bit falls, and data blocks are
     // precoded to zero until a new set is swapped in.
@@ -1331,6 +1332,21 @@ module halimede_tb;
     traffic_mode = TRAFFIC_OFF;
     wait_idle(3000);
   endtask
+
+  // Memory group of an SRAM given a fault by its model (+sram_fault=u_partN.u_store.NAME)
+  function automatic logic [4:0] planted_faults();
+    string path;
+    logic [4:0] groups;
+    groups = '0;
+    if ($value$plusargs("sram_fault=%s", path)) begin
+      for (int g = 0; g < 4; g++)
+        if (path.substr(0, 6) == $sformatf("u_part%0d", g))
+          groups[g] = 1'b1;
+      if (groups == '0)
+        bench_error($sformatf("+sram_fault=%s names no partition SRAM", path));
+    end
+    return groups;
+  endfunction
 
   // trst_n low over two rising edges of tck. It is called just after a rising edge, so trst_n rises 3 ns after one.
   task automatic pulse_trst();

@@ -8,7 +8,50 @@ module fakeram_256x128 (
   output reg [127:0] rd_out
 );
 
+  localparam FAULT_WORD = 8'd200;
+  localparam FAULT_BIT  = 77;
+
   reg [127:0] mem [0:255];
+  reg [127:0] fault_mask;
+
+  // Planted fault for the memory test
+  // +sram_fault=PATH makes one cell of word FAULT_WORD read 0 in the instance whose hierarchical name contains
+  // PATH. Backslashes and spaces are left out of the name first, so that the escaped instance names of a netlist
+  // match as well. The mask acts on reads, so it also holds in a memory that a netlist run fills at the start.
+  reg [8*64-1:0]  fault_path;
+  reg [8*320-1:0] written_name;
+  reg [8*320-1:0] instance_name;
+  integer         path_length;
+  integer         name_length;
+  integer         offset;
+  integer         k;
+  reg             found;
+
+  initial begin
+    fault_mask = 128'd0;
+    fault_path = 0;
+    if ($value$plusargs("sram_fault=%s", fault_path)) begin
+      $sformat(written_name, "%m");
+      instance_name = 0;
+      name_length = 0;
+      for (k = 319; k >= 0; k = k - 1)
+        if (written_name[8*k +: 8] != 8'd0 && written_name[8*k +: 8] != "\\" && written_name[8*k +: 8] != " ") begin
+          instance_name = {instance_name[8*319-1:0], written_name[8*k +: 8]};
+          name_length = name_length + 1;
+        end
+      path_length = 0;
+      for (k = 0; k < 64; k = k + 1)
+        if (fault_path[8*k +: 8] != 8'd0)
+          path_length = k + 1;
+      found = 1'b0;
+      for (offset = 0; offset + path_length <= name_length; offset = offset + 1)
+        if (path_length > 0 && (instance_name[8*offset +: 8*64] << (8*(64 - path_length))) ==
+                               (fault_path << (8*(64 - path_length))))
+          found = 1'b1;
+      if (found)
+        fault_mask[FAULT_BIT] = 1'b1;
+    end
+  end
 
   // A write replaces the whole word and also shows it on rd_out (write-through), because the macro's Liberty does
   // not say what the port reads during a write. With ce_in low the read port keeps its last value.
@@ -17,6 +60,8 @@ module fakeram_256x128 (
       if (we_in) begin
         mem[addr_in] <= wd_in;
         rd_out <= wd_in;
+      end else if (addr_in == FAULT_WORD) begin
+        rd_out <= mem[addr_in] & ~fault_mask;
       end else begin
         rd_out <= mem[addr_in];
       end
