@@ -1333,7 +1333,7 @@ module halimede_tb;
     wait_idle(3000);
   endtask
 
-  // Memory group of an SRAM given a fault by its model (+sram_fault=u_partN.u_store.NAME)
+  // Memory group of an SRAM given a fault by its model (+sram_fault=u_partN +sram_fault_ram=NAME)
   function automatic logic [4:0] planted_faults();
     string path;
     logic [4:0] groups;

@@ -15,22 +15,40 @@ module fakeram_256x128 (
   reg [127:0] fault_mask;
 
   // Planted fault for the memory test
-  // +sram_fault=PATH makes one cell of word FAULT_WORD read 0 in the instance whose hierarchical name contains
-  // PATH. Backslashes and spaces are left out of the name first, so that the escaped instance names of a netlist
-  // match as well. The mask acts on reads, so it also holds in a memory that a netlist run fills at the start.
-  reg [8*64-1:0]  fault_path;
+  // +sram_fault=PARTITION +sram_fault_ram=NAME make one cell of word FAULT_WORD read 0 in the instance whose
+  // hierarchical name contains both strings. Backslashes and spaces are left out of the name first, so that the
+  // escaped instance names of a netlist match as well; a flattened netlist renames the levels between the
+  // partition and the SRAM (u_store becomes u_u_store), which is why the two parts are matched apart. The mask
+  // acts on reads, so it also holds in a memory that a netlist run fills at the start.
+  reg [8*64-1:0]  fault_partition;
+  reg [8*64-1:0]  fault_ram;
   reg [8*320-1:0] written_name;
   reg [8*320-1:0] instance_name;
-  integer         path_length;
   integer         name_length;
-  integer         offset;
   integer         k;
-  reg             found;
+
+  function name_contains(input [8*64-1:0] part);
+    integer part_length;
+    integer offset;
+    integer j;
+    begin
+      part_length = 0;
+      for (j = 0; j < 64; j = j + 1)
+        if (part[8*j +: 8] != 8'd0)
+          part_length = j + 1;
+      name_contains = 1'b0;
+      for (offset = 0; offset + part_length <= name_length; offset = offset + 1)
+        if (part_length > 0 && (instance_name[8*offset +: 8*64] << (8*(64 - part_length))) ==
+                               (part << (8*(64 - part_length))))
+          name_contains = 1'b1;
+    end
+  endfunction
 
   initial begin
     fault_mask = 128'd0;
-    fault_path = 0;
-    if ($value$plusargs("sram_fault=%s", fault_path)) begin
+    fault_partition = 0;
+    fault_ram = 0;
+    if ($value$plusargs("sram_fault=%s", fault_partition) && $value$plusargs("sram_fault_ram=%s", fault_ram)) begin
       $sformat(written_name, "%m");
       instance_name = 0;
       name_length = 0;
@@ -39,16 +57,7 @@ module fakeram_256x128 (
           instance_name = {instance_name[8*319-1:0], written_name[8*k +: 8]};
           name_length = name_length + 1;
         end
-      path_length = 0;
-      for (k = 0; k < 64; k = k + 1)
-        if (fault_path[8*k +: 8] != 8'd0)
-          path_length = k + 1;
-      found = 1'b0;
-      for (offset = 0; offset + path_length <= name_length; offset = offset + 1)
-        if (path_length > 0 && (instance_name[8*offset +: 8*64] << (8*(64 - path_length))) ==
-                               (fault_path << (8*(64 - path_length))))
-          found = 1'b1;
-      if (found)
+      if (name_contains(fault_partition) && name_contains(fault_ram))
         fault_mask[FAULT_BIT] = 1'b1;
     end
   end
