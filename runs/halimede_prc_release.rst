@@ -61,7 +61,8 @@ What stays weak
   pipe), 10 (bank control's done pipe reset), 19 (power sequencer's reset count), 30 (STATUS image bit 27) and
   92 (control: partition reset release); in the partition survivors 0, 1, 5, 20, 92 and 100 (March engine's
   fail reset and compare, align valid, a clock gate's SE, the row-sum gate's count pipe). Each wants a test
-  that catches it; none had one at this commit.
+  that catches it; none had one at this commit. The bench after the release catches 0, 19, 30 and 100
+  (``mutant_tests.rst``).
 * The isolation simulation's X scan still waives, at the dump's start only, the top's BIST read registers
   (``u_mbist.compare_data``, ``u_mbist.u_march.mismatch`` and ``mem_rdata``), which are clocked only in test.
 * Paths through the CSI SRAMs are estimates, since the SRAM views are typical only (10% derate).

@@ -1,0 +1,97 @@
+Tests for the mutants that survived the release run
+====================================================
+
+The release run (``halimede_prc_release.rst``) passed the mutant bars at both levels but left survivors: 9, 10,
+19, 30 and 92 at the top, 0, 1, 5, 20, 92 and 100 in the partition. Three bench changes after the release
+catch four of them. For the other seven we found no behaviour at the ports that differs, and the evidence is
+given below. The design and the mutant draw are unchanged.
+
+Bench changes
+-------------
+
+* The power run sends one-beat training and guard blocks through its main power-up, so the first functional
+  block shows the cycle in which bypass fell, and holds that block to 21 to 25 cycles plus the set time after
+  pwr_good rose. The documented steps add up to 21 (two synchronizer edges, 16 cycles of partition reset, one
+  cycle to the start of the set time, one edge each for iso_n and bypass); the documents leave one edge open
+  for the synchronizer, the launch, the swap and the first group after bypass, which gives the upper bound.
+  The layout measures 24. The old check asked only for 16 cycles plus the set time. Catches top survivor 19
+  (the partition reset count).
+* The chain_ready run loads all 256 CSI records, runs eight sets with the rail off, sends 3,000 one-word
+  packets that are all dropped, and then compares all 136 STATUS bits with the word that the interface
+  document gives for that history. Catches top survivor 30 (``image[27]``, which is STATUS bit 35, a bit of the
+  set count).
+* The SRAM model takes ``+sram_fault=PATH``, which makes bit 77 of word 200 read 0 in the one instance whose
+  name holds PATH, and a new run (``+test=tap +sram_fault=u_part2.u_store.u_sram_b0_s1``) expects the memory
+  test to end with all five done bits and fail bit 8 (memory group 2) alone, read through the TAP. Catches
+  partition survivors 0 and 100 (the March engine's fail reset and compare), and covers the fail branches of
+  ``prc_march.sv`` and ``prc_mbist_ctrl.sv`` that no run reached.
+
+Each check was seen to fail: on the caught mutants in the mutant runs, and on scratch copies of the RTL with
+the mutation, in both simulators.
+
+Survivors that stand
+--------------------
+
+=========  ===================================================  ==============================================
+Survivor   Mutation                                             Why no port shows it
+=========  ===================================================  ==============================================
+top 9      ``last_pipe[s-1]`` address bit inverted (Gram unit)  the mutant closes four unreset flops into a
+                                                                ring that no input reaches; from the mutant
+                                                                runs' all-ones start the Gram store ends on
+                                                                the right value (from all zeros the workload
+                                                                run fails with 18 errors)
+top 10     ``done_pipe`` reset value bit inverted               set_ready rises early in reset, while bypass is
+                                                                1; the reload's set_start clears it before the
+                                                                sequencer can reach ON, and the ingress swaps
+                                                                only on functional blocks
+top 92     ``state_next >= RELOAD`` stuck at 1 (partition      the partitions are drained before isolation and
+           reset release)                                       the reload rewrites every shadow bank before a
+                                                                swap; the RTL models no state loss with
+                                                                VDD_PRC off. The unit bench of the sequencer
+                                                                (``tests/unit/ctrl``) catches it, but the
+                                                                mutant check does not run that bench
+part 1     ``u_align.out_valid`` stuck at 1                     the gather reloads its return register with the
+                                                                held value; no functional beat reads it without
+                                                                a partition result
+part 5     a clock gate's SE stuck at 0 (align rows)            matters only in test mode, where every vector
+                                                                rewrites its rows before they are read; the RTL
+                                                                has no chains, and the scan shift simulation of
+                                                                the stitched netlist is where it would show
+part 20    row-sum gate's count pipe bit stuck at 1             at LANES 12 each unit sum depends on the same
+                                                                cycle's products alone, and the align rows load
+                                                                only on row_done: equivalent in practice
+part 92    ``count_delay`` not reset                            the scheduler's count resets with it, and three
+                                                                reset cycles flush the pipe before any output
+=========  ===================================================  ==============================================
+
+Runs
+----
+
+The figures below are from the sign-off command's partial runs (``--only lock,design,bench,mutants,coverage,
+gatesim``) on the RTL and the release layouts with the new bench, at both levels.
+
+==========================  ======================  ======================
+Figure                      release run             with the new bench
+==========================  ======================  ======================
+top mutants, all            26 of 30 (86.7%)        28 of 30 (93.3%)
+top mutants, control        19 of 20 (95%)          19 of 20 (95%)
+top coverage, lines         98.56%                  98.85%
+top coverage, branches      97.48%                  97.84%
+partition mutants, all      26 of 30 (86.7%)        27 of 30 (90%)
+partition mutants, control  18 of 20 (90%)          19 of 20 (95%)
+partition coverage          99.28%, 98.77%          100%, 100%
+gate-level runs             20 of 20 each level     22 of 22 each level
+==========================  ======================  ======================
+
+The bench's eleven runs take 28.2 s of simulation at the top and 31.0 s at the partition level, against 40 s.
+
+The first try of the planted fault named the SRAM by its whole path (``u_part2.u_store.u_sram_b0_s1``). It
+passed on the RTL at both levels and in the top's gate-level runs, but the partition's gate-level runs flatten
+its netlist, which renames ``u_store`` to ``u_u_store``, so the fault was never planted there and the run
+reported ``MBIST run 1 done 11111 fail 00000, expected fail 00100`` on the synthesized and the final netlist.
+The model now takes the partition (``+sram_fault=u_part2``) and the SRAM (``+sram_fault_ram=u_sram_b0_s1``)
+apart and matches each in the instance name.
+
+These runs judge the bench alone. The layouts are the release's and were not rebuilt, since no RTL, constraint
+or flow file changed; the whole sign-off runs of the release (``halimede_prc_release.rst``) predate the new
+bench.

@@ -53,8 +53,8 @@ and records only), unless the last column names another run.
 | Static drop, top, domain on | 2.0% share | VDD 0.62%, VDD_PRC 1.46%, VSS 1.83% | met | sign-off, halimede_prc |
 | Static drop, top, domain off | 2.0% share | VDD 0.80%, VSS 0.78% | met | make ir-domain-off |
 | Clamps on partition outputs | every output | 412 of 412 | met | make check-clamps |
-| Mutants | bars of the sign-off command | top 86.7% all, 95% control; partition 86.7%, 90% | met | sign-off, both levels |
-| Coverage | bars of the sign-off command | top 98.6% lines, 97.5% branches; partition 99.3%, 98.8% | met | sign-off, both levels |
+| Mutants | bars of the sign-off command | top 93.3% all, 95% control; partition 90%, 95% | met | runs/mutant_tests.rst |
+| Coverage | bars of the sign-off command | top 98.8% lines, 97.8% branches; partition 100%, 100% | met | runs/mutant_tests.rst |
 | Netlist simulations | isolation, power, BIST, scan on final netlists | all four pass | met | make netlist-sims |
 | Equivalence, own proofs | a proof at each level | EQUIVALENT (exit 0) at both levels | met | make equiv-part equiv-top |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (27 checks) | met | runs/halimede_prc_release.rst |
@@ -74,8 +74,9 @@ both levels, the drop with the domain off, the whole-design figures); the hand-o
 Open or weak, none of them a failing check (`signoff/pending` holds no row):
 
 - the size misses against the estimates, which are reported and not padded;
-- surviving mutants at both levels, above the bars, without a test that catches them yet (listed in
-  `runs/halimede_prc_release.rst`);
+- seven surviving mutants (top 9, 10 and 92, partition 1, 5, 20 and 92), above the bars; the bench after the
+  release catches four of the eleven that the release run left, and for these seven no port shows a
+  difference (`runs/mutant_tests.rst`, whose bench runs postdate the release's whole sign-off runs);
 - the isolation simulation's X scan waives the top's BIST read registers at the dump's start;
 - paths through the SRAMs rest on typical-only views, so they are estimates;
 - the top's setup margin is small (+9.4 ps), and a small change moves the route stage's estimate by tens of
