@@ -44,7 +44,7 @@ top 10     ``done_pipe`` reset value bit inverted               set_ready rises 
                                                                 1; the reload's set_start clears it before the
                                                                 sequencer can reach ON, and the ingress swaps
                                                                 only on functional blocks
-top 92     ``state_next >= RELOAD`` stuck at 1 (partition      the partitions are drained before isolation and
+top 92     ``state_next >= RELOAD`` stuck at 1 (partition       the partitions are drained before isolation and
            reset release)                                       the reload rewrites every shadow bank before a
                                                                 swap; the RTL models no state loss with
                                                                 VDD_PRC off. The unit bench of the sequencer
