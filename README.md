@@ -25,8 +25,10 @@ checks), and the project's own twelve checks passed (`runs/halimede_prc_release.
 
 ## Targets and results
 
-Every figure below comes from that run, on the layouts built at d9aa2c0 (the later commits change documents
-and records only), unless the last column names another run.
+Every figure below comes from that run, on the layouts built at d9aa2c0, unless the last column names another
+run. The commits after the tag add testbench checks for surviving mutants, judged by the sign-off command's
+bench, mutant, coverage and gate-level checks at both levels (`runs/mutant_tests.rst`); no RTL, constraint or
+flow file has changed since d9aa2c0, and this README was written at the commit that last changed it.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
