@@ -58,6 +58,8 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-22  halimede_prc     sign-off, partial      +9.4    0       +3.8       (none)    0       (none) [20]
 2026-12-22  prc_partition    sign-off (PASS) [21]   +18.3   0       +4.3       (none)    0       13,907 [21]
 2026-12-22  halimede_prc     sign-off (PASS) [21]   +9.4    0       +3.8       (none)    0       16,055 [21]
+2026-12-22  prc_partition    sign-off (PASS) [22]   +18.3   0       +4.3       (none)    0       13,907 [21]
+2026-12-22  halimede_prc     sign-off (PASS) [22]   +9.4    0       +3.8       (none)    0       16,055 [21]
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -132,3 +134,7 @@ at FF.
 [21] ``make signoff`` from a clean checkout of d9aa2c0, both levels with ``--record`` and the own checks, 63
 minutes (record ``halimede_prc_release.rst``). Area is the sign-off report's standard-cell area plus the SRAMs
 (8,426.9 um2 in the partition, 5,586 um2 at the top).
+
+[22] ``make signoff`` from a clean checkout of 77c2b95 (the bench after the release; no RTL, constraint or flow
+change), both levels with ``--record`` and the own checks, 60 minutes (record ``halimede_prc_signoff_bench.rst``).
+The layouts are byte-identical to those of note [21].

@@ -17,18 +17,17 @@ The routed top: the four partitions (abstracts under the M8/M9 mesh) 2x2 about t
 logic and the two CSI SRAMs, with the south pins reaching the spine up the channel. `make pictures` draws it
 from the top's final DEF.
 
-**Both levels are signed off.** One `make signoff` from a clean checkout of d9aa2c0 rebuilt both levels to GDS
+**Both levels are signed off.** One `make signoff` from a clean checkout of 77c2b95 rebuilt both levels to GDS
 and gave SIGNOFF PASS for the partition, `prc_partition` (27 checks), and for the top, `halimede_prc` (28
-checks), and the project's own twelve checks passed (`runs/halimede_prc_release.rst`). Release 1.0 (tag
-`v1.0`) is the commit that records this run; the commits after d9aa2c0 up to it change documents, records and
-`signoff/pending` alone.
+checks), and the project's own twelve checks passed (`runs/halimede_prc_signoff_bench.rst`). Release 1.0 (tag
+`v1.0`) records the same verdicts from a clean checkout of d9aa2c0 (`runs/halimede_prc_release.rst`); the commits
+between the two add testbench checks, documents and records, and the layouts of both runs are byte-identical.
 
 ## Targets and results
 
-Every figure below comes from that run, on the layouts built at d9aa2c0, unless the last column names another
-run. The commits after the tag add testbench checks for surviving mutants, judged by the sign-off command's
-bench, mutant, coverage and gate-level checks at both levels (`runs/mutant_tests.rst`); no RTL, constraint or
-flow file has changed since d9aa2c0, and this README was written at the commit that last changed it.
+Every figure below comes from the run at 77c2b95, unless the last column names another run. Its figures equal
+the release run's, except mutants and coverage, which the later bench raised. No RTL, constraint or flow file
+has changed since d9aa2c0, and this README was written at the commit that last changed it.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
@@ -55,12 +54,12 @@ flow file has changed since d9aa2c0, and this README was written at the commit t
 | Static drop, top, domain on | 2.0% share | VDD 0.62%, VDD_PRC 1.46%, VSS 1.83% | met | sign-off, halimede_prc |
 | Static drop, top, domain off | 2.0% share | VDD 0.80%, VSS 0.78% | met | make ir-domain-off |
 | Clamps on partition outputs | every output | 412 of 412 | met | make check-clamps |
-| Mutants | bars of the sign-off command | top 93.3% all, 95% control; partition 90%, 95% | met | runs/mutant_tests.rst |
-| Coverage | bars of the sign-off command | top 98.8% lines, 97.8% branches; partition 100%, 100% | met | runs/mutant_tests.rst |
+| Mutants | bars of the sign-off command | top 93.3% all, 95% control; partition 90%, 95% | met | sign-off, both levels |
+| Coverage | bars of the sign-off command | top 98.8% lines, 97.8% branches; partition 100%, 100% | met | sign-off, both levels |
 | Netlist simulations | isolation, power, BIST, scan on final netlists | all four pass | met | make netlist-sims |
 | Equivalence, own proofs | a proof at each level | EQUIVALENT (exit 0) at both levels | met | make equiv-part equiv-top |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (27 checks) | met | runs/halimede_prc_release.rst |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks) | met | runs/halimede_prc_release.rst |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (27 checks) | met | runs/halimede_prc_signoff_bench.rst |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks) | met | runs/halimede_prc_signoff_bench.rst |
 
 The drop shares, the 1.25 factor and the mesh are derived in the specification's power section. The workload
 power of the top with its partitions is 320.5 mW at TT.
@@ -78,7 +77,7 @@ Open or weak, none of them a failing check (`signoff/pending` holds no row):
 - the size misses against the estimates, which are reported and not padded;
 - seven surviving mutants (top 9, 10 and 92, partition 1, 5, 20 and 92), above the bars; the bench after the
   release catches four of the eleven that the release run left, and for these seven no port shows a
-  difference (`runs/mutant_tests.rst`, whose bench runs postdate the release's whole sign-off runs);
+  difference (`runs/mutant_tests.rst`);
 - the isolation simulation's X scan waives the top's BIST read registers at the dump's start;
 - paths through the SRAMs rest on typical-only views, so they are estimates;
 - the top's setup margin is small (+9.4 ps), and a small change moves the route stage's estimate by tens of
@@ -122,5 +121,5 @@ with the bench checks added after the release, it gave 25 passed, 0 failed in 16
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the whole sign-off at each level and
 the own checks (floorplan, clamps, isolation, scan shift, the netlist simulations, equivalence, flat timing,
 clock insertion and skew over both levels, the drop with the domain off and the whole-design figures); it runs
-outside CI. From a clean checkout at d9aa2c0 it took 63 minutes on 15 cores, and each level's run wrote its
-figures to `runs/signoff.csv`. `make handoff` collects the hand-off views.
+outside CI. From a clean checkout at 77c2b95 it took 60 minutes on 15 cores (63 at d9aa2c0), and each level's
+run wrote its figures to `runs/signoff.csv`. `make handoff` collects the hand-off views.
