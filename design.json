@@ -23,7 +23,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=blocks", "+test=csi_race", "+test=chain_ready", "+test=skew",
                  "+test=power", "+test=reset_bb", "+test=reset_fb", "+test=tap", "+test=swap",
-                 "+test=tap +sram_fault=u_part2 +sram_fault_ram=u_sram_b0_s1"]
+                 "+test=tap +sram_fault=u_part2 +sram_fault_ram=u_sram_b0_s1", "+test=tap +sram_fault=u_part1 +sram_fault_ram=u_sram_b1_s0 +sram_fault_value=1 +csi_fault=u_csi_hi"]
   },
   "spec": "doc/spec.rst",
   "model": "model/halimede_model.py",

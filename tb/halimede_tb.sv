@@ -1226,6 +1226,13 @@ module halimede_tb;
       bench_error($sformatf("MBIST run %b done %b fail %b, expected fail %b", bits[0], bits[5:1], bits[10:6],
                             planted_faults()));
 
+    // A planted fault also corrupts the functional reads of its word, so a run with one ends at the verdict. The
+    // run without a fault checks the rest.
+    if (planted_faults() != '0) begin
+      note($sformatf("MBIST done %b fail %b with planted faults; the run ends here", bits[5:1], bits[10:6]));
+      return;
+    end
+
     // Every SRAM now holds zeros. The functional path returns as soon as the run bit falls, and data blocks are
     // precoded to zero until a new set is swapped in.
     u_tap.shift_dr(MBIST_BITS, '0, bits);
@@ -1333,7 +1340,8 @@ module halimede_tb;
     wait_idle(3000);
   endtask
 
-  // Memory group of an SRAM given a fault by its model (+sram_fault=u_partN +sram_fault_ram=NAME)
+  // Memory groups of the SRAMs given a fault by their models: +sram_fault=u_partN +sram_fault_ram=NAME in a
+  // partition (groups 0 to 3), +csi_fault=u_csi_lo or u_csi_hi in the CSI store (group 4)
   function automatic logic [4:0] planted_faults();
     string path;
     logic [4:0] groups;
@@ -1344,6 +1352,12 @@ module halimede_tb;
           groups[g] = 1'b1;
       if (groups == '0)
         bench_error($sformatf("+sram_fault=%s names no partition SRAM", path));
+    end
+    if ($value$plusargs("csi_fault=%s", path)) begin
+      if (path == "u_csi_lo" || path == "u_csi_hi")
+        groups[4] = 1'b1;
+      else
+        bench_error($sformatf("+csi_fault=%s names no CSI SRAM", path));
     end
     return groups;
   endfunction

@@ -13,13 +13,16 @@ module fakeram_256x128 (
 
   reg [127:0] mem [0:255];
   reg [127:0] fault_mask;
+  reg [127:0] fault_set;
+  integer     fault_value;
 
   // Planted fault for the memory test
   // +sram_fault=PARTITION +sram_fault_ram=NAME make one cell of word FAULT_WORD read 0 in the instance whose
   // hierarchical name contains both strings. Backslashes and spaces are left out of the name first, so that the
   // escaped instance names of a netlist match as well; a flattened netlist renames the levels between the
   // partition and the SRAM (u_store becomes u_u_store), which is why the two parts are matched apart. The mask
-  // acts on reads, so it also holds in a memory that a netlist run fills at the start.
+  // acts on reads, so it also holds in a memory that a netlist run fills at the start. +sram_fault_value=1 makes
+  // the cell read 1 instead.
   reg [8*64-1:0]  fault_partition;
   reg [8*64-1:0]  fault_ram;
   reg [8*320-1:0] written_name;
@@ -46,6 +49,9 @@ module fakeram_256x128 (
 
   initial begin
     fault_mask = 128'd0;
+    fault_set = 128'd0;
+    if ($value$plusargs("sram_fault_value=%d", fault_value) && fault_value != 0)
+      fault_set = ~128'd0;
     fault_partition = 0;
     fault_ram = 0;
     if ($value$plusargs("sram_fault=%s", fault_partition) && $value$plusargs("sram_fault_ram=%s", fault_ram)) begin
@@ -70,7 +76,7 @@ module fakeram_256x128 (
         mem[addr_in] <= wd_in;
         rd_out <= wd_in;
       end else if (addr_in == FAULT_WORD) begin
-        rd_out <= mem[addr_in] & ~fault_mask;
+        rd_out <= (mem[addr_in] & ~fault_mask) | (fault_set & fault_mask);
       end else begin
         rd_out <= mem[addr_in];
       end
