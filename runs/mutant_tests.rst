@@ -26,8 +26,18 @@ Bench changes
   partition survivors 0 and 100 (the March engine's fail reset and compare), and covers the fail branches of
   ``prc_march.sv`` and ``prc_mbist_ctrl.sv`` that no run reached.
 
+* A twelfth run (``+test=tap +sram_fault=u_part1 +sram_fault_ram=u_sram_b1_s0 +sram_fault_value=1
+  +csi_fault=u_csi_hi``) plants a stuck-at-1 cell in one partition SRAM and one CSI SRAM, and expects fail bits 1
+  and 4 alone. ``+sram_fault_value=1`` makes either model's planted cell read 1, and the CSI model takes
+  ``+csi_fault=NAME`` as the partition model takes its two names. Until then no run planted a fault in a CSI SRAM,
+  and no run one that reads 1 where 0 was written. A planted fault also corrupts the functional reads of its word,
+  so a run with one now ends at the MBIST verdict; the run without a fault checks the rest as before. This run
+  answers survivors of the second draw (``review_seed2.rst``).
+
 Each check was seen to fail: on the caught mutants in the mutant runs, and on scratch copies of the RTL with
-the mutation, in both simulators.
+the mutation, in both simulators. The twelfth run was seen to fail in the simulator on two scratch copies: the
+March engine's read-0 compare tied off (``MBIST run 1 done 11111 fail 00000, expected fail 10010``), and the CSI
+group's first fail update tied to 0 (``MBIST run 1 done 01111 fail 00010``); the eleventh run passes on both.
 
 Survivors that stand
 --------------------
@@ -83,7 +93,13 @@ partition coverage          99.28%, 98.77%          100%, 100%
 gate-level runs             20 of 20 each level     22 of 22 each level
 ==========================  ======================  ======================
 
-The bench's eleven runs take 28.2 s of simulation at the top and 31.0 s at the partition level, against 40 s.
+The bench's eleven runs took 28.2 s of simulation at the top and 31.0 s at the partition level, against 40 s.
+With the twelfth, the sign-off command's own run commands (``bench/run.*.log.cmd``), repeated one after another
+on an otherwise idle machine, took 26.2 s at the top and 26.6 s at the partition level.
+
+With the twelfth run (partial runs ``--only lock,design,bench,mutants,coverage,gatesim`` at both levels, default
+draw): top mutants 28 of 30 and 19 of 20, coverage 98.85% and 97.84%; partition 27 of 30 and 19 of 20, coverage
+100% and 100%; gate-level runs 24 of 24 at each level. The default draw's survivors are the seven above.
 
 The first try of the planted fault named the SRAM by its whole path (``u_part2.u_store.u_sram_b0_s1``). It
 passed on the RTL at both levels and in the top's gate-level runs, but the partition's gate-level runs flatten
