@@ -27,10 +27,17 @@ module fakeram7_256x256 (
   integer         fault_length;
   integer         i;
 
+  // Every variable gets a value at the start, so that a four-state run shows no unknown in the model.
   initial begin
     fault_mask = 256'd0;
     fault_set = 256'd0;
+    fault_value = 0;
     fault_name = 0;
+    written_name = 0;
+    own_name = 0;
+    own_length = 0;
+    fault_length = 0;
+    i = 0;
     if ($value$plusargs("sram_fault_value=%d", fault_value) && fault_value != 0)
       fault_set = ~256'd0;
     if ($value$plusargs("csi_fault=%s", fault_name)) begin

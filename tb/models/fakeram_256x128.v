@@ -50,6 +50,11 @@ module fakeram_256x128 (
   initial begin
     fault_mask = 128'd0;
     fault_set = 128'd0;
+    fault_value = 0;
+    written_name = 0;
+    instance_name = 0;
+    name_length = 0;
+    k = 0;
     if ($value$plusargs("sram_fault_value=%d", fault_value) && fault_value != 0)
       fault_set = ~128'd0;
     fault_partition = 0;
