@@ -765,7 +765,7 @@ reset: the ingress's stream ready register, the gather's egress (chain beats), t
 start with the pin. Every other clk_bb unit takes it through a copy register of its own. These are the
 rest of the ingress, the corner turn and the gather's return registers, with one copy per partition
 band, and the pass-through line, the parser, the engine, the bank control, the MBIST control and the
-status snapshot. We added the copies
+status snapshot. The copies were added
 because one synchronizer driving about 14,000 flops missed timing after global routing. Every copy is
 one flop deep, so these units enter and leave reset one edge after the synchronizer, and none of them
 can receive anything from a unit on the synchronizer before it has left reset. Nothing changes at the
@@ -1124,8 +1124,8 @@ a pad of radius r = 9.0 um (the circle of a 16 um pad's area) then sees about::
 
 For a north partition row on the old mesh this gives 10.8 mV, or 1.71%. The flow's own analysis of
 that grid at the same power gave 3.12%, 1.8 times as much, because a pad feeds only the two or three
-straps of its net that pass under it and the current crowds into them near the pad. We keep that
-factor for the new mesh. The percentages are of 0.63 V, and all figures in this table are estimates.
+straps of its net that pass under it and the current crowds into them near the pad. The same
+factor is kept for the new mesh. The percentages are of 0.63 V, and all figures in this table are estimates.
 
 ==============================  =====  ========  =========  =======  ======  ===========
 region and rail                 bumps  a bump    area each  R        sheet   times 1.8

@@ -103,8 +103,8 @@ under 650 ps can still be found.
 On the partition's own views
 ----------------------------
 
-Once the partition's outline was frozen and its views were written, we ran floorplan, grid, placement and
-the tree again with them (172.26 x 132.3 um, 148 to 188 ps inside at the slow corner) and with the netlist of
+Once the partition's outline was frozen and its views were written, floorplan, grid, placement and
+the tree ran again with them (172.26 x 132.3 um, 148 to 188 ps inside at the slow corner) and with the netlist of
 the top's synthesis target (43,065 cells, 14,485 registers). The die is now 357.70 x 358.83 um. Nothing in the
 scripts changed for it.
 

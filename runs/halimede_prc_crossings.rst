@@ -2,9 +2,8 @@ halimede_prc: clock-domain crossings
 ====================================
 
 The top's first whole sign-off run found 2,568 crossings in func and 2,176 in bypass with no [[crossing]]
-entry, and its draft left the status snapshot's held data and the FIFO words without a scheme. We wrote down
-every crossing and its structure in the interface specification, section Clock-domain crossings, and gave
-each one an entry that names only its own registers. The check was then run alone on the routed top of the
+entry, and its draft left the status snapshot's held data and the FIFO words without a scheme. The interface specification,
+section Clock-domain crossings, now writes down every crossing and its structure and gives each one an entry that names only its own registers. The check was then run alone on the routed top of the
 frozen RTL (fb0e5e6), the layout of the record "halimede_prc: routed from the frozen RTL"::
 
     signoff run signoff/halimede_prc.toml --only crossings --out build/so_cross -j 2
@@ -56,13 +55,13 @@ The 975 crossings per mode that stayed unlisted all started at a reset pin and e
 example rst_bb_n to ``u_fb_frontend.packet_open``, ``u_ingress.ready_q``, ``u_gather.chain[*].data_q`` and the
 reset copy registers, trst_n to ``u_tap.dr_shift`` and ``u_status.image``). Synthesis had merged each reset
 synchronizer's test-mode multiplexer into the reset logic behind it, with the pin as a direct input that case
-analysis on test_mode could not cut, which is also why the mode constraints set those paths false. We wrote no
-entry for them.
+analysis on test_mode could not cut, which is also why the mode constraints set those paths false. No
+entry was written for them.
 
-The RTL now passes the pin through a kept AND cell with test_mode (98cb4a4), and we merged that into this
+The RTL now passes the pin through a kept AND cell with test_mode (98cb4a4), and that was merged into this
 branch. The synthesized netlist and layout of the top in the main build had not been rebuilt from it when this
-record was written, so we ran the check once more on the only layout of the new RTL that existed, the one from
-the flow branch (synthesized at 20:23, routed at 21:01), copied into our own build for that run alone::
+record was written, so the check ran once more on the only layout of the new RTL that existed, the one from
+the flow branch (synthesized at 20:23, routed at 21:01), copied into a separate build for that run alone::
 
     signoff run signoff/halimede_prc.toml --only crossings --out build/so_cross_preview -j 2
 

@@ -3,7 +3,7 @@ halimede_prc: equivalence of the routed top
 
 The routed top (the ECO stage of the RTL frozen at fb0e5e6, 45,783 synthesized cells) is compared with the RTL
 in two ways. The sign-off command's equiv and rtl checks compare the final DEF's netlist with the synthesized
-netlist and with the RTL, in functional mode (scan_en and test_mode at 0). Our own proof (``make equiv-top``)
+netlist and with the RTL, in functional mode (scan_en and test_mode at 0). The project's own proof (``make equiv-top``)
 compares the netlist written from the ECO database, without taps and fill, with the RTL. In both, the four
 partitions and the two CSI SRAMs are boxes, compared at their pins.
 
@@ -62,15 +62,15 @@ change is in the scan library and its callers:
   from the partition pin to the ``scan_in`` port. The calls in the top's placement and clock scripts and the
   chain rule of the scan shift trace ("each top chain enters its own partition chain") follow.
 
-The sign-off configuration then lists only ``scan_out*`` as rewired, and our proof no longer needs to join the
+The sign-off configuration then lists only ``scan_out*`` as rewired, and the own proof no longer needs to join the
 partition pins back in its netlist copy. Two further gains: the top segments can shift with the partitions
 switched off, since the clamp then feeds them zeros, and ``scan_out`` gets the port buffer that the electrical
 check asks for.
 
-Our proof, equiv-top
---------------------
+The own proof, equiv-top
+------------------------
 
-The committed job ended with no verdict, with and without the resets named. We found two causes, and neither
+The committed job ended with no verdict, with and without the resets named. Two causes were found, and neither
 needs the engine's arithmetic kept apart in synthesis:
 
 1. The job reads the synthesis stages as hints, but the stage netlists instantiate ``prc_partition`` without
@@ -104,7 +104,7 @@ minutes of its budget with no verdict.
 
 Both edits are needed. Without the stages, the folded netlist still had 36 registers unknown after 6 minutes
 and ended with no relation found. The RTL check of the sign-off command leaves exactly the engine's multipliers
-undecided, so we take these to be the arithmetic that the stages guide.
+undecided, so these are taken to be the arithmetic that the stages guide.
 
 The whole target takes 64 s when it synthesizes the stages again (the netlist matches the flow's byte for
 byte) and 48 s when they stand. It writes the ECO netlist and proves it in 33 s with 1.6 GB. The synthesized top (``make equiv-top-synth``) now
@@ -128,7 +128,7 @@ pin tied low                                          ``u_part0.coef_data[127]``
 Hierarchy in synthesis
 ----------------------
 
-Before the causes were known we synthesized the top with the complex multiplier and the reciprocal kept as
+Before the causes were known the top was synthesized with the complex multiplier and the reciprocal kept as
 their own modules, to prove them apart. The proof did not need it, so synthesis is unchanged and the top needs
 no rebuild for equivalence. For the record (estimates of the synthesis timer, before layout):
 
@@ -145,7 +145,7 @@ Open
 
 * The sign-off equiv and rtl checks stay open on the 16 partition scan inputs until the chains are reordered as
   proposed above. The rtl check's 630 arithmetic registers will then rest on random runs, which it notes.
-* Our proof still joins the partitions' scan inputs back to their ports in its netlist copy, for the same
+* The own proof still joins the partitions' scan inputs back to their ports in its netlist copy, for the same
   reason. The shift path itself is covered by the scan shift simulation.
 * The proof runs with the guard against new clock and reset pulses off (three clocks), so glitches and crossings
   are left to the sign-off crossing check, and x in the RTL (the coefficient writer's slice read past bit 383)

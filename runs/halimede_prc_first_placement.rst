@@ -58,7 +58,7 @@ mode only.
 Early drop
 ----------
 
-We ran the drop analysis of the flow on this placement, with default activity, 6 mW for each CSI SRAM and an
+The drop analysis of the flow ran on this placement, with default activity, 6 mW for each CSI SRAM and an
 assumed 100 mW for each partition, fed at the bumps. The tool reports each partition at a single point, so its
 current is likely lumped there, and the VDD_PRC and VSS figures are then pessimistic. The first grid had M5 straps every 5.4 um and M7 straps every 10 um
 in the spine. The drop was in the lower layers near the densest logic, so both pitches were halved; M6 stayed at

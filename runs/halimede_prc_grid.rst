@@ -3,7 +3,7 @@ halimede_prc: power grid to the bumps
 
 The top's static drop at the workload's power had to come within its 2.0% share on VDD, VDD_PRC and
 VSS. The estimates from the first placement were 2.42%, 2.71% and 2.79%, and the whole sign-off run of
-the frozen layout gave 1.15%, 3.83% and 3.08%. We resized the M8 and M9 mesh from the current each bump
+the frozen layout gave 1.15%, 3.83% and 3.08%. The M8 and M9 mesh was resized from the current each bump
 carries (specification, section Power grid and IR drop), then moved a strap to where sign-off draws
 the partitions' current, and measured each step with the flow's drop analysis and sign-off's ir check.
 
@@ -69,22 +69,22 @@ Timing and routing
 ------------------
 
 The rebuilt top did not reach detailed routing. The route stage stops unless setup at global route is
-within 5% of the period (-35.5 ps), and both 6 um meshes we built through the flow missed it::
+within 5% of the period (-35.5 ps), and both 6 um meshes built through the flow missed it::
 
     global route: setup WNS -47.5 ps, hold WNS 9.3 ps     (1.8 um straps every 6 um)
     global route: setup WNS -95.4 ps, hold WNS 9.0 ps     (2.0 um straps every 6 um)
 
 The grid with the centre straps placed exactly as the one without them and stopped at the same
 -95.4 ps. The frozen layout had -25.1 ps there. The worst ends are the same as before, the ZF engine's chunk
-products and the synchronized reset into the gather registers. We checked that the grid itself costs
+products and the synchronized reset into the gather registers. A check showed that the grid itself costs
 no routing. Global routing of one placement with the old mesh, the new mesh and the new mesh with the
 centre straps gave the same 960,304 um of wire, the same 489,016 vias and the same congestion (the
 centre straps take 0.3% of the M7 resources). The placements differ from the first routability
 estimate on (iteration 350, 751,120 um of estimated wire against 750,000), so the spread in slack comes
 from placement, which any change to the grid database can move.
 
-To judge the grid on a routed top, we put the new mesh (M8, M9, V7, V8 and the bump pins) and then the
-centre straps onto the routed frozen layout, leaving every signal wire as routed. No routed signal wire on
+To judge the grid on a routed top, the new mesh (M8, M9, V7, V8 and the bump pins) and then the
+centre straps were put onto the routed frozen layout, leaving every signal wire as routed. No routed signal wire on
 M7 comes within 0.2 um of the new straps. That database is what sign-off read above,
 and the router's extraction gives:
 

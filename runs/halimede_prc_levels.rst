@@ -2,7 +2,7 @@ Both levels flat: timing, clk_bb skew and the drop with the partitions off
 ==========================================================================
 
 The top's sign-off times the partitions through their Liberty views, counts clock skew over the top's own
-registers only, and takes every supply as on. Three checks of our own (``scripts/levels.mk``) cover the rest:
+registers only, and takes every supply as on. Three of the project's own checks (``scripts/levels.mk``) cover the rest:
 timing of both levels read flat, clk_bb insertion and skew over every register and SRAM clock pin of both
 levels, and the static drop of the top with the partition domain off. This record is their first runs, on the
 top's clock tree database with wires estimated from its placement, and then on the first routed top.
@@ -37,7 +37,7 @@ the top's registers alone. On the routed top this moved the stream input hold by
 goes through its clamp to the enable of the gather's result clock gate, and that is the worst path out (the
 first version looked at registers only and missed it, which the failure case below showed).
 
-For the drop, a testbench of our own (``tests/levels/bypass_tb.sv``) runs the top's gate netlist in the
+For the drop, a testbench of the project's own (``tests/levels/bypass_tb.sv``) runs the top's gate netlist in the
 simulator with every partition replaced by a model whose outputs are X. The power controller holds sleep,
 acknowledge and no power-good from reset on, so the sequencer goes straight to its off state with isolation on,
 and all four streams run random data through the pass-through line at one beat per cycle. Every chain beat is

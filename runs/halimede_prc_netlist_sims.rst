@@ -11,9 +11,9 @@ at X and every cell is zero delay.
 How the testbench sees the netlists
 -----------------------------------
 
-We did not write new sequences. ``netlist_tb`` instantiates the top-level testbench ``halimede_tb`` whole, and
+No new sequences were written. ``netlist_tb`` instantiates the top-level testbench ``halimede_tb`` whole, and
 the power and tap runs are its own ``+test=power`` and ``+test=tap``, with their scoreboard and expected data.
-The testbench reaches the design only at its ports, so it runs unchanged on a netlist. Around it we added:
+The testbench reaches the design only at its ports, so it runs unchanged on a netlist. Around it are:
 
 * A model of the VDD_PRC rail. The rail is on while pwr_good is 1, as the power controller model drives it. The
   partition's netlist is renamed ``prc_partition_core`` and placed under a module ``prc_partition`` that takes

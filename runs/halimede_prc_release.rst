@@ -1,7 +1,7 @@
 Release 1.0: make signoff from a clean checkout
 ===============================================
 
-We cloned the repository at d9aa2c0 into an empty folder and ran ``make signoff`` there, with no build folder
+The repository was cloned at d9aa2c0 into an empty folder and ``make signoff`` ran there, with no build folder
 and nothing taken from an earlier build. The run synthesized both levels, built the partition and the top to GDS
 (the top through its shift-mode and func ECO stages), ran the sign-off command at each level with ``--record``,
 and then the project's own checks. It took 62 minutes 58 seconds on 15 cores.

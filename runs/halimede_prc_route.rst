@@ -1,7 +1,7 @@
 halimede_prc: new RTL through the tree, a taller spine, and the first routed top
 ===============================================================================
 
-We ran the top again from synthesis with the pipelined ZF engine, the ingress whose stream ready comes from a
+The top ran again from synthesis with the pipelined ZF engine, the ingress whose stream ready comes from a
 register, the MBIST start gated by the sequencer, and the constraints that make the scan ports false in func
 and bypass. Synthesis aims at 93% of each period and gave 43,498 cells and 14,487 registers, with the engine's
 chunk products 131 to 157 ps short by its own estimate of the layout. The first runs used the partition's views
@@ -47,7 +47,7 @@ first column used the netlist before the MBIST change. The tree's worst paths re
     u_zf_engine.u_elim.u_cmul.y3[1] -> k3_chunk[0][28]                             -26.5
     u_zf_engine.u_gram.y2[1] -> p2_chunk[0][20]                                    -24.3
 
-We did not sweep settings for these, since each has a cause in the RTL. Stream ready is a register ANDed with
+No settings were swept for these, since each has a cause in the RTL. Stream ready is a register ANDed with
 the synchronized clk_bb reset, which reaches the west pins through the tree of a net with 14,000 loads. Every
 coefficient bit is one register that feeds four partitions' input bands up to 250 um apart. The engine's 24 x 6
 chunk products end in a full carry chain, and met at placement by 3.8 ps before the tree's derates.
@@ -57,7 +57,7 @@ Global routing
 
 The first global route of the top overflowed (66,807 tracks over capacity at the 25% layer adjustment, and
 still 26,603 at 10%). The CSI SRAMs are 84 um tall, and with a spine of 92 um only M6 and two 4 um strips
-carried wires across them. We counted the nets whose pins lie on both sides of each SRAM column: about 2,050,
+carried wires across them. The nets whose pins lie on both sides of each SRAM column number about 2,050,
 against room for about 1,230. At 445 rows (120.15 um) the route had no overflow, but the engine's nets were
 led round its 40 um gap, and its operand selects came out 610 ps late. An 80 um gap took that to -109 ps
 before repair. A repair_design on the global routes added 21,690 buffers and the incremental route then
@@ -79,7 +79,7 @@ and the engine's stores and selects (-50 to -71 ps).
 Routed past the gate
 --------------------
 
-So that the GDS, the checks and sign-off could run, we ran the rest of the stage by hand from the saved
+So that the GDS, the checks and sign-off could run, the rest of the stage ran by hand from the saved
 global-route database: detailed routing on M2-M7, fill and extraction. The router ended with no violation. The
 ECO stage then ran on the routed database.
 

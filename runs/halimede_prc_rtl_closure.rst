@@ -2,8 +2,8 @@ halimede_prc: stream ready, reset bypass and MBIST compare after the top's sign-
 ===================================================================================
 
 The top's sign-off run on the layout of the frozen RTL (fb0e5e6) left two failures that the RTL causes, and the
-mode constraints still held a false path on the reset pins that a better structure removes. We changed the top's
-RTL for all three and did not touch the partition. Its synthesized netlist, rebuilt from the same sources, is
+mode constraints still held a false path on the reset pins that a better structure removes. The top's
+RTL changed for all three and the partition did not. Its synthesized netlist, rebuilt from the same sources, is
 byte for byte the one that was signed off.
 
 Stream ready
@@ -37,7 +37,7 @@ functional and bypass constraints carried::
 
 The pin now passes an instantiated AND2x2_ASAP7_75t_R with test_mode, which synthesis keeps as it keeps the
 clamp cells (an instantiated cell that an output depends on stays as placed). The five synchronizers give five
-such cells in the netlist. We dropped the false path from both modes and timed the synthesized top in OpenSTA
+such cells in the netlist. The false path was dropped from both modes and the synthesized top was timed in OpenSTA
 with each mode's constraints, listing every path from the three pins:
 
 ============================================  =====  ==========================  ======================

@@ -4,7 +4,7 @@ halimede_prc: scan chains through the partitions
 The top has 16 chains. Chain c enters at scan_in[c], runs through a segment of top flops, and then into chain
 c mod 4 of partition c div 4, whose scan output the RTL already returns through its clamp to scan_out[c]. The
 flow finds each partition scan input's port from the netlist, cuts the join and puts the segment in between.
-This run used a netlist that we synthesized from the working-tree RTL with a local copy of the synthesis script
+This run used a netlist synthesized from the working-tree RTL with a local copy of the synthesis script
 that allows the asynchronous-reset flop (43,212 cells, 13,740 registers), and the placeholder partition views.
 
 How the segments are made

@@ -44,7 +44,7 @@ partition without a lockup, then the other clocks, then the other half, so the p
 Every change of clock has a DLLx1 lockup latch on the clock of the flop before it, and no run ends on a
 synchronizer's first stage.
 
-We first tried the order clk_bb, then clk_fb, with the last lockup latch on clk_fb. The shift timing of that
+The first order tried was clk_bb, then clk_fb, with the last lockup latch on clk_fb. The shift timing of that
 layout failed setup at scan_out[11] and scan_out[13] by 3.45 ns, because the constraints bound every clk_fb to
 clk_bb path to 709 ps for the feedback FIFO, and the scan_out budget of 4 ns then leaves a required time of
 -3.3 ns.
@@ -122,7 +122,7 @@ global route against a floor of -35.5 ps, where the previous build passed at -25
 router took its setup repair at global route back as a whole, since the repaired design timed worse than
 before it, and the worst paths were the ZF engine's complex multiplier and the CSI SRAM read into the MBIST compare. The
 chains' own paths from the ports are false in functional mode, but the new wiring does change the placement,
-so a share of the chains in this cannot be ruled out. We continued past the gate with a scratch copy of the
+so a share of the chains in this cannot be ruled out. The run continued past the gate with a scratch copy of the
 route script, only to check the chains, and the ECO stage then ended at -79.5 ps. This must be watched in
 the next full build of the top.
 

@@ -56,7 +56,7 @@ Causes and fixes
 
 The gate-level runs fail only after the engine has recomputed a set. The clock stage had hung both CSI SRAMs
 on the nearest register net that led back to clk_bb, and the walk back passed through clock gates, so each
-SRAM was clocked behind a gate (``clknet_leaf_0__015502__column0``). An equivalence run of our own showed the
+SRAM was clocked behind a gate (``clknet_leaf_0__015502__column0``). An equivalence run of the project's own showed the
 SRAM clock pins as the first difference once the scan joins were set aside. The clock stage now takes only
 ungated nets (76aab24). The same fault explains power and ir, which run the workload on that netlist.
 

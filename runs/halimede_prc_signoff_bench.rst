@@ -1,7 +1,7 @@
 make signoff from a clean checkout with the bench after the release
 ===================================================================
 
-We cloned the repository at 77c2b95 into an empty folder and ran ``make signoff`` there, with no build folder.
+The repository was cloned at 77c2b95 into an empty folder and ``make signoff`` ran there, with no build folder.
 The commits after d9aa2c0 change the testbench (the checks of ``mutant_tests.rst``), documents and records; no
 RTL, constraint or flow file. The run rebuilt both levels from synthesis to GDS, ran the sign-off command (1.6d)
 at each level with ``--record``, and the project's own checks. It took 60 minutes 10 seconds on 15 cores.

@@ -2,9 +2,9 @@ Hand-off: the views collected from a live build, and the UPF read back
 ======================================================================
 
 ``make handoff`` gathers what chip integration receives into ``build/handoff``, with a manifest of every file,
-its sha256 and its source. We ran it with ``HANDOFF_BUILD`` on the build folder of the main checkout while that
-folder's own sign-off runs were going on, so that nothing had to be rebuilt here, and read the UPF back in
-scratch sessions.
+its sha256 and its source. It ran with ``HANDOFF_BUILD`` on the build folder of the main checkout while that
+folder's own sign-off runs were going on, so that nothing had to be rebuilt here, and the UPF was read back
+in scratch sessions.
 
 Collecting from the main build
 ------------------------------
@@ -49,7 +49,7 @@ top SDC, shift                              top             same
 ==========================================  ==============  ====================================================
 
 The top's GDS is a fact of a build that goes on while its runs are judged, and the manifest shows it. The SDCs
-were our fault: sign-off judged the constraints of the checkout that owns the build folder, and the target took
+were the target's fault: sign-off judged the constraints of the checkout that owns the build folder, and the target took
 those of the checkout it ran in. The target now takes the constraints and the UPF from the build folder's
 checkout (``HANDOFF_CHECKOUT``, by default the folder that holds ``build``), and it prints every file whose
 content differs from the one sign-off judged.
@@ -85,8 +85,8 @@ maximum delay instead, and the 16 unconstrained endpoints are the partitions' sc
 
 In the partition's shift mode the plain session reports 7,632 unconstrained endpoints (4,630 SI pins, 2,904 D
 pins, 96 out_data and 2 scan_out ports), where sign-off's endpoint check reports none. For one of those SI pins
-it finds no path at all, although the launching flop is clocked through a clock gate whose SE pin is at 1. We
-have not found why. The effective SDCs of the sign-off reports give times in ns, so a session that reads the
+it finds no path at all, although the launching flop is clocked through a clock gate whose SE pin is at 1. Why
+has not been found. The effective SDCs of the sign-off reports give times in ns, so a session that reads the
 ASAP7 libraries first (ps) needs ``set_cmd_units -time ns`` before them, which the integration notes now say.
 
 Not run: the target in its own build folder, which would start a whole sign-off run of each level. A dry run
@@ -104,7 +104,7 @@ inside each of the 412 clamps, with the partition pin that it clamps, in ``set_i
 -instance``. The strategy keeps its supply-set form. The declaration comes last, after the input and level
 shifter strategies, so that a reader without ``-instance`` has read everything else when it stops.
 
-Nothing in the flow or the sign-off command reads the UPF, so we read it on the top's synthesized netlist of
+Nothing in the flow or the sign-off command reads the UPF, so it was read on the top's synthesized netlist of
 the closure RTL (46,651 cells), once with the router and once with OpenROAD. Both run ``read_upf`` as a Tcl
 script that stops at the first error, so each command was run on its own to find every one that is refused.
 OpenROAD knows none of the supply network::

@@ -3,7 +3,7 @@ Tests for the mutants that survived the release run
 
 The release run (``halimede_prc_release.rst``) passed the mutant bars at both levels but left survivors: 9, 10,
 19, 30 and 92 at the top, 0, 1, 5, 20, 92 and 100 in the partition. Three bench changes after the release
-catch four of them. For the other seven we found no behaviour at the ports that differs, and the evidence is
+catch four of them. For the other seven no behaviour at the ports that differs was found, and the evidence is
 given below. The design and the mutant draw are unchanged.
 
 Bench changes

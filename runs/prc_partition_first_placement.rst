@@ -50,4 +50,4 @@ check wants a reason of three words or more.
 
 Placing again from the same power-grid database gave exactly these figures. An earlier run of the same
 netlist, before the picture script changed and the chain restarted at the floorplan, gave 36,101 instances and
-+21.8 ps; we did not find what moved it.
++21.8 ps; what moved it was not found.

@@ -9,8 +9,8 @@ spine (south) edge, and the grid is unchanged.
 Outline
 -------
 
-The SRAM row sets the width. Six SRAMs of 16.72 um and two gaps of 2.16 um between pairs take 104.64 um, and we
-keep the channel inside each pair at about 22 um for its bank multiplexer and hold buffers, which gives 3,150
+The SRAM row sets the width. Six SRAMs of 16.72 um and two gaps of 2.16 um between pairs take 104.64 um, and the
+channel inside each pair stays at about 22 um for its bank multiplexer and hold buffers, which gives 3,150
 sites (170.10 um). The height then follows from the routed area. The rows below are the routed figures of the
 RTL with the row-sum and lane changes in, on the first try of the new width (483 rows):
 
@@ -57,7 +57,7 @@ the first routed partition::
 
     u_row_sum.phase[0] -> u_row_sum.unit_im[46]      -12.05 ps (routed, slow corner)
 
-We used that database to try the new ECO stage. It freed SLVT, resized 48 cells (42 of them to SLVT), added 91
+That database served to try the new ECO stage. It freed SLVT, resized 48 cells (42 of them to SLVT), added 91
 hold buffers, routed 403 nets again and reached +0.3 ps setup and +10.5 ps hold with no router violations. The
 RTL then registered the row-sum selects a cycle early and copied the lane operands, and the worst paths moved to
 the operand fan-out into the first multiplier stage with 12 ps to spare::

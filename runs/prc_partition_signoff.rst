@@ -1,7 +1,7 @@
 prc_partition: first full sign-off run
 ======================================
 
-We ran the whole sign-off command on the partition with the frozen outline (170.10 x 130.14 um core), rebuilt
+The whole sign-off command ran on the partition with the frozen outline (170.10 x 130.14 um core), rebuilt
 from synthesis of 7bfaa3d (25-bit lane products and 27-bit row sums) with ``make eco gds views``. The routed
 database met both corners, so the ECO stage passed it on unchanged, and sign-off read the final DEF and the GDS
 streamed from it. The command was run with ``--record``, which wrote the run's main figures to ``signoff.csv``.
@@ -50,7 +50,7 @@ Runs before this one
 --------------------
 
 Two whole runs came first, on the 482-row outline with the RTL of 770a2d2, after a quick run on an earlier
-layout and a whole run that we stopped when its bench would not build. Between them they found the following,
+layout and a whole run that was stopped when its bench would not build. Between them they found the following,
 which is fixed:
 
 - electrical: bist_start and in_valid drove logic straight from the pin (the quick ``--only slack,electrical``

@@ -1,7 +1,7 @@
 prc_partition: whole sign-off run passes
 ========================================
 
-We ran the whole sign-off command again on the partition's final layout (RTL frozen at fb0e5e6, layout of
+The whole sign-off command ran again on the partition's final layout (RTL frozen at fb0e5e6, layout of
 7bfaa3d's netlist, which the freeze did not change) after the testbench answered the failures of the first run:
 the withdrawn-sleep case of the power run, the survivors of the partition's mutant draw (now 26 of 30 and 18 of
 20) and the coverage run that stopped on the power run. The command was run with ``--record``, which rewrote the

@@ -1,7 +1,7 @@
 Second draw of the sign-off command's samples (--seed 2)
 ========================================================
 
-The sign-off command samples the DRC windows and draws the mutants; ``--seed 2`` gives another draw. We ran
+The sign-off command samples the DRC windows and draws the mutants; ``--seed 2`` gives another draw. The runs were
 ``signoff run signoff/LEVEL.toml --only drc --seed 2`` and ``--only mutants --seed 2`` at both levels on the
 layouts and RTL of ``halimede_prc_signoff_bench.rst`` (the same GDS as the release), each with its own
 ``--out``, and again ``--only mutants --seed 2`` after the bench's twelfth run was added.

@@ -2,7 +2,7 @@
 """Walk every reachable state of the credit gate and the partition scheduler together, for LANES 5 to 12.
 
 The gate admits a data group in any cycle in which it has 16 credits, and the group's first lane cycle comes five
-cycles later. For every admission pattern we check that the group starts in its first lane cycle and finishes
+cycles later. For every admission pattern it checks that the group starts in its first lane cycle and finishes
 within SCHED_EDGES more, using the scheduler's own state (the position of lane 0 in its vector).
 """
 
