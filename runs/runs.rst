@@ -60,6 +60,8 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-22  halimede_prc     sign-off (PASS) [21]   +9.4    0       +3.8       (none)    0       16,055 [21]
 2026-12-22  prc_partition    sign-off (PASS) [22]   +18.3   0       +4.3       (none)    0       13,907 [21]
 2026-12-22  halimede_prc     sign-off (PASS) [22]   +9.4    0       +3.8       (none)    0       16,055 [21]
+2026-12-22  prc_partition    sign-off (PASS) [23]   +18.3   0       +4.3       (none)    0       13,907 [21]
+2026-12-22  halimede_prc     sign-off (PASS) [23]   +9.4    0       +3.8       (none)    0       16,055 [21]
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -138,3 +140,8 @@ minutes (record ``halimede_prc_release.rst``). Area is the sign-off report's sta
 [22] ``make signoff`` from a clean checkout of 77c2b95 (the bench after the release; no RTL, constraint or flow
 change), both levels with ``--record`` and the own checks, 60 minutes (record ``halimede_prc_signoff_bench.rst``).
 The layouts are byte-identical to those of note [21].
+
+[23] ``make signoff`` from a clean checkout of ab1b29a (the bench with its twelfth run; no RTL, constraint or
+flow change), both levels with ``--record`` and the own checks, 48 minutes (record
+``halimede_prc_signoff_fault_runs.rst``, which also gives the run at f46d164 that failed the isolation
+simulation's X scan). The layouts are byte-identical to those of note [21].

@@ -17,17 +17,19 @@ The routed top: the four partitions (abstracts under the M8/M9 mesh) 2x2 about t
 logic and the two CSI SRAMs, with the south pins reaching the spine up the channel. `make pictures` draws it
 from the top's final DEF.
 
-**Both levels are signed off.** One `make signoff` from a clean checkout of 77c2b95 rebuilt both levels to GDS
+**Both levels are signed off.** One `make signoff` from a clean checkout of ab1b29a rebuilt both levels to GDS
 and gave SIGNOFF PASS for the partition, `prc_partition` (27 checks), and for the top, `halimede_prc` (28
-checks), and the project's own twelve checks passed (`runs/halimede_prc_signoff_bench.rst`). Release 1.0 (tag
-`v1.0`) records the same verdicts from a clean checkout of d9aa2c0 (`runs/halimede_prc_release.rst`); the commits
-between the two add testbench checks, documents and records, and the layouts of both runs are byte-identical.
+checks), and the project's own twelve checks passed (`runs/halimede_prc_signoff_fault_runs.rst`). Release 1.0
+(tag `v1.0`) records the same verdicts from a clean checkout of d9aa2c0 (`runs/halimede_prc_release.rst`); the
+commits between the two add testbench checks and runs, documents and records, and the layouts of both runs are
+byte-identical.
 
 ## Targets and results
 
-Every figure below comes from the run at 77c2b95, unless the last column names another run. Its figures equal
-the release run's, except mutants and coverage, which the later bench raised. No RTL, constraint or flow file
-has changed since d9aa2c0, and this README was written at the commit that last changed it.
+Every figure below comes from the run at ab1b29a, unless the last column names another run. Its figures equal
+those of the runs at 77c2b95 and d9aa2c0 (the release), except mutants and coverage, which the bench after the
+release raised. No RTL, constraint or flow file has changed since d9aa2c0, and this README was written at the
+commit that last changed it.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
@@ -58,8 +60,8 @@ has changed since d9aa2c0, and this README was written at the commit that last c
 | Coverage | bars of the sign-off command | top 98.8% lines, 97.8% branches; partition 100%, 100% | met | sign-off, both levels |
 | Netlist simulations | isolation, power, BIST, scan on final netlists | all four pass | met | make netlist-sims |
 | Equivalence, own proofs | a proof at each level | EQUIVALENT (exit 0) at both levels | met | make equiv-part equiv-top |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (27 checks) | met | runs/halimede_prc_signoff_bench.rst |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks) | met | runs/halimede_prc_signoff_bench.rst |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (27 checks) | met | runs/halimede_prc_signoff_fault_runs.rst |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks) | met | runs/halimede_prc_signoff_fault_runs.rst |
 
 The drop shares, the 1.25 factor and the mesh are derived in the specification's power section. The workload
 power of the top with its partitions is 320.5 mW at TT.
@@ -78,6 +80,9 @@ Open or weak, none of them a failing check (`signoff/pending` holds no row):
 - seven surviving mutants (top 9, 10 and 92, partition 1, 5, 20 and 92), above the bars; the bench after the
   release catches four of the eleven that the release run left, and for these seven no port shows a
   difference (`runs/mutant_tests.rst`);
+- a second draw of mutants (`--seed 2`) leaves survivors at both levels (top 10, 29, 94 and 101; partition 95, 102
+  and 106), above the bars after the twelfth bench run; the second draw of DRC windows is clean at both levels
+  (`runs/review_seed2.rst`);
 - the isolation simulation's X scan waives the top's BIST read registers at the dump's start;
 - paths through the SRAMs rest on typical-only views, so they are estimates;
 - the top's setup margin is small (+9.4 ps), and a small change moves the route stage's estimate by tens of
@@ -121,5 +126,5 @@ with the bench checks added after the release, it gave 25 passed, 0 failed in 16
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the whole sign-off at each level and
 the own checks (floorplan, clamps, isolation, scan shift, the netlist simulations, equivalence, flat timing,
 clock insertion and skew over both levels, the drop with the domain off and the whole-design figures); it runs
-outside CI. From a clean checkout at 77c2b95 it took 60 minutes on 15 cores (63 at d9aa2c0), and each level's
+outside CI. From a clean checkout at ab1b29a it took 48 minutes on 15 cores (60 at 77c2b95, 63 at d9aa2c0), and each level's
 run wrote its figures to `runs/signoff.csv`. `make handoff` collects the hand-off views.
