@@ -264,6 +264,10 @@ The manifest gives the verdict of the run whose reports are handed over.
 * The GDS files hold no SRAM layout. The memories are abstracts with no layout in the kit, so their cells are
   empty in both GDS files and must be filled with real memories.
 * There is no LEF abstract and no Liberty view of the whole block.
+* DRC is sampled. Each sign-off run checks the kit's deck on a fifth of each die's 10 um windows (281 of 1,404
+  at the top, 51 of 252 in the partition); two different draws are clean at both levels, and the other windows
+  have not been checked (``runs/review_seed2.rst``). Markers of the rules that stock blocks break too are
+  counted, not judged.
 * On the final layout the netlist simulations of isolation, power sequencing, MBIST and scan shift pass, the
   project's own proofs of both routed levels against the RTL end EQUIVALENT, flat timing over both levels
   meets setup (+3.5 ps) and hold (+5.9 ps) between registers, and the drop with the partitions off is within

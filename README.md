@@ -81,8 +81,9 @@ Open or weak, none of them a failing check (`signoff/pending` holds no row):
   release catches four of the eleven that the release run left, and for these seven no port shows a
   difference (`runs/mutant_tests.rst`);
 - a second draw of mutants (`--seed 2`) leaves survivors at both levels (top 10, 29, 94 and 101; partition 95, 102
-  and 106), above the bars after the twelfth bench run; the second draw of DRC windows is clean at both levels
-  (`runs/review_seed2.rst`);
+  and 106), above the bars after the twelfth bench run (`runs/review_seed2.rst`);
+- DRC is sampled: each sign-off run checks a fifth of each die's windows; two draws are clean, and the other
+  windows have not been checked (`runs/review_seed2.rst`);
 - the isolation simulation's X scan waives the top's BIST read registers at the dump's start;
 - paths through the SRAMs rest on typical-only views, so they are estimates;
 - the top's setup margin is small (+9.4 ps), and a small change moves the route stage's estimate by tens of
