@@ -66,6 +66,23 @@ Excerpts of ``build/signoff/LEVEL/report.json`` and of the own checks' outputs:
 Every figure equals those of ``halimede_prc_signoff_bench.rst``. The twelfth run raises no default-draw mutant
 figure: it catches mutants of the second draw (``review_seed2.rst``).
 
+The release bars
+----------------
+
+In the same clone, on the same build, the sign-off command then ran at each level with ``--release`` and
+without ``--record``, so that its record check compared the figures with ``runs/signoff.csv`` instead of
+writing them (partition 9 minutes, top 28 minutes)::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS prc_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS halimede_prc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The figures are those above. ``faults`` is not applicable because the configuration lists no planted fault of
+its own: the project's own checks are seen to fail on bad inputs by their own make targets (for example
+``make equiv-top-fail`` and the failing cases of the netlist simulations and the scan shift), not through the
+sign-off command.
+
 What this run does not change
 -----------------------------
 

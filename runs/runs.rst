@@ -62,6 +62,8 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-22  halimede_prc     sign-off (PASS) [22]   +9.4    0       +3.8       (none)    0       16,055 [21]
 2026-12-22  prc_partition    sign-off (PASS) [23]   +18.3   0       +4.3       (none)    0       13,907 [21]
 2026-12-22  halimede_prc     sign-off (PASS) [23]   +9.4    0       +3.8       (none)    0       16,055 [21]
+2026-12-22  prc_partition    sign-off (PASS) [24]   +18.3   0       +4.3       (none)    0       13,907 [21]
+2026-12-22  halimede_prc     sign-off (PASS) [24]   +9.4    0       +3.8       (none)    0       16,055 [21]
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -145,3 +147,6 @@ The layouts are byte-identical to those of note [21].
 flow change), both levels with ``--record`` and the own checks, 48 minutes (record
 ``halimede_prc_signoff_fault_runs.rst``, which also gives the run at f46d164 that failed the isolation
 simulation's X scan). The layouts are byte-identical to those of note [21].
+
+[24] The sign-off command with ``--release`` at each level on the build of note [23], without ``--record``; the
+record check compared every figure with ``runs/signoff.csv``.

@@ -19,7 +19,8 @@ from the top's final DEF.
 
 **Both levels are signed off.** One `make signoff` from a clean checkout of ab1b29a rebuilt both levels to GDS
 and gave SIGNOFF PASS for the partition, `prc_partition` (27 checks), and for the top, `halimede_prc` (28
-checks), and the project's own twelve checks passed (`runs/halimede_prc_signoff_fault_runs.rst`). Release 1.0
+checks), and the project's own twelve checks passed (`runs/halimede_prc_signoff_fault_runs.rst`); on the same
+build, the sign-off command's release bars (`--release`) passed at both levels as well. Release 1.0
 (tag `v1.0`) records the same verdicts from a clean checkout of d9aa2c0 (`runs/halimede_prc_release.rst`); the
 commits between the two add testbench checks and runs, documents and records, and the layouts of both runs are
 byte-identical.
