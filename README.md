@@ -123,7 +123,8 @@ coverage checks and the RTL isolation simulation; and both levels' flows at full
 project's own checks. It ends with a count of passed and failed steps; from a clean clone at 4151625 it gave
 25 passed, 0 failed in 16 minutes on 15 cores, and built both levels' ECO-stage DEFs byte for byte as the
 release run signed them off (sha256 6ca75ce1... top, 4f7c320f... partition). From a clean clone at 0c2c5c5,
-with the bench checks added after the release, it gave 25 passed, 0 failed in 16 minutes again.
+with the bench checks added after the release, it gave 25 passed, 0 failed in 16 minutes again, and from a clean
+clone at d20bdf4, with the twelfth bench run, 25 passed, 0 failed in 15 minutes with the same DEFs.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the whole sign-off at each level and
 the own checks (floorplan, clamps, isolation, scan shift, the netlist simulations, equivalence, flat timing,
