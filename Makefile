@@ -129,3 +129,7 @@ include scripts/ci.mk
 # Hand-off views for chip integration
 
 include scripts/handoff.mk
+
+# Release 1.1, the ECO on the routed top
+
+-include eco/eco.mk

@@ -1,0 +1,74 @@
+# Release 1.1: per-chain transmit mute, as a functional ECO on the routed top of release 1.0
+#
+# The patches apply to a copy of the 1.0 sources in build/eco/src. Release 1.0's netlists and databases are
+# inputs of the ECO and are never rewritten.
+
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_COPIED := rtl tb model tests/cases
+
+.PHONY: eco-src eco-clean
+
+# Patched copy
+eco-src: $(ECO_SRC)/applied
+
+$(ECO)/src.digest: FORCE
+	$(call digest,$(ECO_PATCHES) eco/eco.mk $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f))
+
+$(ECO_SRC)/applied: $(ECO)/src.digest
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r --parents $(ECO_COPIED) $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch; done
+	touch $@
+
+eco-clean:
+	rm -rf $(ECO)
+
+# Synthesis of the patched copy
+# It is the reference of the equivalence checks and gives the cell list of the change. The layout never takes
+# its netlist: the ECO script adds the change to the routed 1.0 top.
+ECO_SYNTH := $(ECO)/synth
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(COMMON_RTL) $(PART_RTL) $(TOP_RTL))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)/halimede_prc.v
+
+$(ECO_SYNTH)/inputs.digest: $(ECO_SRC)/applied $(PART_VIEWS)/prc_partition_slow.lib FORCE
+	$(call digest,$(ECO_RTL) $(TOP_SDC) $(PART_VIEWS)/prc_partition_slow.lib tools/synth.tcl tools/tools.mk)
+
+$(ECO_SYNTH)/halimede_prc.v: $(ECO_SYNTH)/inputs.digest
+	$(SYNTH_RUN) top halimede_prc out $(ECO_SYNTH) sdc constraints/halimede_prc/func.sdc \
+	  files "$(ECO_RTL)" blackbox prc_partition \
+	  blackbox_lib $(PART_VIEWS)/prc_partition_slow.lib > $(ECO_SYNTH)/synth.log 2>&1
+
+# ECO on the routed top
+ECO_LAYOUT := $(ECO)/layout
+
+.PHONY: eco-layout eco-final
+eco-layout: $(ECO_LAYOUT)/eco.odb
+eco-final: $(ECO)/final/halimede_prc.def $(ECO)/final/halimede_prc.gds
+
+$(ECO_LAYOUT)/eco.digest: $(TOP)/eco.odb FORCE
+	$(call digest,$(TOP)/eco.digest eco/eco.tcl flow/halimede_prc/repair.tcl $(TOP_FLOW) $(TOP_SDC))
+
+$(ECO_LAYOUT)/eco.odb: $(ECO_LAYOUT)/eco.digest
+	@mkdir -p $(ECO_LAYOUT)/logs
+	$(LAYOUT_RUN) eco/eco.tcl > $(ECO_LAYOUT)/logs/eco.log 2>&1
+
+# Final layout, streamed as the 1.0 top's is
+$(ECO)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(PART_VIEWS)/prc_partition.lef
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(TOP_LEFS) \
+	  --reference-dir $(dir $@) > $(ECO)/final/klayout_tech.log 2>&1
+
+$(ECO)/final/halimede_prc.def: $(ECO_LAYOUT)/eco.odb
+	@mkdir -p $(dir $@)
+	cp $(ECO_LAYOUT)/eco.def $@
+
+$(ECO)/final/halimede_prc.gds: $(ECO)/final/halimede_prc.def $(ECO)/final/klayout.lyt $(PART)/final/prc_partition.gds
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=halimede_prc -rd in_def=$< \
+	  -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO)/final/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/final/gds.log 2>&1
+
+-include eco/checks.mk

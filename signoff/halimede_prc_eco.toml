@@ -1,0 +1,16 @@
+# halimede_prc, release 1.1: the per-chain transmit mute as an ECO on the routed top of release 1.0
+
+include = ["signoff/halimede_prc.limits.toml", "signoff/halimede_prc.power.toml", "signoff/halimede_prc.common.toml"]
+name = "halimede_prc-eco"
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/synth/halimede_prc.v"
+def = "build/eco/final/halimede_prc.def"
+gds = "build/eco/final/halimede_prc.gds"
+
+# Start: the last stage of the 1.0 top
+[frozen]
+start = "build/halimede_prc/final/halimede_prc.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the ECO adds cells in free sites and routes only the nets that it touches, so every cell of the 1.0 top stays where it was"
