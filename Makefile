@@ -126,10 +126,10 @@ part-clean:
 -include scripts/levels.mk
 include scripts/ci.mk
 
-# Hand-off views for chip integration
-
-include scripts/handoff.mk
-
 # Release 1.1, the ECO on the routed top
 
 -include eco/eco.mk
+
+# Hand-off views for chip integration
+
+include scripts/handoff.mk

@@ -58,7 +58,7 @@ proc net_of {inst pin} {
   return $net
 }
 
-# A new cell, its inputs on existing nets and its output on a new net of the same name
+# A new cell, its inputs on existing nets and its output on a new net NAME_y
 proc gate {master name inputs {output Y}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [string map {[ \\[ ] \\]} $name]]
@@ -69,7 +69,7 @@ proc gate {master name inputs {output Y}} {
     [$inst findITerm $pin] connect $net
   }
   if {$output ne ""} {
-    [$inst findITerm $output] connect [odb::dbNet_create $block $name]
+    [$inst findITerm $output] connect [odb::dbNet_create $block ${name}_y]
   }
   return $inst
 }
@@ -106,7 +106,8 @@ proc logic_driver {net} {
 # A new scan flop, on the clock and scan enable of a 1.0 flop
 proc scan_flop {name d neighbour} {
   set inst [gate SDFHx1_ASAP7_75t_L $name [dict create D $d CLK [net_of $neighbour CLK] SE [net_of $neighbour SE]] ""]
-  [$inst findITerm QN] connect [odb::dbNet_create [ord::get_db_block] [string map {$ _ [ _ ] _ . _} $name]_n]
+  regsub {\$.*} $name "" register
+  [$inst findITerm QN] connect [odb::dbNet_create [ord::get_db_block] [string map {. _ [ _ ] ""} $register]_qn]
   return $inst
 }
 
@@ -197,7 +198,7 @@ proc add_chain_mute {} {
   set select_hold [out [gate NOR2x1_ASAP7_75t_R eco_select_hold [dict create A $header_take B $select_mute_n]]]
   set select_next_n [out [gate AOI21x1_ASAP7_75t_R eco_select_next_n \
     [dict create A1 $header_take A2 $address4 B $select_hold]]]
-  set inst [gate NOR2x1_ASAP7_75t_R eco_select_mute_d [dict create A $parser_reset B $select_next_n] ""]
+  set inst [gate NOR2x1_ASAP7_75t_R eco_select_mute_reset [dict create A $parser_reset B $select_next_n] ""]
   [$inst findITerm Y] connect [net_of $select_mute D]
 
   # Write at the data word of a CHAIN_MUTE packet, which 1.0 counted as an error
@@ -209,7 +210,7 @@ proc add_chain_mute {} {
   for {set m 0} {$m < 4} {incr m} {
     set next_n [out [gate AO22x1_ASAP7_75t_R eco_chain_mute${m}_next_n \
       [dict create A1 $write A2 $word_n($m) B1 $write_n B2 $chain_mute_n($m)]]]
-    set inst [gate NOR2x1_ASAP7_75t_R eco_chain_mute${m}_d [dict create A $parser_reset B $next_n] ""]
+    set inst [gate NOR2x1_ASAP7_75t_R eco_chain_mute${m}_reset [dict create A $parser_reset B $next_n] ""]
     [$inst findITerm Y] connect [net_of $chain_mute($m) D]
   }
 
@@ -239,7 +240,7 @@ proc add_chain_mute {} {
   set open_q [out [gate INVx1_ASAP7_75t_R eco_open [dict create A [out $open]]]]
   set open_next_n [out [gate AOI22x1_ASAP7_75t_R eco_open_next_n \
     [dict create A1 $line_valid A2 $line_last_n B1 $line_valid_n B2 $open_q]]]
-  set inst [gate NOR2x1_ASAP7_75t_R eco_open_d [dict create A $egress_reset B $open_next_n] ""]
+  set inst [gate NOR2x1_ASAP7_75t_R eco_open_reset [dict create A $egress_reset B $open_next_n] ""]
   [$inst findITerm Y] connect [net_of $open D]
   set start [out [gate NAND2x1_ASAP7_75t_R eco_start [dict create A $line_first_n B $open_q]]]
   set start_n [out [gate AND2x2_ASAP7_75t_R eco_start_n [dict create A $line_first_n B $open_q]]]
@@ -255,7 +256,7 @@ proc add_chain_mute {} {
     set mute_n [out [gate INVx1_ASAP7_75t_R eco_mute${m}_n [dict create A $mute($m)]]]
     set hold_n [out [gate AO22x1_ASAP7_75t_R eco_mute${m}_next_n \
       [dict create A1 $line_valid A2 $mute_n B1 $line_valid_n B2 [out $held]]]]
-    set inst [gate NOR2x1_ASAP7_75t_R eco_mute${m}_d [dict create A $egress_reset B $hold_n] ""]
+    set inst [gate NOR2x1_ASAP7_75t_R eco_mute${m}_reset [dict create A $egress_reset B $hold_n] ""]
     [$inst findITerm Y] connect [net_of $held D]
   }
   stitch_after $valid_flop(0) $flops
@@ -335,7 +336,7 @@ proc add_chain_mute {} {
   unset_dont_touch [get_nets *]
 }
 
-incremental_edit add_chain_mute $results/reports/eco_mute.drc.rpt
+incremental_edit add_chain_mute $results/reports/eco.drc.rpt
 
 set_dont_touch [get_nets -of_objects $partition_outputs]
 set_dont_touch [get_cells -hierarchical *u_clamp*]
@@ -362,3 +363,20 @@ puts "cells added: $added"
 puts [format "ECO: setup WNS %.1f -> %.1f ps, hold WNS %.1f -> %.1f ps" \
   [lindex $before 0] [worst_slack -max] [lindex $before 1] [worst_slack -min]]
 report_stage eco
+
+# Signal nets with more than one pin and no wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+set summary [open $results/reports/eco.summary.txt a]
+puts $summary "cells added $added"
+puts $summary "unrouted nets [llength $unrouted]"
+close $summary
+if {[llength $unrouted]} {
+  puts "unrouted: [lrange $unrouted 0 19]"
+}

@@ -6,10 +6,11 @@ PYTHON ?= python3
 CI_OUT := build/ci
 CI_BENCH_CORES ?= 10
 
-.PHONY: ci ci-bench part-flow-check top-flow-check check-flow-fail
+.PHONY: ci ci-bench ci-bench-eco part-flow-check top-flow-check eco-flow-check check-flow-fail
 
-CI_STEPS := model-test ci-bench iso-sim iso-sim-fail :: \
-  route part-flow-check part-early views top-eco top-flow-check top-early top-power-sources-check equiv-part \
+CI_STEPS := model-test ci-bench ci-bench-eco iso-sim iso-sim-fail :: \
+  route part-flow-check part-early views top-eco top-flow-check top-early top-power-sources-check \
+  eco-layout eco-flow-check equiv-part \
   check-floorplan check-floorplan-fail check-floorplan-top-fail check-clamps check-clamps-fail check-flow-fail \
   scan-shift-part scan-shift-fail scan-shift-top scan-shift-top-fail equiv-top equiv-top-fail
 
@@ -21,6 +22,11 @@ ci-bench:
 	$(SIGNOFF) run signoff/halimede_prc.toml --only lock,design,bench,mutants,coverage -j $(CI_BENCH_CORES) \
 	  --out $(CI_OUT)/signoff_bench
 
+# The ECO's testbench on the patched copy
+ci-bench-eco: eco-src
+	$(SIGNOFF) run signoff/halimede_prc_eco.toml --only lock,design,bench -j $(CI_BENCH_CORES) \
+	  --out $(CI_OUT)/signoff_bench_eco
+
 # The last stage of each level's flow holds no negative slack and no router violation that signoff/pending
 # does not list
 part-flow-check: route
@@ -29,6 +35,9 @@ part-flow-check: route
 top-flow-check: top-eco
 	$(PYTHON) scripts/check_flow.py --level halimede_prc --reports build/halimede_prc/reports --stage eco
 
+eco-flow-check: eco-layout
+	$(PYTHON) scripts/check_flow.py --level halimede_prc-eco --reports build/eco/layout/reports --stage eco
+
 # The flow check must fail on a summary with negative slack and a router violation
 check-flow-fail: route
 	rm -rf $(CI_OUT)/bad_flow && mkdir -p $(CI_OUT)/bad_flow
@@ -36,13 +45,17 @@ check-flow-fail: route
 	  > $(CI_OUT)/bad_flow/route.summary.txt
 	echo "violation type: Short" > $(CI_OUT)/bad_flow/route.drc.rpt
 	! $(PYTHON) scripts/check_flow.py --level prc_partition --reports $(CI_OUT)/bad_flow --stage route --pending /dev/null
+	rm -rf $(CI_OUT)/bad_unrouted && mkdir -p $(CI_OUT)/bad_unrouted
+	printf 'slow setup WNS 1.0 ps\nfast hold WNS 1.0 ps\nunrouted nets 3\n' > $(CI_OUT)/bad_unrouted/eco.summary.txt
+	: > $(CI_OUT)/bad_unrouted/eco.drc.rpt
+	! $(PYTHON) scripts/check_flow.py --level halimede_prc-eco --reports $(CI_OUT)/bad_unrouted --stage eco --pending /dev/null
 
 # Whole sign-off, outside CI: every level from a clean checkout to GDS, the ECO stages included, then the
-# sign-off command at each level (the partition first, since the top's level check reads its report) and the
-# project's own checks
-.PHONY: signoff signoff-part signoff-top own-checks
+# sign-off command at each level (the partition first, since the top's level check reads its report), at the
+# release 1.1 ECO top, and the project's own checks on the 1.0 top and on the ECO
+.PHONY: signoff signoff-part signoff-top signoff-eco own-checks
 
-signoff: signoff-part signoff-top own-checks
+signoff: signoff-part signoff-top own-checks signoff-eco own-checks-eco
 
 # Each level's run writes its figures to runs/signoff.csv.
 SIGNOFF_RUN_ARGS ?= --record
@@ -52,6 +65,10 @@ signoff-part: gds views
 
 signoff-top: signoff-part top-final
 	$(SIGNOFF) run signoff/halimede_prc.toml $(SIGNOFF_RUN_ARGS)
+
+# Release 1.1: the ECO top, on the partition of release 1.0
+signoff-eco: signoff-part eco-final eco-synth eco-src
+	$(SIGNOFF) run signoff/halimede_prc_eco.toml $(SIGNOFF_RUN_ARGS)
 
 OWN_LEVEL_CHECKS := flat-timing clock-skew ir-domain-off design-figures
 
