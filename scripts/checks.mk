@@ -76,11 +76,12 @@ check-floorplan-top-fail:
 
 # Isolation clamps in the top's gate netlist
 TOP_CHECK_NETLIST ?= build/synth/halimede_prc/halimede_prc.v
+CLAMP_RTL_DIR ?= rtl
 CLAMP_CASES := $(wildcard tests/checks/clamps_*.sed)
 
 check-clamps:
 	@test -f $(TOP_CHECK_NETLIST) || { echo "no netlist $(TOP_CHECK_NETLIST)"; exit 1; }
-	$(PYTHON) scripts/check_clamps.py --netlist $(TOP_CHECK_NETLIST) --liberty $(SLOW_LIBS)
+	$(PYTHON) scripts/check_clamps.py --netlist $(TOP_CHECK_NETLIST) --liberty $(SLOW_LIBS) --rtl $(CLAMP_RTL_DIR)
 
 check-clamps-fail:
 	@test -f $(TOP_CHECK_NETLIST) || { echo "no netlist $(TOP_CHECK_NETLIST)"; exit 1; }
@@ -90,7 +91,7 @@ check-clamps-fail:
 	  sed -E -f $$case $(TOP_CHECK_NETLIST) > $(CHECKS)/cases/$$name.v; \
 	  if cmp -s $(TOP_CHECK_NETLIST) $(CHECKS)/cases/$$name.v; then echo "$$name: the case changed nothing"; exit 1; fi; \
 	  $(PYTHON) scripts/check_clamps.py --netlist $(CHECKS)/cases/$$name.v --liberty $(SLOW_LIBS) \
-	    > $(CHECKS)/cases/$$name.log 2>&1 && { echo "$$name: passed, but must fail"; exit 1; }; \
+	    --rtl $(CLAMP_RTL_DIR) > $(CHECKS)/cases/$$name.log 2>&1 && { echo "$$name: passed, but must fail"; exit 1; }; \
 	  grep -q "^CLAMP CHECK FAIL" $(CHECKS)/cases/$$name.log || { echo "$$name: no verdict"; exit 1; }; \
 	  expected=$$(sed -n 's/^# expect: //p' $$case | sort); \
 	  failed=$$(grep -E " FAIL$$" $(CHECKS)/cases/$$name.log | cut -c1-40 | sed 's/ *$$//' | sort); \
@@ -105,7 +106,8 @@ ISO_RTL_DIR ?= rtl
 ISO_RTL = $(ISO_RTL_DIR)/pkg/prc_pkg.sv $(sort $(wildcard $(ISO_RTL_DIR)/common/*.sv)) \
   $(sort $(wildcard $(ISO_RTL_DIR)/part/*.sv))
 ISO_TOP_RTL = $(sort $(wildcard $(ISO_RTL_DIR)/top/*.sv))
-ISO_MODELS = tb/cells/asap7_cells.v $(sort $(wildcard tb/models/*.v)) tests/iso/iso_tb.sv
+TB_DIR ?= tb
+ISO_MODELS = $(TB_DIR)/cells/asap7_cells.v $(sort $(wildcard $(TB_DIR)/models/*.v)) tests/iso/iso_tb.sv
 ISO_SEED ?= 1
 
 # $(1): folder, $(2): top RTL files

@@ -201,7 +201,8 @@ clock-skew-fail: clock-skew
 LEVELS_IR := $(LEVELS)/ir
 LEVELS_IR_CORNER ?= slow
 LEVELS_IR_LIMIT_PCT ?= 2.0
-LEVELS_IR_MODELS = $(SCAN_CELLS) tb/models/fakeram7_256x256.v tests/levels/prc_partition_off.sv
+TB_DIR ?= tb
+LEVELS_IR_MODELS = $(SCAN_CELLS) $(TB_DIR)/models/fakeram7_256x256.v tests/levels/prc_partition_off.sv
 
 LEVELS_VCD := $(LEVELS_IR)/bypass.vcd
 LEVELS_BENCH := tests/levels/bypass_tb.sv tests/levels/prc_partition_off.sv

@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # Runs make targets and closes with a count. A "::" between targets starts another lane: the lanes run side by
-# side, the targets of one lane in turn, and every target runs even after another has failed.
+# side, the targets of one lane in turn, and every target runs even after another has failed. The logs go to
+# build/ci, or to the folder that STEPS_OUT names.
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-rm -f build/ci/lane_*.results
+out=${STEPS_OUT:-build/ci}
+mkdir -p "$out"
+rm -f "$out"/lane_*.results
 
 run_lane() {
   local lane=$1
@@ -11,12 +13,12 @@ run_lane() {
   local target start result
   for target in "$@"; do
     start=$(date +%s)
-    if make --no-print-directory "$target" > "build/ci/$target.log" 2>&1; then
+    if make --no-print-directory "$target" > "$out/$target.log" 2>&1; then
       result=PASS
     else
       result=FAIL
     fi
-    printf '%s %s %d\n' "$target" "$result" $(( $(date +%s) - start )) >> "build/ci/lane_$lane.results"
+    printf '%s %s %d\n' "$target" "$result" $(( $(date +%s) - start )) >> "$out/lane_$lane.results"
   done
 }
 
@@ -27,7 +29,7 @@ pids=()
 for word in "$@" ::; do
   if [ "$word" = "::" ]; then
     if [ "${#current[@]}" -gt 0 ]; then
-      : > "build/ci/lane_$lanes.results"
+      : > "$out/lane_$lanes.results"
       run_lane "$lanes" "${current[@]}" &
       pids+=($!)
       lanes=$((lanes + 1))
@@ -53,9 +55,9 @@ for ((lane = 0; lane < lanes; lane++)); do
     else
       failed=$((failed + 1))
       failures+=("$target")
-      tail -n 25 "build/ci/$target.log" | sed 's/^/    /'
+      tail -n 25 "$out/$target.log" | sed 's/^/    /'
     fi
-  done < "build/ci/lane_$lane.results"
+  done < "$out/lane_$lane.results"
 done
 [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
