@@ -25,6 +25,42 @@ $(ECO_SRC)/applied: $(ECO)/src.digest
 eco-clean:
 	rm -rf $(ECO)
 
+# Runs of the patched testbench that the ECO adds
+# They stand as an extra bench in the ECO's sign-off configuration, which lists them. Each run passes when the
+# simulator exits 0 and the last line is BENCH PASS; a failing run keeps its log as NAME.fail.
+ECO_BENCH := $(ECO)/bench
+ECO_BENCH_RUNS := $(shell $(PYTHON) -c 'import tomllib; c = tomllib.load(open("signoff/halimede_prc_eco.toml", "rb")); \
+  print(" ".join(a[len("+test="):] for b in c["extra_bench"] for a in b["plusargs"]))')
+ECO_BENCH_SOURCES = $(ECO_RTL) $(ECO_SRC)/tb/cells/asap7_cells.v $(addprefix $(ECO_SRC)/tb/,models/fakeram_256x128.v \
+  models/fakeram7_256x256.v halimede_tb_pkg.sv halimede_tb_traffic.sv halimede_tb_feedback.sv halimede_tb_tap.sv \
+  halimede_tb_power.sv halimede_tb.sv)
+
+.PHONY: eco-bench
+eco-bench: $(addprefix $(ECO_BENCH)/,$(addsuffix .log,$(ECO_BENCH_RUNS)))
+	@test -n "$(ECO_BENCH_RUNS)" || { echo "no runs in the ECO's extra bench"; exit 1; }
+	@for run in $(ECO_BENCH_RUNS); do printf '%-18s %s\n' $$run "$$(tail -1 $(ECO_BENCH)/$$run.log)"; done
+
+$(ECO_BENCH)/%.log: $(ECO_SRC)/applied signoff/halimede_prc_eco.toml
+	@mkdir -p $(ECO_BENCH)
+	@rm -f $@ $(ECO_BENCH)/$*.fail
+	$(call sim_run_ts,halimede_tb,1) $(ECO_BENCH_SOURCES) +test=$* +period_ns=0.709 > $(ECO_BENCH)/$*.fail 2>&1 \
+	  || { tail -20 $(ECO_BENCH)/$*.fail; exit 1; }
+	@tail -1 $(ECO_BENCH)/$*.fail | grep -qx 'BENCH PASS' || { tail -20 $(ECO_BENCH)/$*.fail; exit 1; }
+	@mv $(ECO_BENCH)/$*.fail $@
+
+# The runs must fail on an RTL whose egress ignores the mute
+.PHONY: eco-bench-fail
+eco-bench-fail: $(ECO_SRC)/applied
+	rm -rf $(ECO_BENCH)/fail && mkdir -p $(ECO_BENCH)/fail
+	cp -r $(ECO_SRC)/rtl $(ECO_BENCH)/fail/rtl
+	sed -i 's/if (!rst_n || mute) begin/if (!rst_n) begin/' $(ECO_BENCH)/fail/rtl/top/prc_gather.sv
+	! cmp -s $(ECO_SRC)/rtl/top/prc_gather.sv $(ECO_BENCH)/fail/rtl/top/prc_gather.sv
+	$(call sim_run_ts,halimede_tb,1) $(subst $(ECO_SRC)/rtl/,$(ECO_BENCH)/fail/rtl/,$(ECO_BENCH_SOURCES)) \
+	  +test=mute_chains +period_ns=0.709 > $(ECO_BENCH)/fail/mute_chains.log 2>&1 && status=0 || status=$$?; \
+	if [ $$status -eq 0 ] && tail -1 $(ECO_BENCH)/fail/mute_chains.log | grep -qx 'BENCH PASS'; then \
+	  echo "mute_chains passed on an egress without the mute"; exit 1; fi
+	@echo "mute_chains fails on an egress without the mute: $$(tail -1 $(ECO_BENCH)/fail/mute_chains.log)"
+
 # Synthesis of the patched copy
 # It is the reference of the equivalence checks and gives the cell list of the change. The layout never takes
 # its netlist: the ECO script adds the change to the routed 1.0 top.

@@ -6,13 +6,13 @@ PYTHON ?= python3
 CI_OUT := build/ci
 CI_BENCH_CORES ?= 10
 
-.PHONY: ci ci-bench ci-bench-eco part-flow-check top-flow-check eco-flow-check check-flow-fail
+.PHONY: ci ci-bench ci-bench-eco part-flow-check top-flow-check eco-flow-check eco-early check-flow-fail
 
-CI_STEPS := model-test ci-bench ci-bench-eco iso-sim iso-sim-fail :: \
+CI_STEPS := model-test ci-bench ci-bench-eco eco-bench eco-bench-fail iso-sim iso-sim-fail :: \
   route part-flow-check part-early views top-eco top-flow-check top-early top-power-sources-check \
   eco-layout eco-flow-check equiv-part \
   check-floorplan check-floorplan-fail check-floorplan-top-fail check-clamps check-clamps-fail check-flow-fail \
-  scan-shift-part scan-shift-fail scan-shift-top scan-shift-top-fail equiv-top equiv-top-fail
+  scan-shift-part scan-shift-fail scan-shift-top scan-shift-top-fail equiv-top equiv-top-fail eco-equiv-top
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -22,7 +22,7 @@ ci-bench:
 	$(SIGNOFF) run signoff/halimede_prc.toml --only lock,design,bench,mutants,coverage -j $(CI_BENCH_CORES) \
 	  --out $(CI_OUT)/signoff_bench
 
-# The ECO's testbench on the patched copy
+# The 1.0 runs of the testbench on the patched copy; make eco-bench runs those that the ECO adds
 ci-bench-eco: eco-src
 	$(SIGNOFF) run signoff/halimede_prc_eco.toml --only lock,design,bench -j $(CI_BENCH_CORES) \
 	  --out $(CI_OUT)/signoff_bench_eco
@@ -37,6 +37,10 @@ top-flow-check: top-eco
 
 eco-flow-check: eco-layout
 	$(PYTHON) scripts/check_flow.py --level halimede_prc-eco --reports build/eco/layout/reports --stage eco
+
+# The ECO's constraints on its routed database, outside CI (under three minutes)
+eco-early: eco-layout eco-src
+	$(SIGNOFF) run signoff/halimede_prc_eco.toml --early build/eco/layout/eco.def --out build/eco/early
 
 # The flow check must fail on a summary with negative slack and a router violation
 check-flow-fail: route

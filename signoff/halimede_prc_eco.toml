@@ -31,3 +31,16 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 720
+
+# Runs of the mute
+# A bench takes twelve runs at most and the 1.0 runs fill the ECO's, so the runs of release 1.1 form a second
+# bench of the same top. make eco-bench runs them for their verdicts, in CI and in make signoff.
+[[extra_bench]]
+top = "halimede_tb"
+timescale = "1ns/1ps"
+files = ["build/eco/src/tb/models/fakeram_256x128.v", "build/eco/src/tb/models/fakeram7_256x256.v",
+         "build/eco/src/tb/halimede_tb_pkg.sv", "build/eco/src/tb/halimede_tb_traffic.sv",
+         "build/eco/src/tb/halimede_tb_feedback.sv", "build/eco/src/tb/halimede_tb_tap.sv",
+         "build/eco/src/tb/halimede_tb_power.sv", "build/eco/src/tb/halimede_tb.sv"]
+plusargs = ["+test=mute_chains", "+test=mute_open", "+test=mute_map", "+test=mute_bypass", "+test=mute_reset",
+            "+test=mute_first_cycle"]
