@@ -7,7 +7,10 @@ area and pin counts against the floorplan, timing budgets across boundaries and 
 power plans, and the design's own hazards. Every finding came with a failing case and was fixed in the
 plan. A second review of the plan, made in the same way, found six more cases. Later changes to the
 architecture get the same review and a row here (C1 and A1 to A4). Faults that the testbench and the
-checks found in the RTL after the plan review, and that changed the design, are rows F1 to F7.
+checks found in the RTL after the plan review, and that changed the design, are rows F1 to F7. Release
+1.1 adds a transmit mute per chain as an ECO on the routed top of release 1.0. Its review, made in the
+same way, worked the cases of rows M1 to M9 through the change, and a case that passes without a fault
+has the severity none.
 
 The table keeps each case, how serious it is, what was done about it, and the testbench run or the
 project's own check that covers it. Bench runs of the top-level testbench are named by their plusarg,
@@ -115,10 +118,10 @@ tests/unit.
      - Split 2.0% at the top and 0.4% in the partition (2.4% at workload power, 3% at 1.25 times),
        straps over the SRAM row, and an early top IR run with the SRAM powers before the bump map is
        fixed.
-     - sign-off IR drop at both levels with the bumps as sources (the partition's run gives 0.22%,
-       the top's is not yet run on the current die), make ir-domain-off (the top with the domain
-       off, 1.459% on VDD), and make ir-domain-off-fail, which must fail with the limit at half the
-       measured drop
+     - sign-off IR drop at both levels with the bumps as sources (0.22% in the partition, and at the
+       top 1.83% on VSS, its worst rail, in the make signoff run at ab1b29a), make ir-domain-off (the
+       top with the domain off, 0.798% on VDD in the same run), and make ir-domain-off-fail, which
+       must fail with the limit at half the measured drop
    * - R12
      - Streams 0 to 2 present beat n at cycle t and stream 3 at t+3. Counted from the first stream,
        the latency becomes 17 and varies with the skew.
@@ -308,6 +311,117 @@ tests/unit.
      - The MBIST control registers the CSI read data behind a clock gate that runs only during the
        test, and its March C- engine compares with a read latency of two.
      - +test=tap (no group done at 2,330 cycles, all done and none failed at 2,830)
+   * - M1
+     - Architecture change, release 1.1: a transmit mute per chain. When the RF control disables a
+       chain (calibration, a thermal limit, single-antenna operation), the block must send zeros on
+       that chain while the other three go on, with valid, first, last, kind, the latency of 13,
+       acceptance, drop counting and the overrun flag exactly as in release 1.0.
+     - change
+     - CHAIN_MUTE at address 0x04, bits [3:0], reset 0 on rst_bb_n, written by a configuration packet
+       and not readable. The gather zeros all 96 data bits of a muted chain for whole blocks, through
+       one more term of the egress data register's synchronous reset. The RTL change is a patch on a
+       copy of the 1.0 sources. The ECO adds it to the routed 1.0 top from plain cells and ten scan
+       flops, no 1.0 cell moves, and no port changes.
+     - +test=mute_chains (each chain muted and unmuted in mid-traffic with data and training blocks),
+       the ECO's equivalence proof of its netlist against the patched RTL, the ECO's sign-off run
+   * - M2
+     - A write that lands while a block is open. CHAIN_MUTE[2] is set while beat 100 of a 256-beat
+       data block is on its way. Taken from the register at every beat, the mute would send 100
+       precoded beats and 156 zero beats on chain 2, a block that the IFFT can neither use nor
+       recognize as muted.
+     - serious
+     - The egress reads CHAIN_MUTE[m] in the cycle before the edge at which its register loads a
+       block's first beat, and holds that value in a register per chain up to the block's last beat.
+       A write at that edge or later takes effect from the chain's next block. The interface
+       specification gives the rule to the edge.
+     - +test=mute_open, +test=mute_chains
+   * - M3
+     - A block that starts without _first. After a muted block on chain 0 ends with _last, CHAIN_MUTE
+       is cleared and the next block starts without _first, which the ingress accepts as a block
+       start. The same happens when the sender resumes in the middle of a block after rst_bb_n. With
+       the mute taken only at a beat with _first, the old block's mute, or the reset value of the hold
+       register, would run on through the new block, up to 256 beats.
+     - serious
+     - The egress keeps a block-open flag of its own from the line's valid and last. A block starts
+       there, as at the ingress, with a beat that is first or that comes while no block is open, and
+       every such beat reads CHAIN_MUTE again.
+     - +test=mute_reset, +test=mute_first_cycle
+   * - M4
+     - Mute with SPATIAL_MAP. With SPATIAL_MAP = 0xD8 (chain 1 takes stream 2, chain 2 takes stream 1)
+       and CHAIN_MUTE = 0x2, a training block must leave chain 1 at zero and send stream 1 on chain 2.
+       A mute applied to the streams ahead of the map would zero stream 1 on chain 2 and send stream 2
+       on the disabled chain 1. The map is also read in the cycle after the edge that accepts a
+       block's first beat and the mute LATENCY - 1 cycles later, so a block can take the old map with
+       the new mute, and the interface specification did not say so.
+     - minor
+     - The mute acts on the chain's egress register, after the map and the source select, so it
+       follows the chain. The interface specification gives both read points and the outcome of
+       writes to both registers close to the start of a block.
+     - +test=mute_map
+   * - M5
+     - Mute in bypass. With the partitions off, the top sends stream k to chain k through the
+       pass-through line, and a chain muted for single-antenna operation must stay zero through ROUTE,
+       DRAIN, OFF and power-up. A mute on the partitions' return path would not act in bypass, and one
+       reset with the partitions would unmute the chain at power-up.
+     - none
+     - No change. CHAIN_MUTE is held in the parser on VDD and only rst_bb_n resets it, and the zeroing
+       acts after the source select, so it covers both paths and the memory test as well.
+     - +test=mute_bypass
+   * - M6
+     - rst_bb_n in mid-traffic with chains 1 and 3 muted. Beats in flight are lost, and CHAIN_MUTE and
+       the hold registers return to 0, so blocks after the reset leave unmuted until the host writes
+       CHAIN_MUTE again. The egress also leaves reset one edge before the parser, which takes the
+       reset through its copy register, so a block could in principle read CHAIN_MUTE while the parser
+       is still in reset.
+     - minor
+     - No change to the RTL. The reset value 0 is the one asked for, and the mute only puts zeros on a
+       chain that the RF control has already disabled. The interface specification states that the
+       host must write CHAIN_MUTE again after rst_bb_n. A beat accepted in the first cycle after the
+       reset reaches the egress at least LATENCY + 4 edges after the release, long after the parser
+       has left reset, and a write can land only after fb_ready has risen and the word has crossed the
+       FIFO.
+     - +test=mute_reset, +test=mute_first_cycle (a stream beat and a CHAIN_MUTE write in the first
+       cycle after the reset ends), +test=reset_bb
+   * - M7
+     - A write to 0x04, which release 1.0 dropped and counted in the fb error counter. The testbench's
+       chain_ready run sends seven malformed packets and expects the counter at 7, and one of them is
+       a configuration write to 0x04 with data 0. On the 1.1 RTL that write is taken (it writes
+       CHAIN_MUTE = 0), the counter reads 6 and the run fails. A host that used 0x04 to test error
+       counting would mute chains with any data whose low four bits are not 0.
+     - serious
+     - The 1.1 bench sends its malformed write to 0x05, which stays unused, and adds a write to 0x04
+       that must not be counted. +test=mute_chains checks that a write to 0x04 leaves the fb error
+       counter as it was. The
+       interface specification names the unused addresses (0x05 to 0xFF) and says that 0x04 was one of
+       them before release 1.1.
+     - +test=chain_ready on the 1.1 RTL, +test=mute_chains
+   * - M8
+     - Scan of the new flops. The change adds ten flops: select_mute and CHAIN_MUTE[3:0] in the parser,
+       and the block-open flag and the four hold registers in the egress. The 1.0 flow swaps flops for
+       scan flops at the floorplan and stitches the top segments by location after the first global
+       placement. An ECO that keeps every 1.0 cell in place runs neither step, so the ten would stay
+       off the chains, and a stuck-at fault on a chain's mute would go untested.
+     - serious
+     - The ECO builds the ten as scan flops on the clock and scan enable nets of a 1.0 flop and links
+       them into that flop's chain right after it: the parser's five after
+       ``u_fb_parser.select_map``, the egress's five after ``u_gather.chain[0].valid_q``. Each new flop
+       shares its anchor's clock net, so no lockup latch is needed.
+     - make scan-shift-top on the ECO's layout (every top chain), the ECO's sign-off run
+   * - M9
+     - Timing of the zeroing gate. The 384 egress data flops are the chains' port registers at the east
+       end, loaded at edge LATENCY from the return registers in the bands beside the partitions, a
+       path that runs from the west partitions' bands to the east end in one cycle. In the 1.0 netlist
+       each data bit comes from an OAI22 whose data inputs take the return register and the line and
+       whose two select inputs the reset drives high together. A zeroing gate on the data inputs or
+       behind the OAI22 would lengthen the return path, and the mute fans out to 96 bits per chain.
+     - minor
+     - The ECO forces the zeros through the select inputs alone. Each select leaf net of the 1.0 trees
+       gets an OR2 with its chain's mute for that chain's pins, so the data inputs keep their path, no
+       1.0 cell moves, and only new and touched nets are routed again. The mute comes from registers
+       alone (CHAIN_MUTE, the hold register, the line's last stage and the block-open flag). The egress
+       flops keep their clock, so the port skew does not change.
+     - the ECO's sign-off run (setup and hold in every mode, port budgets and port skew), the ECO's
+       equivalence proof
 
 
 Coverage

@@ -13,6 +13,11 @@ The RTL is the one frozen at commit fb0e5e6 with the three changes that the top'
 for (specification, section Function). Both levels are signed off on it from one clean build (record
 ``runs/halimede_prc_release.rst``, release 1.0).
 
+Release 1.1 adds a transmit mute per chain, set by the configuration register CHAIN_MUTE at address 0x04
+(interface specification, sections Chain presentation and Configuration registers). It is made as an ECO on
+the routed top of release 1.0 and changes no port, pin, clock, supply or port budget, so the rules below stay
+as they are. A host that wrote address 0x04 to provoke an fb error must now use an address from 0x05 to 0xFF.
+
 
 Hand-off views
 ==============
@@ -112,13 +117,13 @@ The specification allows 3% static drop at 1.25 times the peak-workload power, w
 workload's own power, shared as 2.0% for the top (bumps to partition pins) and 0.4% for the partition. The
 chip's own drop up to the bumps comes on top of these.
 
-=====================================  =========================================  ==============================
+=====================================  =========================================  ==========================================
 case                                   result                                     record
-=====================================  =========================================  ==============================
+=====================================  =========================================  ==========================================
 partition, workload (65.0 mW)          0.22% VDD_PRC, 0.21% VSS                   ``prc_partition_signoff.rst``
 top, partitions on, workload           within 2.0% on every rail, final layout    ``halimede_prc_signoff_final.rst``
-top, partitions off, bypass traffic    0.91% VDD, 0.89% VSS, final layout         ``halimede_prc_levels_final.rst``
-=====================================  =========================================  ==============================
+top, partitions off, bypass traffic    0.80% VDD, 0.78% VSS, final layout         ``halimede_prc_signoff_fault_runs.rst``
+=====================================  =========================================  ==========================================
 
 
 Pins and layers

@@ -358,6 +358,14 @@ chain{m}_valid is 1 for that one cycle, and _first, _last and _kind are those of
 * stream SPATIAL_MAP[2m+1:2m], for a training or guard block in the functional state,
 * stream m, for every block that starts while the sequencer is not in ON or a memory test runs.
 
+From release 1.1 a chain can be muted. Every beat of a block that is muted on chain m carries 0 in all 96
+bits of chain{m}_data, whichever of the sources above the block comes from. _valid, _first, _last and
+_kind, the latency, acceptance, the drop counter and the overrun flag are exactly as for a block that is
+not muted, and the other chains are not affected. A block is muted on a chain from its first beat to its
+last, or not at all, as CHAIN_MUTE decides (see Configuration registers). At the chains a block starts as
+it does at the ingress, with a beat that has _first = 1 or that is presented while no block is open, so a
+block that starts without _first is also muted as a whole or not at all.
+
 While _valid is 0 the other chain outputs carry no beat and are not checked. The egress data register is
 loaded only with a beat, so chain data holds its last beat while _valid is 0. A beat presented while
 chain{m}_ready is 0 is dropped for that chain only: drop counter m counts it and overrun flag m is set,
@@ -408,9 +416,9 @@ use are ignored.
      - none. Computes a full set (groups 0 to 255) into the shadow bank
 
 fb_last must be on the last word of the count given. A packet of any other type, a packet whose
-fb_last comes early or late, and a configuration write to an unused address are dropped whole through
-fb_last and counted once in the fb error counter. The parser then starts again with the word after
-fb_last. A dropped CSI record writes nothing.
+fb_last comes early or late, and a configuration write to an unused address (0x05 to 0xFF, and 0x04
+before release 1.1) are dropped whole through fb_last and counted once in the fb error counter. The
+parser then starts again with the word after fb_last. A dropped CSI record writes nothing.
 
 For example, the record of group 7 with H[0][0] = 0.5 starts with the words 0x1000_0007 and
 0x4000_0000, and is written to the CSI store one cycle after its 17th word is parsed. A record that
@@ -460,12 +468,34 @@ ignored. rst_bb_n returns them to their reset values.
      -
      - any write clears the overrun flags, the drop counters and the fb error counter
      - in the cycle of the write
+   * - 0x04
+     - CHAIN_MUTE
+     - [3:0]
+     - 0x0
+     - bit m set mutes chain m, whose blocks are then presented with every data bit at 0 (release 1.1)
+     - from the next block that the chain presents
 
 The engine latches ALPHA and OUT_SHIFT when it launches a set. A set that is running keeps the values
 it latched, and a set whose start was held uses the values at its own launch, which include writes that
 arrived after its command. SPATIAL_MAP is read in the cycle after the edge that accepts a block's first
 beat, so a block that is open keeps the old map. In bypass every block uses the identity map, whatever
 SPATIAL_MAP holds. STATUS_CLEAR ignores its data word.
+
+CHAIN_MUTE[m] is read in the cycle before the edge that presents a block's first beat on chain m. That is
+the edge at which the egress register loads the beat, LATENCY edges after the block's first group was
+accepted. The value read holds up to the block's last beat, so a block that is open on the chain keeps
+its old mute. The register is written at the edge that ends the cycle in which the parser handles the
+packet's data word, and a block takes the new value if its first beat is presented at a later edge than
+that. A write at the edge that presents a first beat, or while a block is open, takes effect from the
+next block that the chain presents. For example, at LANES 12 a block whose first group was accepted 12
+edges before the write is presented one edge after it and takes the new value, while a block
+accepted 13 edges before is presented at the edge of the write and keeps the old value to its last beat.
+
+Note that a block's map and its mute are read LATENCY - 1 cycles apart. A block whose first beat leaves
+the ingress before a SPATIAL_MAP write and is presented after a CHAIN_MUTE write takes the old map with
+the new mute. The mute belongs to the chain and not to the stream, so chain m is zero whatever stream
+SPATIAL_MAP gives it. It acts on the pass-through path as on the functional path, in bypass and during a
+memory test alike, and power-down, power-up and the memory test leave CHAIN_MUTE as written.
 
 
 Status
@@ -1044,6 +1074,19 @@ Wherever two requests can meet on one address or resource, the outcome is fixed 
    * - SPATIAL_MAP write in the middle of a block
      - The open block keeps the old map. The new one applies from the first block whose first beat
        leaves the ingress after the write.
+   * - CHAIN_MUTE write while a block is open on that chain
+     - The open block keeps the mute it started with up to its last beat. The new value applies from
+       the next block, the first whose first beat the chain presents at a later edge than the write.
+   * - SPATIAL_MAP and CHAIN_MUTE written close to the start of a block
+     - The block's map is read in the cycle after the edge that accepts its first beat, and its mute
+       LATENCY - 1 cycles later, so it can take the old map with the new mute. Chain m's mute applies
+       whatever stream the map gives it.
+   * - CHAIN_MUTE during power-down, off, power-up or a memory test
+     - Muted chains stay zero on the pass-through path. None of these changes CHAIN_MUTE.
+   * - rst_bb_n while chains are muted
+     - Beats in flight are lost, and CHAIN_MUTE returns to 0. A host that keeps a chain muted must write
+       CHAIN_MUTE again after the reset, and blocks that the chain presents before that write lands
+       are not muted.
    * - compute command during a computation
      - Held, and started when the running set reaches set_ready. Further commands while one is held
        merge with it.

@@ -54,7 +54,9 @@ cycle, and the four coefficient stores always hold identical sets.
 The block is built with LANES = 12. The sections below give the rules for the whole range of LANES
 (5 to 12) where they depend on it, and the figures at 12. They describe the RTL as frozen at commit
 fb0e5e6, with the three changes that the top's first sign-off run called for (stream ready, the reset
-synchronizers' test bypass and the MBIST compare, rows F5 to F7 of the design review).
+synchronizers' test bypass and the MBIST compare, rows F5 to F7 of the design review). That is release
+1.0. Release 1.1 adds a transmit mute per chain, made as an ECO on the routed top of release 1.0 (see
+Chains, and rows M1 to M9 of the design review).
 
 
 Units
@@ -83,7 +85,8 @@ Units
    * - top
      - gather
      - clamps every partition output bit under isolation, puts the partitions' bins back into chain
-       beats, selects partition or pass-through data, counts drops per chain
+       beats, selects partition or pass-through data, zeros the data of muted chains (release 1.1),
+       counts drops per chain
    * - top
      - feedback front end
      - clk_fb interface with the packet-open flag, asynchronous FIFO of 32-bit words into clk_bb
@@ -520,7 +523,9 @@ in normal operation.
 The parser knows three packets: a CSI record (a header and 16 channel values), a configuration write
 (a header and one data word) and a compute command (one word). Anything else, and any packet of the
 wrong length, is dropped through fb_last and counted once. The formats and the registers are given in
-the interface specification, sections Feedback packets and Configuration registers.
+the interface specification, sections Feedback packets and Configuration registers. The registers are
+ALPHA, OUT_SHIFT, SPATIAL_MAP and STATUS_CLEAR at addresses 0x00 to 0x03, and from release 1.1 CHAIN_MUTE
+at 0x04, so a write to 0x04 is no longer dropped and counted as an error.
 
 The stream is processed in order. A CSI record is written to the CSI store in the cycle after its last
 word is parsed, and a compute command reaches the engine after every earlier packet has been handled,
@@ -631,6 +636,19 @@ chain ready high while the block is operating. A beat presented while ready is l
 drop is counted per chain (16 bits, saturating) and sets a sticky overrun flag, and nothing else
 changes. Acceptance and latency stay the same. The drop and the clear are each registered once before
 the counter, so the counter and flag change two cycles after the drop.
+
+Release 1.1 adds a mute per chain, for when the RF control disables a transmit chain (calibration, a
+thermal limit or single-antenna operation). A chain whose CHAIN_MUTE bit is set presents its blocks with
+every data bit at 0, while the other chains go on. The mute is decided per chain for whole blocks at the
+egress. The gather keeps a block-open flag of its own from the line's valid and last, so that a block
+starts there with the same beat as at the ingress. It reads CHAIN_MUTE[m] in the cycle before the egress
+register loads a block's first beat and holds that value in a register per chain up to the block's last
+beat, so a write never cuts a block. The mute is one more term of the egress data register's synchronous
+reset, after the source select. It therefore acts on the functional path and the pass-through line, in
+bypass and during a memory test, and it follows the chain whatever stream the spatial map gives it.
+Valid, first, last, kind, the latency and the drop counting do not change. The exact rule for a write
+that lands while a block is open is given in the interface specification, section Configuration
+registers.
 
 
 Power sequencing
@@ -788,8 +806,8 @@ Every clk_bb flop returns to its reset value.
 
 * The ingress, corner turn, pass-through line and gather are emptied. Beats in flight are lost and the
   chains show no beat for them. The credit returns to CAP.
-* The configuration registers return to their reset values, and the drop counters, overrun flags, fb
-  error counter, set count and last set time are cleared.
+* The configuration registers return to their reset values, so every chain is unmuted, and the drop
+  counters, overrun flags, fb error counter, set count and last set time are cleared.
 * The engine stops, a held start is dropped, active_bank returns to 0 and set_ready to 0.
 * The clk_bb side of the feedback FIFO is reset, and so is its clk_fb side. Words in the FIFO are lost.
   The packet-open flag is kept, so the rest of an interrupted packet is discarded through fb_last. A
@@ -1192,16 +1210,25 @@ top, pairs every 10 um, sign-off           1.15%   3.83%    3.08%   2.0%
 top, pairs every 6 um, flow analysis       1.08%   1.13%    1.07%   2.0%
 top, pairs every 6 um, sign-off            0.76%   2.68%    1.84%   2.0%
 top, and the centre straps, sign-off       0.76%   1.46%    1.84%   2.0%
-top, routed, partitions off, bypass        1.459%           1.351%  2.0%
+top, pairs every 10 um, partitions off     1.459%           1.351%  2.0%
+top, final layout, sign-off                0.62%   1.46%    1.83%   2.0%
+top, final layout, partitions off          0.798%           0.776%  2.0%
 =========================================  ======  =======  ======  =====
 
 All three rails are within the top's share in sign-off, VSS with the least margin (12.9 mV at the
 north-east partition's centre line, where the regular VSS strap stands 0.87 um off). The figures use
 the partitions' power from their own run (65.04 mW each) and the CSI SRAMs at 9.9 mW. The partition
-figures are from "prc_partition: first full sign-off run". The drop with the partitions
-off comes from a gate-level simulation of the routed top under bypass traffic, 56.8 mW in the grid
-with each CSI SRAM counted at 6 mW, on the mesh of pairs every 10 um ("Both levels flat: timing, clk_bb
-skew and the drop with the partitions off"). It has not been run again on the new mesh.
+figures are from "prc_partition: first full sign-off run".
+
+The two rows of the final layout are from the last make signoff, run from a clean checkout at commit
+ab1b29a ("make signoff from a clean checkout with the twelfth bench run"). There sign-off gave the top's
+drop with the partitions on, and the project's own check, make ir-domain-off, the drop with them off.
+That check simulates bypass traffic on the top's final netlist with every partition replaced by a model
+whose outputs are X. It takes the power at the slow corner (0.63 V) from that activity, with the
+partitions at zero and each CSI SRAM at 6 mW, and analyses VDD and VSS with extracted wires, fed at
+their bumps. The final layout carries the mesh of pairs every 6 um with the centre straps. The row
+above them is the same check's first run, on the first routed top with the mesh of pairs every 10 um and
+56.8 mW in the grid ("Both levels flat: timing, clk_bb skew and the drop with the partitions off").
 
 
 Known deviations

@@ -4,7 +4,7 @@ Hand-off: the views collected from a live build, and the UPF read back
 ``make handoff`` gathers what chip integration receives into ``build/handoff``, with a manifest of every file,
 its sha256 and its source. It ran with ``HANDOFF_BUILD`` on the build folder of the main checkout while that
 folder's own sign-off runs were going on, so that nothing had to be rebuilt here, and the UPF was read back
-in scratch sessions.
+in scratch sessions. The excerpts below give paths relative to the repository.
 
 Collecting from the main build
 ------------------------------
@@ -12,14 +12,14 @@ Collecting from the main build
 The first try stopped before it copied anything, because a new whole run of the partition had just emptied its
 sign-off folder::
 
-    missing in /work/main/build:
-      /work/main/build/signoff/prc_partition/report.json
+    missing in build:
+      build/signoff/prc_partition/report.json
 
 The next try waited until both levels had a report. It took 16 s for 211 files (875 MB), and the target closed
 with::
 
-    # sign-off prc_partition: SIGNOFF PASS, report /work/main/build/signoff/prc_partition/report.json of 2026-12-21 22:24 UTC
-    # sign-off halimede_prc: SIGNOFF FAIL, report /work/main/build/signoff/halimede_prc/report.json of 2026-12-21 21:38 UTC
+    # sign-off prc_partition: SIGNOFF PASS, report build/signoff/prc_partition/report.json of 2026-12-21 22:24 UTC
+    # sign-off halimede_prc: SIGNOFF FAIL, report build/signoff/halimede_prc/report.json of 2026-12-21 21:38 UTC
     hand-off in build/handoff: 211 files in manifest.tsv
 
 =======================================  ==============================================================
@@ -57,9 +57,9 @@ content differs from the one sign-off judged.
 After the fix the target ran again once the top's next whole run had finished (SIGNOFF FAIL, open on setup).
 It took 18 s, and every file that a report lists is the one that the report judged::
 
-    # constraints and UPF from the checkout /work/main at d0bdd9a92664, with uncommitted changes
-    # sign-off prc_partition: SIGNOFF PASS, report /work/main/build/signoff/prc_partition/report.json of 2026-12-21 22:24 UTC
-    # sign-off halimede_prc: SIGNOFF FAIL, report /work/main/build/signoff/halimede_prc/report.json of 2026-12-21 23:59 UTC
+    # constraints and UPF from the checkout . at d0bdd9a92664, with uncommitted changes
+    # sign-off prc_partition: SIGNOFF PASS, report build/signoff/prc_partition/report.json of 2026-12-21 22:24 UTC
+    # sign-off halimede_prc: SIGNOFF FAIL, report build/signoff/halimede_prc/report.json of 2026-12-21 23:59 UTC
     hand-off in build/handoff: 213 files in manifest.tsv
 
 =====================================  =================  =================
