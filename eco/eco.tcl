@@ -354,12 +354,17 @@ write_spef $results/eco.spef
 write_verilog $results/eco.v
 
 set added 0
+set added_masters [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $original_insts [$inst getName]] && ![regexp {^(DECAP|FILLER)} [[$inst getMaster] getName]]} {
     incr added
+    dict incr added_masters [[$inst getMaster] getName]
   }
 }
 puts "cells added: $added"
+dict for {master count} [lsort -stride 2 -index 0 $added_masters] {
+  puts [format "  %-24s %4d" $master $count]
+}
 puts [format "ECO: setup WNS %.1f -> %.1f ps, hold WNS %.1f -> %.1f ps" \
   [lindex $before 0] [worst_slack -max] [lindex $before 1] [worst_slack -min]]
 report_stage eco
