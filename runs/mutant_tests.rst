@@ -111,3 +111,32 @@ apart and matches each in the instance name.
 These runs judge the bench alone. The layouts are the release's and were not rebuilt, since no RTL, constraint
 or flow file changed; the whole sign-off runs of the release (``halimede_prc_release.rst``) predate the new
 bench.
+
+Release 1.1
+-----------
+
+At the ECO's configuration (``--only lock,design,bench,mutants,coverage`` at 914d24d, default draw, with the
+six mute runs as its extra bench) the top's figures are those of 1.0: 28 of 30 and 19 of 20 mutants, lines
+98.86% and branches 97.88%. The draw numbers shift by one past the parser, so the mutants of the new logic are
+15 (``mute_q`` stuck at 0, caught by mute_map) and 91 (the parser's write of CHAIN_MUTE suppressed, caught).
+The survivors are 9, 10 and 93, which is 1.0's 92.
+
+Survivor 92 (93 at the ECO) leaves the partition reset off at every power-up after the first. The 1.0 review
+asked for a bench that kills it at both configurations. Three ways were tried, and none can:
+
+* Loss of SRAM contents. The bench's SRAM models are the only bench code inside the design, and a model that
+  loses its contents while VDD_PRC is off changes nothing at the ports: the partitions are drained before
+  isolation, and the reload rewrites every shadow bank before the swap.
+* Loss of register state. The bench may not reach inside the design (the sign-off command's bench rules), and
+  the mutant build renames most internal registers, so the bench cannot make the partitions' flops unknown or
+  random at power-off. Without that loss, a partition that skips its reset holds the drained, idle state that
+  the reset would give it.
+* The sequencer's unit bench (``tests/unit/ctrl``) as an extra bench. It fails on a copy of the sequencer with
+  the mutation ("partition reset released after 6 cycles"), but the sign-off command plants mutants only in the
+  design under the top-level bench. Built on the command's own mutant files with ``+signoff_mutant=92``, the
+  unit bench compiles the unmutated module and passes.
+
+The mutant therefore stays a survivor at both configurations. What it breaks is checked on the netlists: the
+netlist power simulation cuts each partition off while its rail is down, so that its registers and SRAMs lose
+their values, and fails if the partition reset is released less than 16 cycles after the rail is good again
+(``tests/netlist/prc_partition_rail.sv``, ``make netlist-sims``), on the 1.0 top and on the ECO's.

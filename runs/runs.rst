@@ -64,6 +64,11 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-22  halimede_prc     sign-off (PASS) [23]   +9.4    0       +3.8       (none)    0       16,055 [21]
 2026-12-22  prc_partition    sign-off (PASS) [24]   +18.3   0       +4.3       (none)    0       13,907 [21]
 2026-12-22  halimede_prc     sign-off (PASS) [24]   +9.4    0       +3.8       (none)    0       16,055 [21]
+2026-12-22  halimede_prc     ECO 1.1, first run     -34.2   (none)  +5.0       (none)    0       (none) [25]
+2026-12-22  halimede_prc     ECO 1.1, setup repair  +3.5    0       +5.0       (none)    0       (none) [25]
+2026-12-22  prc_partition    sign-off (PASS) [26]   +18.3   0       +4.3       (none)    0       13,907 [21]
+2026-12-22  halimede_prc     sign-off (PASS) [26]   +9.4    0       +3.8       (none)    0       16,055 [21]
+2026-12-22  halimede_prc     ECO sign-off (PASS)    +9.4    0       +3.8       (none)    0       16,082 [26]
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -150,3 +155,12 @@ simulation's X scan). The layouts are byte-identical to those of note [21].
 
 [24] The sign-off command with ``--release`` at each level on the build of note [23], without ``--record``; the
 record check compared every figure with ``runs/signoff.csv``.
+
+[25] Release 1.1, the per-chain transmit mute as an ECO on the routed 1.0 top (record ``halimede_prc_eco.rst``).
+The flow's own figures after the ECO stage. The first run had design repair alone on the new cells; the second
+adds setup repair on them, and its slack is the 1.0 top's.
+
+[26] ``make signoff`` from a clean checkout of 914d24d: the partition, the 1.0 top and the ECO top with
+``--record``, and the own checks on both tops, 81 minutes (record ``halimede_prc_eco.rst``). The partition and
+1.0 top layouts are byte-identical to those of note [21]. The ECO row's area is its standard-cell area plus the
+SRAMs.
