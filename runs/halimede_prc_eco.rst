@@ -99,6 +99,14 @@ The 228 cells are the 10 scan flops, 147 ORs (95 OR2x2, 28 OR2x4 and 21 OR2x6 in
 repair), 38 gates and 9 inverters of the register and egress logic, and 24 buffers (10 from design repair on
 the mute nets, 14 from setup repair).
 
+On the build of that run, ``make handoff`` collected 213 files for release 1.1 (the ECO top with the 1.0
+partition, the ECO's sign-off run in the manifest as SIGNOFF PASS), and ``make handoff HANDOFF_RELEASE=1.0``
+collected the 213 files of release 1.0.
+
+``make ci`` from a clean clone at 304bb95 (the records of this run added) gave 31 passed, 0 failed in 889 s, with
+the ECO stage (32 s), its flow check, the 1.0 runs on the patched copy (32 s), the six mute runs (7 s), their
+failing case and the ECO's equivalence proof (25 s) among the steps, and the same three DEFs.
+
 Before and after
 ----------------
 

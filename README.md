@@ -167,6 +167,9 @@ violations, unrouted nets), the early sign-off run of each level, the equivalenc
 patched RTL among them) and the project's own checks. It ends with a count of passed and failed steps. Release
 1.0's runs: from a clean clone at d20bdf4, 25 passed, 0 failed in 15 minutes, with both levels' ECO-stage DEFs
 byte for byte those that the 1.0 release signed off (sha256 6ca75ce1... top, 4f7c320f... partition).
+With release 1.1, from a clean clone at 304bb95: 31 passed, 0 failed in 15 minutes (889 s) on 15 cores, with
+the same 1.0 DEFs and the ECO's DEF of the signed-off run (sha256 b576ecd7...); the ECO added 32 s to the flow
+lane and its bench runs 40 s to the other.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, the 1.0 top and the 1.1 ECO, and runs the
 whole sign-off at the partition, the 1.0 top and the ECO top, and the own checks on both tops (floorplan,
