@@ -108,3 +108,13 @@ $(ECO)/final/halimede_prc.gds: $(ECO)/final/halimede_prc.def $(ECO)/final/klayou
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/final/gds.log 2>&1
 
 -include eco/checks.mk
+
+# Picture of the ECO's cells on the top, for the documents
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: eco-picture
+eco-picture: $(ECO)/final/halimede_prc.def $(TOP)/final/halimede_prc.def
+	@mkdir -p doc/images
+	$(PYTHON_KLAYOUT) eco/picture.py --start $(TOP)/final/halimede_prc.def --eco $(ECO)/final/halimede_prc.def \
+	  --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(PART_VIEWS)/prc_partition.lef \
+	  --out doc/images/halimede_prc_eco.png

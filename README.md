@@ -33,6 +33,12 @@ top layouts of all these runs are byte-identical.
 
 ### What release 1.1 changes
 
+![Cells of the ECO](doc/images/halimede_prc_eco.png)
+
+The 228 cells of the ECO (red) on the top, with the partitions and the CSI SRAMs: the parser's register in the
+middle of the spine, the egress mute east of the second SRAM, near the chain pins. `make eco-picture` draws it
+from the 1.0 and the ECO DEFs (`eco/picture.py`).
+
 - CHAIN_MUTE at 0x04, reset 0 on rst_bb_n, not readable. A write to 0x04 is no longer dropped and counted as
   an fb error; 0x05 to 0xFF stay unused.
 - A block is muted on a chain from its first beat to its last, or not at all. CHAIN_MUTE is read in the cycle
