@@ -107,6 +107,11 @@ collected the 213 files of release 1.0.
 the ECO stage (32 s), its flow check, the 1.0 runs on the patched copy (32 s), the six mute runs (7 s), their
 failing case and the ECO's equivalence proof (25 s) among the steps, and the same three DEFs.
 
+``make signoff`` ran again from a clean checkout of 4856b1c, whose commits after 914d24d add only this record,
+the run table and the README. It gave the same five verdicts (SIGNOFF PASS at 27, 28 and 29 checks, own checks
+12 and 10 passed), the same three DEFs and a ``runs/signoff.csv`` equal to the committed one, in 84 minutes.
+Release 1.1 is tagged on 4856b1c.
+
 Before and after
 ----------------
 

@@ -69,6 +69,9 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-22  prc_partition    sign-off (PASS) [26]   +18.3   0       +4.3       (none)    0       13,907 [21]
 2026-12-22  halimede_prc     sign-off (PASS) [26]   +9.4    0       +3.8       (none)    0       16,055 [21]
 2026-12-22  halimede_prc     ECO sign-off (PASS)    +9.4    0       +3.8       (none)    0       16,082 [26]
+2026-12-22  prc_partition    sign-off (PASS) [27]   +18.3   0       +4.3       (none)    0       13,907 [21]
+2026-12-22  halimede_prc     sign-off (PASS) [27]   +9.4    0       +3.8       (none)    0       16,055 [21]
+2026-12-22  halimede_prc     ECO sign-off (PASS)    +9.4    0       +3.8       (none)    0       16,082 [27]
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -164,3 +167,6 @@ adds setup repair on them, and its slack is the 1.0 top's.
 ``--record``, and the own checks on both tops, 81 minutes (record ``halimede_prc_eco.rst``). The partition and
 1.0 top layouts are byte-identical to those of note [21]. The ECO row's area is its standard-cell area plus the
 SRAMs.
+
+[27] ``make signoff`` from a clean checkout of 4856b1c (records and README after note [26]; tag ``v1.1``), the same
+verdicts, figures and layouts as note [26], 84 minutes.

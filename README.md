@@ -26,7 +26,9 @@ from the top's final DEF.
 the 1.0 top to GDS, then the ECO top, and gave SIGNOFF PASS for the partition, `prc_partition` (27 checks), the
 1.0 top, `halimede_prc` (28 checks), and the ECO top, `halimede_prc-eco` (29 checks, its [frozen] table and
 goals among them); the own checks passed on the 1.0 top (12) and on the ECO top (10)
-(`runs/halimede_prc_eco.rst`). Release 1.0 (tag `v1.0`) was signed off from a clean checkout of d9aa2c0
+(`runs/halimede_prc_eco.rst`). The same run from a clean checkout of 4856b1c, which adds only records and this
+README, gave the same verdicts, figures and layouts in 84 minutes; release 1.1 is tagged `v1.1` on 4856b1c.
+Release 1.0 (tag `v1.0`) was signed off from a clean checkout of d9aa2c0
 (`runs/halimede_prc_release.rst`), and again at ab1b29a with the later bench, where the release bars
 (`--release`) passed at both levels too (`runs/halimede_prc_signoff_fault_runs.rst`); the partition and 1.0
 top layouts of all these runs are byte-identical.
