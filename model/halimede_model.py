@@ -20,10 +20,12 @@ REG_ALPHA = 0x00
 REG_OUT_SHIFT = 0x01
 REG_SPATIAL_MAP = 0x02
 REG_STATUS_CLEAR = 0x03
+REG_CHAIN_MUTE = 0x04
 
 ALPHA_RESET = 0x000100
 OUT_SHIFT_RESET = 1
 SPATIAL_MAP_IDENTITY = 0xE4
+CHAIN_MUTE_RESET = 0x0
 
 KIND_DATA = 0
 KIND_TRAINING = 1
@@ -249,12 +251,20 @@ def bypass(stream_beats):
     return list(stream_beats)
 
 
-def chain_beats(kind, coef_word, stream_beats, map_value, bypassed=False):
+def mute(chain_beats, mute_value):
+    """CHAIN_MUTE: chain m carries zeros while bit m is set, on every path."""
+    return [0 if (mute_value >> m) & 1 else beat for m, beat in enumerate(chain_beats)]
+
+
+def chain_beats(kind, coef_word, stream_beats, map_value, bypassed=False, mute_value=CHAIN_MUTE_RESET):
+    """Chain beats of one group. The block's CHAIN_MUTE is the value at its first beat, held to its last."""
     if bypassed:
-        return bypass(stream_beats)
-    if kind == KIND_DATA:
-        return precode_beat(coef_word, stream_beats)
-    return spatial_map(stream_beats, map_value)
+        beats = bypass(stream_beats)
+    elif kind == KIND_DATA:
+        beats = precode_beat(coef_word, stream_beats)
+    else:
+        beats = spatial_map(stream_beats, map_value)
+    return mute(beats, mute_value)
 
 
 # Feedback packets (lists of (word, last))

@@ -96,6 +96,14 @@ package halimede_tb_pkg;
     return y;
   endfunction
 
+  // A muted chain carries zeros in every data bit, and the others what they would carry anyway
+  function automatic bit chains_match(quad_t expected, quad_t actual, logic [3:0] mute);
+    for (int m = 0; m < 4; m++)
+      if (mute[m] ? actual[m] !== '0 : actual[m] !== expected[m])
+        return 0;
+    return 1;
+  endfunction
+
   function automatic quad_t spatial_map(logic [7:0] map, quad_t x);
     quad_t y;
     for (int m = 0; m < 4; m++)
@@ -222,6 +230,11 @@ package halimede_tb_pkg;
   logic [7:0] map_committed;
   logic [7:0] map_next;
 
+  // CHAIN_MUTE as the egress may read it at a block's first beat: the value surely in effect, and the value of a
+  // write that may not have landed yet
+  logic [3:0] mute_committed;
+  logic [3:0] mute_next;
+
   // Per-group record version of a mixed generation (0 old, 1 new), for the order check
   bit       group_new [GROUPS];
 
@@ -259,6 +272,8 @@ package halimede_tb_pkg;
     path_required = PATH_BYPASS;
     map_committed = MAP_IDENTITY;
     map_next = MAP_IDENTITY;
+    mute_committed = '0;
+    mute_next = '0;
     latency_min = 64'sh7fffffffffffffff;
     latency_max = 0;
     checked_beats = 0;

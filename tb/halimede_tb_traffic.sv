@@ -50,6 +50,11 @@ module halimede_tb_traffic
     logic [7:0] map_low;
     logic [7:0] map_high;
     int         mask;
+    logic [3:0] mute_old;
+    logic [3:0] mute_new;
+    bit [1:0]   mute_options;
+    int         pairs_old;
+    int         pairs_new;
     bit         started;
     bit         resolved;
     bit         failed;
@@ -82,9 +87,17 @@ module halimede_tb_traffic
   int       block_path [int];
   int       block_gen [int];
 
+  // Block framing at the egress, and the CHAIN_MUTE values that the open block may have taken there
+  bit         egress_open;
+  logic [3:0] egress_mute [2];
+  bit [1:0]   egress_options;
+
   // Chain ready patterns: 0 high, 1 random low, 2 low
   int       ready_mode [4];
   int       ready_low_percent;
+
+  // Blocks that came out with at least one chain muted, by path
+  int       muted_blocks [3];
 
   // Throughput window
   bit       measuring;
@@ -108,7 +121,13 @@ module halimede_tb_traffic
     measure_last = 0;
     pending_base = 0;
     chain_seq = 0;
+    egress_open = 0;
+    egress_mute[0] = '0;
+    egress_mute[1] = '0;
+    egress_options = 2'b01;
     ready_low_percent = 30;
+    for (int p = 0; p < 3; p++)
+      muted_blocks[p] = 0;
     for (int k = 0; k < 4; k++) begin
       stream_block[k] = 0;
       stream_beat[k] = 0;
@@ -187,6 +206,11 @@ module halimede_tb_traffic
     snap.map_low = map_committed;
     snap.map_high = map_next;
     snap.mask = 0;
+    snap.mute_old = '0;
+    snap.mute_new = '0;
+    snap.mute_options = 2'b01;
+    snap.pairs_old = 0;
+    snap.pairs_new = 0;
     snap.started = 0;
     snap.resolved = 0;
     snap.failed = 0;
@@ -332,11 +356,14 @@ module halimede_tb_traffic
     return mask;
   endfunction
 
-  function automatic bit mixed_match(int g, int group_index, quad_t x, quad_t actual, output bit new_record);
+  // A group of a mixed generation comes from the old or the new record of its group. Once a group has shown the new
+  // one, a later block may not show the old one.
+  function automatic bit mixed_match(int g, int group_index, quad_t x, quad_t actual, logic [3:0] mute,
+                                     output bit new_record);
     bit old_match;
     bit new_match;
-    old_match = precode(gen_word[g][group_index], x) == actual;
-    new_match = precode(gen_other[g][group_index], x) == actual;
+    old_match = chains_match(precode(gen_word[g][group_index], x), actual, mute);
+    new_match = chains_match(precode(gen_other[g][group_index], x), actual, mute);
     new_record = new_match && !old_match;
     if (old_match && !new_match && group_new[group_index])
       return 0;
@@ -353,7 +380,11 @@ module halimede_tb_traffic
     int path;
     int gen;
     bit new_record;
+    bit any_new;
     quad_t expected;
+    logic [3:0] mutes [2];
+    int pairs [2];
+    int next_pairs [2];
     string text;
 
     // Reserved kind 3 is taken as guard, and the chains may show it as either. The chains carry _first and _last
@@ -368,31 +399,49 @@ module halimede_tb_traffic
                             group.block, group.beat, kind, first, last, block.kind, block_first && !block.no_first,
                             block_last && !block.no_last));
 
+    // The mute options come from the egress block that this block starts or continues
     if (!expects[group.block].started) begin
       expects[group.block].mask = first_mask(group.block, block.kind);
       expects[group.block].started = 1;
+      expects[group.block].mute_old = egress_mute[0];
+      expects[group.block].mute_new = egress_mute[1];
+      expects[group.block].mute_options = egress_options;
+      expects[group.block].pairs_old = egress_options[0] ? expects[group.block].mask : 0;
+      expects[group.block].pairs_new = egress_options[1] ? expects[group.block].mask : 0;
     end
     mask = expects[group.block].mask;
-    live = 0;
+    mutes[0] = expects[group.block].mute_old;
+    mutes[1] = expects[group.block].mute_new;
+    pairs[0] = expects[group.block].pairs_old;
+    pairs[1] = expects[group.block].pairs_new;
+
+    // Every candidate with every mute option that is still open for the block
+    next_pairs[0] = 0;
+    next_pairs[1] = 0;
     for (int c = 0; c < 10; c++) begin
-      if (mask[c]) begin
-        if (c == 0)
-          expected = group.x;
-        else if (block.kind != KIND_DATA)
-          expected = spatial_map((c == 1) ? expects[group.block].map_low : expects[group.block].map_high, group.x);
-        else if (gen_mixed[c - 1]) begin
-          if (mixed_match(c - 1, index, group.x, actual, new_record)) begin
-            live |= 1 << c;
-            if (new_record && mask == (1 << c))
-              group_new[index] = 1;
+      if (((pairs[0] | pairs[1]) & (1 << c)) == 0)
+        continue;
+      if (c == 0)
+        expected = group.x;
+      else if (block.kind != KIND_DATA)
+        expected = spatial_map((c == 1) ? expects[group.block].map_low : expects[group.block].map_high, group.x);
+      else if (gen_mixed[c - 1]) begin
+        any_new = 0;
+        for (int v = 0; v < 2; v++)
+          if (pairs[v][c] && mixed_match(c - 1, index, group.x, actual, mutes[v], new_record)) begin
+            next_pairs[v] |= 1 << c;
+            any_new |= new_record;
           end
-          continue;
-        end else
-          expected = precode(gen_word[c - 1][index], group.x);
-        if (expected == actual)
-          live |= 1 << c;
-      end
+        if (any_new && mask == (1 << c))
+          group_new[index] = 1;
+        continue;
+      end else
+        expected = precode(gen_word[c - 1][index], group.x);
+      for (int v = 0; v < 2; v++)
+        if (pairs[v][c] && chains_match(expected, actual, mutes[v]))
+          next_pairs[v] |= 1 << c;
     end
+    live = next_pairs[0] | next_pairs[1];
 
     if (live == 0) begin
       if (!expects[group.block].failed) begin
@@ -409,6 +458,11 @@ module halimede_tb_traffic
             text = {text, $sformatf("\n    candidate %0d chain 0 expected %h", c, expected[0])};
           end
         text = {text, $sformatf("\n    chain 0 got %h", actual[0])};
+        case (expects[group.block].mute_options)
+          2'b11: text = {text, $sformatf("\n    CHAIN_MUTE %b or %b", mutes[0], mutes[1])};
+          2'b10: text = {text, $sformatf("\n    CHAIN_MUTE %b", mutes[1])};
+          default: text = {text, $sformatf("\n    CHAIN_MUTE %b", mutes[0])};
+        endcase
         if (beat_errors == 0) begin
           for (int k = 0; k < 4; k++)
             text = {text, $sformatf("\n    stream %0d %h   chain %0d %h", k, group.x[k], k, actual[k])};
@@ -421,13 +475,26 @@ module halimede_tb_traffic
       end
       expects[group.block].failed = 1;
       live = mask;
+      next_pairs = pairs;
     end
     expects[group.block].mask = live;
+    expects[group.block].pairs_old = next_pairs[0];
+    expects[group.block].pairs_new = next_pairs[1];
+    if (next_pairs[0] == 0)
+      egress_options[0] = 0;
+    if (next_pairs[1] == 0)
+      egress_options[1] = 0;
+
+    // A whole block that took the new value shows that the write has landed
+    if (block_last && !expects[group.block].failed && next_pairs[0] == 0 && next_pairs[1] != 0)
+      mute_committed = mutes[1];
 
     if (block_last && !expects[group.block].failed) begin
       path = (live == 1) ? PATH_BYPASS : (live[0] ? 0 : PATH_FUNC);
       block_path[group.block] = path;
       path_blocks[path]++;
+      if (((next_pairs[0] != 0) ? mutes[0] : mutes[1]) != '0)
+        muted_blocks[path]++;
       if (path != 0) begin
         if (path != last_path)
           path_change_cycle = block_first_accept[group.block];
@@ -476,7 +543,9 @@ module halimede_tb_traffic
 
     if (reset_edge) begin
       reset_edge = 0;
+      egress_open = 0;
     end else if (!rst_bb_n) begin
+      egress_open = 0;
       if (chain_valid !== 4'b0000 && reset_applied)
         bench_error($sformatf("chain valid %b while rst_bb_n is low", chain_valid));
     end else if (reset_applied && $isunknown(chain_valid)) begin
@@ -496,6 +565,14 @@ module halimede_tb_traffic
           latency_max = latency;
         for (int m = 0; m < 4; m++)
           actual[m] = chain_data[m];
+
+        // As at the ingress, a beat starts a block at the egress if it is first or no block is open
+        if (chain_first[0] === 1'b1 || !egress_open) begin
+          egress_mute[0] = mute_committed;
+          egress_mute[1] = mute_next;
+          egress_options = (mute_next != mute_committed) ? 2'b11 : 2'b01;
+        end
+        egress_open = chain_last[0] !== 1'b1;
         if (chain_kind[0] !== chain_kind[1] || chain_kind[0] !== chain_kind[2] || chain_kind[0] !== chain_kind[3] ||
             chain_first[0] !== chain_first[3] || chain_last[0] !== chain_last[3])
           bench_error("chain kind, first or last differ between chains");
@@ -515,6 +592,22 @@ module halimede_tb_traffic
       end
     end
   end
+
+  // A block's mute options: bit 0 for the value in effect when it started at the egress, bit 1 for a write that
+  // may have landed before that
+  function automatic bit presented(int id);
+    return expects.exists(id) && expects[id].started;
+  endfunction
+
+  function automatic bit [1:0] mute_options(int id);
+    return presented(id) ? expects[id].mute_options : 2'b00;
+  endfunction
+
+  function automatic logic [3:0] mute_taken(int id);
+    if (!presented(id))
+      return 'x;
+    return (expects[id].pairs_old != 0) ? expects[id].mute_old : expects[id].mute_new;
+  endfunction
 
   // Training and guard blocks that were presented without skew or gaps must move at one beat per cycle
   function automatic void check_block_rates();

@@ -156,6 +156,7 @@ module halimede_prc
   logic                      seq_bypass;
   logic                      mbist_route;
   logic [7:0]                spatial_map;
+  logic [3:0]                chain_mute;
   logic                      block_open;
   logic                      active_bank;
   logic                      set_ready;
@@ -420,6 +421,7 @@ module halimede_prc
     .chain_last     (chain_last),
     .chain_kind     (chain_kind),
     .chain_ready    (chain_ready),
+    .chain_mute     (chain_mute),
     .status_clear   (status_clear),
     .drop_count     (drop_count),
     .overrun        (overrun),
@@ -514,6 +516,7 @@ module halimede_prc
     .alpha            (alpha),
     .out_shift        (out_shift),
     .spatial_map      (spatial_map),
+    .chain_mute       (chain_mute),
     .status_clear     (status_clear),
     .compute_start    (compute_start),
     .fb_errors        (fb_errors)

@@ -4,6 +4,7 @@
 // 16 channel words in a 512-bit register, one clock-gated word at a time, and is written to the CSI store in the
 // cycle after its last word. Configuration writes and compute commands act when their last word arrives. A
 // packet of unknown type, unknown register or wrong length is counted once and dropped through its last word.
+// Release 1.1 adds CHAIN_MUTE at address 0x04, one bit per chain, written like the other registers.
 module prc_fb_parser (
   input  logic         clk_bb,
   input  logic         rst_bb_n,
@@ -24,6 +25,7 @@ module prc_fb_parser (
   output logic [23:0]  alpha,
   output logic [3:0]   out_shift,
   output logic [7:0]   spatial_map,
+  output logic [3:0]   chain_mute,
   output logic         status_clear,
   output logic         compute_start,
   output logic [15:0]  fb_errors
@@ -75,6 +77,7 @@ module prc_fb_parser (
   logic       select_shift;
   logic       select_map;
   logic       select_clear;
+  logic       select_mute;
   logic       config_done;
   logic       error;
 
@@ -83,7 +86,8 @@ module prc_fb_parser (
   assign header_config = (state == HEADER) && (packet_type == TYPE_CONFIG) && !last;
   assign header_compute = (state == HEADER) && (packet_type == TYPE_COMPUTE) && last;
   assign record_done = (state == RECORD) && (word_index == 4'd15) && last;
-  assign config_done = (state == CONFIG) && last && (select_alpha || select_shift || select_map || select_clear);
+  assign config_done = (state == CONFIG) && last && (select_alpha || select_shift || select_map || select_clear ||
+                                                       select_mute);
 
   always_comb begin
     case (state)
@@ -139,6 +143,7 @@ module prc_fb_parser (
       select_shift <= 1'b0;
       select_map <= 1'b0;
       select_clear <= 1'b0;
+      select_mute <= 1'b0;
     end else if (take && state == HEADER) begin
       if (header_csi) begin
         csi_wr_group <= word[7:0];
@@ -147,6 +152,7 @@ module prc_fb_parser (
       select_shift <= (word[15:8] == 8'h01);
       select_map <= (word[15:8] == 8'h02);
       select_clear <= (word[15:8] == 8'h03);
+      select_mute <= (word[15:8] == 8'h04);
     end
   end
 
@@ -181,6 +187,7 @@ module prc_fb_parser (
       alpha <= 24'h000100;
       out_shift <= 4'd1;
       spatial_map <= 8'hE4;
+      chain_mute <= 4'h0;
     end else begin
       csi_wr_valid <= take && record_done;
       status_clear <= take && config_done && select_clear;
@@ -195,6 +202,9 @@ module prc_fb_parser (
       end
       if (take && config_done && select_map) begin
         spatial_map <= word[7:0];
+      end
+      if (take && config_done && select_mute) begin
+        chain_mute <= word[3:0];
       end
     end
   end

@@ -4,7 +4,9 @@
 // reaches a top register (edge LATENCY-1 for the results). The egress register (edge LATENCY) takes its control
 // from the pass-through line and its data from the line or, for functional beats, from the return registers,
 // where chain m's bin 4n+p is partition p's y[m]. A beat is always presented on time, and one presented while
-// its chain is not ready is counted as dropped.
+// its chain is not ready is counted as dropped. A muted chain presents zeros in every data bit of a whole block:
+// its CHAIN_MUTE bit is read with the block's first beat, as the egress register loads it, and held to the
+// block's last beat.
 module prc_gather
   import prc_pkg::*;
 (
@@ -36,6 +38,7 @@ module prc_gather
   output logic [3:0]                chain_last,
   output logic [3:0][1:0]           chain_kind,
   input  logic [3:0]                chain_ready,
+  input  logic [3:0]                chain_mute,
 
   // status, BIST and scan
   input  logic                      status_clear,
@@ -128,6 +131,21 @@ module prc_gather
   // Egress
   logic clear_q;
 
+  // Block framing as the egress sees it, as the ingress does: a beat starts a block if it is a first beat or no
+  // block is open.
+  logic open_q;
+  logic start;
+
+  assign start = line_first | ~open_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_q <= 1'b0;
+    end else if (line_valid) begin
+      open_q <= ~line_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_q <= 1'b0;
@@ -147,6 +165,19 @@ module prc_gather
     logic                 drop_q;
     logic [15:0]          count_q;
     logic                 overrun_q;
+    logic                 mute_q;
+    logic                 mute;
+
+    // Mute of the block: CHAIN_MUTE[m] at its first beat, held to its last
+    assign mute = start ? chain_mute[m] : mute_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mute_q <= 1'b0;
+      end else if (line_valid) begin
+        mute_q <= mute;
+      end
+    end
 
     // Bin 4n+p from partition p
     for (genvar p = 0; p < 4; p++) begin : bin
@@ -161,7 +192,7 @@ module prc_gather
     );
 
     always_ff @(posedge egress_clk) begin
-      if (!rst_n) begin
+      if (!rst_n || mute) begin
         data_q <= '0;
       end else if (line_path) begin
         data_q <= line_data[m];
