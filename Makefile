@@ -10,6 +10,11 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# Both levels to GDS, with the partition's views
+.DEFAULT_GOAL := all
+.PHONY: all
+all: gds views top-final
+
 COMMON_RTL := rtl/pkg/prc_pkg.sv $(filter-out rtl/pkg/%,$(sort $(wildcard rtl/common/*.sv)))
 
 # A stage runs again when the content of its inputs changes. Each stage keeps a digest of its inputs, which is
@@ -82,7 +87,7 @@ PART_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 $(PART)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
-	@mkdir -p $(dir $@)
+	@mkdir -p $(dir $@) $(PART)/logs
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(PART_LEFS) \
 	  --reference-dir $(dir $@) > $(PART)/logs/klayout_tech.log 2>&1
 
@@ -125,10 +130,6 @@ part-clean:
 -include tests/netlist/netlist.mk
 -include scripts/levels.mk
 include scripts/ci.mk
-
-# Release 1.1, the ECO on the routed top
-
--include eco/eco.mk
 
 # Hand-off views for chip integration
 

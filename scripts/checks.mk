@@ -1,5 +1,5 @@
-# Project checks that the sign-off command does not make: floorplan and scan, isolation clamps, and the four-state
-# isolation simulation
+# Project checks that the sign-off command does not make: floorplan and scan, isolation clamps, the four-state
+# isolation simulation and the mute runs of the testbench
 
 CHECKS := build/checks
 PYTHON ?= python3
@@ -76,12 +76,11 @@ check-floorplan-top-fail:
 
 # Isolation clamps in the top's gate netlist
 TOP_CHECK_NETLIST ?= build/synth/halimede_prc/halimede_prc.v
-CLAMP_RTL_DIR ?= rtl
 CLAMP_CASES := $(wildcard tests/checks/clamps_*.sed)
 
 check-clamps:
 	@test -f $(TOP_CHECK_NETLIST) || { echo "no netlist $(TOP_CHECK_NETLIST)"; exit 1; }
-	$(PYTHON) scripts/check_clamps.py --netlist $(TOP_CHECK_NETLIST) --liberty $(SLOW_LIBS) --rtl $(CLAMP_RTL_DIR)
+	$(PYTHON) scripts/check_clamps.py --netlist $(TOP_CHECK_NETLIST) --liberty $(SLOW_LIBS)
 
 check-clamps-fail:
 	@test -f $(TOP_CHECK_NETLIST) || { echo "no netlist $(TOP_CHECK_NETLIST)"; exit 1; }
@@ -91,7 +90,7 @@ check-clamps-fail:
 	  sed -E -f $$case $(TOP_CHECK_NETLIST) > $(CHECKS)/cases/$$name.v; \
 	  if cmp -s $(TOP_CHECK_NETLIST) $(CHECKS)/cases/$$name.v; then echo "$$name: the case changed nothing"; exit 1; fi; \
 	  $(PYTHON) scripts/check_clamps.py --netlist $(CHECKS)/cases/$$name.v --liberty $(SLOW_LIBS) \
-	    --rtl $(CLAMP_RTL_DIR) > $(CHECKS)/cases/$$name.log 2>&1 && { echo "$$name: passed, but must fail"; exit 1; }; \
+	    > $(CHECKS)/cases/$$name.log 2>&1 && { echo "$$name: passed, but must fail"; exit 1; }; \
 	  grep -q "^CLAMP CHECK FAIL" $(CHECKS)/cases/$$name.log || { echo "$$name: no verdict"; exit 1; }; \
 	  expected=$$(sed -n 's/^# expect: //p' $$case | sort); \
 	  failed=$$(grep -E " FAIL$$" $(CHECKS)/cases/$$name.log | cut -c1-40 | sed 's/ *$$//' | sort); \
@@ -106,8 +105,7 @@ ISO_RTL_DIR ?= rtl
 ISO_RTL = $(ISO_RTL_DIR)/pkg/prc_pkg.sv $(sort $(wildcard $(ISO_RTL_DIR)/common/*.sv)) \
   $(sort $(wildcard $(ISO_RTL_DIR)/part/*.sv))
 ISO_TOP_RTL = $(sort $(wildcard $(ISO_RTL_DIR)/top/*.sv))
-TB_DIR ?= tb
-ISO_MODELS = $(TB_DIR)/cells/asap7_cells.v $(sort $(wildcard $(TB_DIR)/models/*.v)) tests/iso/iso_tb.sv
+ISO_MODELS = tb/cells/asap7_cells.v $(sort $(wildcard tb/models/*.v)) tests/iso/iso_tb.sv
 ISO_SEED ?= 1
 
 # $(1): folder, $(2): top RTL files
@@ -138,6 +136,57 @@ iso-sim-fail:
 	@if ! grep -q "^ISO FAIL" $(ISO_FAIL)/sim.log && ! grep -q "^unknown at" $(ISO_FAIL)/scan.log; then \
 	  echo "the run with a clamp enable tied high did not fail on an unknown value"; exit 1; fi
 	@echo "iso-sim fails as expected with a clamp enable tied high"
+
+# Mute runs of the testbench
+# They are the extra bench of the top's sign-off configuration, which the sign-off command runs for mutants and
+# coverage alone, so their verdicts come from here. A run passes when the simulator exits 0 and the last line is
+# BENCH PASS. A failing run keeps its log as NAME.fail.
+MUTE_CONFIG := signoff/halimede_prc.toml
+MUTE_OUT := build/bench/mute
+MUTE_PERIOD_NS ?= 0.709
+mute_bench = $(shell $(PYTHON) -c 'import tomllib; \
+  benches = tomllib.load(open("$(MUTE_CONFIG)", "rb"))["extra_bench"]; \
+  assert len(benches) == 1; bench = benches[0]; print(" ".join($(1)))')
+MUTE_TOP := $(call mute_bench,[bench["top"]])
+MUTE_RUNS := $(call mute_bench,a.removeprefix("+test=") for a in bench["plusargs"])
+MUTE_RTL_PATTERNS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MUTE_RTL := $(foreach pattern,$(MUTE_RTL_PATTERNS),$(sort $(wildcard $(pattern))))
+MUTE_SOURCES := $(MUTE_RTL) tb/cells/asap7_cells.v $(call mute_bench,bench["files"])
+
+.PHONY: mute-bench mute-bench-fail
+
+mute-bench: $(addprefix $(MUTE_OUT)/,$(addsuffix .log,$(MUTE_RUNS)))
+	@test -n "$(MUTE_RUNS)" || { echo "no extra bench with the mute runs in $(MUTE_CONFIG)"; exit 1; }
+	@for run in $(MUTE_RUNS); do printf '%-18s %s\n' $$run "$$(tail -1 $(MUTE_OUT)/$$run.log)"; done
+
+$(MUTE_OUT)/%.log: $(MUTE_SOURCES) $(wildcard tests/cases/*) $(MUTE_CONFIG) design.json
+	@mkdir -p $(MUTE_OUT)
+	@rm -f $@ $(MUTE_OUT)/$*.fail
+	$(call sim_run_ts,$(MUTE_TOP),1) $(MUTE_SOURCES) +test=$* +period_ns=$(MUTE_PERIOD_NS) \
+	  > $(MUTE_OUT)/$*.fail 2>&1 || { tail -20 $(MUTE_OUT)/$*.fail; exit 1; }
+	@tail -1 $(MUTE_OUT)/$*.fail | grep -qx 'BENCH PASS' || { tail -20 $(MUTE_OUT)/$*.fail; exit 1; }
+	@mv $(MUTE_OUT)/$*.fail $@
+
+# mute_chains must end in the bench's own failure verdict on a gather whose egress ignores the mute. A run that
+# stops before the verdict, such as on a compile error, shows nothing about the runs.
+MUTE_FAIL := $(MUTE_OUT)/fail
+MUTE_FAIL_CASE := tests/checks/mute_egress_ignored.sed
+
+mute-bench-fail:
+	@test -n "$(MUTE_RUNS)" || { echo "no extra bench with the mute runs in $(MUTE_CONFIG)"; exit 1; }
+	rm -rf $(MUTE_FAIL) && mkdir -p $(MUTE_FAIL)
+	sed -E -f $(MUTE_FAIL_CASE) rtl/top/prc_gather.sv > $(MUTE_FAIL)/prc_gather.sv
+	@! cmp -s rtl/top/prc_gather.sv $(MUTE_FAIL)/prc_gather.sv || { echo "the case changed nothing"; exit 1; }
+	$(call sim_run_ts,$(MUTE_TOP),1) $(patsubst rtl/top/prc_gather.sv,$(MUTE_FAIL)/prc_gather.sv,$(MUTE_SOURCES)) \
+	  +test=mute_chains +period_ns=$(MUTE_PERIOD_NS) > $(MUTE_FAIL)/mute_chains.log 2>&1 \
+	  && echo "simulation exit 0" >> $(MUTE_FAIL)/mute_chains.log \
+	  || echo "simulation exit $$?" >> $(MUTE_FAIL)/mute_chains.log
+	@! grep -qx 'BENCH PASS' $(MUTE_FAIL)/mute_chains.log \
+	  || { echo "mute_chains passed on an egress without the mute"; exit 1; }
+	@grep -q '^BENCH FAIL' $(MUTE_FAIL)/mute_chains.log || { tail -20 $(MUTE_FAIL)/mute_chains.log; \
+	  echo "mute_chains stopped before its verdict"; exit 1; }
+	@echo "mute_chains fails as expected on an egress without the mute:" \
+	  "$$(grep '^BENCH FAIL' $(MUTE_FAIL)/mute_chains.log)"
 
 # Equivalence of the netlists with the RTL
 include tools/equiv.mk

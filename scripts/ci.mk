@@ -6,13 +6,12 @@ PYTHON ?= python3
 CI_OUT := build/ci
 CI_BENCH_CORES ?= 10
 
-.PHONY: ci ci-bench ci-bench-eco part-flow-check top-flow-check eco-flow-check eco-early check-flow-fail
+.PHONY: ci ci-bench part-flow-check top-flow-check check-flow-fail
 
-CI_STEPS := model-test ci-bench ci-bench-eco eco-bench eco-bench-fail iso-sim iso-sim-fail :: \
-  route part-flow-check part-early views top-eco top-flow-check top-early top-power-sources-check \
-  eco-layout eco-flow-check equiv-part \
+CI_STEPS := model-test ci-bench mute-bench mute-bench-fail iso-sim iso-sim-fail :: \
+  route part-flow-check part-early views top-eco top-flow-check top-early top-power-sources-check equiv-part \
   check-floorplan check-floorplan-fail check-floorplan-top-fail check-clamps check-clamps-fail check-flow-fail \
-  scan-shift-part scan-shift-fail scan-shift-top scan-shift-top-fail equiv-top equiv-top-fail eco-equiv-top
+  scan-shift-part scan-shift-fail scan-shift-top scan-shift-top-fail equiv-top equiv-top-fail
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -22,11 +21,6 @@ ci-bench:
 	$(SIGNOFF) run signoff/halimede_prc.toml --only lock,design,bench,mutants,coverage -j $(CI_BENCH_CORES) \
 	  --out $(CI_OUT)/signoff_bench
 
-# The 1.0 runs of the testbench on the patched copy; make eco-bench runs those that the ECO adds
-ci-bench-eco: eco-src
-	$(SIGNOFF) run signoff/halimede_prc_eco.toml --only lock,design,bench -j $(CI_BENCH_CORES) \
-	  --out $(CI_OUT)/signoff_bench_eco
-
 # The last stage of each level's flow holds no negative slack and no router violation that signoff/pending
 # does not list
 part-flow-check: route
@@ -35,13 +29,6 @@ part-flow-check: route
 top-flow-check: top-eco
 	$(PYTHON) scripts/check_flow.py --level halimede_prc --reports build/halimede_prc/reports --stage eco
 
-eco-flow-check: eco-layout
-	$(PYTHON) scripts/check_flow.py --level halimede_prc-eco --reports build/eco/layout/reports --stage eco
-
-# The ECO's constraints on its routed database, outside CI (under three minutes)
-eco-early: eco-layout eco-src
-	$(SIGNOFF) run signoff/halimede_prc_eco.toml --early build/eco/layout/eco.def --out build/eco/early
-
 # The flow check must fail on a summary with negative slack and a router violation
 check-flow-fail: route
 	rm -rf $(CI_OUT)/bad_flow && mkdir -p $(CI_OUT)/bad_flow
@@ -49,17 +36,13 @@ check-flow-fail: route
 	  > $(CI_OUT)/bad_flow/route.summary.txt
 	echo "violation type: Short" > $(CI_OUT)/bad_flow/route.drc.rpt
 	! $(PYTHON) scripts/check_flow.py --level prc_partition --reports $(CI_OUT)/bad_flow --stage route --pending /dev/null
-	rm -rf $(CI_OUT)/bad_unrouted && mkdir -p $(CI_OUT)/bad_unrouted
-	printf 'slow setup WNS 1.0 ps\nfast hold WNS 1.0 ps\nunrouted nets 3\n' > $(CI_OUT)/bad_unrouted/eco.summary.txt
-	: > $(CI_OUT)/bad_unrouted/eco.drc.rpt
-	! $(PYTHON) scripts/check_flow.py --level halimede_prc-eco --reports $(CI_OUT)/bad_unrouted --stage eco --pending /dev/null
 
 # Whole sign-off, outside CI: every level from a clean checkout to GDS, the ECO stages included, then the
-# sign-off command at each level (the partition first, since the top's level check reads its report), at the
-# release 1.1 ECO top, and the project's own checks on the 1.0 top and on the ECO
-.PHONY: signoff signoff-part signoff-top signoff-eco own-checks
+# sign-off command at each level (the partition first, since the top's level check reads its report) and the
+# project's own checks
+.PHONY: signoff signoff-part signoff-top own-checks
 
-signoff: signoff-part signoff-top own-checks signoff-eco own-checks-eco
+signoff: signoff-part signoff-top own-checks
 
 # Each level's run writes its figures to runs/signoff.csv.
 SIGNOFF_RUN_ARGS ?= --record
@@ -70,14 +53,10 @@ signoff-part: gds views
 signoff-top: signoff-part top-final
 	$(SIGNOFF) run signoff/halimede_prc.toml $(SIGNOFF_RUN_ARGS)
 
-# Release 1.1: the ECO top, on the partition of release 1.0
-signoff-eco: signoff-part eco-final eco-synth eco-src
-	$(SIGNOFF) run signoff/halimede_prc_eco.toml $(SIGNOFF_RUN_ARGS)
-
 OWN_LEVEL_CHECKS := flat-timing clock-skew ir-domain-off design-figures
 
 own-checks:
-	scripts/run_steps.sh check-floorplan check-clamps iso-sim scan-shift-part scan-shift-top netlist-sims \
+	scripts/run_steps.sh check-floorplan check-clamps iso-sim mute-bench scan-shift-part scan-shift-top netlist-sims \
 	  equiv-part equiv-top $(OWN_LEVEL_CHECKS)
 
 # Layout pictures for the documents: each level's latest saved stage, scaled down

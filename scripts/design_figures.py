@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from collections import Counter
 
 from check_floorplan import read_lefs
 
@@ -48,6 +49,7 @@ def read_def(path):
                     design["rows"].append((origin_x, origin_y, count_x, count_y, step_x, step_y))
                 elif words[0] == "COMPONENTS":
                     section = "COMPONENTS"
+                    design["declared"] = int(words[1])
                 elif words[0] == "NETS":
                     break
                 continue
@@ -72,6 +74,9 @@ def read_def(path):
             raise Unknown(f"{path} has no {key.upper()} line")
     if not design["components"]:
         raise Unknown(f"{path} has no COMPONENTS section")
+    if len(design["components"]) != design["declared"]:
+        raise Unknown(f"{path} declares {design['declared']} components, of which "
+                      f"{len(design['components'])} were read")
     return design
 
 
@@ -194,6 +199,7 @@ def measure(report, name, bound, compute, judge=None):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-def", required=True)
+    parser.add_argument("--top-final-def", required=True)
     parser.add_argument("--part-def", required=True)
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--part-netlist", required=True)
@@ -209,7 +215,8 @@ def main():
     site_height = site[1] if site else 0.27
     report = Report()
     inputs = {}
-    for key, path, reader in (("top", args.top_def, read_def), ("part", args.part_def, read_def),
+    for key, path, reader in (("top", args.top_def, read_def), ("top final", args.top_final_def, read_def),
+                              ("part", args.part_def, read_def),
                               ("top cells", args.top_netlist, count_cells),
                               ("part cells", args.part_netlist, count_cells)):
         try:
@@ -217,6 +224,7 @@ def main():
         except (Unknown, OSError, ValueError, IndexError) as error:
             print(f"{key}: {error}")
     print(f"top: {args.top_def}, {args.top_netlist}")
+    print(f"top's final layout: {args.top_final_def}")
     print(f"partition: {args.part_def}, {args.part_netlist}")
     print(f"{'figure':<30} {'measured':<44} {'target':<34} verdict")
 
@@ -327,6 +335,40 @@ def main():
         report.figure("slvt_whole_pct", f"{value:.2f}")
     measure(report, "SLVT share, top", "no target", slvt("top"))
     measure(report, "SLVT share, partition", "no target", slvt("partition"))
+
+    # Hold buffers, clock buffers and clock gates of the top's final layout
+    # The hold repair names its buffers hold*, and the clock tree its buffers clkbuf*. The clock tree stage copies
+    # a clock gate per column or cluster of its flops and names each copy after the gate with that suffix.
+    def hold_buffers():
+        final, = need("top final")
+        masters = Counter(master for name, (master, _) in final["components"].items() if name.startswith("hold"))
+        total = sum(masters.values())
+        return masters, f"{total:,} in {len(masters)} masters"
+
+    def clock_buffers():
+        final, = need("top final")
+        count = sum(1 for name in final["components"] if name.startswith("clkbuf"))
+        return count, f"{count:,}"
+
+    def clock_gates():
+        final, = need("top final")
+        gates = [name for name, (master, _) in final["components"].items() if master.startswith("ICG")]
+        copies = sum(1 for name in gates if "_column" in name or "_cluster" in name)
+        return (len(gates), copies), f"{len(gates):,} ({copies:,} copies by column or cluster)"
+
+    masters = measure(report, "hold buffers, top", "no target", hold_buffers)
+    if masters is not None:
+        report.figure("hold_buffers_top", sum(masters.values()))
+        for master, count in sorted(masters.items()):
+            report.line(f"  {master}", f"{count:,}", "no target", "-")
+            report.figure(f"hold_buffers_top_{master}", count)
+    value = measure(report, "clock buffers, top", "no target", clock_buffers)
+    if value is not None:
+        report.figure("clock_buffers_top", value)
+    value = measure(report, "clock gates, top", "no target", clock_gates)
+    if value is not None:
+        report.figure("clock_gates_top", value[0])
+        report.figure("clock_gate_copies_top", value[1])
 
     if report.failed:
         print(f"DESIGN FIGURES FAIL: {'; '.join(report.failed)}")

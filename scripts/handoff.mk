@@ -16,22 +16,7 @@ CHECKOUT_FROM := $(if $(filter .,$(HANDOFF_CHECKOUT)),,$(HANDOFF_CHECKOUT)/)
 # they are, with the verdict in the manifest. Only a run that leaves no report stops the hand-off.
 PART_SIGNOFF_FILES := $(addprefix $(SIGNOFF_OUT)/prc_partition/,report.json layout/final.v layout/final.pg.v \
   parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef)
-# Release 1.1 hands over the ECO top with the partition of release 1.0; HANDOFF_RELEASE=1.0 gives the 1.0 set.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.0)
-TOP_RUN := halimede_prc
-TOP_CONFIG := signoff/halimede_prc.toml
-TOP_BUILT := halimede_prc
-TOP_RUN_INPUTS := $(TOP_SYNTH)/halimede_prc.v $(TOP)/final/halimede_prc.def $(TOP)/final/halimede_prc.gds
-else
-TOP_RUN := halimede_prc-eco
-TOP_CONFIG := signoff/halimede_prc_eco.toml
-TOP_BUILT := eco
-TOP_RUN_INPUTS := $(ECO_SYNTH)/halimede_prc.v $(ECO)/final/halimede_prc.def $(ECO)/final/halimede_prc.gds \
-  $(ECO_SRC)/applied
-endif
-
-TOP_SIGNOFF_FILES := $(addprefix $(SIGNOFF_OUT)/$(TOP_RUN)/,report.json layout/final.v layout/final.pg.v \
+TOP_SIGNOFF_FILES := $(addprefix $(SIGNOFF_OUT)/halimede_prc/,report.json layout/final.v layout/final.pg.v \
   parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef)
 PART_VIEW_FILES := $(PART)/views/prc_partition.lef $(foreach corner,slow typical fast,$(PART)/views/prc_partition_$(corner).lib)
 
@@ -42,17 +27,17 @@ $(PART_SIGNOFF_FILES) &: $(PART_SYNTH)/prc_partition.v $(PART)/final/prc_partiti
 	$(SIGNOFF) run signoff/prc_partition.toml || test -f $(SIGNOFF_OUT)/prc_partition/report.json
 
 # The top's level check reads the partition's run, so the partition goes first.
-$(TOP_SIGNOFF_FILES) &: $(TOP_RUN_INPUTS) \
-  $(PART_VIEW_FILES) $(SIGNOFF_OUT)/prc_partition/report.json $(TOP_CONFIG)
-	$(SIGNOFF) run $(TOP_CONFIG) || test -f $(SIGNOFF_OUT)/$(TOP_RUN)/report.json
+$(TOP_SIGNOFF_FILES) &: $(TOP_SYNTH)/halimede_prc.v $(TOP)/final/halimede_prc.def $(TOP)/final/halimede_prc.gds \
+  $(PART_VIEW_FILES) $(SIGNOFF_OUT)/prc_partition/report.json signoff/halimede_prc.toml
+	$(SIGNOFF) run signoff/halimede_prc.toml || test -f $(SIGNOFF_OUT)/halimede_prc/report.json
 
 # What is copied from where
 # Each pair is a file of the hand-off and its source. Netlists and parasitics come from the sign-off run of
 # their level, so that they are exactly the files its reports describe. Sign-off names its corners SS, TT and FF.
 PART_FROM := $(HANDOFF_BUILD)/prc_partition
 PART_SIGNOFF_FROM := $(HANDOFF_BUILD)/signoff/prc_partition
-TOP_FROM := $(HANDOFF_BUILD)/$(TOP_BUILT)
-TOP_SIGNOFF_FROM := $(HANDOFF_BUILD)/signoff/$(TOP_RUN)
+TOP_FROM := $(HANDOFF_BUILD)/halimede_prc
+TOP_SIGNOFF_FROM := $(HANDOFF_BUILD)/signoff/halimede_prc
 CORNER_SS := slow
 CORNER_TT := typical
 CORNER_FF := fast

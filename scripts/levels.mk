@@ -201,8 +201,7 @@ clock-skew-fail: clock-skew
 LEVELS_IR := $(LEVELS)/ir
 LEVELS_IR_CORNER ?= slow
 LEVELS_IR_LIMIT_PCT ?= 2.0
-TB_DIR ?= tb
-LEVELS_IR_MODELS = $(SCAN_CELLS) $(TB_DIR)/models/fakeram7_256x256.v tests/levels/prc_partition_off.sv
+LEVELS_IR_MODELS = $(SCAN_CELLS) tb/models/fakeram7_256x256.v tests/levels/prc_partition_off.sv
 
 LEVELS_VCD := $(LEVELS_IR)/bypass.vcd
 LEVELS_BENCH := tests/levels/bypass_tb.sv tests/levels/prc_partition_off.sv
@@ -257,16 +256,19 @@ ir-domain-off-fail: ir-domain-off
 
 # Whole-design figures
 # Utilization of each level and of the whole, the channels between the partitions, the die's aspect ratio and
-# the SLVT share of every cell at both levels, each copy of the partition counted, from the copies above.
+# the SLVT share of every cell at both levels, each copy of the partition counted, from the copies above. The
+# hold buffers, clock buffers and clock gates are counted in the top's final DEF.
 LEVELS_PART_LEF ?= build/prc_partition/views/prc_partition.lef
+FIGURES_TOP_FINAL_DEF ?= build/halimede_prc/final/halimede_prc.def
 FIGURES_LEFS = $(CELL_LEFS) $(ASAP7_LEF)/fakeram7_256x256.lef $(ASAP7_LEF)/fakeram_256x128.lef $(LEVELS_PART_LEF)
 FIGURES := $(LEVELS)/figures
 
 design-figures: levels-top levels-part
 	@mkdir -p $(FIGURES)
 	start=$$(date +%s); $(PYTHON) scripts/design_figures.py --top-def $(LEVELS_TOP)/top.def \
-	  --part-def $(LEVELS_PART)/final.def --top-netlist $(LEVELS_TOP)/top.v --part-netlist $(LEVELS_PART)/final.v \
-	  --lef $(FIGURES_LEFS) > $(FIGURES)/figures.txt 2>&1 && echo "figures exit 0" >> $(FIGURES)/figures.txt \
+	  --top-final-def $(FIGURES_TOP_FINAL_DEF) --part-def $(LEVELS_PART)/final.def --top-netlist $(LEVELS_TOP)/top.v \
+	  --part-netlist $(LEVELS_PART)/final.v --lef $(FIGURES_LEFS) > $(FIGURES)/figures.txt 2>&1 \
+	  && echo "figures exit 0" >> $(FIGURES)/figures.txt \
 	  || echo "figures exit $$?" >> $(FIGURES)/figures.txt; \
 	  echo "figures time $$(( $$(date +%s) - start )) s" >> $(FIGURES)/figures.txt
 	@grep -v "^FIGURE" $(FIGURES)/figures.txt
@@ -278,8 +280,8 @@ FIGURES_CASES := $(wildcard tests/levels/figures_*.sed)
 design-figures-fail: levels-top levels-part
 	@test -n "$(FIGURES_CASES)" || { echo "no figures_*.sed cases in tests/levels"; exit 1; }
 	@mkdir -p $(LEVELS)/cases
-	@declare -A inputs=([top-def]=$(LEVELS_TOP)/top.def [part-def]=$(LEVELS_PART)/final.def \
-	  [top-netlist]=$(LEVELS_TOP)/top.v [part-netlist]=$(LEVELS_PART)/final.v); \
+	@declare -A inputs=([top-def]=$(LEVELS_TOP)/top.def [top-final-def]=$(FIGURES_TOP_FINAL_DEF) \
+	  [part-def]=$(LEVELS_PART)/final.def [top-netlist]=$(LEVELS_TOP)/top.v [part-netlist]=$(LEVELS_PART)/final.v); \
 	for case in $(FIGURES_CASES); do \
 	  name=$$(basename $$case .sed); \
 	  input=$$(sed -n 's/^# input: //p' $$case); \
@@ -290,8 +292,9 @@ design-figures-fail: levels-top levels-part
 	  if cmp -s $$original $$edited; then echo "$$name: the case changed nothing"; exit 1; fi; \
 	  declare -A used; for key in "$${!inputs[@]}"; do used[$$key]=$${inputs[$$key]}; done; \
 	  used[$$input]=$$edited; \
-	  $(PYTHON) scripts/design_figures.py --top-def $${used[top-def]} --part-def $${used[part-def]} \
-	    --top-netlist $${used[top-netlist]} --part-netlist $${used[part-netlist]} --lef $(FIGURES_LEFS) \
+	  $(PYTHON) scripts/design_figures.py --top-def $${used[top-def]} --top-final-def $${used[top-final-def]} \
+	    --part-def $${used[part-def]} --top-netlist $${used[top-netlist]} --part-netlist $${used[part-netlist]} \
+	    --lef $(FIGURES_LEFS) \
 	    > $(LEVELS)/cases/$$name.log 2>&1 && { echo "$$name: passed, but must fail"; exit 1; }; \
 	  rm -f $$edited; \
 	  grep -q "^DESIGN FIGURES FAIL" $(LEVELS)/cases/$$name.log || { echo "$$name: no verdict"; exit 1; }; \

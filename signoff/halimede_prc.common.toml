@@ -1,4 +1,4 @@
-# halimede_prc: what the 1.0 top and its ECO share, apart from the limits, the design and the built files
+# halimede_prc: the top's settings apart from the limits, the design and the built files
 
 # Scan segments, lockup latches and port buffers come from the layout flow. Each partition's scan_in pins
 # stay on their ports behind a buffer, as in the RTL. Only scan_out is rewired: it takes the end of a top

@@ -74,17 +74,16 @@ netlist-source: $(if $(filter flow,$(NETLIST_FROM)),$(NETLIST_TOP) $(NETLIST_PAR
 
 # Models and testbench
 # The SRAM models of tb/models are renamed to *_array, under models that watch their reads and follow the rail.
-TB_DIR ?= tb
 NETLIST_ARRAYS := $(NETLIST)/models/fakeram_256x128_array.v $(NETLIST)/models/fakeram7_256x256_array.v
 
-$(NETLIST)/models/%_array.v: $(TB_DIR)/models/%.v
+$(NETLIST)/models/%_array.v: tb/models/%.v
 	@mkdir -p $(dir $@)
 	sed -E 's/^module (fakeram\w*) \(/module \1_array (/' $< > $@
 
 NETLIST_BENCH_FIRST = $(NETLIST_ARRAYS) tests/netlist/netlist_pkg.sv tests/netlist/sram_models.sv \
   tests/netlist/prc_partition_rail.sv
-NETLIST_BENCH_LAST = $(addprefix $(TB_DIR)/,halimede_tb_pkg.sv halimede_tb_traffic.sv halimede_tb_feedback.sv \
-  halimede_tb_tap.sv halimede_tb_power.sv halimede_tb.sv) tests/netlist/netlist_tb.sv
+NETLIST_BENCH_LAST = tb/halimede_tb_pkg.sv tb/halimede_tb_traffic.sv tb/halimede_tb_feedback.sv tb/halimede_tb_tap.sv \
+  tb/halimede_tb_power.sv tb/halimede_tb.sv tests/netlist/netlist_tb.sv
 
 # One run of the testbench: $(1) folder, $(2) top netlist, $(3) plusargs. It runs from the project's root, where
 # the testbench finds its vectors. A run keeps its compiled image in its own folder, and an image older than the
