@@ -21,14 +21,12 @@ $(EQUIV_OUT)/prc_partition/synth/prc_partition.v: $(PART_SYNTH)/prc_partition.v 
 	  sdc constraints/prc_partition/func.sdc files "$(EQUIV_PART_FILES)" > $(dir $@)synth.log 2>&1
 	cmp $@ $(PART_SYNTH)/prc_partition.v
 
-EQUIV_TOP_SYNTH ?= $(TOP_SYNTH)/halimede_prc.v
-
-$(EQUIV_OUT)/halimede_prc/synth/halimede_prc.v: $(EQUIV_TOP_SYNTH) tools/equiv/synth_stages.tcl
+$(EQUIV_OUT)/halimede_prc/synth/halimede_prc.v: $(TOP_SYNTH)/halimede_prc.v tools/equiv/synth_stages.tcl
 	@mkdir -p $(dir $@)
 	$(SYNTH) tools/equiv/synth_stages.tcl stages $(dir $@)stages top halimede_prc out $(dir $@) \
 	  sdc constraints/halimede_prc/func.sdc files "$(EQUIV_TOP_FILES)" blackbox prc_partition \
 	  blackbox_lib $(PART_VIEWS)/prc_partition_slow.lib > $(dir $@)synth.log 2>&1
-	cmp $@ $(EQUIV_TOP_SYNTH)
+	cmp $@ $(TOP_SYNTH)/halimede_prc.v
 
 # One proof
 # $(1) level, $(2) netlist, $(3) run folder, $(4) clocks, $(5) RTL files, $(6) extra reference options,
@@ -105,7 +103,7 @@ EQUIV_TOP_LAYOUT_EDITS = tools/equiv/merge_gate_copies.py
 EQUIV_TOP_LAYOUT_DIR = $(EQUIV_OUT)/halimede_prc
 
 equiv-top-synth: $(EQUIV_OUT)/halimede_prc/synth/halimede_prc.v
-	$(call equiv_run,halimede_prc,$(EQUIV_TOP_SYNTH),$(EQUIV_OUT)/halimede_prc/synth_proof,clk_bb clk_fb tck,\
+	$(call equiv_run,halimede_prc,$(TOP_SYNTH)/halimede_prc.v,$(EQUIV_OUT)/halimede_prc/synth_proof,clk_bb clk_fb tck,\
 	  $(EQUIV_TOP_FILES),--blackbox prc_partition,$(EQUIV_TOP_JOB))
 	$(call equiv_pass,$(EQUIV_OUT)/halimede_prc/synth_proof)
 
