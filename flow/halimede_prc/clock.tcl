@@ -25,55 +25,110 @@ foreach iterm [$root getITerms] {
   }
 }
 
-# Clock gates by location
-# The placer strings each pass-through stage's 96 flops along the spine, so one gate's register can span over
-# 250 um. Its tree then runs most of its depth apart from that of the next stage, and the 5% derates on the two
-# branches cost hold on every stage-to-stage path. A gate whose flops span more than 40 um is copied, one copy
-# for each 40 um column of its flops, placed at their centre, so that neighbouring stages part only near their flops.
-set column [expr {40 * $dbu}]
+# Clock gates at the leaves
+# A register's clock path and its neighbour's must part as late as possible, because the 5% derates fall on
+# every cell after the point where they part. Behind one gate with a tree of its own, two stages of the
+# pass-through line parted about five cells above their flops (runs/halimede_prc_hold_classes.rst). Each gate
+# is therefore copied once for each small cluster of its flops, and each copy drives its cluster with no buffer
+# below it, so the tree's last buffer is shared by the copies and ungated flops around it.
+proc split_cluster {loads limit reach} {
+  set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $limit && $width + $height <= $reach} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [[$iterm getInst] getLocation] $axis] }]]
+  set half [expr {[llength $sorted] / 2}]
+  set lower [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 0 }]
+  set upper [lmap entry [lrange $sorted $half end] { lindex $entry 0 }]
+  concat [split_cluster $lower $limit $reach] [split_cluster $upper $limit $reach]
+}
+
+# Clusters of a few flops join the nearest cluster of the same gate that has room, so that stray flops of a
+# stage do not each take a gate of their own.
+proc merge_small_clusters {clusters smallest largest reach} {
+  set clusters [lsort -decreasing -command {apply {{a b} { expr {[llength $a] - [llength $b]} }}} $clusters]
+  set kept {}
+  foreach members $clusters {
+    if {[llength $members] >= $smallest || ![llength $kept]} {
+      lappend kept $members
+      continue
+    }
+    lassign [centre_of $members] x y
+    set best -1
+    set best_distance $reach
+    set index 0
+    foreach other $kept {
+      lassign [centre_of $other] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance <= $best_distance && [llength $other] + [llength $members] <= $largest} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    if {$best < 0} {
+      lappend kept $members
+    } else {
+      lset kept $best [concat [lindex $kept $best] $members]
+    }
+  }
+  return $kept
+}
+
+proc centre_of {loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+}
+
+set gate_cell ICGx5_ASAP7_75t_L
+set cluster_limit 12
+set cluster_reach [expr {30 * $dbu}]
+set gate_master [[ord::get_db] findMaster $gate_cell]
 set copies 0
+set gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
   set loads [lmap iterm [$gated getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
   if {![llength $loads]} continue
-  set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
-  set left [tcl::mathfunc::min {*}$xs]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - $left}]
-  if {$span <= $column} continue
-  set columns [dict create]
-  foreach iterm $loads x $xs {
-    dict lappend columns [expr {int(($x - $left) / $column)}] $iterm
-  }
-  set first 1
-  dict for {index members} $columns {
-    if {$first} {
-      set first 0
-      continue
-    }
-    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_column$index"]
+  incr gates
+  $inst swapMaster $gate_master
+  set clusters [split_cluster $loads $cluster_limit $cluster_reach]
+  set clusters [merge_small_clusters $clusters 4 [expr {$cluster_limit + 2}] [expr {30 * $dbu}]]
+  lassign [centre_of [lindex $clusters 0]] x y
+  $inst setLocation $x $y
+  set index 0
+  foreach members [lrange $clusters 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block $gate_master "[$inst getName]_cluster$index"]
     foreach term {CLK ENA SE} {
       [$copy findITerm $term] connect [[$inst findITerm $term] getNet]
     }
-    set net [odb::dbNet_create $block "[$gated getName]_column$index"]
+    set net [odb::dbNet_create $block "[$gated getName]_cluster$index"]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
-    set sum_x 0
-    set sum_y 0
     foreach iterm $members {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
       $iterm disconnect
       $iterm connect $net
     }
-    $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    lassign [centre_of $members] x y
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     incr copies
   }
 }
-puts "clock gate copies: $copies"
+puts "clock gates: $gates, copies: $copies"
 detailed_placement
 
 # Trees
@@ -83,13 +138,30 @@ detailed_placement
 # to four leaves with a tree built under each leaf after the gated trees, left each leaf balanced to itself
 # alone: 169 ps of spread at the top's registers, ten buffers below the leaves and 8,811 hold buffers
 # (runs/halimede_prc_clock_tree_stock.rst).
+# BUFx12f stays out of the last level. There it took 311 of the tree's 382 BUFx12f, and these took most of
+# the 7.0 mW of the tree's BUFx12f at TT. Without BUFx12f anywhere the clock network took 1.8 mW less, but
+# insertion over both levels reached 653.5 ps, over the 650 ps limit, so the levels above keep it.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -max_skew 30
+set leaf_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_buffer $leaf_buffers -max_skew 30
+
+# The builder sizes the gates for its balance, and with clusters of 16 flops it took most of them to ICGx8DC,
+# over twice the area of ICGx5. A gate above ICGx5 goes back to it, which drives a cluster of 12 with a clock
+# edge well inside the limit, for a few picoseconds more spread over the top's registers.
+set resized 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]] && [$master getWidth] > [$gate_master getWidth]} {
+    $inst swapMaster $gate_master
+    incr resized
+  }
+}
+puts "clock gates sized back to $gate_cell: $resized"
+detailed_placement
 
 # SRAM clocks
-# Each CSI SRAM joins the register tree at the last-level clock net nearest its clock pin, so it is clocked
-# with the registers around it. The net must reach clk_bb through buffers and inverters alone: a net behind a
-# clock gate would clock the SRAM only while that gate is enabled.
+# Each CSI SRAM joins the register tree at a last-level clock net. The net must reach clk_bb through buffers
+# and inverters alone, because a net behind a clock gate would clock the SRAM only while that gate is enabled.
 proc ungated_source {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -112,34 +184,55 @@ proc ungated_source {iterm} {
   return ""
 }
 
-proc clock_net_near {iterm} {
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 1e18
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set registers 0
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [regexp {^(SDFH|DFF)} [[[$load getInst] getMaster] getName]]} {
-        incr registers
-      }
-    }
-    if {!$registers || [ungated_source [$inst findITerm A]] ne "clk_bb"} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+# The ungated clock net that clocks a register: its own clock net, or that of the gate ahead of it
+proc ungated_net_of {register} {
+  set net [[$register findITerm CLK] getNet]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+      return [[[$pin getInst] findITerm CLK] getNet]
     }
   }
-  return $best
+  return $net
+}
+
+# An SRAM is clocked from the net that clocks most of the registers which drive its inputs, so that its clock
+# and theirs part at that net's buffer alone.
+proc sram_clock_net {iterm} {
+  set block [ord::get_db_block]
+  set name [[$iterm getInst] getName]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set counts [dict create]
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $start is_port]} continue
+    set register [$block findInst [get_full_name [get_cells -of_objects $start]]]
+    if {$register eq "NULL" || [$register findITerm CLK] eq "NULL"} continue
+    set net [ungated_net_of $register]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "" || [ungated_source [[$driver getInst] findITerm A]] ne "clk_bb"} continue
+    dict incr counts [$net getName]
+  }
+  set best ""
+  set most 0
+  dict for {net count} $counts {
+    if {$count > $most} {
+      set best $net
+      set most $count
+    }
+  }
+  puts "$name: clock from $best, which clocks $most of the registers ahead of it"
+  if {$best eq ""} {
+    error "no ungated clk_bb net clocks the registers ahead of $name"
+  }
+  return [$block findNet $best]
 }
 foreach iterm $srams {
-  set net [clock_net_near $iterm]
+  set net [sram_clock_net $iterm]
   $iterm connect $net
   puts "[[$iterm getInst] getName] clocked from [$net getName]"
 }
@@ -148,6 +241,81 @@ detailed_placement
 set_propagated_clock [all_clocks]
 
 # Shift paths in tree order
+# With the gates copied at the leaves, a last-level net holds a few flops, and the walk from one such net to
+# the next parted above the shared buffer. The walk of the flow library is replaced here by one that takes the
+# flops of each ungated net together, and within it each gate's cluster in turn.
+proc scan_leaf_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+      return [[[$pin getInst] findITerm CLK] getNet]
+    }
+  }
+  return $net
+}
+
+proc nearest_group {groups from} {
+  lassign $from from_x from_y
+  set best ""
+  set best_distance 1e18
+  dict for {key members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    set distance [expr {abs($sum_x / $count - $from_x) + abs($sum_y / $count - $from_y)}]
+    if {$distance < $best_distance} {
+      set best $key
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc scan_walk_by_clock {flops from} {
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [[scan_leaf_net $inst] getName] $inst
+  }
+  set ordered {}
+  while {[dict size $leaves]} {
+    set leaf [nearest_group $leaves $from]
+    set clusters [dict create]
+    foreach inst [dict get $leaves $leaf] {
+      dict lappend clusters [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    dict unset leaves $leaf
+    while {[dict size $clusters]} {
+      set cluster [nearest_group $clusters $from]
+      set members [dict get $clusters $cluster]
+      dict unset clusters $cluster
+      while {[llength $members]} {
+        lassign $from from_x from_y
+        set nearest 0
+        set nearest_distance 1e18
+        set index 0
+        foreach inst $members {
+          lassign [$inst getLocation] x y
+          set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+          if {$distance < $nearest_distance} {
+            set nearest $index
+            set nearest_distance $distance
+          }
+          incr index
+        }
+        set inst [lindex $members $nearest]
+        set members [lreplace $members $nearest $nearest]
+        lappend ordered $inst
+        set from [$inst getLocation]
+      }
+    }
+  }
+  return $ordered
+}
 puts "buffers left off the shift paths: [reorder_scan_segments scan_out {_sync\.stage1}]"
 
 # Port budgets count from the mean clock arrival, which the constraints give only once the tree is built.
@@ -397,10 +565,15 @@ report_checks -path_delay min -corner fast -group_path_count 20 > $results/repor
 # The copied gates' enables and the shift paths stitched anew are wires that placement never saw, so they are
 # buffered first.
 # The margins leave room for the routed wires, since no repair_design runs after the tree.
+# Repair must not size the gates up. At release 1.1 it took 260 of them to ICGx8DC, over twice the area of
+# ICGx4, for a few picoseconds on the gated paths.
+set_dont_touch [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
 set_max_fanout 24 [current_design]
 repair_design_with_test_mode -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold
+free_delay_cells
+repair_timing -hold -hold_missed_only
+bar_delay_cells
 puts "port buffers added again: [add_port_buffers]"
 detailed_placement
 check_placement

@@ -55,6 +55,18 @@ proc buffer_sram_clocks {} {
 incremental_edit buffer_sram_clocks $results/reports/eco_sram_clocks.drc.rpt
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
+# Margins on extracted wires
+# Sign-off read hold 1.3 ps below this stage at release 1.1 (+3.8 against +5.1 ps), and 2.8 ps below it on a
+# trial layout of release 1.2. It read setup 3.7 to 6.7 ps above it, and a margin of 15 ps here gave 19.6 ps
+# at sign-off. Hold keeps 4 ps here and setup 18 ps, for the 20 ps of the setup goal. Slew and load keep 3%
+# in hand, since a trial layout ended one pin 1.5% over the slew limit. SLVT is free, as at the route stage.
+set eco_setup_margin 18
+set eco_hold_margin 4
+set eco_design_args {-slew_margin 3 -cap_margin 3}
+unset_dont_use *_SL
+set dont_use [lsearch -all -inline -not -exact $dont_use *_SL]
+set_dont_use $dont_use
+
 # The place-and-route tool's own routed repair, where tools/tools.mk names it, repairs and routes in rounds and
 # undoes a round that loses; the incremental round above is the portable stand-in.
 if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
@@ -67,7 +79,7 @@ if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""}
   detailed_route -output_drc $results/reports/eco.drc.rpt \
     -bottom_routing_layer $min_layer -top_routing_layer $max_layer
 } else {
-  incremental_repair {} 2 $results/reports/eco.drc.rpt
+  incremental_repair [list -setup_margin $eco_setup_margin] $eco_hold_margin $results/reports/eco.drc.rpt
 }
 
 # Fill
@@ -82,3 +94,19 @@ puts "ports without a buffer: [llength [unbuffered_ports]]"
 puts [format "ECO: setup WNS %.1f -> %.1f ps, hold WNS %.1f -> %.1f ps" \
   [lindex $before 0] [worst_slack -max] [lindex $before 1] [worst_slack -min]]
 report_stage eco
+
+# Signal nets with more than one pin and no wires
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+set summary [open $results/reports/eco.summary.txt a]
+puts $summary "unrouted nets [llength $unrouted]"
+close $summary
+if {[llength $unrouted]} {
+  puts "unrouted: [lrange $unrouted 0 19]"
+}

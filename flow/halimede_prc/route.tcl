@@ -27,8 +27,16 @@ read_sdc_at_arrivals
 # Repair on the global routes
 # Timing only. A repair_design here put 21,690 buffers on nets that met their limits, for margins that no limit
 # asks for, and the incremental route then overflowed.
+# SLVT is freed from here on for the setup margin, which the ECO stage takes on extracted wires. Hold is
+# mended only where it misses on the global routes, and its margin for extraction is kept at the ECO stage
+# too. A margin of 5 ps here padded 2,392 ends that met hold (runs/halimede_prc_hold_classes.rst).
+unset_dont_use *_SL
+set dont_use [lsearch -all -inline -not -exact $dont_use *_SL]
+set_dont_use $dont_use
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+free_delay_cells
+repair_timing -hold -hold_missed_only
+bar_delay_cells
 
 # Hold buffers load the nets they hang on, and on the RTL with the registered MBIST compare they took the ZF
 # complex multiplier from -15.0 to -67.3 ps, so setup is repaired once more after them.

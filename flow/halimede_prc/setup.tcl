@@ -30,6 +30,32 @@ set_thread_count 4
 # Cells the flow never adds
 set dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* DFF*_R DFF*_SL DFFASRHQN* *_SL}
 
+# Repair with the delay cells
+# The platform bars every cell named *xp*, the hold buffers HB1xp67 to HB4xp67 among them. A CSI SRAM input
+# needs about 50 ps of hold at the fast corner, which took three BUFx2 cells and takes one HB4xp67, so hold
+# repair may use them. Slew repair may not, because it took them for buffers on long wires. The ports' own
+# buffers and nets are held meanwhile, or hold repair turns a port buffer into a delay cell or puts one
+# between the port and its buffer.
+set delay_cells {HB?xp67_ASAP7_75t_L HB?xp67_ASAP7_75t_R}
+
+proc port_nets {} {
+  get_nets -quiet -of_objects [get_ports -quiet -filter "direction == input || direction == output"]
+}
+
+proc free_delay_cells {} {
+  global delay_cells
+  set_dont_touch [get_cells -quiet port_buffer_*]
+  set_dont_touch [port_nets]
+  unset_dont_use $delay_cells
+}
+
+proc bar_delay_cells {} {
+  global dont_use
+  set_dont_use $dont_use
+  unset_dont_touch [get_cells -quiet port_buffer_*]
+  unset_dont_touch [port_nets]
+}
+
 # Routing on M1-M7, M8 and M9 for supply only
 # The partitions' abstracts block M1-M6 over them, so top nets cross a partition on M7 alone.
 set min_layer M2
@@ -144,8 +170,29 @@ proc add_port_buffers {} {
   foreach port [unbuffered_ports] {
     set name [string map {[ _ ] ""} [$port getName]]
     set net [$port getNet]
-    set buffer [odb::dbInst_create $block $master port_buffer_$name]
-    set inner [odb::dbNet_create $block port_$name]
+
+    # A repair cell that setup repair hung on an input's own net, beside the port's buffer, goes behind it. A
+    # cell between the port and its buffer gets a new buffer in front instead, since moving it would close a
+    # loop.
+    set own [$block findInst port_buffer_$name]
+    if {$own ne "NULL" && [$port getIoType] eq "INPUT" && [[$own findITerm A] getNet] eq $net} {
+      set inner [[$own findITerm Y] getNet]
+      foreach pin [$net getITerms] {
+        if {[$pin getInst] ne $own} {
+          $pin disconnect
+          $pin connect $inner
+          puts "[[$pin getInst] getName] moved behind port_buffer_$name"
+        }
+      }
+      continue
+    }
+    set suffix ""
+    set index 0
+    while {[$block findInst port_buffer_$name$suffix] ne "NULL" || [$block findNet port_$name$suffix] ne "NULL"} {
+      set suffix _[incr index]
+    }
+    set buffer [odb::dbInst_create $block $master port_buffer_$name$suffix]
+    set inner [odb::dbNet_create $block port_$name$suffix]
     if {[$port getIoType] eq "INPUT"} {
       foreach pin [$net getITerms] {
         $pin disconnect
