@@ -30,7 +30,7 @@ def main():
 
     copies = {}
     for name, (master, pins, span) in cells.items():
-        copied = re.fullmatch(r"(.*)_column\d+", name)
+        copied = re.fullmatch(r"(.*)_(?:column|cluster)\d+", name)
         if not copied or not master.startswith("ICG"):
             continue
         original = cells.get(copied.group(1))
@@ -55,11 +55,26 @@ def main():
             net = pins["A"]
         return net
 
+    # Repair may rebuild an enable's gate as a copy of itself, with the same function of the same nets. A net
+    # is therefore known by its driving cell's function (the master without its drive and flavour) and the
+    # nets at that cell's inputs, a few cells deep.
+    def function(master):
+        return re.sub(r"x(p\d+|\d+(p\d+)?)(f|DC)?_ASAP7_75t_[A-Z]+$", "", master)
+
+    def signature(net, depth=3):
+        net = source(net)
+        if depth == 0 or net not in drivers:
+            return net
+        master, pins = drivers[net]
+        inputs = tuple((pin, signature(value, depth - 1)) for pin, value in sorted(pins.items())
+                       if pin not in OUTPUTS)
+        return (function(master), inputs)
+
     # A copy must take its clock, enable and test pin from the nets of its original, or folding it would hide
     # a fault.
     for name, (original_name, pins, original, _) in copies.items():
         for pin in ("CLK", "ENA", "SE"):
-            if source(pins.get(pin, "")) != source(original.get(pin, "")):
+            if signature(pins.get(pin, "")) != signature(original.get(pin, "")):
                 sys.exit(f"{name}: {pin} comes from {source(pins.get(pin, ''))}, "
                          f"not from {source(original.get(pin, ''))} as at {original_name}")
     spans = [span for _, _, _, span in copies.values()]
