@@ -77,6 +77,19 @@ def main():
             failed += 1
         print(f"{verdict:5} {args.level} {args.stage} router violations {markers}")
 
+    # Unrouted nets, where the stage counts them
+    match = re.search(r"^unrouted nets (\d+)$", summary, re.M)
+    if match:
+        unrouted = int(match[1])
+        if unrouted == 0:
+            verdict = "PASS"
+        elif listed(keys, args.level, "routing"):
+            verdict = "OPEN (listed in signoff/pending)"
+        else:
+            verdict = "FAIL"
+            failed += 1
+        print(f"{verdict:5} {args.level} {args.stage} unrouted nets {unrouted}")
+
     return 1 if failed else 0
 
 

@@ -36,6 +36,10 @@ check-flow-fail: route
 	  > $(CI_OUT)/bad_flow/route.summary.txt
 	echo "violation type: Short" > $(CI_OUT)/bad_flow/route.drc.rpt
 	! $(PYTHON) scripts/check_flow.py --level prc_partition --reports $(CI_OUT)/bad_flow --stage route --pending /dev/null
+	rm -rf $(CI_OUT)/bad_unrouted && mkdir -p $(CI_OUT)/bad_unrouted
+	printf 'slow setup WNS 1.0 ps\nfast hold WNS 1.0 ps\nunrouted nets 3\n' > $(CI_OUT)/bad_unrouted/eco.summary.txt
+	: > $(CI_OUT)/bad_unrouted/eco.drc.rpt
+	! $(PYTHON) scripts/check_flow.py --level halimede_prc --reports $(CI_OUT)/bad_unrouted --stage eco --pending /dev/null
 
 # Whole sign-off, outside CI: every level from a clean checkout to GDS, the ECO stages included, then the
 # sign-off command at each level (the partition first, since the top's level check reads its report) and the

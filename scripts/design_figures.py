@@ -15,6 +15,7 @@ UTILIZATION_TOLERANCE = 2.0
 CHANNEL_MAX = 12.0
 ASPECT_MAX = 1.2
 SLVT_MAX = 28.0
+HOLD_BUFFERS_MAX = 3300
 
 CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -356,7 +357,8 @@ def main():
         copies = sum(1 for name in gates if "_column" in name or "_cluster" in name)
         return (len(gates), copies), f"{len(gates):,} ({copies:,} copies by column or cluster)"
 
-    masters = measure(report, "hold buffers, top", "no target", hold_buffers)
+    masters = measure(report, "hold buffers, top", f"at most {HOLD_BUFFERS_MAX:,}", hold_buffers,
+                      lambda masters: sum(masters.values()) <= HOLD_BUFFERS_MAX)
     if masters is not None:
         report.figure("hold_buffers_top", sum(masters.values()))
         for master, count in sorted(masters.items()):
