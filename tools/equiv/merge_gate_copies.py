@@ -55,14 +55,24 @@ def main():
             net = pins["A"]
         return net
 
-    # Repair may rebuild an enable's gate as a copy of itself, with the same function of the same nets. A net
-    # is therefore known by its driving cell's function (the master without its drive and flavour) and the
-    # nets at that cell's inputs, a few cells deep.
+    # Repair may rebuild an enable's gate as a copy of itself, with the same function of the same nets, or
+    # buffer a net with a pair of inverters. A net is therefore known by its driving cell's function (the
+    # master without its drive and flavour) and the nets at that cell's inputs, a few cells deep, with pairs of
+    # inverters passed.
     def function(master):
         return re.sub(r"x(p\d+|\d+(p\d+)?)(f|DC)?_ASAP7_75t_[A-Z]+$", "", master)
 
-    def signature(net, depth=3):
+    def through_inverter_pairs(net):
         net = source(net)
+        while net in drivers and function(drivers[net][0]) == "INV":
+            inner = source(drivers[net][1]["A"])
+            if inner not in drivers or function(drivers[inner][0]) != "INV":
+                break
+            net = source(drivers[inner][1]["A"])
+        return net
+
+    def signature(net, depth=3):
+        net = through_inverter_pairs(net)
         if depth == 0 or net not in drivers:
             return net
         master, pins = drivers[net]
