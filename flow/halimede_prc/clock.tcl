@@ -138,12 +138,12 @@ detailed_placement
 # to four leaves with a tree built under each leaf after the gated trees, left each leaf balanced to itself
 # alone: 169 ps of spread at the top's registers, ten buffers below the leaves and 8,811 hold buffers
 # (runs/halimede_prc_clock_tree_stock.rst).
-# BUFx12f stays out of the last level. There it took 311 of the tree's 382 BUFx12f, and these took most of
-# the 7.0 mW of the tree's BUFx12f at TT. Without BUFx12f anywhere the clock network took 1.8 mW less, but
-# insertion over both levels reached 653.5 ps, over the 650 ps limit, so the levels above keep it.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set leaf_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_buffer $leaf_buffers -max_skew 30
+# BUFx12f drives the root alone. With it in the whole tree, 382 of the tree's buffers were BUFx12f and took
+# 7.0 mW of the top's 48.0 mW at TT. Without it the clock network took 1.8 mW less, but the long trunk from the
+# south-west pin put insertion over both levels at 653.5 ps, over the 650 ps limit, and a BUFx12f root brings
+# it back to about 550 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 30
 
 # The builder sizes the gates for its balance, and with clusters of 16 flops it took most of them to ICGx8DC,
 # over twice the area of ICGx5. A gate above ICGx5 goes back to it, which drives a cluster of 12 with a clock
