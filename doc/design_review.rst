@@ -10,7 +10,8 @@ architecture get the same review and a row here (C1 and A1 to A4). Faults that t
 checks found in the RTL after the plan review, and that changed the design, are rows F1 to F7. Release
 1.1 adds a transmit mute per chain as an ECO on the routed top of release 1.0. Its review, made in the
 same way, worked the cases of rows M1 to M9 through the change, and a case that passes without a fault
-has the severity none.
+has the severity none. Release 1.2 rebuilds the top with a new clock plan (specification, section Clock
+tree), and its review worked the cases of rows K1 to K13 through that plan.
 
 The table keeps each case, how serious it is, what was done about it, and the testbench run or the
 project's own check that covers it. Bench runs of the top-level testbench are named by their plusarg,
@@ -422,6 +423,123 @@ tests/unit.
        flops keep their clock, so the port skew does not change.
      - the ECO's sign-off run (setup and hold in every mode, port budgets and port skew), the ECO's
        equivalence proof
+
+   * - K1
+     - Gated and ungated flops on one last buffer. The last buffers drive gate copies and ungated flops
+       side by side, so a gated flop's clock comes one copy (about 25 ps) after an ungated neighbour's.
+       An ungated-to-gated path would lose that much hold, three times the 8 ps of derates behind the
+       5,862 hold buffers of release 1.1, and a shift path from an ungated tail to a gated head the same.
+     - serious
+     - The tree builder counts each copy's delay as the insertion of that sink and balances copies and
+       ungated flops under different buffers of the last level, so they do not share a last buffer
+       unless their arrivals match. The plan now says so. What remains shows as hold buffers by class on
+       the final layout, where pass-through and corner-turn paths take 71 and 156 buffers against 1,617
+       and 231 before.
+     - runs/halimede_prc_hold_classes.rst (the 1.2 table), sign-off hold in every mode
+   * - K2
+     - Power and area of the copies. A copy's clock pin toggles every cycle whether its enable is set or
+       not, where in release 1.1 a disabled gate stopped a whole subtree. About 1,400 copies of ICGx1 to
+       ICGx5 take 270 to 400 um2, several times the last tree level that they replace.
+     - serious
+     - Measured, not assumed. The copies' gates take 469 um2 and 4.1 mW, against 252 um2 and 1.7 mW for
+       the gates of release 1.1, while the clock buffers fall from 288 to 83 um2 and from 10.8 to
+       about 6 mW and the hold buffers from 476 to about 200 um2. The balance is in the before-and-after
+       table of runs/halimede_prc_release_1_2.rst, against the goals for area and power. A coarse gate
+       per unit above the copies needs a new enable in the RTL, which this release keeps as release 1.1
+       signed it off.
+     - sign-off power and placement figures, make design-figures
+   * - K3
+     - SRAM clock. (a) If most registers ahead of an SRAM are gated, the net that clocks most of them is
+       a copy's output, which the plan forbids, and it names no other. (b) The buffer at the SRAM's clock
+       pin is added at the ECO stage, after hold was repaired against a clock without it.
+     - minor
+     - (a) A gated register counts by the net ahead of its gate, which reaches clk_bb through buffers
+       alone, and the plan now says so. (b) The ECO stage adds the buffer before its routed repair,
+       which repairs hold with a 4 ps margin on the extracted wires, so the SRAM inputs are repaired
+       against the final clock.
+     - sign-off hold in every mode (CSI SRAM inputs), make flat-timing
+   * - K4
+     - A 10% derate on the typical-only SRAM views cannot cover the gap from typical to SS or FF (about
+       1.3 to 1.5 times at SS, 0.75 at FF, an estimate), so setup from the SRAM outputs at the slow
+       corner is optimistic.
+     - minor
+     - No change in this release. The kit ships typical views only for its SRAMs, the specification's
+       derate on a typical-only view is 10%, and the README lists the SRAM paths as estimates, as it
+       did for releases 1.0 and 1.1.
+     - sign-off slack (a note on every run), README open items
+   * - K5
+     - Equivalence with the copies. The RTL has one gate per wrapper and the netlist about 1,400 more,
+       and repair may rebuild an enable's gate as a copy of itself, so a copy's enable can come from
+       another net than its original's.
+     - serious
+     - The own proof folds each copy into its original after checking that its clock, enable and test
+       pin carry the same function of the same nets as the original's (driving cells compared by
+       function a few cells deep). A copy whose enable is tied high stops the folding, and a planted
+       product fault fails the proof.
+     - make equiv-top, make equiv-top-fail, sign-off equiv and rtl
+   * - K6
+     - Port registers moved after the tree. Gated port registers hang on copies, so a move to another
+       net moves the whole copy and changes its load after balancing, and the target arrival depends on
+       whether the register is gated.
+     - minor
+     - The move takes the copy's clock pin, so the copy keeps its cluster, and the registers of a copy
+       move together. Port skew is measured by sign-off against the mean arrival of all registers.
+     - sign-off clocks (port skew), sign-off slack on the port paths
+   * - K7
+     - Reset entry at the ingress. rst_bb_n asserts the synchronizer's output asynchronously, and the
+       stream ready register and the ingress copy register sample it on separate paths, so an
+       assertion that lands within their clock skew of an edge can reach one at that edge and the
+       other one edge later. Ready would then still be high at the edge where the rest of the ingress
+       enters reset, and a beat accepted there is lost.
+     - minor
+     - No change, and not a change of this plan. The window is the skew between two neighbouring
+       registers at the west end (a few picoseconds of a 709 ps cycle), and a beat accepted at that
+       edge is lost in the same way as the beats in flight, which the interface specification (section
+       Resets at the ports) already states are lost at rst_bb_n.
+     - +test=reset_bb, sign-off crossings (the synchronizer's scheme)
+   * - K8
+     - Synchronous reset behind a disabled gate. A flop behind a gate whose enable is low during reset
+       would never take its reset.
+     - none
+     - Not a change of this plan. Each copy takes its original's enable, clock and test pin, which the
+       equivalence folding checks, so which flops see an edge during reset is as in release 1.1. Banks
+       whose flops take a reset value have the reset in their gate's enable (the gather and the status
+       snapshot), and the bench's reset runs cover the rest.
+     - +test=reset_bb, +test=reset_fb, make iso-sim, make equiv-top
+   * - K9
+     - The partition's setup at the router's extraction (+11.8 ps) is below the top's 18 ps margin for
+       the difference to sign-off.
+     - none
+     - No change. The partition is signed off on its own at +18.3 ps with sign-off's extraction, and
+       flat timing over both levels reads the partition's own parasitics.
+     - sign-off of prc_partition, make flat-timing
+   * - K10
+     - Sizing and clusters of the copies. A copy that the builder shrinks may break the slew limit, and
+       the merge of small clusters checks room but not the 30 um bound.
+     - minor
+     - Sign-off measures clock slew at every register (limit 60 ps at TT). The merge takes a cluster
+       only within 30 um of centre to centre, which can give a cluster up to about 60 um across, and the
+       plan now says so.
+     - sign-off clocks (clock slew), sign-off electrical
+   * - K11
+     - Hold across the partition boundary. Paths into and out of a partition part above its pin, so each
+       side carries a partition tree and about 9 ps of derates that the plan cannot remove.
+     - minor
+     - No change. Those paths are counted in their own classes on the final layout, and flat timing
+       over both levels covers them.
+     - runs/halimede_prc_hold_classes.rst, make flat-timing
+   * - K12
+     - Partition pins on M4 and M5 along the horizontal spine edge, where M4 runs horizontally.
+     - minor
+     - The partition's signal pins are all on M5, as its LEF shows (358 pin shapes on M5, none on M4).
+       The specification said M4 and M5, and now says M5.
+     - make check-floorplan
+   * - K13
+     - Top width. The plan's margins and columns add to 357.60 um, not 357.70 um.
+     - minor
+     - The outline is on the 0.432 um grid: west margin 1.296 um, channel 10.476 um, east margin
+       1.404 um, which give 357.696 um. The specification's floorplan section now gives these.
+     - make design-figures (die and channel)
 
 
 Coverage

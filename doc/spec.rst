@@ -974,7 +974,7 @@ multiplexer and the hold buffers on the SRAM inputs. The pairs are 2.16 um apart
 rows keeps cells off the SRAM edges. The lanes fill the band of about 45 um between the SRAMs and the
 spine edge.
 
-All pins are on the spine edge, on M4 and M5: input, coefficient, reset, BIST start and test pins on its
+All pins are on the spine edge, on M5: input, coefficient, reset, BIST start and test pins on its
 west half, output pins on its east half and clk_bb (M5) at its centre. The partition has 254 input and
 103 output signal pins besides the clock, so each half of the 172 um edge has ample room.
 
@@ -985,9 +985,10 @@ The die is 357.70 x 386.91 um, with an aspect ratio of 1.08 ("halimede_prc: new 
 a taller spine, and the first routed top", section Global routing). The floorplan script derives it
 from the partition's abstract.
 
-* Width: a margin of 1.30 um, two partitions of 172.26 um with a vertical channel of 10.48 um between
-  them, and the margin again, on the common grid of 0.432 um of sites and M5 tracks, so that the
-  partitions' M5 pins fall on the top's tracks in both columns.
+* Width: a west margin of 1.296 um, two partitions of 172.26 um with a vertical channel of 10.476 um
+  between them, and an east margin of 1.404 um, all on the common grid of 0.432 um of sites and M5
+  tracks, so that the partitions' M5 pins fall on the top's tracks in both columns. The east column and
+  the die width are rounded up to that grid, which makes the east margin the larger.
 * Height: a margin of 1.08 um, two partitions of 132.30 um with a horizontal spine of 120.15 um (445
   rows) between them, and the margin again.
 
@@ -1050,25 +1051,55 @@ clk_bb enters on M7 at the south edge near the southwest corner, the point farth
 northeast partition. The pin's wire runs north on M7 over ``u_part2`` (about 133 um, where no buffer can
 stand) to the first buffer of the tree in the spine. From there one tree, built by the tree builder from the
 pin, reaches the top's registers and the four partition clock pins. The builder counts a partition's own
-tree from the insertion arcs of its timing view and the branches behind every clock gate as they stand, and
-balances all of them against each other, so the top's registers arrive with the partitions' registers, one
-partition tree behind their pins. A clock gate whose flops span more than 40 um is copied once per 40 um
-column of them before the build. Each CSI SRAM joins the last-level net nearest its clock pin among those
-that reach clk_bb through buffers and inverters alone, because a net behind a clock gate would clock the
-SRAM only while that gate is enabled.
+tree from the insertion arcs of its timing view and balances it against the top's registers, so these
+arrive with the partitions' registers, one partition tree (157 to 193 ps at the slow corner) behind
+their pins. Insertion and skew over both levels are measured flat on the final layout by
+``make clock-skew``, and the README gives the figures with their run.
 
-This replaces the plan's trunk and H-tree to four leaves, which the layout first followed. With a tree built
-under each leaf, every leaf was balanced to itself alone: the south-east leaf's registers came 150 ps after
-the north-east leaf's, the spread over both levels was 170 ps, and the hold repair behind it cost setup in
-the ZF engine ("halimede_prc: one clock tree from the pin, a shift-mode ECO stage and the routed repair").
-From the same placement the one tree brought the spread to 46 ps at the clock stage and the hold buffers
-from 8,811 to 2,460.
+Hold sets the shape of the tree's last levels. Sign-off derates every clock cell and wire by 5% early
+and late, and credits only the part of two registers' clock paths that they share. Below the point
+where the paths of a launching and a capturing register part, each picosecond of clock counts about
+0.1 ps against hold. On the top of release 1.1, neighbouring flops of the pass-through line, the corner
+turn and the scan chains parted about five cells and 80 ps above their flops, which cost 8 ps of hold
+on paths that have little more than a flop's clock-to-output delay, and 5,862 hold buffers in all
+(runs/halimede_prc_hold_classes.rst). The plan for release 1.2 is that neighbouring registers share
+their clock path down to the last buffer of the tree.
 
-Insertion and skew over both levels are measured flat on the final layout by ``make clock-skew``; the
-README gives the figures with their run.
+- Clock gates at the leaves. Before the tree is built, each gate's flops are split by location into
+  clusters of at most 12 flops within 30 um (half perimeter), and a cluster of fewer than four flops
+  joins the nearest cluster of the same gate within 30 um (centre to centre) that stays at 14 flops or
+  fewer. Each cluster gets its own copy of the gate at its centre, driving its flops directly. The
+  builder counts each copy's delay as the insertion of that sink, so the last buffers drive copies and
+  ungated flops whose arrivals match, and two neighbouring stages of a line part one gate above their
+  flops (about 25 ps, 2.5 ps of derates). The builder sizes the copies by load, and any copy that it
+  takes above ICGx5 is sized back to ICGx5, to keep the gates' area in hand. Repair may not size the
+  gates afterwards. Every copy takes its original's clock, enable and test pin, which the top's
+  equivalence proof checks before it folds the copies into their originals.
+- Tree cells. The tree is built from BUFx4 and BUFx8, with a BUFx12f at the root only. With BUFx12f
+  throughout, the tree's BUFx12f drew 7.0 mW at TT, most of them in the last level. Without it the
+  long trunk from the south-west pin took insertion over both levels to 653.5 ps, so the root keeps it.
+- SRAM clocks. Each CSI SRAM is taken off the clock while the tree is built and then hung on the
+  last-level net that clocks most of the registers that drive its inputs, so that its clock parts from
+  theirs at that net's buffer. A gated register counts by the net ahead of its gate. The net must reach
+  clk_bb through buffers and inverters alone, because a net behind a gate would clock the SRAM only
+  while that gate is enabled. A buffer at the SRAM's pin is added on the routed design (ECO stage),
+  ahead of the routed repair, which then repairs the SRAM's input hold against the final clock.
+- Shift order. After the tree, each scan segment's flops are walked again: the flops of one
+  last-level buffer together, and within them each gate copy's flops in turn, so that most shift
+  paths part at a gate and none parts higher than a last-level buffer without need.
+- Hold repair. Hold is mended where it misses at the tree and at global routing, with no margin, and
+  the kit's delay cells (HB1xp67 to HB4xp67) are allowed in the explicit hold repair alone, since slew
+  and setup repair took them for buffers on long wires. The margin for the difference between the
+  flow's extraction and sign-off's is kept once, at the ECO stage on extracted wires: 4 ps for hold
+  and 18 ps for setup (runs/halimede_prc_release_1_2.rst).
+- Ports. The port budgets count from a register near the mean clock arrival, and the timer gives no
+  common-path credit between that reference and a port register, so the port registers keep about
+  2 x 5% of their insertion (about 27 ps at the fast corner) against hold, as in release 1.1. The port
+  registers, or the copies that clock them, are moved to nearby last-level nets until they arrive
+  within 6 ps of the mean, as before.
 
-clk_fb and tck are slow and have short trees near the south pins.
-
+clk_fb and tck are slow and have short trees near the south pins. Their gates are copied at the
+leaves in the same way.
 
 Power grid and IR drop
 ======================

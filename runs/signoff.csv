@@ -18,25 +18,6 @@ halimede_prc,setup_slack_ns,0.00942
 halimede_prc,synth_cells,46645
 halimede_prc,timed_endpoints,99314
 halimede_prc,wire_length_um,930834
-halimede_prc-eco,bench_bins_per_kcycle,3000
-halimede_prc-eco,bench_lanes,12
-halimede_prc-eco,bench_latency_cycles,13
-halimede_prc-eco,bench_set_cycles,34100
-halimede_prc-eco,bins_per_kcycle_per_lane,250
-halimede_prc-eco,cell_area_um2,10495.7
-halimede_prc-eco,core_area_um2,42665.7
-halimede_prc-eco,die_area_um2,138396
-halimede_prc-eco,excepted_endpoints,3139
-halimede_prc-eco,exceptions,21
-halimede_prc-eco,hold_slack_ns,0.003801
-halimede_prc-eco,latency_spread_cycles,0
-halimede_prc-eco,max_delays_ns,12.709
-halimede_prc-eco,period_ns,0.709
-halimede_prc-eco,power_mw,320.574
-halimede_prc-eco,setup_slack_ns,0.00942
-halimede_prc-eco,synth_cells,46800
-halimede_prc-eco,timed_endpoints,99374
-halimede_prc-eco,wire_length_um,942085
 prc_partition,bench_bins_per_kcycle,3000
 prc_partition,bench_lanes,12
 prc_partition,bench_latency_cycles,13
