@@ -433,20 +433,20 @@ tests/unit.
      - The tree builder counts each copy's delay as the insertion of that sink and balances copies and
        ungated flops under different buffers of the last level, so they do not share a last buffer
        unless their arrivals match. The plan now says so. What remains shows as hold buffers by class on
-       the final layout, where pass-through and corner-turn paths take 71 and 156 buffers against 1,617
-       and 231 before.
+       the final layout, where pass-through and corner-turn paths take 67 and no buffers against 1,617
+       and 231 in release 1.1, and shift paths 135 against 1,223.
      - runs/halimede_prc_hold_classes.rst (the 1.2 table), sign-off hold in every mode
    * - K2
      - Power and area of the copies. A copy's clock pin toggles every cycle whether its enable is set or
        not, where in release 1.1 a disabled gate stopped a whole subtree. About 1,400 copies of ICGx1 to
        ICGx5 take 270 to 400 um2, several times the last tree level that they replace.
      - serious
-     - Measured, not assumed. The copies' gates take 469 um2 and 4.1 mW, against 252 um2 and 1.7 mW for
-       the gates of release 1.1, while the clock buffers fall from 288 to 83 um2 and from 10.8 to
-       about 6 mW and the hold buffers from 476 to about 200 um2. The balance is in the before-and-after
-       table of runs/halimede_prc_release_1_2.rst, against the goals for area and power. A coarse gate
-       per unit above the copies needs a new enable in the RTL, which this release keeps as release 1.1
-       signed it off.
+     - Measured, not assumed. The copies' gates take 468 um2 and 4.1 mW, against 252 um2 and 1.7 mW for
+       the gates of release 1.1, while the clock buffers fall from 288 to 92 um2 and from 10.8 to
+       6.9 mW and the hold buffers from 476 to 171 um2 and from 1.2 to 0.4 mW. Cell area meets its goal
+       and power misses its goal by 0.03 mW (runs/halimede_prc_release_1_2.rst). A coarse gate per unit
+       above the copies needs a new enable in the RTL, which this release keeps as release 1.1 signed
+       it off.
      - sign-off power and placement figures, make design-figures
    * - K3
      - SRAM clock. (a) If most registers ahead of an SRAM are gated, the net that clocks most of them is

@@ -59,7 +59,7 @@ Clock tree, hold repair                3,285    750 ends failing, worst -36.2 ps
 Route, first hold repair               21       8 ends failing, worst -10.9 ps (stream0 inputs)
 Route, hold repair with 5 ps margin    2,392    no end failing (worst +0.03 ps), padded to +9.06 ps
 Route, after setup repair              70       50 ends below the margin
-ECO, routed repair                     about 40 in four rounds, margin 5 ps
+ECO, routed repair                     40       four rounds, margin 5 ps (about 40)
 =====================================  =======  =======================================================
 
 The route stage's 5 ps margin alone took 2,392 buffers and 547 resized cells at ends that all met hold. At
@@ -104,3 +104,25 @@ What follows for the clock plan
    (2 ps, from the 1.3 ps between the flow and sign-off) is kept at the ECO stage on extracted wires.
 6. The port budgets, the uncertainty and the derates stay. The port class is paid as before, with the
    delay cells.
+
+The release 1.2 top
+-------------------
+
+The same script on the final layout of release 1.2 (the trial x22 of ``halimede_prc_release_1_2.rst``, whose
+DEF the sign-off run rebuilt byte for byte):
+
+=================================  =====  =======  =======================
+Class                              Ends   Buffers  Release 1.1 buffers
+=================================  =====  =======  =======================
+CSI SRAMs (into or out of)         302    1,088    1,487
+Ports                              377    772      983
+Shift paths (SI)                   115    135      1,223
+Pass-through line, stage to stage  65     67       1,617
+ZF engine                          2      2        206
+Corner turn and the rest           0      0        346
+Total                                     2,064    5,862
+=================================  =====  =======  =======================
+
+The stage-to-stage classes have all but gone. What is left is the SRAM inputs' own hold requirement and the
+ports' budgets, which the clock plan does not change. The paths that still need buffers part higher in the tree
+than before (depth 5 to 7), since they are the ones that cross between last-level buffers.

@@ -1,5 +1,5 @@
 Release 1.2: the top rebuilt with a clock plan for hold, power and setup margin
-==============================================================================
+===============================================================================
 
 Release 1.2 rebuilds the top from release 1.1's RTL, which the sources now hold (rtl/ equals the patched copy
 that release 1.1 signed off: ``diff -r`` of rtl/, tb/ and model/ against ``build/eco/src`` of a clean ``make``
@@ -61,6 +61,12 @@ x21    BUFx12f above the last tree level only          ECO, sign-off        3,04
                                                        subset               setup +22.3, hold +1.9 ps;
                                                                             318.88 mW; insertion 485.2 to 531.2
                                                                             ps, skew 46.0 ps
+x22    BUFx4 and BUFx8 with a BUFx12f root, route      ECO, sign-off        2,064 hold buffers, 10,151.6 um2;
+       gate at 6% (-38.8 ps at global route)           subset               setup +22.1, hold +2.1 ps;
+                                                                            318.03 mW; insertion 478.5 to 550.6
+                                                                            ps, skew 72.1 ps
+x23    x22 with the ECO setup margin at 17 ps          ECO, sign-off        2,065 hold buffers, 10,155.3 um2;
+                                                       subset               setup +22.1, hold +2.0 ps; 318.04 mW
 =====  ==============================================  ===================  =====================================
 
 What the trials showed:
@@ -80,4 +86,78 @@ What the trials showed:
   clears the slew misses once it has six rounds and a 3% margin (x18).
 * The ECO setup margin sets the sign-off setup slack: 15 ps gave +19.6 ps and 18 ps gave +25.9 ps.
 * Without BUFx12f the clock network drew 1.8 mW less, but insertion over both levels rose to 653.5 ps. With
-  BUFx12f above the last level, insertion was 531 ps and skew 46 ps, for 1.1 mW more than x20.
+  BUFx12f above the last level, insertion was 531 ps and skew 46 ps, for 1.1 mW more than x20. A BUFx12f at the
+  root alone (x22) kept insertion at 551 ps for 0.2 mW more than x20, which is 0.03 mW over the power goal.
+  One picosecond less of ECO setup margin (x23) changed nothing.
+
+Sign-off
+--------
+
+``make signoff`` from a clean checkout of 76129ca (tag v1.2) took 55 minutes on 15 cores and rebuilt the
+partition and the top to GDS. The partition's DEF is release 1.0's byte for byte (sha256 4f7c320f...), and the
+top's DEF (sha256 da89f67d...) is that of trial x22::
+
+    SIGNOFF PASS prc_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    OPEN  goals        10 of 11 items passed
+            fail power_mw: 318.03 (at most 318) [open: ...]
+    SIGNOFF OPEN halimede_prc (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna,
+    rebuilt, faults, record
+    13 passed, 0 failed                          (own checks on the top)
+
+Every check of the top passed but the power goal, which signoff/pending lists with its figure and cause. The
+own checks were floorplan, clamps, the isolation X scan, the six mute runs, scan shift through every chain at
+both levels, the four netlist simulations (isolation, power sequences, MBIST of all 26 SRAMs, scan), both
+equivalence proofs (the top's with its 1,399 gate copies folded), flat timing, clock insertion and skew, the
+drop with the domain off and the design figures. ``lock`` is not applicable in a checkout outside the project
+folder, and ``signoff lock`` in the project passes.
+
+``make handoff`` then collected the 1.2 set (213 files). ``make ci`` from a clean clone at 76129ca gave 27
+passed, 0 failed in 18 minutes 50 seconds, while the sign-off run shared the machine.
+
+Release 1.1 against release 1.2
+-------------------------------
+
+Release 1.1's figures are from the ``make signoff`` run at 914d24d (the ECO top), release 1.2's from the run at
+76129ca. Hold buffers by class come from ``flow/halimede_prc/hold_classes.tcl``, power by group from sign-off's
+per-instance power report.
+
+===========================================  ===================  ===================
+Figure                                       Release 1.1          Release 1.2
+===========================================  ===================  ===================
+Hold buffers, top                            5,862                2,064 (goal 3,300)
+Hold buffers, pass-through stage to stage    1,617                67
+Hold buffers, CSI SRAMs                      1,487                1,088
+Hold buffers, shift paths                    1,223                135
+Hold buffers, ports                          983                  772
+Hold buffers, corner turn, ZF and the rest   552                  2
+Setup slack, top, every mode (SS)            +9.4 ps              +22.1 ps (goal +20)
+Hold slack, top, every mode (FF)             +3.8 ps              +2.1 ps
+Flat setup, hold between registers           +3.5 ps, +5.9 ps     +9.7 ps, +4.0 ps
+Workload power, whole design (TT)            320.6 mW             318.03 mW (goal 318.0)
+Power, top                                   48.43 mW             45.89 mW
+Power, registers                             16.41 mW             16.39 mW
+Power, clock buffers                         10.78 mW             6.87 mW
+Power, clock gates                           1.74 mW              4.13 mW
+Power, hold buffers                          1.21 mW              0.40 mW
+Power, other logic                           10.44 mW             10.25 mW
+Power, CSI SRAMs                             7.85 mW              7.85 mW
+Cell area, top                               10,495.7 um2         10,151.6 um2 (goal 10,300)
+Placed cells, top                            62,135               58,855
+Signal wire, top                             942,085 um           940,760 um
+clk_bb insertion, both levels                469.4 to 557.8 ps    478.5 to 550.6 ps
+clk_bb skew, both levels                     88.4 ps              72.1 ps
+Clock slew at TT                             46.7 ps              38.0 ps
+Port skew, clk_bb (SS)                       8.0 ps               17.1 ps
+Clock buffers (clkbuf*)                      1,325                562
+Clock gates, of them copies                  447, 268             1,578, 1,399
+Static drop VDD, VDD_PRC, VSS                0.62, 1.46, 1.83%    0.58, 1.46, 1.82%
+Drop with the domain off, VDD and VSS        0.80, 0.78%          0.64, 0.59%
+===========================================  ===================  ===================
+
+Unchecked or weak
+-----------------
+
+The power goal is missed by 0.03 mW. The top's hold slack is smaller than at release 1.1 (+2.1 against +3.8
+ps), because hold is now mended only where it misses, and the flow read hold 1.9 to 2.8 ps better than
+sign-off on the trials. Port skew is larger (17.1 of 35.45 ps). The DRC deck sees a sample of the windows in
+each run, and the trials' subsets left out DRC, LVS, mutants and the bench.

@@ -72,6 +72,12 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-22  prc_partition    sign-off (PASS) [27]   +18.3   0       +4.3       (none)    0       13,907 [21]
 2026-12-22  halimede_prc     sign-off (PASS) [27]   +9.4    0       +3.8       (none)    0       16,055 [21]
 2026-12-22  halimede_prc     ECO sign-off (PASS)    +9.4    0       +3.8       (none)    0       16,082 [27]
+2026-12-23  halimede_prc     clock tree [28]        -7.5    -18.6   +0.5       (none)    (none)  15,683
+2026-12-23  halimede_prc     global route [28]      -38.8   (none)  +0.4       0         (none)  (none)
+2026-12-23  halimede_prc     routing [28]           -15.2   -45.3   -12.1      (none)    0       15,689
+2026-12-23  halimede_prc     ECO of the row above   +17.8   0       +4.0       (none)    0       15,737 [28]
+2026-12-23  prc_partition    sign-off (PASS) [29]   +18.3   0       +4.3       (none)    0       13,907 [21]
+2026-12-23  halimede_prc     sign-off (OPEN) [29]   +22.1   0       +2.1       (none)    0       15,737 [29]
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -170,3 +176,13 @@ SRAMs.
 
 [27] ``make signoff`` from a clean checkout of 4856b1c (records and README after note [26]; tag ``v1.1``), the same
 verdicts, figures and layouts as note [26], 84 minutes.
+
+[28] Release 1.2, the top rebuilt from release 1.1's RTL with the clock plan of the specification's section
+Clock tree (record ``halimede_prc_release_1_2.rst``, cause record ``halimede_prc_hold_classes.rst``). The rows
+are those of the signed-off layout, trial x22 of the record, whose DEF the sign-off run rebuilt byte for byte.
+Detailed routing started at -38.8 ps, inside the route stage's gate of 6% of the period.
+
+[29] ``make signoff`` from a clean checkout of 76129ca (tag ``v1.2``), 55 minutes. The top is OPEN on its
+power goal alone (318.03 mW against 318.0, listed in signoff/pending); every other check and the 13 own checks
+passed.
+

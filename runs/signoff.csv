@@ -4,20 +4,20 @@ halimede_prc,bench_lanes,12
 halimede_prc,bench_latency_cycles,13
 halimede_prc,bench_set_cycles,34100
 halimede_prc,bins_per_kcycle_per_lane,250
-halimede_prc,cell_area_um2,10469.4
+halimede_prc,cell_area_um2,10151.6
 halimede_prc,core_area_um2,42665.7
 halimede_prc,die_area_um2,138396
-halimede_prc,excepted_endpoints,3129
+halimede_prc,excepted_endpoints,3355
 halimede_prc,exceptions,21
-halimede_prc,hold_slack_ns,0.003795
+halimede_prc,hold_slack_ns,0.002076
 halimede_prc,latency_spread_cycles,0
 halimede_prc,max_delays_ns,12.709
 halimede_prc,period_ns,0.709
-halimede_prc,power_mw,320.519
-halimede_prc,setup_slack_ns,0.00942
-halimede_prc,synth_cells,46645
-halimede_prc,timed_endpoints,99314
-halimede_prc,wire_length_um,930834
+halimede_prc,power_mw,318.029
+halimede_prc,setup_slack_ns,0.022052
+halimede_prc,synth_cells,46800
+halimede_prc,timed_endpoints,102767
+halimede_prc,wire_length_um,940760
 prc_partition,bench_bins_per_kcycle,3000
 prc_partition,bench_lanes,12
 prc_partition,bench_latency_cycles,13
