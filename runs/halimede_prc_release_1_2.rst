@@ -111,6 +111,16 @@ equivalence proofs (the top's with its 1,399 gate copies folded), flat timing, c
 drop with the domain off and the design figures. ``lock`` is not applicable in a checkout outside the project
 folder, and ``signoff lock`` in the project passes.
 
+The second draw of the top's DRC windows, ``signoff run signoff/halimede_prc.toml --only drc --seed 2`` on
+the same build, passed in 18 minutes::
+
+    PASS  drc          3 of 3 items passed, 1098 s
+            note: the deck ran on 281 of the die's 1404 windows; --seed draws others
+            note: 546626 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The run itself (first draw) also ran 281 windows and passed, with 540,415 markers in those 17 rules. The two
+draws cover at most 562 of the 1,404 windows, so most of the die has not been seen by the deck in release 1.2.
+
 ``make handoff`` then collected the 1.2 set (213 files). ``make ci`` from a clean clone at 76129ca gave 27
 passed, 0 failed in 18 minutes 50 seconds, while the sign-off run shared the machine.
 

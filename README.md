@@ -125,8 +125,9 @@ Open or weak:
 - the six mute runs are an extra bench, because a bench takes twelve runs at most and design.json's fill it;
   the sign-off command runs them for mutants and coverage but not for its bench check or at a release, and
   `make mute-bench` gives their verdicts in CI and `make signoff`;
-- DRC is sampled: each sign-off run checks a share of each die's windows, and the second draw of release 1.2's
-  top is in `runs/halimede_prc_release_1_2.rst`;
+- DRC is sampled: each sign-off run checks 281 of the top's 1,404 windows; the run and a second draw
+  (`--seed 2`) passed, so at most 562 windows of release 1.2's top were checked
+  (`runs/halimede_prc_release_1_2.rst`);
 - the isolation simulation's X scan waives the top's BIST read registers at the dump's start;
 - paths through the SRAMs rest on typical-only views, so they are estimates.
 
