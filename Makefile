@@ -108,6 +108,17 @@ $(PART)/views/prc_partition_typical.lib $(PART)/views/prc_partition_fast.lib: $(
   $(PART)/views.digest
 	VIEW_CORNER=$* $(LAYOUT_RUN) flow/prc_partition/views.tcl > $(PART)/logs/views_$*.log 2>&1
 
+# Hold buffers by path class (flow/lib/hold_classes.tcl), written to each level's reports as hold_classes.eco.txt
+.PHONY: hold-classes-part hold-classes-top
+hold-classes-part: $(PART)/eco.odb
+	HOLD_LEVEL=prc_partition HOLD_STAGE=eco $(LAYOUT_RUN) flow/lib/hold_classes.tcl > $(PART)/logs/hold_classes.log 2>&1
+	cat $(PART)/reports/hold_classes.eco.txt
+
+hold-classes-top: build/halimede_prc/eco.odb
+	HOLD_LEVEL=halimede_prc HOLD_STAGE=eco $(LAYOUT_RUN) flow/lib/hold_classes.tcl \
+	  > build/halimede_prc/logs/hold_classes.log 2>&1
+	cat build/halimede_prc/reports/hold_classes.eco.txt
+
 $(PART)/place.png: $(PART)/place.odb flow/lib/picture.tcl
 	PICTURE_DEF=$(PART)/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  PICTURE_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x128.lef \

@@ -6,7 +6,7 @@ Release 1.1's top carries 5,862 hold buffers (instances named ``hold*`` in its f
 record (``halimede_prc_clock_tree.rst``) came from an earlier netlist and is the one the release 1.2 goal
 halves. We read the routed database of the 1.0 top, which release 1.1's ECO changed by 228 cells and no hold
 buffer, from the build of the ``make signoff`` run at 4856b1c, with its extracted parasitics.
-``flow/halimede_prc/hold_classes.tcl`` charges each hold buffer to the worst hold path through it at the fast
+``flow/halimede_prc/hold_classes.tcl`` (since release 1.3 ``flow/lib/hold_classes.tcl``, for both levels) charges each hold buffer to the worst hold path through it at the fast
 corner and classes that path by its ends. For a path between two registers it also finds the cell where the
 launch and capture clock paths part, and gives the clock arrival after that cell on each side and the number
 of cells on the capture side below it.

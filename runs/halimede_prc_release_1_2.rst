@@ -128,7 +128,7 @@ Release 1.1 against release 1.2
 -------------------------------
 
 Release 1.1's figures are from the ``make signoff`` run at 914d24d (the ECO top), release 1.2's from the run at
-76129ca. Hold buffers by class come from ``flow/halimede_prc/hold_classes.tcl``, power by group from sign-off's
+76129ca. Hold buffers by class come from ``flow/halimede_prc/hold_classes.tcl`` (now ``flow/lib/hold_classes.tcl``), power by group from sign-off's
 per-instance power report.
 
 ===========================================  ===================  ===================

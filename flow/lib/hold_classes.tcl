@@ -1,19 +1,31 @@
-# Hold buffers of the top by path class, with the clock paths' divergence behind each
+# Hold buffers of a level by path class, with the clock paths' divergence behind each
+# HOLD_LEVEL is prc_partition or halimede_prc (the default), HOLD_STAGE the saved stage to read (eco).
 
-source flow/halimede_prc/setup.tcl
+set level [expr {[info exists ::env(HOLD_LEVEL)] ? $::env(HOLD_LEVEL) : "halimede_prc"}]
 set stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "eco"}]
+source flow/$level/setup.tcl
 read_stage $stage
-read_partition_views
 set ::clock_tree_built 1
-read_constraints
-free_test_ports
+if {$level eq "halimede_prc"} {
+  read_partition_views
+  read_constraints
+  free_test_ports
+} else {
+  read_constraints
+}
 set_propagated_clock [all_clocks]
-if {[file exists $results/$stage.spef]} {
-  read_spef $results/$stage.spef
+# The route stage writes the extraction that the ECO stage reads back; a stage without one is estimated.
+set spef [expr {[file exists $results/$stage.spef] ? "$results/$stage.spef" : "$results/route.spef"}]
+if {$stage in {route eco} && [file exists $spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 } else {
   estimate_parasitics -placement
 }
-read_sdc_at_arrivals
+if {$level eq "halimede_prc"} {
+  read_sdc_at_arrivals
+}
 
 set block [ord::get_db_block]
 
@@ -91,7 +103,17 @@ proc clock_pin_name {inst} {
 }
 
 proc unit_of {name} {
+  global level
   set name [plain $name]
+  if {$level eq "prc_partition"} {
+    if {[regexp {^gen_lane} $name]} {
+      return lanes
+    }
+    if {[regexp {^u_([a-z_]+?)\.} $name -> unit]} {
+      return $unit
+    }
+    return partition
+  }
   if {[regexp {^(u_[a-z_]+)} $name -> unit]} {
     return $unit
   }
@@ -99,17 +121,21 @@ proc unit_of {name} {
 }
 
 proc path_class {start_name end_pin_name start_is_port end_is_port start_master end_master} {
+  global level
   if {[regexp {/SI$} $end_pin_name] || [string match scan_out* $end_pin_name]} {
     return shift
   }
   if {$start_is_port || $end_is_port} {
     return ports
   }
-  if {[string match fakeram7* $start_master] || [string match fakeram7* $end_master]} {
-    return csi_sram
+  if {[string match fakeram* $start_master] || [string match fakeram* $end_master]} {
+    return sram
   }
   set from [unit_of $start_name]
   set to [unit_of $end_pin_name]
+  if {$level eq "prc_partition"} {
+    return "$from>$to"
+  }
   if {$from eq "u_passthrough" && $to eq "u_passthrough"} {
     return passthrough
   }
