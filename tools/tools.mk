@@ -19,3 +19,7 @@ sim_run_list = $(SIM) sim -f $(3) --top $(1) --seed $(2) --cache $(4)
 # The top's ECO stage repairs with the place-and-route tool's own routed repair (flow/halimede_prc/eco.tcl
 # falls back to an incremental round of OpenROAD commands when this is empty).
 export ROUTED_REPAIR_HOOK ?= tools/hooks/routed_repair.tcl
+
+# The partition's stages from placement to routing price power in placement and repair with the place-and-route
+# tool's own commands (flow/prc_partition/setup.tcl runs the stages as before when this is empty).
+export POWER_PRICE_HOOK ?= tools/hooks/power_prices.tcl
