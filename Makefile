@@ -35,7 +35,7 @@ PART := build/prc_partition
 PART_SYNTH := build/synth/prc_partition
 PART_RTL ?= $(sort $(wildcard rtl/part/*.sv))
 PART_SDC := $(wildcard constraints/prc_partition/*.sdc)
-PART_FLOW := flow/prc_partition/setup.tcl $(wildcard flow/lib/*.tcl)
+PART_FLOW := flow/prc_partition/setup.tcl $(wildcard flow/lib/*.tcl) $(POWER_PRICE_HOOK)
 
 .PHONY: synth floorplan pdn place clock route eco gds views picture part-early part-clean
 synth: $(PART_SYNTH)/prc_partition.v
@@ -58,7 +58,8 @@ $(PART_SYNTH)/prc_partition.v: $(PART_SYNTH)/inputs.digest
 	  files "$(COMMON_RTL) $(PART_RTL)" > $(PART_SYNTH)/synth.log 2>&1
 
 $(PART)/floorplan.digest: $(PART_SYNTH)/prc_partition.v FORCE
-	$(call digest,$(PART_SYNTH)/prc_partition.v flow/prc_partition/floorplan.tcl $(PART_FLOW))
+	$(call digest,$(PART_SYNTH)/prc_partition.v flow/prc_partition/floorplan.tcl flow/prc_partition/pins.tcl \
+	  $(PART_FLOW))
 
 $(PART)/pdn.digest: $(PART)/floorplan.odb FORCE
 	$(call digest,$(PART)/floorplan.digest flow/prc_partition/pdn.tcl)

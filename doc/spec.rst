@@ -896,7 +896,11 @@ Clock gating
 
 Every large register bank (the stream holding registers, the pass-through stages, the return and
 egress registers, the lane stages, the engine's matrix registers and the parser's record words) is
-clock-gated through the wrapper ``prc_clock_gate`` around the kit's ICG cell. Its scan enable is
+clock-gated through the wrapper ``prc_clock_gate`` around the kit's ICG cell. Each of the partition's six
+coefficient SRAMs is clocked through such a gate as well, enabled by the macro's own chip enable
+(read or write, or the memory test's), so that a macro gets a clock edge only in a cycle in which it is
+accessed. With its chip enable low a macro keeps its contents and its read port, so the gate changes
+nothing at its pins. Its scan enable is
 scan_en at the top and scan_en or test_mode in the partition, so all clocks run during shift and, in
 the partition, during capture.
 
@@ -1100,6 +1104,58 @@ their clock path down to the last buffer of the tree.
 
 clk_fb and tck are slow and have short trees near the south pins. Their gates are copied at the
 leaves in the same way.
+
+Partition (release 1.3)
+-----------------------
+
+The partition's clk_bb enters on M5 at the centre of its spine edge and has one tree to its 5,067 flops
+and six SRAMs. Release 1.2 kept release 1.0's tree: the stock builder with BUFx4 to BUFx12f, which put
+149 BUFx12f and 138 BUFx6f in 299 buffers, 213 of them in trees below the 50 gates, and hold repair
+with a 5 ps margin at the tree and at global routing. That gave 1,056 hold buffers, 635 of them on shift
+paths whose flops parted about four cells (66 ps) above them, and 552 added by the route stage's margin at
+ends that all met hold (runs/prc_partition_cause_1_3.rst). The plan for release 1.3:
+
+- Tree cells. BUFx4 and BUFx8, with a BUFx12f at the root alone, as at the top.
+- Gates. The gates stay one to an enable, with the builder's trees below them. The top's gate copies
+  at the leaves were tried and dropped here: 460 copies of ICGx5 drew 1.54 mW against the 50 gates'
+  0.25 mW, for 0.18 mW less in the clock buffers, and the partition's stage-to-stage hold classes are
+  small (113 buffers in release 1.2).
+- SRAM clocks. Each SRAM's clock passes a clock gate of its own whose enable is the macro's chip
+  enable (see Clock gating). The SRAMs stay on the tree that the builder makes. Hung after the tree on
+  the last-level net of their source registers (the top's plan), all six took one net along the SRAM
+  row and were clocked 190 ps after the registers.
+- Shift order. After the tree, each scan chain is walked again, one last-level net's flops together
+  and nearest first, so that neighbouring shift stages share their clock down to the last buffer.
+- Hold repair. Hold is mended where it misses at the tree and at global routing, with no margin, and the
+  kit's delay cells (HB1xp67 to HB4xp67) are allowed in the hold repair alone. The margins for the
+  difference between the flow's extraction and sign-off's are kept once, at the ECO stage on extracted
+  wires: 4 ps for hold and 15 ps for setup, since sign-off read the partition's setup 4.8 ps above the
+  flow at release 1.2 and the goal is +18 ps.
+- Ports. The port budgets count from the register nearest the mean clock arrival, which the
+  constraints pick when they are read. The route and ECO stages read them again on their own wires, as
+  sign-off does; read on the earlier estimates, they picked another register, and a trial read +4.1 ps
+  of hold where sign-off read -7.7 ps on the vector inputs.
+- Power in the prices. Placement and repair price the power of the design where the place-and-route
+  tool can, with 1% of power worth 1% of area.
+- The abstract stays: outline, pins, SRAM placement, grid, rails, constraints and port budgets. The pins
+  are frozen at release 1.2's placement (flow/prc_partition/pins.tcl), since the pin placer follows the
+  netlist and the SRAM clock gates change it.
+
+Workload power
+==============
+
+Sign-off's power check runs the peak workload (bench run +test=workload) on each level's final netlist
+with extracted wires, at TT, and adds the specification's 4.0 mW for each partition SRAM and 6.0 mW for
+each CSI SRAM to their Liberty power. The goals of release 1.3 are 63.5 mW for the partition and
+314.0 mW for the whole design, against 65.04 and 318.03 mW at release 1.2.
+
+The SRAMs' Liberty views charge their clock energy on every edge, whatever the chip enable: 2.69 pJ a
+cycle for a partition SRAM, 3.79 mW at 1.41 GHz. In release 1.2 the six partition SRAMs were clocked on
+every cycle, which was 22.73 of the partition's 41.04 mW of Liberty power, while a macro's chip enable
+is high only when a vector reads its bank or a coefficient write fills that slice. Release 1.3 gates
+each partition SRAM's clock with its chip enable. The clock network of the standard cells (registers,
+clock buffers and gates, 8.0 mW in release 1.2) is the next largest group; the tree of BUFx4 and BUFx8
+takes part of it. The CSI SRAMs at the top are clocked as before, since the top's RTL stays as it is.
 
 Power grid and IR drop
 ======================

@@ -16,6 +16,8 @@ CHANNEL_MAX = 12.0
 ASPECT_MAX = 1.2
 SLVT_MAX = 28.0
 HOLD_BUFFERS_MAX = 3300
+# Release 1.3 goal: half of release 1.2's 1,056 hold buffers in the partition (runs/prc_partition_cause_1_3.rst)
+PART_HOLD_BUFFERS_MAX = 528
 
 CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -356,6 +358,39 @@ def main():
         gates = [name for name, (master, _) in final["components"].items() if master.startswith("ICG")]
         copies = sum(1 for name in gates if "_column" in name or "_cluster" in name)
         return (len(gates), copies), f"{len(gates):,} ({copies:,} copies by column or cluster)"
+
+    # The partition's final layout, counted in the same way
+    def part_hold_buffers():
+        part, = need("part")
+        masters = Counter(master for name, (master, _) in part["components"].items() if name.startswith("hold"))
+        total = sum(masters.values())
+        return masters, f"{total:,} in {len(masters)} masters"
+
+    def part_clock_buffers():
+        part, = need("part")
+        count = sum(1 for name in part["components"] if name.startswith("clkbuf"))
+        return count, f"{count:,}"
+
+    def part_clock_gates():
+        part, = need("part")
+        gates = [name for name, (master, _) in part["components"].items() if master.startswith("ICG")]
+        copies = sum(1 for name in gates if "_cluster" in name)
+        return (len(gates), copies), f"{len(gates):,} ({copies:,} copies by cluster)"
+
+    masters = measure(report, "hold buffers, partition", f"at most {PART_HOLD_BUFFERS_MAX:,}", part_hold_buffers,
+                      lambda masters: sum(masters.values()) <= PART_HOLD_BUFFERS_MAX)
+    if masters is not None:
+        report.figure("hold_buffers_part", sum(masters.values()))
+        for master, count in sorted(masters.items()):
+            report.line(f"  {master}", f"{count:,}", "no target", "-")
+            report.figure(f"hold_buffers_part_{master}", count)
+    value = measure(report, "clock buffers, partition", "no target", part_clock_buffers)
+    if value is not None:
+        report.figure("clock_buffers_part", value)
+    value = measure(report, "clock gates, partition", "no target", part_clock_gates)
+    if value is not None:
+        report.figure("clock_gates_part", value[0])
+        report.figure("clock_gate_copies_part", value[1])
 
     masters = measure(report, "hold buffers, top", f"at most {HOLD_BUFFERS_MAX:,}", hold_buffers,
                       lambda masters: sum(masters.values()) <= HOLD_BUFFERS_MAX)

@@ -456,6 +456,11 @@ proc scan_segment {port} {
       }
     }
     if {$driver eq ""} {
+      # A chain that starts at a scan input port (the partition's) has no clamp ahead of its first flop.
+      if {[llength [$net getBTerms]]} {
+        set runs [linsert $runs 0 [list [lreverse $flops] $next]]
+        return [linsert $runs 0 $net]
+      }
       error "[$port getName]: [$net getName] has no driver"
     }
     set inst [$driver getInst]

@@ -12,11 +12,26 @@ foreach corner {slow fast} {
   read_spef -corner $corner $results/route.spef
 }
 
-# A database that meets at both corners goes on as it is.
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick when they
+# are read. They are read again on the extracted wires, as sign-off reads them. Read on the estimates that came
+# before, they took another register, and a trial with the SRAM clock gates read +4.1 ps of hold here against
+# -7.7 ps at sign-off on the vector inputs (trial p10, runs/prc_partition_release_1_3.rst).
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Margins on extracted wires
+# The margin for the difference between this stage's timing and sign-off's is kept here alone, on extracted
+# wires. At release 1.2 sign-off read the partition's setup 4.8 ps above this stage (+18.3 against +13.5 ps)
+# and hold 1.1 ps below it (+4.3 against +5.4 ps); the goals ask +18 ps of setup at sign-off and no negative
+# hold slack.
+set eco_setup_margin 15.0
+set eco_hold_margin 4.0
+
+# A database that keeps both margins goes on as it is.
 set setup_slack [worst_slack_at slow max]
 set hold_slack [worst_slack_at fast min]
 puts [format "routed: slow setup WNS %.1f ps, fast hold WNS %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
   puts "no violations: the routed database is kept"
   save_stage eco
   report_stage eco
@@ -43,12 +58,14 @@ foreach net [$block getNets] {
 # Repair
 # SLVT is barred from the earlier repairs to keep synthesis in charge of its share, which stays far under the
 # specification's 28%. Here it is freed, so that the few cells of the failing paths can swap to it.
+set dont_use [lsearch -all -inline -not -exact $dont_use *_SL]
 unset_dont_use *_SL
-set_dont_use [lsearch -all -inline -not -exact $dont_use *_SL]
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+free_delay_cells
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+bar_delay_cells
 
 # Legalizing
 # Cells that the repair left alone are locked, so only new and resized cells move.

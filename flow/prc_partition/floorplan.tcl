@@ -65,20 +65,12 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $halo -halo_width_y $halo
 
 # Pins on the south edge
-# Vector and coefficient inputs on the west half, outputs on the east half, clk_bb at the centre.
-set centre [expr {$margin + $core_width / 2}]
-set west_pins [lmap port [$block getBTerms] {
-  set name [$port getName]
-  if {[regexp {^(in_|coef_|rst_n|bist_start|scan_in|scan_en|test_mode)} $name]} { set name } else continue
-}]
-set east_pins [lmap port [$block getBTerms] {
-  set name [$port getName]
-  if {[regexp {^(out_|bist_done|bist_fail|scan_out)} $name]} { set name } else continue
-}]
-place_pin -pin_name clk_bb -layer M5 -location [list $centre 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names $west_pins -region bottom:[expr {$margin + 2}]-[expr {$centre - 2}]
-set_io_pin_constraint -pin_names $east_pins -region bottom:[expr {$centre + 2}]-[expr {$margin + $core_width - 2}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
+# Vector and coefficient inputs on the west half, outputs on the east half, clk_bb at the centre. The pins are
+# the partition's abstract as the top sees it, and are frozen at release 1.2's placement: the pin placer follows
+# the netlist, so a new netlist would move them. flow/prc_partition/pins.tcl holds that placement, written by
+# scripts/freeze_pins.py from release 1.2's floorplan, where the pin placer had put the west and east groups
+# within 2 um of the core's edge and of the centre.
+source flow/prc_partition/pins.tcl
 
 # Scan flops
 puts "scan flops: [swap_scan_flops scan_en]"

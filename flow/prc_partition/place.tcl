@@ -3,6 +3,7 @@
 source flow/prc_partition/setup.tcl
 read_stage pdn
 read_constraints
+price_power
 
 set density 0.65
 

@@ -4,6 +4,7 @@ source flow/prc_partition/setup.tcl
 read_stage clock
 set ::clock_tree_built 1
 read_constraints
+price_power
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
@@ -11,8 +12,14 @@ set_wire_rc -clock -layer M5
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 global_route -congestion_report_file $results/reports/route.congestion.rpt
 estimate_parasitics -global_routing
+# The port budgets' reference register is picked again on the global routes (see eco.tcl).
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+
+free_delay_cells
+repair_timing -hold -hold_missed_only
+bar_delay_cells
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
