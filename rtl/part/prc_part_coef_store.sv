@@ -44,6 +44,7 @@ module prc_part_coef_store
   logic [SRAMS-1:0][7:0]       march_addr;
   logic [SRAMS-1:0][127:0]     march_wdata;
   logic                        word_clk;
+  logic [SRAMS-1:0]            sram_clk;
 
   // Functional requests; SRAM k is bank k / 3, slice k % 3
   always_comb begin
@@ -75,8 +76,21 @@ module prc_part_coef_store
     end
   end
 
+  // SRAM clocks
+  // The macro's view charges the same energy on every clock edge, accessed or not, so each SRAM is clocked only
+  // in the cycles in which its chip enable is high. With the enable low the macro keeps its read port and its
+  // contents, so the gate changes nothing at its pins.
+  for (genvar k = 0; k < SRAMS; k++) begin : gen_sram_gate
+    prc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (sram_ce[k]),
+      .scan_en   (gate_test),
+      .gated_clk (sram_clk[k])
+    );
+  end
+
   prc_sram_256x128 u_sram_b0_s0 (
-    .clk   (clk),
+    .clk   (sram_clk[0]),
     .ce    (sram_ce[0]),
     .we    (sram_we[0]),
     .addr  (sram_addr[0]),
@@ -85,7 +99,7 @@ module prc_part_coef_store
   );
 
   prc_sram_256x128 u_sram_b0_s1 (
-    .clk   (clk),
+    .clk   (sram_clk[1]),
     .ce    (sram_ce[1]),
     .we    (sram_we[1]),
     .addr  (sram_addr[1]),
@@ -94,7 +108,7 @@ module prc_part_coef_store
   );
 
   prc_sram_256x128 u_sram_b0_s2 (
-    .clk   (clk),
+    .clk   (sram_clk[2]),
     .ce    (sram_ce[2]),
     .we    (sram_we[2]),
     .addr  (sram_addr[2]),
@@ -103,7 +117,7 @@ module prc_part_coef_store
   );
 
   prc_sram_256x128 u_sram_b1_s0 (
-    .clk   (clk),
+    .clk   (sram_clk[3]),
     .ce    (sram_ce[3]),
     .we    (sram_we[3]),
     .addr  (sram_addr[3]),
@@ -112,7 +126,7 @@ module prc_part_coef_store
   );
 
   prc_sram_256x128 u_sram_b1_s1 (
-    .clk   (clk),
+    .clk   (sram_clk[4]),
     .ce    (sram_ce[4]),
     .we    (sram_we[4]),
     .addr  (sram_addr[4]),
@@ -121,7 +135,7 @@ module prc_part_coef_store
   );
 
   prc_sram_256x128 u_sram_b1_s2 (
-    .clk   (clk),
+    .clk   (sram_clk[5]),
     .ce    (sram_ce[5]),
     .we    (sram_we[5]),
     .addr  (sram_addr[5]),
