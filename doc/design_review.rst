@@ -11,7 +11,10 @@ checks found in the RTL after the plan review, and that changed the design, are 
 1.1 adds a transmit mute per chain as an ECO on the routed top of release 1.0. Its review, made in the
 same way, worked the cases of rows M1 to M9 through the change, and a case that passes without a fault
 has the severity none. Release 1.2 rebuilds the top with a new clock plan (specification, section Clock
-tree), and its review worked the cases of rows K1 to K13 through that plan.
+tree), and its review worked the cases of rows K1 to K13 through that plan. Release 1.3 rebuilds the
+partition with a new clock plan and gates its SRAM clocks (specification, sections Clock tree: Partition,
+Clock gating and Workload power). One reviewer, who read only the requirements and that plan, found the
+cases of rows P1 to P22.
 
 The table keeps each case, how serious it is, what was done about it, and the testbench run or the
 project's own check that covers it. Bench runs of the top-level testbench are named by their plusarg,
@@ -540,6 +543,159 @@ tests/unit.
      - The outline is on the 0.432 um grid: west margin 1.296 um, channel 10.476 um, east margin
        1.404 um, which give 357.696 um. The specification's floorplan section now gives these.
      - make design-figures (die and channel)
+
+   * - P1
+     - Timing of the SRAM gate enables. The chip enable now also ends at a latch-based gate, clocked
+       ahead of the macro, on the read, write and memory-test paths, with the latency fixed.
+     - serious
+     - Timed, not assumed: sign-off times every gate's enable in every mode. On the final partition the
+       six SRAM gates' enables have +92 ps of setup at the slow corner and +114 ps of hold at the fast
+       corner. Each enable is the macro's own ce_in, decoded from registers inside the partition (the
+       vector's valid and bank, the write's valid, bank and slice, or the March engine), so no port
+       reaches a gate directly.
+     - sign-off setup and hold in every mode, runs/prc_partition_release_1_3.rst (gate enables)
+   * - P2
+     - The port budgets' reference register moves with the wires, and a trial read +4.1 ps of hold in
+       the flow against -7.7 ps at sign-off on the vector inputs.
+     - serious
+     - The reference is picked by the constraints when they are read, as sign-off picks it on its own
+       wires, in every release; it is no fixed latency. The fault was the flow's: its route and ECO
+       stages read the constraints before their own parasitics. Both now read them again on their
+       wires, and the layout that followed met hold at sign-off (+3.4 ps on the trial, and the release
+       run's figure in the README). The handed-off SDC sources the same helper, which any timer runs.
+     - sign-off hold in every mode, the port_skew check
+   * - P3
+     - The top is not timed again with the new partition.
+     - serious
+     - The top is rebuilt by its flow on the new views (timing models written one corner a session), and
+       the release run times both levels flat and measures insertion and skew over both.
+     - make flat-timing, make clock-skew, the top's sign-off run
+   * - P4
+     - The goals do not follow from the gating: 63.5 mW asks 1.54 mW, while the gates remove most of
+       22.7 mW; four partitions at 63.5 mW and the top give 311.9 mW, not 314.0.
+     - minor
+     - The goals are the release's targets and stand as given; they were set before the cause was
+       known. The release reports its figures against them, and the whole-design goal is checked by
+       sign-off on the top's own run (the top's share is its own run's figure, not 1.2's).
+     - sign-off power at both levels, goals
+   * - P5
+     - SRAM power accounting: the specification's 4 and 6 mW a macro may replace the Liberty figure
+       rather than add to it, and the gated saving exists only in the model.
+     - minor
+     - Sign-off adds the locked macro_mw to the Liberty power of each macro (its power report keeps the
+       two apart), and the project reports the figure as the command gives it. The figures of gated
+       macros are estimates, as the SRAM views are; the README and the power section say so.
+     - sign-off power, runs/prc_partition_cause_1_3.rst
+   * - P6
+     - test_mode holds every partition gate open, so faults on the gate enables are not seen by scan;
+       MBIST sees them only if test_mode is low in the memory test.
+     - minor
+     - The memory test runs in the functional mode (test_mode low): bist_start starts the March engine,
+       whose chip enables pass the SRAM gates. The MBIST runs of all 26 SRAMs, with a stuck cell planted
+       in a partition SRAM, pass through the gates. Enables held open in capture are as in every release.
+     - bench runs +test=tap with +sram_fault, make netlist-sims
+   * - P7
+     - The memory test's clock and the domain of its enables are not stated.
+     - minor
+     - The partition's March engine runs on clk_bb; the TAP's request reaches it through the top's
+       synchronizers and the bist_start pin register (specification, Memory BIST).
+     - sign-off crossings, bench run +test=tap
+   * - P8
+     - SRAM clock arrival, hold at the macro inputs and the read path are not shown.
+     - minor
+     - On the final partition the SRAM clock pins arrive at 110 to 115 ps (fast, early) and 226 to 238 ps
+       (slow, late), among the registers; hold at the macro inputs and setup from the macro outputs are
+       in sign-off's every-mode slack.
+     - sign-off slack, runs/prc_partition_release_1_3.rst
+   * - P9
+     - "The gate changes nothing at its pins" rests on the macro model.
+     - minor
+     - The project's model of the macro keeps rd_out and the array with ce_in low (tb/models). The locked
+       bench's fifteen runs and the partition's unit bench pass on the gated RTL, and the unit bench now
+       also checks that a macro is never clocked with its chip enable low.
+     - sign-off bench, make part-unit-bench and part-unit-bench-fail
+   * - P10
+     - Reset, unknowns and glitches at the SRAM gates.
+     - minor
+     - The partition's reset is synchronous; every enable comes from registers and changes only at a
+       clock edge, and the latch of the gate holds it while the clock is high. The reset runs of the
+       bench (reset_bb in mid-traffic, power) pass, and the isolation X scan runs on the new netlist.
+     - bench runs +test=reset_bb and +test=power, make iso-sim
+   * - P11
+     - Moving the hold margin to the ECO stage may save few buffers.
+     - minor
+     - Counted: 1,056 hold buffers in release 1.2, 114 to 194 on the trial layouts of release 1.3, and the
+       release run's count in make design-figures (goal 528).
+     - make design-figures, runs/prc_partition_release_1_3.rst
+   * - P12
+     - The margins have no stated basis and the hold corner is not named.
+     - minor
+     - The flow repairs hold at the fast corner with the constraints' derates (5% early and late), as
+       sign-off does. The 15 ps of setup at the ECO stage serve the goal of +18 ps at sign-off, which read
+       setup 4.8 ps above the flow at release 1.2; the 4 ps of hold cover the 1.1 ps by which sign-off
+       read hold below the flow then.
+     - runs/prc_partition_release_1_3.rst (flow against sign-off on each trial)
+   * - P13
+     - The new tree has no target figures.
+     - minor
+     - The release record gives buffers, levels, insertion, skew, slew and clock power of release 1.2 and
+       1.3 side by side; insertion and skew over both levels keep their limits of 650 and 120 ps.
+     - make clock-skew, runs/prc_partition_release_1_3.rst
+   * - P14
+     - Re-ordering the scan chains after the tree.
+     - minor
+     - The chains keep their scan_in and scan_out pins and are flushed through every flop on the final
+       netlists of both levels; the equivalence proof holds scan_en at 0.
+     - make scan-shift-part, make scan-shift-top, make equiv-part
+   * - P15
+     - The frozen pins are a dump of positions, not a script by query, and the abstract's match is not
+       shown.
+     - minor
+     - The pins must stay where the top has its wires, so they are kept as release 1.2 placed them, in a
+       generated file with its generator. The record compares the LEF's pins of release 1.3 with 1.2's,
+       and make check-floorplan holds their sides and layers.
+     - make check-floorplan, runs/prc_partition_release_1_3.rst (LEF pins)
+   * - P16
+     - Release 1.3 is not stated as an ECO or a new build.
+     - minor
+     - A new build: the partition is placed and routed again from its RTL with the SRAM gates, and the
+       top is rebuilt by its flow on the new views. Nothing is patched onto a routed database.
+     - make signoff from a clean checkout
+   * - P17
+     - How the delay cells are held to hold repair, and their threshold voltage.
+     - none
+     - The flow frees HB1xp67 to HB4xp67 (LVT and RVT only) for the hold repair and bars them again
+       after it; SLVT is counted by make design-figures against its limit of 28%.
+     - make design-figures (SLVT share)
+   * - P18
+     - The SRAM gates open during shift.
+     - none
+     - As in every release, the SRAMs are clocked in shift; test_mode opens the gates so that the
+       macros' paths see the same clock as in release 1.2 in capture and shift.
+     - make scan-shift-part
+   * - P19
+     - Leaf copies rejected on one trial.
+     - none
+     - Two copy settings were laid out (12 flops of ICGx5 within 30 um, and 24 flops of ICGx3 within
+       40 um): 66.12 and 65.40 mW against 64.47 mW without copies.
+     - runs/prc_partition_release_1_3.rst
+   * - P20
+     - "Power in the prices" names no command.
+     - none
+     - The hook tools/hooks/power_prices.tcl holds the two commands, with their settings.
+     - the flow's logs
+   * - P21
+     - Workload content, and the drop with the domain off.
+     - none
+     - The workload run has the engine rewriting the shadow banks (specification, Workload power), and
+       make ir-domain-off measures the drop with the partitions off.
+     - sign-off power, make ir-domain-off
+   * - P22
+     - The top's CSI SRAMs are clocked as the partition's first trial was.
+     - none
+     - The top's CSI SRAMs hang on the net of their source registers with a buffer at each pin added at
+       the ECO stage, which met timing at sign-off in release 1.2 and is rebuilt as it stands.
+     - the top's sign-off run
 
 
 Coverage

@@ -190,3 +190,38 @@ mute-bench-fail:
 
 # Equivalence of the netlists with the RTL
 include tools/equiv.mk
+
+# The partition's unit bench in the four-state simulator: every vector against the model, the memory test, and
+# the SRAM clock check (a macro is clocked only with its chip enable high). The check sees the macros' pins
+# through the bench's hierarchical names, which the sign-off command's mutant builds do not keep, so it runs
+# here, in CI and in make signoff, and not as an extra bench of the command.
+PART_UNIT_OUT := build/checks/part_unit
+PART_UNIT_SOURCES := rtl/pkg/prc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/part/*.sv)) \
+  rtl/top/prc_credit_gate.sv tb/cells/asap7_cells.v tb/models/fakeram_256x128.v tests/unit/part/prc_partition_tb.sv
+
+.PHONY: part-unit-bench part-unit-bench-fail
+
+part-unit-bench:
+	@mkdir -p $(PART_UNIT_OUT)
+	$(call sim_run_ts,prc_partition_tb,1) $(PART_UNIT_SOURCES) > $(PART_UNIT_OUT)/run.log 2>&1 \
+	  || { tail -20 $(PART_UNIT_OUT)/run.log; exit 1; }
+	@grep -q ' passed, 0 failed$$' $(PART_UNIT_OUT)/run.log || { tail -20 $(PART_UNIT_OUT)/run.log; exit 1; }
+	@grep -E 'SRAM clock edges|vectors checked|passed,' $(PART_UNIT_OUT)/run.log
+
+# The bench must fail on a store whose SRAM clock gates are always open.
+PART_UNIT_FAIL_CASE := tests/checks/sram_gate_open.sed
+
+part-unit-bench-fail:
+	rm -rf $(PART_UNIT_OUT)/fail && mkdir -p $(PART_UNIT_OUT)/fail
+	sed -E -f $(PART_UNIT_FAIL_CASE) rtl/part/prc_part_coef_store.sv > $(PART_UNIT_OUT)/fail/prc_part_coef_store.sv
+	@! cmp -s rtl/part/prc_part_coef_store.sv $(PART_UNIT_OUT)/fail/prc_part_coef_store.sv \
+	  || { echo "the case changed nothing"; exit 1; }
+	$(call sim_run_ts,prc_partition_tb,1) \
+	  $(patsubst rtl/part/prc_part_coef_store.sv,$(PART_UNIT_OUT)/fail/prc_part_coef_store.sv,$(PART_UNIT_SOURCES)) \
+	  > $(PART_UNIT_OUT)/fail/run.log 2>&1 && echo "simulation exit 0" >> $(PART_UNIT_OUT)/fail/run.log \
+	  || echo "simulation exit $$?" >> $(PART_UNIT_OUT)/fail/run.log
+	@grep -q '^ERROR: SRAM clocks not gated by their chip enables' $(PART_UNIT_OUT)/fail/run.log \
+	  || { tail -20 $(PART_UNIT_OUT)/fail/run.log; echo "the bench did not see the open gates"; exit 1; }
+	@! grep -q ' passed, 0 failed$$' $(PART_UNIT_OUT)/fail/run.log || { echo "the bench passed"; exit 1; }
+	@echo "the partition unit bench fails as expected with the SRAM clock gates open:" \
+	  "$$(grep 'SRAM clock edges' $(PART_UNIT_OUT)/fail/run.log)"

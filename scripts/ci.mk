@@ -8,7 +8,7 @@ CI_BENCH_CORES ?= 10
 
 .PHONY: ci ci-bench part-flow-check top-flow-check check-flow-fail
 
-CI_STEPS := model-test ci-bench mute-bench mute-bench-fail iso-sim iso-sim-fail :: \
+CI_STEPS := model-test ci-bench mute-bench mute-bench-fail part-unit-bench part-unit-bench-fail iso-sim iso-sim-fail :: \
   route part-flow-check part-early views top-eco top-flow-check top-early top-power-sources-check equiv-part \
   check-floorplan check-floorplan-fail check-floorplan-top-fail check-clamps check-clamps-fail check-flow-fail \
   scan-shift-part scan-shift-fail scan-shift-top scan-shift-top-fail equiv-top equiv-top-fail
@@ -60,7 +60,7 @@ signoff-top: signoff-part top-final
 OWN_LEVEL_CHECKS := flat-timing clock-skew ir-domain-off design-figures
 
 own-checks:
-	scripts/run_steps.sh check-floorplan check-clamps iso-sim mute-bench scan-shift-part scan-shift-top netlist-sims \
+	scripts/run_steps.sh check-floorplan check-clamps iso-sim mute-bench part-unit-bench scan-shift-part scan-shift-top netlist-sims \
 	  equiv-part equiv-top $(OWN_LEVEL_CHECKS)
 
 # Layout pictures for the documents: each level's latest saved stage, scaled down

@@ -381,6 +381,29 @@ module prc_partition_tb;
     end
   endtask
 
+  // SRAM clocks: out of reset, a macro gets a clock edge only in a cycle in which its chip enable is high
+  // (specification, Clock gating). The edge and the enable are compared as the macro's pins see them.
+  int sram_edges = 0;
+  int sram_edges_idle = 0;
+
+  task automatic sram_edge(input string name, input logic ce);
+    if (rst_n === 1'b1) begin
+      sram_edges++;
+      if (ce !== 1'b1) begin
+        if (sram_edges_idle < 5)
+          $display("ERROR: %s clocked with ce_in %b at %0t", name, ce, $time);
+        sram_edges_idle++;
+      end
+    end
+  endtask
+
+  always @(posedge dut.u_store.u_sram_b0_s0.u_macro.clk) sram_edge("u_sram_b0_s0", dut.u_store.u_sram_b0_s0.u_macro.ce_in);
+  always @(posedge dut.u_store.u_sram_b0_s1.u_macro.clk) sram_edge("u_sram_b0_s1", dut.u_store.u_sram_b0_s1.u_macro.ce_in);
+  always @(posedge dut.u_store.u_sram_b0_s2.u_macro.clk) sram_edge("u_sram_b0_s2", dut.u_store.u_sram_b0_s2.u_macro.ce_in);
+  always @(posedge dut.u_store.u_sram_b1_s0.u_macro.clk) sram_edge("u_sram_b1_s0", dut.u_store.u_sram_b1_s0.u_macro.ce_in);
+  always @(posedge dut.u_store.u_sram_b1_s1.u_macro.clk) sram_edge("u_sram_b1_s1", dut.u_store.u_sram_b1_s1.u_macro.ce_in);
+  always @(posedge dut.u_store.u_sram_b1_s2.u_macro.clk) sram_edge("u_sram_b1_s2", dut.u_store.u_sram_b1_s2.u_macro.ce_in);
+
   initial begin
     wait_cycles(4);
     @(negedge clk_bb);
@@ -415,6 +438,11 @@ module prc_partition_tb;
     // Expected output: the bench passes only when the schedule reached its worst case.
     if (largest_owed != LANES - LANE_GRAIN) begin
       $display("ERROR: largest owed slots %0d, the worst case is %0d", largest_owed, LANES - LANE_GRAIN);
+      errors++;
+    end
+    $display("SRAM clock edges out of reset: %0d, with the chip enable low: %0d", sram_edges, sram_edges_idle);
+    if (sram_edges_idle != 0 || sram_edges == 0) begin
+      $display("ERROR: SRAM clocks not gated by their chip enables");
       errors++;
     end
     $display("LANES %0d PART_DEPTH %0d: %0d vectors checked, %0d started behind an earlier vector, largest owed %0d",
