@@ -145,3 +145,23 @@ What follows for the partition's plan
 7. The port budgets, the uncertainty and the derates stay; the port class is paid as before, with the delay
    cells. The SRAMs stay as the builder clocks them: their hold class is small (64 buffers, parting 2.4 cells
    up).
+
+Goals of release 1.3
+--------------------
+
+Each goal stands in a sign-off configuration, except the hold buffers, which ``make design-figures`` counts.
+Release 1.2's figures are from its sign-off run at 76129ca.
+
+=========================================  ==========  ===========  ===============================================
+Figure                                     Release 1.2  Goal         Where it is judged, and why
+=========================================  ==========  ===========  ===============================================
+Partition workload power (power_mw)        65.04 mW    <= 63.5 mW   signoff/prc_partition.toml; 1.54 mW off the
+                                                                     partition, placed four times
+Whole-design workload power (power_mw)     318.03 mW   <= 314.0 mW  signoff/halimede_prc.toml, in place of 318.0;
+                                                                     four partitions' share of the cut
+Partition hold buffers                     1,056       <= 528       make design-figures; half, since the margin
+                                                                     alone took 552
+Partition setup slack, every mode, SS      +18.3 ps    >= +18 ps    signoff/prc_partition.toml (setup_slack_ns)
+Partition cell area                        5,480.97    <= 5,481     signoff/prc_partition.toml (cell_area_um2)
+Top setup, hold buffers, cell area         as 1.2      as 1.2       signoff/halimede_prc.toml, make design-figures
+=========================================  ==========  ===========  ===============================================

@@ -8,17 +8,17 @@ synth = "build/synth/halimede_prc/halimede_prc.v"
 def = "build/halimede_prc/final/halimede_prc.def"
 gds = "build/halimede_prc/final/halimede_prc.gds"
 
-# Targets of release 1.2
+# Targets of release 1.2, and release 1.3's power
 
 # Setup margin up from +9.4 ps at release 1.1, which a small change could lose
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.020
 
-# Workload power down from 320.6 mW at release 1.1
+# Workload power of the whole design down from 318.03 mW at release 1.2 (runs/prc_partition_cause_1_3.rst)
 [[goal]]
 figure = "power_mw"
-max = 318.0
+max = 314.0
 
 # Cell area down from 10,495.7 um2 at release 1.1
 [[goal]]

@@ -8,6 +8,25 @@ synth = "build/synth/prc_partition/prc_partition.v"
 def = "build/prc_partition/final/prc_partition.def"
 gds = "build/prc_partition/final/prc_partition.gds"
 
+# Targets of release 1.3, against release 1.2's figures from its sign-off run at 76129ca
+# (runs/prc_partition_cause_1_3.rst). The hold buffers, at most 528 against 1,056, are counted by make
+# design-figures.
+
+# Workload power down from 65.04 mW
+[[goal]]
+figure = "power_mw"
+max = 63.5
+
+# Setup margin kept at release 1.2's +18.3 ps or near it
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.018
+
+# Cell area no more than release 1.2's 5,480.97 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 5481
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prc_partition/func.sdc"]
