@@ -31,8 +31,13 @@ set before [list [worst_slack -max] [worst_slack -min]]
 # The repair may change only the fan-in cones of the ends that fail in shift mode. Given the whole design, it
 # spent the shift period's slack elsewhere: 1,249 buffers for one failing end, among them chains of 14 on the CSI
 # SRAMs' read data, which took func setup to -204 ps.
+# Ends count as failing below the setup goal of every mode plus the difference between this stage and sign-off.
+# On the top of release 1.3 the worst of them, trst_n through the TAP's reset tree into tdo, read +23.4 ps here
+# and +14.7 ps at sign-off, against the top's goal of +20 ps, when only ends below 0 were repaired.
+set shift_setup_margin 30.0
 set failing {}
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay max -slack_max $shift_setup_margin \
+                    -group_path_count 1000 -endpoint_path_count 1] {
   lappend failing [get_property $path_end endpoint]
 }
 puts "ends failing in shift mode: [llength $failing]"
@@ -51,7 +56,7 @@ if {[llength $failing]} {
   set_dont_touch [get_cells -hierarchical *u_clamp*]
   set_dont_touch [get_cells -hierarchical *u_bypass*]
   puts "cells free for repair: [llength $cone_cells]"
-  incremental_repair {} {} $results/reports/shift_eco.drc.rpt
+  incremental_repair [list -setup_margin $shift_setup_margin] {} $results/reports/shift_eco.drc.rpt
   # The marks are kept in the database, so all but the usual ones are lifted again for the func ECO stage.
   unset_dont_touch [get_cells *]
   unset_dont_touch [get_nets *]
