@@ -1115,7 +1115,10 @@ with a 5 ps margin at the tree and at global routing. That gave 1,056 hold buffe
 paths whose flops parted about four cells (66 ps) above them, and 552 added by the route stage's margin at
 ends that all met hold (runs/prc_partition_cause_1_3.rst). The plan for release 1.3:
 
-- Tree cells. BUFx4 and BUFx8, with a BUFx12f at the root alone, as at the top.
+- Tree cells. BUFx4 and BUFx8, with a BUFx12f at the root of each tree, as at the top. The builder
+  makes a tree below each gate of more than a few flops, so the release layout has 15 BUFx12f (the main
+  root and 14 gates' roots), 181 BUFx8 and 237 BUFx4: 433 buffers in six levels, where release 1.2 had
+  149 BUFx12f among 299.
 - Gates. The gates stay one to an enable, with the builder's trees below them. The top's gate copies
   at the leaves were tried and dropped here: 460 copies of ICGx5 drew 1.54 mW against the 50 gates'
   0.25 mW, for 0.18 mW less in the clock buffers, and the partition's stage-to-stage hold classes are
