@@ -98,8 +98,11 @@ EQUIV_TOP_JOB = echo "control_rule: off";
 # The clock tree stage copies clock gates by 40 um column. With cloned_gates: allow, eqcheck left the flops
 # behind the copies undecided whether the registers were free or paired, so the netlist copy gets each gate
 # copy folded into its original instead. The script stops unless the copy's clock, enable and test pin come
-# from the original's nets through buffers alone.
+# from the original's nets through buffers, or the same cells a few deep, or (the enable alone, where repair
+# rebuilt its logic in other cells) equal the original's as Boolean functions of a common cut, from the
+# standard cells' Liberty functions.
 EQUIV_TOP_LAYOUT_EDITS = tools/equiv/merge_gate_copies.py
+export EQUIV_FOLD_LIBS = $(filter-out %fakeram_256x128.lib %fakeram7_256x256.lib,$(EQUIV_LIBS))
 EQUIV_TOP_LAYOUT_DIR = $(EQUIV_OUT)/halimede_prc
 
 equiv-top-synth: $(EQUIV_OUT)/halimede_prc/synth/halimede_prc.v
