@@ -1160,6 +1160,12 @@ each partition SRAM's clock with its chip enable. The clock network of the stand
 clock buffers and gates, 8.0 mW in release 1.2) is the next largest group; the tree of BUFx4 and BUFx8
 takes part of it. The CSI SRAMs at the top are clocked as before, since the top's RTL stays as it is.
 
+The make signoff run at 2e0f98d (runs/prc_partition_release_1_3.rst) gave 45.27 mW for the partition and
+239.58 mW for the whole design. Of the partition's 21.27 mW of Liberty power, the six SRAMs take 4.42 mW
+(23.59 at release 1.2), the registers 7.03, the logic 7.41, the clock buffers 2.20, the gates 0.20 and
+the hold buffers 0.01. These rest on the SRAMs' Liberty views, which are typical only, so they are
+estimates.
+
 Power grid and IR drop
 ======================
 
@@ -1303,7 +1309,13 @@ top, and the centre straps, sign-off       0.76%   1.46%    1.84%   2.0%
 top, pairs every 10 um, partitions off     1.459%           1.351%  2.0%
 top, final layout, sign-off                0.62%   1.46%    1.83%   2.0%
 top, final layout, partitions off          0.798%           0.776%  2.0%
+partition, release 1.3, sign-off (45.3 mW)         0.14%    0.18%   0.4%
+top, release 1.3, sign-off                 0.60%   1.02%    1.28%   2.0%
+top, release 1.3, partitions off           0.652%           0.662%  2.0%
 =========================================  ======  =======  ======  =====
+
+The three rows of release 1.3 are from the make signoff run at 2e0f98d, with each partition at its own
+run's 45.27 mW; the drop falls with the partitions' power.
 
 All three rails are within the top's share in sign-off, VSS with the least margin (12.9 mV at the
 north-east partition's centre line, where the regular VSS strap stands 0.87 um off). The figures use
