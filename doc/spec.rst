@@ -1309,7 +1309,7 @@ top, and the centre straps, sign-off       0.76%   1.46%    1.84%   2.0%
 top, pairs every 10 um, partitions off     1.459%           1.351%  2.0%
 top, final layout, sign-off                0.62%   1.46%    1.83%   2.0%
 top, final layout, partitions off          0.798%           0.776%  2.0%
-partition, release 1.3, sign-off (45.3 mW)         0.14%    0.18%   0.4%
+partition, 1.3, sign-off (45.3 mW)                 0.14%    0.18%   0.4%
 top, release 1.3, sign-off                 0.60%   1.02%    1.28%   2.0%
 top, release 1.3, partitions off           0.652%           0.662%  2.0%
 =========================================  ======  =======  ======  =====

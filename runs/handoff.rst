@@ -132,3 +132,18 @@ one of two buffered copies of a NAND2 of ``u_power_seq.iso_n_q`` (QN) and the in
 Not checked: neither installed reader implements ``-instance``, so no tool has read the declaration itself, and
 OpenROAD checks none of the supply ports, nets, sets or power states. The RTL names were checked only through
 their flat forms in the netlist. The sign-off command does not judge UPF.
+
+Release 1.3
+-----------
+
+``make handoff`` ran in the clean clone of 2e0f98d after its ``make signoff`` had finished, and rebuilt nothing:
+213 files in ``manifest.tsv`` (819 MB), with the partition's new GDS, LEF, Liberty views, netlists and SPEF::
+
+    # constraints and UPF from the checkout /var/cache/halimede-prc/rel13 at 2e0f98d46a02, with uncommitted changes
+    # sign-off prc_partition: SIGNOFF PASS, report build/signoff/prc_partition/report.json of 2026-12-23 07:52 UTC
+    # sign-off halimede_prc: SIGNOFF PASS, report build/signoff/halimede_prc/report.json of 2026-12-23 09:26 UTC
+    hand-off in build/handoff: 213 files in manifest.tsv
+
+The uncommitted changes in that clone were ``runs/signoff.csv``, which the runs' ``--record`` writes, and the
+layout pictures; no constraint or UPF file. Every file that a report lists is the one it judged ("same"); the
+partition LEF (SHA-256 47ee58c1...) equals release 1.2's.

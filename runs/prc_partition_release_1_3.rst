@@ -11,31 +11,31 @@ flow's slacks are the ECO stage's on its own extraction.
 Trials of the partition
 -----------------------
 
-=====  ==========================================================  =========  ==========  =========  =======  ==========
-Trial  What changed                                                Power, mW  Setup, ps   Hold, ps   Hold     Cell area,
-                                                                   (sign-off) (sign-off)  (sign-off) buffers  um2
-=====  ==========================================================  =========  ==========  =========  =======  ==========
-1.2    release 1.2 (release 1.0's layout)                          65.04      +18.3       +4.3       1,056    5,481.0
-p1     the top's plan: gate copies (12 flops of ICGx5 in 30 um),   (stopped)  -102 (flow) -145 (flow) 2,193    -
+=====  ==========================================================  ==========  ============  ===========  =======  ==========
+Trial  What changed                                                Power, mW   Setup, ps     Hold, ps     Hold     Cell area,
+                                                                   (sign-off)  (sign-off)    (sign-off)   buffers  um2
+=====  ==========================================================  ==========  ============  ===========  =======  ==========
+1.2    release 1.2 (release 1.0's layout)                          65.04       +18.3         +4.3         1,056    5,481.0
+p1     the top's plan: gate copies (12 flops of ICGx5 in 30 um),   (stopped)   -102 (flow)   -145 (flow)  2,193    -
        BUFx4/BUFx8 tree with a BUFx12f root, SRAMs hung on their
        source registers' net, scan walked by leaf, hold where it
        misses
-p2     p1 with the SRAMs left on the builder's tree                66.12      +19.2       +9.5       369      -
-p3     p2, ports without a buffer open to hold repair, ECO          66.12      +22.1       +3.4       129      -
+p2     p1 with the SRAMs left on the builder's tree                66.12       +19.2         +9.5         369      -
+p3     p2, ports without a buffer open to hold repair, ECO         66.12       +22.1         +3.4         129      -
        margins 15 ps setup and 4 ps hold, a power recovery call
        at global routing
-p4     p3 without the recovery call                                66.13      +22.1       +2.5       123      5,541.9
-p5     gates one to an enable (no copies), sized back to ICGx5     64.58      +21.0       +2.7       169      5,415.7
-p6     p5 with power priced in placement and repair                64.47      +21.1       +1.5       194      5,409.8
-p7     copies again, 24 flops of ICGx3 in 40 um                    65.40      +23.5       +3.6       150      5,439.6
-p8     p6 with synthesis priced for power (weight 1)               64.28      +21.1       +1.4       164      5,437.5
-p9     p6 with synthesis priced for power (weight 3)               64.09      +27.4       +3.1       170      5,518.6
-p10    p6 with each SRAM clock gated by its chip enable (RTL)      45.08      +19.2       -7.7       -        -
-p11    p6 with the pins placed from release 1.2's floorplan        -          +16.5 (flow) +4.1 (flow) -       -
-p12    p11 with the SRAM clock gates, port budgets read again      45.27      +20.0       +3.4       114      5,395.2
+p4     p3 without the recovery call                                66.13       +22.1         +2.5         123      5,541.9
+p5     gates one to an enable (no copies), sized back to ICGx5     64.58       +21.0         +2.7         169      5,415.7
+p6     p5 with power priced in placement and repair                64.47       +21.1         +1.5         194      5,409.8
+p7     copies again, 24 flops of ICGx3 in 40 um                    65.40       +23.5         +3.6         150      5,439.6
+p8     p6 with synthesis priced for power (weight 1)               64.28       +21.1         +1.4         164      5,437.5
+p9     p6 with synthesis priced for power (weight 3)               64.09       +27.4         +3.1         170      5,518.6
+p10    p6 with each SRAM clock gated by its chip enable (RTL)      45.08       +19.2         -7.7         -        -
+p11    p6 with the pins placed from release 1.2's floorplan        -           +16.5 (flow)  +4.1 (flow)  -        -
+p12    p11 with the SRAM clock gates, port budgets read again      45.27       +20.0         +3.4         114      5,395.2
        at routing and at the ECO stage
-p13    p12 with the clock script cleaned of the copy code          45.27      as p12      as p12     114      5,395.2
-=====  ==========================================================  =========  ==========  =========  =======  ==========
+p13    p12 with the clock script cleaned of the copy code          45.27       as p12        as p12       114      5,395.2
+=====  ==========================================================  ==========  ============  ===========  =======  ==========
 
 Cell area here is the sum of the final DEF's standard cells without taps, fill and SRAMs, which is how sign-off's
 cell_area_um2 counts (release 1.2: 5,481.0 both ways). A dash is a figure that was not measured.

@@ -78,11 +78,11 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-23  halimede_prc     ECO of the row above   +17.8   0       +4.0       (none)    0       15,737 [28]
 2026-12-23  prc_partition    sign-off (PASS) [29]   +18.3   0       +4.3       (none)    0       13,907 [21]
 2026-12-23  halimede_prc     sign-off (OPEN) [29]   +22.1   0       +2.1       (none)    0       15,737 [29]
-2026-12-23  prc_partition    placement [30]         +24.3   0       +1.9       (not read) (none)  13,796
+2026-12-23  prc_partition    placement [30]         +24.3   0       +1.9       unread    (none)  13,796
 2026-12-23  prc_partition    clock tree [30]        +15.3   0       +0.0       (none)    (none)  13,900
 2026-12-23  prc_partition    routing [30]           +10.8   0       -0.4       (none)    0       13,901
 2026-12-23  prc_partition    ECO of the row above   +15.7   0       +4.2       (none)    0       13,902 [30]
-2026-12-23  halimede_prc     placement [30]         +31.4   0       +7.6       (not read) (none)  14,983
+2026-12-23  halimede_prc     placement [30]         +31.4   0       +7.6       unread    (none)  14,983
 2026-12-23  halimede_prc     clock tree [30]        -32.0   -61.5   +0.4       (none)    (none)  15,674
 2026-12-23  halimede_prc     routing [30]           -24.0   -51.3   -9.3       (none)    0       15,682
 2026-12-23  halimede_prc     ECO of the row above   +27.1   0       +4.3       (none)    0       15,893 [30]
@@ -202,8 +202,8 @@ passed.
 ``prc_partition_release_1_3.rst``, cause record ``prc_partition_cause_1_3.rst``), and the top rebuilt by its
 flow of release 1.2 on the partition's new views with the shift-mode ECO margin (trial t2). The rows are the
 flow's own summaries of the signed-off layouts, from the run of note [32], whose DEFs equal those trials' byte
-for byte. The top's shift-mode ECO stage sits between its routing and ECO rows. The placer's overflow was not
-read from these logs.
+for byte. The top's shift-mode ECO stage sits between its routing and ECO rows. The placer's overflow ("unread")
+was not read from these logs.
 
 [31] ``make signoff`` from a clean checkout of 5e9ba2f, 57 minutes: SIGNOFF PASS at both levels (the top with
 goals 11 of 11), own checks 13 passed, 1 failed. The top's equivalence proof did not start: the folding of
