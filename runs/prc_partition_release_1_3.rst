@@ -156,11 +156,12 @@ prc_partition  run     51 of 252                     PASS, 34,342 markers in 10 
 prc_partition  seed 2  51 of 252                     PASS, 35,625 markers in 10 such rules
 prc_partition  seed 3  51 of 252                     PASS, 35,686 markers in 11 such rules
 halimede_prc   run     281 of 1,404                  PASS, 538,051 markers in 17 such rules
-halimede_prc   seed 2  281 of 1,404 (running)
-halimede_prc   seed 3  281 of 1,404 (running)
+halimede_prc   seed 2  281 of 1,404                  PASS, 543,042 markers in 17 such rules (79 minutes)
+halimede_prc   seed 3  281 of 1,404                  PASS, 539,672 markers in 17 such rules (78 minutes)
 =============  ======  ============================  =====================================================
 
-The report gives the number of windows, not which ones, so the union of the draws is not known: at most 153 of
+The top's two draws ran side by side at 7 cores each (a first start at 4 cores each, beside the sign-off run,
+was stopped after 14 windows and started again). The report gives the number of windows, not which ones, so the union of the draws is not known: at most 153 of
 the partition's 252 windows and 843 of the top's 1,404 have been checked, and at least 51 and 281.
 
 Release 1.2 against release 1.3

@@ -107,7 +107,7 @@ was written at the commit that last changed it.
 | Mute runs | six runs of the interface specification's mute | 6 of 6 BENCH PASS | met | make mute-bench |
 | Netlist simulations | isolation, power sequences, MBIST of all 26 SRAMs, scan on final netlists | all four pass | met | make netlist-sims |
 | Equivalence, own proofs | a proof at each level | EQUIVALENT (exit 0) at both levels, 1,410 gate copies folded at the top (22 enables by function) | met | make equiv-part equiv-top |
-| DRC draws | the run's draw and `--seed 2`, `--seed 3` at each level | partition 3 of 3 draws pass (51 of 252 windows each); top the run's draw passes (281 of 1,404 windows); `--seed 2` and `--seed 3` still running at this commit | open | runs/prc_partition_release_1_3.rst |
+| DRC draws | the run's draw and `--seed 2`, `--seed 3` at each level | 3 of 3 draws pass at each level: 51 of 252 windows a draw at the partition, 281 of 1,404 at the top | met | runs/prc_partition_release_1_3.rst |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (27 checks) | met | runs/prc_partition_release_1_3.rst |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks, goals 11 of 11) | met | runs/prc_partition_release_1_3.rst |
 
@@ -150,7 +150,7 @@ Open or weak:
   the sign-off command runs them for mutants and coverage but not for its bench check or at a release, and
   `make mute-bench` gives their verdicts in CI and `make signoff`;
 - DRC is sampled: each draw checks 51 of the partition's 252 windows and 281 of 1,404 of the top's; three
-  draws passed at the partition, and at the top the run's draw passed while `--seed 2` and `--seed 3` run. The report gives the count of windows, not which ones, so the union of the
+  draws passed at each level. The report gives the count of windows, not which ones, so the union of the
   draws is not known: at most 153 of the partition's and 843 of the top's windows were checked;
 - the top's CSI SRAMs are clocked on every cycle, as in release 1.2 (the top's RTL is unchanged), so the
   top's SRAM power is as before;
