@@ -272,6 +272,14 @@ Hand-off and CI
 partition GDS, LEF, Liberty views, netlists and SPEF, both levels' sign-off reports and the verdicts
 ``SIGNOFF PASS`` for both.
 
+``make ci`` from a clean clone of bd35263 gave 28 passed, 1 failed in 1,971 s (33 minutes; longer than 1.2's
+19, with the machine otherwise idle): ``part-flow-check`` read the partition's route stage, ``FAIL prc_partition
+route hold WNS -0.4 ps``. Release 1.3's plan mends hold only where it misses until the ECO stage, so the route
+stage's hold is not the partition's last word; the top's check already read its ECO stage. The step now runs the
+partition's ECO stage and reads it (``PASS ... eco hold WNS 4.2 ps``, setup +15.7 ps, 0 router violations on
+that build); ``check-flow-fail`` still fails on its planted cases. No whole CI run at that change was made in
+this session. Why CI took 33 minutes was not looked into.
+
 Unchecked or weak
 -----------------
 

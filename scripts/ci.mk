@@ -9,7 +9,7 @@ CI_BENCH_CORES ?= 10
 .PHONY: ci ci-bench part-flow-check top-flow-check check-flow-fail
 
 CI_STEPS := model-test ci-bench mute-bench mute-bench-fail part-unit-bench part-unit-bench-fail iso-sim iso-sim-fail :: \
-  route part-flow-check part-early views top-eco top-flow-check top-early top-power-sources-check equiv-part \
+  eco part-flow-check part-early views top-eco top-flow-check top-early top-power-sources-check equiv-part \
   check-floorplan check-floorplan-fail check-floorplan-top-fail check-clamps check-clamps-fail check-flow-fail \
   scan-shift-part scan-shift-fail scan-shift-top scan-shift-top-fail equiv-top equiv-top-fail
 
@@ -23,8 +23,8 @@ ci-bench:
 
 # The last stage of each level's flow holds no negative slack and no router violation that signoff/pending
 # does not list
-part-flow-check: route
-	$(PYTHON) scripts/check_flow.py --level prc_partition --reports build/prc_partition/reports --stage route
+part-flow-check: eco
+	$(PYTHON) scripts/check_flow.py --level prc_partition --reports build/prc_partition/reports --stage eco
 
 top-flow-check: top-eco
 	$(PYTHON) scripts/check_flow.py --level halimede_prc --reports build/halimede_prc/reports --stage eco

@@ -190,7 +190,10 @@ It runs, in two lanes side by side, the model tests, the sign-off command's lock
 coverage checks, the six mute runs and their failing case, and the RTL isolation simulation; and both levels'
 flows at full size through detailed routing (the top through its ECO stage) with the flow check (slack, router
 violations, unrouted nets), the early sign-off run of each level, the equivalence proofs and the project's own
-checks. It ends with a count of passed and failed steps. The clean-clone CI run of release 1.3 is still to be run at this commit; the landing checks run it.
+checks. It ends with a count of passed and failed steps. From a clean clone at bd35263: 28 passed, 1 failed in 33
+minutes on 15 cores: the partition's flow check read the route stage, where release 1.3's plan leaves hold at
+-0.4 ps for the ECO stage to mend (+4.2 ps there, +3.4 ps at sign-off). The check now reads the partition's last
+stage, the ECO stage, as at the top, and passes on that build; a whole CI run at that change was not made here.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off at the partition
 and the top, and the own checks on the top; it runs outside CI. From a clean checkout at 2e0f98d it took 129
