@@ -11,6 +11,13 @@ foreach corner {slow fast} {
 }
 
 read_stage pdn
+
+# Spare cells
+# They are fixed before the first placement, in the spine's rows and clear of the clamps' regions (returns_0 to
+# returns_3). A grid radius of 22 um, with the groups that fill the holes round the SRAMs and the clamp bands,
+# gives 78 groups, and every row site lies within 25 um of every kind, along x plus along y.
+place_spare_groups 22 {^returns_} 25
+
 read_partition_views
 read_constraints
 free_test_ports

@@ -1,5 +1,7 @@
 # Reading the design and saving each stage
 
+source flow/lib/spares.tcl
+
 set platform $::env(PLATFORM_DIR)
 
 # Slow and fast corners
@@ -37,6 +39,7 @@ proc read_constraints {} {
   global platform sdc
   read_sdc $sdc
   source $platform/setRC.tcl
+  hold_spare_groups
 }
 
 # Settings that need the design, and the layers once tracks are made

@@ -75,7 +75,8 @@ proc stitch_scan_chains {chains scan_in scan_out buffer} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    # Spare flops stay out of the chains (specification, section Spare cells).
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend flops [list [lindex [$inst getLocation] 0] $inst]
     }
   }
@@ -236,7 +237,7 @@ proc stitch_scan_segments {partitions clock_pin scan_in scan_out first_stage loc
   # Flops and their clocks
   set flops {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock [scan_clock [$inst findITerm CLK]]
     if {$clock eq ""} {
       error "no clock port behind [$inst getName]"

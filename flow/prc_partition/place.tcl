@@ -2,6 +2,12 @@
 
 source flow/prc_partition/setup.tcl
 read_stage pdn
+
+# Spare cells
+# They are fixed before the first placement. A grid radius of 19 um gives 32 groups, and every row site lies
+# within 25 um of every kind, along x plus along y.
+place_spare_groups 19 "" 25
+
 read_constraints
 price_power
 
