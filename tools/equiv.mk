@@ -10,7 +10,7 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(EQUIV_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nld
 EQUIV_PART_FILES = $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 EQUIV_TOP_FILES = $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
-.PHONY: equiv-part-synth equiv-part equiv-top-synth equiv-top equiv-top-fail
+.PHONY: equiv-part-synth equiv-part equiv-part-spare-fail equiv-top-synth equiv-top equiv-top-fail
 
 # Stages
 # tools/equiv/synth_stages.tcl runs the flow's synthesis script with the stages kept, so its netlist is the
@@ -81,14 +81,51 @@ equiv-part-synth: $(EQUIV_OUT)/prc_partition/synth/prc_partition.v
 	  $(EQUIV_PART_FILES),,)
 	$(call equiv_pass,$(EQUIV_OUT)/prc_partition/synth_proof)
 
+# Spare cells
+# The layout stages of both levels carry spare cells and their tie cells, which the RTL does not hold. The
+# netlist copy loses every spare_* cell whose outputs are open or on a net of their own, and every tie cell whose
+# net then reaches nothing. A spare with an output on a net that reaches another pin or a port stops the proof.
+# The script reads the pin directions from the Liberty views in EQUIV_FOLD_LIBS.
+EQUIV_SPARE_EDIT = tools/equiv/drop_spares.py
+
 # The netlist of a layout stage is written from its database, without taps and fill.
 equiv-part: $(EQUIV_OUT)/prc_partition/synth/prc_partition.v
 	@test -n "$(PART_LAST_DB)" || { echo "no layout stage of prc_partition"; exit 1; }
 	NETLIST_DB=$(PART_LAST_DB) NETLIST_OUT=$(EQUIV_OUT)/prc_partition/layout.v $(LAYOUT_RUN) scripts/write_netlist.tcl \
 	  > $(EQUIV_OUT)/prc_partition/layout_netlist.log 2>&1
 	$(call equiv_run,prc_partition,$(EQUIV_OUT)/prc_partition/layout.v,$(EQUIV_OUT)/prc_partition/layout_proof,clk_bb,\
-	  $(EQUIV_PART_FILES),,)
+	  $(EQUIV_PART_FILES),,,$(EQUIV_SPARE_EDIT))
 	$(call equiv_pass,$(EQUIV_OUT)/prc_partition/layout_proof)
+
+# The first group's spare NAND, with its output added as a second driver to the data net of a partition flop,
+# must stop the spare step, while the unchanged netlist passes it.
+EQUIV_SPARE_FAULT_DIR = $(EQUIV_OUT)/prc_partition/spare_fault
+EQUIV_SPARE_FAULT_CELL := spare_g000_nand2_0
+EQUIV_SPARE_FAULT_FLOP := \u_input.vector_valid$$_DFF_P_
+
+equiv-part-spare-fail:
+	@test -n "$(PART_LAST_DB)" || { echo "no layout stage of prc_partition"; exit 1; }
+	rm -rf $(EQUIV_SPARE_FAULT_DIR) && mkdir -p $(EQUIV_SPARE_FAULT_DIR)
+	NETLIST_DB=$(PART_LAST_DB) NETLIST_OUT=$(EQUIV_SPARE_FAULT_DIR)/layout.v $(LAYOUT_RUN) scripts/write_netlist.tcl \
+	  > $(EQUIV_SPARE_FAULT_DIR)/layout_netlist.log 2>&1
+	grep -q '^ NAND2x1_ASAP7_75t_R $(EQUIV_SPARE_FAULT_CELL) ' $(EQUIV_SPARE_FAULT_DIR)/layout.v \
+	  || { echo "no spare $(EQUIV_SPARE_FAULT_CELL) in the layout netlist of $(PART_LAST_DB)"; exit 1; }
+	net=$$(grep -F -A12 ' $(EQUIV_SPARE_FAULT_FLOP) ' $(EQUIV_SPARE_FAULT_DIR)/layout.v \
+	  | sed -n -E 's/.*\.D\(([^)]*)\).*/\1/p' | head -1); \
+	  [[ "$$net" =~ ^[A-Za-z_][A-Za-z0-9_]*$$ ]] || { echo 'no plain data net at $(EQUIV_SPARE_FAULT_FLOP)'; exit 1; }; \
+	  sed -E "s/^( NAND2x1_ASAP7_75t_R $(EQUIV_SPARE_FAULT_CELL) \()/\1.Y($$net),\n    /" \
+	    $(EQUIV_SPARE_FAULT_DIR)/layout.v > $(EQUIV_SPARE_FAULT_DIR)/fault.v; \
+	  echo "$(EQUIV_SPARE_FAULT_CELL) output Y added to $$net, the data net of" '$(EQUIV_SPARE_FAULT_FLOP)'
+	! cmp -s $(EQUIV_SPARE_FAULT_DIR)/layout.v $(EQUIV_SPARE_FAULT_DIR)/fault.v
+	cp $(EQUIV_SPARE_FAULT_DIR)/layout.v $(EQUIV_SPARE_FAULT_DIR)/unchanged.v
+	$(PYTHON) $(EQUIV_SPARE_EDIT) $(EQUIV_SPARE_FAULT_DIR)/unchanged.v prc_partition \
+	  > $(EQUIV_SPARE_FAULT_DIR)/unchanged.log 2>&1 \
+	  || { cat $(EQUIV_SPARE_FAULT_DIR)/unchanged.log; echo "the spare step fails on the unchanged netlist"; exit 1; }
+	! $(PYTHON) $(EQUIV_SPARE_EDIT) $(EQUIV_SPARE_FAULT_DIR)/fault.v prc_partition \
+	  > $(EQUIV_SPARE_FAULT_DIR)/fault.log 2>&1
+	grep -q '^  $(EQUIV_SPARE_FAULT_CELL) (NAND2x1_ASAP7_75t_R): output Y is on net' $(EQUIV_SPARE_FAULT_DIR)/fault.log
+	@echo "unchanged netlist: $$(cat $(EQUIV_SPARE_FAULT_DIR)/unchanged.log)"
+	@echo "planted fault: $$(cat $(EQUIV_SPARE_FAULT_DIR)/fault.log)"
 
 # The top has three clocks, so the guard against new pulses on clocks and crossings is off and those are left to
 # the sign-off command's crossing check.
@@ -101,7 +138,7 @@ EQUIV_TOP_JOB = echo "control_rule: off";
 # from the original's nets through buffers, or the same cells a few deep, or (the enable alone, where repair
 # rebuilt its logic in other cells) equal the original's as Boolean functions of a common cut, from the
 # standard cells' Liberty functions.
-EQUIV_TOP_LAYOUT_EDITS = tools/equiv/merge_gate_copies.py
+EQUIV_TOP_LAYOUT_EDITS = $(EQUIV_SPARE_EDIT) tools/equiv/merge_gate_copies.py
 export EQUIV_FOLD_LIBS = $(filter-out %fakeram_256x128.lib %fakeram7_256x256.lib,$(EQUIV_LIBS))
 EQUIV_TOP_LAYOUT_DIR = $(EQUIV_OUT)/halimede_prc
 
