@@ -14,7 +14,8 @@ has the severity none. Release 1.2 rebuilds the top with a new clock plan (speci
 tree), and its review worked the cases of rows K1 to K13 through that plan. Release 1.3 rebuilds the
 partition with a new clock plan and gates its SRAM clocks (specification, sections Clock tree: Partition,
 Clock gating and Workload power). One reviewer, who read only the requirements and that plan, found the
-cases of rows P1 to P22.
+cases of rows P1 to P22. Release 1.4 adds spare cells at both levels (specification, section Spare
+cells). One reviewer, who read only the requirements and that plan, found the cases of rows S1 to S20.
 
 The table keeps each case, how serious it is, what was done about it, and the testbench run or the
 project's own check that covers it. Bench runs of the top-level testbench are named by their plusarg,
@@ -697,6 +698,131 @@ tests/unit.
        the ECO stage, which met timing at sign-off in release 1.2 and is rebuilt as it stands.
      - the top's sign-off run
 
+   * - S1
+     - The first plan measured to a group, not to each kind, and read 25.4 um at the top. A kind can lie about
+       5 um beyond a group's nearest point.
+     - serious
+     - The distance is taken to the farthest corner of the box of a group's cell origins, which bounds every
+       kind. make design-figures measures each kind on the final DEF and fails above 25 um.
+     - make design-figures, design-figures-spares-fail
+   * - S2
+     - The staggered grid covers R only without moves and edges. Moves of R/2 or R round SRAMs and strips at
+       the top and right edges can leave a site up to 2R away.
+     - serious
+     - The grid became a seed. The script samples every row site at 1 um and adds a group at the farthest site
+       while any site is more than 25 um away (7 groups at the top, none in the partition on the 1.4
+       floorplans).
+     - the place stage's log, make design-figures
+   * - S3
+     - Spare flops and the clock gate have their clocks tied low, so timing could see unclocked registers or
+       unconstrained pins.
+     - none
+     - The tie cell's constant reaches every spare pin, so timing treats them as constants. Sign-off's
+       constrained, clocks and slack checks pass on the partition with spares, with no exception added.
+     - sign-off constrained, clocks, slack
+   * - S4
+     - The points along a clamp band's edges could leave the band's far side more than 25 um from a group, and
+       it was unclear which edges get points.
+     - minor
+     - Both long edges of each band get points every R. The hole pass then covers any band site still beyond
+       25 um, and the figures measure the clamp cells with the rest.
+     - make design-figures
+   * - S5
+     - Several grid points on one SRAM could move to the same side and leave the other side uncovered.
+     - minor
+     - A moved point is dropped where a group stands within R/2, and the hole pass covers the side left
+       without one.
+     - make design-figures
+   * - S6
+     - One TIELO drives every low input of its group (38 pins in the first mix), which could break a fanout,
+       capacitance or slew limit that repair may not mend.
+     - minor
+     - The group now has 30 low inputs. Neither Liberty nor the SDC limits fanout, and the electrical check
+       passed on the partition with spares.
+     - sign-off electrical
+   * - S7
+     - The plan did not say that 1.4 reruns both flows, nor how utilization counts the spares, nor whether
+       scan order and clock plans stay.
+     - serious
+     - The specification states that both levels are run again from placement on 1.3's floorplans. The
+       floorplan check counts the spares in the partition's utilization. The chain stitching skips the spare
+       flops, and the partition's LEF is compared with 1.3's.
+     - make check-floorplan, the LEF comparison in the release record
+   * - S8
+     - The layers that a metal-only ECO may change were not stated.
+     - serious
+     - The integration notes give the layers an ECO may change and those it must not, from the kit's layer
+       map.
+     - integration notes, Spare cells and metal-only ECOs
+   * - S9
+     - A new enable flop built from a spare has no rule for its clock leaf, its hold, or the spare clock
+       gate's test enable.
+     - minor
+     - The integration notes give the rules: take the clock from the nearest leaf of the same clock, connect
+       the gate's SE like the design's gates, and time hold at the fast corner in every mode. No trial ECO was
+       run in this release.
+     - integration notes
+   * - S10
+     - Stitching a used spare flop into scan was underspecified, and the rsff has no scan input.
+     - minor
+     - A used sdff joins the chain of a neighbour on the same leaf. The rsff stays off the chains, as the
+       design's own reset synchronizers do.
+     - specification, Spare cells: Scan
+   * - S11
+     - The groups within 25 um of a spot hold a few cells of each kind, far less than the mute of release 1.1
+       needed.
+     - minor
+     - The specification states the size of fix the spares serve and that a change of the mute's size is not a
+       metal-only fix.
+     - specification, Spare cells: Mix of a group
+   * - S12
+     - Long ECO wires to spare inputs could break antenna rules, and a metal-only ECO cannot add diodes.
+     - none
+     - The kit has no antenna rules (sign-off reports the antenna check as not applicable).
+     - sign-off antenna
+   * - S13
+     - A wide datapath select needs more select cells than a group holds.
+     - minor
+     - The specification states that wide selects are not metal-only fixes.
+     - specification, Spare cells: Mix of a group
+   * - S14
+     - Logic spares are RVT, while a fix on a critical path may need LVT.
+     - minor
+     - Kept RVT, with the reason in the specification. Both levels keep at least 18 ps of setup margin.
+     - sign-off slack
+   * - S15
+     - Out-of-chain spares add faults that no test reaches.
+     - none
+     - The project quotes the testbench's coverage and mutants on the RTL, which holds no spares, and no ATPG
+       figure.
+     - specification, Spare cells: Scan
+   * - S16
+     - The plan said 16 cells for a group of 15.
+     - minor
+     - Corrected with the new mix of 12 cells and two tie cells.
+     - specification
+   * - S17
+     - The spare step of the equivalence proof had a failing case for the partition only.
+     - minor
+     - The step is the same script at both levels, and the top's proof runs it before the gate copies are
+       folded. The top's own failing case was not added in this release.
+     - make equiv-part-spare-fail, make equiv-top
+   * - S18
+     - At the top, get_cells spare_* does not find the partitions' spares, and the prefix also finds the tie
+       cells.
+     - minor
+     - The specification gives the flat names and says that counts by kind leave out the tie cells.
+     - specification, Spare cells
+   * - S19
+     - Top rows outside the spine would be left without groups.
+     - none
+     - The top has rows only in the spine.
+     - make check-floorplan
+   * - S20
+     - Row orientation of the fixed groups and metal fill over them were not addressed.
+     - none
+     - The groups take each row's orientation, and the flow adds no metal fill.
+     - sign-off placement
 
 Coverage
 ========

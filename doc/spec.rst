@@ -1144,6 +1144,127 @@ ends that all met hold (runs/prc_partition_cause_1_3.rst). The plan for release 
   are frozen at release 1.2's placement (flow/prc_partition/pins.tcl), since the pin placer follows the
   netlist and the SRAM clock gates change it.
 
+Spare cells
+===========
+
+Release 1.4 adds spare cells to both levels, so that a logic fix found after tapeout can be made in the
+metal layers alone. They are physical cells that the flow places. They are not in the RTL, and the netlist
+of synthesis does not hold them. Release 1.4 runs both levels' flows again from placement on the floorplans
+of release 1.3, so outlines, pins, macros, grids and the clock plans stay as they were.
+
+Mix of a group
+--------------
+
+Every group holds the same 12 cells and its own two tie cells, in two abutting rows. The flops and the tie
+cells take 3.08 um of the lower row and the rest 4.59 um of the upper row, so a group covers 2.07 um2.
+
+=========  ==========================  =====  =========================================================
+Kind       Cell                        Count  Reason
+=========  ==========================  =====  =========================================================
+sdff       SDFHx1_ASAP7_75t_L          1      Every register of the design is this scan flop, in LVT.
+rsff       DFFASRHQNx1_ASAP7_75t_L     1      The flop with asynchronous reset and set that the reset
+                                              synchronizers use, for a fix to a reset or a crossing.
+icg        ICGx1_ASAP7_75t_R           1      The leaf clock gate of both clock plans, for a new enable
+                                              on up to 12 flops.
+inv        INVx2_ASAP7_75t_R           2      Every register holds its value on QN, so most fixes need
+                                              the complement of a register.
+buf        BUFx4_ASAP7_75t_R           1      A repeater or a fanout stage for a spare gate's output.
+nand2      NAND2x1_ASAP7_75t_R         1      Two-input terms, the most common cells of the netlist
+nor2       NOR2x1_ASAP7_75t_R          1      apart from the AO and OA gates. The mute of release 1.1
+                                              needed 147 ORs.
+aoi22      AOI22x1_ASAP7_75t_R         1      A data select or a masked term in one cell. The mute
+oai22      OAI22x1_ASAP7_75t_R         1      rebuilt the egress zeroing on the OAI22 selects.
+ao22       AO22x1_ASAP7_75t_R          1      The library has no 2:1 multiplexer, and synthesis builds
+                                              every one from AO22 and AO222 cells.
+xor2       XOR2x2_ASAP7_75t_R          1      Parity, compare and count logic (1,480 XOR and XNOR cells
+                                              in the partition).
+tielo      TIELOx1_ASAP7_75t_R         1      Drives the 30 inputs of the group that rest low.
+tiehi      TIEHIx1_ASAP7_75t_R         1      Drives RESETN and SETN of the rsff.
+=========  ==========================  =====  =========================================================
+
+One cell of a kind per group, with two inverters, is what the 2% ceiling allows at the top once every kind
+must be within 25 um (see Grid). A fix draws on every group within reach, and the grid puts two to four
+groups within 25 um of most cells. That serves a fix of a few gates and flops, such as a changed decode, an
+extra enable term or a reset fix. A change the size of the mute of release 1.1 (10 flops, 57 gates and 147
+ORs) is not a metal-only fix. Neither is a wide datapath select, since a group holds three cells that can
+select.
+
+The logic cells are RVT, the flavour of most of the design's gates, and the flops LVT like the design's
+own. Vt cannot change in a metal-only ECO. A fix on a path with little setup margin can be built from the
+LVT flop and fewer gates, and both levels keep at least 18 ps of setup margin.
+
+Grid
+----
+
+The groups start from a staggered grid: lines every R um from the bottom row, points 2R apart along each
+line, and every second line shifted by R. Without obstacles every point of the rows lies within R of a
+grid point, measured along x plus along y, which is how an ECO's wire runs. Each group goes to the free
+place nearest its point, within R/2, with both rows at the same x. A point with no such place (on an SRAM,
+say) then takes the nearest free place within R, unless a group already stands within R/2 of it. At the
+top the clamps' regions (returns_0 to returns_3, 12 um bands along each partition's output half) are kept
+clear, and points every R along both long edges of each band come before the grid, so the clamp rows are
+served from just outside.
+
+Moves round SRAMs, halos and bands leave holes, so the grid is only a seed. The script then samples every
+row site at 1 um steps, and takes the distance to a group as the distance to the farthest corner of the box
+that holds its cells' origins. That bounds the distance to every kind in the group. While a site is more
+than 25 um from every group by that bound, a group goes to the free place nearest the farthest site. R is
+set per level so that this pass adds few groups. The script finds the rows, the macros with their halos,
+the placed taps and the regions in the database, and the groups take each row's orientation.
+
+=========  ======  =========================  ==============  ==============================
+Level      R       Groups (grid, holes)       Spare area      Share of 1.3's cell area
+=========  ======  =========================  ==============  ==============================
+Partition  19 um   32 (32, 0)                 66.2 um2        1.23% of 5,395.1 um2
+Top        22 um   78 (71, 7)                 161.5 um2       1.59% of 10,167.2 um2
+=========  ======  =========================  ==============  ==============================
+
+Both shares lie inside the specification's band of 0.8% to 2%. The top's is above the aim of about 1%,
+because its standard cells spread thinly over the whole spine (about 24% of the spine's row area), and 25 um
+over the spine, round the CSI SRAMs and the clamp bands takes that many groups. The top has rows only in
+the spine, which is always on, so every top group is on VDD. The partition's groups are on VDD_PRC and can
+serve only logic of the switched domain. The largest distance from a placed standard cell to each kind is
+measured on the final DEF by make design-figures and judged against 25 um.
+
+Ties, hold and names
+--------------------
+
+Every input of a spare is tied to its group's TIELO net, except RESETN and SETN of the rsff, which rest
+high on the TIEHI net. The clock pins are tied low, so no spare flop or gate ever switches, and no output
+has a net. The constant from the tie cell reaches every pin, so timing sees the spares as constants and
+needs no exception for them. An ECO lifts a spare's inputs off the tie net and connects them to the fix,
+which changes only metal and vias. Every spare and tie cell is FIXED and held from sizing, buffering and
+hold repair (set_dont_touch on the cells and the tie nets in every stage). Filler cells are placed round
+them, and the flow adds no metal fill.
+
+All names start with ``spare_``. At each level the query ``get_cells spare_*`` finds that level's spare and tie
+cells. In the flat design the partitions' own are ``u_part0/spare_*`` to ``u_part3/spare_*``. A cell is named
+``spare_g<group>_<kind>_<n>`` (``spare_g012_inv_1``), the tie cells ``spare_g<group>_tielo`` and ``spare_g<group>_tiehi``,
+and their nets ``spare_g<group>_lo`` and ``spare_g<group>_hi``. Counts by kind leave the tie cells out.
+
+Scan
+----
+
+The spare flops stay out of the chains. In a chain they would need a clock from the tree and hold repair
+on their scan paths, which would change the clock plans and the balanced chains of release 1.3 for cells
+that hold no state of the design. An ECO that uses a spare sdff stitches it into the chain of a neighbour
+on the same clock leaf, next to a flop of that chain, as the mute of release 1.1 did, so the chain grows by
+the flops added and the chains stay within a few flops of each other. The rsff has no scan input, like the
+design's own reset synchronizers, and stays off the chains when used. Until an ECO uses them, a fault
+inside a spare cannot change what the design does. The coverage and mutant figures are those of the
+testbench on the RTL, which holds no spares.
+
+Checks
+------
+
+The spare cells stay in the final netlist, the GDS, LVS and every hand-off view. Sign-off's checks read
+them as they are. The project's own equivalence proofs may drop a spare cell only where none of its
+outputs drives a net, and the proof script fails when a spare's output is connected (make
+equiv-part-spare-fail). make design-figures counts the spares by kind and area, apart from the size
+figures against the estimates, and judges the share and the distance of each kind. The hand-off holds a
+map of each level's spares, generated from the final DEF, and the integration notes give the rules and
+the layers of a metal-only ECO.
+
 Workload power
 ==============
 

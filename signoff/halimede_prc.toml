@@ -8,22 +8,24 @@ synth = "build/synth/halimede_prc/halimede_prc.v"
 def = "build/halimede_prc/final/halimede_prc.def"
 gds = "build/halimede_prc/final/halimede_prc.gds"
 
-# Targets of release 1.2, and release 1.3's power
+# Targets of release 1.4, against release 1.3's figures from its sign-off run at 2e0f98d
+# (runs/halimede_prc_release_1_4.rst derives them). The hold buffers, at most 3,000 against 2,929, and the spare
+# cells' share and distance are judged by make design-figures.
 
-# Setup margin up from +9.4 ps at release 1.1, which a small change could lose
+# Setup margin at least +20 ps (1.3: +37.0 ps)
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.020
 
-# Workload power of the whole design down from 318.03 mW at release 1.2 (runs/prc_partition_cause_1_3.rst)
+# Workload power of the whole design up at most 2.4 mW from 239.58 mW
 [[goal]]
 figure = "power_mw"
-max = 314.0
+max = 242.0
 
-# Cell area down from 10,495.7 um2 at release 1.1
+# Cell area at most 1.3's 10,167.2 um2, plus the 71 spare groups' 185.3 um2, plus 0.5% of 10,167.2 um2
 [[goal]]
 figure = "cell_area_um2"
-max = 10300
+max = 10403.3
 
 # CHAIN_MUTE runs
 # design.json's bench already holds the twelve runs that a bench may take, so the mute runs form a second bench

@@ -8,24 +8,25 @@ synth = "build/synth/prc_partition/prc_partition.v"
 def = "build/prc_partition/final/prc_partition.def"
 gds = "build/prc_partition/final/prc_partition.gds"
 
-# Targets of release 1.3, against release 1.2's figures from its sign-off run at 76129ca
-# (runs/prc_partition_cause_1_3.rst). The hold buffers, at most 528 against 1,056, are counted by make
+# Targets of release 1.4, against release 1.3's figures from its sign-off run at 2e0f98d
+# (runs/prc_partition_release_1_4.rst derives them). The spare cells add leakage and area and move placement a
+# little. The hold buffers, at most 528 against 114, and the spare cells' share and distance are judged by make
 # design-figures.
 
-# Workload power down from 65.04 mW
+# Workload power up at most 0.5 mW from 45.27 mW
 [[goal]]
 figure = "power_mw"
-max = 63.5
+max = 45.8
 
-# Setup margin kept at release 1.2's +18.3 ps or near it
+# Setup margin kept at +18 ps (1.3: +20.0 ps)
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.018
 
-# Cell area no more than release 1.2's 5,480.97 um2
+# Cell area at most 1.3's 5,395.1 um2, plus the 32 spare groups' 83.5 um2, plus 0.5% of 5,395.1 um2
 [[goal]]
 figure = "cell_area_um2"
-max = 5481
+max = 5505.6
 
 [[mode]]
 name = "func"
