@@ -19,11 +19,12 @@ COMMON_RTL := rtl/pkg/prc_pkg.sv $(filter-out rtl/pkg/%,$(sort $(wildcard rtl/co
 
 # A stage runs again when the content of its inputs changes. Each stage keeps a digest of its inputs, which is
 # rewritten only when it differs, so its date moves only with the content. The floorplan hashes the netlist
-# itself, so a synthesis rerun that writes the same netlist leaves the layout alone.
+# itself, so a synthesis rerun that writes the same netlist leaves the layout alone. Each make writes through a
+# file of its own, because CI runs makes side by side that check the same digests, and one that read a digest
+# halfway through another's write would date it forward and start that stage again.
 define digest
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sum=$$(sha256sum $(1) | sha256sum); [ "$$sum" = "$$(cat $@ 2>/dev/null)" ] || { echo "$$sum" > $@.$$$$ && mv $@.$$$$ $@; }
 endef
 
 .PHONY: FORCE

@@ -1,20 +1,30 @@
 PYTHON ?= python3
 
 # Continuous integration: the steps that every landing runs. The bench and the RTL checks need no layout, so they
-# run in a lane of their own beside the flow, whose stages follow each other.
+# run in a sequence of their own beside the flow. The flow goes in phases: the partition, the top's placement,
+# then the rest of the top with the checks that need only the placement or a netlist, and last the checks of the
+# top's ECO stage. A phase only reads what earlier phases built, so no two makes ever build one file at once.
 
 CI_OUT := build/ci
-CI_BENCH_CORES ?= 10
+CI_BENCH_CORES ?= 6
 
-.PHONY: ci ci-bench part-flow-check top-flow-check check-flow-fail
+.PHONY: ci ci-bench part-flow-check top-flow-check check-flow-fail equiv-top-stages equiv-top-netlist
 
-CI_STEPS := model-test ci-bench mute-bench mute-bench-fail part-unit-bench part-unit-bench-fail iso-sim iso-sim-fail :: \
-  eco part-flow-check part-early views top-eco top-flow-check top-early top-power-sources-check equiv-part \
-  check-floorplan check-floorplan-fail check-floorplan-top-fail check-clamps check-clamps-fail check-flow-fail \
-  scan-shift-part scan-shift-fail scan-shift-top scan-shift-top-fail equiv-top equiv-top-fail
+CI_STEPS := model-test ci-bench mute-bench mute-bench-fail part-unit-bench part-unit-bench-fail iso-sim iso-sim-fail \
+  ++ eco views \
+  // top-place :: part-flow-check check-flow-fail equiv-part scan-shift-part scan-shift-fail check-floorplan-fail \
+     equiv-part-spare-fail \
+  // top-eco top-flow-check equiv-top-netlist \
+     :: top-power-sources-check check-clamps check-clamps-fail equiv-top-stages part-early top-early \
+  // equiv-top :: equiv-top-fail :: scan-shift-top scan-shift-top-fail :: check-floorplan check-floorplan-top-fail
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
+
+# Inputs of the top's proof and of its planted fault, made once so that the two run side by side
+equiv-top-stages: $(EQUIV_OUT)/halimede_prc/synth/halimede_prc.v
+
+equiv-top-netlist: $(EQUIV_TOP_LAYOUT_DIR)/layout.v
 
 # Sign-off command: lock, design description and testbench on the RTL
 ci-bench:

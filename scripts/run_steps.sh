@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
-# Runs make targets and closes with a count. A "::" between targets starts another lane: the lanes run side by
-# side, the targets of one lane in turn, and every target runs even after another has failed. The logs go to
+# Runs make targets and closes with a count. The targets of a lane run in turn, and lanes run side by side. A "::"
+# between targets starts another lane. A "//" closes a phase: the lanes after it start once every lane of the
+# phase before it has ended, so they may use what that phase built. A "++" starts another sequence of phases,
+# which runs beside the others from the start. Every target runs even after another has failed. The logs go to
 # build/ci, or to the folder that STEPS_OUT names.
 cd "$(dirname "$0")/.."
 out=${STEPS_OUT:-build/ci}
 mkdir -p "$out"
 rm -f "$out"/lane_*.results
+began=$(date +%s)
 
 run_lane() {
   local lane=$1
@@ -22,24 +25,75 @@ run_lane() {
   done
 }
 
-# Lanes
+# Lanes, each with its sequence and phase
 lanes=0
+sequence=0
+phase=0
+lane_targets=()
+lane_sequence=()
+lane_phase=()
 current=()
-pids=()
-for word in "$@" ::; do
-  if [ "$word" = "::" ]; then
-    if [ "${#current[@]}" -gt 0 ]; then
-      : > "$out/lane_$lanes.results"
-      run_lane "$lanes" "${current[@]}" &
-      pids+=($!)
-      lanes=$((lanes + 1))
-    fi
-    current=()
-  else
-    current+=("$word")
-  fi
+for word in "$@" ++; do
+  case "$word" in
+    ::|//|++)
+      if [ "${#current[@]}" -gt 0 ]; then
+        lane_targets[lanes]="${current[*]}"
+        lane_sequence[lanes]=$sequence
+        lane_phase[lanes]=$phase
+        : > "$out/lane_$lanes.results"
+        lanes=$((lanes + 1))
+      fi
+      current=()
+      case "$word" in
+        //) phase=$((phase + 1)) ;;
+        ++) sequence=$((sequence + 1)); phase=0 ;;
+      esac
+      ;;
+    *)
+      current+=("$word")
+      ;;
+  esac
 done
-for pid in "${pids[@]}"; do
+
+# One sequence: its phases in turn, the lanes of a phase side by side
+# Once a target of the sequence has failed, what it should have built may be missing, and every make of the next
+# phase would try to build it at once. The later phases therefore run their lanes one after another.
+run_sequence() {
+  local wanted=$1
+  local last=-1
+  local lane
+  for ((lane = 0; lane < lanes; lane++)); do
+    [ "${lane_sequence[lane]}" -eq "$wanted" ] && last=${lane_phase[lane]}
+  done
+  local step pids failed=0
+  for ((step = 0; step <= last; step++)); do
+    pids=()
+    for ((lane = 0; lane < lanes; lane++)); do
+      [ "${lane_sequence[lane]}" -eq "$wanted" ] && [ "${lane_phase[lane]}" -eq "$step" ] || continue
+      if [ "$failed" -eq 0 ]; then
+        run_lane "$lane" ${lane_targets[lane]} &
+        pids+=($!)
+      else
+        run_lane "$lane" ${lane_targets[lane]}
+      fi
+    done
+    for pid in "${pids[@]}"; do
+      wait "$pid"
+    done
+    for ((lane = 0; lane < lanes; lane++)); do
+      [ "${lane_sequence[lane]}" -eq "$wanted" ] && [ "${lane_phase[lane]}" -eq "$step" ] || continue
+      grep -q ' FAIL ' "$out/lane_$lane.results" && failed=1
+    done
+  done
+}
+
+sequences=()
+for ((lane = 0; lane < lanes; lane++)); do
+  [ "$lane" -gt 0 ] && [ "${lane_sequence[lane]}" -eq "${lane_sequence[lane - 1]}" ] && continue
+  run_sequence "${lane_sequence[lane]}" &
+  sequences+=($!)
+done
+for pid in "${sequences[@]}"; do
   wait "$pid"
 done
 
@@ -59,6 +113,7 @@ for ((lane = 0; lane < lanes; lane++)); do
     fi
   done < "$out/lane_$lane.results"
 done
+echo "wall time $(( $(date +%s) - began )) s"
 [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
