@@ -61,6 +61,8 @@ same file.
      - as for the partition
    * - ``halimede_prc/halimede_prc.upf``
      - the power intent
+   * - ``prc_partition/prc_partition_spares.csv``, ``halimede_prc/halimede_prc_spares.csv``
+     - the spare cells of each level (section Spare cells and metal-only ECOs)
 
 The netlists and parasitics are those that each level's sign-off run wrote from the final layout, so they
 are exactly what its report describes. The kit has one RC set, so the three SPEF files of a level hold the
@@ -258,6 +260,128 @@ reports done and fail for each partition and for the CSI store. A test starts on
 is on. During it the host keeps the streams idle, the feedback port quiet and the engine idle, and makes no
 sleep request (specification, section Memory BIST). Afterwards every SRAM holds zeros, so the host must write
 all 256 CSI records again and send a compute command.
+
+
+Spare cells and metal-only ECOs
+===============================
+
+From release 1.4 both levels carry groups of unused cells, so that a logic fix found after tapeout can be made
+in the metal and via layers alone. Every group holds the same mix in two abutting rows, with two tie cells of
+its own. The specification, section Spare cells, gives the count of each kind in a group and the reason for
+it.
+
+======  ==========================  =============================================
+kind    cell                        pins at rest
+======  ==========================  =============================================
+sdff    SDFHx1_ASAP7_75t_L          CLK, D, SE and SI low
+rsff    DFFASRHQNx1_ASAP7_75t_L     CLK and D low, RESETN and SETN high
+icg     ICGx1_ASAP7_75t_R           CLK, ENA and SE low
+inv     INVx2_ASAP7_75t_R           inputs low
+buf     BUFx4_ASAP7_75t_R           inputs low
+nand2   NAND2x1_ASAP7_75t_R         inputs low
+nor2    NOR2x1_ASAP7_75t_R          inputs low
+aoi22   AOI22x1_ASAP7_75t_R         inputs low
+oai22   OAI22x1_ASAP7_75t_R         inputs low
+ao22    AO22x1_ASAP7_75t_R          inputs low
+xor2    XOR2x2_ASAP7_75t_R          inputs low
+tielo   TIELOx1_ASAP7_75t_R         L drives the group's low net
+tiehi   TIEHIx1_ASAP7_75t_R         H drives the group's high net
+======  ==========================  =============================================
+
+A spare is named spare_g<NNN>_<kind>_<n> (``spare_g012_nand2_1``), the tie cells spare_g<NNN>_tielo and
+spare_g<NNN>_tiehi, and their nets spare_g<NNN>_lo and spare_g<NNN>_hi, so ``get_cells spare_*`` finds all
+of them. Every input sits on its group's tie net, no output has a net, and every spare and tie cell is FIXED.
+The flow keeps them out of sizing, buffering and hold repair, and places fillers round them. The groups stand
+on a staggered grid over the rows, with a radius of 19 um in the partition and 22 um at the top, where they all
+lie in the spine and keep clear of the clamp regions (returns_0 to returns_3). make design-figures checks on
+each level's final DEF that every standard cell lies within 25 um of a spare of every kind (along x plus along
+y, between cell origins) and that the spares take 0.8% to 2% of the level's standard-cell area.
+
+The clock pins of the spare flops and of the spare clock gate are tied low, and the spare flops are not in
+the scan chains. They never switch and take no clock, so the release's clock plan and its 16 scan chains are
+the same as without them. A spare flop that an ECO uses gets its clock from a leaf of the tree
+and joins the chain of a neighbour on that leaf, so that the chain test covers it.
+
+Spare map
+---------
+
+``make handoff`` writes one map per level into the hand-off, ``prc_partition/prc_partition_spares.csv`` and
+``halimede_prc/halimede_prc_spares.csv``, from the final DEF that the level's sign-off run judged. Its first
+line names the script, the DEF and the DEF's sha256, and the manifest lists that DEF as the map's source. Each
+spare and tie cell has one line.
+
+=================================  ==========================================================================
+column                             content
+=================================  ==========================================================================
+instance, kind, master, group      the cell, as named above
+x_um, y_um, orientation            the lower left corner and orientation in the DEF
+low_pins, low_net, low_tie         the inputs on the group's low net, that net and its TIELO cell
+high_pins, high_net, high_tie      the same for the high net (RESETN and SETN of the rsff)
+other_pins                         any pin that is on another net or on none, as PIN=NET (empty while unused)
+=================================  ==========================================================================
+
+A tie cell's own line gives the net it drives. A fix in the partition changes all four copies, since the top
+places one partition layout four times. A fix in the top's logic uses the top's spares, which are on VDD.
+
+Using a spare
+-------------
+
+An ECO starts from the level's final routed database and moves no cell. For each spare that it uses, it
+lifts the inputs that the fix needs off the tie net and connects them to their new nets, and connects the
+output to the net that the spare is to drive, after taking the old driver off that net. Inputs that the fix
+does not need stay tied. The routing then follows the flow's own ECO stage:
+
+1. ``global_route -start_incremental``
+2. ``odb::dbWire_destroy`` on every net that gained or lost a pin, the tie nets included
+3. ``global_route -end_incremental``
+4. ``detailed_route -bottom_routing_layer M2 -top_routing_layer M6`` in the partition (``M7`` at the top)
+
+No placement or fill step runs, so the fillers stay as they are. Extraction, sign-off and a comparison of the
+base layers of the new GDS with those taped out follow. No ECO with a spare has been made on this release.
+
+Layers
+------
+
+The layers below come from the kit's KLayout layer properties (for the layers inside the cells) and from the
+LEF/DEF layer map of its KLayout technology file, which the GDS merge uses for the routing. The base layers
+hold the transistors and the cells' own wiring and must not change.
+
+============================================  ======================
+base layers                                   GDS layer/datatype
+============================================  ======================
+well, fin                                     1/0, 2/0
+gate, dummy gate, gate cut                    7/0, 8/0, 10/0
+active, N select, P select                    11/0, 12/0, 13/0
+SLVT, LVT, SRAM Vt (RVT has no layer)         97/0, 98/0, 110/0
+source and drain trench (SDT)                 88/0
+local interconnect to gate and to diffusion   16/0 (LIG), 17/0 (LISD)
+contact to M1 (V0)                            18/0
+M1                                            19/0
+cell boundary, SRAM marker                    100/0, 99/0
+============================================  ======================
+
+M1 carries the cells' wiring, their pins and the grid's rails. The router reaches a pin from M2 through V1,
+and the via's M1 enclosure (18 by 22 nm) fits inside the 18 nm wide pin, so a new connection leaves the M1
+shapes as they are.
+
+An ECO may change the signal wires and vias of the router's layers: M2 to M6 in the partition and M2 to M7 at
+the top.
+
+=====  =========  ===========  ==============
+layer  GDS        via below    GDS
+=====  =========  ===========  ==============
+M2     20/0       V1           21/0
+M3     30/0       V2           25/0
+M4     40/0       V3           35/0
+M5     50/0       V4           45/0
+M6     60/0       V5           55/0
+M7     70/0       V6           65/0
+=====  =========  ===========  ==============
+
+Within these it must leave the power grid as it is: the M2 rails, the M5 and M6 straps, and at the top the M7
+straps, with the vias between them. The pin shapes (datatype 251) and labels (datatype 2) stay too, as do the
+M2 and V1 shapes inside cells such as the scan flop and the clock gate, which belong to the cells. M8 (80/0), M9
+(90/0), V7 (75/0) and V8 (85/0) carry only the top's power mesh and must not change.
 
 
 What is missing or was not run

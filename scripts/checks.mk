@@ -74,6 +74,45 @@ check-floorplan-top-fail:
 	  echo "$$name: fails as expected on $$(echo $$failed | tr '\n' ' ')"; \
 	done
 
+# Spare cells in the design figures
+# The figures read the copies of make design-figures (scripts/levels.mk), with the partition's final DEF edited
+# in two ways. Without one whole group, some cells lie farther than 25 um from a kind, and only spare kinds of
+# the partition may miss. With a spare's output on a design net, only the partition's output rule may fail.
+SPARE_CASES := $(LEVELS)/cases/spares
+SPARE_CASE_GROUP ?= spare_g016
+SPARE_CASE_DEF = $(LEVELS_PART)/final.def
+
+.PHONY: design-figures-spares-fail
+
+design-figures-spares-fail: levels-top levels-part
+	@mkdir -p $(SPARE_CASES)
+	awk -v tag=$(SPARE_CASE_GROUP)_ 'NR == FNR { if ($$1 == "NETS") nets = 1; if ($$1 == "-" && index($$2, tag) == 1) \
+	  dropped[nets + 0]++; next } $$1 == "COMPONENTS" { $$2 -= dropped[0] } $$1 == "NETS" { $$2 -= dropped[1] } \
+	  $$1 == "-" { skip = index($$2, tag) == 1 } skip { skip = $$NF !~ /;$$/; next } { print }' \
+	  $(SPARE_CASE_DEF) $(SPARE_CASE_DEF) > $(SPARE_CASES)/no_group.def
+	awk -v pin="( $(SPARE_CASE_GROUP)_inv_0 Y )" '$$1 == "NETS" { nets = 1 } \
+	  nets && !done && $$1 == "-" && index($$2, "spare_") != 1 { $$2 = $$2 " " pin; done = 1 } { print }' \
+	  $(SPARE_CASE_DEF) > $(SPARE_CASES)/output_on_net.def
+	@for name in no_group output_on_net; do \
+	  if cmp -s $(SPARE_CASE_DEF) $(SPARE_CASES)/$$name.def; then echo "$$name: the case changed nothing"; exit 1; fi; \
+	  $(PYTHON) scripts/design_figures.py --top-def $(LEVELS_TOP)/top.def --top-final-def $(FIGURES_TOP_FINAL_DEF) \
+	    --part-def $(SPARE_CASES)/$$name.def --top-netlist $(LEVELS_TOP)/top.v --part-netlist $(LEVELS_PART)/final.v \
+	    --lef $(FIGURES_LEFS) > $(SPARE_CASES)/$$name.log 2>&1 && { echo "$$name: passed, but must fail"; exit 1; }; \
+	  grep -q "^DESIGN FIGURES FAIL" $(SPARE_CASES)/$$name.log || { echo "$$name: no verdict"; exit 1; }; \
+	  failed=$$(grep -E " (FAIL|missed)$$" $(SPARE_CASES)/$$name.log | cut -c1-30 | sed 's/ *$$//' | sort); \
+	  missed=$$(grep -E " missed$$" $(SPARE_CASES)/$$name.log | cut -c1-30 | sed 's/ *$$//' | sort); \
+	  if [ $$name = no_group ]; then \
+	    test -n "$$missed" && [ "$$failed" = "$$missed" ] \
+	      && ! echo "$$failed" | grep -qvE '^spares [a-z0-9]+, partition$$' \
+	      || { echo "$$name: failed on [$$(echo $$failed)], expected spare kinds of the partition"; exit 1; }; \
+	  else \
+	    [ "$$failed" = "spare outputs, partition" ] && [ "$$missed" = "$$failed" ] \
+	      || { echo "$$name: failed on [$$(echo $$failed)], expected [spare outputs, partition]"; exit 1; }; \
+	  fi; \
+	  echo "$$name: fails as expected on $$(echo "$$failed" | paste -sd ';' | sed 's/;/; /g')"; \
+	  rm -f $(SPARE_CASES)/$$name.def; \
+	done
+
 # Isolation clamps in the top's gate netlist
 TOP_CHECK_NETLIST ?= build/synth/halimede_prc/halimede_prc.v
 CLAMP_CASES := $(wildcard tests/checks/clamps_*.sed)

@@ -67,7 +67,7 @@ signoff-part: gds views
 signoff-top: signoff-part top-final
 	$(SIGNOFF) run signoff/halimede_prc.toml $(SIGNOFF_RUN_ARGS)
 
-OWN_LEVEL_CHECKS := flat-timing clock-skew ir-domain-off design-figures
+OWN_LEVEL_CHECKS := flat-timing clock-skew ir-domain-off design-figures design-figures-spares-fail
 
 own-checks:
 	scripts/run_steps.sh check-floorplan check-clamps iso-sim mute-bench part-unit-bench scan-shift-part scan-shift-top netlist-sims \

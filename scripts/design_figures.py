@@ -5,6 +5,7 @@ import argparse
 import re
 import sys
 from collections import Counter
+from functools import partial
 
 from check_floorplan import read_lefs
 
@@ -15,29 +16,67 @@ UTILIZATION_TOLERANCE = 2.0
 CHANNEL_MAX = 12.0
 ASPECT_MAX = 1.2
 SLVT_MAX = 28.0
-HOLD_BUFFERS_MAX = 3300
+# Release 1.4 goal: the top at most 3,000 hold buffers against 2,929 at release 1.3
+HOLD_BUFFERS_MAX = 3000
 # Release 1.3 goal: half of release 1.2's 1,056 hold buffers in the partition (runs/prc_partition_cause_1_3.rst)
 PART_HOLD_BUFFERS_MAX = 528
 
 CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
+
+# Spare cells: the mix of a group, its tie cells, and the inputs that rest high
+SPARE_PREFIX = "spare_"
+SPARE_NAME = re.compile(r"^spare_g(\d+)_([a-z0-9]+?)(?:_(\d+))?$")
+SPARE_KINDS = {
+    "sdff": "SDFHx1_ASAP7_75t_L",
+    "rsff": "DFFASRHQNx1_ASAP7_75t_L",
+    "icg": "ICGx1_ASAP7_75t_R",
+    "inv": "INVx2_ASAP7_75t_R",
+    "buf": "BUFx4_ASAP7_75t_R",
+    "nand2": "NAND2x1_ASAP7_75t_R",
+    "nor2": "NOR2x1_ASAP7_75t_R",
+    "aoi22": "AOI22x1_ASAP7_75t_R",
+    "oai22": "OAI22x1_ASAP7_75t_R",
+    "ao22": "AO22x1_ASAP7_75t_R",
+    "xor2": "XOR2x2_ASAP7_75t_R",
+}
+SPARE_TIES = {"tielo": ("TIELOx1_ASAP7_75t_R", "lo"), "tiehi": ("TIEHIx1_ASAP7_75t_R", "hi")}
+SPARE_HIGH_PINS = {"rsff": {"RESETN", "SETN"}}
+SPARE_SHARE_MIN = 0.8
+SPARE_SHARE_MAX = 2.0
+SPARE_DISTANCE_MAX = 25.0
 
 
 class Unknown(Exception):
     pass
 
 
-# DEF: outline, rows and components
+# DEF: outline, rows and components, and with nets set the connections of the spare cells and their tie nets
 
-def read_def(path):
+def read_def(path, nets=False):
     design = {"units": None, "die": None, "rows": [], "components": {}}
+    if nets:
+        design["spare_pins"] = {}
+        design["spare_nets"] = {}
     statement = ""
     section = None
+    net = None
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if not words:
+                continue
+            if section == "NETS":
+                if words[:2] == ["END", "NETS"]:
+                    section = "read"
+                    break
+                if words[0] == "-":
+                    net = words[1].replace("\\", "")
+                    words = words[2:]
+                if net is not None:
+                    net = read_connections(design, net, words)
                 continue
             if section is None:
                 if words[0] == "UNITS":
@@ -54,7 +93,9 @@ def read_def(path):
                     section = "COMPONENTS"
                     design["declared"] = int(words[1])
                 elif words[0] == "NETS":
-                    break
+                    if not nets:
+                        break
+                    section = "NETS"
                 continue
             if words[:2] == ["END", "COMPONENTS"]:
                 section = None
@@ -70,7 +111,7 @@ def read_def(path):
             location = None
             for index, word in enumerate(parts):
                 if word in ("PLACED", "FIXED", "COVER"):
-                    location = (int(parts[index + 2]), int(parts[index + 3]), parts[index + 5])
+                    location = (int(parts[index + 2]), int(parts[index + 3]), parts[index + 5], word)
             design["components"][name] = (master, location)
     for key in ("units", "die"):
         if design[key] is None:
@@ -80,7 +121,28 @@ def read_def(path):
     if len(design["components"]) != design["declared"]:
         raise Unknown(f"{path} declares {design['declared']} components, of which "
                       f"{len(design['components'])} were read")
+    if nets and section != "read":
+        raise Unknown(f"{path} has no complete NETS section")
     return design
+
+
+def read_connections(design, net, words):
+    """Takes the ( instance pin ) pairs of one line of a net, keeping those of spare cells and every pair on a
+    spare cell's tie net. Returns the net while its connections go on, None once its options begin."""
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word.startswith("+") or word.startswith(";"):
+            return None
+        if word == "(":
+            instance, pin = words[index + 1].replace("\\", ""), words[index + 2]
+            if instance.startswith(SPARE_PREFIX):
+                design["spare_pins"].setdefault((instance, pin), []).append(net)
+            if net.startswith(SPARE_PREFIX):
+                design["spare_nets"].setdefault(net, []).append((instance, pin))
+            index = words.index(")", index)
+        index += 1
+    return net
 
 
 def box(design, macros, name):
@@ -118,10 +180,10 @@ def overlap(first, second):
 
 
 def placed_area(design, macros, skip=()):
-    """Cells and SRAMs, without fill and decap cells, and without the masters named in skip."""
+    """Cells and SRAMs, without fill and decap cells, spare cells, and the masters named in skip."""
     area = 0.0
-    for master, _ in design["components"].values():
-        if master in skip:
+    for name, (master, _) in design["components"].items():
+        if master in skip or name.startswith(SPARE_PREFIX):
             continue
         macro = macros.get(master)
         if macro is None:
@@ -137,6 +199,7 @@ def placed_area(design, macros, skip=()):
 def count_cells(path):
     counts = {"L": 0, "R": 0, "SL": 0}
     macros = {}
+    spares = 0
     statement = ""
     with open(path) as handle:
         for line in handle:
@@ -158,6 +221,9 @@ def count_cells(path):
             statement = ""
             if PHYSICAL.match(master):
                 continue
+            if words[1].lstrip("\\").startswith(SPARE_PREFIX):
+                spares += 1
+                continue
             flavour = CELL.search(master)
             if flavour:
                 counts[flavour.group(1)] += 1
@@ -167,7 +233,190 @@ def count_cells(path):
                 raise Unknown(f"{path}: instance of {master}, which is neither an ASAP7 cell nor a macro")
     if not sum(counts.values()):
         raise Unknown(f"{path} holds no standard cells")
-    return counts, macros
+    return counts, macros, spares
+
+
+# Spare cells
+
+def physical_only(master, macros):
+    return bool(PHYSICAL.match(master)) or macros[master].kind.startswith(PHYSICAL_CLASSES)
+
+
+def spare_cells(design):
+    """Spare and tie cells by kind, each as (name, group, master, location)."""
+    kinds = {kind: [] for kind in list(SPARE_KINDS) + list(SPARE_TIES)}
+    for name, (master, location) in design["components"].items():
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match or match.group(2) not in kinds:
+            raise Unknown(f"{name} is named as no spare kind")
+        kind = match.group(2)
+        expected = SPARE_KINDS[kind] if kind in SPARE_KINDS else SPARE_TIES[kind][0]
+        if master != expected:
+            raise Unknown(f"{name} is a {master}, not a {expected}")
+        kinds[kind].append((name, match.group(1), master, location))
+    return kinds
+
+
+def farthest(cells, spares):
+    """Largest distance along x plus along y from a cell to its nearest spare, and that cell."""
+    # A cell within the largest distance so far of the last cell's nearest spare cannot raise it, so that spare
+    # is tried first and most cells cost one distance.
+    worst, worst_cell = -1, None
+    near = spares[0]
+    for x, y in cells:
+        if abs(x - near[0]) + abs(y - near[1]) <= worst:
+            continue
+        near = min(spares, key=lambda spare: abs(x - spare[0]) + abs(y - spare[1]))
+        distance = abs(x - near[0]) + abs(y - near[1])
+        if distance > worst:
+            worst, worst_cell = distance, (x, y)
+    return worst, worst_cell
+
+
+def spare_figures(report, label, tag, load, macros):
+    """Spare cells of one level's final DEF by kind, their area against the level's standard cells, the
+    farthest standard cell from each kind, and their placement status, outputs and ties."""
+    cache = {}
+
+    def spares():
+        if "kinds" not in cache:
+            design = load()
+            cache["design"] = design
+            cache["kinds"] = spare_cells(design)
+            cache["groups"] = sorted({cell[1] for cells in cache["kinds"].values() for cell in cells})
+        return cache["design"], cache["kinds"], cache["groups"]
+
+    def standard_cells():
+        if "cells" not in cache:
+            design, _, _ = spares()
+            cells, area, unplaced = [], 0.0, 0
+            for name, (master, location) in design["components"].items():
+                if name.startswith(SPARE_PREFIX) or not CELL.search(master) or physical_only(master, macros):
+                    continue
+                area += macros[master].width * macros[master].height
+                if location is None:
+                    unplaced += 1
+                else:
+                    cells.append(location[:2])
+            cache["cells"] = (sorted(cells, key=lambda cell: (cell[1], cell[0])), area, unplaced)
+        return cache["cells"]
+
+    def inventory():
+        _, kinds, groups = spares()
+        logic = sum(len(kinds[kind]) for kind in SPARE_KINDS)
+        ties = sum(len(kinds[kind]) for kind in SPARE_TIES)
+        if not logic + ties:
+            return 0, "none"
+        return logic + ties, f"{len(groups)} groups, {logic:,} spares and {ties} tie cells"
+
+    def kind_figure(kind):
+        def compute():
+            design, kinds, groups = spares()
+            cells = kinds[kind]
+            if not cells:
+                return None, "none"
+            master = cells[0][2]
+            area = len(cells) * macros[master].width * macros[master].height
+            text = f"{len(cells):,} cells, {area:.2f} um2"
+            if kind in SPARE_TIES:
+                return len(cells) == len(groups), text
+            placed, _, unplaced = standard_cells()
+            if unplaced:
+                raise Unknown(f"{unplaced:,} standard cells are not placed")
+            if not placed:
+                raise Unknown("no standard cells")
+            points = [cell[3][:2] for cell in cells if cell[3] is not None]
+            if len(points) != len(cells):
+                raise Unknown(f"{len(cells) - len(points)} {kind} spares are not placed")
+            distance, cell = farthest(placed, points)
+            units = design["units"]
+            return distance / units, (f"{text}, {distance / units:.1f} um at "
+                                      f"({cell[0] / units:.1f}, {cell[1] / units:.1f})")
+        return compute
+
+    def share():
+        design, kinds, _ = spares()
+        area = sum(macros[cell[2]].width * macros[cell[2]].height for cells in kinds.values() for cell in cells)
+        _, base, _ = standard_cells()
+        value = 100.0 * area / base
+        return (value, area), f"{area:.1f} um2, {value:.2f} % of {base:,.1f} um2"
+
+    def fixed():
+        _, kinds, _ = spares()
+        cells = [cell for group in kinds.values() for cell in group]
+        loose = sorted(f"{name} {location[3] if location else 'UNPLACED'}"
+                       for name, _, _, location in cells if location is None or location[3] != "FIXED")
+        if not cells:
+            raise Unknown("no spare cells")
+        text = f"{len(cells) - len(loose):,} of {len(cells):,} FIXED"
+        return loose, text + (f" ({', '.join(loose[:3])})" if loose else "")
+
+    # A tie cell drives its group's net, and every other output stays off any net.
+    def outputs():
+        design, kinds, _ = spares()
+        connected = []
+        for kind in SPARE_KINDS:
+            for name, _, master, _ in kinds[kind]:
+                for pin, port in macros[master].pins.items():
+                    if port.direction == "OUTPUT" and (name, pin) in design["spare_pins"]:
+                        connected.append(f"{name} {pin} on {design['spare_pins'][(name, pin)][0]}")
+        if not any(kinds[kind] for kind in SPARE_KINDS):
+            raise Unknown("no spare cells")
+        return connected, (f"{len(connected)} on nets ({', '.join(sorted(connected)[:3])})" if connected
+                           else "none on a net")
+
+    def ties():
+        design, kinds, _ = spares()
+        faults = []
+        members = set()
+        for kind, cells in kinds.items():
+            for name, group, master, _ in cells:
+                for pin, port in macros[master].pins.items():
+                    if port.use in ("POWER", "GROUND"):
+                        continue
+                    if kind in SPARE_TIES:
+                        if port.direction != "OUTPUT":
+                            continue
+                        expected = f"{SPARE_PREFIX}g{group}_{SPARE_TIES[kind][1]}"
+                    elif port.direction == "INPUT":
+                        level = "hi" if pin in SPARE_HIGH_PINS.get(kind, ()) else "lo"
+                        expected = f"{SPARE_PREFIX}g{group}_{level}"
+                    else:
+                        continue
+                    members.add((name, pin))
+                    nets = design["spare_pins"].get((name, pin), [])
+                    if nets != [expected]:
+                        faults.append(f"{name} {pin} on {' '.join(nets) or 'no net'}, not {expected}")
+        for net, pins in design["spare_nets"].items():
+            for instance, pin in pins:
+                if (instance, pin) not in members:
+                    faults.append(f"{net} reaches {instance} {pin}")
+        if not members:
+            raise Unknown("no spare cells")
+        return faults, (f"{len(faults)} pins off it ({'; '.join(sorted(faults)[:2])})" if faults
+                        else f"{len(members):,} pins on their group's tie net")
+
+    value = measure(report, f"spare cells, {label}", "present", inventory, lambda count: count > 0)
+    if value is not None:
+        report.figure(f"spare_cells_{tag}", value)
+    for kind in list(SPARE_KINDS) + list(SPARE_TIES):
+        if kind in SPARE_KINDS:
+            value = measure(report, f"spares {kind}, {label}", f"every cell within {SPARE_DISTANCE_MAX:.0f} um",
+                            kind_figure(kind), lambda distance: distance is not None and distance <= SPARE_DISTANCE_MAX)
+            if value is not None:
+                report.figure(f"spare_distance_{tag}_{kind}_um", f"{value:.1f}")
+        else:
+            measure(report, f"spares {kind}, {label}", "one per group", kind_figure(kind), lambda equal: bool(equal))
+    value = measure(report, f"spare area, {label}", f"{SPARE_SHARE_MIN} to {SPARE_SHARE_MAX:.0f} % of standard cells",
+                    share, lambda figures: SPARE_SHARE_MIN <= figures[0] <= SPARE_SHARE_MAX)
+    if value is not None:
+        report.figure(f"spare_area_{tag}_um2", f"{value[1]:.1f}")
+        report.figure(f"spare_share_{tag}_pct", f"{value[0]:.2f}")
+    measure(report, f"spares fixed, {label}", "every one FIXED", fixed, lambda loose: not loose)
+    measure(report, f"spare outputs, {label}", "none on a net", outputs, lambda connected: not connected)
+    measure(report, f"spare ties, {label}", "every input on its tie net", ties, lambda faults: not faults)
 
 
 # Report
@@ -218,8 +467,9 @@ def main():
     site_height = site[1] if site else 0.27
     report = Report()
     inputs = {}
-    for key, path, reader in (("top", args.top_def, read_def), ("top final", args.top_final_def, read_def),
-                              ("part", args.part_def, read_def),
+    read_with_nets = partial(read_def, nets=True)
+    for key, path, reader in (("top", args.top_def, read_def), ("top final", args.top_final_def, read_with_nets),
+                              ("part", args.part_def, read_with_nets),
                               ("top cells", args.top_netlist, count_cells),
                               ("part cells", args.part_netlist, count_cells)):
         try:
@@ -229,6 +479,10 @@ def main():
     print(f"top: {args.top_def}, {args.top_netlist}")
     print(f"top's final layout: {args.top_final_def}")
     print(f"partition: {args.part_def}, {args.part_netlist}")
+    print("Spare cells (spare_*, with their tie cells) are counted apart, in no utilization, cell count or clock gate")
+    print("figure. Their share is of the level's standard cells: ASAP7 cells other than spares, taps, fillers and")
+    print("decaps, at their LEF size. Distances run along x plus along y between cell origins (the lower left corner")
+    print("in the DEF) to the nearest spare of each kind.")
     print(f"{'figure':<30} {'measured':<44} {'target':<34} verdict")
 
     def need(*keys):
@@ -317,7 +571,7 @@ def main():
     # Each copy of the partition counts once for each instance that the top's netlist holds.
     def slvt(scope):
         def compute():
-            (top, top_macros), (part, _) = need("top cells", "part cells")
+            (top, top_macros, _), (part, _, _) = need("top cells", "part cells")
             copies = top_macros.get(PARTITION_MASTER, 0)
             if scope == "whole" and copies != len(PARTITIONS):
                 raise Unknown(f"the top's netlist holds {copies} partitions, not {len(PARTITIONS)}")
@@ -355,7 +609,8 @@ def main():
 
     def clock_gates():
         final, = need("top final")
-        gates = [name for name, (master, _) in final["components"].items() if master.startswith("ICG")]
+        gates = [name for name, (master, _) in final["components"].items()
+                 if master.startswith("ICG") and not name.startswith(SPARE_PREFIX)]
         copies = sum(1 for name in gates if "_column" in name or "_cluster" in name)
         return (len(gates), copies), f"{len(gates):,} ({copies:,} copies by column or cluster)"
 
@@ -373,7 +628,8 @@ def main():
 
     def part_clock_gates():
         part, = need("part")
-        gates = [name for name, (master, _) in part["components"].items() if master.startswith("ICG")]
+        gates = [name for name, (master, _) in part["components"].items()
+                 if master.startswith("ICG") and not name.startswith(SPARE_PREFIX)]
         copies = sum(1 for name in gates if "_cluster" in name)
         return (len(gates), copies), f"{len(gates):,} ({copies:,} copies by cluster)"
 
@@ -406,6 +662,18 @@ def main():
     if value is not None:
         report.figure("clock_gates_top", value[0])
         report.figure("clock_gate_copies_top", value[1])
+
+    # Spares in the netlists, and in each level's final layout
+    def netlist_spares():
+        (_, _, top), (_, _, part) = need("top cells", "part cells")
+        return (top, part), f"top {top:,}, partition {part:,}"
+
+    value = measure(report, "spares left out of counts", "no target", netlist_spares)
+    if value is not None:
+        report.figure("spares_netlist_top", value[0])
+        report.figure("spares_netlist_part", value[1])
+    spare_figures(report, "partition", "part", lambda: need("part")[0], macros)
+    spare_figures(report, "top", "top", lambda: need("top final")[0], macros)
 
     if report.failed:
         print(f"DESIGN FIGURES FAIL: {'; '.join(report.failed)}")

@@ -62,7 +62,8 @@ pair_file = $(HANDOFF)/$(firstword $(subst =, ,$(1)))
 pair_source = $(lastword $(subst =, ,$(1)))
 HANDOFF_FILES := $(foreach pair,$(HANDOFF_PAIRS),$(call pair_file,$(pair)))
 HANDOFF_SOURCES := $(foreach pair,$(HANDOFF_PAIRS),$(call pair_source,$(pair))) \
-  $(PART_SIGNOFF_FROM)/report.json $(TOP_SIGNOFF_FROM)/report.json
+  $(PART_SIGNOFF_FROM)/report.json $(TOP_SIGNOFF_FROM)/report.json \
+  $(PART_FROM)/final/prc_partition.def $(TOP_FROM)/final/halimede_prc.def
 
 $(foreach pair,$(HANDOFF_PAIRS),$(eval $(call pair_file,$(pair)): $(call pair_source,$(pair))))
 
@@ -73,6 +74,24 @@ $(filter $(HANDOFF)/halimede_prc/%.v $(HANDOFF)/halimede_prc/%.spef,$(HANDOFF_FI
 $(HANDOFF_FILES):
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Spare-cell maps
+# Each is written from its level's final DEF, the one that sign-off judged, so the manifest names that DEF as
+# the source. The partition's final DEF is written with its GDS.
+SPARE_MAP_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_MAP_PAIRS := prc_partition/prc_partition_spares.csv=$(PART_FROM)/final/prc_partition.def \
+  halimede_prc/halimede_prc_spares.csv=$(TOP_FROM)/final/halimede_prc.def
+SPARE_MAPS := $(foreach pair,$(SPARE_MAP_PAIRS),$(call pair_file,$(pair)))
+
+$(HANDOFF)/prc_partition/prc_partition_spares.csv: $(PART_FROM)/final/prc_partition.gds scripts/spare_map.py \
+  scripts/design_figures.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_map.py --def $(PART_FROM)/final/prc_partition.def --lef $(SPARE_MAP_LEFS) > $@
+
+$(HANDOFF)/halimede_prc/halimede_prc_spares.csv: $(TOP_FROM)/final/halimede_prc.def scripts/spare_map.py \
+  scripts/design_figures.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_map.py --def $< --lef $(SPARE_MAP_LEFS) > $@
 
 # Sign-off reports
 # The report and the readable reports of each check, without the tools' work files (1.4 GB at the partition).
@@ -98,10 +117,11 @@ $(HANDOFF)/halimede_prc/signoff/report.json: $(TOP_SIGNOFF_FROM)/report.json
 # Manifest
 HANDOFF_REPORTS := $(HANDOFF)/prc_partition/signoff/report.json $(HANDOFF)/halimede_prc/signoff/report.json
 
-$(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) $(HANDOFF_REPORTS) scripts/handoff_manifest.py
+$(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) $(SPARE_MAPS) $(HANDOFF_REPORTS) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --build $(HANDOFF_BUILD) --checkout $(HANDOFF_CHECKOUT) \
 	  --report prc_partition=$(PART_SIGNOFF_FROM)/report.json --report halimede_prc=$(TOP_SIGNOFF_FROM)/report.json \
-	  $(HANDOFF_PAIRS) prc_partition/signoff=$(PART_SIGNOFF_FROM) halimede_prc/signoff=$(TOP_SIGNOFF_FROM) \
+	  $(addprefix --generated ,$(SPARE_MAP_PAIRS)) $(HANDOFF_PAIRS) \
+	  prc_partition/signoff=$(PART_SIGNOFF_FROM) halimede_prc/signoff=$(TOP_SIGNOFF_FROM) \
 	  > $@.new
 	mv $@.new $@
 
