@@ -47,6 +47,18 @@ global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# That setup repair and the new routes can take an end back under zero hold (-0.19 ps on one corner-turn flop
+# in the first layout with spare cells), so hold is mended once more where it misses.
+if {[worst_slack -min] < 0} {
+  free_delay_cells
+  repair_timing -hold -hold_missed_only
+  bar_delay_cells
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # Slack at global route
 # Detailed routing starts only within 6% of the period of closing setup, and with hold met. Within that window
 # the misses are a few paths in the ZF engine that sizing in the ECO stage can reach; a wider miss goes back
