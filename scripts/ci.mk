@@ -91,3 +91,20 @@ pictures:
 	convert build/pictures/halimede_prc.png -resize 560x560 -colors 64 -strip doc/images/halimede_prc.png
 	convert build/pictures/prc_partition.png -resize 480x480 -colors 64 -strip doc/images/prc_partition.png
 	@echo "pictures from $(PICTURE_STAGE_TOP) and $(PICTURE_STAGE_PART)"
+
+# The same stages with the spare cells highlighted and each group ringed: the whole partition, and the top's
+# spine with its clamp regions
+.PHONY: pictures-spares
+pictures-spares:
+	@mkdir -p doc/images build/pictures
+	PICTURE_DEF=$(PICTURE_STAGE_TOP) PICTURE_PNG=build/pictures/halimede_prc_spine_spares.png QT_QPA_PLATFORM=offscreen \
+	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram7_256x256.lef build/prc_partition/views/prc_partition.lef" \
+	  PICTURE_SPINE=prc_partition PICTURE_REGIONS='returns_*' \
+	  $(VIEWER) -gui -exit -no_splash flow/lib/picture_spares.tcl > build/pictures/top_spares.log 2>&1
+	PICTURE_DEF=$(PICTURE_STAGE_PART) PICTURE_PNG=build/pictures/prc_partition_spares.png QT_QPA_PLATFORM=offscreen \
+	  PICTURE_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  $(VIEWER) -gui -exit -no_splash flow/lib/picture_spares.tcl > build/pictures/part_spares.log 2>&1
+	convert build/pictures/halimede_prc_spine_spares.png -resize 960x960 -colors 64 -strip \
+	  doc/images/halimede_prc_spine_spares.png
+	convert build/pictures/prc_partition_spares.png -resize 640x640 -colors 64 -strip doc/images/prc_partition_spares.png
+	@echo "spare pictures from $(PICTURE_STAGE_TOP) and $(PICTURE_STAGE_PART)"
