@@ -22,10 +22,10 @@ min = 0.020
 figure = "power_mw"
 max = 242.0
 
-# Cell area at most 1.3's 10,167.2 um2, plus the 71 spare groups' 185.3 um2, plus 0.5% of 10,167.2 um2
+# Cell area at most 1.3's 10,167.2 um2, plus the 78 spare groups' 161.5 um2, plus 0.5% of 10,167.2 um2
 [[goal]]
 figure = "cell_area_um2"
-max = 10403.3
+max = 10379.5
 
 # CHAIN_MUTE runs
 # design.json's bench already holds the twelve runs that a bench may take, so the mute runs form a second bench

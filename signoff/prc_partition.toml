@@ -23,10 +23,10 @@ max = 45.8
 figure = "setup_slack_ns"
 min = 0.018
 
-# Cell area at most 1.3's 5,395.1 um2, plus the 32 spare groups' 83.5 um2, plus 0.5% of 5,395.1 um2
+# Cell area at most 1.3's 5,395.1 um2, plus the 32 spare groups' 66.3 um2, plus 0.5% of 5,395.1 um2
 [[goal]]
 figure = "cell_area_um2"
-max = 5505.6
+max = 5488.4
 
 [[mode]]
 name = "func"

@@ -15,7 +15,13 @@ estimate_parasitics -global_routing
 # The port budgets' reference register is picked again on the global routes (see eco.tcl).
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-repair_timing -setup -repair_tns 100
+
+# Setup is repaired here only where it misses. The ECO stage keeps the margin on extracted wires, and a repair
+# at +1.1 ps of slack on the first layout with spare cells resized 12,759 cells and added 1,150 buffers (0.5%
+# more area) for slack that no limit asks for.
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -repair_tns 100
+}
 
 free_delay_cells
 repair_timing -hold -hold_missed_only
