@@ -2,10 +2,10 @@
 """Workload power of a level by group, from the sign-off power check's per-instance report.
 
 Reads the power check's instances.tsv (instance, cell, internal, switching, leakage, total in watts) and the
-final netlist that the check ran on. Registers, clock gates, clock buffers, hold buffers and SRAMs are told by
-their cell or name. Synthesis flattens the design, so a logic cell keeps no module name: it is charged to the
-unit of the registers, SRAMs or output ports that its output reaches first, walking forward through logic cells
-(the most common unit among them; ties by the first in sort order). A cell that reaches none is 'unreached'.
+final netlist that the check ran on. Spare cells, registers, clock gates, clock buffers, hold buffers and SRAMs
+are told by their cell or name. Synthesis flattens the design, so a logic cell keeps no module name: it is
+charged to the unit of the registers, SRAMs or output ports that its output reaches first, walking forward
+through logic cells (the most common unit among them; ties by the first in sort order). A cell that reaches none is 'unreached'.
 
 The units are given as NAME=REGEX pairs on the command line (matched against register and SRAM instance
 names, first match wins); output ports count under 'outputs'. Every instance of the report must be read, and
@@ -142,6 +142,8 @@ def main():
                 read += 1
                 if NO_POWER.match(cell) or name.startswith(("TAP_", "PHY_", "FILLER")):
                     group = "taps, fill and decap"
+                elif name.startswith("spare_"):
+                    group = "spare cells"
                 elif cell.startswith("fakeram"):
                     group = "SRAMs"
                 elif cell.startswith("ICG"):
