@@ -298,9 +298,12 @@ each level's final DEF that every standard cell lies within 25 um of a spare of 
 y, between cell origins) and that the spares take 0.8% to 2% of the level's standard-cell area.
 
 The clock pins of the spare flops and of the spare clock gate are tied low, and the spare flops are not in
-the scan chains. They never switch and take no clock, so the release's clock plan and its 16 scan chains are
-the same as without them. A spare flop that an ECO uses gets its clock from a leaf of the tree
-and joins the chain of a neighbour on that leaf, so that the chain test covers it.
+the scan chains. They never switch and take no clock, so the release's clock plan and its scan chains are
+the same as without them. A spare sdff that an ECO uses takes its clock from the nearest leaf net of the same clock
+and joins the chain of a neighbour on that leaf, so that the chain test covers it. A used rsff stays off the
+chains, as the design's reset synchronizers do. A used clock gate gets its SE pin on the net that drives SE of
+the design's gates. The new clock and data paths are then timed at both corners in every mode, hold at the
+fast corner included, before the fix is accepted.
 
 Spare map
 ---------
