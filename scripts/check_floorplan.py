@@ -811,10 +811,17 @@ def check_scan(report, level, settings, design, macros, rtl):
                 and shortest > 0)
     report.detail(faults)
 
+    # Spare flops stay off the chains (specification, section Spare cells).
+    spares = {n for n in scan_flops if n.split("/")[-1].startswith("spare_")}
+    missing = [n for n in missing if n not in spares]
     report.rule("scan flops on exactly one chain",
-                f"{len(scan_flops)} flops, {len(missing)} off, {len(doubles)} twice",
+                f"{len(scan_flops) - len(spares)} flops, {len(missing)} off, {len(doubles)} twice",
                 "every scan flop once", not missing and not doubles and scan_flops)
     report.detail([f"{n} on no chain" for n in missing] + [f"{n} on chains {membership[n]}" for n in doubles])
+    chained = sorted(n for n in spares if n in membership)
+    report.rule("spare flops off the chains", f"{len(spares)} spare flops, {len(chained)} on a chain",
+                "none on a chain", not chained)
+    report.detail([f"{n} on chain {membership[n]}" for n in chained])
 
     tap_on = sorted(n for n in membership if is_tap(n))
     tap_count = sum(1 for n in components if is_flop(components[n].master) and is_tap(n))

@@ -536,12 +536,19 @@ def main():
               f"scan_in[c] to scan_out[c]", not faults)
     detail(faults)
 
-    flops = sorted(inst for inst, master in graph.master.items() if SCAN_FLOP.match(master))
+    # Spare flops stay off the chains (specification, section Spare cells).
+    spares = [inst for inst, master in graph.master.items()
+              if SCAN_FLOP.match(master) and inst.split("/")[-1].startswith("spare_")]
+    flops = sorted(inst for inst, master in graph.master.items() if SCAN_FLOP.match(master) and inst not in spares)
     missing = [inst for inst in flops if inst not in seen]
     doubles = [inst for inst, on in seen.items() if len(on) > 1]
     ok &= row("scan flops on exactly one chain", f"{len(flops)} flops, {len(missing)} off, {len(doubles)} twice",
               "every scan flop once", flops and not missing and not doubles)
     detail([f"{inst} on no chain" for inst in missing] + [f"{inst} on chains {seen[inst]}" for inst in doubles])
+    chained = sorted(inst for inst in spares if inst in seen)
+    ok &= row("spare flops off the chains", f"{len(spares)} spare flops, {len(chained)} on a chain",
+              "none on a chain", not chained)
+    detail([f"{inst} on chains {seen[inst]}" for inst in chained])
 
     # scan_en must reach every scan flop as a buffer tree, true at the pin.
     enable_loads = {(inst, pin): inverted for inst, pin, inverted in tree_loads(graph, "scan_en")}
