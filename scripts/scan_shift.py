@@ -505,11 +505,13 @@ def main():
         inner_graph = Graph(modules[args.partition_module], outputs, modules)
         inner, faults, inner_seen = Tracer(inner_graph, set(), {}).trace(args.partition_chains)
         inner_flops = [inst for inst, master in inner_graph.master.items() if SCAN_FLOP.match(master)]
-        off = sum(1 for inst in inner_flops if inst not in inner_seen)
+        inner_spares = [inst for inst in inner_flops if inst.startswith("spare_")]
+        off = sum(1 for inst in inner_flops if inst not in inner_seen and inst not in inner_spares)
+        chained = sorted(inst for inst in inner_spares if inst in inner_seen)
         lengths = " ".join(str(c["length"]) for c in inner)
-        ok &= row(f"{args.partition_module} chains", f"{lengths}, {off} flops off", "scan_in[k] to scan_out[k]",
-                  not faults and not off)
-        detail(faults)
+        ok &= row(f"{args.partition_module} chains", f"{lengths}, {off} flops off, {len(chained)} spares on",
+                  "scan_in[k] to scan_out[k]", not faults and not off and not chained)
+        detail(faults + [f"spare {inst} on a chain" for inst in chained])
         partition_chains = {c["index"]: c for c in inner if c["end"] == f"scan_out[{c['index']}]"}
 
     graph = Graph(modules[args.top], outputs, modules)
