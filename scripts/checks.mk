@@ -78,7 +78,7 @@ check-floorplan-top-fail:
 # The figures read the copies of make design-figures (scripts/levels.mk), with the partition's final DEF edited
 # in two ways. Without one whole group, some cells lie farther than 25 um from a kind, and only spare kinds of
 # the partition may miss. With a spare's output on a design net, only the partition's output rule may fail.
-SPARE_CASES := $(LEVELS)/cases/spares
+SPARE_CASES = $(LEVELS)/cases/spares
 SPARE_CASE_GROUP ?= spare_g016
 SPARE_CASE_DEF = $(LEVELS_PART)/final.def
 

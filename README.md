@@ -15,13 +15,15 @@ has a latency of 13 cycles and each stream moves 3 bins per cycle.
 
 ![Top-level layout](doc/images/halimede_prc.png)
 
-The routed top of release 1.3: the four partitions (abstracts under the M8/M9 mesh) 2x2 about the spine, which
+The routed top of release 1.4: the four partitions (abstracts under the M8/M9 mesh) 2x2 about the spine, which
 holds the top logic and the two CSI SRAMs, with the south pins reaching the spine up the channel.
 
 ![Partition layout](doc/images/prc_partition.png)
 
-The routed partition of release 1.3: the six coefficient SRAMs in pairs along its outer edge, the lanes in the band
-between them and the spine edge, all pins on that edge. `make pictures` draws both from the final DEFs.
+The routed partition of release 1.4: the six coefficient SRAMs in pairs along its outer edge, the lanes in the band
+between them and the spine edge, all pins on that edge. `make pictures` draws both from the final DEFs, and
+`make pictures-spares` the partition and the top's spine with the spare groups ringed
+(`doc/images/prc_partition_spares.png`, `doc/images/halimede_prc_spine_spares.png`).
 
 ## Releases
 
