@@ -113,3 +113,25 @@ What was checked
 
 Not checked: the wall time itself, the memory taken by the early runs beside the top's ECO stage, and how
 the bench's sign-off run behaves with 6 jobs. These wait for the first whole CI run with this schedule.
+
+Run at 65a96c1
+--------------
+
+``make ci`` from a clean clone of 65a96c1 (release 1.4's flow, with spare cells): 33 passed, 0 failed, wall time
+3,362 s. The machine was shared for the first 40 minutes with the own checks and the hand-off of the release
+run, so the time does not measure the schedule. Step times from that run:
+
+=============================  =======  =====================================================
+Step                           Seconds  Note
+=============================  =======  =====================================================
+ci-bench                       855      bench sequence, 6 jobs
+eco, views                     175      phase 1
+top-place                      100      phase 2
+top-eco                        993      phase 3, the top's clock, route and ECO stages
+part-early, top-early          435      phase 3, side lane
+scan-shift-top-fail            1,693    phase 4; 79 s at bd35263, not looked into
+scan-shift-top                 379      phase 4
+equiv-top-fail                 133      phase 4
+=============================  =======  =====================================================
+
+The target of 25 minutes is therefore not yet shown by a whole run.

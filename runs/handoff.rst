@@ -147,3 +147,18 @@ Release 1.3
 The uncommitted changes in that clone were ``runs/signoff.csv``, which the runs' ``--record`` writes, and the
 layout pictures; no constraint or UPF file. Every file that a report lists is the one it judged ("same"); the
 partition LEF (SHA-256 47ee58c1...) equals release 1.2's.
+
+Release 1.4
+-----------
+
+``make handoff`` ran in the clean clone of 9708a32, moved to 837c2fb (check scripts and records only), after
+its ``make signoff`` had finished, and rebuilt nothing: 215 files in ``manifest.tsv``, the 213 of release 1.3's set
+and a spare-cell map per level (``prc_partition/prc_partition_spares.csv``, 448 cells, and
+``halimede_prc/halimede_prc_spares.csv``, 1,092 cells), each generated from the final DEF that the level's
+sign-off run judged, whose SHA-256 its first line names::
+
+    # sign-off prc_partition: SIGNOFF PASS, report build/signoff/prc_partition/report.json of 2026-12-23 18:06 UTC
+    # sign-off halimede_prc: SIGNOFF PASS, report build/signoff/halimede_prc/report.json of 2026-12-23 19:41 UTC
+    hand-off in build/handoff: 215 files in manifest.tsv
+
+The partition LEF (SHA-256 47ee58c1...) equals release 1.3's byte for byte.

@@ -90,6 +90,17 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-23  halimede_prc     sign-off (PASS) [31]   +37.0   0       +3.1       (none)    0       15,753 [21]
 2026-12-23  prc_partition    sign-off (PASS) [32]   +20.0   0       +3.4       (none)    0       13,822 [21]
 2026-12-23  halimede_prc     sign-off (PASS) [32]   +37.0   0       +3.1       (none)    0       15,753 [21]
+2026-12-23  prc_partition    sign-off (FAIL) [33]   +20.1   0       +3.0       (none)    0       13,949 [21]
+2026-12-23  prc_partition    placement [34]         +21.1   0       +1.9       unread    (none)  13,861
+2026-12-23  prc_partition    clock tree [34]        +12.5   0       +0.4       (none)    (none)  13,957
+2026-12-23  prc_partition    routing [34]           +6.1    0       -3.8       (none)    0       13,958
+2026-12-23  prc_partition    ECO of the row above   +14.8   0       +4.1       (none)    0       13,960 [34]
+2026-12-23  halimede_prc     placement [34]         +30.2   0       +7.6       unread    (none)  15,183
+2026-12-23  halimede_prc     clock tree [34]        +15.6   0       +0.3       (none)    (none)  15,838
+2026-12-23  halimede_prc     routing [34]           +13.2   0       -12.3      (none)    0       15,902
+2026-12-23  halimede_prc     ECO of the row above   +18.6   0       +4.1       (none)    0       15,954 [34]
+2026-12-23  prc_partition    sign-off (PASS) [35]   +20.2   0       +1.6       (none)    0       13,881 [21]
+2026-12-23  halimede_prc     sign-off (PASS) [35]   +23.2   0       +1.6       (none)    0       15,814 [21]
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -214,3 +225,16 @@ and DEF digests were noted at the time.
 [32] ``make signoff`` from a clean checkout of 2e0f98d (tag ``v1.3``), 129 minutes with DRC draws and other
 runs sharing the machine: SIGNOFF PASS at both levels, own checks 14 of 14. Area is the sign-off report's
 standard-cell area plus the SRAMs, as in note [21]. The layouts equal those of note [31] byte for byte.
+
+
+[33] Release 1.4's first release run, ``make signoff`` from a clean checkout of b8683db: the partition with spare
+cells passed 26 checks and failed its goals on cell area (5,522.3 um2 against 5,505.6), and the run stopped
+there. The route stage's setup repair had run at +1.05 ps of slack (record ``release_1_4.rst``, run L3).
+
+[34] Release 1.4: both levels laid out again from placement with spare cells (runs L6 and L7 of record
+``release_1_4.rst``). The rows are the flow's own summaries from the run of note [35], whose DEFs equal those
+runs byte for byte. Area includes the spare cells.
+
+[35] ``make signoff`` from a clean checkout of 9708a32 (tag ``v1.4``): SIGNOFF PASS at both levels (the top
+with goals 11 of 11). Its own checks ran at 837c2fb on the same build after two check scripts learned to judge
+spare flops apart (record ``release_1_4.rst``).
