@@ -382,9 +382,16 @@ module halimede_tb;
   // Counters reach the snapshot every 256 clk_bb cycles and the TAP within four tck periods, so a read waits
   // 400 cycles to see every event before it.
   task automatic read_status(output status_t value);
-    logic [255:0] bits;
+    logic [3:0] captured;
     cycles(400);
-    u_tap.read_register(IR_STATUS, STATUS_BITS, bits);
+    u_tap.shift_ir(IR_STATUS, captured);
+    scan_status(value);
+  endtask
+
+  // A DR scan of STATUS, with STATUS already in the instruction register
+  task automatic scan_status(output status_t value);
+    logic [255:0] bits;
+    u_tap.shift_dr(STATUS_BITS, '0, bits);
     value.lanes = int'(bits[3:0]);
     value.latency = int'(bits[7:4]);
     value.seq_state = int'(bits[11:8]);
@@ -517,6 +524,15 @@ module halimede_tb;
       void'(u_traffic.add_block(2'(kind), beats, 0, skew, traffic_gap));
     end
   end
+
+  // Cycle of the last release of rst_bb_n
+  longint bb_release_cycle;
+
+  initial
+    bb_release_cycle = 0;
+
+  always @(posedge rst_bb_n)
+    bb_release_cycle = u_traffic.cycle;
 
   // Resets: all three from time 0, released at unrelated times
   task automatic pulse_bb_reset(int length);
@@ -869,6 +885,153 @@ module halimede_tb;
     for (int c = 0; c < 4; c++)
       expected.drops[c] = int'(chain_drops[c]);
     check_status(expected, "after eight sets and 3,000 dropped packets");
+
+    run_clear_copies();
+  endtask
+
+  // STATUS copies around a STATUS_CLEAR
+  // Chains 0, 2 and 3 drop a whole 90-beat training block and one packet of unknown type is dropped. STATUS_CLEAR is
+  // then written with STATUS in the instruction register, and STATUS is captured some cycles later. Each capture
+  // must show the three cleared fields either all cleared or all as they were.
+  task automatic dirty_status();
+    logic [31:0] packet [$];
+    int ticket;
+
+    for (int c = 0; c < 4; c++)
+      chain_drops[c] = 0;
+    u_traffic.ready_mode[0] = 2;
+    u_traffic.ready_mode[2] = 2;
+    u_traffic.ready_mode[3] = 2;
+    cycles(2);
+    void'(u_traffic.add_block(KIND_TRAINING, 90));
+    wait_idle(1000);
+    u_traffic.ready_mode[0] = 0;
+    u_traffic.ready_mode[2] = 0;
+    u_traffic.ready_mode[3] = 0;
+
+    packet = '{32'h4000_0000};
+    ticket = u_feedback.send(packet);
+    u_feedback.wait_ticket(ticket);
+    if (chain_drops[0] != 90 || chain_drops[1] != 0 || chain_drops[2] != 90 || chain_drops[3] != 90)
+      bench_error($sformatf("the training block dropped %0d %0d %0d %0d beats, expected 90 0 90 90", chain_drops[0],
+                            chain_drops[1], chain_drops[2], chain_drops[3]));
+  endtask
+
+  function automatic bit status_dirty(status_t value);
+    return value.fb_errors == 1 && value.overrun == 4'b1101 && value.drops[0] == 90 && value.drops[1] == 0 &&
+           value.drops[2] == 90 && value.drops[3] == 90;
+  endfunction
+
+  function automatic bit status_clean(status_t value);
+    return value.fb_errors == 0 && value.overrun == 4'b0000 && value.drops[0] == 0 && value.drops[1] == 0 &&
+           value.drops[2] == 0 && value.drops[3] == 0;
+  endfunction
+
+  // Rising edges of clk_bb up to a moment, as the traffic monitor counts them
+  function automatic longint cycle_at(realtime moment, output bit on_edge);
+    longint period_ps;
+    longint moment_ps;
+    period_ps = longint'(period_ns() * 1000.0 + 0.5);
+    moment_ps = longint'(moment * 1000.0 + 0.5);
+    on_edge = (moment_ps - period_ps / 2) % period_ps == 0;
+    return (moment_ps - period_ps / 2) / period_ps + 1;
+  endfunction
+
+  // Periodic copies are taken every 256 cycles at a fixed phase from the release of rst_bb_n. A STATUS_CLEAR whose
+  // data word is accepted at phase 253 of that count clears its fields at the edge of a periodic copy, and one accepted
+  // at phase 117 clears them 120 cycles after a copy, when none is under way. The driver puts a packet on the port at
+  // the next rising edge of clk_fb, so the data word of a clear queued at a falling edge is accepted 5 ns later.
+  // Edges of clk_fb that meet an edge of clk_bb are skipped, because their cycle count is a race.
+  task automatic send_clear_at_phase(int phase, logic [31:0] data, output int ticket, output longint accepted);
+    bit on_edge;
+
+    accepted = -1;
+    while ((accepted - bb_release_cycle) % 256 != phase || on_edge) begin
+      @(negedge clk_fb);
+      accepted = cycle_at($realtime + 5.0, on_edge);
+    end
+    ticket = u_feedback.send_config(8'h03, data);
+  endtask
+
+  // Capture-DR comes at the third rising edge of tck after a scan starts, which is 60 ns after a start at a rising
+  // edge. STATUS is captured at the first rising edge of tck at least capture_after cycles after the data word, or at
+  // the earliest after the clear is sent.
+  task automatic clear_and_capture(int phase, int capture_after, string what, output bit clean);
+    status_t value;
+    longint accepted;
+    longint capture_cycle;
+    bit on_edge;
+    int ticket;
+    string outcome;
+
+    send_clear_at_phase(phase, 32'hA5A5_5A5A, ticket, accepted);
+    while (cycle_at($realtime + 60.0, on_edge) < accepted + capture_after)
+      @(posedge tck);
+    fork
+      begin
+        @(u_tap.capture_time);
+        capture_cycle = u_traffic.cycle;
+      end
+    join_none
+    scan_status(value);
+
+    if (u_feedback.ticket_cycle[ticket] != accepted)
+      bench_error($sformatf("%s: the clear's data word was accepted in cycle %0d, not %0d", what,
+                            u_feedback.ticket_cycle[ticket], accepted));
+    clean = status_clean(value);
+    outcome = clean ? "cleared" : "not cleared";
+    note($sformatf("%s: STATUS captured %0d cycles after the clear's data word, %s", what, capture_cycle - accepted,
+                   outcome));
+    if (!clean && !status_dirty(value))
+      bench_error($sformatf("%s: STATUS copy mixes the clear: fb errors %0d, overrun %b, drops %0d %0d %0d %0d", what,
+                            value.fb_errors, value.overrun, value.drops[0], value.drops[1], value.drops[2],
+                            value.drops[3]));
+  endtask
+
+  task automatic run_clear_copies();
+    status_t value;
+    logic [3:0] captured;
+    logic [31:0] packet [$];
+    int ticket;
+    bit clean;
+
+    // Start from cleared fields, with STATUS in the instruction register
+    ticket = u_feedback.send_config(8'h03, 32'h0);
+    u_feedback.wait_ticket(ticket);
+    cycles(400);
+    u_tap.shift_ir(IR_STATUS, captured);
+
+    // Clears after 700 quiet cycles, away from the periodic copies, captured from 60 to 200 cycles after the data
+    // word
+    for (int i = 0; i < 5; i++) begin
+      dirty_status();
+      cycles(700);
+      clear_and_capture(117, 60 + 28 * i, $sformatf("quiet clear %0d", i), clean);
+    end
+
+    // Clears at a periodic copy's edge and one cycle either side, captured while the tck side holds that copy, and
+    // again once the copy taken for each clear must have reached tck
+    for (int i = 0; i < 6; i++) begin
+      dirty_status();
+      cycles(400);
+      clear_and_capture(252 + i % 3, (i < 3) ? 100 : 245, $sformatf("clear at phase %0d", 252 + i % 3), clean);
+      if (i >= 3 && !clean)
+        bench_error($sformatf("clear at phase %0d: STATUS not cleared", 252 + i % 3));
+    end
+
+    // A one-word bad packet right behind the clear packet is counted after the clear
+    dirty_status();
+    cycles(700);
+    ticket = u_feedback.send_config(8'h03, 32'hFFFF_FFFF);
+    packet = '{32'h4000_0000};
+    ticket = u_feedback.send(packet);
+    u_feedback.wait_ticket(ticket);
+    read_status(value);
+    if (value.fb_errors != 1 || value.overrun != 4'b0000 || value.drops[0] != 0 || value.drops[1] != 0 ||
+        value.drops[2] != 0 || value.drops[3] != 0)
+      bench_error($sformatf("bad packet after the clear: fb errors %0d, overrun %b, drops %0d %0d %0d %0d",
+                            value.fb_errors, value.overrun, value.drops[0], value.drops[1], value.drops[2],
+                            value.drops[3]));
   endtask
 
   task automatic run_skew();
@@ -1767,9 +1930,12 @@ module halimede_tb;
   endtask
 
   // Watchdog
+  // chain_ready takes about 405,000 cycles, most of them in eight sets of 34,000
   initial begin
+    #(0.1);
+    wait (started);
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
-      watchdog_cycles = 400000;
+      watchdog_cycles = (test == "chain_ready") ? 500000 : 400000;
     wait (u_traffic.cycle == watchdog_cycles);
     bench_error($sformatf("watchdog: run %s still going after %0d cycles", test, watchdog_cycles));
     finish_run();

@@ -670,13 +670,26 @@ module halimede_prc
     .csi_rd_data     (csi_rd_data)
   );
 
+  // STATUS copy request
+  // The parser and the gather each register the clear pulse once more before it clears their fields. The copy
+  // request is registered once too, so the copy taken for a STATUS_CLEAR is loaded after the clear.
+  logic status_request;
+
+  always_ff @(posedge clk_bb) begin
+    if (!status_rst_n) begin
+      status_request <= 1'b0;
+    end else begin
+      status_request <= status_clear;
+    end
+  end
+
   prc_status_snapshot u_status (
     .clk_bb      (clk_bb),
     .rst_bb_n    (status_rst_n),
     .scan_en     (scan_en),
     .tck         (tck),
     .tck_rst_n   (tck_rst_n),
-    .request     (status_clear),
+    .request     (status_request),
     .overrun     (overrun),
     .drop_counts (drop_count),
     .fb_errors   (fb_errors),

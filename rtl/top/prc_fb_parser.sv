@@ -209,11 +209,24 @@ module prc_fb_parser (
     end
   end
 
-  // Error counter, cleared by the registered clear pulse; the two never fall in one cycle, since a clear
-  // packet and a bad packet are at least two words apart.
+  // Error counter
+  // The clear is registered once more, as the gather does before its drop counters, so that a STATUS_CLEAR
+  // reaches all three status fields at the same edge. An error counted at that edge is counted after the clear.
+  logic clear_q;
+
   always_ff @(posedge clk_bb) begin
-    if (!rst_bb_n || status_clear) begin
+    if (!rst_bb_n) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= status_clear;
+    end
+  end
+
+  always_ff @(posedge clk_bb) begin
+    if (!rst_bb_n) begin
       fb_errors <= '0;
+    end else if (clear_q) begin
+      fb_errors <= {15'd0, error_pulse};
     end else if (error_pulse && fb_errors != 16'hFFFF) begin
       fb_errors <= fb_errors + 16'd1;
     end

@@ -53,6 +53,8 @@ module prc_status_snapshot
 
   assign take = pending && (ack_at_bb == flag);
 
+  // A request in the cycle of a take stays pending for a copy of its own. That take loads the fields from before
+  // the edge at which a STATUS_CLEAR reaches them, so it would not show the clear.
   always_ff @(posedge clk_bb) begin
     if (!rst_bb_n) begin
       flag <= 1'b0;
@@ -62,7 +64,7 @@ module prc_status_snapshot
       timer <= timer + 8'd1;
       if (take) begin
         flag <= ~flag;
-        pending <= 1'b0;
+        pending <= request;
       end else if (request || timer == 8'hFF) begin
         pending <= 1'b1;
       end
