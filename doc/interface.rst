@@ -467,7 +467,7 @@ ignored. rst_bb_n returns them to their reset values.
      - none
      -
      - any write clears the overrun flags, the drop counters and the fb error counter
-     - in the cycle of the write
+     - all three at the second edge after the one at which another register would be written
    * - 0x04
      - CHAIN_MUTE
      - [3:0]
@@ -523,9 +523,10 @@ Status
    * - sequencer state
      - 4-bit code, see below
 
-STATUS_CLEAR clears the first three. In the cycle of a clear, the clear comes first and an event of the
-same cycle is counted after it, so a drop in that cycle leaves its counter at 1 and its flag set. All
-of them return to 0 on rst_bb_n.
+STATUS_CLEAR clears the first three, all at the same clk_bb edge (see Configuration registers). An
+event counted at that edge is counted after the clear, so a drop counted there leaves its counter at 1
+and its flag set, and a dropped packet counted there leaves the fb error counter at 1. All of them
+return to 0 on rst_bb_n.
 
 ====  ============  ==========================================================================
 code  state         meaning
@@ -619,12 +620,18 @@ bits       field
 [135:120]  drop counter, chain 3
 =========  ================================================
 
-LANES reads 12 and LATENCY 13. Capture-DR loads a consistent snapshot of all fields. The clk_bb side
-copies the fields every 256 clk_bb cycles (and once on every STATUS_CLEAR), and a copy reaches tck
-within four tck periods, so a captured value is at most 256 clk_bb cycles plus four tck periods old
-(about 260 ns). A check that reads STATUS after an event waits at least that long. After trst_n the
-fields above bit 7 read 0 until the next copy, and after rst_bb_n they may show the values from before
-the reset, or a mix of those and zeros, until then (see Status snapshot). Update-DR does nothing.
+LANES reads 12 and LATENCY 13. Capture-DR loads a consistent snapshot of all fields, copied at one
+clk_bb edge. The clk_bb side copies the fields every 256 clk_bb cycles, and a copy reaches tck within
+four tck periods, so a captured value is at most 256 clk_bb cycles plus four tck periods old (about
+260 ns). A check that reads STATUS after an event waits at least that long. After trst_n the fields
+above bit 7 read 0 until the next copy, and after rst_bb_n they may show the values from before the
+reset, or a mix of those and zeros, until then (see Status snapshot). Update-DR does nothing.
+
+Every STATUS_CLEAR also gets a copy of its own, taken after the edge at which the clear reaches the
+three fields. That copy shows them cleared, apart from events counted at or after that edge, and it
+reaches tck within eight tck periods plus four clk_bb cycles of that edge (about 163 ns). Until then a
+capture shows a copy from before the clear, so STATUS never shows some of the three cleared and others
+not.
 
 
 Power handshake
@@ -1006,6 +1013,13 @@ it is taken only when the synchronized ack equals flag, which means that the tck
 previous copy. At a take, held is loaded and flag toggles on the same edge. held then stays still until
 the next take.
 
+The copy request of a STATUS_CLEAR is ``status_request``, the parser's clear pulse registered once. The
+parser and the gather also register that pulse once before it clears their fields, so the request is
+seen at the edge at which the three fields clear, and the earliest take for it is the next edge. If a
+take falls on the request's edge, that take copies the fields from before the clear, and the request
+stays pending for a copy of its own. Every copy is therefore taken either before the clear reaches the
+three fields or after it.
+
 The tck side synchronizes flag. In the tck cycle in which the synchronized flag differs from ack, the
 clock gate of image opens and image takes held, and on the same edge ack takes the synchronized flag,
 which closes the gate again. image is therefore loaded exactly once for every copy.
@@ -1099,8 +1113,12 @@ Wherever two requests can meet on one address or resource, the outcome is fixed 
        block takes the pass-through path until the reload set has been swapped in. The reload starts
        on the reload request once any running set has ended, and a command held together with it
        gives one reload set.
-   * - STATUS_CLEAR in the same cycle as a drop or a dropped packet
-     - The clear comes first, so the counter reads 1 and the flag is set.
+   * - STATUS_CLEAR and a drop or a dropped packet counted at the clear's edge
+     - The clear comes first, so the counter reads 1, and a drop's flag is set. The clear's edge is
+       given in Configuration registers.
+   * - STATUS_CLEAR and a periodic STATUS copy at the clear's edge
+     - The periodic copy shows the three cleared fields as they were before the clear. The clear's own
+       copy is taken as soon as the tck side has taken the periodic one.
    * - pwr_sleep falls during power-down
      - In ROUTE and DRAIN the power-down is cancelled and the partitions stay in use. In ISOLATE,
        power-up follows from WAIT_ACK_LOW. Once pwr_off_req has risen, power-down completes

@@ -635,7 +635,10 @@ presented at its fixed time, for one cycle, whether or not chain ready is high, 
 chain ready high while the block is operating. A beat presented while ready is low is dropped. The
 drop is counted per chain (16 bits, saturating) and sets a sticky overrun flag, and nothing else
 changes. Acceptance and latency stay the same. The drop and the clear are each registered once before
-the counter, so the counter and flag change two cycles after the drop.
+the counter, so the counter and flag change two cycles after the drop. The parser registers the clear
+once more before the fb error counter as well, so a STATUS_CLEAR reaches all three status fields at
+the same edge. The STATUS copy for the clear is requested one cycle after the parser's clear pulse and
+is taken after that edge (interface specification, section Status snapshot).
 
 Release 1.1 adds a mute per chain, for when the RF control disables a transmit chain (calibration, a
 thermal limit or single-antenna operation). A chain whose CHAIN_MUTE bit is set presents its blocks with
