@@ -249,6 +249,9 @@ module halimede_tb;
   int          traffic_skew;
   int          traffic_gap;
   status_t     status;
+  longint      reset_release_cycle;
+  int          release_requests;
+  int          map_ticket;
   logic [STATUS_BITS-1:0] status_bits;
 
   function automatic csi_t csi_record(int set, int group);
@@ -548,6 +551,7 @@ module halimede_tb;
 
     // The beat presented through the reset is taken within 4 cycles
     release_cycle = u_traffic.cycle;
+    reset_release_cycle = release_cycle;
     accepted = u_traffic.last_accept_cycle;
     for (int i = 0; i < 8 && u_traffic.last_accept_cycle == accepted; i++)
       @(posedge clk_bb);
@@ -1269,6 +1273,147 @@ module halimede_tb;
                             status.fb_errors, status.seq_state));
     traffic_mode = TRAFFIC_OFF;
     wait_idle(3000);
+
+    // rst_bb_n while pwr_off_req waits for its answer, which lands in RELOAD. The rail is lost during the reload,
+    // so the sequencer must power up again: a second reload, all of it with pwr_good at 1.
+    reset_before_answer(3, 5);
+    answer_at(reset_release_cycle + 150);
+    wait (pwr_good === 1'b0);
+    wait (pwr_good === 1'b1);
+    map_landed();
+    read_status(status);
+    if (status.seq_state != 9 || status.set_count != 0)
+      bench_error($sformatf("answer in RELOAD: state %0d, set count %0d after the rail came back, expected 9 and 0",
+                            status.seq_state, status.set_count));
+    wait_path(PATH_FUNC, 90000, "answer in RELOAD");
+    read_status(status);
+    check_power_up_inside_good("answer in RELOAD");
+    check_power_up_count(2, "answer in RELOAD");
+    if (path_change_cycle - reset_release_cycle > 2 * status.set_cycles + 60)
+      bench_error($sformatf("answer in RELOAD: functional %0d cycles after the release, expected two power-ups",
+                            path_change_cycle - reset_release_cycle));
+    traffic_mode = TRAFFIC_MIX;
+    traffic_beats = 64;
+    wait_generation(gen_floor, 3000, "answer in RELOAD");
+
+    // The answer lands in PART_RESET, 10 cycles after the release. Power-up starts again from the wait for
+    // pwr_good without releasing the partition reset, so only one reload runs.
+    reset_before_answer(1, 8);
+    answer_at(reset_release_cycle + 10);
+    map_landed();
+    wait_path(PATH_FUNC, 60000, "answer in PART_RESET");
+    read_status(status);
+    check_reload_after_good("answer in PART_RESET");
+    check_power_up_inside_good("answer in PART_RESET");
+    check_power_up_count(1, "answer in PART_RESET");
+    traffic_mode = TRAFFIC_MIX;
+    traffic_beats = 64;
+    wait_generation(gen_floor, 3000, "answer in PART_RESET");
+
+    // The answer comes after power-up has reached ON. Isolation and the pass-through line follow the fall of
+    // pwr_good at once, then a full power-up runs.
+    reset_before_answer(6, 1);
+    map_landed();
+    wait_path(PATH_FUNC, 60000, "answer after ON, first power-up");
+    traffic_mode = TRAFFIC_MIX;
+    traffic_beats = 64;
+    wait_generation(gen_floor, 3000, "answer after ON, first power-up");
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
+    traffic_mode = TRAFFIC_TRAINING;
+    traffic_beats = 1;
+    cycles(50);
+    gen = define_generation();
+    gen_floor = gen;
+    gen_top = gen;
+    path_allowed = PATH_BYPASS | PATH_FUNC;
+    path_target = PATH_BYPASS;
+
+    // pwr_good falls between edges, so bypass rises at the third edge after and the block accepted at the fourth
+    // is the first to take the pass-through line
+    answer_at(u_traffic.cycle);
+    wait_path(PATH_BYPASS, 200, "answer after ON");
+    note($sformatf("answer after ON: pass-through path from %0d cycles after pwr_good fell",
+                   path_change_cycle - u_power.good_fall_cycle));
+    if (path_change_cycle - u_power.good_fall_cycle != 3)
+      bench_error($sformatf("answer after ON: pass-through path from %0d cycles after pwr_good fell, expected 3",
+                            path_change_cycle - u_power.good_fall_cycle));
+
+    // Full power-up after the rail comes back
+    path_target = PATH_FUNC;
+    path_allowed = PATH_BYPASS | PATH_FUNC;
+    wait_path(PATH_FUNC, 60000, "answer after ON");
+    read_status(status);
+    check_reload_after_good("answer after ON");
+    check_power_up_inside_good("answer after ON");
+    check_power_up_count(2, "answer after ON");
+    traffic_mode = TRAFFIC_MIX;
+    traffic_beats = 64;
+    wait_generation(gen, 3000, "answer after ON");
+    traffic_mode = TRAFFIC_OFF;
+    wait_idle(3000);
+  endtask
+
+  // Power-down from ON with traffic. The controller sees pwr_off_req and holds its answer. pwr_sleep falls
+  // sleep_cycles after the request, and rst_bb_n is then asserted for reset_cycles. One-beat training blocks
+  // follow, under a map other than the identity, so that the path changes show when they happen.
+  task automatic reset_before_answer(int sleep_cycles, int reset_cycles);
+    traffic_mode = TRAFFIC_MIX;
+    traffic_beats = 64;
+    cycles(500);
+    u_power.answer_held = 1;
+    path_allowed = PATH_BYPASS | PATH_FUNC;
+    path_target = PATH_BYPASS;
+    path_required = 0;
+    pwr_sleep_set(1);
+    wait (pwr_off_req === 1'b1);
+    cycles(sleep_cycles);
+    pwr_sleep_set(0);
+    traffic_mode = TRAFFIC_TRAINING;
+    traffic_beats = 1;
+    pulse_bb_reset(reset_cycles);
+    release_requests = u_power.requests;
+    map_next = 8'h4E;
+    map_ticket = u_feedback.send_config(8'h02, 32'h4E);
+  endtask
+
+  task automatic map_landed();
+    u_feedback.wait_ticket(map_ticket);
+    cycles(200);
+    map_committed = map_next;
+  endtask
+
+  // The answer starts between clock edges, so that the cycle of the fall of pwr_good is exact
+  task automatic answer_at(longint cycle);
+    while (u_traffic.cycle < cycle)
+      @(posedge clk_bb);
+    #(0.3);
+    u_power.answer_held = 0;
+  endtask
+
+  // The functional path returns only after a partition reset and a whole reload that follow the last rise of
+  // pwr_good, with pwr_good at 1 since then
+  task automatic check_power_up_inside_good(string what);
+    longint steps;
+    steps = path_change_cycle - u_power.rail_on_cycle - status.set_cycles;
+    if (u_power.good_fall_cycle >= u_power.rail_on_cycle || u_power.rail_on_cycle <= reset_release_cycle)
+      bench_error($sformatf("%s: pwr_good fell at cycle %0d and rose at cycle %0d, after the release at %0d", what,
+                            u_power.good_fall_cycle, u_power.rail_on_cycle, reset_release_cycle));
+    note($sformatf("%s: functional %0d cycles plus the set time after the last rise of pwr_good", what, steps));
+    if (steps < 21)
+      bench_error($sformatf("%s: functional only %0d cycles plus the set time (%0d) after pwr_good rose, under 21",
+                            what, steps, status.set_cycles));
+  endtask
+
+  // Sets since the reset: the reloads of every power-up, an interrupted one included
+  task automatic check_power_up_count(int sets, string what);
+    note($sformatf("%s: functional %0d cycles after the release, set count %0d", what,
+                   path_change_cycle - reset_release_cycle, status.set_count));
+    if (status.set_count != sets || status.fb_errors != 0 || status.seq_state != 0 ||
+        u_power.requests != release_requests)
+      bench_error($sformatf("%s: set count %0d, fb errors %0d, state %0d, %0d requests, expected %0d, 0, 0, 0", what,
+                            status.set_count, status.fb_errors, status.seq_state, u_power.requests - release_requests,
+                            sets));
   endtask
 
   task automatic run_reset_fb();

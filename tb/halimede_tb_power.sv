@@ -13,6 +13,7 @@ module halimede_tb_power
   // The bench holds the rail off until rail_allowed is set
   bit      rail_allowed;
   bit      stale_good;
+  bit      answer_held;
   bit      reset_applied;
   realtime ramp_ns;
   realtime stale_ns;
@@ -21,6 +22,7 @@ module halimede_tb_power
   realtime request_time;
   realtime sleep_low_time;
   longint  rail_on_cycle;
+  longint  good_fall_cycle;
   int      requests;
   int      switch_ons;
 
@@ -34,12 +36,14 @@ module halimede_tb_power
     switch_ons = 0;
     rail_allowed = 0;
     stale_good = 0;
+    answer_held = 0;
     reset_applied = 0;
     rail_on_time = 0.0;
     rail_off_time = 0.0;
     request_time = 0.0;
     sleep_low_time = 0.0;
     rail_on_cycle = 0;
+    good_fall_cycle = 0;
   end
 
   // Rail off, answering every request and waiting for it to fall; rail on, waiting for the request
@@ -64,14 +68,20 @@ module halimede_tb_power
       rail_on_cycle = bb_cycle;
       switch_ons++;
 
+      // A held answer is given when the bench lets it go, even if pwr_off_req has fallen by then
       wait (pwr_off_req === 1'b1);
-      #(29.3);
+      if (answer_held)
+        wait (!answer_held);
+      else
+        #(29.3);
       if (stale_good) begin
         pwr_off_ack = 1'b1;
         #(stale_ns);
         pwr_good = 1'b0;
+        good_fall_cycle = bb_cycle;
       end else begin
         pwr_good = 1'b0;
+        good_fall_cycle = bb_cycle;
         #(11.1);
         pwr_off_ack = 1'b1;
       end
