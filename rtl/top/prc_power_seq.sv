@@ -4,6 +4,7 @@
 // end and the partitions to drain, then isolates, resets and asks for the rail to be switched off. Wake-up drops
 // the request, waits for the acknowledge to fall and power-good to rise, holds the partitions in reset for 16
 // cycles, has the engine reload a full set from the CSI store and releases isolation once that set is active.
+// A fall of power-good outside a power-down means that the rail was lost, and power-up starts again.
 // Every output is a flop, and test_mode overrides isolation, the off request and the partition reset.
 module prc_power_seq
   import prc_pkg::*;
@@ -68,28 +69,38 @@ module prc_power_seq
   // Next state
   state_t     state;
   state_t     state_next;
+  state_t     restart;
   logic [4:0] count;
   logic       count_done;
+  logic       rail_lost;
+  logic       rail_lost_next;
 
   assign count_done = (count == '0);
+  assign restart = sleep ? OFF_REQUEST : WAIT_ACK_LOW;
 
   always_comb begin
     state_next = state;
     case (state)
       ON: begin
-        if (sleep) begin
+        if (!good) begin
+          state_next = ISOLATE;
+        end else if (sleep) begin
           state_next = ROUTE;
         end
       end
       ROUTE: begin
-        if (!sleep) begin
+        if (!good) begin
+          state_next = ISOLATE;
+        end else if (!sleep) begin
           state_next = ON;
         end else if (!block_open) begin
           state_next = DRAIN;
         end
       end
       DRAIN: begin
-        if (!sleep) begin
+        if (!good) begin
+          state_next = ISOLATE;
+        end else if (!sleep) begin
           state_next = ON;
         end else if (count_done) begin
           state_next = ISOLATE;
@@ -125,17 +136,21 @@ module prc_power_seq
         end
       end
       PART_RESET: begin
-        if (count_done) begin
+        if (!good) begin
+          state_next = restart;
+        end else if (count_done) begin
           state_next = RELOAD;
         end
       end
+      // A reload set that has started runs to its end, or its reload_done would end the next RELOAD early. A
+      // rail lost meanwhile sends power-up back to the start once the set is done.
       RELOAD: begin
         if (reload_done) begin
-          state_next = RELEASE;
+          state_next = (rail_lost || !good) ? restart : RELEASE;
         end
       end
       RELEASE: begin
-        state_next = ON;
+        state_next = good ? ON : restart;
       end
       default: begin
         state_next = WAIT_ACK_LOW;
@@ -143,13 +158,19 @@ module prc_power_seq
     endcase
   end
 
+  // Rail lost during the reload. The partitions are held in reset from the fall of power-good to the end of
+  // the set.
+  assign rail_lost_next = (state_next == RELOAD) && (rail_lost || !good);
+
   // State and counter
   always_ff @(posedge clk_bb) begin
     if (!rst_bb_n) begin
       state <= WAIT_ACK_LOW;
+      rail_lost <= 1'b0;
       count <= '0;
     end else begin
       state <= state_next;
+      rail_lost <= rail_lost_next;
       if (state_next == DRAIN && state != DRAIN) begin
         count <= 5'(DRAIN_CYCLES - 1);
       end else if (state_next == PART_RESET && state != PART_RESET) begin
@@ -175,7 +196,7 @@ module prc_power_seq
     end else begin
       bypass <= (state_next != ON);
       iso_n_q <= (state_next == ON) || (state_next == ROUTE) || (state_next == DRAIN) || (state_next == RELEASE);
-      part_rst_n_q <= (state_next <= ISOLATE) || (state_next >= RELOAD);
+      part_rst_n_q <= ((state_next <= ISOLATE) || (state_next >= RELOAD)) && !rail_lost_next;
       off_req_q <= (state_next == OFF_REQUEST) || (state_next == OFF);
       reload_req <= (state_next == RELOAD);
     end
