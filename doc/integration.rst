@@ -186,9 +186,11 @@ to the pass-through path, drains the partitions, clamps their outputs and raises
 then lowers pwr_good, switches VDD_PRC off and raises pwr_off_ack. To switch them on again, it lowers
 pwr_sleep, waits for pwr_off_req to fall, lowers pwr_off_ack, switches the rail on and raises pwr_good once
 the rail is within its limits. The block then holds the partitions in reset, reloads their precoders from
-the retained CSI (33,895 clk_bb cycles, about 24 us) and only then releases the clamps. The waveform, the
-rules that the controller must keep and those that the block guarantees are in the interface specification,
-section Power handshake.
+the retained CSI (33,895 clk_bb cycles, about 24 us) and only then releases the clamps. Whenever pwr_good
+falls outside a power-down, the block clamps the partitions and runs the power-up again. This covers a
+controller that answers a pwr_off_req after rst_bb_n has withdrawn it, so the controller may finish such an
+answer at any time. The waveform, the rules that the controller must keep and those that the block
+guarantees are in the interface specification, section Power handshake.
 
 While VDD_PRC is off, the top passes stream k to chain k at one beat per cycle. The partitions' outputs are
 clamped inside the block, so the chip needs no isolation on the block's ports.

@@ -534,13 +534,16 @@ code  state         meaning
 0     ON            functional, partitions on
 1     ROUTE         pwr_sleep seen, new blocks to the pass-through path, waiting for a boundary
 2     DRAIN         waiting LATENCY + 2 cycles for the partitions to drain
-3     ISOLATE       iso_n = 0, one cycle before the request
+3     ISOLATE       iso_n = 0, one cycle before OFF_REQUEST or WAIT_ACK_LOW
 4     OFF_REQUEST   pwr_off_req = 1, partition reset on, waiting for pwr_off_ack = 1, pwr_good = 0
 5     OFF           domain off, bypass
-6     WAIT_ACK_LOW  pwr_off_req = 0, waiting for pwr_off_ack = 0 (also the state after rst_bb_n)
+6     WAIT_ACK_LOW  pwr_off_req = 0, waiting for pwr_off_ack = 0 (also the state after rst_bb_n and
+                    after a loss of the rail)
 7     WAIT_GOOD     waiting for pwr_good = 1
 8     PART_RESET    partition reset held for 16 cycles
-9     RELOAD        reload set running, swap as soon as set_ready
+9     RELOAD        reload set running, swap as soon as set_ready. If pwr_good has fallen since
+                    the state was entered, the partition reset is on again and WAIT_ACK_LOW follows
+                    the end of the set.
 10    RELEASE       iso_n = 1, one cycle before bypass falls
 ====  ============  ==========================================================================
 
@@ -658,16 +661,34 @@ to be seen.
 * e: with the rail off, the controller raises pwr_off_ack. Seeing pwr_off_ack = 1 and pwr_good = 0,
   the sequencer is off.
 * f: pwr_sleep falls. g: pwr_off_req falls.
-* h: the controller lowers pwr_off_ack and switches the rail on. Only now does the sequencer look at
+* h: the controller lowers pwr_off_ack and switches the rail on. Only now does the sequencer wait for
   pwr_good.
 * i: the controller raises pwr_good when the rail is within its limits.
 * j: after 16 cycles of partition reset, the reload (33,895 cycles at LANES 12) and the swap, iso_n
   rises. One cycle later bypass falls, and blocks that start from then on are precoded.
 
+Outside a power-down, that is in PART_RESET, RELOAD, RELEASE, ON, ROUTE and DRAIN, the block takes
+pwr_good = 0 as a loss of the rail, whatever the controller's reason and however late it comes. In ON,
+ROUTE and DRAIN, iso_n falls and bypass rises at the third rising edge of clk_bb after pwr_good falls
+(the fourth if the fall lands close to an edge), and blocks whose first beat is accepted from the next
+edge on take the pass-through path. In every case the partition reset is asserted, and power-up runs
+again from WAIT_ACK_LOW, or the sequencer goes to OFF_REQUEST if pwr_sleep is 1. A reload that is
+running when pwr_good falls is finished first, with the partition reset asserted, and then started
+again. A fall of pwr_good is seen if it lasts at least 3 clk_bb cycles, like any other handshake level,
+and it needs no longer. A shorter pulse may be missed or seen. The specification, section Power
+sequencing, gives the state machine.
+
+The most common case is a clk_bb reset after pwr_off_req has risen and before the controller has
+answered. pwr_off_req falls with the reset, but the controller still owes the answer and gives it by
+lowering pwr_good, switching the rail off and raising pwr_off_ack, then lowering pwr_off_ack and
+switching the rail on again, since pwr_off_req is 0. The block may already be in power-up or in ON by
+then, and it starts power-up again at the fall of pwr_good.
+
 The power controller must follow these rules:
 
-* pwr_good is 0 whenever VDD_PRC is not within its limits, and it falls before the rail starts to go
-  down.
+* pwr_good is 0 whenever VDD_PRC is not within its limits, and it falls at least 5 clk_bb cycles
+  (3.5 ns) before the rail starts to go down. In a power-down the partitions are clamped long before,
+  but a rail lost in ON is clamped only at the edge given above.
 * Every pwr_off_req = 1 is answered with pwr_off_ack = 1, and pwr_off_ack stays 1 until pwr_off_req
   falls, even if the controller's own request has changed in between.
 * pwr_off_ack falls only after pwr_off_req has fallen, and pwr_good rises only after the rail is on.
@@ -678,7 +699,8 @@ The block guarantees these:
   cycle with no block open.
 * pwr_off_req falls only in the off state or after rst_bb_n, and it is 0 while test_mode is 1.
 * Once iso_n has fallen, it rises only after pwr_good = 1 has been seen, the partition reset has been
-  held for 16 cycles and a reload set has been swapped in.
+  held for 16 cycles and a reload set has been written and swapped in, all with pwr_good at 1 since
+  the last time it was seen at 0.
 
 
 Partition ports
@@ -1125,7 +1147,26 @@ Wherever two requests can meet on one address or resource, the outcome is fixed 
        (pwr_off_ack = 1 and pwr_good = 0) and power-up follows at once.
    * - pwr_sleep rises during power-up
      - In WAIT_ACK_LOW and WAIT_GOOD the sequencer returns to OFF_REQUEST. From PART_RESET on,
-       power-up completes to ON and power-down then starts.
+       power-up completes to ON and power-down then starts, unless the rail is lost first.
+   * - rst_bb_n during OFF_REQUEST, before pwr_off_ack = 1
+     - pwr_off_req falls with the reset, and the controller may still answer the request after the
+       release. Its fall of pwr_good is taken as a loss of the rail at whatever point the sequencer
+       has reached, as in the three rows below, so isolation is released only after a whole
+       power-up that follows the answer. An answer that the sequencer sees before RELOAD costs no
+       extra reload.
+   * - pwr_good falls in ON, ROUTE or DRAIN
+     - iso_n falls and bypass rises at the third rising edge of clk_bb after the fall, and a full
+       power-up follows. Blocks inside the partitions, and the rest of a data block open at the
+       ingress, come out on time with the data that the return registers last held, so they are
+       lost. A memory test that is running is lost as for pwr_sleep during a memory test.
+   * - pwr_good falls in PART_RESET or RELEASE
+     - Power-up starts again from WAIT_ACK_LOW (OFF_REQUEST if pwr_sleep is 1) without releasing the
+       partition reset. In RELEASE iso_n falls again at the next edge, and no block has taken the
+       functional path.
+   * - pwr_good falls in RELOAD
+     - The reload set runs to its end with the partition reset asserted, and power-up then starts
+       again. STATUS shows RELOAD until then, and the set counts in the set count. Power-up takes
+       about 68,000 cycles in all.
    * - memory test requested while the sequencer is not in ON
      - The test waits until the sequencer is in ON again, after power-up, and then starts as usual.
    * - pwr_sleep during a memory test

@@ -698,6 +698,9 @@ Power-up starts when pwr_sleep is 0 in OFF.
 5. RELEASE: iso_n rises one edge after the edge of the swap.
 6. ON: one edge later bypass falls, and blocks that start from then on take the functional path.
 
+Once the sequencer has seen pwr_good = 1 in WAIT_GOOD, pwr_good must stay 1. If it falls, the
+sequencer takes the rail as lost and starts power-up again (see Loss of the rail).
+
 Bypass traffic flows at one beat per cycle throughout both sequences. Power-up never waits for a data
 block, so it completes with only training blocks arriving, or with none. The reload uses the ALPHA and
 OUT_SHIFT values held at its launch.
@@ -715,15 +718,53 @@ A change of pwr_sleep in the middle of a sequence is handled by where the sequen
   pwr_good = 0. If pwr_sleep is 0 by then, power-up follows from OFF in the next cycle.
 * While power-up waits for the controller (WAIT_ACK_LOW, WAIT_GOOD), pwr_sleep = 1 returns to
   OFF_REQUEST. The partitions are still isolated and in reset.
-* From PART_RESET on, power-up runs to ON, and a pwr_sleep = 1 then starts a new power-down.
+* From PART_RESET on, power-up runs to ON, and a pwr_sleep = 1 then starts a new power-down. Only a
+  loss of the rail interrupts it.
 
 The third rule is the one that matters. If the sequencer dropped pwr_off_req as soon as pwr_sleep fell,
 it could see pwr_off_ack = 0 and a pwr_good = 1 that the controller is just about to withdraw, release
 the partition reset, and reload into a rail that then goes down. Waiting for the full acknowledge
 costs an off and on cycle, with its reload of about 34,000 cycles, for a sleep request withdrawn late.
+A clk_bb reset drops pwr_off_req without that wait, and section Loss of the rail covers that case.
 
 CSI records and configuration writes are accepted during both sequences, since the parser and the CSI
 store are always on.
+
+Loss of the rail
+----------------
+
+Outside a power-down, pwr_good = 0 means that VDD_PRC is gone or about to go, and the sequencer starts
+power-up again. The usual cause is a controller that is still answering a pwr_off_req that rst_bb_n has
+dropped. After the reset the sequencer sees pwr_off_ack = 0 and the old pwr_good = 1, starts power-up,
+and the answer then takes the rail down and up again at any point of power-up or after it. The
+sequencer cannot tell such a late answer from a new one by the handshake, because a controller that
+saw the request fall and rise may owe two answers, so it watches pwr_good instead. What it does
+depends on the state in which it sees pwr_good = 0:
+
+* ON, ROUTE and DRAIN: it goes to ISOLATE, so iso_n falls and bypass rises at the next edge, and then to
+  WAIT_ACK_LOW with the partition reset asserted, or to OFF_REQUEST if pwr_sleep is 1, as for a sleep
+  request withdrawn in ISOLATE.
+* PART_RESET and RELEASE: it goes straight to WAIT_ACK_LOW, or to OFF_REQUEST if pwr_sleep is 1, so the
+  partition reset is never released in between. In RELEASE, iso_n falls again one edge after it rose,
+  before bypass has fallen.
+* RELOAD: the reload set has already started, so the sequencer stays in RELOAD until reload_done,
+  asserts the partition reset from the next edge until then, and goes to WAIT_ACK_LOW (or OFF_REQUEST)
+  instead of RELEASE. It does the same if pwr_good is 0 in the cycle of reload_done. If it left at once,
+  the running set's reload_done would end the next RELOAD before a set had been written after the last
+  partition reset. A reload request launches a set only on its rising edge, and only a set launched by
+  a reload can give reload_done, so the next RELOAD ends with a set that started after it began.
+* WAIT_GOOD and OFF_REQUEST wait for pwr_good anyway, and ISOLATE, WAIT_ACK_LOW and OFF do not look
+  at it.
+
+Power-up then runs again from WAIT_ACK_LOW, so iso_n rises only after the partition reset and a whole
+reload set that both follow the last rise of pwr_good. A loss in RELOAD costs the rest of that reload
+and a second one. Every reload counts in the set count, the interrupted one included.
+
+Blocks that are inside the partitions when the rail is lost in ON are lost. The gather presents their
+beats on time, with their framing, but with the data that the return registers last held, because the
+clamped outputs load nothing more. The same holds for the rest of a data block that is open at the
+ingress when bypass rises, since a block keeps its path to its end. Blocks that start after that take
+the pass-through path.
 
 
 Power intent
@@ -820,8 +861,10 @@ Every clk_bb flop returns to its reset value.
   reset asserted and pwr_off_req = 0, and runs the power-up sequence from step 1: it waits for
   pwr_off_ack = 0 and then pwr_good = 1, resets the partitions, reloads from the CSI store, swaps,
   releases isolation and returns to the functional path. If pwr_sleep is 1 it goes to OFF_REQUEST
-  instead. The reload uses the reset values of ALPHA and OUT_SHIFT, so a host that uses others must
-  rewrite them and send a compute command.
+  instead. A controller that saw a pwr_off_req before the reset still answers it, by lowering pwr_good
+  and switching the rail off and on again. The sequencer then starts power-up again from the fall of
+  pwr_good, whenever that comes (see Loss of the rail). The reload uses the reset values of ALPHA and
+  OUT_SHIFT, so a host that uses others must rewrite them and send a compute command.
 * The MBIST control and the CSI store's March C- engine return to idle and the partitions' bist_start
   falls. If the run bit is still 1, the MBIST control starts again once power-up has completed and
   the sequencer is in ON (see Memory BIST).
