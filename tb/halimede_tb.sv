@@ -1418,6 +1418,7 @@ module halimede_tb;
 
   task automatic run_reset_fb();
     int ticket;
+    longint compute_cycle;
 
     start_bypass(TRAFFIC_MIX, 64);
     cycles(2000);
@@ -1460,8 +1461,74 @@ module halimede_tb;
     if (status.fb_errors != 1)
       bench_error($sformatf("fb errors %0d after the tail of record 11 and one bad write, expected 1",
                             status.fb_errors));
+
+    // Resets at a disputed word, with the sender reading fb_ready 600 ps before each edge. A data word taken for a
+    // header would count as a packet of type 0x0, or with 0x3 in its top bits start a compute command, which
+    // shows in the set count about 34,000 cycles later. rst_fb_n clears neither that count nor CHAIN_MUTE.
+    u_feedback.ready_lead_ns = 0.6;
+    reset_at_word(0, 0, 32'h0000_001B, "rst_bb_n at a data word");
+    check_fb_errors("rst_bb_n at a data word");
+    reset_at_word(0, 1, 32'h0000_001B, "rst_bb_n at a header");
+    check_fb_errors("rst_bb_n at a header");
+    reset_at_word(0, 1, 32'h3000_001B, "rst_bb_n at a header before a compute-like word");
+    compute_cycle = u_traffic.cycle;
+    write_mute(32'h0);
+    reset_at_word(1, 0, 32'h0000_001B, "rst_fb_n at a data word");
+    write_mute(32'h0);
+    reset_at_word(1, 1, 32'h0000_001B, "rst_fb_n at a header");
     traffic_mode = TRAFFIC_OFF;
     wait_idle(3000);
+    while (u_traffic.cycle < compute_cycle + 34500)
+      cycles(100);
+    read_status(status);
+    if (status.fb_errors != 0 || status.set_count != 0)
+      bench_error($sformatf("after the resets at a disputed word: fb errors %0d, set count %0d, expected 0 and 0",
+                            status.fb_errors, status.set_count));
+    u_feedback.ready_lead_ns = 0.0;
+  endtask
+
+  // rst_fb_n (fb_side) or rst_bb_n falls 300 ps before the edge that takes the header (at_header) or the data word
+  // of a SPATIAL_MAP write. A CHAIN_MUTE write of 0xF after the reset must mute the next training block.
+  task automatic reset_at_word(bit fb_side, bit at_header, logic [31:0] data, string what);
+    int ticket;
+    int block;
+    int length;
+
+    u_feedback.wait_ticket(u_feedback.next_ticket - 1);
+    if (at_header)
+      ticket = u_feedback.send_config(8'h02, 32'hE4);
+    ticket = u_feedback.send_config(8'h02, data);
+    wait (u_feedback.words.size() == (at_header ? 2 : 1));
+    #(1.7);
+    if (fb_side) begin
+      length = $urandom_range(1, 6);
+      rst_fb_n = 1'b0;
+      repeat (length) @(posedge clk_fb);
+      #(0.7);
+      rst_fb_n = 1'b1;
+    end else begin
+      length = $urandom_range(2, 12);
+      rst_bb_n = 1'b0;
+      expect_after_bb_reset();
+      cycles(length);
+      #(0.13);
+      rst_bb_n = 1'b1;
+      path_allowed = PATH_BYPASS;
+      path_required = PATH_BYPASS;
+    end
+    note($sformatf("%s, %0d cycles", what, length));
+
+    write_mute(32'h0000_000F);
+    block = u_traffic.add_block(KIND_TRAINING, 12);
+    wait_presented(block, 3000, what);
+    cycles(30);
+    expect_mute(block, 4'hF, what);
+  endtask
+
+  task automatic check_fb_errors(string what);
+    read_status(status);
+    if (status.fb_errors != 0)
+      bench_error($sformatf("%s: fb errors %0d, expected 0", what, status.fb_errors));
   endtask
 
   task automatic run_tap();

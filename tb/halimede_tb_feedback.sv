@@ -28,6 +28,13 @@ module halimede_tb_feedback
   bit          in_packet;
   bit          port_held;
   int          ready_wait;
+  real         ready_lead_ns;
+  logic        ready_early;
+  bit          ready_early_fresh;
+  realtime     fb_rise;
+  realtime     fb_period;
+  bit          reset_fell;
+  bit          reset_before;
 
   initial begin
     fb_data = '0;
@@ -42,6 +49,13 @@ module halimede_tb_feedback
     in_packet = 0;
     port_held = 0;
     ready_wait = 0;
+    ready_lead_ns = 0.0;
+    ready_early = 1'b0;
+    ready_early_fresh = 0;
+    fb_rise = 0;
+    fb_period = 0;
+    reset_fell = 0;
+    reset_before = 0;
   end
 
   // Packets: a ticket is retired once its last word is accepted or the sender drops it
@@ -93,32 +107,71 @@ module halimede_tb_feedback
     void'(tickets.pop_front());
   endfunction
 
+  function automatic void drop_packet();
+    while (words.size() > 0 && !lasts[0])
+      retire_front();
+    if (words.size() > 0) begin
+      ticket_dropped[tickets[0]] = 1;
+      retire_front();
+    end
+  endfunction
+
+  // fb_ready is a register output, so it may change only at a rising edge of clk_fb
+  always @(posedge clk_fb) begin
+    if (fb_rise > 0)
+      fb_period = $realtime - fb_rise;
+    fb_rise = $realtime;
+  end
+
+  always @(fb_ready)
+    if (reset_applied && $realtime != fb_rise)
+      bench_error($sformatf("fb_ready changed to %b %0.3f ns after a rising edge of clk_fb", fb_ready,
+                            $realtime - fb_rise));
+
+  // With ready_lead_ns set, the sender decides at each edge from fb_ready as it read it that long before
+  always @(posedge clk_fb) begin
+    if (ready_lead_ns > 0.0 && fb_period > ready_lead_ns) begin
+      #(fb_period - ready_lead_ns);
+      ready_early = fb_ready;
+      ready_early_fresh = 1;
+    end
+  end
+
   // A reset of the sender (rst_fb_n) drops the packet it has started; packets not yet started wait.
   always @(negedge rst_fb_n)
     sender_reset = 1;
 
+  always @(negedge rst_fb_n or negedge rst_bb_n)
+    reset_fell = 1;
+
   always @(posedge clk_fb) begin
-    if (sender_reset && in_packet) begin
-      while (words.size() > 0 && !lasts[0])
-        retire_front();
-      if (words.size() > 0) begin
-        ticket_dropped[tickets[0]] = 1;
-        retire_front();
-      end
+    logic ready_seen;
+    bit   taken;
+
+    ready_seen = (ready_lead_ns > 0.0 && ready_early_fresh) ? ready_early : fb_ready;
+    ready_early_fresh = 0;
+    taken = fb_valid && ready_seen === 1'b1;
+
+    // fb_ready may still take a word at the first edge of a reset, and that word is lost with the reset.
+    // From the next edge until the reset has ended it is 0.
+    if (reset_applied && reset_before && fb_ready !== 1'b0)
+      bench_error($sformatf("fb_ready is %b at a clk_fb edge after a feedback reset was seen", fb_ready));
+    reset_before = !rst_fb_n || !rst_bb_n || reset_fell;
+    reset_fell = 0;
+
+    // A sender in reset abandons the packet it has started and the packet of a word taken now
+    if (!rst_fb_n || sender_reset) begin
+      if (in_packet || (taken && words.size() > 0))
+        drop_packet();
       in_packet = 0;
+    end else if (taken && words.size() > 0) begin
+      in_packet = !lasts[0];
+      retire_front();
+      if (gap_percent != 0 && ($urandom % 100) < gap_percent)
+        gap = 1 + $urandom % 4;
     end
     sender_reset = 0;
 
-    if (fb_valid && fb_ready === 1'b1) begin
-      if (!rst_fb_n || !rst_bb_n) begin
-        bench_error($sformatf("fb_ready accepted word %h while a feedback reset is low", fb_data));
-      end else if (words.size() > 0) begin
-        in_packet = !lasts[0];
-        retire_front();
-        if (gap_percent != 0 && ($urandom % 100) < gap_percent)
-          gap = 1 + $urandom % 4;
-      end
-    end
     if (reset_applied && rst_fb_n && rst_bb_n && $isunknown(fb_ready))
       bench_error("fb_ready is unknown");
 
