@@ -62,9 +62,6 @@ set async_inputs [get_ports {rst_bb_n rst_fb_n trst_n pwr_sleep pwr_good pwr_off
 set_max_delay -ignore_clock_latency -from $async_inputs $clk_bb_period
 set_false_path -hold -from $async_inputs
 
-# Through the bypass in shift mode both raw resets also drop fb_ready, so that path gets one clk_fb period.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_bb_n rst_fb_n}] -to [get_ports fb_ready] $clk_fb_period
-
 # pwr_off_req is a clk_bb register read by the power controller on its own clock: its wire is bounded alike.
 set_max_delay -ignore_clock_latency -to [get_ports pwr_off_req] 709
 set_false_path -hold -to [get_ports pwr_off_req]

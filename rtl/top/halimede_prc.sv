@@ -454,7 +454,7 @@ module halimede_prc
   // Feedback front end and FIFO
   logic        fifo_wr_valid;
   logic [32:0] fifo_wr_data;
-  logic        fifo_wr_ready;
+  logic        fifo_wr_space;
   logic        fifo_wr_in_reset;
   logic        fifo_rd_valid;
   logic [32:0] fifo_rd_data;
@@ -470,7 +470,7 @@ module halimede_prc
     .fb_ready         (fb_ready),
     .fifo_wr_valid    (fifo_wr_valid),
     .fifo_wr_data     (fifo_wr_data),
-    .fifo_wr_ready    (fifo_wr_ready),
+    .fifo_wr_space    (fifo_wr_space),
     .fifo_wr_in_reset (fifo_wr_in_reset)
   );
 
@@ -482,7 +482,7 @@ module halimede_prc
     .wr_rst_pin_n (rst_fb_n),
     .wr_valid     (fifo_wr_valid),
     .wr_data      (fifo_wr_data),
-    .wr_ready     (fifo_wr_ready),
+    .wr_space     (fifo_wr_space),
     .wr_in_reset  (fifo_wr_in_reset),
     .rd_clk       (clk_bb),
     .rd_rst_n     (rst_bb_sync_n),

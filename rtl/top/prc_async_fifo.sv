@@ -2,9 +2,10 @@
 //
 // Entries are flops written on the write clock and read through a multiplexer on the read clock, with the two
 // pointers crossing in Gray code. A reset of either side empties both sides. Each reset pin also enters the other
-// side through a reset synchronizer, so both sides drop ready and valid as soon as either pin is asserted. Each
-// side then raises a hold bit and keeps it until the other side echoes it back, so the other side has cleared
-// its pointer before either side leaves reset, however short the pulse on the pin was.
+// side through a reset synchronizer, so both sides stop writing and reading as soon as either pin is asserted, and
+// the registered wr_space falls at the next write clock edge. Each side then raises a hold bit and keeps it until
+// the other side echoes it back, so the other side has cleared its pointer before either side leaves reset,
+// however short the pulse on the pin was.
 module prc_async_fifo #(
   parameter int WIDTH = 33,
   parameter int DEPTH = 16
@@ -18,7 +19,7 @@ module prc_async_fifo #(
   input  logic             wr_rst_pin_n,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
-  output logic             wr_ready,
+  output logic             wr_space,
   output logic             wr_in_reset,
 
   // read side
@@ -157,7 +158,7 @@ module prc_async_fifo #(
   logic [PTR_BITS-1:0] rd_gray_at_wr;
   logic [PTR_BITS-1:0] full_gray;
   logic                wr_fire;
-  logic                wr_space;
+  logic                wr_ready;
 
   assign wr_fire = wr_valid & wr_ready;
   assign wr_binary_next = wr_binary + PTR_BITS'(wr_fire);
@@ -176,8 +177,9 @@ module prc_async_fifo #(
     end
   end
 
-  // Ready and valid drop in the first cycle of any reset, since the reset condition is a gate of flops and of the
-  // synchronized reset, which asserts without waiting for a clock edge.
+  // Writes and reads stop as soon as a reset asserts, since the reset condition is a gate of flops and of the
+  // synchronized reset, which asserts without waiting for a clock edge. wr_space leaves without that gate, so a
+  // ready built from it changes only at write clock edges.
   assign wr_ready = wr_space & ~wr_clear;
   assign wr_in_reset = wr_clear;
 

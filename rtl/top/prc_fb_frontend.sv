@@ -1,9 +1,11 @@
 // Feedback port on clk_fb
 //
-// Words pass straight into the FIFO, with fb_last as the entry's top bit. The packet-open flag follows the words
-// accepted on the port and is cleared only by rst_fb_n. When the FIFO is reset from the clk_bb side while a
-// packet is open, the rest of that packet is still accepted on the port but dropped, up to and including its
-// fb_last word, so the parser never sees the tail of a packet whose head was lost.
+// Words pass straight into the FIFO, with fb_last as the entry's top bit. fb_ready is a multiplexer of flops, so
+// it changes only at clk_fb edges and the sender and the front end always agree on which words were accepted.
+// The packet-open flag follows exactly those words, including one accepted at the first edge of a FIFO reset,
+// which is lost with the reset. When the FIFO is reset while a packet is open, the rest of that packet is still
+// accepted on the port but dropped, up to and including its fb_last word, so the parser never sees the tail of a
+// packet whose head was lost.
 module prc_fb_frontend (
   input  logic        clk_fb,
   input  logic        rst_fb_n,
@@ -17,35 +19,41 @@ module prc_fb_frontend (
   // FIFO write side
   output logic        fifo_wr_valid,
   output logic [32:0] fifo_wr_data,
-  input  logic        fifo_wr_ready,
+  input  logic        fifo_wr_space,
   input  logic        fifo_wr_in_reset
 );
 
   logic packet_open;
   logic discard;
+  logic discard_ready;
   logic accept;
+  logic open_after;
 
-  // fb_ready is a gate of flops and of the synchronized reset, never of an input, so it falls in the first
-  // cycle of either reset and its port timing is set by the flops alone.
-  assign fb_ready = discard ? ~fifo_wr_in_reset : fifo_wr_ready;
+  // fb_ready is never gated with the FIFO's reset, which asserts between edges. It falls at the first edge at
+  // which a flop sees the reset, so a word accepted at that edge is lost and counted by the tracker below.
+  assign fb_ready = discard ? discard_ready : fifo_wr_space;
   assign accept = fb_valid & fb_ready;
+  assign open_after = accept ? ~fb_last : packet_open;
 
-  assign fifo_wr_valid = fb_valid & ~discard;
+  assign fifo_wr_valid = accept & ~discard;
   assign fifo_wr_data = {fb_last, fb_data};
+
+  // Ready while discarding
+  always_ff @(posedge clk_fb) begin
+    discard_ready <= ~fifo_wr_in_reset;
+  end
 
   // Packet tracking
   always_ff @(posedge clk_fb) begin
     if (!rst_fb_n) begin
       packet_open <= 1'b0;
       discard <= 1'b0;
-    end else if (fifo_wr_in_reset) begin
-      if (packet_open) begin
-        discard <= 1'b1;
-      end
-    end else if (accept) begin
-      packet_open <= ~fb_last;
-      if (fb_last) begin
+    end else begin
+      packet_open <= open_after;
+      if (accept && fb_last) begin
         discard <= 1'b0;
+      end else if (fifo_wr_in_reset && open_after) begin
+        discard <= 1'b1;
       end
     end
   end

@@ -13,6 +13,7 @@ module tb_async_fifo;
   logic             rd_rst_n;
   logic             wr_valid = 1'b0;
   logic [WIDTH-1:0] wr_data = '0;
+  logic             wr_space;
   logic             wr_ready;
   logic             wr_in_reset;
   logic             rd_valid;
@@ -51,7 +52,7 @@ module tb_async_fifo;
     .wr_rst_pin_n (wr_rst_pin_n),
     .wr_valid    (wr_valid),
     .wr_data     (wr_data),
-    .wr_ready    (wr_ready),
+    .wr_space    (wr_space),
     .wr_in_reset (wr_in_reset),
     .rd_clk      (rd_clk),
     .rd_rst_n    (rd_rst_n),
@@ -61,6 +62,9 @@ module tb_async_fifo;
     .rd_ready    (rd_ready),
     .rd_in_reset (rd_in_reset)
   );
+
+  // The FIFO writes a word only while it is out of reset
+  assign wr_ready = wr_space & ~wr_in_reset;
 
   int errors = 0;
 

@@ -37,7 +37,7 @@ module tb_feedback;
   logic         fb_ready;
   logic         fifo_wr_valid;
   logic [32:0]  fifo_wr_data;
-  logic         fifo_wr_ready;
+  logic         fifo_wr_space;
   logic         fifo_wr_in_reset;
   logic         fifo_rd_valid;
   logic [32:0]  fifo_rd_data;
@@ -62,7 +62,7 @@ module tb_feedback;
     .fb_ready         (fb_ready),
     .fifo_wr_valid    (fifo_wr_valid),
     .fifo_wr_data     (fifo_wr_data),
-    .fifo_wr_ready    (fifo_wr_ready),
+    .fifo_wr_space    (fifo_wr_space),
     .fifo_wr_in_reset (fifo_wr_in_reset)
   );
 
@@ -77,7 +77,7 @@ module tb_feedback;
     .wr_rst_pin_n (rst_fb_pin),
     .wr_valid    (fifo_wr_valid),
     .wr_data     (fifo_wr_data),
-    .wr_ready    (fifo_wr_ready),
+    .wr_space    (fifo_wr_space),
     .wr_in_reset (fifo_wr_in_reset),
     .rd_clk      (clk_bb),
     .rd_rst_n     (rst_bb_n),
@@ -149,10 +149,14 @@ module tb_feedback;
     end
   end
 
+  // fb_ready may still take a word at the first edge of a reset, which is lost with it
+  logic in_reset_before = 1'b0;
+
   always @(posedge clk_fb) begin
-    if (fb_ready && (!rst_fb_n || fifo_wr_in_reset)) begin
-      fail("fb_ready high while the logic behind the port is in reset");
+    if (fb_ready && in_reset_before) begin
+      fail("fb_ready high after the logic behind the port was seen in reset");
     end
+    in_reset_before <= !rst_fb_n || fifo_wr_in_reset;
   end
 
   // Sender
