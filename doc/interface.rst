@@ -376,12 +376,15 @@ Feedback port
 =============
 
 The feedback port is a valid/ready port of 32-bit words on clk_fb, and fb_last marks the last word
-of a packet. fb_ready is 1 whenever the front end and both sides of the FIFO are out of reset. The parser is
-faster than the port, so the FIFO (16 words) never fills in normal operation.
+of a packet. fb_ready is a register output and changes only at rising edges of clk_fb, so a sender may
+read it anywhere within its output delay. It is 1 whenever the front end and both sides of the FIFO are
+out of reset and the FIFO has room. The parser is faster than the port, so the FIFO (16 words) never
+fills in normal operation.
 
 After a clk_bb reset that came in the middle of a packet, the front end accepts the rest of that
 packet up to and including fb_last and discards it (the packet-open flag, see the specification,
-section Feedback path). After rst_fb_n the sender must start with a new packet.
+section Feedback path). After rst_fb_n the sender must start with a new packet. A word accepted at
+the first edge of either reset is lost, as section Resets at the ports describes.
 
 Feedback packets
 ----------------
@@ -828,15 +831,23 @@ Resets at the ports
 
 No port accepts a transfer while the logic behind it is in reset.
 
-* During rst_bb_n, fb_ready is 0. Stream ready and chain valid are registers, so from the first
-  rising edge of clk_bb after rst_bb_n falls until the reset ends every stream ready is 0 and no chain
-  beat is presented. A stream beat taken at that first edge is lost with the beats in flight. After
-  rst_bb_n rises, stream ready is 1 from the third rising edge of clk_bb at which rst_bb_n is 1 (one
-  edge later if the release lands too close to an edge for the synchronizer), so the first beat can be
-  accepted at the fourth. Blocks then move along the pass-through path until power-up has completed.
-* During rst_fb_n, fb_ready is 0. fb_ready rises by the tenth rising edge of clk_fb after the later of
-  rst_fb_n and rst_bb_n rises, at the nominal clock periods. Both clocks must run for the FIFO's two
-  sides to leave reset.
+* Stream ready and chain valid are registers, so from the first rising edge of clk_bb after rst_bb_n
+  falls until the reset ends every stream ready is 0 and no chain beat is presented. A stream beat taken
+  at that first edge is lost with the beats in flight. After rst_bb_n rises, stream ready is 1 from the
+  third rising edge of clk_bb at which rst_bb_n is 1 (one edge later if the release lands too close to
+  an edge for the synchronizer), so the first beat can be accepted at the fourth. Blocks then move along
+  the pass-through path until power-up has completed.
+* fb_ready is a register too. It falls at the first rising edge of clk_fb after rst_bb_n or rst_fb_n
+  falls, or at the second if the pin falls within the setup window of the first, and stays 0 until the
+  reset ends. A word taken at an edge at which the reset pin is already low is lost with the words in
+  the FIFO. The front end still counts it as sent, so after rst_bb_n a packet that it does not close is
+  discarded through fb_last, and after rst_fb_n the sender starts a new packet.
+* fb_ready is 1 from the fourth to the sixth rising edge of clk_fb at which rst_bb_n is 1 after rst_bb_n
+  alone, and from the eighth or ninth at which rst_fb_n is 1 after rst_fb_n alone. After both, it is 1
+  by the ninth rising edge after the later of the two rises. The first word can be accepted at the edge
+  after. These counts hold at the nominal clock periods, and a release too close to an edge for a
+  synchronizer adds one edge, so fb_ready is 1 by the tenth edge in every case. Both clocks must run for
+  the FIFO's two sides to leave reset.
 * A beat or word that is presented in the first cycle after a reset ends is held by its sender until
   ready rises, and is then accepted like any other. Beats and words accepted before a reset are lost.
 * pwr_off_req is 0 during rst_bb_n. During trst_n tdo is 0, and the TAP follows tms from the third
@@ -1180,9 +1191,12 @@ Wherever two requests can meet on one address or resource, the outcome is fixed 
        SRAM are lost, and once the run bit is cleared data blocks are precoded with zeros until a new
        set has been swapped in.
    * - rst_bb_n in the middle of a feedback packet
-     - The rest of the packet is accepted and discarded through fb_last.
+     - The rest of the packet is accepted and discarded through fb_last. A word accepted at the first
+       clk_fb edge of the reset is lost and counts as sent. If it carries fb_last, nothing more is
+       discarded. If it is the header of a new packet, that packet is discarded through its fb_last.
    * - rst_fb_n in the middle of a feedback packet
-     - The packet is dropped without being counted. The sender starts a new packet.
+     - The packet is dropped without being counted, including a word accepted at the first clk_fb edge
+       of the reset. The sender starts a new packet.
    * - rst_bb_n during a memory test
      - The test is aborted. If the run bit is still 1, the test starts again once the sequencer has
        completed power-up and is in ON.

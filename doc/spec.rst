@@ -535,13 +535,29 @@ whose start was held also sees the configuration writes that arrived before it w
 Packet-open flag
 ----------------
 
-The front end keeps a packet-open flag in the clk_fb domain. It is set when a word without fb_last is
-accepted and cleared when a word with fb_last is accepted, and only rst_fb_n resets it. It exists for
-one case. If a clk_bb reset empties the FIFO in the middle of a packet, the sender does not know and
-goes on with the rest of that packet. With the flag still set, the front end accepts and discards
-words up to and including the next fb_last before it passes anything to the FIFO again, so the tail of
-the old packet is never parsed as a new one. A reset from the clk_fb side clears the flag, because the
-sender starts a new packet after rst_fb_n.
+The front end keeps a packet-open flag in the clk_fb domain. It follows exactly the words that fb_ready
+admits. A word without fb_last sets it, a word with fb_last clears it, and only rst_fb_n resets it. It
+exists for one case. If a clk_bb reset empties the FIFO in the middle of a packet, the sender does not
+know and goes on with the rest of that packet. The front end then sets a discard flag, and accepts and
+drops words up to and including the next fb_last before it passes anything to the FIFO again, so the
+tail of the old packet is never parsed as a new one. A reset from the clk_fb side clears both flags,
+because the sender starts a new packet after rst_fb_n.
+
+fb_ready is a multiplexer of flops, never a gate with the FIFO's reset, which asserts between clk_fb
+edges. Outside discard it is the FIFO's registered wr_space, and in discard the front end's
+discard_ready, which takes the inverse of the FIFO's reset at every edge. Both fall at the first edge at
+which they see the reset, so the port still admits a word at that edge. The FIFO does not write it, but
+the flags count it. In a clk_bb reset the packet is closed if that word carries fb_last, and discard is
+set otherwise. For example, when rst_bb_n falls just before the edge that takes the header of a
+configuration write, the header is lost, and the data word that follows the reset is dropped instead of
+being parsed as a header.
+
+A reset that asserts within the setup window of an edge can reach some of these flops at that edge and
+the others at the next. The outcome is the same either way, because fb_ready at that edge was set at the
+edge before. The sender and the flags see one value, so each word is either admitted and lost or held
+by the sender. A flag that misses the reset at the first edge sees it at the next, where the packet
+state already includes the admitted word. If wr_space or discard_ready misses it, fb_ready stays 1
+for one more edge, and a word admitted there is lost and counted in the same way.
 
 
 CSI store
@@ -833,15 +849,18 @@ one flop deep, so these units enter and leave reset one edge after the synchroni
 can receive anything from a unit on the synchronizer before it has left reset. Nothing changes at the
 ports. In test mode the copies pass the pin's reset on at the next edge.
 
-While the logic behind a port is in reset, the port accepts nothing. fb_ready falls as soon as the
-reset pin is asserted. Stream ready is the output of a flop with no gate after it, because a gate with
-the synchronized reset put the synchronizer among the port registers, whose clock arrival must match.
-It therefore falls at the first rising edge of clk_bb after rst_bb_n is asserted. The rest of the
+While the logic behind a port is in reset, the port accepts nothing. Stream ready is the output of a flop
+with no gate after it, because a gate with the synchronized reset put the synchronizer among the port
+registers, whose clock arrival must match. It therefore falls at the first rising edge of clk_bb after
+rst_bb_n is asserted. The rest of the
 ingress leaves and enters reset one edge after the ready register, so a beat that ready still admits at
 that first edge is taken by running logic and is then lost with the other beats in flight. On release
 the ready register rises at the last edge at which the rest of the ingress is held in reset, so the
-first beat it admits meets running logic. The timing of ready after each reset is given in the
-interface specification, section Resets at the ports.
+first beat it admits meets running logic. fb_ready is likewise a flop output, so that the sender and the
+front end agree on every word. It falls at the first rising edge of clk_fb after either reset pin is
+asserted, and a word that it admits at that edge is lost with the FIFO's contents (see Packet-open flag).
+The timing of ready after each reset is given in the interface specification, section Resets at the
+ports.
 
 Reset of clk_bb alone (rst_bb_n)
 --------------------------------
@@ -853,8 +872,9 @@ Every clk_bb flop returns to its reset value.
 * The configuration registers return to their reset values, so every chain is unmuted, and the drop
   counters, overrun flags, fb error counter, set count and last set time are cleared.
 * The engine stops, a held start is dropped, active_bank returns to 0 and set_ready to 0.
-* The clk_bb side of the feedback FIFO is reset, and so is its clk_fb side. Words in the FIFO are lost.
-  The packet-open flag is kept, so the rest of an interrupted packet is discarded through fb_last. A
+* The clk_bb side of the feedback FIFO is reset, and so is its clk_fb side. Words in the FIFO are lost,
+  and so is a word that fb_ready admits at the first clk_fb edge of the reset. The packet-open flag is
+  kept and counts that word too, so the rest of an interrupted packet is discarded through fb_last. A
   record is only written when all its words have been parsed, so the CSI store never holds a partial
   record.
 * The power sequencer comes out of reset in WAIT_ACK_LOW with iso_n = 0, bypass selected, the partition
@@ -879,8 +899,9 @@ Reset of clk_fb alone (rst_fb_n)
 
 The feedback front end and both sides of the FIFO are reset. rst_fb_n also enters the clk_bb side
 through a reset synchronizer of its own, and the two sides exchange a hold and an echo bit, so both are
-empty before either leaves reset, however short the pulse. The packet-open flag is cleared and the
-parser drops the packet it was assembling without counting it. Nothing else changes: the datapath, the
+empty before either leaves reset, however short the pulse. A word that fb_ready admits at the first
+clk_fb edge of the reset is lost. The packet-open flag is cleared and the parser drops the packet it
+was assembling without counting it. Nothing else changes: the datapath, the
 configuration registers, the CSI store, the engine and the sequencer go on. The sender starts with a
 new packet.
 
