@@ -62,10 +62,14 @@ module halimede_tb;
     end
   end
 
+  // tck stands still while the TAP is parked
+  bit tap_parked;
+
   initial begin
     tck = 1'b0;
     #3.117;
     forever begin
+      wait (!tap_parked);
       #10.0 tck = ~tck;
     end
   end
@@ -104,7 +108,6 @@ module halimede_tb;
 
   initial begin
     scan_en = 1'b0;
-    test_mode = 1'b0;
     scan_in = '0;
   end
 
@@ -582,16 +585,36 @@ module halimede_tb;
 
   // Assertions are judged only once the resets have acted, since synchronous resets need a few edges to settle
   // state that starts unknown.
+  //
+  // The simulators apply an asynchronous reset only at an edge of its net, and the TAP's reset synchronizer may
+  // start at 0. trst_n is therefore asserted with test_mode at 1 for a moment, where the synchronizer passes the
+  // pin, so that tck_rst_n falls whatever state the TAP starts in. A parked TAP keeps trst_n low.
   initial begin
     $assertoff;
     rst_bb_n = 1'b0;
     rst_fb_n = 1'b0;
-    trst_n = 1'b0;
-    #(20.0) $asserton;
+    trst_n = 1'b1;
+    test_mode = 1'b1;
+    #(0.05) trst_n = 1'b0;
+    #(0.05) test_mode = 1'b0;
+    #(19.9) $asserton;
     #(3.3) rst_bb_n = 1'b1;
     #(8.1) rst_fb_n = 1'b1;
-    #(14.2) trst_n = 1'b1;
+    #(14.2);
+    if (!tap_parked)
+      trst_n = 1'b1;
   end
+
+  // A parked TAP has trst_n low and tck stopped from power-up, as a board that leaves the TAP unused holds it.
+  // tdo must stay 0 throughout. Unparking starts tck and releases trst_n between two tck edges.
+  task automatic unpark_tap();
+    if (tdo !== 1'b0)
+      bench_error($sformatf("tdo is %b with trst_n held low and tck stopped", tdo));
+    tap_parked = 0;
+    repeat (3) @(posedge tck);
+    #(7.0);
+    trst_n = 1'b1;
+  endtask
 
   // Bring-up: CSI and configuration are loaded while the rail is held off, then the rail comes up and the
   // sequencer reloads them into the partitions.
@@ -599,7 +622,7 @@ module halimede_tb;
     int gen;
     longint start;
 
-    wait (rst_bb_n && rst_fb_n && trst_n);
+    wait (rst_bb_n && rst_fb_n && (trst_n || tap_parked));
     cycles(8);
     u_traffic.reset_applied = 1;
     u_feedback.reset_applied = 1;
@@ -624,7 +647,7 @@ module halimede_tb;
 
   // Runs that need no precoding keep the rail off, so every block takes the pass-through path
   task automatic start_bypass(int mode, int beats);
-    wait (rst_bb_n && rst_fb_n && trst_n);
+    wait (rst_bb_n && rst_fb_n && (trst_n || tap_parked));
     cycles(8);
     u_traffic.reset_applied = 1;
     u_feedback.reset_applied = 1;
@@ -637,6 +660,7 @@ module halimede_tb;
 
   // Runs
   task automatic run_workload();
+    logic [255:0] bits;
     longint command_cycle;
     longint bench_cycles;
     int gen;
@@ -658,6 +682,12 @@ module halimede_tb;
     wait_idle(2000);
     u_traffic.measuring = 0;
 
+    // The TAP was parked through bring-up and the set. Once it runs it must show no memory test.
+    unpark_tap();
+    u_tap.read_register(IR_MBIST, MBIST_BITS, bits);
+    if (bits[MBIST_BITS - 1:0] !== '0)
+      bench_error($sformatf("MBIST register %b after a run with the TAP parked, expected all 0",
+                            bits[MBIST_BITS - 1:0]));
     read_status(status);
     if (status.set_cycles > bench_cycles || bench_cycles > status.set_cycles + 600)
       bench_error($sformatf("STATUS set time %0d against %0d cycles seen from the command to the first block",
@@ -2208,6 +2238,9 @@ module halimede_tb;
       bench_error($sformatf("unknown run %s", test));
       finish_run();
     end
+
+    // Runs that hold trst_n low with tck stopped from power-up, as a mission-mode board does
+    tap_parked = test inside {"workload", "blocks", "skew"};
     started = 1;
   end
 
