@@ -27,8 +27,8 @@ foreach view [dict get $options blackbox_lib] {
 
 # Cells left out
 # SDFH flops come in by the scan swap after the floorplan, and DFFHQx4 has no scan twin. DFFASRHQNx1 stays
-# free for the two stages of each reset synchronizer, the only registers with an asynchronous reset, and is
-# checked after mapping.
+# free for the registers with an asynchronous reset, which are the two stages of each reset synchronizer and
+# the TAP's controller, instruction register and run bit, and is checked after mapping.
 set_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* DFF*_R DFF*_SL}
 
 read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -61,11 +61,13 @@ read_sdc -read_dir /opt/signoff [dict get $options sdc]
 synthesize -effort medium
 
 # Asynchronous-reset flops
-# The flop has no scan twin, so any use outside a reset synchronizer's two stages stops the run.
+# The flop has no scan twin, so any use outside a reset synchronizer's two stages and the TAP's registers that
+# stay off the chains stops the run.
+set async_reset_names {^u_tap\.(state|ir_shift|instruction)\[[0-3]\]\$_DFFE?_PP[01]P?_$|^u_tap\.mbist_run\$_DFFE_PP0P_$}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"] {
   set name [get_full_name $cell]
-  if {![string match {*sync.stage[12]$_DFF_PN0_} $name]} {
-    error "$name is mapped to [get_property $cell ref_name] outside a reset synchronizer"
+  if {![string match {*sync.stage[12]$_DFF_PN0_} $name] && ![regexp $async_reset_names $name]} {
+    error "$name is mapped to [get_property $cell ref_name] outside a reset synchronizer and the TAP"
   }
 }
 
