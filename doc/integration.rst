@@ -173,7 +173,9 @@ output delay. The chip's clock tree must therefore reach the registers of the FF
 these ports with about the same insertion as the block's registers.
 
 rst_bb_n, rst_fb_n and trst_n are active low and may be asserted asynchronously. Each passes a synchronizer of
-its own clock, so it takes effect only while that clock runs.
+its own clock. rst_bb_n and rst_fb_n take effect only while their clocks run. trst_n puts the TAP in
+Test-Logic-Reset and clears the MBIST run bit at once, so a board that does not use the TAP may hold trst_n low
+with tck stopped.
 
 
 Power sequencing

@@ -559,13 +559,13 @@ TAP
 
 The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register and has no
 boundary-scan register. Capture-IR loads 0b0001. Every register shifts least significant bit first,
-so bit 0 is the first bit on tdo. Test-Logic-Reset, reached by trst_n or by five tck cycles with tms at
-1, loads IDCODE and clears the MBIST run bit.
+so bit 0 is the first bit on tdo. Test-Logic-Reset loads IDCODE and clears the MBIST run bit. Five tck
+cycles with tms at 1 reach it, and so does trst_n.
 
-trst_n passes a two-stage reset synchronizer on tck. tdo falls at once when trst_n is asserted, and
-the controller enters Test-Logic-Reset at the next rising edge of tck. After trst_n rises, the
-controller stays in Test-Logic-Reset at the first two rising edges and ignores tms there. It follows
-tms from the third rising edge, so the first access after trst_n starts at that edge.
+When trst_n is asserted, tdo falls, the controller enters Test-Logic-Reset and the run bit falls at
+once, whether tck runs or not. trst_n passes a two-stage reset synchronizer on tck, so after trst_n
+rises the controller stays in Test-Logic-Reset at the first two rising edges and ignores tms there. It
+follows tms from the third rising edge, so the first access after trst_n starts at that edge.
 
 ====  ===========  ====  =====================================================
 code  instruction  bits  data register
@@ -850,8 +850,9 @@ No port accepts a transfer while the logic behind it is in reset.
   the FIFO's two sides to leave reset.
 * A beat or word that is presented in the first cycle after a reset ends is held by its sender until
   ready rises, and is then accepted like any other. Beats and words accepted before a reset are lost.
-* pwr_off_req is 0 during rst_bb_n. During trst_n tdo is 0, and the TAP follows tms from the third
-  rising edge of tck after trst_n rises.
+* pwr_off_req is 0 during rst_bb_n.
+* During trst_n tdo is 0 and the MBIST run bit is 0, with tck running or stopped. The TAP follows tms
+  from the third rising edge of tck after trst_n rises.
 
 What each reset does inside is given in the specification, section Clocks and resets.
 
@@ -888,6 +889,10 @@ netlist, so a verification run can find them.
      - ``u_tap.u_reset_sync``
      - pin to tck
      - reset synchronizer
+   * - trst_n, through ``u_tap.u_reset_sync`` and the asynchronous reset of ``u_tap.mbist_run``
+     - ``u_mbist.u_run_sync.stage1``
+     - pin to clk_bb
+     - synchronizer
    * - ``u_fb_fifo.wr_gray``
      - ``u_fb_fifo.u_wr_gray_sync.stage1``
      - clk_fb to clk_bb
@@ -957,9 +962,11 @@ Reset synchronizers
 -------------------
 
 Each reset pin reaches only the asynchronous reset pins of the two flops of its ``prc_reset_sync``.
-These are the only flops with an asynchronous reset. Their output asserts as soon as the pin is
-asserted and releases at the second rising edge of the clock after the pin rises. All other logic takes
-the synchronized reset on a synchronous reset input, directly or through a copy register.
+Their output asserts as soon as the pin is asserted and releases at the second rising edge of the clock
+after the pin rises. The TAP controller (``u_tap.state``), its instruction register (``u_tap.ir_shift``,
+``u_tap.instruction``) and the run bit (``u_tap.mbist_run``) take the output of ``u_tap.u_reset_sync``
+on an asynchronous reset, so trst_n clears them without tck, and they leave reset on tck. All other
+logic takes the synchronized reset on a synchronous reset input, directly or through a copy register.
 
 rst_bb_n and rst_fb_n each have a second synchronizer on the other side of the feedback FIFO
 (``u_fb_fifo.u_rd_pin_sync`` on clk_fb and ``u_fb_fifo.u_wr_pin_sync`` on clk_bb), so either pin
@@ -1014,7 +1021,9 @@ MBIST run and results
 ---------------------
 
 The run bit (``u_tap.mbist_run``) is a tck register written at Update-DR, and it passes
-``u_mbist.u_run_sync`` to clk_bb as a level.
+``u_mbist.u_run_sync`` to clk_bb as a level. trst_n clears it through its asynchronous reset, so a fall
+of the run bit can also start at the trst_n pin. That path ends at the same synchronizer and has the
+same 709 ps bound.
 
 For each memory group the clk_bb side keeps a done and fail pair (``u_mbist.done_q``,
 ``u_mbist.fail_q``) that follows the engine's own pair one bit per clk_bb cycle. While done is 0 a

@@ -831,8 +831,10 @@ is 21 ps for setup and 8 ps for hold in every mode. Derates are 5% early and lat
 and 10% on the SRAMs, whose timing views are typical only.
 
 Each of rst_bb_n, rst_fb_n and trst_n is active low, asserts asynchronously at its pin and passes its
-own reset synchronizer (``prc_reset_sync``), which releases after two rising edges of its clock. Every
-other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The partitions'
+own reset synchronizer (``prc_reset_sync``), which releases after two rising edges of its clock. Besides
+the synchronizers' own flops, only the TAP controller, its instruction register and the MBIST run bit have
+an asynchronous reset, from the output of the tck synchronizer. They are off the scan chains. Every other
+flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The partitions'
 rst_n is a register of the power sequencer, passed through a register of the corner turn, and each
 partition takes it into one more register at its pin, so its logic enters and leaves reset one cycle
 after rst_n.
@@ -908,16 +910,19 @@ new packet.
 Reset of tck alone (trst_n)
 ---------------------------
 
-The TAP controller goes to Test-Logic-Reset with IDCODE in the instruction register, and its data
-registers return to their reset values. tdo is held at 0 for the whole of the trst_n pulse. The MBIST
-run bit falls, which ends a running MBIST exactly as if the host had cleared it. The tck sides of the
-STATUS copy and of the MBIST result synchronizers are reset, so STATUS reads 0 above bit 7 until the
-next snapshot. Nothing in clk_bb or clk_fb is reset. The reset acts at tck edges, so tck must run for
-it to take effect.
+As soon as trst_n is asserted, the TAP controller goes to Test-Logic-Reset with IDCODE in the
+instruction register, the MBIST run bit falls and tdo is held at 0 for the whole pulse. This does not
+need tck, so a board that leaves the TAP unused can hold trst_n low with tck stopped, and no memory
+test can start. A run bit that falls ends a running MBIST exactly as if the host had cleared it.
+Nothing in clk_bb or clk_fb is reset.
 
-trst_n passes a two-stage synchronizer, so the controller stays in Test-Logic-Reset at the first two
-rising edges of tck after trst_n rises and ignores tms there. It follows tms from the third rising
-edge, and the first access after trst_n starts at that edge.
+The other tck registers (the data shift register, the tdo register, and the tck sides of the STATUS copy
+and of the MBIST result synchronizers) are reset at tck edges while the synchronized reset is asserted.
+trst_n passes a two-stage synchronizer, so the synchronized reset is still asserted at the first two
+rising edges of tck after trst_n rises. These registers are therefore reset before the first access
+even if tck was stopped during the whole pulse, and STATUS reads 0 above bit 7 until the next snapshot.
+The controller stays in Test-Logic-Reset at those two edges and ignores tms there. It follows tms from
+the third rising edge, and the first access after trst_n starts at that edge.
 
 
 Test modes

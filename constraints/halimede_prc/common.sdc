@@ -58,6 +58,8 @@ set_output_delay {*}$bb -min 0 [get_ports scan_out*]
 # Resets and the power handshake enter through synchronizers, so only the wire to the first stage is bounded,
 # at one clk_bb period of the mode, and hold is not checked on these paths. In shift mode the synchronizers'
 # bypass takes the raw resets into the reset logic, and the shift clock's period bounds those paths too.
+# trst_n also clears the TAP's run bit through its asynchronous reset, and the path from the pin through that
+# clear to u_mbist.u_run_sync on clk_bb takes the same bound where timing follows clear arcs.
 set async_inputs [get_ports {rst_bb_n rst_fb_n trst_n pwr_sleep pwr_good pwr_off_ack}]
 set_max_delay -ignore_clock_latency -from $async_inputs $clk_bb_period
 set_false_path -hold -from $async_inputs

@@ -2,7 +2,8 @@
 //
 // The controller is the standard 16-state machine on tms, with a 4-bit instruction register and one shared data
 // shift register whose length follows the instruction. Capture, shift and update act on the rising edge of tck
-// and tdo is launched on the falling edge. trst_n is synchronized to tck, so it acts only while tck runs.
+// and tdo is launched on the falling edge. trst_n passes a reset synchronizer on tck whose output clears the
+// controller, the instruction and the MBIST run bit at once, with or without tck, and releases them on tck.
 module prc_tap (
   input  logic         tck,
   input  logic         trst_n,
@@ -46,7 +47,9 @@ module prc_tap (
   } state_t;
 
   // The TAP and its registers stay off the scan chains. Their clock is tck, which runs at half the shift clock,
-  // so a scanned TAP flop would take every second bit of the chain and break the shift.
+  // so a scanned TAP flop would take every second bit of the chain and break the shift. Off the chains, the
+  // controller, the instruction register and the run bit can take tck_rst_n as an asynchronous reset, which no
+  // scan flop of the kit has.
   prc_reset_sync u_reset_sync (
     .clk         (tck),
     .rst_async_n (trst_n),
@@ -80,7 +83,7 @@ module prc_tap (
     endcase
   end
 
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge tck_rst_n) begin
     if (!tck_rst_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
@@ -92,8 +95,11 @@ module prc_tap (
   logic [3:0] ir_shift;
   logic [3:0] instruction;
 
-  always_ff @(posedge tck) begin
-    if (!tck_rst_n || state == TEST_LOGIC_RESET) begin
+  always_ff @(posedge tck or negedge tck_rst_n) begin
+    if (!tck_rst_n) begin
+      ir_shift <= 4'b0001;
+      instruction <= IR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
       ir_shift <= 4'b0001;
       instruction <= IR_IDCODE;
     end else begin
@@ -118,18 +124,14 @@ module prc_tap (
     endcase
   end
 
-  // Data registers
+  // Data shift register
   logic [DR_BITS-1:0] dr_shift;
 
   always_ff @(posedge tck) begin
     if (!tck_rst_n) begin
       dr_shift <= '0;
-      mbist_run <= 1'b0;
     end else begin
       case (state)
-        TEST_LOGIC_RESET: begin
-          mbist_run <= 1'b0;
-        end
         CAPTURE_DR: begin
           case (instruction)
             IR_IDCODE: dr_shift[31:0] <= IDCODE;
@@ -147,13 +149,19 @@ module prc_tap (
             end
           end
         end
-        UPDATE_DR: begin
-          if (instruction == IR_MBIST) begin
-            mbist_run <= dr_shift[0];
-          end
-        end
         default: ;
       endcase
+    end
+  end
+
+  // MBIST run bit
+  always_ff @(posedge tck or negedge tck_rst_n) begin
+    if (!tck_rst_n) begin
+      mbist_run <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
+      mbist_run <= 1'b0;
+    end else if (state == UPDATE_DR && instruction == IR_MBIST) begin
+      mbist_run <= dr_shift[0];
     end
   end
 
