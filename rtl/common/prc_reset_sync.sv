@@ -9,7 +9,7 @@ module prc_reset_sync (
   logic stage1;
   logic stage2;
 
-  // These two are the only flops with an asynchronous reset, and they stay off the scan chains.
+  // The kit has no scan flop with an asynchronous reset, so these two stay off the scan chains.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       stage1 <= 1'b0;
