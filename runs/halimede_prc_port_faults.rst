@@ -1,0 +1,126 @@
+Four faults at the top's ports after release 1.4
+================================================
+
+Four faults were found at the ports of the top on the RTL of release 1.4 (8d7b225), at LANES 12 and LANES 5.
+All four are in the top's RTL; the partition is not touched (its synthesized netlist is byte-identical, sha256
+f9977400...). Each was mended at its cause, and each has a test in the testbench itself that fails on the RTL of
+8d7b225 and passes after the mend. The commits on main after 8d7b225 hold the story of each fault in their
+messages; this record gives the cause, the fix and the figures, and says what is not yet run.
+
+fb_ready at a reset
+-------------------
+
+fb_ready was ``discard ? ~fifo_wr_in_reset : fifo_wr_ready``. Both terms held the FIFO's wr_clear, which the
+asynchronously asserted outputs of the reset synchronizers drive, so fb_ready fell between clk_fb edges. A
+sender that reads it before its edge (the port's output delay is 0.9 ns of 2.0 ns) counted a word that the front
+end ignored, and the packet-open flag lost step: a CHAIN_MUTE write after a clk_bb reset was discarded whole, or a
+data word was parsed as a header.
+
+Fix (b9afb65): fb_ready is the FIFO's wr_space register outside discard and a register of its own
+(discard_ready) in discard, so it changes only at clk_fb edges. The tracker follows every word that fb_ready
+admits, also one taken at the first edge of a reset, which is lost with the reset. The max delay from the reset
+pins to fb_ready is gone from the constraints, since no such path is left.
+
+Test (c68fbd8, run reset_fb): a sender that reads fb_ready 600 ps before each edge, and five resets 300 ps
+before the edge that takes the disputed word (rst_bb_n at a data word, at a header followed by 0x0000_001B and by
+0x3000_001B, rst_fb_n at a data word and at a header), each followed by CHAIN_MUTE 0xF and a training block.
+
+::
+
+    8d7b225, reset_fb, both simulators:
+      [8317000] error: fb_ready changed to 0 1.700 ns after a rising edge of clk_fb
+      [15413000] error: rst_bb_n at a header: fb errors 1, expected 0
+      [43493000] error: after the resets at a disputed word: fb errors 0, set count 1, expected 0 and 0
+      BENCH FAIL (152 errors)
+    after the fix: checked 23012 chain beats ... 0 errors, BENCH PASS
+
+Power-up after a reset that withdrew pwr_off_req
+------------------------------------------------
+
+After rst_bb_n the sequencer starts in WAIT_ACK_LOW and took the first pwr_off_ack = 0 and pwr_good = 1. A
+controller still answering the request that the reset withdrew gives exactly those, and drops and restores the
+rail later, while the sequencer, which never looked at pwr_good again from PART_RESET on, reached ON without a
+partition reset after the rail came back.
+
+Fix (d8dbc88): a fall of the synchronized pwr_good outside a power-down is a lost rail. ON, ROUTE and DRAIN go
+to ISOLATE, PART_RESET and RELEASE start power-up again, and RELOAD, whose set is running in the engine, holds the
+partitions in reset (flag rail_lost) and starts again once that set has ended, so its reload_done can never end
+a later RELOAD early. Blocks inside the partitions when the rail drops in ON are lost; the documents say so.
+
+Test (24b5617, run reset_bb): the controller model holds its answer, and three cases have the answer arrive in
+RELOAD (150 cycles after the release), after ON, and in PART_RESET (10 cycles after the release).
+
+::
+
+    8d7b225, reset_bb, both simulators:
+      answer in RELOAD: set count 1, fb errors 0, state 0, 0 requests, expected 2, 0, 0, 0
+      answer after ON: no block took path 1 within 200 cycles
+      BENCH FAIL (9 errors)
+    after the fix:
+      answer in RELOAD: functional 67839 cycles after the release, set count 2
+      answer after ON: pass-through path from 3 cycles after pwr_good fell
+      BENCH PASS
+
+The TAP reset with tck stopped
+------------------------------
+
+The TAP's controller, instruction register and MBIST run bit were reset only at tck edges. With trst_n held low
+and tck stopped, the run bit kept its power-up value, and a memory test started once the sequencer reached ON.
+
+Fix (358f012, synthesis script 0c021e5): the synchronized TAP reset, which asserts with trst_n, is now an
+asynchronous reset of those 13 registers, which map to the kit's asynchronous-reset flop; the TAP stays off the
+scan chains. The new path from trst_n through the run bit's clear into clk_bb is in the interface's crossing
+table and is bounded by the asynchronous inputs' max delay (375.6 ps against 709 ps on the synthesized top, with
+the partition as a black box and ideal clocks).
+
+Test (5f035c0, runs workload, blocks and skew): these runs hold trst_n low with tck stopped from power-up; the
+workload then starts tck and reads the MBIST register and STATUS.
+
+::
+
+    8d7b225, four-state simulator, from X and from random starts 1, 2 and 5 (run bit at 1):
+      error: bring-up: no block took path 2 within 60000 cycles
+      BENCH FAIL (3 errors)   workload;   BENCH FAIL (1 errors)   blocks, skew
+    after the fix: BENCH PASS from X, random starts 1 to 6, and in Verilator from all ones and seeds 1 to 3
+
+The sign-off command's RTL bench starts Verilator from zeros, so it does not show this fault on the old RTL;
+its netlist runs (three random starts and all ones) and the four-state simulator do.
+
+The STATUS copy of a STATUS_CLEAR
+---------------------------------
+
+The parser cleared the fb error counter one edge after its clear pulse, and the gather cleared the drop
+counters and overrun flags one edge later. The copy request was the same pulse, so the copy was loaded at the
+edge at which the drop counters cleared, before they did; a periodic copy landing on that edge was split too.
+
+Fix (7f67da7): the parser clears from a registered pulse, so all three fields clear at the second edge after
+the edge at which a write to another register lands, an error counted at that edge is counted after the clear,
+the copy request is registered once more, and a request in the cycle of a take stays pending.
+
+Test (run chain_ready): 90 drops on chains 0, 2 and 3, one packet 0x4000_0000, 700 quiet cycles, then
+STATUS_CLEAR with captures 67 to 177 cycles after the data word, and clears steered onto a periodic copy's edge.
+
+::
+
+    8d7b225, chain_ready, both simulators:
+      error: quiet clear 1: STATUS copy mixes the clear: fb errors 0, overrun 1101, drops 90 0 90 90
+      BENCH FAIL (11 errors)
+    after the fix: BENCH PASS
+
+Bench and RTL checks on main
+----------------------------
+
+On main with all four fixes (run here, 2026-12-24): the sign-off command's bench check in Verilator, 17 of 17
+items, rtl_simulation_s 33.6 (before, at 8d7b225: 46 s with the machine loaded, 27 to 42 s over other runs); the
+mute runs 6 of 6 and their failing case; the isolation simulation (ISO PASS, X SCAN PASS) and its failing case;
+the model test. The four-state runs of every fault's bench were made on each fix's own commit.
+
+Not yet run
+-----------
+
+The top is laid out again from this RTL by the flow in ``make`` (new layout run, not an ECO). At the time of this
+record that run had reached its ECO stage (global route of the route stage: setup WNS +16.8 ps, hold WNS
++0.4 ps). ``make signoff`` from a clean checkout of this RTL, the own checks on its netlists (isolation,
+power-sequence, scan-shift and MBIST simulations, equivalence, flat timing, clocks, drop with the domain off),
+mutants and coverage of the new RTL, and the hand-off of it have not been run, so the top is not signed off at
+this RTL. Release 1.4 (9708a32) stays the signed-off release.

@@ -43,6 +43,21 @@ fifteenth (scan-shift-top, stopped there by hand) passed in a run of its own on 
 release 1.4 is met and `signoff/pending` is empty. The figures below are from that run; release 1.3's are
 superseded and kept in its record.
 
+### Main after release 1.4: four faults at the top's ports, not yet signed off
+
+Main carries four fixes in the top's RTL after release 1.4, each with a test in the testbench that fails on
+release 1.4's RTL and passes now (`runs/halimede_prc_port_faults.rst`): fb_ready changes only at clk_fb edges, so
+the sender and the front end agree on every word at a reset; a fall of pwr_good outside a power-down restarts
+power-up, so isolation is released only after a partition reset and a reload inside one interval of power-good;
+trst_n resets the TAP's controller, instruction register and MBIST run bit without tck; and a STATUS_CLEAR
+reaches the fb error counter, drop counters and overrun flags at one edge, with its STATUS copy taken after it.
+The partition is unchanged. On this RTL the sign-off command's bench check passes in Verilator (17 of 17 items,
+33.6 s of runs), and so do the mute runs, the isolation simulation and the model test.
+
+**The top is not signed off at this RTL.** It is being laid out again by `make` (a new layout run, not an ECO);
+`make signoff` from a clean checkout, the own checks on the new netlists and the new hand-off have not been run.
+Release 1.4 (tag `v1.4`) stays the signed-off release, and every figure in the table below is release 1.4's.
+
 ### What release 1.4 changes
 
 Both levels carry spare cells for a metal-only ECO after tapeout, and both were laid out again from placement
@@ -142,6 +157,11 @@ with a spare-cell map per level (`make handoff`); the cause of release 1.3's ris
 
 Open or weak:
 
+- the four port fixes after release 1.4 are in the RTL and the testbench only: the top laid out from that RTL,
+  `make signoff` on it, its own checks and its hand-off are not made, so main is not signed off
+  (`runs/halimede_prc_port_faults.rst`). Two rules that the fixes add stand for chip integration to confirm:
+  the power controller must lower pwr_good at least 5 clk_bb cycles before it takes the rail down outside a
+  power-down, and a word offered at the first clk_fb edge of a reset is accepted and lost with it;
 - the top's second and third DRC draws (`--seed 2`, `--seed 3`) of release 1.4 were stopped after 121 of 281
   windows so that the release run could finish, and judged nothing; the run's own draw passed at the top and
   three draws passed at the partition. DRC is sampled, and the report gives the count of windows, not which;
