@@ -115,12 +115,37 @@ items, rtl_simulation_s 33.6 (before, at 8d7b225: 46 s with the machine loaded, 
 mute runs 6 of 6 and their failing case; the isolation simulation (ISO PASS, X SCAN PASS) and its failing case;
 the model test. The four-state runs of every fault's bench were made on each fix's own commit.
 
+Mutants and coverage of the new RTL
+-----------------------------------
+
+``signoff run --only lock,design,bench,mutants,coverage -j 6`` on main: all pass. Coverage 98.6% of lines and
+97.4% of branches; mutants 96.7% of all and 95.0% of control. One survivor is new and comes from these fixes:
+survivor 94 (control), ``prc_power_seq.sv``, ``state_next >= RELOAD`` stuck at 1 in the logic of
+``u_power_seq.part_rst_n_q``. It holds the partition reset released through WAIT_ACK_LOW, WAIT_GOOD and
+PART_RESET, which no port of the top shows while isolation is applied and the partitions' state is not modelled
+by the bench. It wants a better test and has none yet.
+
+The top laid out from this RTL
+------------------------------
+
+``make`` laid the top out again from this RTL on the partition's unchanged views (run [36] of ``runs.rst``, a
+build that was not clean, so not a release run). The flow's ECO stage gave setup WNS +18.3 ps and hold WNS +5.2
+ps. ``signoff run`` with only slack, clocks, electrical, sdc, constrained and exceptions then gave::
+
+    FAIL  slack        68 of 69 items passed
+          fail output_setup/shift/SS: -0.038806 ns (at least 0), trst_n to tdo; 1 of 426 endpoints miss
+    PASS  electrical, clocks, exceptions, constrained, sdc
+    setup/func/SS +0.027987 ns, hold_slack_ns +0.004481
+
+In shift mode the TAP's reset synchronizer passes trst_n straight on, and tdo is gated by the synchronized reset,
+so trst_n reaches tdo through gates. That path was met at release 1.4. The synchronized reset now also drives the
+asynchronous resets of the 13 TAP registers, and the larger load is the likely cause of the miss; the path's
+report was not read further and no fix was tried.
+
 Not yet run
 -----------
 
-The top is laid out again from this RTL by the flow in ``make`` (new layout run, not an ECO). At the time of this
-record that run had reached its ECO stage (global route of the route stage: setup WNS +16.8 ps, hold WNS
-+0.4 ps). ``make signoff`` from a clean checkout of this RTL, the own checks on its netlists (isolation,
+``make signoff`` from a clean checkout of this RTL, the own checks on its netlists (isolation,
 power-sequence, scan-shift and MBIST simulations, equivalence, flat timing, clocks, drop with the domain off),
 mutants and coverage of the new RTL, and the hand-off of it have not been run, so the top is not signed off at
 this RTL. Release 1.4 (9708a32) stays the signed-off release.

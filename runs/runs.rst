@@ -101,6 +101,7 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-23  halimede_prc     ECO of the row above   +18.6   0       +4.1       (none)    0       15,954 [34]
 2026-12-23  prc_partition    sign-off (PASS) [35]   +20.2   0       +1.6       (none)    0       13,881 [21]
 2026-12-23  halimede_prc     sign-off (PASS) [35]   +23.2   0       +1.6       (none)    0       15,814 [21]
+2026-12-24  halimede_prc     sign-off, some [36]    -38.8   (n/a)   +4.5       (none)    (n/a)   (not read)
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -238,3 +239,9 @@ runs byte for byte. Area includes the spare cells.
 [35] ``make signoff`` from a clean checkout of 9708a32 (tag ``v1.4``): SIGNOFF PASS at both levels (the top
 with goals 11 of 11). Its own checks ran at 837c2fb on the same build after two check scripts learned to judge
 spare flops apart (record ``release_1_4.rst``).
+
+[36] The top laid out again by ``make`` from the RTL with the four port fixes (record
+``halimede_prc_port_faults.rst``), at 1b489b7's RTL in a build that was not clean, then ``signoff run`` with only
+slack, clocks, electrical, sdc, constrained and exceptions: FAIL on one endpoint, output setup in shift mode at
+SS from trst_n to tdo, -38.8 ps. Every other slack item passes (func setup at SS +28.0 ps, hold +4.5 ps); the
+flow's ECO stage gave setup +18.3 ps and hold +5.2 ps. Not a release run; the rest of the sign-off was not run.

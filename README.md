@@ -54,8 +54,11 @@ reaches the fb error counter, drop counters and overrun flags at one edge, with 
 The partition is unchanged. On this RTL the sign-off command's bench check passes in Verilator (17 of 17 items,
 33.6 s of runs), and so do the mute runs, the isolation simulation and the model test.
 
-**The top is not signed off at this RTL.** It is being laid out again by `make` (a new layout run, not an ECO);
-`make signoff` from a clean checkout, the own checks on the new netlists and the new hand-off have not been run.
+**The top is not signed off at this RTL.** `make` lays it out again (a new layout run, not an ECO). In that
+layout one endpoint misses: output setup in shift mode from trst_n to tdo, -38.8 ps at SS (func setup +28.0 ps,
+hold +4.5 ps; run [36] of `runs/runs.rst`). `make signoff` from a clean checkout, the own checks on the new
+netlists and the new hand-off have not been run. Mutants (96.7% and 95.0%) and coverage (98.6% and 97.4%) pass on
+the new RTL, with one new survivor in the power sequencer's partition reset.
 Release 1.4 (tag `v1.4`) stays the signed-off release, and every figure in the table below is release 1.4's.
 
 ### What release 1.4 changes
@@ -159,7 +162,10 @@ Open or weak:
 
 - the four port fixes after release 1.4 are in the RTL and the testbench only: the top laid out from that RTL,
   `make signoff` on it, its own checks and its hand-off are not made, so main is not signed off
-  (`runs/halimede_prc_port_faults.rst`). Two rules that the fixes add stand for chip integration to confirm:
+  (`runs/halimede_prc_port_faults.rst`). The top laid out from it misses shift-mode output setup from trst_n to
+  tdo by 38.8 ps, likely from the load that the TAP's new asynchronous resets put on its synchronized reset, not
+  yet fixed; and mutant 94 of the power sequencer (the partition reset released through the power-up waits)
+  survives with no test yet. Two rules that the fixes add stand for chip integration to confirm:
   the power controller must lower pwr_good at least 5 clk_bb cycles before it takes the rail down outside a
   power-down, and a word offered at the first clk_fb edge of a reset is accepted and lost with it;
 - the top's second and third DRC draws (`--seed 2`, `--seed 3`) of release 1.4 were stopped after 121 of 281
