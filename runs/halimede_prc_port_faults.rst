@@ -142,6 +142,8 @@ so trst_n reaches tdo through gates. That path was met at release 1.4. The synch
 asynchronous resets of the 13 TAP registers, and the larger load is the likely cause of the miss; the path's
 report was not read further and no fix was tried.
 
+``make equiv-top`` on that layout's netlist against the new RTL: EQUIVALENT (exit 0).
+
 Not yet run
 -----------
 
