@@ -57,7 +57,7 @@ The partition is unchanged. On this RTL the sign-off command's bench check passe
 **The top is not signed off at this RTL.** `make` lays it out again (a new layout run, not an ECO). In that
 layout one endpoint misses: output setup in shift mode from trst_n to tdo, -38.8 ps at SS (func setup +28.0 ps,
 hold +4.5 ps; run [36] of `runs/runs.rst`). `make signoff` from a clean checkout, the own checks on the new
-netlists and the new hand-off have not been run. Mutants (96.7% and 95.0%) and coverage (98.6% and 97.4%) pass on
+netlists (the top's equivalence proof aside, which passes) and the new hand-off have not been run. Mutants (96.7% and 95.0%) and coverage (98.6% and 97.4%) pass on
 the new RTL, with one new survivor in the power sequencer's partition reset.
 Release 1.4 (tag `v1.4`) stays the signed-off release, and every figure in the table below is release 1.4's.
 
