@@ -322,7 +322,8 @@ of a block follows the kind of its first beat, and each chain beat carries the k
 beat. A block of kind 3 takes the pass-through line like a guard block and leaves with kind 3. If the
 framing is broken, the outcome is still defined: a beat accepted while no block is open starts a block,
 a beat with _first = 1 inside an open block starts a new block with group 0, and the group index of a
-block longer than 256 beats wraps to 0.
+block longer than 256 beats wraps to 0. Chain _first and _last copy stream 0's bits of each beat, so a
+block that starts without _first also leaves without it.
 
 Stream acceptance
 -----------------
@@ -337,8 +338,9 @@ Out of reset, stream k's ready is 1 in cycle t+1 when both of these hold:
 * the credit gate has room in t+2 for a data group that completes in t+1.
 
 The credit rule is given in the specification, section Credit gate. The kind of a beat is not known
-before it arrives, so every group waits for credit. Training and guard groups cost none, so once such a
-block is under way ready stays 1, and at most one cycle is lost where one follows a data block. While
+before it arrives, so every group waits for credit. The groups of a training or guard block cost none,
+so once such a block is under way ready stays 1. Where one follows a data block, at most one cycle is
+lost at LANES 8 to 12, two at LANES 6 and 7, and three at LANES 5. While
 the pass-through path is selected for every block (the sequencer not in ON, or a memory test running),
 no group costs credit and ready is limited only by alignment. At LANES 12 and full rate a data block is
 accepted at three groups in every four cycles.
@@ -420,8 +422,9 @@ use are ignored.
 
 fb_last must be on the last word of the count given. A packet of any other type, a packet whose
 fb_last comes early or late, and a configuration write to an unused address (0x05 to 0xFF, and 0x04
-before release 1.1) are dropped whole through fb_last and counted once in the fb error counter. The
-parser then starts again with the word after fb_last. A dropped CSI record writes nothing.
+before release 1.1) are dropped whole through fb_last and counted once in the fb error counter, at the
+word that shows the fault. That word comes before fb_last unless fb_last itself comes early. The parser
+then starts again with the word after fb_last. A dropped CSI record writes nothing.
 
 For example, the record of group 7 with H[0][0] = 0.5 starts with the words 0x1000_0007 and
 0x4000_0000, and is written to the CSI store one cycle after its 17th word is parsed. A record that
@@ -522,7 +525,7 @@ Status
        not cleared by STATUS_CLEAR
    * - last set time
      - 24 bits, cycles from the start of the last completed set to set_ready, saturating (33,895
-       for a set at LANES 12)
+       for a set at every LANES)
    * - sequencer state
      - 4-bit code, see below
 
@@ -629,7 +632,8 @@ bits       field
 LANES reads 12 and LATENCY 13. Capture-DR loads a consistent snapshot of all fields, copied at one
 clk_bb edge. The clk_bb side copies the fields every 256 clk_bb cycles, and a copy reaches tck within
 four tck periods, so a captured value is at most 256 clk_bb cycles plus four tck periods old (about
-260 ns). A check that reads STATUS after an event waits at least that long. After trst_n the fields
+260 ns) while tck runs. The first capture after tck restarts may show the copy from before the stop. A
+check that reads STATUS after an event waits at least that long. After trst_n the fields
 above bit 7 read 0 until the next copy, and after rst_bb_n they may show the values from before the
 reset, or a mix of those and zeros, until then (see Status snapshot). Update-DR does nothing.
 
@@ -667,7 +671,7 @@ to be seen.
 * h: the controller lowers pwr_off_ack and switches the rail on. Only now does the sequencer wait for
   pwr_good.
 * i: the controller raises pwr_good when the rail is within its limits.
-* j: after 16 cycles of partition reset, the reload (33,895 cycles at LANES 12) and the swap, iso_n
+* j: after 16 cycles of partition reset, the reload (33,895 cycles at every LANES) and the swap, iso_n
   rises. One cycle later bypass falls, and blocks that start from then on are precoded.
 
 Outside a power-down, that is in PART_RESET, RELOAD, RELEASE, ON, ROUTE and DRAIN, the block takes
@@ -694,7 +698,8 @@ The power controller must follow these rules:
   but a rail lost in ON is clamped only at the edge given above.
 * Every pwr_off_req = 1 is answered with pwr_off_ack = 1, and pwr_off_ack stays 1 until pwr_off_req
   falls, even if the controller's own request has changed in between.
-* pwr_off_ack falls only after pwr_off_req has fallen, and pwr_good rises only after the rail is on.
+* pwr_off_ack rises only with the rail off and pwr_good at 0, it falls only after pwr_off_req has
+  fallen, and pwr_good rises only after the rail is on.
 
 The block guarantees these:
 
@@ -839,8 +844,10 @@ No port accepts a transfer while the logic behind it is in reset.
   the pass-through path until power-up has completed.
 * fb_ready is a register too. It falls at the first rising edge of clk_fb after rst_bb_n or rst_fb_n
   falls, or at the second if the pin falls within the setup window of the first, and stays 0 until the
-  reset ends. A word taken at an edge at which the reset pin is already low is lost with the words in
-  the FIFO. The front end still counts it as sent, so after rst_bb_n a packet that it does not close is
+  reset ends. A word taken at an edge at which the reset pin is low, or at the first rising edge of
+  clk_fb after rst_bb_n or rst_fb_n falls, is lost with the words in the FIFO, also where the pin has
+  risen again before that edge (a pulse shorter than a clk_fb period, or one that came while clk_fb was
+  stopped). The front end still counts it as sent, so after rst_bb_n a packet that it does not close is
   discarded through fb_last, and after rst_fb_n the sender starts a new packet.
 * fb_ready is 1 from the fourth to the sixth rising edge of clk_fb at which rst_bb_n is 1 after rst_bb_n
   alone, and from the eighth or ninth at which rst_fb_n is 1 after rst_fb_n alone. After both, it is 1
@@ -849,8 +856,9 @@ No port accepts a transfer while the logic behind it is in reset.
   synchronizer adds one edge, so fb_ready is 1 by the tenth edge in every case. Both clocks must run for
   the FIFO's two sides to leave reset.
 * A beat or word that is presented in the first cycle after a reset ends is held by its sender until
-  ready rises, and is then accepted like any other. Beats and words accepted before a reset are lost.
-* pwr_off_req is 0 during rst_bb_n.
+  ready rises, and is then accepted like any other, except the word taken at the first rising edge of
+  clk_fb after the pin fell. Beats and words accepted before a reset are lost.
+* pwr_off_req is 0 from the first rising edge of clk_bb after rst_bb_n falls until the reset ends.
 * During trst_n tdo is 0 and the MBIST run bit is 0, with tck running or stopped. The TAP follows tms
   from the third rising edge of tck after trst_n rises.
 
@@ -1204,15 +1212,16 @@ Wherever two requests can meet on one address or resource, the outcome is fixed 
        clk_fb edge of the reset is lost and counts as sent. If it carries fb_last, nothing more is
        discarded. If it is the header of a new packet, that packet is discarded through its fb_last.
    * - rst_fb_n in the middle of a feedback packet
-     - The packet is dropped without being counted, including a word accepted at the first clk_fb edge
-       of the reset. The sender starts a new packet.
+     - The packet is dropped, with a word accepted at the first clk_fb edge of the reset, and is not
+       counted unless the parser has already found it bad. The sender starts a new packet.
    * - rst_bb_n during a memory test
      - The test is aborted. If the run bit is still 1, the test starts again once the sequencer has
        completed power-up and is in ON.
    * - trst_n during a memory test
      - The run bit falls, with the same outcome as the host clearing it.
    * - STATUS capture while counters change
-     - The captured fields are one snapshot, at most 256 clk_bb cycles plus four tck periods old.
+     - The captured fields are one snapshot, at most 256 clk_bb cycles plus four tck periods old while
+       tck runs.
    * - rst_bb_n while a STATUS copy crosses to tck
      - The reset clears the held copy at once, so the tck image can take a mix of old values and
        zeros. A consistent copy follows within 256 clk_bb cycles of the reset's release.

@@ -274,8 +274,9 @@ holding registers for the corner turn (the cycle before edge 1). In every cycle
 * if a data group leaves for the functional path, c becomes min(c - 16 + LANES, CAP),
 * otherwise c becomes min(c + LANES, CAP),
 
-and a data group may leave only when c is at least 16. Training and guard groups, and every group
-of a block that takes the pass-through path, cost nothing. The credit is kept across block boundaries,
+and a data group may leave only when c is at least 16. Every group of a block that takes the
+functional path costs credit, whatever its own kind, and the groups of a block on the pass-through path
+cost nothing. The credit is kept across block boundaries,
 so a data block that follows another data block starts without a bubble.
 
 Stream ready is a register, so the ingress decides in cycle t whether the streams may deliver in
@@ -284,7 +285,8 @@ enough credit if c' is at least 16 - LANES when no data group leaves in t+1, and
 when one does. The ingress sets ready for t+1 from the one of these two tests that applies, so every
 data group that it accepts leaves in the cycle after it completes. The kind of a beat is not known
 before it arrives, so the test is made for every group. Training and guard groups therefore wait for
-credit as well, which costs at most one cycle at a training or guard block that follows a data block.
+credit as well. At a training or guard block that follows a data block this costs at most one cycle
+at LANES 8 to 12, two at LANES 6 and 7, and three at LANES 5.
 
 Entering with c at least 16 means at most LANES - 1 slots are owed when the vector arrives, which is
 what bounds the span in the table above. Because c only ever moves by LANES or by 16 - LANES, the owed
@@ -497,7 +499,7 @@ step   reciprocal  scaling  update
 
 The last update of step 3 is written back in tick 0 of the next group, so a group takes 132 cycles,
 with 88 of them used by the multiplier (22 scalings and 66 updates). A full set takes 33,895 cycles from
-its start to set_ready: about 95 for the first read and the Gram matrix of group 0, 256 x 132 =
+its start to set_ready at every LANES, since the schedule does not depend on LANES: about 95 for the first read and the Gram matrix of group 0, 256 x 132 =
 33,792 for the groups, and the rest for the last group's slices and their way to the partition
 SRAMs. That is within the 40,000 cycles required. A read retry costs nothing unless one group's read
 waits more than about 25 cycles, which the feedback rate cannot cause (see CSI store), so the set time
@@ -506,7 +508,9 @@ is the same whatever the CSI traffic. The sustained-workload run reads 33,895 cy
 The engine latches ALPHA and OUT_SHIFT when it launches a set and uses them for the whole set. A set
 starts on a compute command or on the rising edge of the power sequencer's reload request, and only
 once the guard on the retired bank has run out (see Coefficient banks and swap). A start that arrives
-while a set runs is held and begins when that set reaches set_ready. Further starts while one is held
+while a set runs is held and begins when that set reaches set_ready. set_ready then stays 1 for three
+cycles before the held start clears it, and a data block whose first beat leaves the ingress in them
+swaps the finished set in. Further starts while one is held
 merge with it, and a compute command held together with a reload request gives one set, marked as a
 reload. The set time is counted from the cycle after the launch to the first cycle of set_ready, and
 for a held start from that set's own launch.
@@ -611,9 +615,11 @@ in one cycle. The bank control keeps a ``set_ready`` flag, and these rules hold:
   and every beat after it, carries the new bank.
 * A reload set (power-up, or after rst_bb_n) is swapped in the cycle set_ready rises, since no beat then
   reads the partitions.
-* After a swap the guard runs for LATENCY + 4 cycles, and the engine launches no set while it runs, so
-  no beat still in flight reads a word that is being rewritten. A set's first write comes about 230
-  cycles after its start, well after the guard.
+* After a swap the guard runs for the LATENCY + 4 cycles after the cycle of the swap (the cycle in
+  which the swapping beat leaves the ingress), and the engine launches no set while it runs, so no beat
+  still in flight reads a word that is being rewritten. A held start can launch in the cycle after
+  them. A set may launch at the edge of a swap itself, and the guard holds only launches after that
+  edge. A set's first write comes about 230 cycles after its start, well after the guard.
 
 A swap therefore only ever activates a bank that holds one complete set, with two exceptions that no
 data block can see. A set that ran while the partitions were in reset or off, or while their memory
@@ -733,7 +739,7 @@ A change of pwr_sleep in the middle of a sequence is handled by where the sequen
 * Once pwr_off_req has risen (OFF_REQUEST), power-down always completes through pwr_off_ack = 1 and
   pwr_good = 0. If pwr_sleep is 0 by then, power-up follows from OFF in the next cycle.
 * While power-up waits for the controller (WAIT_ACK_LOW, WAIT_GOOD), pwr_sleep = 1 returns to
-  OFF_REQUEST. The partitions are still isolated and in reset.
+  OFF_REQUEST and wins over the awaited input seen in the same cycle. The partitions are still isolated and in reset.
 * From PART_RESET on, power-up runs to ON, and a pwr_sleep = 1 then starts a new power-down. Only a
   loss of the rail interrupts it.
 

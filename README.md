@@ -95,7 +95,7 @@ written at the commit that last changed it.
 |---|---|---|---|---|
 | Throughput per stream | LANES/4 bins per cycle, >= 1,250 per kcycle | 3,000 bins per kcycle (LANES 12) | met | sign-off bench, +test=workload |
 | Latency, every bin | <= 16 cycles, no spread | 13 cycles, spread 0 | met | sign-off bench, every run |
-| Full precoder set | <= 40,000 cycles | 34,100 cycles | met | sign-off bench, +test=workload |
+| Full precoder set | <= 40,000 cycles | 33,895 cycles from start to set_ready (STATUS); 34,100 from the compute command to the first block precoded with the new set | met | sign-off bench, +test=workload |
 | Partition size | estimate 63,000 placed instances | 36,469 placed cells without the spares (33,882 synthesized) | reported miss | make design-figures |
 | Top size | estimate 38,000 placed instances | 57,441 placed cells without the spares (46,987 synthesized) | reported miss | make design-figures |
 | Whole design | about 290,000 placed instances | 203,317 cells without the spares (top and four partitions) | reported miss | make design-figures |
