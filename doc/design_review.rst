@@ -6,8 +6,8 @@ Before design work began, the plan was reviewed by working concrete cases throug
 area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Every finding came with a failing case and was fixed in the
 plan. A second review of the plan, made in the same way, found six more cases. Later changes to the
-architecture get the same review and a row here (C1 and A1 to A4). Faults that the testbench and the
-checks found in the RTL after the plan review, and that changed the design, are rows F1 to F7. Release
+architecture get the same review and a row here (C1 and A1 to A4). Faults found in the
+RTL after the plan review, and that changed the design, are rows F1 to F11. Release
 1.1 adds a transmit mute per chain as an ECO on the routed top of release 1.0. Its review, made in the
 same way, worked the cases of rows M1 to M9 through the change, and a case that passes without a fault
 has the severity none. Release 1.2 rebuilds the top with a new clock plan (specification, section Clock
@@ -316,6 +316,36 @@ tests/unit.
      - The MBIST control registers the CSI read data behind a clock gate that runs only during the
        test, and its March C- engine compares with a read latency of two.
      - +test=tap (no group done at 2,330 cycles, all done and none failed at 2,830)
+   * - F8
+     - rst_bb_n falls 300 ps before a clk_fb edge at which a sender that reads fb_ready 600 ps early
+       gives the data word of a SPATIAL_MAP write. fb_ready fell at the pin, so the sender counted the
+       word as sent and the packet tracker did not, and the CHAIN_MUTE write after the reset was
+       discarded as the rest of the old packet.
+     - serious
+     - fb_ready is a register in every state, and the packet tracker follows every word taken while it
+       shows 1, including one that the reset loses.
+     - +test=reset_fb
+   * - F9
+     - rst_bb_n after pwr_off_req has risen and before the controller has answered. Power-up took the
+       pwr_good = 1 that the answer then withdrew, and the sequencer reached ON without a partition
+       reset after the rail came back.
+     - serious
+     - A fall of pwr_good outside a power-down isolates the partitions and starts power-up again, and
+       a fall during the reload holds the partitions in reset until the reload has ended, and power-up
+       then starts again.
+     - +test=reset_bb
+   * - F10
+     - trst_n held low from power-up with tck stopped. The MBIST run bit kept its power-up value and
+       started a memory test in ON that nothing ended.
+     - serious
+     - trst_n clears the TAP's controller, instruction register and run bit asynchronously.
+     - +test=workload, +test=blocks and +test=skew (trst_n low, tck stopped)
+   * - F11
+     - STATUS captured 60 to 200 clk_bb cycles after a STATUS_CLEAR. The copy showed the fb error
+       counter cleared and the drop counters and overrun flags not yet cleared.
+     - minor
+     - The three fields clear at the same edge, and the copy for the clear is taken after it.
+     - +test=chain_ready
    * - M1
      - Architecture change, release 1.1: a transmit mute per chain. When the RF control disables a
        chain (calibration, a thermal limit, single-antenna operation), the block must send zeros on
