@@ -138,9 +138,40 @@ ps. ``signoff run`` with only slack, clocks, electrical, sdc, constrained and ex
     setup/func/SS +0.027987 ns, hold_slack_ns +0.004481
 
 In shift mode the TAP's reset synchronizer passes trst_n straight on, and tdo is gated by the synchronized reset,
-so trst_n reaches tdo through gates. That path was met at release 1.4. The synchronized reset now also drives the
-asynchronous resets of the 13 TAP registers, and the larger load is the likely cause of the miss; the path's
-report was not read further and no fix was tried.
+so trst_n reaches tdo through gates, in 1 ns (the shift period less tdo's output delay). The path's report shows
+where the time went: the gate that clears tdo (a NOR2) sits 2 um from the reset mux, but takes the inverted reset
+from a leaf of the buffer tree that func-mode repair built for tck_rst_n's loads, which now include the
+asynchronous resets of the 13 TAP registers. The tree runs 70 um east and back::
+
+    _048263_/Y (AO21x2, the reset mux)      181.0, 139.9 um    0.233 ns
+    _048264_/Y (INVx1, root of the tree)    262.6, 168.2 um    0.440 ns
+    rebuffer11458/Y (BUFx12f, leaf)         251.7, 148.8 um    0.860 ns
+    _048265_/Y (NOR2x1, tdo's gate)         182.0, 142.0 um    0.913 ns
+    tdo                                                        1.039 ns   slack -0.039 ns
+
+The shift ECO stage repaired only the fan-in cone of tdo (16 cells) and reached -24.9 ps in its own estimate,
+which sign-off read as -38.8 ps. The stage now first gives tdo's gate a driver of its own on the mux's output net
+(an INVx2, since the path from the mux to the gate holds one inversion), found on the worst path into tdo and
+routed as an incremental edit, and then repairs whatever still fails.
+
+===================================  =====================  =====================
+Top, shift mode, trst_n to tdo       run [36]               run [37]
+===================================  =====================  =====================
+flow's shift ECO, setup WNS          -89.6 -> -24.9 ps      -89.6 -> +392.1 ps
+flow's estimate of trst_n to tdo     1.025 ns               0.371 ns
+flow's func ECO, setup / hold        +18.3 / +5.2 ps        +18.5 / +4.7 ps
+sign-off slack, output_setup/shift   -38.8 ps (FAIL)        PASS
+===================================  =====================  =====================
+
+``signoff run`` on run [37]'s layout with only slack, clocks, electrical, sdc, constrained and exceptions::
+
+    PASS  slack        69 of 69 items passed
+    PASS  electrical   19 of 19, exceptions 3 of 3, constrained 26 of 26, clocks 33 of 33, sdc 31 of 31
+    figures: setup_slack_ns=0.027963 hold_slack_ns=0.00104
+
+Hold at sign-off fell from +4.5 ps to +1.0 ps, at a CSI SRAM's pins in shift mode at FF. Hold is repaired in
+func mode only (the shift ECO stage repairs setup), so shift-mode hold follows the func repairs; the path was not
+read further. ``make equiv-top`` on run [37]'s netlist against the RTL: EQUIVALENT (exit 0).
 
 ``make equiv-top`` on that layout's netlist against the new RTL: EQUIVALENT (exit 0).
 

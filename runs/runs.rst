@@ -102,6 +102,7 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-23  prc_partition    sign-off (PASS) [35]   +20.2   0       +1.6       (none)    0       13,881 [21]
 2026-12-23  halimede_prc     sign-off (PASS) [35]   +23.2   0       +1.6       (none)    0       15,814 [21]
 2026-12-24  halimede_prc     sign-off, some [36]    -38.8   (n/a)   +4.5       (none)    (n/a)   (not read)
+2026-12-24  halimede_prc     sign-off, some [37]    +28.0   (n/a)   +1.0       (none)    (n/a)   (not read)
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -245,3 +246,8 @@ spare flops apart (record ``release_1_4.rst``).
 slack, clocks, electrical, sdc, constrained and exceptions: FAIL on one endpoint, output setup in shift mode at
 SS from trst_n to tdo, -38.8 ps. Every other slack item passes (func setup at SS +28.0 ps, hold +4.5 ps); the
 flow's ECO stage gave setup +18.3 ps and hold +5.2 ps. Not a release run; the rest of the sign-off was not run.
+
+[37] The top's shift ECO stage with its own driver for tdo's reset gate (record ``halimede_prc_port_faults.rst``),
+at 4482ca9 in a build that was not clean, then ``signoff run`` with only slack, clocks, electrical, sdc,
+constrained and exceptions: all pass, the worst setup at SS +28.0 ps and the worst hold +1.0 ps (shift mode, FF).
+The flow's ECO stage gave setup +18.5 ps and hold +4.7 ps. Not a release run.
