@@ -1266,6 +1266,8 @@ module halimede_tb;
     longint command_cycle;
     int ticket;
     int gen;
+    int open_block;
+    longint pulse_cycle;
 
     bring_up(0, 64, TRAFFIC_MIX, 64);
 
@@ -1382,6 +1384,32 @@ module halimede_tb;
     wait_generation(gen, 3000, "answer after ON");
     traffic_mode = TRAFFIC_OFF;
     wait_idle(3000);
+
+    // Rail lost with no request in the middle of a data block. The rest of the block keeps the functional path
+    // and carries the data of its last precoded beat. A test_mode pulse of four edges in WAIT_GOOD opens the
+    // clamps, but the partitions are held in reset there and the forced release passes two registers before
+    // their logic, so no vector can come out before the pulse ends and the data must not change.
+    open_block = u_traffic.add_block(KIND_DATA, 192);
+    u_traffic.cut_block(open_block);
+    wait (u_traffic.stream_beat[0] == 24);
+    @(posedge clk_bb);
+    #(0.3);
+    u_power.set_good(1'b0);
+    cycles(40);
+    #(0.2);
+    test_mode = 1'b1;
+    pulse_cycle = u_traffic.cycle;
+    cycles(4);
+    #(0.2);
+    test_mode = 1'b0;
+    wait_idle(3000);
+    note($sformatf("rail lost in a data block: %0d beats kept the last precoded data, up to %0d cycles after the pulse",
+                   u_traffic.cut_beats[open_block], u_traffic.block_last_accept[open_block] - pulse_cycle));
+    if (!u_traffic.cut_reached[open_block])
+      bench_error("rail lost in a data block: no beat carried the last precoded data");
+    if (u_traffic.block_last_accept[open_block] < pulse_cycle + 2 * LATENCY)
+      bench_error("rail lost in a data block: the block ended before the test_mode pulse had passed the partitions");
+    u_power.set_good(1'b1);
   endtask
 
   // Power-down from ON with traffic. The controller sees pwr_off_req and holds its answer. pwr_sleep falls

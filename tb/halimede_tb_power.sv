@@ -95,6 +95,19 @@ module halimede_tb_power
     pwr_sleep = value;
   endfunction
 
+  // Rail lost and back with no request, as after a supply fault. pwr_off_ack stays 0.
+  function automatic void set_good(logic value);
+    pwr_good = value;
+    if (value) begin
+      rail_on_time = $realtime;
+      rail_on_cycle = bb_cycle;
+      switch_ons++;
+    end else begin
+      good_fall_cycle = bb_cycle;
+      rail_off_time = $realtime;
+    end
+  endfunction
+
   // The request may follow a withdrawn sleep only by the synchronizer's delay
   always @(posedge pwr_off_req) begin
     requests++;

@@ -99,6 +99,13 @@ module halimede_tb_traffic
   // Blocks that came out with at least one chain muted, by path
   int       muted_blocks [3];
 
+  // Data blocks open when the rail is lost, and the data that their beats carry once the clamps cut them off
+  bit       block_cut [int];
+  bit       cut_reached [int];
+  quad_t    cut_data [int];
+  quad_t    cut_previous [int];
+  int       cut_beats [int];
+
   // Throughput window
   bit       measuring;
   longint   measure_beats;
@@ -156,6 +163,12 @@ module halimede_tb_traffic
     block.no_last = 1'b0;
     blocks.push_back(block);
     return blocks.size() - 1;
+  endfunction
+
+  function automatic void cut_block(int id);
+    block_cut[id] = 1;
+    cut_reached[id] = 0;
+    cut_beats[id] = 0;
   endfunction
 
   // Broken framing: the first beat goes without _first, or the last without _last
@@ -442,6 +455,26 @@ module halimede_tb_traffic
           next_pairs[v] |= 1 << c;
     end
     live = next_pairs[0] | next_pairs[1];
+
+    // A cut block keeps its path to its end. From the first beat whose results the clamps stop, every beat carries
+    // the data of the last precoded beat, which the return registers keep.
+    if (block_cut.exists(group.block)) begin
+      if (!cut_reached[group.block] && live == 0 && group.beat > 0 && actual === cut_previous[group.block]) begin
+        cut_reached[group.block] = 1;
+        cut_data[group.block] = actual;
+      end
+      if (cut_reached[group.block]) begin
+        if (actual !== cut_data[group.block] && !expects[group.block].failed) begin
+          beat_error($sformatf("block %0d beat %0d, cut by the loss of the rail: chain 0 %h, expected the last precoded %h",
+                               group.block, group.beat, actual[0], cut_data[group.block][0]));
+          expects[group.block].failed = 1;
+        end
+        cut_beats[group.block]++;
+        live = mask;
+        next_pairs = pairs;
+      end
+      cut_previous[group.block] = actual;
+    end
 
     if (live == 0) begin
       if (!expects[group.block].failed) begin
