@@ -123,7 +123,24 @@ Mutants and coverage of the new RTL
 survivor 94 (control), ``prc_power_seq.sv``, ``state_next >= RELOAD`` stuck at 1 in the logic of
 ``u_power_seq.part_rst_n_q``. It holds the partition reset released through WAIT_ACK_LOW, WAIT_GOOD and
 PART_RESET, which no port of the top shows while isolation is applied and the partitions' state is not modelled
-by the bench. It wants a better test and has none yet.
+by the bench.
+
+A test now catches it (7e6e86e). The reset_bb run ends with a loss of the rail in ON, with no request, in the
+middle of a 192-beat data block, and a test_mode pulse of four edges in WAIT_GOOD. test_mode opens the clamps and
+forces the partition reset released, but that release passes two registers before the partitions' logic and a
+vector takes PART_DEPTH edges, so with the partitions held in reset nothing reaches the return registers during
+the pulse, and every beat of the block after the clamps cut it carries the data of its last precoded beat. With
+the mutant applied by hand, the partitions run through WAIT_GOOD and their results pass the opened clamps::
+
+    error: block 186506 beat 45, cut by the loss of the rail: chain 0 c5c1942d0e38dd40741ae650,
+           expected the last precoded 5ca4273e139f5ffe1ff8ac8d
+    BENCH FAIL (1 errors)
+
+On the design the run passes (174 beats kept the last precoded data). ``signoff run --only
+lock,design,bench,mutants,coverage -j 4`` on that test: bench 17 of 17, mutants 96.7% of all and 100% of control
+(survivor 94 caught by test=reset_bb), coverage 98.6% and 97.4%. The one survivor left is 9 (all), a constant
+bit in ``last_pipe`` of ``prc_zf_gram.sv``, as before these fixes. The case adds about 400 cycles to reset_bb;
+with the machine loaded the twelve runs took 45 s, against 43.3 s of CPU time before and 43.7 s after.
 
 The top laid out from this RTL
 ------------------------------

@@ -140,3 +140,10 @@ The mutant therefore stays a survivor at both configurations. What it breaks is 
 netlist power simulation cuts each partition off while its rail is down, so that its registers and SRAMs lose
 their values, and fails if the partition reset is released less than 16 cycles after the rail is good again
 (``tests/netlist/prc_partition_rail.sv``, ``make netlist-sims``), on the 1.0 top and on the ECO's.
+
+The port fixes after release 1.4 moved the draw, and the partition reset's survivor became 94: the comparison
+with RELOAD in ``u_power_seq.part_rst_n_q`` stuck at 1, which holds the partition reset released from
+WAIT_ACK_LOW to PART_RESET. A fourth way catches it from the ports (reset_bb, 7e6e86e): a test_mode pulse in
+WAIT_GOOD, after a rail lost in the middle of a data block, opens the clamps while the block still streams into
+the partitions. Held in reset, they give nothing in the pulse; left running, they change the block's data.
+The top's control mutants are at 100% with it (record ``halimede_prc_port_faults.rst``).
