@@ -190,12 +190,47 @@ Hold at sign-off fell from +4.5 ps to +1.0 ps, at a CSI SRAM's pins in shift mod
 func mode only (the shift ECO stage repairs setup), so shift-mode hold follows the func repairs; the path was not
 read further. ``make equiv-top`` on run [37]'s netlist against the RTL: EQUIVALENT (exit 0).
 
-``make equiv-top`` on that layout's netlist against the new RTL: EQUIVALENT (exit 0).
+``make equiv-top`` on run [36]'s netlist, before the shift ECO change, was EQUIVALENT as well.
 
-Not yet run
+Release run
 -----------
 
-``make signoff`` from a clean checkout of this RTL, the own checks on its netlists (isolation,
-power-sequence, scan-shift and MBIST simulations, equivalence, flat timing, clocks, drop with the domain off),
-mutants and coverage of the new RTL, and the hand-off of it have not been run, so the top is not signed off at
-this RTL. Release 1.4 (9708a32) stays the signed-off release.
+``make signoff`` from a clean checkout of 7e6e86e (run [38] of ``runs.rst``) took 74 minutes: SIGNOFF PASS for
+prc_partition (27 checks, goals 4 of 4) and halimede_prc (28 checks, goals 11 of 11), and the own checks 15 of
+15 (floorplan, clamps, isolation simulation, mute runs, the partition's unit bench, scan shift at both levels,
+the four netlist simulations, both equivalence proofs, flat timing, clock skew, drop with the domain off, the
+design figures and their failing case). The top's ECO DEF equals run [37]'s (sha256 0b16dffc...), and the
+partition's equals release 1.4's (6a807c8a...). ``make handoff`` collected 215 files::
+
+    SIGNOFF PASS prc_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    PASS  goals        11 of 11 items passed
+    SIGNOFF PASS halimede_prc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    15 passed, 0 failed
+
+The lock check is not applicable in a clone outside the project's workspace; ``signoff lock`` in the workspace
+passes. The bench check notes that the twelve runs took 40 s in all, at the budget's edge, with the partition's
+sign-off running beside it.
+
+=====================================  =====================  =====================
+Top                                    release 1.4            this run
+=====================================  =====================  =====================
+setup, every mode (sign-off)           +23.2 ps               +28.0 ps
+hold, every mode (sign-off)            +1.6 ps                +1.0 ps
+flat setup / hold between registers    +18.6 / +3.5 ps        +18.5 / +3.5 ps
+cell area                              10,228 um2             10,187 um2
+workload power, whole design at TT     238.23 mW              237.01 mW
+hold buffers                           1,310                  2,349
+placed cells without the spares        57,441                 57,908
+synthesized cells                      46,987                 46,517
+clk_bb insertion, skew                 553.6 to 609.9, 56.3   525.8 to 578.8, 52.9 ps
+static drop VDD / VDD_PRC / VSS        0.64 / 1.02 / 1.28 %   0.62 / 1.01 / 1.27 %
+drop with the domain off, VDD / VSS    0.64 / 0.56 %          0.76 / 0.61 %
+mutants all / control                  93.3 / 95 %            96.7 / 100 %
+coverage lines / branches              98.9 / 97.9 %          98.6 / 97.4 %
+=====================================  =====================  =====================
+
+The partition's layout is release 1.4's, and its figures are too, apart from the workload power, 45.08 mW
+against 45.25 mW, which follows the bench's activity.
+
+Not run: the second and third DRC draws (``--seed 2``, ``--seed 3``) at the top, as at release 1.4. The rise in
+the top's hold buffers, which stay within their goal of 3,000, was not traced.

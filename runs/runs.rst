@@ -103,6 +103,8 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-23  halimede_prc     sign-off (PASS) [35]   +23.2   0       +1.6       (none)    0       15,814 [21]
 2026-12-24  halimede_prc     sign-off, some [36]    -38.8   (n/a)   +4.5       (none)    (n/a)   (not read)
 2026-12-24  halimede_prc     sign-off, some [37]    +28.0   (n/a)   +1.0       (none)    (n/a)   (not read)
+2026-12-24  prc_partition    sign-off (PASS) [38]   +20.2   0       +1.6       (none)    0       13,881 [21]
+2026-12-24  halimede_prc     sign-off (PASS) [38]   +28.0   0       +1.0       (none)    0       15,773 [21]
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -251,3 +253,7 @@ flow's ECO stage gave setup +18.3 ps and hold +5.2 ps. Not a release run; the re
 at 4482ca9 in a build that was not clean, then ``signoff run`` with only slack, clocks, electrical, sdc,
 constrained and exceptions: all pass, the worst setup at SS +28.0 ps and the worst hold +1.0 ps (shift mode, FF).
 The flow's ECO stage gave setup +18.5 ps and hold +4.7 ps. Not a release run.
+
+[38] ``make signoff`` from a clean checkout of 7e6e86e (tag ``v1.5``), 74 minutes: SIGNOFF PASS at both levels
+(the top with goals 11 of 11) and own checks 15 of 15 (record ``halimede_prc_port_faults.rst``). The top's DEF
+equals run [37]'s and the partition's equals release 1.4's byte for byte.

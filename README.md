@@ -15,12 +15,12 @@ has a latency of 13 cycles and each stream moves 3 bins per cycle.
 
 ![Top-level layout](doc/images/halimede_prc.png)
 
-The routed top of release 1.4: the four partitions (abstracts under the M8/M9 mesh) 2x2 about the spine, which
+The routed top of release 1.5: the four partitions (abstracts under the M8/M9 mesh) 2x2 about the spine, which
 holds the top logic and the two CSI SRAMs, with the south pins reaching the spine up the channel.
 
 ![Partition layout](doc/images/prc_partition.png)
 
-The routed partition of release 1.4: the six coefficient SRAMs in pairs along its outer edge, the lanes in the band
+The routed partition of releases 1.4 and 1.5: the six coefficient SRAMs in pairs along its outer edge, the lanes in the band
 between them and the spine edge, all pins on that edge. `make pictures` draws both from the final DEFs, and
 `make pictures-spares` the partition and the top's spine with the spare groups ringed
 (`doc/images/prc_partition_spares.png`, `doc/images/halimede_prc_spine_spares.png`).
@@ -34,32 +34,33 @@ between them and the spine edge, all pins on that edge. `make pictures` draws bo
 | 1.2 | the top rebuilt from 1.1's RTL with a new clock plan; the top OPEN on its power goal | `git checkout 76129ca && make signoff` (`runs/halimede_prc_release_1_2.rst`) | `v1.2` (76129ca) |
 | 1.3 | the partition rebuilt with its own clock plan and gated SRAM clocks, the top on its views | `git checkout 2e0f98d && make signoff` (`runs/prc_partition_release_1_3.rst`) | `v1.3` (2e0f98d) |
 | 1.4 | spare cells at both levels for a metal-only ECO, both levels laid out again | `git checkout 9708a32 && make signoff` (`runs/release_1_4.rst`) | `v1.4` (9708a32) |
+| 1.5 | four faults at the top's ports fixed in its RTL, the top laid out again | `git checkout 7e6e86e && make signoff` (`runs/halimede_prc_port_faults.rst`) | `v1.5` (7e6e86e) |
 
-Release 1.4 is signed off: `make signoff` from a clean checkout of 9708a32 gave SIGNOFF PASS for prc_partition
-(27 checks) and halimede_prc (28 checks, goals 11 of 11) in 135 minutes (`runs/runs.rst`, note [35]). Its own
-checks ran on that build at 837c2fb, which changes only check scripts and records, after the floorplan check
-and the scan trace had failed on the spare flops off the chains: 14 of 15 passed in that step, and the
-fifteenth (scan-shift-top, stopped there by hand) passed in a run of its own on the same build. Every goal of
-release 1.4 is met and `signoff/pending` is empty. The figures below are from that run; release 1.3's are
-superseded and kept in its record.
+Release 1.5 is signed off: `make signoff` from a clean checkout of 7e6e86e gave SIGNOFF PASS for prc_partition
+(27 checks) and halimede_prc (28 checks, goals 11 of 11) in 74 minutes, and its own checks passed 15 of 15 on
+that build (`runs/runs.rst`, note [38]). Every goal is met and `signoff/pending` is empty. The figures below are
+from that run; release 1.4's are superseded and kept in its record.
 
-### Main after release 1.4: four faults at the top's ports, not yet signed off
+### What release 1.5 changes
 
-Main carries four fixes in the top's RTL after release 1.4, each with a test in the testbench that fails on
-release 1.4's RTL and passes now (`runs/halimede_prc_port_faults.rst`): fb_ready changes only at clk_fb edges, so
-the sender and the front end agree on every word at a reset; a fall of pwr_good outside a power-down restarts
-power-up, so isolation is released only after a partition reset and a reload inside one interval of power-good;
-trst_n resets the TAP's controller, instruction register and MBIST run bit without tck; and a STATUS_CLEAR
-reaches the fb error counter, drop counters and overrun flags at one edge, with its STATUS copy taken after it.
-The partition is unchanged. On this RTL the sign-off command's bench check passes in Verilator (17 of 17 items,
-33.6 s of runs), and so do the mute runs, the isolation simulation and the model test.
+Four faults at the top's ports are fixed in its RTL, each with a test in the testbench that fails on release
+1.4's RTL and passes now (`runs/halimede_prc_port_faults.rst`, design review rows F8 to F11):
 
-**The top is not signed off at this RTL.** `make` lays it out again (a new layout run, not an ECO). In that
-layout one endpoint misses: output setup in shift mode from trst_n to tdo, -38.8 ps at SS (func setup +28.0 ps,
-hold +4.5 ps; run [36] of `runs/runs.rst`). `make signoff` from a clean checkout, the own checks on the new
-netlists (the top's equivalence proof aside, which passes) and the new hand-off have not been run. Mutants (96.7% and 95.0%) and coverage (98.6% and 97.4%) pass on
-the new RTL, with one new survivor in the power sequencer's partition reset.
-Release 1.4 (tag `v1.4`) stays the signed-off release, and every figure in the table below is release 1.4's.
+- fb_ready is a register that falls only at clk_fb edges, so the sender and the front end agree on every word at
+  a reset, and a word taken at the first edge of a reset is lost with the FIFO's words (+test=reset_fb);
+- a fall of pwr_good outside a power-down isolates the partitions and starts power-up again, so isolation is
+  released only after a partition reset and a reload inside one interval of power-good (+test=reset_bb);
+- trst_n clears the TAP's controller, instruction register and MBIST run bit asynchronously, with tck running
+  or stopped (+test=workload, blocks and skew hold trst_n low with tck stopped);
+- a STATUS_CLEAR reaches the fb error counter, the drop counters and the overrun flags at one edge, and its
+  STATUS copy is taken after it (+test=chain_ready).
+
+The top was laid out again from that RTL on the partition's unchanged views. Its shift ECO stage gives the gate
+that clears tdo a driver of its own on the TAP's reset mux, since func-mode repair had hung it on a far leaf of
+the reset tree and trst_n missed tdo in shift mode by 38.8 ps. The reset_bb run also catches the partition
+reset held released through the power-up waits (a test_mode pulse after a rail loss), so the top's control
+mutants reach 100%. The partition, its layout and its views are release 1.4's. The interface specification and
+the specification state the new port behaviour, and the rules that the power controller must follow.
 
 ### What release 1.4 changes
 
@@ -85,10 +86,11 @@ record is `runs/release_1_4.rst`.
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` run at 9708a32 (release 1.4), its own checks at 837c2fb on the
-same build, unless the last column names another run. Release 1.3's figures (the run at 2e0f98d) stand in
-brackets where a goal was set against them; they are superseded and stay in `runs/prc_partition_release_1_3.rst`.
-The before-and-after table of the two releases at both levels is in `runs/release_1_4.rst`. This README was
+Every figure below comes from the `make signoff` run at 7e6e86e (release 1.5) and its own checks on the same
+build, unless the last column names another run. Release 1.3's figures (the run at 2e0f98d) stand in brackets
+where a goal was set against them; they are superseded and stay in `runs/prc_partition_release_1_3.rst`. The
+before-and-after table of releases 1.4 and 1.5 at the top is in `runs/halimede_prc_port_faults.rst`, and that of
+releases 1.3 and 1.4 in `runs/release_1_4.rst`. This README was
 written at the commit that last changed it.
 
 | Target | Limit | Measured | Status | Run |
@@ -97,48 +99,48 @@ written at the commit that last changed it.
 | Latency, every bin | <= 16 cycles, no spread | 13 cycles, spread 0 | met | sign-off bench, every run |
 | Full precoder set | <= 40,000 cycles | 33,895 cycles from start to set_ready (STATUS); 34,100 from the compute command to the first block precoded with the new set | met | sign-off bench, +test=workload |
 | Partition size | estimate 63,000 placed instances | 36,469 placed cells without the spares (33,882 synthesized) | reported miss | make design-figures |
-| Top size | estimate 38,000 placed instances | 57,441 placed cells without the spares (46,987 synthesized) | reported miss | make design-figures |
-| Whole design | about 290,000 placed instances | 203,317 cells without the spares (top and four partitions) | reported miss | make design-figures |
-| Spare cells, share | 0.8% to 2% of each level's standard-cell area | partition 66.3 um2 (1.23%), top 161.5 um2 (1.60%) | met | make design-figures |
-| Spare cells, distance | every standard cell within 25 um of every kind | partition 21.3 um, top 24.6 um at most (x plus y) | met | make design-figures |
+| Top size | estimate 38,000 placed instances | 57,908 placed cells without the spares (46,517 synthesized) | reported miss | make design-figures |
+| Whole design | about 290,000 placed instances | 203,784 cells without the spares (top and four partitions) | reported miss | make design-figures |
+| Spare cells, share | 0.8% to 2% of each level's standard-cell area | partition 66.3 um2 (1.23%), top 161.5 um2 (1.61%) | met | make design-figures |
+| Spare cells, distance | every standard cell within 25 um of every kind | partition 21.3 um, top 24.8 um at most (x plus y) | met | make design-figures |
 | Partition utilization | 63% | 63.1% with the spares (62.8% without) | met | make check-floorplan |
 | Channel between partitions | <= 12 um | 10.48 um | met | make design-figures |
 | Die aspect ratio | <= 1.2 | 1.08 (357.70 x 386.91 um) | met | make design-figures |
-| SLVT share, whole design | <= 28% of instances | 1.89% | met | make design-figures |
-| Workload power, partition at TT | goal <= 45.8 mW (1.3: 45.27 mW) | 45.25 mW | met | sign-off, prc_partition (goals) |
-| Workload power, whole design at TT | goal <= 242.0 mW (1.3: 239.58 mW) | 238.23 mW | met | sign-off, halimede_prc (goals) |
+| SLVT share, whole design | <= 28% of instances | 1.43% | met | make design-figures |
+| Workload power, partition at TT | goal <= 45.8 mW (1.3: 45.27 mW) | 45.08 mW | met | sign-off, prc_partition (goals) |
+| Workload power, whole design at TT | goal <= 242.0 mW (1.3: 239.58 mW) | 237.01 mW | met | sign-off, halimede_prc (goals) |
 | Partition setup, every mode | goal >= +18 ps (1.3: +20.0 ps) | +20.2 ps | met | sign-off, prc_partition (goals) |
 | Partition hold | no negative slack | +1.6 ps (1.3: +3.4 ps) | met | sign-off, prc_partition |
 | Hold buffers, partition | goal <= 528 (1.3: 114) | 136 | met | make design-figures |
 | Cell area, partition | goal <= 5,488.4 um2 (1.3's 5,395.1 plus the spares plus 0.5%) | 5,453.6 um2 | met | sign-off, prc_partition (goals) |
-| Top setup, every mode | goal >= +20 ps (1.3: +37.0 ps) | +23.2 ps | met | sign-off, halimede_prc (goals) |
-| Top hold, every mode | no negative slack | +1.6 ps (1.3: +3.1 ps) | met | sign-off, halimede_prc |
-| Flat setup, hold over both levels | no negative slack (1.3: +19.7, +3.6 ps) | +18.6 ps, +3.5 ps between registers | met | make flat-timing |
-| Hold buffers, top | goal <= 3,000 (1.3: 2,929) | 1,310 | met | make design-figures |
-| Cell area, top | goal <= 10,379.5 um2 (1.3's 10,167.2 plus the spares plus 0.5%) | 10,228 um2 | met | sign-off, halimede_prc (goals) |
+| Top setup, every mode | goal >= +20 ps (1.3: +37.0 ps) | +28.0 ps | met | sign-off, halimede_prc (goals) |
+| Top hold, every mode | no negative slack | +1.0 ps (1.3: +3.1 ps) | met | sign-off, halimede_prc |
+| Flat setup, hold over both levels | no negative slack (1.3: +19.7, +3.6 ps) | +18.5 ps, +3.5 ps between registers | met | make flat-timing |
+| Hold buffers, top | goal <= 3,000 (1.3: 2,929) | 2,349 | met | make design-figures |
+| Cell area, top | goal <= 10,379.5 um2 (1.3's 10,167.2 plus the spares plus 0.5%) | 10,187 um2 | met | sign-off, halimede_prc (goals) |
 | Port budgets | streams 300 ps in, chains 320 ps out | met in every mode | met | sign-off, both levels |
-| Port skew | <= 35.45 ps | 11.0 ps (top), 12.6 ps (partition), clk_bb at SS | met | sign-off, both levels |
-| Clock slew at TT | <= 60 ps | 41.5 ps (top), 36.8 ps (partition) | met | sign-off, both levels |
-| clk_bb insertion, both levels | <= 650 ps | 553.6 to 609.9 ps (1.3: 511.3 to 581.0) | met | make clock-skew |
-| clk_bb skew, both levels | <= 120 ps | 56.3 ps (1.3: 69.7) | met | make clock-skew |
+| Port skew | <= 35.45 ps | 16.4 ps (top), 12.6 ps (partition), clk_bb at SS | met | sign-off, both levels |
+| Clock slew at TT | <= 60 ps | 45.3 ps (top), 36.8 ps (partition) | met | sign-off, both levels |
+| clk_bb insertion, both levels | <= 650 ps | 525.8 to 578.8 ps (1.3: 511.3 to 581.0) | met | make clock-skew |
+| clk_bb skew, both levels | <= 120 ps | 52.9 ps (1.3: 69.7) | met | make clock-skew |
 | Static drop, partition | 0.4% share | VDD 0.20%, VSS 0.23% | met | sign-off, prc_partition |
-| Static drop, top, domain on | 2.0% share | VDD 0.64%, VDD_PRC 1.02%, VSS 1.28% | met | sign-off, halimede_prc |
-| Static drop, top, domain off | 2.0% share | VDD 0.64%, VSS 0.56% | met | make ir-domain-off |
+| Static drop, top, domain on | 2.0% share | VDD 0.62%, VDD_PRC 1.01%, VSS 1.27% | met | sign-off, halimede_prc |
+| Static drop, top, domain off | 2.0% share | VDD 0.76%, VSS 0.61% | met | make ir-domain-off |
 | Clamps on partition outputs | every output | 412 of 412 | met | make check-clamps |
 | Scan | 16 chains, shift through every chain, spare flops off the chains | every chain of both levels shifts, 32 and 78 spare flops off | met | make scan-shift-part scan-shift-top |
-| Mutants | bars of the sign-off command | top 93.3% all, 95% control; partition 90% all, 90% control | met | sign-off, both levels |
-| Coverage | bars of the sign-off command | top 98.9% lines, 97.9% branches; partition 100% lines, 100% branches | met | sign-off, both levels |
+| Mutants | bars of the sign-off command | top 96.7% all, 100% control; partition 93.3% all, 90% control | met | sign-off, both levels |
+| Coverage | bars of the sign-off command | top 98.6% lines, 97.4% branches; partition 100% lines, 100% branches | met | sign-off, both levels |
 | SRAM clock with the chip enable low | no edge | 0 edges | met | make part-unit-bench part-unit-bench-fail |
 | Mute runs | six runs of the interface specification's mute | 6 of 6 BENCH PASS | met | make mute-bench |
 | Netlist simulations | isolation, power sequences, MBIST of all 26 SRAMs, scan on final netlists | all four pass | met | make netlist-sims |
-| Equivalence, own proofs | a proof at each level, spares dropped only while their outputs are open | EQUIVALENT (exit 0) at both levels; 448 and 1,092 spare and tie cells dropped, 1,360 gate copies folded at the top | met | make equiv-part equiv-top |
-| DRC draws | the run's draw and `--seed 2`, `--seed 3` at each level | partition 3 of 3 pass (51 of 252 windows each); top run's draw passes (281 of 1,404), seeds 2 and 3 not made | open | runs/release_1_4.rst |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (27 checks) | met | runs/release_1_4.rst |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks, goals 11 of 11) | met | runs/release_1_4.rst |
-| CI time | within 25 minutes | 56 minutes on a shared machine (33 passed, 0 failed); estimate alone about 23 | open | runs/ci_times.rst |
+| Equivalence, own proofs | a proof at each level, spares dropped only while their outputs are open | EQUIVALENT (exit 0) at both levels; 448 and 1,092 spare and tie cells dropped, 1,432 gate copies folded at the top | met | make equiv-part equiv-top |
+| DRC draws | the run's draw and `--seed 2`, `--seed 3` at each level | partition 3 of 3 pass (51 of 252 windows each; seeds 2 and 3 on release 1.4's layout, which this partition equals byte for byte); top run's draw passes (281 of 1,404), seeds 2 and 3 not made | open | runs/halimede_prc_port_faults.rst |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (27 checks) | met | runs/halimede_prc_port_faults.rst |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks, goals 11 of 11) | met | runs/halimede_prc_port_faults.rst |
+| CI time | within 25 minutes | 32 minutes (1,903 s) in the CI run of de802d0; estimate alone about 23 | open | runs/ci_times.rst |
 
 The drop shares, the 1.25 factor and the mesh are derived in the specification's power section, and the goals of
-release 1.4 in the two configurations. Of the partition's 45.25 mW at TT, 24.0 mW is the specification's fixed 4.0
+release 1.4 in the two configurations. At release 1.4, of the partition's 45.25 mW at TT, 24.0 mW is the specification's fixed 4.0
 mW a macro for its six SRAMs; of the 21.25 mW in the per-instance report, the SRAMs' Liberty power takes 4.42 mW,
 the registers 7.05, the logic 7.29, the clock buffers 2.28, the gates 0.20, the hold buffers 0.01, and the 448
 spare and tie cells under 0.001. Of the top's 45.24 mW in its report, the registers take 16.36, the clock
@@ -149,9 +151,9 @@ chip-enable duty (`runs/halimede_prc_csi_sram_duty.rst`).
 ## What is closed and what is open
 
 Closed: the specification, interface, design review and integration documents; the UPF; the bit-exact reference
-model and its vectors; the RTL at full size with the mute and the gated SRAM clocks; the testbench, with mutants
+model and its vectors; the RTL at full size with the mute, the gated SRAM clocks and the port fixes of release 1.5; the testbench, with mutants
 and coverage above their bars; the partition from RTL to GDS under its release 1.0 abstract and the top from RTL
-to GDS on its views, both with spare cells and both signed off; every goal of release 1.4; the project's own
+to GDS on its views, both with spare cells and both signed off; every goal of release 1.5; the project's own
 checks (floorplan, clamps, isolation, the mute runs, the SRAM clock check, scan shift through every chain, the
 four netlist simulations, both equivalence proofs, flat timing, clock insertion and skew over both levels, the
 drop with the domain off, the whole-design and spare-cell figures and their failing case); the hand-off views
@@ -160,37 +162,37 @@ with a spare-cell map per level (`make handoff`); the cause of release 1.3's ris
 
 Open or weak:
 
-- the four port fixes after release 1.4 are in the RTL and the testbench only: the top laid out from that RTL,
-  `make signoff` on it, its own checks and its hand-off are not made, so main is not signed off
-  (`runs/halimede_prc_port_faults.rst`). The top laid out from it misses shift-mode output setup from trst_n to
-  tdo by 38.8 ps, likely from the load that the TAP's new asynchronous resets put on its synchronized reset, not
-  yet fixed; and mutant 94 of the power sequencer (the partition reset released through the power-up waits)
-  survives with no test yet. Two rules that the fixes add stand for chip integration to confirm:
-  the power controller must lower pwr_good at least 5 clk_bb cycles before it takes the rail down outside a
-  power-down, and a word offered at the first clk_fb edge of a reset is accepted and lost with it;
-- the top's second and third DRC draws (`--seed 2`, `--seed 3`) of release 1.4 were stopped after 121 of 281
-  windows so that the release run could finish, and judged nothing; the run's own draw passed at the top and
-  three draws passed at the partition. DRC is sampled, and the report gives the count of windows, not which;
+- two rules that release 1.5 adds stand for chip integration to confirm: the power controller must lower
+  pwr_good at least 5 clk_bb cycles before it takes the rail down outside a power-down, and pwr_off_ack rises
+  only with the rail off and pwr_good at 0; a word offered at the first clk_fb edge of a reset is accepted and
+  lost with it;
+- the top's hold slack is +1.0 ps, at a CSI SRAM's pins in shift mode at FF, where no stage repairs hold (the
+  shift ECO stage repairs setup only); its hold buffers rose from 1,310 to 2,349 against a goal of 3,000, and
+  the rise was not traced;
+- the twelve bench runs took 40 s in all in the release run, at the edge of the sign-off command's 40 s budget
+  for gate-level and mutant runs, with the partition's sign-off running beside them;
+- the top's second and third DRC draws (`--seed 2`, `--seed 3`) have not been made for release 1.5 (at release
+  1.4 they were stopped after 121 of 281 windows and judged nothing); the run's own draw passed at the top, and
+  three draws passed on the partition's layout, which is release 1.4's. DRC is sampled, and the report gives the count of windows, not which;
 - no ECO has been made with a spare, so the rules of the integration notes are untried; the top's spare flops
-  and clock gates reach 24.6 um from the farthest cell, close to the 25 um bound;
-- hold slack is +1.6 ps at both levels and the top's setup margin fell to +23.2 ps (release 1.3: +37.0), with no
-  negative slack in any mode;
+  and clock gates reach 24.8 um from the farthest cell, close to the 25 um bound;
+- hold slack is +1.6 ps at the partition and +1.0 ps at the top, and the top's setup margin is +28.0 ps
+  (release 1.3: +37.0), with no negative slack in any mode;
 - the top's ECO stage repairs hold in the tool's own routed repair, which kept slack in hand at ends that met
-  the margin in release 1.3 and not in release 1.4; the option that mends only missing ends there is proposed in
+  the margin in release 1.3 and not in releases 1.4 and 1.5; the option that mends only missing ends there is proposed in
   the cause record and not yet run;
-- make signoff at 9708a32 ran its own checks at 837c2fb (check scripts only), and one of them, scan-shift-top,
-  passed in a run of its own on that build after the step's run was stopped by hand;
 - the SRAM figures are estimates: the macros' views are typical only, and the power of the gated macros is what
   their Liberty views charge per clock edge, which no silicon figure backs;
-- the top's CSI SRAMs are clocked on every cycle (the top's RTL is unchanged); gating them would save about
+- the top's CSI SRAMs are clocked on every cycle; gating them would save about
   7.55 mW by estimate;
 - the partition's control mutants are at 90%: survivor 95 (a gate's enable of the coefficient store stuck at
   1) changes no output, and the unit bench that catches it (`make part-unit-bench-fail`) is not one the sign-off
   command's mutant builds can run;
 - the size misses against the estimates, which are reported and not padded, the spares counted apart;
-- surviving mutants above the bars (`runs/mutant_tests.rst`). Top mutant 93 (92 at release 1.0: the partition
-  reset skipped at power-up) was to be killed and is not, after three attempts; the netlist power simulation
-  checks the 16 cycles of partition reset after the rail;
+- surviving mutants above the bars (`runs/mutant_tests.rst`): at the top only survivor 9, a constant bit in
+  `last_pipe` of the Gram stage. The partition reset at power-up is caught at the ports only through a
+  test_mode pulse in WAIT_GOOD; what a skipped reset breaks in silicon, lost register and SRAM state, is
+  checked by the netlist power simulation, which needs 16 cycles of partition reset after the rail;
 - the six mute runs are an extra bench, because a bench takes twelve runs at most and design.json's fill it;
   the sign-off command runs them for mutants and coverage but not for its bench check or at a release, and
   `make mute-bench` gives their verdicts in CI and `make signoff`;
@@ -238,7 +240,6 @@ into. The estimate for the machine alone is about 1,370 s (`runs/ci_times.rst`);
 run alone or at landing shows it.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off at the partition
-and the top, and the own checks on the top; it runs outside CI. From a clean checkout at 9708a32 it took 135
-minutes on 15 cores while the top's DRC draws and a run of the own checks shared the machine, and each level's
-run wrote its figures to `runs/signoff.csv`. `make handoff` collects the hand-off views of the current release,
+and the top, and the own checks on the top; it runs outside CI. From a clean checkout at 7e6e86e it took 74
+minutes on 15 cores with the machine to itself, and each level's run wrote its figures to `runs/signoff.csv`. `make handoff` collects the hand-off views of the current release,
 with a spare-cell map per level; those of older releases come from their commits above.
