@@ -232,5 +232,8 @@ coverage lines / branches              98.9 / 97.9 %          98.6 / 97.4 %
 The partition's layout is release 1.4's, and its figures are too, apart from the workload power, 45.08 mW
 against 45.25 mW, which follows the bench's activity.
 
-Not run: the second and third DRC draws (``--seed 2``, ``--seed 3``) at the top, as at release 1.4. The rise in
-the top's hold buffers, which stay within their goal of 3,000, was not traced.
+The top's second and third DRC draws ran on the release build afterwards (``signoff run ... --only drc --seed 2``
+and ``--seed 3``, run [39]): both PASS, 0 violations in 281 of 1,404 windows each, 544,224 and 541,156 markers in
+the 16 rules that stock blocks break too. The partition's layout is release 1.4's, whose three draws passed.
+
+Not traced: the rise in the top's hold buffers, which stay within their goal of 3,000.

@@ -105,6 +105,7 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-24  halimede_prc     sign-off, some [37]    +28.0   (n/a)   +1.0       (none)    (n/a)   (not read)
 2026-12-24  prc_partition    sign-off (PASS) [38]   +20.2   0       +1.6       (none)    0       13,881 [21]
 2026-12-24  halimede_prc     sign-off (PASS) [38]   +28.0   0       +1.0       (none)    0       15,773 [21]
+2026-12-24  halimede_prc     DRC draws 2, 3 [39]    (n/a)   (n/a)   (n/a)      (none)    0       (not read)
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -257,3 +258,6 @@ The flow's ECO stage gave setup +18.5 ps and hold +4.7 ps. Not a release run.
 [38] ``make signoff`` from a clean checkout of 7e6e86e (tag ``v1.5``), 74 minutes: SIGNOFF PASS at both levels
 (the top with goals 11 of 11) and own checks 15 of 15 (record ``halimede_prc_port_faults.rst``). The top's DEF
 equals run [37]'s and the partition's equals release 1.4's byte for byte.
+
+[39] ``signoff run`` with only drc and ``--seed 2``, then ``--seed 3``, on the build of run [38]: PASS both, 281
+of 1,404 windows each.

@@ -134,7 +134,7 @@ written at the commit that last changed it.
 | Mute runs | six runs of the interface specification's mute | 6 of 6 BENCH PASS | met | make mute-bench |
 | Netlist simulations | isolation, power sequences, MBIST of all 26 SRAMs, scan on final netlists | all four pass | met | make netlist-sims |
 | Equivalence, own proofs | a proof at each level, spares dropped only while their outputs are open | EQUIVALENT (exit 0) at both levels; 448 and 1,092 spare and tie cells dropped, 1,432 gate copies folded at the top | met | make equiv-part equiv-top |
-| DRC draws | the run's draw and `--seed 2`, `--seed 3` at each level | partition 3 of 3 pass (51 of 252 windows each; seeds 2 and 3 on release 1.4's layout, which this partition equals byte for byte); top run's draw passes (281 of 1,404), seeds 2 and 3 not made | open | runs/halimede_prc_port_faults.rst |
+| DRC draws | the run's draw and `--seed 2`, `--seed 3` at each level | partition 3 of 3 pass (51 of 252 windows each; seeds 2 and 3 on release 1.4's layout, which this partition equals byte for byte); top 3 of 3 pass (281 of 1,404 windows each) | met | runs/halimede_prc_port_faults.rst |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (27 checks) | met | runs/halimede_prc_port_faults.rst |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks, goals 11 of 11) | met | runs/halimede_prc_port_faults.rst |
 | CI time | within 25 minutes | 32 minutes (1,903 s) in the CI run of de802d0; estimate alone about 23 | open | runs/ci_times.rst |
@@ -171,9 +171,8 @@ Open or weak:
   the rise was not traced;
 - the twelve bench runs took 40 s in all in the release run, at the edge of the sign-off command's 40 s budget
   for gate-level and mutant runs, with the partition's sign-off running beside them;
-- the top's second and third DRC draws (`--seed 2`, `--seed 3`) have not been made for release 1.5 (at release
-  1.4 they were stopped after 121 of 281 windows and judged nothing); the run's own draw passed at the top, and
-  three draws passed on the partition's layout, which is release 1.4's. DRC is sampled, and the report gives the count of windows, not which;
+- DRC is sampled: three draws of 281 of the top's 1,404 windows and three of 51 of the partition's 252 passed
+  (the partition's on release 1.4's identical layout), and the report gives the count of windows, not which;
 - no ECO has been made with a spare, so the rules of the integration notes are untried; the top's spare flops
   and clock gates reach 24.8 um from the farthest cell, close to the 25 um bound;
 - hold slack is +1.6 ps at the partition and +1.0 ps at the top, and the top's setup margin is +28.0 ps
