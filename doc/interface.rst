@@ -851,10 +851,19 @@ No port accepts a transfer while the logic behind it is in reset.
   discarded through fb_last, and after rst_fb_n the sender starts a new packet.
 * fb_ready is 1 from the fourth to the sixth rising edge of clk_fb at which rst_bb_n is 1 after rst_bb_n
   alone, and from the eighth or ninth at which rst_fb_n is 1 after rst_fb_n alone. After both, it is 1
-  by the ninth rising edge after the later of the two rises. The first word can be accepted at the edge
-  after. These counts hold at the nominal clock periods, and a release too close to an edge for a
-  synchronizer adds one edge, so fb_ready is 1 by the tenth edge in every case. Both clocks must run for
-  the FIFO's two sides to leave reset.
+  by the ninth rising edge after the later of the two rises. A rst_bb_n pulse shorter than 2.5 ns can
+  end before the FIFO's clk_bb side has signalled its clear to clk_fb, and the release then passes three
+  synchronizers in turn rather than one: fb_ready is 1 by the seventh edge, or by the eighth after a
+  pulse shorter than 0.5 ns. The first word can be accepted at the edge after. These counts hold at the
+  nominal clock periods, and a release too close to an edge for a synchronizer adds one edge. Of the
+  three after a short pulse, two are on clk_fb and add an edge each. The third is on clk_bb, where the
+  answer to the clk_fb side's echo takes three clk_bb periods, or four with a late edge (2.8 ns), and
+  so ends before the second clk_fb edge after the echo either way. So fb_ready is 1 by the tenth edge in
+  every case.
+* Both clocks must run for the FIFO's two sides to leave reset, and the clk_fb period must be shorter
+  than four clk_bb periods (2.8 ns) by more than a synchronizer's setup window. With a slower clk_fb, a
+  release of rst_bb_n just after a clk_fb edge can leave the FIFO's clk_fb side in reset, with fb_ready
+  0, until the next reset. At the nominal periods the margin is 0.8 ns.
 * A beat or word that is presented in the first cycle after a reset ends is held by its sender until
   ready rises, and is then accepted like any other, except the word taken at the first rising edge of
   clk_fb after the pin fell. Beats and words accepted before a reset are lost.

@@ -166,6 +166,11 @@ Open or weak:
   pwr_good at least 5 clk_bb cycles before it takes the rail down outside a power-down, and pwr_off_ack rises
   only with the rail off and pwr_good at 0; a word offered at the first clk_fb edge of a reset is accepted and
   lost with it;
+- the feedback FIFO's reset handshake needs a clk_fb period shorter than four clk_bb periods (2.8 ns): with a
+  slower clk_fb, a release of rst_bb_n just after a clk_fb edge leaves fb_ready at 0 until the next reset
+  (interface specification, section Resets at the ports). At the nominal 2.0 ns the margin is 0.8 ns. This was
+  found by reading the handshake and reproduced only in a simulation of the FIFO alone with clk_fb at 3.2 ns;
+  the bench runs the nominal periods, and the design is not changed for it;
 - the top's hold slack is +1.0 ps, at a CSI SRAM's pins in shift mode at FF, where no stage repairs hold (the
   shift ECO stage repairs setup only); its hold buffers rose from 1,310 to 2,349 against a goal of 3,000, and
   the rise was not traced;
