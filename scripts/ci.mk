@@ -16,7 +16,7 @@ CI_STEPS := model-test ci-bench mute-bench mute-bench-fail part-unit-bench part-
      equiv-part-spare-fail \
   // top-eco top-flow-check equiv-top-netlist \
      :: top-power-sources-check check-clamps check-clamps-fail equiv-top-stages part-early top-early \
-  // equiv-top :: equiv-top-fail :: scan-shift-top scan-shift-top-fail :: check-floorplan check-floorplan-top-fail
+  // equiv-top :: equiv-top-fail :: scan-shift-top scan-top-cases :: check-floorplan check-floorplan-top-fail
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

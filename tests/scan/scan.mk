@@ -13,7 +13,7 @@ SCAN_PART_DB ?= build/prc_partition/route.odb
 SCAN_TOP_DB ?= $(lastword $(wildcard build/halimede_prc/place.odb build/halimede_prc/clock.odb \
   build/halimede_prc/route.odb build/halimede_prc/final.odb))
 
-.PHONY: scan-shift scan-shift-part scan-shift-top scan-shift-fail scan-shift-top-fail scan-cells
+.PHONY: scan-shift scan-shift-part scan-shift-top scan-shift-fail scan-shift-top-fail scan-top-cases scan-cells
 scan-shift: scan-shift-part scan-shift-top
 
 # Cell models
@@ -125,9 +125,22 @@ SCAN_EXPECT_isolation_unforced := shift
 SCAN_EXPECT_entry_late := trace
 SCAN_EXPECT_clamp_bypassed := trace
 
-scan-shift-top-fail: $(addprefix scan-top-case-,$(SCAN_TOP_CASES))
+# The cases run side by side, each in its own folder. scan-top-cases runs them on the table and netlist that
+# the last scan-shift-top left, without running it again, as CI does right after it; it fails when they are
+# missing.
+SCAN_TOP_CASE_DEPS ?= scan-shift-top
+SCAN_TOP_CASE_RUN = $(MAKE) --no-print-directory -j3 --output-sync=target SCAN_TOP_CASE_DEPS= \
+  $(addprefix scan-top-case-,$(SCAN_TOP_CASES))
 
-scan-top-case-%: scan-shift-top
+scan-shift-top-fail: scan-shift-top
+	$(SCAN_TOP_CASE_RUN)
+
+scan-top-cases:
+	@test -f $(SCAN)/halimede_prc/chains.json -a -f $(SCAN_TOP_NETLIST) || \
+	  { echo "no scan table or netlist of halimede_prc: make scan-shift-top first"; exit 1; }
+	$(SCAN_TOP_CASE_RUN)
+
+scan-top-case-%: $(SCAN_TOP_CASE_DEPS)
 	@mkdir -p $(SCAN)/cases/$*
 	$(PYTHON) tests/scan/break_netlist.py $* --netlist $(SCAN_TOP_NETLIST) --table $(SCAN)/halimede_prc/chains.json \
 	  --cells $(SCAN_CELLS) --out $(SCAN)/cases/$*/broken.v
