@@ -135,3 +135,33 @@ equiv-top-fail                 133      phase 4
 =============================  =======  =====================================================
 
 The target of 25 minutes is therefore not yet shown by a whole run.
+
+Runs at dc5a0fe and fc6ca1c
+---------------------------
+
+The CI run at the landing of 66009b7 passed in 1,750 s. ``make ci`` from a clean clone of dc5a0fe, with the
+machine to itself, took 1,755 s (33 passed). Its longest lane was the flow and then phase 4:
+
+=============================  =======  =====================================================
+Step (dc5a0fe)                 Seconds  Note
+=============================  =======  =====================================================
+ci-bench                       735      bench sequence, ended after about 800 s in all
+eco, views                     92       phase 1
+top-place                      55       phase 2
+top-eco                        711      phase 3 (part-early and top-early beside it, 247)
+scan-shift-top                 185      phase 4
+scan-shift-top-fail            693      phase 4, after scan-shift-top in the same lane
+=============================  =======  =====================================================
+
+scan-shift-top-fail ran scan-shift-top again, since that is its phony prerequisite and the lane calls make once
+per step (about 270 s), and then its three cases in turn: isolation_unforced stops at its first lost bit (15 s of
+simulation), while entry_late and clamp_bypassed must shift every chain in full to show that only the trace
+sees them (229 and 179 s of simulation). CI now runs ``scan-top-cases`` in that place, which runs the three
+cases with make -j3 on the table and netlist that scan-shift-top left, and fails when they are missing.
+``scan-shift-top-fail`` keeps its prerequisite and runs its cases the same way.
+
+``make ci`` from a clean clone of fc6ca1c, with the machine to itself: 33 passed, 0 failed, wall time 1,274 s
+(21 minutes). Step times that moved: top-eco 667 s, scan-shift-top 268 s, scan-top-cases 188 s, ci-bench 687 s.
+The flow lane ends last, with the bench sequence about 500 s ahead of it. This machine ran the dc5a0fe clone
+within 5 s of the landing's CI time for 66009b7, but the ratio has moved both ways before (section Expected
+times), so the target is shown only by a landing's run.

@@ -137,7 +137,7 @@ written at the commit that last changed it.
 | DRC draws | the run's draw and `--seed 2`, `--seed 3` at each level | partition 3 of 3 pass (51 of 252 windows each; seeds 2 and 3 on release 1.4's layout, which this partition equals byte for byte); top 3 of 3 pass (281 of 1,404 windows each) | met | runs/halimede_prc_port_faults.rst |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (27 checks) | met | runs/halimede_prc_port_faults.rst |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks, goals 11 of 11) | met | runs/halimede_prc_port_faults.rst |
-| CI time | within 25 minutes | 32 minutes (1,903 s) in the CI run of de802d0; estimate alone about 23 | open | runs/ci_times.rst |
+| CI time | within 25 minutes | 21 minutes (1,274 s) in make ci from a clean clone of fc6ca1c on 15 cores; 29 minutes (1,750 s) in the CI run of 66009b7, before the scan cases ran side by side | open until a landing's CI run shows it | runs/ci_times.rst |
 
 The drop shares, the 1.25 factor and the mesh are derived in the specification's power section, and the goals of
 release 1.4 in the two configurations. At release 1.4, of the partition's 45.25 mW at TT, 24.0 mW is the specification's fixed 4.0
@@ -236,12 +236,10 @@ It runs the model tests, the sign-off command's lock, design, bench, mutant and 
 runs and their failing case, and the RTL isolation simulation in one sequence, beside both levels' flows at full
 size through their ECO stages in four phases, with the flow check (slack, router violations, unrouted nets), the
 early sign-off run of each level, the equivalence proofs with the spare-cell fault and the project's own checks
-(`runs/ci_times.rst`). It ends with a count of passed and failed steps and the wall time. From a clean clone at 65a96c1, on 15 cores shared for its
-first 40 minutes with the release run's own checks and hand-off: 33 passed, 0 failed, wall time 3,362 s (56
-minutes). That run does not show the target of 25 minutes: its bench sequence took 855 s and the top's ECO phase
-993 s under that load, and scan-shift-top-fail took 1,693 s against 79 s at release 1.3, which was not looked
-into. The estimate for the machine alone is about 1,370 s (`runs/ci_times.rst`); the CI time stays open until a
-run alone or at landing shows it.
+(`runs/ci_times.rst`). It ends with a count of passed and failed steps and the wall time. From a clean clone at
+fc6ca1c, with the machine to itself: 33 passed, 0 failed, wall time 1,274 s (21 minutes). The CI run of 66009b7,
+before the top's scan cases ran side by side, took 1,750 s, and a clean clone of dc5a0fe 1,755 s here; the
+target of 25 minutes stays open until a landing's CI run shows it.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off at the partition
 and the top, and the own checks on the top; it runs outside CI. From a clean checkout at 7e6e86e it took 74
