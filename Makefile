@@ -121,6 +121,15 @@ hold-classes-top: build/halimede_prc/eco.odb
 	  > build/halimede_prc/logs/hold_classes.log 2>&1
 	cat build/halimede_prc/reports/hold_classes.eco.txt
 
+# The top's ECO stage's first hold repair alone, plain or missed-only, on the shift-mode ECO database
+.PHONY: hold-trial-top
+HOLD_TRIAL_MODE ?= plain
+hold-trial-top: build/halimede_prc/shift_eco.odb
+	@mkdir -p build/hold_trial/$(HOLD_TRIAL_MODE)
+	HOLD_TRIAL_MODE=$(HOLD_TRIAL_MODE) HOLD_TRIAL_OUT=build/hold_trial/$(HOLD_TRIAL_MODE) $(LAYOUT_RUN) \
+	  flow/halimede_prc/hold_trial.tcl > build/hold_trial/$(HOLD_TRIAL_MODE).log 2>&1
+	grep '^hold trial' build/hold_trial/$(HOLD_TRIAL_MODE).log
+
 $(PART)/place.png: $(PART)/place.odb flow/lib/picture.tcl
 	PICTURE_DEF=$(PART)/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  PICTURE_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x128.lef \

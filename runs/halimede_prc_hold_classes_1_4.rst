@@ -209,3 +209,28 @@ The cause lies outside the clock plan of release 1.2, so release 1.4 keeps that 
 they are. The missed-only option is the next change to the routed repair. It stays open until it has run
 through a routed ECO stage and sign-off, since on a layout that the tool does not judge crowded it would leave
 the ends with only the 4 ps margin.
+
+Release 1.5
+-----------
+
+Release 1.5's top holds 2,349 hold buffers against release 1.4's 1,310. Its ECO stage (log of the release run,
+clean checkout of 7e6e86e) entered the routed repair with 709 hold buffers from the clock and route stages and
+154 ends under the 4 ps margin (hold WNS -12.3 ps). The repair's first round inserted 1,838 hold buffers and
+ended at +5.0 ps, and its later rounds 39 more. The log has no note that the wires are crowded, which release
+1.4's first layout with the final spare mix logged.
+
+``make hold-trial-top`` (``flow/halimede_prc/hold_trial.tcl``) runs that first round's design and hold repair
+alone, without routing, on the same state as the ECO stage, and was run on the release build of 7e6e86e:
+
+=====================================  =============  ==============
+Hold repair at 4 ps                    Buffers added  Hold WNS after
+=====================================  =============  ==============
+ECO stage, first round, as built       1,838          +5.0 ps
+``HOLD_TRIAL_MODE=plain``              1,841          +5.0 ps
+``HOLD_TRIAL_MODE=missed``             166            +4.1 ps
+=====================================  =============  ==============
+
+So release 1.5's rise has release 1.3's cause: on a layout that the routed repair does not judge crowded, it
+keeps slack in hand at ends that meet the margin. The missed-only option would have added 166 buffers in place
+of 1,838. It has still not run through a routed ECO stage and sign-off, and release 1.5 keeps the repair as it
+is. The hold class report of release 1.5 was not made.

@@ -172,8 +172,9 @@ Open or weak:
   found by reading the handshake and reproduced only in a simulation of the FIFO alone with clk_fb at 3.2 ns;
   the bench runs the nominal periods, and the design is not changed for it;
 - the top's hold slack is +1.0 ps, at a CSI SRAM's pins in shift mode at FF, where no stage repairs hold (the
-  shift ECO stage repairs setup only); its hold buffers rose from 1,310 to 2,349 against a goal of 3,000, and
-  the rise was not traced;
+  shift ECO stage repairs setup only); its hold buffers rose from 1,310 to 2,349 against a goal of 3,000, since the ECO
+  stage's routed repair kept slack in hand at ends that met the margin, as at release 1.3
+  (`runs/halimede_prc_hold_classes_1_4.rst`, section Release 1.5);
 - the twelve bench runs took 40 s in all in the release run, at the edge of the sign-off command's 40 s budget
   for gate-level and mutant runs, with the partition's sign-off running beside them;
 - DRC is sampled: three draws of 281 of the top's 1,404 windows and three of 51 of the partition's 252 passed
@@ -183,8 +184,9 @@ Open or weak:
 - hold slack is +1.6 ps at the partition and +1.0 ps at the top, and the top's setup margin is +28.0 ps
   (release 1.3: +37.0), with no negative slack in any mode;
 - the top's ECO stage repairs hold in the tool's own routed repair, which kept slack in hand at ends that met
-  the margin in release 1.3 and not in releases 1.4 and 1.5; the option that mends only missing ends there is proposed in
-  the cause record and not yet run;
+  the margin in releases 1.3 and 1.5 and not in release 1.4; the option that mends only missing ends would have
+  added 166 buffers in place of 1,838 on release 1.5's state (`make hold-trial-top`), and has not run through a
+  routed ECO stage and sign-off;
 - the SRAM figures are estimates: the macros' views are typical only, and the power of the gated macros is what
   their Liberty views charge per clock edge, which no silicon figure backs;
 - the top's CSI SRAMs are clocked on every cycle; gating them would save about
