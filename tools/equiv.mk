@@ -43,7 +43,7 @@ define equiv_run
 	$(foreach edit,$(8),$(PYTHON) $(edit) $(3)/in/netlist.v $(1) &&) true
 	$(if $(9),cp $(3)/in/netlist.v $(3)/in/good.v && sed -E -i -f $(9) $(3)/in/netlist.v && \
 	  ! cmp -s $(3)/in/good.v $(3)/in/netlist.v && rm $(3)/in/good.v)
-	cp -r $(EQUIV_OUT)/$(1)/synth/stages $(3)/in/stages
+	cp -r $(or $(EQUIV_STAGES),$(EQUIV_OUT)/$(1)/synth/stages) $(3)/in/stages
 	for stage in $(3)/in/stages/*.v; do cat $(3)/in/ref.v.boxes >> $$stage; done
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -181,3 +181,34 @@ equiv-top-fail: $(EQUIV_OUT)/halimede_prc/synth/halimede_prc.v $(EQUIV_TOP_LAYOU
 	test "$$(cat $(EQUIV_TOP_LAYOUT_DIR)/fault_proof/status)" -eq 1
 	@echo "the proof finds the planted product fault: $$(grep -o 'Found difference for [^(]*' \
 	  $(EQUIV_TOP_LAYOUT_DIR)/fault_proof/run.log | head -1)"
+
+# The spare-cell ECO of the top (spare-eco in flow/halimede_prc/halimede_prc.mk) against the RTL with the same
+# change, the spares that it used kept as logic and the stages synthesized from the changed RTL. With one spare pin
+# on the wrong net the same proof must not pass. On the trial it ends undecided there (exit 2), not with a
+# difference: the register pairing fails, and eqcheck's random runs do not shift the changed bit out to tdo.
+.PHONY: equiv-spare-eco equiv-spare-eco-fail
+SPARE_ECO_RTL = $(filter-out rtl/top/prc_tap.sv,$(EQUIV_TOP_FILES)) $(SPARE_ECO)/rtl/prc_tap.sv
+EQUIV_SPARE_ECO_CASE := tests/checks/equiv_spare_eco_wrong_pin.sed
+
+$(SPARE_ECO)/layout.v: $(SPARE_ECO)/halimede_prc.odb
+	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT_RUN) scripts/write_netlist.tcl > $(SPARE_ECO)/layout_netlist.log 2>&1
+
+$(SPARE_ECO)/synth/halimede_prc.v: $(SPARE_ECO)/rtl/prc_tap.sv tools/equiv/synth_stages.tcl $(PART_VIEWS)/prc_partition_slow.lib
+	@mkdir -p $(dir $@)
+	$(SYNTH) tools/equiv/synth_stages.tcl stages $(dir $@)stages top halimede_prc out $(dir $@) \
+	  sdc constraints/halimede_prc/func.sdc files "$(SPARE_ECO_RTL)" blackbox prc_partition \
+	  blackbox_lib $(PART_VIEWS)/prc_partition_slow.lib > $(dir $@)synth.log 2>&1
+
+equiv-spare-eco equiv-spare-eco-fail: export EQUIV_SPARES_USED = $(abspath $(SPARE_ECO)/spares_used.txt)
+equiv-spare-eco equiv-spare-eco-fail: EQUIV_STAGES = $(SPARE_ECO)/synth/stages
+
+equiv-spare-eco: $(SPARE_ECO)/synth/halimede_prc.v $(SPARE_ECO)/layout.v
+	$(call equiv_run,halimede_prc,$(SPARE_ECO)/layout.v,$(SPARE_ECO)/equiv_proof,clk_bb clk_fb tck,\
+	  $(SPARE_ECO_RTL),--blackbox prc_partition,$(EQUIV_TOP_JOB),$(EQUIV_TOP_LAYOUT_EDITS))
+	$(call equiv_pass,$(SPARE_ECO)/equiv_proof)
+
+equiv-spare-eco-fail: $(SPARE_ECO)/synth/halimede_prc.v $(SPARE_ECO)/layout.v
+	$(call equiv_run,halimede_prc,$(SPARE_ECO)/layout.v,$(SPARE_ECO)/equiv_fault,clk_bb clk_fb tck,\
+	  $(SPARE_ECO_RTL),--blackbox prc_partition,$(EQUIV_TOP_JOB),$(EQUIV_TOP_LAYOUT_EDITS),$(EQUIV_SPARE_ECO_CASE))
+	test "$$(cat $(SPARE_ECO)/equiv_fault/status)" -ne 0
+	@echo "with the wrong spare pin: $$(grep -o 'Verdict: [A-Z]* (exit [0-9]*)' $(SPARE_ECO)/equiv_fault/run.log | head -1)"

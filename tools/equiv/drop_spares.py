@@ -3,7 +3,7 @@
 
 A spare_* cell is dropped only when none of its outputs is on a net that reaches another pin or a port, and a
 tie cell only when its net then reaches nothing. A spare with a connected output stops the script, and with it
-the proof. Pin directions come from the cells' Liberty views (files in EQUIV_FOLD_LIBS, separated by spaces).
+the proof, unless the file that EQUIV_SPARES_USED names lists it as used by an ECO. Pin directions come from the cells' Liberty views (files in EQUIV_FOLD_LIBS, separated by spaces).
 """
 
 import gzip
@@ -138,6 +138,17 @@ def main():
         return net in ports or re.sub(r"\[\d+\]$", "", net) in ports
 
     spares = {name: cell for name, cell in cells.items() if name.startswith(PREFIX)}
+
+    # Spares that a metal-only ECO put to use are logic like any other cell. EQUIV_SPARES_USED names a file with
+    # one such instance per line; each must be in the netlist, with an output on a net.
+    used = set()
+    if os.environ.get("EQUIV_SPARES_USED"):
+        with open(os.environ["EQUIV_SPARES_USED"]) as handle:
+            used = {line.strip() for line in handle if line.strip()}
+        missing = sorted(used - set(spares))
+        if missing:
+            sys.exit(f"{top}: spares named as used are not in the netlist: {', '.join(missing[:SHOWN])}")
+        spares = {name: cell for name, cell in spares.items() if name not in used}
     if not spares:
         print(f"{top}: no {PREFIX}* cells, none dropped")
         return
@@ -212,6 +223,9 @@ def main():
     if kept_ties:
         print(f"{top}: {counted(len(kept_ties), 'tie cell')} kept on nets that reach other cells "
               f"({', '.join(kept_ties[:SHOWN])})")
+    if used:
+        print(f"{top}: {counted(len(used), 'spare cell')} kept as used by an ECO ({', '.join(sorted(used)[:SHOWN])}"
+              f"{' and more' if len(used) > SHOWN else ''})")
 
 
 if __name__ == "__main__":
