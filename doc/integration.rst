@@ -336,15 +336,24 @@ Using a spare
 An ECO starts from the level's final routed database and moves no cell. For each spare that it uses, it
 lifts the inputs that the fix needs off the tie net and connects them to their new nets, and connects the
 output to the net that the spare is to drive, after taking the old driver off that net. Inputs that the fix
-does not need stay tied. The routing then follows the flow's own ECO stage:
+does not need stay tied. The spares and their tie nets are dont_touch in the database, so the edit lifts the
+mark on each spare that it uses and on its tie net first. The routing then follows the flow's own ECO stage:
 
 1. ``global_route -start_incremental``
 2. ``odb::dbWire_destroy`` on every net that gained or lost a pin, the tie nets included
 3. ``global_route -end_incremental``
 4. ``detailed_route -bottom_routing_layer M2 -top_routing_layer M6`` in the partition (``M7`` at the top)
 
-No placement or fill step runs, so the fillers stay as they are. Extraction, sign-off and a comparison of the
-base layers of the new GDS with those taped out follow. No ECO with a spare has been made on this release.
+No placement or fill step runs, so the fillers stay as they are. The detailed router may reroute neighbouring
+nets to mend its own violations, on metal and via layers alone. Extraction and sign-off follow; the sign-off
+command's frozen check, with the taped-out layout as its start and ``keep = ["base_layers", "placement",
+"ports", "pins", "outline"]``, compares the base layers and places (``signoff/halimede_prc_spare_eco.toml``). The
+equivalence proof keeps the used spares as logic where ``EQUIV_SPARES_USED`` lists them, and takes its stages
+from the changed RTL.
+
+``make spare-eco`` makes such an ECO on the release's top as a trial, IDCODE version 0x1 to 0x2 with 17 spares
+of six groups (``flow/halimede_prc/spare_eco.tcl``), and ``make spare-eco-signoff`` and ``make equiv-spare-eco``
+check it. Its record is ``runs/halimede_prc_spare_eco.rst``. No ECO has been made on the partition.
 
 Layers
 ------

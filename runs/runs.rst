@@ -106,6 +106,8 @@ Date        Level            Stage reached          WNS     TNS     Hold       O
 2026-12-24  prc_partition    sign-off (PASS) [38]   +20.2   0       +1.6       (none)    0       13,881 [21]
 2026-12-24  halimede_prc     sign-off (PASS) [38]   +28.0   0       +1.0       (none)    0       15,773 [21]
 2026-12-24  halimede_prc     DRC draws 2, 3 [39]    (n/a)   (n/a)   (n/a)      (none)    0       (not read)
+2026-12-25  halimede_prc     spare ECO trial [40]   +18.5   0       +4.6       (none)    0       (not read)
+2026-12-25  halimede_prc     sign-off, some [41]    +28.0   (n/a)   +1.0       (none)    0       (not read)
 ==========  ===============  =====================  ======  ======  =========  ========  ======  ===============
 
 [1] Ideal clocks, before the clock tree and hold repair.
@@ -261,3 +263,12 @@ equals run [37]'s and the partition's equals release 1.4's byte for byte.
 
 [39] ``signoff run`` with only drc and ``--seed 2``, then ``--seed 3``, on the build of run [38]: PASS both, 281
 of 1,404 windows each.
+
+[40] ``make spare-eco`` on the build of run [38]: IDCODE version 0x1 to 0x2 with 17 spare cells, 40 nets routed
+again, no router violation and no cell moved (record ``halimede_prc_spare_eco.rst``). The slacks are the
+flow's timing after the ECO. Not a release run.
+
+[41] ``signoff run signoff/halimede_prc_spare_eco.toml`` on the layout of run [40], with only frozen, placement,
+routing, antenna, parasitics, slack, electrical and clocks, frozen again alone after its configuration had
+listed the routing layers as frozen, then drc and lvs: all pass (antenna N/A), 559 nets rerouted against the
+release's final DEF, slack as the release. The function checks were not run.

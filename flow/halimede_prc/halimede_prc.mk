@@ -103,3 +103,38 @@ top-early: $(TOP)/place.odb
 
 top-clean:
 	rm -rf $(TOP) $(TOP_SYNTH)
+
+# Metal-only ECO with spare cells, as a trial of the integration notes' procedure (flow/halimede_prc/spare_eco.tcl):
+# IDCODE version 0x1 to 0x2 on the final routed top, written to $(SPARE_ECO) with the flow's own outputs untouched.
+# spare-eco-signoff streams it and runs the sign-off command's frozen, layout and timing checks on it
+# (signoff/halimede_prc_spare_eco.toml); equiv-spare-eco proves its netlist against the RTL with the same change.
+SPARE_ECO := build/spare_eco
+SPARE_ECO_CHECKS ?= frozen,placement,routing,antenna,parasitics,slack,electrical,clocks
+.PHONY: spare-eco spare-eco-signoff
+
+$(SPARE_ECO)/halimede_prc.odb: $(TOP)/eco.odb flow/halimede_prc/spare_eco.tcl
+	@mkdir -p $(SPARE_ECO)
+	SPARE_ECO_OUT=$(SPARE_ECO) $(LAYOUT_RUN) flow/halimede_prc/spare_eco.tcl > $(SPARE_ECO)/spare_eco.log 2>&1
+	@grep -E '^(spares used|nets routed again|spare ECO)' $(SPARE_ECO)/spare_eco.log
+	@test ! -s $(SPARE_ECO)/spare_eco.drc.rpt || { echo "router violations after the spare ECO"; exit 1; }
+
+spare-eco: $(SPARE_ECO)/halimede_prc.odb
+
+# The RTL change that the ECO makes
+$(SPARE_ECO)/rtl/prc_tap.sv: rtl/top/prc_tap.sv
+	@mkdir -p $(dir $@)
+	sed "s/32'h14A1_1001/32'h24A1_1001/" $< > $@
+	! cmp -s $< $@
+
+$(SPARE_ECO)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(PART_VIEWS)/prc_partition.lef
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(TOP_LEFS) \
+	  --reference-dir $(dir $@) > $(SPARE_ECO)/klayout_tech.log 2>&1
+
+$(SPARE_ECO)/halimede_prc.gds: $(SPARE_ECO)/halimede_prc.odb $(SPARE_ECO)/klayout.lyt $(PART)/final/prc_partition.gds
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=halimede_prc -rd in_def=$(SPARE_ECO)/halimede_prc.def \
+	  -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(SPARE_ECO)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(SPARE_ECO)/gds.log 2>&1
+
+spare-eco-signoff: $(SPARE_ECO)/halimede_prc.gds $(TOP)/final/halimede_prc.def
+	$(SIGNOFF) run signoff/halimede_prc_spare_eco.toml --only $(SPARE_ECO_CHECKS) --out $(SPARE_ECO)/signoff

@@ -179,8 +179,11 @@ Open or weak:
   for gate-level and mutant runs, with the partition's sign-off running beside them;
 - DRC is sampled: three draws of 281 of the top's 1,404 windows and three of 51 of the partition's 252 passed
   (the partition's on release 1.4's identical layout), and the report gives the count of windows, not which;
-- no ECO has been made with a spare, so the rules of the integration notes are untried; the top's spare flops
-  and clock gates reach 24.8 um from the farthest cell, close to the 25 um bound;
+- the spare cells' procedure has been tried once, on the top as a trial (`runs/halimede_prc_spare_eco.rst`):
+  IDCODE version 0x1 to 0x2 with 17 spares passed the sign-off command's frozen, layout, DRC (a sampled draw),
+  LVS and timing checks that were run on it and an equivalence proof against the changed RTL, but no release was made from it, the
+  router rerouted 559 nets for the 40 that the ECO touched, and no ECO has been made on the partition; the top's
+  spare flops and clock gates reach 24.8 um from the farthest cell, close to the 25 um bound;
 - hold slack is +1.6 ps at the partition and +1.0 ps at the top, and the top's setup margin is +28.0 ps
   (release 1.3: +37.0), with no negative slack in any mode;
 - the top's ECO stage repairs hold in the tool's own routed repair, which kept slack in hand at ends that met
@@ -246,4 +249,6 @@ target of 25 minutes stays open until a landing's CI run shows it.
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off at the partition
 and the top, and the own checks on the top; it runs outside CI. From a clean checkout at 7e6e86e it took 74
 minutes on 15 cores with the machine to itself, and each level's run wrote its figures to `runs/signoff.csv`. `make handoff` collects the hand-off views of the current release,
-with a spare-cell map per level; those of older releases come from their commits above.
+with a spare-cell map per level; those of older releases come from their commits above. `make spare-eco`
+makes the trial metal-only ECO on the built top in `build/spare_eco`, and `make spare-eco-signoff` and
+`make equiv-spare-eco` judge it (`runs/halimede_prc_spare_eco.rst`).
