@@ -232,5 +232,34 @@ ECO stage, first round, as built       1,838          +5.0 ps
 
 So release 1.5's rise has release 1.3's cause: on a layout that the routed repair does not judge crowded, it
 keeps slack in hand at ends that meet the margin. The missed-only option would have added 166 buffers in place
-of 1,838. It has still not run through a routed ECO stage and sign-off, and release 1.5 keeps the repair as it
-is. The hold class report of release 1.5 was not made.
+of 1,838. The hold class report of release 1.5 was not made.
+
+The missed-only option through the routed ECO stage
+---------------------------------------------------
+
+``make top-eco ROUTED_REPAIR_HOOK=tools/hooks/routed_repair_missed_only.tcl``, which passes ``-hold_args
+[list -hold_missed_only]`` to the routed repair and is otherwise the ECO stage of release 1.5, ran on a copy of
+the release build (the shift-mode ECO database of 7e6e86e), followed by ``make top-final`` and ``signoff run
+signoff/halimede_prc.toml`` with only slack, clocks, electrical and parasitics, then only placement and power.
+Not a release run: the other checks were not run, and the release keeps its repair.
+
+======================================  ==================  ==========================
+Figure                                  Release 1.5         Missed-only ECO stage
+======================================  ==================  ==========================
+Hold buffers, top (final DEF)           2,349               875
+Hold buffers inserted by the ECO stage  1,877               199
+ECO stage, setup and hold WNS (flow)    +18.5, +4.7 ps      +13.3, +4.1 ps
+Sign-off setup slack                    +27.963 ps          +27.959 ps
+Sign-off hold slack                     +1.04 ps            +1.118 ps (func, bypass and
+                                        (shift, FF)         shift at FF alike)
+slack, clocks, electrical, parasitics   PASS                PASS (69, 33, 19, 3 items)
+Cell area, top                          10,187.4 um2        10,080.8 um2
+Top cells' power (internal, switching,  44.68 mW            44.33 mW
+leakage; sign-off power check)
+ECO DEF, sha256                         0b16dffc...         773dbc76...
+======================================  ==================  ==========================
+
+The partial power run has no partition figures, so its power_mw (56.33 mW) is not the whole design's; the top's
+own cells are compared above. The option keeps the sign-off slacks and takes 1,474 hold buffers, 106.6 um2 and
+about 0.35 mW out of the top. It is the repair proposed for the next layout of the top; making it the ECO
+stage's default changes the top's layout, so it waits for a release with a whole sign-off.

@@ -175,8 +175,9 @@ Open or weak:
   shift ECO stage repairs setup only); its hold buffers rose from 1,310 to 2,349 against a goal of 3,000, since the ECO
   stage's routed repair kept slack in hand at ends that met the margin, as at release 1.3
   (`runs/halimede_prc_hold_classes_1_4.rst`, section Release 1.5);
-- the twelve bench runs took 40 s in all in the release run, at the edge of the sign-off command's 40 s budget
-  for gate-level and mutant runs, with the partition's sign-off running beside them;
+- the twelve bench runs took 40 s in all in the release run, at the edge of the 40 s above which the sign-off
+  command notes that its gate-level and mutant runs grow slow, with the partition's sign-off running beside them,
+  and 51 s in make ci at fc6ca1c beside the flow;
 - DRC is sampled: three draws of 281 of the top's 1,404 windows and three of 51 of the partition's 252 passed
   (the partition's on release 1.4's identical layout), and the report gives the count of windows, not which;
 - the spare cells' procedure has been tried once, on the top as a trial (`runs/halimede_prc_spare_eco.rst`):
@@ -187,9 +188,11 @@ Open or weak:
 - hold slack is +1.6 ps at the partition and +1.0 ps at the top, and the top's setup margin is +28.0 ps
   (release 1.3: +37.0), with no negative slack in any mode;
 - the top's ECO stage repairs hold in the tool's own routed repair, which kept slack in hand at ends that met
-  the margin in releases 1.3 and 1.5 and not in release 1.4; the option that mends only missing ends would have
-  added 166 buffers in place of 1,838 on release 1.5's state (`make hold-trial-top`), and has not run through a
-  routed ECO stage and sign-off;
+  the margin in releases 1.3 and 1.5 and not in release 1.4. The option that mends only missing ends ran through
+  the ECO stage on a copy of the release build (`tools/hooks/routed_repair_missed_only.tcl`): 875 hold buffers
+  in place of 2,349, 106.6 um2 less cell area and sign-off setup and hold slack of +27.959 and +1.118 ps in the
+  slack check, with slack, clocks, electrical and parasitics passing; the other checks were not run on it, and it
+  waits for the next layout of the top with a whole sign-off (`runs/halimede_prc_hold_classes_1_4.rst`);
 - the SRAM figures are estimates: the macros' views are typical only, and the power of the gated macros is what
   their Liberty views charge per clock edge, which no silicon figure backs;
 - the top's CSI SRAMs are clocked on every cycle; gating them would save about
