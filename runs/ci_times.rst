@@ -165,3 +165,6 @@ cases with make -j3 on the table and netlist that scan-shift-top left, and fails
 The flow lane ends last, with the bench sequence about 500 s ahead of it. This machine ran the dc5a0fe clone
 within 5 s of the landing's CI time for 66009b7, but the ratio has moved both ways before (section Expected
 times), so the target is shown only by a landing's run.
+
+``make ci`` from a clean clone of bdba31e, which adds the trial spare ECO's targets and the equivalence changes
+outside CI's steps: 33 passed, 0 failed, wall time 1,264 s.

@@ -137,7 +137,7 @@ written at the commit that last changed it.
 | DRC draws | the run's draw and `--seed 2`, `--seed 3` at each level | partition 3 of 3 pass (51 of 252 windows each; seeds 2 and 3 on release 1.4's layout, which this partition equals byte for byte); top 3 of 3 pass (281 of 1,404 windows each) | met | runs/halimede_prc_port_faults.rst |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (27 checks) | met | runs/halimede_prc_port_faults.rst |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks, goals 11 of 11) | met | runs/halimede_prc_port_faults.rst |
-| CI time | within 25 minutes | 21 minutes (1,274 s) in make ci from a clean clone of fc6ca1c on 15 cores; 29 minutes (1,750 s) in the CI run of 66009b7, before the scan cases ran side by side | open until a landing's CI run shows it | runs/ci_times.rst |
+| CI time | within 25 minutes | 21 minutes (1,264 s) in make ci from a clean clone of bdba31e on 15 cores (fc6ca1c: 1,274 s); 29 minutes (1,750 s) in the CI run of 66009b7, before the scan cases ran side by side | open until a landing's CI run shows it | runs/ci_times.rst |
 
 The drop shares, the 1.25 factor and the mesh are derived in the specification's power section, and the goals of
 release 1.4 in the two configurations. At release 1.4, of the partition's 45.25 mW at TT, 24.0 mW is the specification's fixed 4.0
@@ -245,7 +245,7 @@ runs and their failing case, and the RTL isolation simulation in one sequence, b
 size through their ECO stages in four phases, with the flow check (slack, router violations, unrouted nets), the
 early sign-off run of each level, the equivalence proofs with the spare-cell fault and the project's own checks
 (`runs/ci_times.rst`). It ends with a count of passed and failed steps and the wall time. From a clean clone at
-fc6ca1c, with the machine to itself: 33 passed, 0 failed, wall time 1,274 s (21 minutes). The CI run of 66009b7,
+bdba31e, with the machine to itself: 33 passed, 0 failed, wall time 1,264 s (21 minutes). The CI run of 66009b7,
 before the top's scan cases ran side by side, took 1,750 s, and a clean clone of dc5a0fe 1,755 s here; the
 target of 25 minutes stays open until a landing's CI run shows it.
 
